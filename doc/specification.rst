@@ -1,0 +1,959 @@
+=========================
+MCRS block specification
+=========================
+
+The MCRS block is the two-channel multi-channel reconciliation sublayer of a
+50G EPON ONU MAC. On transmit it takes quanta from the MAC, cuts them into
+envelopes that fit each channel's upstream grant, and sends each channel's
+bursts to its PCS at 25 Gb/s. On receive it takes one quantum per slot from
+each channel's PCS, checks every envelope header, absorbs up to 600 ns of skew
+between the channels and rebuilds a single MAC stream in position order.
+
+The block is implemented flat in ASAP7 on a 1.0 GHz core clock. It contains
+about 50,000 placed standard-cell instances and eight SRAM macros. The
+envelope scheme follows the multi-channel reconciliation sublayer of IEEE Std
+802.3ca-2020 (Clause 143) in outline, but the header layout, the code values
+and all timing below are this block's own.
+
+Ports, registers and the protocols seen at the boundary are specified in the
+companion document *MCRS interface*. Clock sources, port budgets and the
+hand-off views are in *MCRS integration notes*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Stream format
+=============
+
+A quantum is 64 data bits and 8 control bits. Byte n is ``data[8n+7:8n]`` and
+its control bit is ``ctrl[n]``. Payload quanta pass through the block
+unchanged.
+
+.. list-table:: Quantum kinds
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Kind
+     - Control and data
+     - Use
+   * - Idle
+     - ``ctrl = 8'hFF``, ``data = 64'h0707_0707_0707_0707``
+     - fills a slot that carries nothing
+   * - Header
+     - ``ctrl = 8'h01``, ``data[7:0] = 8'hE6`` (``HEADER_CODE``)
+     - opens an envelope
+   * - Payload
+     - anything else
+     - MAC data
+
+The header carries four fields in bytes 1 to 7.
+
+.. list-table:: Header fields
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - llid
+     - ``data[23:8]``
+     - logical link ID of the envelope
+   * - position
+     - ``data[43:24]``
+     - position of the header's own slot, modulo 2\ :sup:`20`
+   * - length
+     - ``data[55:44]``
+     - payload slots that follow the header (0 to 4095)
+   * - crc8
+     - ``data[63:56]``
+     - CRC-8 over ``data[55:8]``
+
+The CRC uses the polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1 (0x07) with an
+initial value of 0, no reflection and no final XOR. It is computed over the
+48-bit value ``data[55:8]``, most significant bit (``data[55]``) first. The
+function ``header_crc`` in the package ``mcrs_pkg`` is the reference.
+
+Every slot of a channel has a position, and the position advances by one per
+channel-clock cycle. Payload quantum k of an envelope (k = 1 to length) sits
+at the header's position plus k. A payload slot may carry an idle quantum, and
+that slot is then not delivered on receive. Positions are 20 bits wide and
+wrap. Position a is *after* position b when (a - b) mod 2\ :sup:`20` lies in
+1 to 2\ :sup:`19` - 1.
+
+Ordering rule
+-------------
+
+The MAC stream is ordered by position, and at equal position channel 0 comes
+before channel 1. The allocator fills slots in this order on transmit, and the
+merge releases quanta in this order on receive. Because the two channels are
+interleaved quantum by quantum, the receive side can deliver a quantum as soon
+as the other channel has passed its position, which keeps the receive latency
+within 20 ns while both channels carry traffic.
+
+
+Transmit path
+=============
+
+The transmit path runs in the core domain up to the transmit crossings, and
+in the ``clk_tx`` domain from there to the PCS ports.
+
+.. list-table:: Transmit constants
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``MAC_ANSWER_LATENCY``
+     - 2 cycles
+     - core cycles from a MAC request to its answer
+   * - ``GRANT_LEAD``
+     - 256 positions
+     - least time between a grant's arrival and its start
+   * - ``AHEAD``
+     - 224 positions
+     - farthest the allocator runs ahead of the transmit position
+   * - ``MIN_AHEAD``
+     - 32 positions
+     - least lead of the allocator, below which it jumps forward
+   * - ``CLOSE_LEAD``
+     - 24 positions
+     - an envelope closes when the transmit position reaches its header
+       position minus this
+   * - ``NODATA_HOLDOFF``
+     - 32 slots
+     - idle slots a channel makes after a "no data" answer
+   * - ``ENVELOPE_MAX``
+     - 192 (1 to 200)
+     - most payload slots in an envelope, set by register
+   * - ``RELEASE_LEAD``
+     - set in the RTL
+     - positions before its start at which a burst's first header is
+       released
+
+Transmit position
+-----------------
+
+The transmit position (``mcrs_tx_timer``) is a 20-bit integer with a 6-bit
+fraction. It advances by 25/64 of a position every core cycle, which is
+exactly the ratio of 390.625 MHz to 1.0 GHz. The core and transmit PLLs share
+the ONU reference, so the count tracks the transmit line. The MPCP loads its
+own time in quanta through ``grant_time_load`` and ``grant_time``, which sets
+the integer part and clears the fraction. After a core reset the position is
+0 and marked as not loaded (``STATUS`` bit 2). Grant start times count in this
+position.
+
+Given a load of time T at a core edge, the position n core cycles later is
+T + floor(25n/64), modulo 2\ :sup:`20`. You can use this to predict every
+burst's timing in a testbench.
+
+Grant queue
+-----------
+
+``mcrs_grant_queue`` holds four grants per channel in arrival order. The MPCP
+must send each channel's grants in start order, without overlap, and at least
+``GRANT_LEAD`` positions before their start. A grant of length 0 is dropped
+and counted in ``TX_LATE_GRANTS``.
+
+Allocator
+---------
+
+``mcrs_tx_alloc`` walks positions p in order and, at each p, channel 0 before
+channel 1. It takes at most one (p, c) step per core cycle. It never runs more
+than ``AHEAD`` positions beyond the transmit position. When it is fewer than
+``MIN_AHEAD`` positions ahead (after a reset, a time load or a stall) it jumps
+to the transmit position plus ``MIN_AHEAD``, and the slots it jumps over are
+not sent. Positions where neither channel's head grant is active can be passed
+over without one cycle each.
+
+At a step (p, c) whose position lies in channel c's head grant, the allocator
+makes exactly one entry for channel c:
+
+* With no open envelope and no hold-off, it makes a header slot. The entry is
+  reserved, the envelope opens with the grant's LLID and header position p,
+  and the header is written when the envelope closes.
+* With an open envelope, it makes a payload slot and issues a MAC request for
+  the envelope's LLID.
+* During a hold-off, it makes an idle slot.
+
+An envelope closes on the first of these events:
+
+* its payload count reaches ``ENVELOPE_MAX``,
+* the grant's last slot,
+* its deadline, when the transmit position reaches the header position minus
+  ``CLOSE_LEAD``,
+* a "no data" answer to one of its requests.
+
+Each request keeps the slot it was given, and an answer is written into that
+slot whenever it arrives. The header is written once the last answer for the
+envelope has arrived, which is at most ``MAC_ANSWER_LATENCY`` cycles after the
+close. The length field counts every payload slot assigned to the envelope,
+including slots whose answer was "no data" and which therefore carry an idle.
+After a "no data" answer, channel c makes ``NODATA_HOLDOFF`` idle slots before
+it opens a new envelope, so an empty link costs its own grant 32 slots and
+never holds up the other channel.
+
+A grant's first slot is a burst start and always carries a header. Its last
+slot is the burst end. Every slot of the grant gets an entry (header, payload
+or idle), so a burst has one entry for every granted slot and the position of
+every header can be counted from the burst's first slot. A grant whose start
+is already behind the allocator when it reaches the head of its queue is late.
+Its slots before the allocator's position are lost, the first slot reached
+opens the burst, and ``TX_LATE_GRANTS`` counts the grant.
+
+Transmit buffer and release
+---------------------------
+
+Each channel has one ``mcrs_tx_buffer``, a 256-entry ring on one data macro
+and one control macro. Entries become readable in order. A reserved header
+that has not yet been written stops the read side. The burst-start header at
+the head, with position S, is released when S minus the transmit position is
+at most ``RELEASE_LEAD``. The rest of the burst follows as fast as the crossing
+FIFO takes it. ``RELEASE_LEAD`` is chosen in the RTL so that the header leaves
+the PCS port within 2 slots of slot S, that is while the transmit position
+lies between S - 2 and S + 2.
+
+A burst-start header whose start has passed when it reaches the head (S minus
+the transmit position is below ``RELEASE_LEAD`` - 4) is discarded with its
+envelope and counted in ``TX_DISCARDS``. The next header is then treated as a
+burst start. A full buffer makes the allocator wait, which cannot happen in
+normal operation because the allocator is at most 224 positions ahead.
+
+Crossing and egress
+-------------------
+
+Each channel has one ``mcrs_tx_cdc``, a ``FIFO_DEPTH``-entry flop array
+written in the core domain and read through a ``clk_tx`` mux. An entry holds
+``{burst_end, burst_start, ctrl[7:0], data[63:0]}`` (74 bits).
+
+``mcrs_tx_egress`` sends an idle with ``pcs_txN_enable`` low outside a burst.
+A burst starts only on a burst-start entry at the FIFO head and sends one
+entry per ``clk_tx`` cycle with the enable high. It ends after the burst-end
+entry. A non-start entry at the head outside a burst is dropped. An empty FIFO
+inside a burst sends an idle with the enable high and counts an underrun in
+``TX_UNDERRUNS``. The underrun event crosses to the core by a toggle
+synchronizer.
+
+MAC quanta that would read as a header (``ctrl = 8'h01`` with byte 0 equal to
+``8'hE6``) are illegal. The ingress replaces byte 0 by ``8'hFE`` and counts the
+quantum in ``TX_ILLEGAL``.
+
+
+Receive path
+============
+
+.. list-table:: Receive constants
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``SILENCE_CYCLES``
+     - 6 core cycles
+     - longest gap between slots before a channel counts as dead
+   * - ``SKEW_SPAN``
+     - 244 positions
+     - how far a channel runs on before a live but unaligned channel is
+       no longer waited for
+   * - ``MERGE_WAIT_CYCLES``
+     - 625 core cycles
+     - longest wait of a merge head for the other channel
+   * - ``DELIVERY_IDLE_CYCLES``
+     - 10,000 core cycles
+     - time without a delivery after which the last delivered position is
+       cleared
+
+Elastic FIFO
+------------
+
+Each channel has one ``mcrs_rx_elastic``, a ``FIFO_DEPTH``-entry flop array.
+Every receive-clock cycle out of reset writes one entry on the edge that
+samples the PCS port: ``{restart, lost, ctrl[7:0], data[63:0]}`` (74 bits),
+where lost is the inverse of ``pcs_rxN_valid``. The first entry written after
+a FIFO reset carries the restart mark. The write pointer crosses into the core
+domain, where a read mux and read register take one entry per core cycle. The
+core reads 2.56 times faster than the channel writes, so the FIFO overflows
+only if the core stalls. An overflow drops the slot and sets the lost mark on
+the next entry written.
+
+Header checker
+--------------
+
+``mcrs_rx_header_check`` takes one entry per slot and does the CRC check and
+position compare in one core cycle. While the channel is aligned, every slot
+(payload, idle, header or lost) advances the expected position by one.
+
+* A header with a good CRC keeps an aligned channel aligned when its position
+  equals the expected one, and aligns an unaligned channel at its own
+  position. An aligned channel whose header position disagrees writes a
+  marker, counts ``RX_POSITION_ERRORS`` and realigns at the header's position.
+* A header with a bad CRC, a lost slot, a restart mark, or more than
+  ``SILENCE_CYCLES`` without a slot makes the channel unaligned and writes one
+  marker for that loss of alignment. The events count in ``RX_CRC_ERRORS``,
+  ``RX_LOST_SLOTS`` and ``RX_RESTARTS``.
+* While unaligned, payload is dropped (``RX_DROPPED``) and idles are ignored.
+* Payload beyond the envelope's length is dropped and counted in
+  ``RX_DROPPED`` without unaligning the channel.
+
+Good headers count in ``RX_HEADERS``. Headers, and payload with its 12-bit
+offset k from the header, are written to the deskew buffer. Idles are not.
+The marker travels down the deskew path behind the channel's last good
+quantum, so the merge sees the loss of alignment in order.
+
+The checker gives the merge a state for its channel and the position of the
+last slot it has passed on. That position is timed so that every quantum at or
+before it is already visible to the merge.
+
+.. list-table:: Channel states seen by the merge
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - ALIGNED
+     - slots arrive and the last good header set the position
+   * - LIVE
+     - slots arrive but the channel is unaligned
+   * - DEAD
+     - the receive domain is in reset, or no slot for more than
+       ``SILENCE_CYCLES``
+
+Deskew buffer
+-------------
+
+Each channel has one ``mcrs_rx_deskew``, a 256-entry ring on one data macro
+and one control macro. A full buffer drops the arriving quantum, counts it in
+``RX_DROPPED`` and makes the channel unaligned. The marker is written as soon
+as there is room.
+
+Merge
+-----
+
+``mcrs_rx_merge`` holds one prefetched head per channel. A header at the head
+sets that channel's current LLID and header position and is consumed. A marker
+at the head makes that channel unaligned for the merge and is consumed. A
+payload head of channel c at position p (header position plus offset) is
+dropped and counted in ``RX_DROPPED`` if a last delivered position exists and
+p is not after it. Otherwise it is released to the MAC when the other channel
+o meets one of these conditions:
+
+* o is DEAD, or its head is a marker,
+* o has a payload head at position q, where q is after p, or q equals p and c
+  is 0,
+* o has an empty deskew buffer, is ALIGNED and has passed position p - 1 (for
+  c = 0) or p (for c = 1),
+* o is LIVE with an empty deskew buffer, and channel c's own checker has
+  passed p + ``SKEW_SPAN``,
+* the head has waited ``MERGE_WAIT_CYCLES``. Channel o is then treated as
+  unaligned until its next header reaches its head, and ``RX_TIMEOUTS``
+  counts the event.
+
+The LIVE rule covers a channel that has just woken from a run of idles. Any
+header of o at or before p must have arrived by the time channel c passes
+p + 244, because 600 ns of skew is 234.4 positions. If o is still unaligned
+then, none of its quanta can precede p.
+
+The merge releases at most one quantum per core cycle. Its output register
+drives ``mac_rx_valid``, ``mac_rx_data``, ``mac_rx_ctrl`` and ``mac_rx_llid``,
+and ``RX_DELIVERED0`` and ``RX_DELIVERED1`` count the quanta. A channel that
+regains alignment joins at the first position after the last one delivered,
+and its older quanta are dropped and counted. The last delivered position is
+cleared when both channels are unaligned or dead, and when nothing has been
+delivered for ``DELIVERY_IDLE_CYCLES`` (10 us). Half the position range is
+2\ :sup:`19` positions (1.34 ms), so the compare cannot wrap while one
+channel stays aligned but idle during an outage of the other.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``mcrs_tx_ingress``
+     - core
+     - MAC transmit port, answer register, illegal code check
+   * - ``mcrs_grant_queue``
+     - core
+     - four grants per channel, ``grant_ready``
+   * - ``mcrs_tx_timer``
+     - core
+     - transmit position and its time load
+   * - ``mcrs_tx_alloc``
+     - core
+     - slot assignment, envelope cuts, MAC requests
+   * - ``mcrs_tx_header``
+     - core
+     - header quantum and CRC-8
+   * - ``mcrs_tx_buffer`` (2)
+     - core
+     - envelope buffer, burst release, resync after a transmit reset
+   * - ``mcrs_tx_cdc`` (2)
+     - core to tx
+     - crossing FIFO
+   * - ``mcrs_tx_egress`` (2)
+     - tx
+     - PCS transmit port, burst enable, idle fill
+   * - ``mcrs_rx_elastic`` (2)
+     - rx to core
+     - elastic FIFO, lost and restart marks
+   * - ``mcrs_rx_header_check`` (2)
+     - core
+     - CRC check, position compare, alignment state
+   * - ``mcrs_rx_deskew`` (2)
+     - core
+     - deskew buffer
+   * - ``mcrs_rx_merge``
+     - core
+     - release in (position, channel) order, MAC receive port
+   * - ``mcrs_reg_port``
+     - reg
+     - four-phase register handshake
+   * - ``mcrs_regs``
+     - core
+     - configuration and counters
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``mcrs_sram_data``, ``mcrs_sram_ctrl``, ``mcrs_clock_gate``, ``mcrs_sync``
+and ``mcrs_reset_sync``), and no other module instantiates a kit cell or
+macro. The constants above and the CRC function are in ``mcrs_pkg``. All
+clocked ports are registered at the boundary: every clocked input goes first to
+a flop (the PCS receive data goes straight into its elastic entry), and every
+clocked output comes from a flop.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 22 31
+
+   * - Buffer
+     - Data macro
+     - Control macro
+     - Access
+   * - transmit, per channel
+     - ``fakeram_256x64``
+     - ``fakeram7_256x34``
+     - core clock, even cycles write, odd cycles read
+   * - deskew, per channel
+     - ``fakeram_256x64``
+     - ``fakeram7_256x34``
+     - core clock, write and read alternate, channels in opposite phase
+
+Each access slot gives 500 M accesses per second each way against 390.625 M
+needed. A short write queue in flops sits in front of each transmit buffer.
+Read data appears after the rising edge that samples an enabled access and is
+registered next to the macros before it reaches the merge mux or the crossing
+FIFO. Byte parity is even parity over each data byte.
+
+.. list-table:: Control word of the transmit buffer
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [7:0]
+     - ``ctrl[7:0]``
+   * - [15:8]
+     - byte parity
+   * - [18:16]
+     - kind: {burst_end, burst_start, header}
+   * - [19]
+     - parity over [18:0]
+   * - [33:20]
+     - zero
+
+.. list-table:: Control word of the deskew buffer
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [7:0]
+     - ``ctrl[7:0]``
+   * - [15:8]
+     - byte parity
+   * - [17:16]
+     - kind: 0 payload, 1 header, 2 marker
+   * - [29:18]
+     - payload offset k
+   * - [30]
+     - parity over [29:0]
+   * - [33:31]
+     - zero
+
+A parity error on a read is counted (``TX_PARITY_ERRORS`` or
+``RX_PARITY_ERRORS``) and the data is passed on as read.
+
+The kit's SRAM models are typical-only. Timing carries a 10% derate on the
+macros, and every figure that rests on SRAM timing or power is an estimate.
+
+The elastic and transmit-crossing FIFOs are flop arrays of ``FIFO_DEPTH``
+entries, each entry with its own clock gate. ``FIFO_DEPTH`` may lie between
+12 and 24. It is set at the first synthesis, to the depth that comes nearest
+50,000 placed instances, and is 16 until then. The fakeram model in the kit
+ORs a write into the old contents, so the project's simulation models of the
+macros (``tb/models``) write plainly.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 25 35
+
+   * - Clock
+     - Functional period
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 1.000 ns
+     - 1.0 GHz
+     - ONU core PLL
+   * - ``clk_tx``
+     - 2.560 ns
+     - 390.625 MHz
+     - transmit PLL, both channels
+   * - ``clk_rx0``, ``clk_rx1``
+     - 2.5597 ns (timing)
+     - 390.625 MHz +/-100 ppm
+     - each channel's SerDes
+   * - ``clk_reg``
+     - 10.000 ns
+     - 100 MHz
+     - board
+
+All five clocks are asynchronous to each other. Both receive channels carry
+the OLT's one slot rate, so over time the two receive clocks run at the same
+frequency, anywhere within 100 ppm of nominal, and only their phase differs. A
+short-term difference moves the skew, which must stay within 600 ns. The
+block has two modes. In ``func`` the clocks run as above. In ``shift`` every
+clock port runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, and the resets
+are held inactive. There are no generated or divided clocks. The constraints
+are written in ps, as the ASAP7 libraries require.
+
+Reset synchronization
+---------------------
+
+Each domain has its own active-low reset port. ``mcrs_reset_sync`` shifts the
+port level through two plain flops clocked by the domain clock, and every flop
+in the domain uses a synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. A domain therefore enters and leaves reset on the second
+rising edge of its own clock after the port changes (the third if the change
+falls in the setup window). The clock must run while the reset is asserted,
+and the reset must be held for at least 50 ns so that both sides of every
+crossing see it. In ``test_mode`` the domain reset follows the port directly.
+
+Every crossing FIFO is cleared on both sides when either of its domains is in
+reset. Each side takes its own reset or the other side's reset through a
+synchronizer. No port accepts a transfer while the logic behind it is in
+reset.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Domain
+     - Effect
+   * - core
+     - Every core-domain unit returns to its reset state: grant queues
+       empty, transmit position 0 and not loaded, allocator idle, transmit
+       and deskew buffers empty, merge idle, configuration registers at
+       their defaults and counters at 0. Both transmit-crossing FIFOs and
+       both elastic FIFOs are cleared on both sides. ``mac_tx_ready``,
+       ``grant_ready`` and ``mac_rx_valid`` are 0. The egresses end any
+       burst at once. Receive quanta are dropped and not counted. A register
+       access waits without an acknowledge until the core leaves reset.
+   * - tx
+     - Both egresses end any burst at once (enable low, idle data) and both
+       transmit-crossing FIFOs are cleared on both sides. Each transmit
+       buffer enters resync. It discards from its head every entry up to the
+       next envelope header whose start has not passed (position minus the
+       transmit position at least ``RELEASE_LEAD``) and counts each
+       discarded header in ``TX_DISCARDS``. The first header kept becomes a
+       burst start and is released for its own start. The allocator carries
+       on unaffected.
+   * - rx0, rx1
+     - That channel's elastic FIFO is cleared on both sides. The merge treats
+       the channel as DEAD from the first core cycle in which it sees the
+       synchronized reset, so the other channel never waits for it. The first
+       entry written after the reset carries the restart mark, and the
+       channel stays unaligned until its next good header.
+   * - reg
+     - The register port returns to idle with ``reg_ack`` low. An access
+       that has already started in the core domain completes there, and its
+       acknowledge is lost.
+
+Quanta that arrive while their own domain is in reset are not counted,
+because no counter can see them.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Crossing
+     - Scheme
+     - Constraint and reason
+   * - Gray write and read pointers of the two elastic and two
+       transmit-crossing FIFOs (eight buses)
+     - two-flop synchronizer (``mcrs_sync``)
+     - max delay 1.0 ns and bit spread at most 150 ps, because one bit may
+       change per cycle and the receiving side must see a code no older than
+       one cycle
+   * - FIFO entries read through the other domain's mux
+     - qualified by the synchronized pointer
+     - max delay 1.0 ns, because an entry is read as soon as its pointer has
+       passed two flops
+   * - register request and acknowledge
+     - two-flop synchronizer
+     - max delay 1.0 ns, asynchronous levels
+   * - register address, write data and read data
+     - held stable by the handshake
+     - max delay 1.0 ns, because the levels are stable for at least two
+       cycles of the receiving clock before use
+   * - underrun and overflow events to the core counters
+     - toggle flop, two-flop synchronizer, edge detect
+     - max delay 1.0 ns, single toggling bit
+   * - resets, and each FIFO's reset into the other domain
+     - ``mcrs_reset_sync`` or ``mcrs_sync``
+     - max delay 1.0 ns, asynchronous level
+
+Each pointer counts modulo 2 x ``FIFO_DEPTH`` in a reflected Gray code. For a
+depth that is not a power of two the middle 2 x ``FIFO_DEPTH`` codes of the
+next larger reflected sequence are used, so consecutive codes differ in one
+bit, across the wrap as well. The Gray source register and the first
+synchronizer stage of each bus are placed as a group close to their FIFO
+array. All counters live in the core domain, so only event toggles cross.
+
+The register read data register is not cleared by a core reset until
+``reg_req`` falls, so a read whose acknowledge is on its way keeps its data.
+
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with its long edges north and south, set by
+53% utilization of standard cells (after scan) and macros over the core.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - standard cells after scan (trial estimate)
+     - 6,200 um\ :sup:`2`
+   * - 4 x ``fakeram_256x64`` (16.72 x 42 um)
+     - 2,809 um\ :sup:`2`
+   * - 4 x ``fakeram7_256x34`` (8.93 x 42 um)
+     - 1,500 um\ :sup:`2`
+   * - cells and macros
+     - 10,509 um\ :sup:`2`
+   * - core at 53%
+     - 19,829 um\ :sup:`2`
+   * - 2:1 core, width x height
+     - 199.1 x 99.6 um
+
+The trial outline is therefore about 200 x 100 um. The standard-cell area is
+an estimate, and the outline is fixed at RTL freeze from the trial synthesis.
+Note that a depth of 12 brings the core height down to about 97.6 um, which
+rules out two macros stacked in one column (42 + 14 + 42 = 98 um).
+
+.. code-block:: text
+
+               north: MAC transmit | grant | MAC receive (clk_core)
+      +-------------+------------------------------------+-------------+
+      | RX0    RX0  | ingress, allocator, grant queue,   | RX1    RX1  |
+      | data   ctl  | timer, merge, registers, counters  | ctl    data |
+      |-------------+                                    +-------------|
+    W | reg port       header check 0     header check 1          test | E
+      | elastic 0 +-----------+  tx buffer  +-----------+  elastic 1   |
+      |           | TX0   TX0 |  control,   | TX1   TX1 |              |
+      |           | data  ctl | cdc, egress | ctl   data|              |
+      +-----------+-----------+-------------+-----------+--------------+
+               south: RX0 | TX0 | clk_tx | TX1 | RX1
+
+The deskew pairs are placed in the north-west and north-east corners, next to
+the merge. The transmit pairs are placed on the south edge, inboard of the
+deskew pairs and near the crossing FIFOs and the PCS transmit pins, so no
+macro sits above another. Each elastic FIFO is placed in the south corner
+below its channel's deskew pair, next to its PCS receive pins.
+
+In each pair the data macro is the outer column and the control macro the
+inner one, with a routing channel between them that holds no standard cells.
+The fakeram pins all lie on one vertical edge on M4, so every macro faces the
+core: MY on the west half and R0 on the east half. The outer macro's pins
+reach the core through the channel and over the inner macro, because the macro
+obstructions cover M1 to M4 and M5 to M7 route over them. A pair is about
+31 um wide with its channel. Every other gap between a macro and the core edge
+or another macro is either closed or at least 14 um wide, so its rows get tap
+cells. The rest of the core is one standard-cell region. The floorplan, pin
+and macro scripts find their objects by query and place them from this data
+flow.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 15 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - north
+     - MAC transmit, MAC receive, grant, ``clk_core``, ``rst_core_n``
+     - 257
+     - M5
+   * - south
+     - PCS receive and transmit, ``clk_tx``, ``clk_rx0``, ``clk_rx1`` and
+       their resets
+     - 298
+     - M5
+   * - west
+     - register port, ``clk_reg``, ``rst_reg_n``
+     - 79
+     - M4
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - M4
+
+On the south edge the channel 0 pins lie on the west half and the channel 1
+pins on the east half, with ``clk_tx`` in the middle, matching the figure. The
+busiest edge uses about 7% of its M5 tracks (48 nm pitch).
+
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails along the rows, M5 and M6 straps over cells and
+macros, sparse M7 straps, and M8 and M9 straps with the block's supply pins on
+M9. The macros' supply pins are horizontal on M4 and are reached by the M5
+straps over them. Signals route on M1 to M7 only.
+
+Static IR drop is limited to 2% of the supply on each rail, at the power of
+the workload run. The macros are taken at 1.5 mW for each ``fakeram_256x64``
+and 1.0 mW for each ``fakeram7_256x34``, which gives 10 mW for all eight. This
+macro figure is an estimate.
+
+
+Clock trees
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Insertion delay (limit / aim)
+     - Skew in the domain (limit / aim)
+   * - ``clk_core``
+     - 350 / 300 ps
+     - 80 / 60 ps
+   * - ``clk_tx``
+     - 350 / 300 ps
+     - 80 / 60 ps
+   * - ``clk_rx0``, ``clk_rx1``
+     - 350 / 300 ps
+     - 80 / 60 ps
+   * - ``clk_reg``
+     - not limited
+     - 80 / 60 ps
+
+The insertion limit comes from the neighbors (MAC, MPCP and PCS), which
+balance their trees to the same value. ``clk_core`` is built as a trunk from
+the die centre on M5 to M7 with double-width wires, and the SRAM clock pins
+are hung on the register tree after it is built, so macros and flops are
+balanced. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` are local trees near the
+south edge. No useful skew is taken on the SRAM paths, because the deskew
+macros alternate writes and reads at 1 GHz with the merge mux behind their
+read data and the insertion limit leaves no room to borrow.
+
+
+Scan
+====
+
+The block has full scan with 16 chains, each in one clock domain. Flops are
+swapped to scan flops after the floorplan and stitched by location after
+global placement. Clock gates take ``scan_en`` on their test enable. No chain
+ends on the first stage of a synchronizer. The SRAM macros are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Domain
+     - Shift clock
+   * - ``scan_in[9:0]`` to ``scan_out[9:0]``
+     - core
+     - ``clk_core``
+   * - ``scan_in[11:10]`` to ``scan_out[11:10]``
+     - receive 0
+     - ``clk_rx0``
+   * - ``scan_in[13:12]`` to ``scan_out[13:12]``
+     - receive 1
+     - ``clk_rx1``
+   * - ``scan_in[14]`` to ``scan_out[14]``
+     - transmit
+     - ``clk_tx``
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - register
+     - ``clk_reg``
+
+The RTL ties ``scan_out`` low until the chains are stitched.
+
+
+Budgets
+=======
+
+Receive latency
+---------------
+
+The latency runs at zero skew from the receive-clock edge on which the PCS
+launches a quantum to the ``clk_core`` edge on which the block drives it on
+``mac_rx_data``. The quantum's own path and the other channel's arrival run
+side by side, and the later of the two decides. The limit is 20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12 12
+
+   * - Step
+     - ns
+     - Total
+     - Note
+   * - launch to the sampling edge, which writes the elastic entry and
+       advances the write pointer
+     - 2.56
+     - 2.56
+     -
+   * - pointer flight and first synchronizer stage (2.0), second stage (1.0)
+     - 3.00
+     - 5.56
+     -
+   * - empty test, read mux, read register
+     - 1.00
+     - 6.56
+     -
+   * - header check
+     - 1.00
+     - 7.56
+     -
+   * - deskew write slot and write, hidden behind the next row
+     - 2.00
+     - 9.56
+     - estimate
+   * - other channel's same position known (receive phase 2.56,
+       synchronizer 1.0)
+     -
+     - 11.12
+     -
+   * - merge decision
+     - 1.00
+     - 12.12
+     -
+   * - read slot, SRAM read, read register
+     - 3.00
+     - 15.12
+     - estimate
+   * - channel 0's quantum at the same position leaves first
+     - 1.00
+     - 16.12
+     -
+   * - merge mux, output register, clock to output
+     - 1.10
+     - 17.22
+     -
+
+The budget leaves 2.8 ns, so no stage can be added on this path. If the
+measured figure passes 19 ns, a bypass around the SRAM for an empty deskew
+buffer is the planned remedy. The zero-skew testbench run sweeps the phase of
+``clk_rx0`` against ``clk_rx1`` over a full period in both directions and
+reports the worst quantum over both channels.
+
+Throughput
+----------
+
+Each channel carries one quantum per 2.56 ns slot, 25 Gb/s of 64-bit
+quanta, so both channels together carry 781.25 M quanta per second (50 Gb/s)
+on the line, headers included. The MAC transmit port can take 1,000 M quanta
+per second, and the allocator makes one slot entry per core cycle against
+781.25 M needed. The merge releases one quantum per core cycle, because the
+two channels' read slots are in opposite phase. The workload run must reach
+at least 49.9 Gb/s line-side on transmit and on receive, over a window of
+continuous traffic at 600 ns skew and +/-100 ppm.
+
+Buffer depths
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Buffer
+     - Derivation
+   * - deskew, 256 entries
+     - 600 ns of skew is 234.4 quanta at 2.56 ns, which leaves 21 entries
+       for the pipeline. The buffer fills in about 650 ns of line time,
+       once the entries in the write path are allowed for.
+   * - merge wait, 625 ns
+     - lies between the 604 ns that 600 ns of skew and the pipeline need
+       and the 650 ns that fill the buffer, so the merge never waits longer
+       than the buffer holds. ``SKEW_SPAN`` (244 positions, 624.6 ns) is
+       the same bound counted in positions.
+   * - transmit buffer, 256 entries
+     - holds at most ``AHEAD`` (224) positions of one channel, leaving 32
+       entries for the write queue and the entries on their way into the
+       crossing.
+   * - envelope length, at most 200
+     - an envelope opened ``AHEAD`` positions early reaches its deadline
+       after 224 - 24 = 200 payload slots, so ``ENVELOPE_MAX`` is limited to
+       ``AHEAD`` - ``CLOSE_LEAD``.
+   * - grant lead, 256 positions
+     - larger than ``AHEAD``, so an on-time grant is queued before the
+       allocator reaches its start.
+   * - elastic and crossing FIFOs, 16 entries
+     - a pointer round trip takes about 3 receive cycles and the reader is
+       faster than the writer, so the elastic FIFO holds a few entries. The
+       transmit crossing runs full inside a burst, since the buffer's read
+       slots (500 M per second) outpace ``clk_tx``.
+   * - silence, 6 core cycles
+     - longer than two receive periods (5.12 ns), so pointer jitter alone
+       never marks a channel DEAD.
+   * - delivery idle, 10 us
+     - 3,906 positions, far below the 2\ :sup:`19` positions at which the
+       position compare would wrap.
+
+Clock insertion, skew and Gray buses
+------------------------------------
+
+The limits are 350 ps insertion and 80 ps skew per domain, with 300 ps and
+60 ps as the aim, as listed under clock trees. Each of the eight Gray pointer
+buses must have a datapath delay of at most 1.0 ns and a spread of arrival
+across its bits of at most 150 ps at the slow corner. The pointer delay of
+2.0 ns in the latency budget includes this 1.0 ns. A script over the routed
+database reports insertion delay and skew for every clock and the delay and
+spread of every Gray bus.
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
