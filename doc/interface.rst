@@ -1,0 +1,754 @@
+==============
+MCRS interface
+==============
+
+This document gives every port and register of the MCRS block and the
+protocols on them, with the outcome wherever two requests meet on one address
+or resource. Formats, constants and the internal rules that these outcomes
+follow from are in *MCRS block specification*. Cycle n of a clock is the
+period that begins at its rising edge n. An input is sampled at a rising edge
+of its clock and an output changes just after one.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - transmit clock of both channels, 390.625 MHz
+   * - ``clk_rx0``
+     - in
+     - 1
+     -
+     - recovered receive clock of channel 0, 390.625 MHz +/-100 ppm
+   * - ``clk_rx1``
+     - in
+     - 1
+     -
+     - recovered receive clock of channel 1, 390.625 MHz +/-100 ppm
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_tx_n``
+     - in
+     - 1
+     - async
+     - transmit domain reset, active low
+   * - ``rst_rx0_n``
+     - in
+     - 1
+     - async
+     - receive 0 domain reset, active low
+   * - ``rst_rx1_n``
+     - in
+     - 1
+     - async
+     - receive 1 domain reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register domain reset, active low
+   * - ``mac_tx_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - request for one quantum of link ``mac_tx_llid`` in this cycle
+   * - ``mac_tx_llid``
+     - out
+     - 16
+     - ``clk_core``
+     - link of the request, meaningful while ``mac_tx_ready`` is 1
+   * - ``mac_tx_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - answer two cycles after a request: 1 for a quantum, 0 for no data
+   * - ``mac_tx_data``
+     - in
+     - 64
+     - ``clk_core``
+     - answer data
+   * - ``mac_tx_ctrl``
+     - in
+     - 8
+     - ``clk_core``
+     - answer control bits, bit n for byte n
+   * - ``mac_rx_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - one received quantum in this cycle
+   * - ``mac_rx_data``
+     - out
+     - 64
+     - ``clk_core``
+     - received data
+   * - ``mac_rx_ctrl``
+     - out
+     - 8
+     - ``clk_core``
+     - received control bits
+   * - ``mac_rx_llid``
+     - out
+     - 16
+     - ``clk_core``
+     - LLID of the envelope the quantum came in
+   * - ``grant_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - grant offered
+   * - ``grant_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - grant can be taken, registered
+   * - ``grant_channel``
+     - in
+     - 1
+     - ``clk_core``
+     - channel of the grant
+   * - ``grant_start``
+     - in
+     - 20
+     - ``clk_core``
+     - first slot of the grant, as a transmit position
+   * - ``grant_length``
+     - in
+     - 16
+     - ``clk_core``
+     - slots in the grant, 1 to 65535
+   * - ``grant_llid``
+     - in
+     - 16
+     - ``clk_core``
+     - LLID of the grant's envelopes
+   * - ``grant_time_load``
+     - in
+     - 1
+     - ``clk_core``
+     - load ``grant_time`` into the transmit position
+   * - ``grant_time``
+     - in
+     - 20
+     - ``clk_core``
+     - MPCP time in quanta
+   * - ``pcs_rx0_valid``
+     - in
+     - 1
+     - ``clk_rx0``
+     - slot carries a quantum, 0 for a lost slot
+   * - ``pcs_rx0_data``
+     - in
+     - 64
+     - ``clk_rx0``
+     - received data, channel 0
+   * - ``pcs_rx0_ctrl``
+     - in
+     - 8
+     - ``clk_rx0``
+     - received control bits, channel 0
+   * - ``pcs_rx1_valid``
+     - in
+     - 1
+     - ``clk_rx1``
+     - slot carries a quantum, 0 for a lost slot
+   * - ``pcs_rx1_data``
+     - in
+     - 64
+     - ``clk_rx1``
+     - received data, channel 1
+   * - ``pcs_rx1_ctrl``
+     - in
+     - 8
+     - ``clk_rx1``
+     - received control bits, channel 1
+   * - ``pcs_tx0_enable``
+     - out
+     - 1
+     - ``clk_tx``
+     - burst on (laser on), channel 0
+   * - ``pcs_tx0_data``
+     - out
+     - 64
+     - ``clk_tx``
+     - transmit data, channel 0
+   * - ``pcs_tx0_ctrl``
+     - out
+     - 8
+     - ``clk_tx``
+     - transmit control bits, channel 0
+   * - ``pcs_tx1_enable``
+     - out
+     - 1
+     - ``clk_tx``
+     - burst on (laser on), channel 1
+   * - ``pcs_tx1_data``
+     - out
+     - 64
+     - ``clk_tx``
+     - transmit data, channel 1
+   * - ``pcs_tx1_ctrl``
+     - out
+     - 8
+     - ``clk_tx``
+     - transmit control bits, channel 1
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - four-phase request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``clk_reg``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - four-phase acknowledge, registered
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is 1 after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     - 1 in test, domain resets follow the ports directly
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - chain outputs
+
+Every clocked input goes first to a flop and every clocked output comes from a
+flop. Outputs take their reset values no later than the fourth rising edge of
+their own clock after their reset port falls.
+
+
+MAC transmit
+============
+
+The port is a request and answer port with a fixed latency of two core
+cycles. The block drives a request, and the MAC answers it without any
+handshake of its own.
+
+* In every cycle n with ``mac_tx_ready`` = 1 the block requests one quantum
+  of link ``mac_tx_llid``. There is at most one request per cycle, and
+  requests in consecutive cycles may name different links.
+* In cycle n + 2 the MAC must answer. ``mac_tx_valid`` = 1 gives the quantum
+  on ``mac_tx_data`` and ``mac_tx_ctrl``. ``mac_tx_valid`` = 0 means that the
+  link has no data.
+* ``mac_tx_valid``, ``mac_tx_data`` and ``mac_tx_ctrl`` in a cycle that
+  answers no request are ignored.
+* Every request keeps the slot it was given when it was made, whatever
+  happens to its envelope before the answer arrives. It is never reassigned.
+* The MAC must answer "no data" rather than send an idle quantum. An idle
+  sent with ``mac_tx_valid`` = 1 goes out as payload and is not delivered by
+  the far end.
+* A quantum with ``ctrl`` = ``8'h01`` and byte 0 equal to ``8'hE6`` would read
+  as a header. Its byte 0 is replaced by ``8'hFE`` and it counts in
+  ``TX_ILLEGAL``.
+
+``mac_tx_ready`` is 0 while the core is in reset and while no envelope is
+open.
+
+
+MAC receive
+===========
+
+In every cycle with ``mac_rx_valid`` = 1 the block delivers one payload
+quantum on ``mac_rx_data`` and ``mac_rx_ctrl``, with the LLID of its envelope
+on ``mac_rx_llid``. The MAC always accepts. Headers, idles, and payload slots
+that carry an idle are never delivered.
+
+Quanta are delivered in (position, channel) order: by position, and at equal
+position channel 0 before channel 1. No quantum is delivered twice. Every
+payload quantum of a channel that is aligned, and whose skew to the other
+channel is within 600 ns, is delivered. At zero skew each quantum is driven on
+``mac_rx_data`` at most 20 ns after the receive-clock edge on which the PCS
+launched it.
+
+
+Grant and time load
+===================
+
+Grants
+------
+
+A grant is taken at a rising edge of ``clk_core`` where ``grant_valid`` and
+``grant_ready`` are both 1, and ``grant_channel``, ``grant_start``,
+``grant_length`` and ``grant_llid`` are sampled at that edge. The MPCP holds
+the grant and its fields until it is taken.
+
+``grant_ready`` is registered. It is 0 while the core is in reset and while
+either channel's queue holds four grants, whichever channel the offered grant
+is for. It is 1 in a cycle only if both queues have room, so a grant taken
+while ``grant_ready`` is 1 is never lost. ``TX_GRANTS0`` and ``TX_GRANTS1``
+count taken grants.
+
+The MPCP must send each channel's grants in start order, without overlap, and
+at least 256 positions (``GRANT_LEAD``) before their start. A grant of length
+0 is taken, dropped and counted in ``TX_LATE_GRANTS``.
+
+Time load
+---------
+
+At every rising edge of ``clk_core`` at which the core is out of reset and
+``grant_time_load`` is 1, the transmit position becomes ``grant_time`` with
+its fraction cleared, and ``STATUS`` bit 2 is set. The load does not depend on
+``grant_valid`` or ``grant_ready``. A load at or after the third rising edge of
+``clk_core`` after ``rst_core_n`` rises is always taken. A load at the first or
+second edge may fall in reset and be ignored, and ``STATUS`` bit 2 shows
+whether it was taken.
+
+
+PCS transmit
+============
+
+Each channel has ``pcs_txN_enable``, ``pcs_txN_data`` and ``pcs_txN_ctrl``,
+driven from flops on ``clk_tx``.
+
+* Outside a burst the enable is 0 and the data is the idle quantum.
+* A burst carries one entry per ``clk_tx`` cycle with the enable at 1. Its
+  first entry is a header, and a grant of L slots that is on time gives a
+  burst of exactly L entries.
+* The header that opens the burst for a grant with start S is driven while
+  the transmit position lies between S - 2 and S + 2. The transmit position
+  after a load of time T is T + floor(25n/64) at core edge n after the load.
+* Every header inside a burst carries the position of its own slot, counted
+  from the burst's first header at one position per ``clk_tx`` cycle, and is
+  followed by exactly as many entries as its length field gives before the
+  next header or the burst's end.
+* The cycle after the burst's last entry has the enable at 0, unless the next
+  grant of the channel starts in the next slot. For such abutting grants the
+  enable may stay at 1 or fall for one or two cycles, and the second burst's
+  header obeys the same rule of two slots.
+* If the crossing FIFO runs empty inside a burst, the egress drives the idle
+  quantum with the enable at 1 and counts an underrun in ``TX_UNDERRUNS``.
+  This does not happen in normal operation.
+
+The enable is never 1 outside a granted window, and every burst opens with a
+header.
+
+
+PCS receive
+===========
+
+Each rising edge of ``clk_rxN`` is one slot. ``pcs_rxN_valid``,
+``pcs_rxN_data`` and ``pcs_rxN_ctrl`` are sampled at that edge and written
+straight into the elastic FIFO. ``pcs_rxN_valid`` = 0 marks a lost slot,
+whose data is ignored and which counts in ``RX_LOST_SLOTS``. There is no
+backpressure. Slots that arrive while the channel's receive domain or the
+core is in reset are dropped and not counted.
+
+The channel aligns on its first header with a good CRC and stays aligned while
+each header's position equals the count of slots since the previous header. A
+bad CRC, a position mismatch, a lost slot, a restart after reset, or more than
+6 core cycles without a slot takes the channel out of alignment until its
+next good header. ``STATUS`` bits 0 and 1 show the alignment of each channel.
+
+
+Register port
+=============
+
+The port is a four-phase handshake on ``clk_reg``.
+
+#. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
+   write, ``reg_wdata``. It must hold all four stable until ``reg_ack`` rises.
+#. The block performs the access in the core domain and raises ``reg_ack``.
+   After a read ``reg_rdata`` is valid from the rise of ``reg_ack``.
+#. The host drops ``reg_req``.
+#. The block drops ``reg_ack``. The host may raise ``reg_req`` for the next
+   access only after it has seen ``reg_ack`` at 0.
+
+While the core is out of reset, ``reg_ack`` rises no later than 8 ``clk_reg``
+cycles after the edge that first samples ``reg_req`` at 1, and falls no later
+than 8 cycles after the edge that first samples it at 0. Once ``reg_ack`` has
+risen it stays at 1 until ``reg_req`` falls, and ``reg_rdata`` does not change
+while ``reg_ack`` is 1, whatever the core does in that time.
+
+Registers
+---------
+
+Addresses are word addresses. Counters are 32 bits wide and wrap, and a core
+reset sets them to 0. A write to a read-only or unmapped address is
+acknowledged and ignored. A read of an unmapped address returns 0. Reads have
+no side effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D435253
+     - block identifier ("MCRS")
+   * - 0x001
+     - ``ENVELOPE_MAX``
+     - RW
+     - 192
+     - bits [7:0], most payload slots per envelope. A write of 0 stores 1,
+       and a write above 200 stores 200. Bits [31:8] read as 0.
+   * - 0x002
+     - ``SCRATCH``
+     - RW
+     - 0
+     - 32-bit scratch register
+   * - 0x003
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 channel 0 aligned, bit 1 channel 1 aligned, bit 2 transmit
+       position loaded
+   * - 0x004
+     - ``TX_POSITION``
+     - RO
+     - 0
+     - bits [19:0], the transmit position
+   * - 0x010, 0x011
+     - ``TX_GRANTS0``, ``TX_GRANTS1``
+     - RO
+     - 0
+     - grants taken
+   * - 0x012, 0x013
+     - ``TX_ENVELOPES0``, ``TX_ENVELOPES1``
+     - RO
+     - 0
+     - envelope headers written
+   * - 0x014, 0x015
+     - ``TX_DISCARDS0``, ``TX_DISCARDS1``
+     - RO
+     - 0
+     - envelopes discarded because their start had passed
+   * - 0x016, 0x017
+     - ``TX_UNDERRUNS0``, ``TX_UNDERRUNS1``
+     - RO
+     - 0
+     - idle slots sent because the crossing FIFO was empty in a burst
+   * - 0x018
+     - ``TX_LATE_GRANTS``
+     - RO
+     - 0
+     - late or zero-length grants
+   * - 0x019
+     - ``TX_PARITY_ERRORS``
+     - RO
+     - 0
+     - transmit buffer parity errors
+   * - 0x01A
+     - ``TX_ILLEGAL``
+     - RO
+     - 0
+     - MAC quanta whose header code was replaced
+   * - 0x020, 0x021
+     - ``RX_HEADERS0``, ``RX_HEADERS1``
+     - RO
+     - 0
+     - good headers
+   * - 0x022, 0x023
+     - ``RX_CRC_ERRORS0``, ``RX_CRC_ERRORS1``
+     - RO
+     - 0
+     - headers with a bad CRC
+   * - 0x024, 0x025
+     - ``RX_POSITION_ERRORS0``, ``RX_POSITION_ERRORS1``
+     - RO
+     - 0
+     - good headers whose position disagreed with the count
+   * - 0x026, 0x027
+     - ``RX_LOST_SLOTS0``, ``RX_LOST_SLOTS1``
+     - RO
+     - 0
+     - slots with ``pcs_rxN_valid`` at 0, and elastic FIFO overflows
+   * - 0x028, 0x029
+     - ``RX_RESTARTS0``, ``RX_RESTARTS1``
+     - RO
+     - 0
+     - restart marks after a receive or core reset
+   * - 0x02A, 0x02B
+     - ``RX_DELIVERED0``, ``RX_DELIVERED1``
+     - RO
+     - 0
+     - quanta delivered to the MAC
+   * - 0x02C, 0x02D
+     - ``RX_DROPPED0``, ``RX_DROPPED1``
+     - RO
+     - 0
+     - payload quanta dropped (unaligned, older than the last delivered,
+       deskew buffer full, past the envelope's length)
+   * - 0x02E
+     - ``RX_TIMEOUTS``
+     - RO
+     - 0
+     - merge waits that reached 625 ns
+   * - 0x02F
+     - ``RX_PARITY_ERRORS``
+     - RO
+     - 0
+     - deskew buffer parity errors
+
+Every counted event is counted exactly once. Events of one counter in the same
+core cycle from different units add up.
+
+
+Scan
+====
+
+In the ``shift`` mode every clock port runs at 10 ns, ``scan_en`` and
+``test_mode`` are 1 and every reset port is held at 1. Chain k shifts from
+``scan_in[k]`` to ``scan_out[k]`` by one flop per rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Domain
+   * - 0 to 9
+     - ``clk_core``
+     - core
+   * - 10, 11
+     - ``clk_rx0``
+     - receive 0
+   * - 12, 13
+     - ``clk_rx1``
+     - receive 1
+   * - 14
+     - ``clk_tx``
+     - transmit
+   * - 15
+     - ``clk_reg``
+     - register
+
+``scan_in`` is sampled and ``scan_out`` changes at the rising edge of the
+chain's clock. The RTL drives ``scan_out`` at 0 until the chains are
+stitched. Chain lengths are fixed by the stitching and listed with the
+hand-off views.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Grant offered while a grant queue is full
+     - ``grant_ready`` is 0, for a grant of either channel. The grant is
+       not taken and not counted. It is taken at the first edge at which
+       ``grant_ready`` is 1 again.
+   * - Time load while a grant queue is full
+     - The time is loaded, because the time load has its own ports and is
+       never held off. Queued grants keep their start positions, which are
+       then compared with the new time.
+   * - Time load in the same cycle as a grant is taken
+     - Both are taken. The grant's start is compared with the newly loaded
+       time.
+   * - Time load that moves the position forward
+     - The allocator jumps to the new position plus 32 if it is fewer than
+       32 ahead. A burst already on the line finishes unchanged. Buffered
+       envelopes whose start has now passed are discarded and counted in
+       ``TX_DISCARDS`` when they reach the head, and the first header whose
+       start has not passed opens the next burst.
+   * - Time load that moves the position back by less than
+       2\ :sup:`19` - 224 positions
+     - The allocator waits until the position is within 224 of it again.
+       Buffered bursts are released against the new time.
+   * - Grant arriving late (start behind the allocator when the grant
+       reaches the head of its queue)
+     - Its slots before the allocator's position are not sent. The first
+       slot the allocator reaches opens the burst with a header, and
+       ``TX_LATE_GRANTS`` counts the grant once. A grant with every slot
+       passed sends nothing and is counted once.
+   * - MAC answer after its envelope's deadline
+     - The answer fills the slot its request was given. The header is
+       written after the last outstanding answer, and its length counts that
+       slot.
+   * - "No data" answer while later requests of the same envelope are
+       outstanding
+     - The envelope closes. The slots already requested stay in it and are
+       filled by their own answers, data or idle. The channel then sends 32
+       idle slots before its next header. The other channel is not affected.
+   * - Requests of both channels, or of two links, in consecutive cycles
+     - Each answer belongs to the request two cycles before it, whatever its
+       channel or link.
+   * - Allocator at the same position on both channels
+     - Channel 0's slot is filled first, so its MAC request comes first.
+   * - ``ENVELOPE_MAX`` written while an envelope is open
+     - The order is free: the open envelope closes at the old or at the new
+       limit. Every envelope opened after ``reg_ack`` rises uses the new
+       value.
+   * - Register read in the core cycle in which its counter increments
+     - The read returns the value before the increment. The increment is
+       kept and shows on the next read.
+   * - Receive heads of both channels at the same position
+     - Channel 0's quantum is delivered first.
+   * - Deskew buffer full
+     - The arriving quantum is dropped and counted in ``RX_DROPPED``, the
+       channel is taken out of alignment, and its marker is written as soon
+       as there is room. Quanta already in the buffer are delivered in order.
+   * - Merge head waits 625 ns for the other channel
+     - The head is delivered and ``RX_TIMEOUTS`` counts once. The other
+       channel is treated as unaligned until its next header reaches the
+       merge, and its payload before that header is dropped and counted.
+   * - Channel regains alignment behind the last delivered position
+     - Its quanta at or before the last delivered position are dropped and
+       counted. Delivery resumes at the first position after it.
+   * - Elastic FIFO overflow (core stalled)
+     - The slot is dropped, the next entry carries the lost mark, and
+       ``RX_LOST_SLOTS`` counts it.
+   * - Parity error on a buffer read
+     - Counted in ``TX_PARITY_ERRORS`` or ``RX_PARITY_ERRORS``. The data
+       passes as read.
+
+
+Resets
+======
+
+Each reset port acts on its own domain and on both sides of every crossing
+FIFO of that domain. The clock of the domain must run while its reset is
+asserted, and a reset must be held for at least 50 ns. The domain enters and
+leaves reset on the second rising edge of its clock after the port changes,
+or the third if the change falls in the setup window.
+
+Reset in mid-transfer
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Outcome
+   * - ``rst_core_n``
+     - ``mac_tx_ready``, ``grant_ready`` and ``mac_rx_valid`` fall. Answers
+       to requests made before the reset are ignored and their quanta are
+       lost. Queued grants and buffered envelopes are lost. Both PCS enables
+       fall within 8 ``clk_tx`` cycles of the port falling, so a burst ends
+       early. Receive quanta in flight are lost and not counted. Registers
+       return to their reset values. After the reset both channels align at
+       their next good header, and the payload of an envelope already in
+       progress is dropped and counted.
+   * - ``rst_tx_n``
+     - Both PCS enables fall and the data becomes idle. After the reset each
+       transmit buffer discards every envelope whose start has passed
+       (``TX_DISCARDS``). The first kept header opens a new burst at its own
+       start, and the rest of its grant follows. The allocator, the MAC port
+       and the grant port carry on.
+   * - ``rst_rx0_n``, ``rst_rx1_n``
+     - The channel counts as dead, and the other channel's quanta are
+       delivered without waiting for it. Quanta of the channel already past
+       the elastic FIFO are delivered in order. After the reset the first
+       slot carries the restart mark (``RX_RESTARTS``), and the channel stays
+       unaligned until its next good header. The rest of the interrupted
+       envelope is dropped and counted in ``RX_DROPPED``.
+   * - ``rst_reg_n``
+     - ``reg_ack`` falls. An access already started in the core domain
+       completes there, and its acknowledge is lost. The host must start the
+       access again after the reset.
+
+Register access during each reset
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Outcome
+   * - core
+     - A new access gets no acknowledge until the core leaves reset. It is
+       then performed against the reset values, so a read returns the reset
+       value and a write takes effect. An access whose acknowledge had risen
+       keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls. For a
+       write whose acknowledge had not yet risen the order is free: the
+       register holds the written value or its reset value afterwards.
+   * - tx, rx0, rx1
+     - Accesses proceed normally. Counters keep their values, and
+       ``STATUS`` shows the reset channel as unaligned.
+   * - reg
+     - ``reg_ack`` is 0 and no access starts. If ``reg_req`` is still 1 when
+       the register domain leaves reset, the access is performed once more,
+       which has no side effect because reads change nothing.
+
+First access after each reset
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Outcome of an access in the first cycle after the domain leaves reset
+   * - core
+     - A grant offered is taken once ``grant_ready`` rises. A time load is
+       taken. A register access completes with reset values. The first MAC
+       request comes only after a grant's start is within reach of the
+       allocator.
+   * - tx
+     - The egresses start with the enable at 0. The next burst opens with a
+       header at its start.
+   * - rx0, rx1
+     - The first slot is written with the restart mark. A good header in
+       that slot aligns the channel at once.
+   * - reg
+     - A request is accepted and completes as in normal operation.
