@@ -76,4 +76,16 @@ package mcrs_pkg;
     return parity;
   endfunction
 
+  // register map, word addresses
+  localparam logic [31:0] BLOCK_ID = 32'h4D43_5253;
+  localparam logic [9:0]  ADDRESS_ID = 10'h000;
+  localparam logic [9:0]  ADDRESS_ENVELOPE_MAX = 10'h001;
+  localparam logic [9:0]  ADDRESS_SCRATCH = 10'h002;
+  localparam logic [9:0]  ADDRESS_STATUS = 10'h003;
+  localparam logic [9:0]  ADDRESS_TX_POSITION = 10'h004;
+  localparam logic [9:0]  ADDRESS_TX_COUNTERS = 10'h010;
+  localparam logic [9:0]  ADDRESS_RX_COUNTERS = 10'h020;
+  localparam int          TX_COUNTERS = 11;
+  localparam int          RX_COUNTERS = 16;
+
 endpackage
