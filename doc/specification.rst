@@ -19,11 +19,6 @@ Ports, registers and the protocols seen at the boundary are specified in the
 companion document *MCRS interface*. Clock sources, port budgets and the
 hand-off views are in *MCRS integration notes*.
 
-.. contents::
-   :local:
-   :depth: 1
-
-
 Stream format
 =============
 
@@ -548,11 +543,10 @@ Reset synchronization
 Each domain has its own active-low reset port. ``mcrs_reset_sync`` shifts the
 port level through two plain flops clocked by the domain clock, and every flop
 in the domain uses a synchronous reset, because the ASAP7 scan flops have no
-asynchronous reset. A domain therefore enters and leaves reset on the second
-rising edge of its own clock after the port changes (the third if the change
-falls in the setup window). The clock must run while the reset is asserted,
-and the reset must be held for at least 50 ns so that both sides of every
-crossing see it. In ``test_mode`` the domain reset follows the port directly.
+asynchronous reset. A domain therefore sees its reset only while its clock
+runs, and the least reset width in *MCRS interface* makes sure that both
+sides of every crossing see it. In ``test_mode`` the domain reset follows the
+port directly.
 
 Every crossing FIFO is cleared on both sides when either of its domains is in
 reset. Each side takes its own reset or the other side's reset through a
