@@ -88,4 +88,14 @@ package mcrs_pkg;
   localparam int          TX_COUNTERS = 11;
   localparam int          RX_COUNTERS = 16;
 
+  // receive channel states seen by the merge
+  localparam logic [1:0] RX_DEAD = 2'd0;
+  localparam logic [1:0] RX_LIVE = 2'd1;
+  localparam logic [1:0] RX_ALIGNED = 2'd2;
+
+  // deskew entry kinds
+  localparam logic [1:0] KIND_PAYLOAD = 2'd0;
+  localparam logic [1:0] KIND_HEADER = 2'd1;
+  localparam logic [1:0] KIND_MARKER = 2'd2;
+
 endpackage
