@@ -1,0 +1,36 @@
+# MCRS block
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+include tools/synth.mk
+include tools/bench.mk
+include tools/signoff.mk
+-include tools/layout.mk
+
+.PHONY: model check signoff
+
+model:
+	$(MAKE) -C model
+
+# Run the CI sequence. Every step runs even after a failure, so that the log
+# shows each one, and the target fails if any did.
+CHECK_STEPS := lock-design-bench synth place eq-placed early floorplan-check
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Rebuild to GDS and run the whole sign-off
+signoff: final
+	$(MAKE) --no-print-directory signoff-run
