@@ -21,6 +21,8 @@ package mcrs_pkg;
   localparam int NODATA_HOLDOFF = 32;
   localparam int ENVELOPE_MAX_DEFAULT = 192;
   localparam int ENVELOPE_MAX_LIMIT = 200;
+  localparam int RELEASE_LEAD = 4;
+  localparam int TX_ENTRY_QUEUE = 6;
 
   // receive timing
   localparam int SKEW_SPAN = 244;
