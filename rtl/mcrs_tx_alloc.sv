@@ -1,0 +1,396 @@
+// Transmit slot allocator
+
+module mcrs_tx_alloc
+  import mcrs_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+  input  position_t        position,
+  input  logic [7:0]       envelope_max,
+  input  logic [1:0]       head_valid,
+  input  position_t [1:0]  head_start,
+  input  position_t [1:0]  head_end,
+  input  logic [1:0][15:0] head_llid,
+  input  logic [1:0]       head_continued,
+  output logic [1:0]       pop,
+  output logic             mac_tx_ready,
+  output logic [15:0]      mac_tx_llid,
+  input  logic             answer_valid,
+  input  logic [63:0]      answer_data,
+  input  logic [7:0]       answer_ctrl,
+  output logic [1:0]       entry_valid,
+  output logic [7:0]       entry_index,
+  output logic [63:0]      entry_data,
+  output logic [7:0]       entry_ctrl,
+  output logic             entry_burst_end,
+  input  logic [1:0]       entry_taken,
+  input  logic [1:0][7:0]  read_index,
+  output logic [1:0]       header_request_valid,
+  output logic [1:0][7:0]  header_request_index,
+  output logic [1:0][15:0] header_request_llid,
+  output position_t [1:0]  header_request_position,
+  output logic [1:0][11:0] header_request_length,
+  output logic [1:0]       header_request_burst_start,
+  output logic [1:0]       header_request_burst_end,
+  output logic             event_late_grant,
+  output logic [1:0]       event_envelope
+);
+
+  // core cycles from a decision to the merge of its answer: one for the
+  // request register, two for the MAC, two for the ingress registers
+  localparam int MERGE_DELAY = MAC_ANSWER_LATENCY + 3;
+  localparam logic [7:0] ROOM_LIMIT = 8'd240;
+
+  typedef struct packed {
+    logic       valid;
+    logic       channel;
+    logic       payload;
+    logic [7:0] index;
+    logic       burst_end;
+    logic [1:0] tag;
+  } slot_t;
+
+  typedef struct packed {
+    logic        covered;
+    logic        first;
+    logic        last;
+    logic        passed;
+    logic        continued;
+    logic [15:0] llid;
+    position_t   position;
+  } facts_t;
+
+  // walk
+  logic      phase;
+  position_t walk;
+  logic      behind;
+  logic      waiting;
+  logic      go_next;
+  logic      ending_next;
+  logic      go;
+  logic      ending;
+  logic      credit_ok;
+  logic      room_ok;
+  logic      step_normal;
+  logic      step_ending;
+  logic      channel;
+  logic      other;
+
+  // channel state
+  facts_t     facts [2];
+  logic       started [2];
+  logic       in_burst [2];
+  logic       open [2];
+  logic [1:0] tag [2];
+  logic [7:0] count [2];
+  logic [15:0] envelope_llid [2];
+  position_t  envelope_position [2];
+  logic [7:0] envelope_index [2];
+  logic       envelope_start [2];
+  logic [5:0] holdoff [2];
+  logic [7:0] tail [2];
+  logic [2:0] credit [2];
+  logic       room [2];
+  logic       deadline [2];
+  logic [1:0] deadline_tag [2];
+  logic [7:0] max_minus_one;
+
+  // decision of the channel in its phase
+  facts_t     fact;
+  logic       make_header;
+  logic       make_idle;
+  logic       make_payload;
+  logic       slot_burst_end;
+  logic       ends;
+  logic       close_step;
+  logic       late;
+  logic [11:0] close_length;
+  logic       nodata_close;
+  logic       deadline_close;
+  logic       other_close;
+
+  slot_t      slots [1:MERGE_DELAY];
+  slot_t      merge;
+
+  // position facts, recomputed every cycle from registered values
+  function automatic facts_t facts_of(input position_t at, input logic valid, input position_t start,
+                                      input position_t last, input logic [15:0] llid, input logic continued);
+    position_t from_start;
+    position_t to_last;
+    facts_t result;
+    from_start = at - start;
+    to_last = last - at;
+    result.covered = valid && !from_start[POSITION_BITS-1] && !to_last[POSITION_BITS-1];
+    result.first = (at == start);
+    result.last = (at == last);
+    result.passed = valid && to_last[POSITION_BITS-1];
+    result.continued = continued;
+    result.llid = llid;
+    result.position = at;
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      facts[index] <= facts_of(walk, head_valid[index], head_start[index], head_end[index],
+                               head_llid[index], head_continued[index]);
+    end
+  end
+
+  // lead over the transmit position
+  always_ff @(posedge clk) begin
+    position_t lead;
+    lead = walk - position;
+    behind <= ($signed(lead) < $signed(20'(MIN_AHEAD)));
+    waiting <= ($signed(lead) >= $signed(20'(AHEAD)));
+    max_minus_one <= envelope_max - 1'b1;
+  end
+
+  // entry credits and buffer room, checked for both channels at phase 0
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      room[index] <= (tail[index] - read_index[index]) < ROOM_LIMIT;
+    end
+  end
+
+  assign credit_ok = (credit[0] != '0) && (credit[1] != '0);
+  assign room_ok = room[0] && room[1];
+  assign go_next = credit_ok && room_ok && !behind && !waiting;
+  assign ending_next = credit_ok && room_ok && behind;
+
+  // channel 0 decides at phase 0, channel 1 at phase 1 on the same position
+  assign channel = phase;
+  assign other = !phase;
+  assign step_normal = phase ? go : go_next;
+  assign step_ending = phase ? ending : ending_next;
+  assign fact = facts[channel];
+  assign ends = fact.last && !fact.continued;
+
+  always_comb begin
+    make_header = 1'b0;
+    make_idle = 1'b0;
+    make_payload = 1'b0;
+    slot_burst_end = 1'b0;
+    close_step = 1'b0;
+    late = 1'b0;
+    pop = '0;
+    if (step_ending) begin
+      make_idle = in_burst[channel];
+      slot_burst_end = 1'b1;
+      close_step = in_burst[channel] && open[channel];
+    end else if (step_normal && fact.passed) begin
+      pop[channel] = 1'b1;
+      late = !started[channel];
+    end else if (step_normal && fact.covered) begin
+      pop[channel] = fact.last;
+      late = !started[channel] && !fact.first;
+      slot_burst_end = ends;
+      if (!in_burst[channel] || fact.first || (!open[channel] && (holdoff[channel] == '0))) begin
+        make_header = 1'b1;
+        close_step = fact.last;
+      end else if (holdoff[channel] != '0) begin
+        make_idle = 1'b1;
+      end else begin
+        make_payload = 1'b1;
+        close_step = fact.last || (count[channel] == max_minus_one);
+      end
+    end
+  end
+
+  // closes of the other channel: a "no data" answer or the deadline
+  assign merge = slots[MERGE_DELAY];
+  assign nodata_close = merge.valid && merge.payload && !answer_valid && open[other]
+                        && (tag[other] == merge.tag);
+  assign deadline_close = deadline[other] && open[other] && (deadline_tag[other] == tag[other]);
+  assign other_close = nodata_close || deadline_close;
+  assign close_length = 12'(count[channel]) + 12'(make_payload);
+
+  // channel state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+      walk <= '0;
+      go <= 1'b0;
+      ending <= 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        started[index] <= 1'b0;
+        in_burst[index] <= 1'b0;
+        open[index] <= 1'b0;
+        tag[index] <= '0;
+        count[index] <= '0;
+        holdoff[index] <= '0;
+        tail[index] <= '0;
+        credit[index] <= 3'(TX_ENTRY_QUEUE);
+      end
+    end else begin
+      phase <= !phase;
+
+      // advance the walk once per position, or jump when too close
+      if (!phase) begin
+        go <= go_next;
+        ending <= ending_next;
+        if (ending_next) begin
+          walk <= position + position_t'(MIN_AHEAD);
+        end else if (go_next) begin
+          walk <= walk + 1'b1;
+        end
+      end
+
+      // step of the deciding channel
+      if (step_ending) begin
+        in_burst[channel] <= 1'b0;
+        if (close_step) begin
+          open[channel] <= 1'b0;
+        end
+      end else if (step_normal && fact.passed) begin
+        started[channel] <= 1'b0;
+      end else if (step_normal && fact.covered) begin
+        started[channel] <= !fact.last;
+        in_burst[channel] <= !ends;
+      end
+      if (make_header) begin
+        open[channel] <= !close_step;
+        tag[channel] <= tag[channel] + 1'b1;
+        count[channel] <= '0;
+        envelope_llid[channel] <= fact.llid;
+        envelope_position[channel] <= fact.position;
+        envelope_index[channel] <= tail[channel];
+        envelope_start[channel] <= !in_burst[channel];
+        holdoff[channel] <= '0;
+      end
+      if (make_idle) begin
+        holdoff[channel] <= (holdoff[channel] == '0) ? '0 : holdoff[channel] - 1'b1;
+      end
+      if (make_payload) begin
+        count[channel] <= count[channel] + 1'b1;
+        if (close_step) begin
+          open[channel] <= 1'b0;
+        end
+      end
+      if (make_header || make_idle || make_payload) begin
+        tail[channel] <= tail[channel] + 1'b1;
+      end
+
+      // close of the other channel
+      if (other_close) begin
+        open[other] <= 1'b0;
+      end
+      if (nodata_close) begin
+        holdoff[other] <= 6'(NODATA_HOLDOFF);
+      end
+
+      // credits come back as the buffer takes entries
+      for (int index = 0; index < 2; index++) begin
+        credit[index] <= credit[index] - 3'((make_idle || make_payload) && (channel == 1'(index)))
+                         + 3'(entry_taken[index]);
+      end
+    end
+  end
+
+  // deadline of each open envelope, tagged so that a newer envelope ignores it
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      position_t remaining;
+      remaining = envelope_position[index] - position;
+      deadline[index] <= open[index] && ($signed(remaining) <= $signed(20'(CLOSE_LEAD)));
+      deadline_tag[index] <= tag[index];
+    end
+  end
+
+  // header requests, one lane per channel
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_request_valid <= '0;
+      event_envelope <= '0;
+      event_late_grant <= 1'b0;
+    end else begin
+      header_request_valid[channel] <= close_step;
+      header_request_valid[other] <= other_close;
+      event_envelope[channel] <= close_step;
+      event_envelope[other] <= other_close;
+      event_late_grant <= late;
+    end
+
+    if (make_header) begin
+      header_request_index[channel] <= tail[channel];
+      header_request_llid[channel] <= fact.llid;
+      header_request_position[channel] <= fact.position;
+      header_request_length[channel] <= '0;
+      header_request_burst_start[channel] <= !in_burst[channel];
+      header_request_burst_end[channel] <= ends;
+    end else begin
+      header_request_index[channel] <= envelope_index[channel];
+      header_request_llid[channel] <= envelope_llid[channel];
+      header_request_position[channel] <= envelope_position[channel];
+      header_request_length[channel] <= close_length;
+      header_request_burst_start[channel] <= envelope_start[channel];
+      header_request_burst_end[channel] <= 1'b0;
+    end
+
+    header_request_index[other] <= envelope_index[other];
+    header_request_llid[other] <= envelope_llid[other];
+    header_request_position[other] <= envelope_position[other];
+    header_request_length[other] <= 12'(count[other]);
+    header_request_burst_start[other] <= envelope_start[other];
+    header_request_burst_end[other] <= 1'b0;
+  end
+
+  // MAC request, registered at the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mac_tx_ready <= 1'b0;
+    end else begin
+      mac_tx_ready <= make_payload;
+    end
+    if (make_payload) begin
+      mac_tx_llid <= envelope_llid[channel];
+    end
+  end
+
+  // Carry every slot decision down one fixed pipeline to meet its answer, so
+  // that entries of a channel reach the buffer in slot order.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int stage = 1; stage <= MERGE_DELAY; stage++) begin
+        slots[stage].valid <= 1'b0;
+      end
+    end else begin
+      slots[1].valid <= make_idle || make_payload;
+      for (int stage = 2; stage <= MERGE_DELAY; stage++) begin
+        slots[stage].valid <= slots[stage-1].valid;
+      end
+    end
+    slots[1].channel <= channel;
+    slots[1].payload <= make_payload;
+    slots[1].index <= tail[channel];
+    slots[1].burst_end <= slot_burst_end;
+    slots[1].tag <= tag[channel];
+    for (int stage = 2; stage <= MERGE_DELAY; stage++) begin
+      slots[stage].channel <= slots[stage-1].channel;
+      slots[stage].payload <= slots[stage-1].payload;
+      slots[stage].index <= slots[stage-1].index;
+      slots[stage].burst_end <= slots[stage-1].burst_end;
+      slots[stage].tag <= slots[stage-1].tag;
+    end
+  end
+
+  // merge the answer into its slot; an empty answer leaves an idle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid[0] <= merge.valid && !merge.channel;
+      entry_valid[1] <= merge.valid && merge.channel;
+    end
+    entry_index <= merge.index;
+    entry_burst_end <= merge.burst_end;
+    if (merge.payload && answer_valid) begin
+      entry_data <= answer_data;
+      entry_ctrl <= answer_ctrl;
+    end else begin
+      entry_data <= IDLE_DATA;
+      entry_ctrl <= IDLE_CTRL;
+    end
+  end
+
+endmodule
