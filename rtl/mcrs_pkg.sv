@@ -9,12 +9,9 @@ package mcrs_pkg;
   localparam logic [63:0] IDLE_DATA = 64'h0707_0707_0707_0707;
   localparam logic [7:0]  ERROR_CODE = 8'hFE;
   localparam int          POSITION_BITS = 20;
-  localparam int          LENGTH_BITS = 12;
-  localparam int          LLID_BITS = 16;
 
   // transmit timing, in positions and core cycles
   localparam int MAC_ANSWER_LATENCY = 2;
-  localparam int GRANT_LEAD = 256;
   localparam int AHEAD = 224;
   localparam int MIN_AHEAD = 32;
   localparam int CLOSE_LEAD = 24;

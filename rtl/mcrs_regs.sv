@@ -38,8 +38,8 @@ module mcrs_regs
   input  logic        count_rx_restarts1,
   input  logic        count_rx_delivered0,
   input  logic        count_rx_delivered1,
-  input  logic [2:0]  count_rx_dropped0,
-  input  logic [2:0]  count_rx_dropped1,
+  input  logic [1:0]  count_rx_dropped0,
+  input  logic [1:0]  count_rx_dropped1,
   input  logic        count_rx_timeouts,
   input  logic [1:0]  count_rx_parity_errors
 );
@@ -54,13 +54,13 @@ module mcrs_regs
   logic        write_strobe;
   logic [31:0] scratch;
   logic [31:0] read_value;
-  logic [2:0]  tx_events [TX_COUNTERS];
-  logic [2:0]  rx_events [RX_COUNTERS];
+  logic [1:0]  tx_events [TX_COUNTERS];
+  logic [1:0]  rx_events [RX_COUNTERS];
   logic [31:0] tx_counts [TX_COUNTERS];
   logic [31:0] rx_counts [RX_COUNTERS];
 
-  function automatic logic [1:0] ones(input logic [2:0] events);
-    return 2'(events[0]) + 2'(events[1]) + 2'(events[2]);
+  function automatic logic [1:0] ones(input logic [1:0] events);
+    return 2'(events[0]) + 2'(events[1]);
   endfunction
 
   function automatic logic [7:0] clamp_envelope_max(input logic [7:0] value);
@@ -139,34 +139,34 @@ module mcrs_regs
   end
 
   // counter sources
-  assign tx_events[0] = {2'b00, count_tx_grants0};
-  assign tx_events[1] = {2'b00, count_tx_grants1};
-  assign tx_events[2] = {2'b00, count_tx_envelopes0};
-  assign tx_events[3] = {2'b00, count_tx_envelopes1};
-  assign tx_events[4] = {2'b00, count_tx_discards0};
-  assign tx_events[5] = {2'b00, count_tx_discards1};
-  assign tx_events[6] = {2'b00, count_tx_underruns0};
-  assign tx_events[7] = {2'b00, count_tx_underruns1};
-  assign tx_events[8] = {1'b0, count_tx_late_grants};
-  assign tx_events[9] = {1'b0, count_tx_parity_errors};
-  assign tx_events[10] = {2'b00, count_tx_illegal};
+  assign tx_events[0] = {1'b0, count_tx_grants0};
+  assign tx_events[1] = {1'b0, count_tx_grants1};
+  assign tx_events[2] = {1'b0, count_tx_envelopes0};
+  assign tx_events[3] = {1'b0, count_tx_envelopes1};
+  assign tx_events[4] = {1'b0, count_tx_discards0};
+  assign tx_events[5] = {1'b0, count_tx_discards1};
+  assign tx_events[6] = {1'b0, count_tx_underruns0};
+  assign tx_events[7] = {1'b0, count_tx_underruns1};
+  assign tx_events[8] = count_tx_late_grants;
+  assign tx_events[9] = count_tx_parity_errors;
+  assign tx_events[10] = {1'b0, count_tx_illegal};
 
-  assign rx_events[0] = {2'b00, count_rx_headers0};
-  assign rx_events[1] = {2'b00, count_rx_headers1};
-  assign rx_events[2] = {2'b00, count_rx_crc_errors0};
-  assign rx_events[3] = {2'b00, count_rx_crc_errors1};
-  assign rx_events[4] = {2'b00, count_rx_position_errors0};
-  assign rx_events[5] = {2'b00, count_rx_position_errors1};
-  assign rx_events[6] = {1'b0, count_rx_lost_slots0};
-  assign rx_events[7] = {1'b0, count_rx_lost_slots1};
-  assign rx_events[8] = {2'b00, count_rx_restarts0};
-  assign rx_events[9] = {2'b00, count_rx_restarts1};
-  assign rx_events[10] = {2'b00, count_rx_delivered0};
-  assign rx_events[11] = {2'b00, count_rx_delivered1};
+  assign rx_events[0] = {1'b0, count_rx_headers0};
+  assign rx_events[1] = {1'b0, count_rx_headers1};
+  assign rx_events[2] = {1'b0, count_rx_crc_errors0};
+  assign rx_events[3] = {1'b0, count_rx_crc_errors1};
+  assign rx_events[4] = {1'b0, count_rx_position_errors0};
+  assign rx_events[5] = {1'b0, count_rx_position_errors1};
+  assign rx_events[6] = count_rx_lost_slots0;
+  assign rx_events[7] = count_rx_lost_slots1;
+  assign rx_events[8] = {1'b0, count_rx_restarts0};
+  assign rx_events[9] = {1'b0, count_rx_restarts1};
+  assign rx_events[10] = {1'b0, count_rx_delivered0};
+  assign rx_events[11] = {1'b0, count_rx_delivered1};
   assign rx_events[12] = count_rx_dropped0;
   assign rx_events[13] = count_rx_dropped1;
-  assign rx_events[14] = {2'b00, count_rx_timeouts};
-  assign rx_events[15] = {1'b0, count_rx_parity_errors};
+  assign rx_events[14] = {1'b0, count_rx_timeouts};
+  assign rx_events[15] = count_rx_parity_errors;
 
   // count events, wrapping at 32 bits
   always_ff @(posedge clk) begin
