@@ -343,7 +343,9 @@ Time load
 At every rising edge of ``clk_core`` at which the core is out of reset and
 ``grant_time_load`` is 1, the transmit position becomes ``grant_time`` with
 its fraction cleared, and ``STATUS`` bit 2 is set. The load does not depend on
-``grant_valid`` or ``grant_ready``. A load at or after the third rising edge of
+``grant_valid`` or ``grant_ready``. If a load of time T is sampled at core
+edge 0, the transmit position after edge n is T + floor(25n/64), modulo
+2\ :sup:`20`, for every n from 1 up to the next load. A load at or after the third rising edge of
 ``clk_core`` after ``rst_core_n`` rises is always taken. A load at the first or
 second edge may fall in reset and be ignored, and ``STATUS`` bit 2 shows
 whether it was taken.
@@ -358,18 +360,18 @@ driven from flops on ``clk_tx``.
 * Outside a burst the enable is 0 and the data is the idle quantum.
 * A burst carries one entry per ``clk_tx`` cycle with the enable at 1. Its
   first entry is a header, and a grant of L slots that is on time gives a
-  burst of exactly L entries.
+  burst of exactly L entries (abutting grants are the exception below).
 * The header that opens the burst for a grant with start S is driven while
-  the transmit position lies between S - 2 and S + 2. The transmit position
-  after a load of time T is T + floor(25n/64) at core edge n after the load.
+  the transmit position lies between S - 2 and S + 2.
 * Every header inside a burst carries the position of its own slot, counted
   from the burst's first header at one position per ``clk_tx`` cycle, and is
   followed by exactly as many entries as its length field gives before the
   next header or the burst's end.
-* The cycle after the burst's last entry has the enable at 0, unless the next
-  grant of the channel starts in the next slot. For such abutting grants the
-  enable may stay at 1 or fall for one or two cycles, and the second burst's
-  header obeys the same rule of two slots.
+* The cycle after the burst's last entry has the enable at 0.
+* A grant that starts in the slot after the previous grant of its channel
+  abuts it. Abutting grants are sent as one burst: the enable stays at 1, and
+  the later grant's first slot carries a header directly after the earlier
+  grant's last slot.
 * If the crossing FIFO runs empty inside a burst, the egress drives the idle
   quantum with the enable at 1 and counts an underrun in ``TX_UNDERRUNS``.
   This does not happen in normal operation.

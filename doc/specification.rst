@@ -140,9 +140,10 @@ the integer part and clears the fraction. After a core reset the position is
 0 and marked as not loaded (``STATUS`` bit 2). Grant start times count in this
 position.
 
-Given a load of time T at a core edge, the position n core cycles later is
-T + floor(25n/64), modulo 2\ :sup:`20`. You can use this to predict every
-burst's timing in a testbench.
+The load is registered at the port and lands one cycle later with one step
+already added, so the position matches a load taken straight from the port.
+*MCRS interface* gives the position as a function of time, from which every
+burst's timing can be predicted.
 
 Grant queue
 -----------
@@ -191,7 +192,10 @@ it opens a new envelope, so an empty link costs its own grant 32 slots and
 never holds up the other channel.
 
 A grant's first slot is a burst start and always carries a header. Its last
-slot is the burst end. Every slot of the grant gets an entry (header, payload
+slot is the burst end. A grant that starts in the slot after the previous
+grant of its channel abuts it, and the two form one burst: the earlier grant's
+last slot is not a burst end, and the later grant's first slot carries a
+header but is not a burst start. Every slot of the grant gets an entry (header, payload
 or idle), so a burst has one entry for every granted slot and the position of
 every header can be counted from the burst's first slot. A grant whose start
 is already behind the allocator when it reaches the head of its queue is late.
