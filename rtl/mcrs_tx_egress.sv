@@ -5,6 +5,7 @@ module mcrs_tx_egress
 (
   input  logic        clk_tx,
   input  logic        reset_tx,
+  input  logic        core_reset_tx,
   input  logic        read_valid,
   input  logic [73:0] read_entry,
   output logic        read_enable,
@@ -32,7 +33,6 @@ module mcrs_tx_egress
   always_ff @(posedge clk_tx) begin
     if (reset_tx) begin
       in_burst <= 1'b0;
-      underrun_toggle <= 1'b0;
       pcs_enable <= 1'b0;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
@@ -42,7 +42,6 @@ module mcrs_tx_egress
       pcs_data <= read_entry[63:0];
       pcs_ctrl <= read_entry[71:64];
     end else if (in_burst) begin
-      underrun_toggle <= !underrun_toggle;
       pcs_enable <= 1'b1;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
@@ -50,6 +49,16 @@ module mcrs_tx_egress
       pcs_enable <= 1'b0;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
+    end
+  end
+
+  // Clear the toggle only with the core reset, which also clears the core
+  // side, so a transmit reset alone makes no false edge.
+  always_ff @(posedge clk_tx) begin
+    if (core_reset_tx) begin
+      underrun_toggle <= 1'b0;
+    end else if (!reset_tx && in_burst && !read_valid) begin
+      underrun_toggle <= !underrun_toggle;
     end
   end
 
