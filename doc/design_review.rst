@@ -8,9 +8,8 @@ by reading and arithmetic and reported only faults they could show. A second
 review of the agreed design found six more cases (R15 to R20). Every fix below
 is part of *MCRS block specification* and *MCRS interface*.
 
-Runs named "bench run NAME" are testbench runs selected by that plusarg.
-"bench (directed)" marks a directed testbench case whose run name is not yet
-fixed.
+A test named "bench run NAME" is the testbench run selected by the plusarg
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +31,9 @@ fixed.
      - The allocator fills every granted slot with a header, payload or
        idle. Only a burst's first entry waits for its start, and the rest
        follows at one entry per transmit cycle.
-     - bench (directed): multi-envelope grants over 16 ``clk_tx`` phases,
-       every header checked against the slot count from its burst's first
-       header, no idle or underrun inside a burst
+     - bench run tx_phases: multi-envelope grants over 16 ``clk_tx``
+       phases, every header checked against the slot count from its burst's
+       first header, no idle or underrun inside a burst
    * - R2
      - Grants for LLID 5 on channel 0 and LLID 9 on channel 1 overlap, so
        consecutive MAC quanta alternate between two envelopes, and the MAC
@@ -42,9 +41,9 @@ fixed.
      - serious
      - The block names the link of every quantum it asks for
        (``mac_tx_llid``), now as a request (R15).
-     - bench (directed): overlapping grants of two links, a MAC model that
-       tags each quantum with its link, and a check of every tag against
-       the LLID of the header before it
+     - bench run tx_links: overlapping grants of LLID 5 and 9, a MAC model
+       that tags each quantum with its link, every tag checked against the
+       LLID of the header before it
    * - R3
      - The transmit position started at core reset and could not be
        loaded. After a core reset alone, or once the MPCP sets its time
@@ -52,9 +51,9 @@ fixed.
      - serious
      - The MPCP loads its time into the transmit position (now on its own
        ports, R18). The core and transmit PLLs share one reference.
-     - bench (directed): an MPCP model whose time starts nonzero and is
-       stepped once, and a core reset alone, with every burst's first
-       header within 2 slots of its start
+     - bench run grants: MPCP time nonzero and then stepped past a queued
+       start, and bench run reset_core: a core reset alone, with every
+       burst's first header within 2 slots of its start
    * - R4
      - At 600 ns skew the leading deskew buffer holds 234 entries. When the
        lagging channel stops, the 21 spare entries fill in 55 ns, and the
@@ -66,10 +65,10 @@ fixed.
        unaligned, and the same bound ends the wait after a reset. A
        receive domain in reset counts as dead at once. A full buffer drops
        the quantum, counts it and unaligns the channel.
-     - bench (directed): at 600 ns skew with channel 0 early, stop
-       ``clk_rx1``, hold ``rst_rx1_n`` for 2 us, and reset the core inside
-       a 4,000-quantum envelope of channel 1, with no aligned quantum lost
-       or reordered and the peak deskew occupancy printed
+     - bench run skew: at 600 ns skew with channel 0 early, ``clk_rx1``
+       stopped and ``rst_rx1_n`` held for 2 us, and the merge wait limit.
+       bench run reset_core: a core reset inside a 4,000-quantum envelope of
+       channel 1. No aligned quantum lost or reordered
    * - R5
      - Counted from the PCS launch edge, with a separate input register and
        the cycle in which channel 1 follows channel 0 out, the receive path
@@ -87,7 +86,7 @@ fixed.
      - serious
      - The deskew pairs go in the north corners and the transmit pairs on
        the south edge inboard of them, so no macro sits above another.
-     - floorplan check in CI and the early sign-off run on the placed trial
+     - floorplan check in CI and the early sign-off run on the placed
        design, reporting every macro gap and the tap rule
    * - R7
      - A core reset in mid-burst clears the crossing FIFO with its
@@ -98,9 +97,10 @@ fixed.
      - Either reset ends the burst at once. The egress starts a burst only
        on a burst-start entry, and the buffer discards and counts envelopes
        whose start has passed.
-     - bench (directed): ``rst_core_n`` alone and ``rst_tx_n`` alone for
-       1 us in mid-grant, with assertions that the enable is never high
-       outside a granted window and that every burst opens with a header
+     - bench run reset_core and bench run reset_tx: ``rst_core_n`` alone
+       and ``rst_tx_n`` alone for 1 us in mid-grant, with checks that the
+       enable is never high outside a granted window and that every burst
+       opens with a header
    * - R8
      - ``rst_rx0_n`` held for 10 cycles in mid-envelope loses about 15
        slots. The checker, not reset, takes the next slot as the first
@@ -110,9 +110,9 @@ fixed.
      - Lost slots and the first entry after a FIFO reset are marked. A mark,
        or more than two receive periods without a slot, unaligns the
        channel.
-     - bench (directed): at 600 ns skew in mid-envelope, hold ``rst_rx0_n``
-       for 10 cycles and stop ``clk_rx0`` for 200 ns, with order checked
-       and the envelope counted as dropped
+     - bench run rx_errors: at 600 ns skew in mid-envelope, each receive
+       clock stopped for 200 ns and ``rst_rx0_n`` held for 20 cycles, with
+       order checked and the envelope counted as dropped
    * - R9
      - A grant offered during a 1 us core reset is taken by a port without
        a ready, and neither queued nor counted. Quanta that arrive during
@@ -121,51 +121,53 @@ fixed.
      - ``grant_ready`` is registered, low in reset and while either queue is
        full. The specification states that quanta arriving in their own
        domain's reset are not counted.
-     - bench (directed): grants during a core reset and in the first cycle
-       after it, none taken while ``grant_ready`` is low
+     - bench run reset_core: a grant offered during the core reset and
+       taken only once ``grant_ready`` rises
    * - R10
      - Transmit and receive events (underrun, overflow, lost slots) had no
        crossing into the core-domain counters.
      - minor
      - Each event crosses by a toggle synchronizer.
-     - bench (directed): starve a burst and read ``TX_UNDERRUNS``
+     - bench run tx_links: ``clk_core`` held for 100 ns in mid-burst and
+       ``TX_UNDERRUNS`` read. bench run rx_errors: lost slots and elastic
+       overruns read back
    * - R11
      - Receive clocks with opposite offsets drift the skew by 0.2 ns per us,
        so a long workload would overflow the deskew buffer.
      - minor
      - Both channels carry the one slot rate of the OLT. Short-term offsets
        only move the skew, which stays within 600 ns.
-     - bench run workload at +100 ppm on both clocks and at -100 ppm on
-       both, and bench (directed): a short run with opposite offsets
+     - bench run workload: +100 ppm on both clocks, then -100 ppm on both.
+       bench run zero_skew: +100 ppm against -100 ppm
    * - R12
      - The unaligned flag can overtake the channel's last good quantum that
        is still in the deskew write.
      - minor
      - The loss of alignment travels down the deskew path as a marker.
-     - bench (directed): header CRC errors injected on the lagging channel
+     - bench run rx_errors: header CRC errors on the trailing channel
    * - R13
      - A long outage of both channels wraps the 20-bit position compare.
      - minor
      - The last delivered position is cleared when both channels are
        unaligned.
-     - bench (directed): both channels silent for 1.5 ms of positions, then
-       traffic
+     - bench run rx_outage: both channels silent for 1.5 ms of positions,
+       then traffic
    * - R14
      - A core reset between the acknowledge and its capture on the register
        side can change the read data.
      - minor
      - The read data register is not cleared by a core reset until the
        request falls.
-     - bench (directed): core reset inside a register read
+     - bench run reset_core: ``rst_core_n`` asserted as ``reg_ack`` rises
+       on an ID read, and a read started inside the core reset
    * - R15
      - A MAC that fetches from one queue per link cannot follow
        ``mac_tx_llid`` cycle by cycle when two links interleave.
      - serious
      - The MAC port is a request and answer port with a fixed latency of two
        core cycles, and a request keeps its slot and is never reassigned.
-     - bench (directed): the R2 case with a MAC model that answers exactly
-       two cycles after each request, and answers arriving after their
-       envelope's deadline
+     - bench run tx_links: the R2 case with a MAC model that answers
+       exactly two cycles after each request
    * - R16
      - Channel 1 lags by 600 ns and is receiving idles without having
        aligned. Channel 0 starts an envelope and is released at once, so
@@ -175,9 +177,8 @@ fixed.
      - A channel that is live but unaligned makes the other channel wait
        until that channel has passed 244 positions (``SKEW_SPAN``) further
        on.
-     - bench (directed): both channels on idles with channel 1 unaligned
-       and 600 ns behind, then envelopes on both, with none of channel 1's
-       first envelope dropped
+     - bench run skew: channel 1 on idles before its first header, 600 ns
+       behind channel 0, with none of its first envelope dropped
    * - R17
      - After a transmit reset in mid-burst the rest of the burst has no
        burst-start entry, so the egress drops it or the buffer blocks.
@@ -185,26 +186,25 @@ fixed.
      - The buffer resyncs after a transmit reset. It discards envelopes
        whose start has passed, and the first header kept becomes a new burst
        released for its own start.
-     - bench (directed): ``rst_tx_n`` in mid-grant of several envelopes,
-       with the rest of the grant sent as a burst that opens with a header
-       at its own start and ``TX_DISCARDS`` matching the discarded headers
+     - bench run reset_tx: ``rst_tx_n`` for 1 us inside a 10,000-slot
+       grant, with the rest of the grant sent as a burst that opens with a
+       header at its own start and ``TX_DISCARDS`` checked
    * - R18
      - A time load that shared the grant handshake is held off by
        ``grant_ready`` while a queue is full, and then sets a stale time.
      - serious
      - The time load has its own ports (``grant_time_load``,
        ``grant_time``), sampled at every edge out of core reset.
-     - bench (directed): time load while a grant queue is full, with
-       ``TX_POSITION`` and every later burst following the loaded time
+     - bench run grants: time load while channel 0's queue is full, with
+       every later burst following the loaded time
    * - R19
      - A link with no data stalls the MAC port, and with it the allocator,
        so the other channel's link is blocked too.
      - serious
      - The MAC answers "no data". The envelope closes and its channel sends
        32 idle slots before a new envelope. The other channel goes on.
-     - bench (directed): one link without data while another link streams
-       on the other channel, with the other channel's slots all filled and
-       the empty link's envelope closed followed by 32 idles
+     - bench run tx_links: LLID 7 without data beside LLID 9, and LLID 5
+       running dry beside LLID 9
    * - R20
      - One channel stays aligned on idles during a long outage of the
        other, so the clear of R13 never happens and the position compare
@@ -212,5 +212,5 @@ fixed.
      - minor
      - The last delivered position is also cleared after 10 us without a
        delivery.
-     - bench (directed): channel 0 aligned on idles while channel 1 is off
-       for 1.5 ms of positions, then traffic on both
+     - bench run rx_outage: channel 0 aligned on idles while channel 1 is
+       off for 1.5 ms of positions, then traffic on both

@@ -46,10 +46,10 @@ Resets
 ======
 
 Each domain has its own active-low reset, and they can be asserted and
-released in any order. Each reset must be held for at least 50 ns with its
-clock running, because the block synchronizes resets through flops without an
-asynchronous path. A domain leaves reset on the second or third rising edge of
-its clock after the port rises.
+released in any order. The block synchronizes resets through flops without
+an asynchronous path, so each clock must run while its reset is held, and the
+least reset widths in *MCRS interface* (section Resets) apply. A domain leaves
+reset on the second or third rising edge of its clock after the port rises.
 
 A typical start is:
 

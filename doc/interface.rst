@@ -668,7 +668,9 @@ Resets
 
 Each reset port acts on its own domain and on both sides of every crossing
 FIFO of that domain. The clock of the domain must run while its reset is
-asserted, and a reset must be held for at least 50 ns. The domain enters and
+asserted. Each reset port must be held low across at least two rising edges
+of its own clock, and ``rst_core_n`` for at least 10 ns, so that the transmit
+and receive sides of the crossings see a core reset too. The domain enters and
 leaves reset on the second rising edge of its clock after the port changes,
 or the third if the change falls in the setup window.
 
