@@ -606,8 +606,10 @@ resource, or states that the order is free.
      - Both are taken. The grant's start is compared with the newly loaded
        time.
    * - Time load that moves the position forward
-     - The allocator jumps to the new position plus 32 if it is fewer than
-       32 ahead. A burst already on the line finishes unchanged. Buffered
+     - If the allocator is then fewer than 32 positions ahead, it closes
+       any burst it is building with an idle burst-end entry and jumps to
+       the new position plus 32. The rest of the grant opens a new burst
+       with a header. A burst already on the line finishes unchanged. Buffered
        envelopes whose start has now passed are discarded and counted in
        ``TX_DISCARDS`` when they reach the head, and the first header whose
        start has not passed opens the next burst.
