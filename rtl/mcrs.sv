@@ -391,6 +391,7 @@ module mcrs
   mcrs_tx_egress u_tx_egress0 (
     .clk_tx         (clk_tx),
     .reset_tx       (tx_fifo_reset_tx),
+    .core_reset_tx  (core_reset_tx),
     .read_valid     (cdc_read_valid[0]),
     .read_entry     (cdc_read_entry[0]),
     .read_enable    (cdc_read_enable[0]),
@@ -446,6 +447,7 @@ module mcrs
   mcrs_tx_egress u_tx_egress1 (
     .clk_tx         (clk_tx),
     .reset_tx       (tx_fifo_reset_tx),
+    .core_reset_tx  (core_reset_tx),
     .read_valid     (cdc_read_valid[1]),
     .read_entry     (cdc_read_entry[1]),
     .read_enable    (cdc_read_enable[1]),
