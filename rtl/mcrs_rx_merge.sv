@@ -1,0 +1,219 @@
+// Receive merge
+
+module mcrs_rx_merge
+  import mcrs_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        buffer0_valid,
+  input  logic [1:0]  buffer0_kind,
+  input  logic [63:0] buffer0_data,
+  input  logic [7:0]  buffer0_ctrl,
+  input  logic [11:0] buffer0_offset,
+  input  logic        buffer0_empty,
+  output logic        buffer0_take,
+  input  logic [1:0]  state0,
+  input  position_t   passed0,
+  input  logic        buffer1_valid,
+  input  logic [1:0]  buffer1_kind,
+  input  logic [63:0] buffer1_data,
+  input  logic [7:0]  buffer1_ctrl,
+  input  logic [11:0] buffer1_offset,
+  input  logic        buffer1_empty,
+  output logic        buffer1_take,
+  input  logic [1:0]  state1,
+  input  position_t   passed1,
+  output logic        mac_rx_valid,
+  output logic [63:0] mac_rx_data,
+  output logic [7:0]  mac_rx_ctrl,
+  output logic [15:0] mac_rx_llid,
+  output logic        event_delivered0,
+  output logic        event_delivered1,
+  output logic        event_dropped0,
+  output logic        event_dropped1,
+  output logic        event_timeout
+);
+
+  localparam logic [9:0]  WAIT_LIMIT = 10'(MERGE_WAIT_CYCLES - 1);
+  localparam logic [13:0] IDLE_LIMIT = 14'(DELIVERY_IDLE_CYCLES - 1);
+
+  logic [1:0]  buffer_valid;
+  logic [1:0]  buffer_kind [2];
+  logic [63:0] buffer_data [2];
+  logic [7:0]  buffer_ctrl [2];
+  logic [11:0] buffer_offset [2];
+  logic [1:0]  buffer_empty;
+  logic [1:0]  state [2];
+  position_t   passed [2];
+
+  logic [1:0]  head_valid;
+  logic [63:0] head_data [2];
+  logic [7:0]  head_ctrl [2];
+  position_t   head_position [2];
+  position_t   head_span [2];
+  position_t   head_before;
+  position_t   header_position [2];
+  logic [15:0] llid [2];
+  logic [1:0]  unaligned;
+  logic [9:0]  waited [2];
+
+  position_t   last_position;
+  logic        last_valid;
+  logic [13:0] idle_cycles;
+
+  position_t   difference;
+  position_t   gap [2];
+  position_t   span_gap [2];
+  logic [1:0]  first;
+  logic [1:0]  covered;
+  logic [1:0]  spanned;
+  logic [1:0]  other_empty;
+  logic [1:0]  stale;
+  logic [1:0]  drop;
+  logic [1:0]  clear;
+  logic [1:0]  ready;
+  logic [1:0]  deliver;
+  logic [1:0]  timeout;
+  logic [1:0]  vacate;
+  logic [1:0]  take;
+
+  assign buffer_valid = {buffer1_valid, buffer0_valid};
+  assign buffer_kind = '{buffer0_kind, buffer1_kind};
+  assign buffer_data = '{buffer0_data, buffer1_data};
+  assign buffer_ctrl = '{buffer0_ctrl, buffer1_ctrl};
+  assign buffer_offset = '{buffer0_offset, buffer1_offset};
+  assign buffer_empty = {buffer1_empty, buffer0_empty};
+  assign state = '{state0, state1};
+  assign passed = '{passed0, passed1};
+  assign buffer0_take = take[0];
+  assign buffer1_take = take[1];
+
+  // order the two heads, channel 0 first at equal position
+  assign difference = head_position[1] - head_position[0];
+  assign first[0] = !difference[POSITION_BITS-1];
+  assign first[1] = difference[POSITION_BITS-1] && (difference[POSITION_BITS-2:0] != '0);
+
+  // Channel 1 may follow a delivery of channel 0 at its own position, so
+  // only a strictly older position makes its head stale.
+  assign stale[0] = last_valid && !position_after(head_position[0], last_position);
+  assign stale[1] = last_valid && position_after(last_position, head_position[1]);
+
+  // channel 0 needs channel 1 past p - 1, channel 1 needs channel 0 past p
+  assign gap[0] = passed[1] - head_before;
+  assign gap[1] = passed[0] - head_position[1];
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    localparam int O = 1 - c;
+
+    assign covered[c] = !gap[c][POSITION_BITS-1];
+    assign span_gap[c] = passed[c] - head_span[c];
+    assign spanned[c] = (state[c] == RX_ALIGNED) && !span_gap[c][POSITION_BITS-1];
+    assign other_empty[c] = buffer_empty[O] && !head_valid[O];
+    assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
+
+    assign clear[c] = ((state[O] == RX_DEAD) && other_empty[c])
+                   || unaligned[O]
+                   || (head_valid[O] && first[c])
+                   || (other_empty[c] && (state[O] == RX_ALIGNED) && covered[c])
+                   || (other_empty[c] && (state[O] == RX_LIVE) && spanned[c]);
+
+    assign ready[c] = head_valid[c] && !drop[c] && clear[c];
+    assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && (waited[c] == WAIT_LIMIT);
+    assign vacate[c] = !head_valid[c] || deliver[c] || drop[c];
+    assign take[c] = buffer_valid[c] && vacate[c];
+
+    // load the head, or consume a header or marker
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_valid[c] <= 1'b0;
+        unaligned[c] <= 1'b0;
+      end else begin
+        head_valid[c] <= (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) || !vacate[c];
+        if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
+          unaligned[c] <= 1'b0;
+        end else if ((take[c] && (buffer_kind[c] == KIND_MARKER)) || timeout[O]) begin
+          unaligned[c] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) begin
+        head_data[c] <= buffer_data[c];
+        head_ctrl[c] <= buffer_ctrl[c];
+        head_position[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]);
+        head_span[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]) + POSITION_BITS'(SKEW_SPAN);
+      end
+      if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
+        header_position[c] <= buffer_data[c][43:24];
+        llid[c] <= buffer_data[c][23:8];
+      end
+    end
+
+    // count the cycles a head waits
+    always_ff @(posedge clk) begin
+      if (vacate[c]) begin
+        waited[c] <= '0;
+      end else if (waited[c] != WAIT_LIMIT) begin
+        waited[c] <= waited[c] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take[0] && (buffer_kind[0] == KIND_PAYLOAD)) begin
+      head_before <= header_position[0] + POSITION_BITS'(buffer_offset[0]) - 1'b1;
+    end
+  end
+
+  // deliver at most one quantum, lower position first
+  assign deliver[0] = ready[0] && !(ready[1] && first[1]);
+  assign deliver[1] = ready[1] && !deliver[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mac_rx_valid <= 1'b0;
+      mac_rx_data <= '0;
+      mac_rx_ctrl <= '0;
+      mac_rx_llid <= '0;
+    end else begin
+      mac_rx_valid <= deliver[0] || deliver[1];
+      if (deliver[0] || deliver[1]) begin
+        mac_rx_data <= deliver[1] ? head_data[1] : head_data[0];
+        mac_rx_ctrl <= deliver[1] ? head_ctrl[1] : head_ctrl[0];
+        mac_rx_llid <= deliver[1] ? llid[1] : llid[0];
+      end
+    end
+  end
+
+  // last delivered position
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_valid <= 1'b0;
+      last_position <= '0;
+      idle_cycles <= '0;
+    end else begin
+      if (deliver[0] || deliver[1]) begin
+        last_position <= deliver[1] ? head_position[1] : head_position[0];
+        idle_cycles <= '0;
+      end else if (idle_cycles != IDLE_LIMIT) begin
+        idle_cycles <= idle_cycles + 1'b1;
+      end
+      if ((state0 != RX_ALIGNED) && (state1 != RX_ALIGNED)) begin
+        last_valid <= 1'b0;
+      end else if (deliver[0] || deliver[1]) begin
+        last_valid <= 1'b1;
+      end else if (idle_cycles == IDLE_LIMIT) begin
+        last_valid <= 1'b0;
+      end
+    end
+  end
+
+  // events
+  assign event_delivered0 = deliver[0];
+  assign event_delivered1 = deliver[1];
+  assign event_dropped0 = drop[0];
+  assign event_dropped1 = drop[1];
+  assign event_timeout = timeout[0] || timeout[1];
+
+endmodule
