@@ -1,0 +1,96 @@
+# Pin placement
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+lassign [plan_core_box] core_x1 core_y1 core_x2 core_y2
+set pair_width [plan_pair_width]
+set macro_height [plan_macro_height]
+set center [expr {$die_width / 2.0}]
+
+# Return the block's ports that match any of the patterns, in bit order.
+proc ports_matching { patterns } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread pins evenly from one point to another along an edge, on the layer's tracks.
+proc spread_pins { names edge from to } {
+  set count [llength $names]
+  if { $count == 0 } {
+    return
+  }
+  set pitch [expr {($to - $from) / $count}]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $pitch}]
+    set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
+    switch $edge {
+      north { set layer M5; set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      south { set layer M5; set location [list $along 0] }
+      west  { set layer M4; set location [list 0 $along] }
+      east  { set layer M4; set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    if { $layer == "M5" } {
+      set size {0.024 0.144}
+    } else {
+      set size {0.144 0.024}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+# north: MAC transmit, grant with the core clock and reset in its middle, MAC receive
+set grant [ports_matching {grant_*}]
+set half [expr {[llength $grant] / 2}]
+set north [concat [ports_matching {mac_tx_*}] [lrange $grant 0 [expr {$half - 1}]] \
+  [ports_matching {clk_core rst_core_n}] [lrange $grant $half end] [ports_matching {mac_rx_*}]]
+spread_pins $north north [expr {$core_x1 + $pair_width + $::plan_halo}] \
+  [expr {$core_x2 - $pair_width - $::plan_halo}]
+
+# south: RX0 | TX0 | clk_tx | TX1 | RX1, each receive group under its elastic FIFO
+set receive_end [expr {$core_x1 + $pair_width}]
+foreach channel {0 1} {
+  set names [ports_matching [list pcs_rx${channel}_*]]
+  set half [expr {[llength $names] / 2}]
+  set receive($channel) [concat [lrange $names 0 [expr {$half - 1}]] \
+    [ports_matching [list clk_rx$channel rst_rx${channel}_n]] [lrange $names $half end]]
+  set transmit($channel) [ports_matching [list pcs_tx${channel}_*]]
+}
+spread_pins $receive(0) south $core_x1 $receive_end
+spread_pins $transmit(0) south $receive_end [expr {$center - 1.0}]
+spread_pins [ports_matching {clk_tx rst_tx_n}] south [expr {$center - 1.0}] [expr {$center + 1.0}]
+spread_pins $transmit(1) south [expr {$center + 1.0}] [expr {$die_width - $receive_end}]
+spread_pins $receive(1) south [expr {$die_width - $receive_end}] $core_x2
+
+# west: register port below the deskew pair
+set side_top [expr {$core_y2 - $macro_height - 2.0 * $::plan_halo}]
+spread_pins [ports_matching {reg_* clk_reg rst_reg_n}] west [expr {$core_y1 + 2.0}] $side_top
+
+# east: scan and test
+spread_pins [ports_matching {scan_en test_mode scan_in* scan_out*}] east \
+  [expr {$core_y1 + 2.0}] $side_top
+
+# stop on any port left out
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    utl::error FLW 902 "Port [$bterm getName] has no place in the pin plan"
+  }
+}

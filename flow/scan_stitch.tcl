@@ -1,0 +1,185 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# chains per clock, in scan port order
+set chain_plan {clk_core 10 clk_rx0 2 clk_rx1 2 clk_tx 1 clk_reg 1}
+
+# Trace a clock net back through buffers, inverters and clock gates to its port.
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set input [$inst findITerm CLK]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+    set net [$input getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Give an output pin a net, making one if it has none.
+proc output_net { iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove the tie cells and buffers that drove a port's net before stitching.
+proc remove_dead_drivers { net } {
+  while { $net != "NULL" } {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+      return
+    }
+    set next NULL
+    if { $driver != "NULL" } {
+      set inst [$driver getInst]
+      if { ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] } {
+        return
+      }
+      set input [$inst findITerm A]
+      if { $input != "NULL" } {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# sort the scan flops by clock port
+set domain_of_net [dict create]
+foreach clock [dict keys $chain_plan] {
+  set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set key [$net getName]
+  if { ![dict exists $domain_of_net $key] } {
+    dict set domain_of_net $key [clock_port $net]
+  }
+  set clock [dict get $domain_of_net $key]
+  if { ![info exists flops($clock)] } {
+    utl::error FLW 920 "Scan flop [$inst getName] is clocked from '$clock', which has no chains"
+  }
+  lappend flops($clock) [list $inst {*}[$inst getLocation]]
+}
+
+# A chain must not end on a synchronizer's first stage.
+set first_stage {[./]first\M|[./]stage\\?\[0\\?\]}
+
+# Cut each clock's flops into vertical strips of equal count, one a chain, and
+# run each strip in a serpentine of 10-row bands.
+set band [expr {round(2.7 * $dbu)}]
+set chain 0
+set report {}
+foreach {clock count} $chain_plan {
+  set sorted [lsort -integer -index 1 $flops($clock)]
+  set total [llength $sorted]
+  if { $total < $count } {
+    utl::error FLW 921 "Clock $clock has $total scan flops for $count chains"
+  }
+  for { set part 0 } { $part < $count } { incr part } {
+    set strip [lrange $sorted [expr {$part * $total / $count}] \
+      [expr {($part + 1) * $total / $count - 1}]]
+    set keyed {}
+    foreach entry $strip {
+      lassign $entry inst x y
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row $along]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend order [lindex $entry 0]
+    }
+
+    # move the last flop that is no first stage to the end
+    if { [regexp $first_stage [[lindex $order end] getName]] } {
+      for { set index [expr {[llength $order] - 2}] } { $index >= 0 } { incr index -1 } {
+        if { ![regexp $first_stage [[lindex $order $index] getName]] } {
+          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+          break
+        }
+      }
+    }
+
+    # stitch scan_in, SI through QN, and scan_out
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in == "NULL" || $scan_out == "NULL" } {
+      utl::error FLW 922 "No scan port for chain $chain"
+    }
+    set net [$scan_in getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    set index 0
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [output_net [$inst findITerm QN] "scan_chain${chain}_$index"]
+      incr index
+    }
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if { $old_net != "NULL" } {
+      remove_dead_drivers $old_net
+    }
+
+    lappend report [list $chain $clock [llength $order] [[lindex $order 0] getName] \
+      [[lindex $order end] getName]]
+    set chains($chain) $order
+    incr chain
+  }
+}
+
+# report the chains, and list each one for the shift simulation
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach entry $report {
+  lassign $entry chain clock length first last
+  puts [format "Scan chain %2d  %-8s %5d flops  ends on %s" $chain $clock $length $last]
+  puts $listing "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\]"
+  foreach inst $chains($chain) {
+    puts $listing "  [$inst getName]"
+  }
+}
+close $listing
