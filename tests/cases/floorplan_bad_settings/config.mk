@@ -1,0 +1,45 @@
+# Flow settings with a signal layer too many and one corner
+
+export DESIGN_NAME = mcrs
+export PLATFORM = asap7
+
+export MCRS_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export MCRS_FLOW = $(MCRS_ROOT)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(MCRS_ROOT)/build/synth/mcrs.v
+export SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc
+
+# libraries, LVT first and SLVT allowed
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(MCRS_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MCRS_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(MCRS_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MCRS_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(MCRS_FLOW)/regions.tcl
+export TAPCELL_TCL = $(MCRS_FLOW)/tapcell.tcl
+export PDN_TCL = $(MCRS_FLOW)/pdn.tcl
+
+# routing layers, signals on M1 to M7
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M8
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/scan_stitch.tcl
