@@ -1,0 +1,110 @@
+# Layout rules: the ORFS flow run by laypnr
+
+LAYOUT_DIR := build/layout
+LAYOUT_NETLIST ?= build/synth/mcrs.v
+LAYOUT_SDC ?= constraints/mcrs_func.sdc
+LAYOUT_THREADS := 8
+LAYOUT_PNR := /usr/local/bin/laypnr
+LAYOUT_RESULTS := $(LAYOUT_DIR)/orfs/results/asap7/mcrs/base
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The platform sets DONT_USE_CELLS itself, so the synthesis list is given here.
+# DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef $(LAYOUT_PLATFORM)/lef/fakeram7_256x34.lef
+
+LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(LAYOUT_DIR)/orfs \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_PNR) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+# what each stage reads
+LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) tools/layout.mk \
+  flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl
+LAYOUT_PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.key flow/scan_stitch.tcl
+
+# Write a stage's key from the content of its inputs, and touch it only when
+# that changes, so that a stage reruns on new content and never on a new date.
+define layout_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(LAYOUT_THREADS) $(LAYOUT_PNR) $(FLOW_HOME)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Layout: $(@F) changed"; fi
+endef
+
+# Save a stage's database and write its DEF.
+define layout_save
+	cp $(LAYOUT_RESULTS)/$(1).odb $(LAYOUT_DIR)/$(1).odb
+	echo 'read_db $(LAYOUT_DIR)/$(1).odb; write_def $(LAYOUT_DIR)/$(1).def; exit' | \
+	  $(LAYOUT_PNR) -no_init -no_splash -threads $(LAYOUT_THREADS)
+endef
+
+.PHONY: layout_force floorplan place route final layout_picture
+layout_force:
+
+$(LAYOUT_DIR)/floorplan.key: layout_force
+	$(call layout_key,$(LAYOUT_FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/place.key: $(LAYOUT_DIR)/floorplan.key layout_force
+	$(call layout_key,$(LAYOUT_PLACE_INPUTS))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.key
+	rm -rf $(LAYOUT_DIR)/orfs
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_ORFS) do-1_synth do-floorplan
+	cp $(LAYOUT_RESULTS)/2_floorplan.sdc $(LAYOUT_DIR)/2_floorplan.sdc
+	$(call layout_save,2_floorplan)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/place.key $(LAYOUT_DIR)/2_floorplan.odb
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.sdc $(LAYOUT_RESULTS)/
+	$(LAYOUT_ORFS) do-place
+	$(call layout_save,3_3_place_gp)
+	$(call layout_save,3_place)
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+
+# picture of the placed layout, drawn by OpenROAD from the DEF
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" \
+	PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl
+
+layout_picture: $(LAYOUT_DIR)/3_place.png
+
+route final:
+	@echo "Layout: $@ is not written yet" && exit 1
+
+# Hold the saved floorplan and placement to the plan. A missing DEF fails.
+LAYOUT_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check floorplan-check-cases
+floorplan-check:
+	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_CHECK)
+	CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/3_place.def $(LAYOUT_CHECK)
+
+# Each bad case must fail the check: edit.tcl changes the placed design, config.mk replaces the flow's settings.
+floorplan-check-cases:
+	@for case in tests/cases/floorplan_bad_*; do \
+	  echo "Layout: checking $$case, which must fail"; \
+	  if [ -f $$case/edit.tcl ]; then edit="CHECK_EDIT=$$case/edit.tcl"; else edit=; fi; \
+	  if [ -f $$case/config.mk ]; then config="CHECK_CONFIG=$$case/config.mk"; else config=; fi; \
+	  if env CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/3_place.def $$edit $$config $(LAYOUT_CHECK) \
+	    > $(LAYOUT_DIR)/$$(basename $$case).log 2>&1; then \
+	    echo "Layout: $$case passed the check"; exit 1; \
+	  fi; \
+	  grep FAIL $(LAYOUT_DIR)/$$(basename $$case).log; \
+	done
