@@ -88,10 +88,11 @@ module mcrs_rx_merge
   assign buffer0_take = take[0];
   assign buffer1_take = take[1];
 
-  // order the two heads, channel 0 first at equal position
+  // Order the two heads, channel 0 first at equal position. Heads exactly
+  // half the range apart count as channel 1 first, so one head always goes.
   assign difference = head_position[1] - head_position[0];
   assign first[0] = !difference[POSITION_BITS-1];
-  assign first[1] = difference[POSITION_BITS-1] && (difference[POSITION_BITS-2:0] != '0);
+  assign first[1] = difference[POSITION_BITS-1];
 
   // Channel 1 may follow a delivery of channel 0 at its own position, so
   // only a strictly older position makes its head stale.
