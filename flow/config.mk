@@ -43,3 +43,4 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MCRS_FLOW)/report_clocks.tcl

@@ -354,6 +354,64 @@ if { $stage == "place" } {
   check {$in_halo == 0} "no cell inside a macro's keep-out ($in_halo)"
 }
 
+# Gray pointer groups: each first synchronizer stage of a FIFO stays next to the
+# register that drives it
+if { $stage == "place" } {
+  puts "Checking the Gray pointer groups"
+  set pairs 0
+  set worst 0.0
+  set buses [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![regexp {^(u_(rx_elastic|tx_cdc)[01][./]u_(write|read)\w*_sync)[./]first} $name -> bus] } {
+      continue
+    }
+    dict set buses $bus 1
+    # Trace the data pin back through up to three gates to the pointer register.
+    # The reset flops that gate the synchronizer's clear are left out.
+    set nets [list [[$inst findITerm D] getNet]]
+    set sources {}
+    for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isOutputSignal] } {
+            continue
+          }
+          set driver [$iterm getInst]
+          if { [string match SDFH* [[$driver getMaster] getName]] } {
+            if { ![string match *reset* [$driver getName]] } {
+              lappend sources $driver
+            }
+            continue
+          }
+          foreach input [$driver getITerms] {
+            if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    set source NULL
+    if { [llength $sources] == 1 } {
+      set source [lindex $sources 0]
+    }
+    if { $source == "NULL" } {
+      check 0 "$name is driven by one pointer register"
+      continue
+    }
+    set a [$inst getBBox]
+    set b [$source getBBox]
+    set distance [um [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]]
+    set worst [expr {max($worst, $distance)}]
+    incr pairs
+  }
+  check {[dict size $buses] == 8 && $pairs >= 8 && $worst <= 10.0} [format "%d Gray buses, %d bits, each bit within 10 um of its first stage (worst %.1f um)" \
+    [dict size $buses] $pairs $worst]
+}
+
 # scan chains
 puts "Checking the scan flops and chains"
 set plain 0
