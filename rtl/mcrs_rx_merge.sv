@@ -58,10 +58,13 @@ module mcrs_rx_merge
   logic [9:0]  waited [2];
 
   position_t   last_position;
+  logic        last_channel;
   logic        last_valid;
   logic [13:0] idle_cycles;
+  logic [9:0]  unaligned_cycles;
 
   position_t   difference;
+  position_t   behind;
   position_t   gap [2];
   position_t   span_gap [2];
   logic [1:0]  first;
@@ -94,10 +97,11 @@ module mcrs_rx_merge
   assign first[0] = !difference[POSITION_BITS-1];
   assign first[1] = difference[POSITION_BITS-1];
 
-  // Channel 1 may follow a delivery of channel 0 at its own position, so
-  // only a strictly older position makes its head stale.
+  // A head is stale at or before the last delivery in (position, channel)
+  // order, so channel 1 may still follow channel 0 at the same position.
+  assign behind = last_position - head_position[1];
   assign stale[0] = last_valid && !position_after(head_position[0], last_position);
-  assign stale[1] = last_valid && position_after(last_position, head_position[1]);
+  assign stale[1] = last_valid && !behind[POSITION_BITS-1] && ((behind != '0) || last_channel);
 
   // channel 0 needs channel 1 past p - 1, channel 1 needs channel 0 past p
   assign gap[0] = passed[1] - head_before;
@@ -112,18 +116,21 @@ module mcrs_rx_merge
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
     assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
 
-    assign clear[c] = ((state[O] == RX_DEAD) && other_empty[c])
-                   || unaligned[O]
-                   || (head_valid[O] && first[c])
-                   || (other_empty[c] && (state[O] == RX_ALIGNED) && covered[c])
-                   || (other_empty[c] && (state[O] == RX_LIVE) && spanned[c]);
+    // Two payload heads are compared whatever the other channel's state.
+    // The state and the timeout decide only when the other holds no payload.
+    assign clear[c] = head_valid[O] ? first[c]
+                    : other_empty[c] && ((state[O] == RX_DEAD)
+                                      || unaligned[O]
+                                      || ((state[O] == RX_ALIGNED) && covered[c])
+                                      || ((state[O] == RX_LIVE) && spanned[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
     assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && (waited[c] == WAIT_LIMIT);
     assign vacate[c] = !head_valid[c] || deliver[c] || drop[c];
     assign take[c] = buffer_valid[c] && vacate[c];
 
-    // load the head, or consume a header or marker
+    // Load the head, or consume a header or marker. A marker has no effect
+    // here because the checker state already carries the loss of alignment.
     always_ff @(posedge clk) begin
       if (reset) begin
         head_valid[c] <= 1'b0;
@@ -132,7 +139,7 @@ module mcrs_rx_merge
         head_valid[c] <= (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) || !vacate[c];
         if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
           unaligned[c] <= 1'b0;
-        end else if ((take[c] && (buffer_kind[c] == KIND_MARKER)) || timeout[O]) begin
+        end else if (timeout[O]) begin
           unaligned[c] <= 1'b1;
         end
       end
@@ -187,24 +194,37 @@ module mcrs_rx_merge
     end
   end
 
-  // last delivered position
+  // Clear the last delivered position after 10 us without a delivery, or
+  // once both channels have been out of alignment for a whole merge wait.
+  // Clearing at once would let a lagging channel that realigns deliver
+  // behind the other.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unaligned_cycles <= '0;
+    end else if ((state0 == RX_ALIGNED) || (state1 == RX_ALIGNED)) begin
+      unaligned_cycles <= '0;
+    end else if (unaligned_cycles != WAIT_LIMIT) begin
+      unaligned_cycles <= unaligned_cycles + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       last_valid <= 1'b0;
       last_position <= '0;
+      last_channel <= 1'b0;
       idle_cycles <= '0;
     end else begin
       if (deliver[0] || deliver[1]) begin
         last_position <= deliver[1] ? head_position[1] : head_position[0];
+        last_channel <= deliver[1];
         idle_cycles <= '0;
       end else if (idle_cycles != IDLE_LIMIT) begin
         idle_cycles <= idle_cycles + 1'b1;
       end
-      if ((state0 != RX_ALIGNED) && (state1 != RX_ALIGNED)) begin
-        last_valid <= 1'b0;
-      end else if (deliver[0] || deliver[1]) begin
+      if (deliver[0] || deliver[1]) begin
         last_valid <= 1'b1;
-      end else if (idle_cycles == IDLE_LIMIT) begin
+      end else if ((idle_cycles == IDLE_LIMIT) || (unaligned_cycles == WAIT_LIMIT)) begin
         last_valid <= 1'b0;
       end
     end
