@@ -125,7 +125,7 @@ module mcrs_rx_merge
                                       || ((state[O] == RX_LIVE) && spanned[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
-    assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && (waited[c] == WAIT_LIMIT);
+    assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && !unaligned[O] && (waited[c] == WAIT_LIMIT);
     assign vacate[c] = !head_valid[c] || deliver[c] || drop[c];
     assign take[c] = buffer_valid[c] && vacate[c];
 
