@@ -5,8 +5,9 @@ MCRS design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who took no part in it. They worked concrete cases through the plan
 by reading and arithmetic and reported only faults they could show. A second
-review of the agreed design found six more cases (R15 to R20). Every fix below
-is part of *MCRS block specification* and *MCRS interface*.
+review of the agreed design found six more cases (R15 to R20), and the model
+check of the ordering rules found four (M1 to M4). Every fix below is part of
+*MCRS block specification* and *MCRS interface*.
 
 A test named "bench run NAME" is the testbench run selected by the plusarg
 ``+test=NAME``.
@@ -148,8 +149,8 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
    * - R13
      - A long outage of both channels wraps the 20-bit position compare.
      - minor
-     - The last delivered position is cleared when both channels are
-       unaligned.
+     - The last delivered position is cleared once both channels have been
+       unaligned for 625 ns without a break (M3).
      - bench run rx_outage: both channels silent for 1.5 ms of positions,
        then traffic
    * - R14
@@ -214,3 +215,47 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        delivery.
      - bench run rx_outage: channel 0 aligned on idles while channel 1 is
        off for 1.5 ms of positions, then traffic on both
+   * - M1
+     - Both channels are aligned at zero skew. Channel 0's payload at
+       position 1 is delivered, then channel 1's payload at position 1
+       reaches its head and is dropped as "not after" the last delivered
+       position, so an aligned quantum is lost wherever both channels carry
+       payload.
+     - serious
+     - The merge keeps the channel of the last delivered quantum too, and
+       drops a head only if it does not come after that quantum in
+       (position, channel) order.
+     - ``make model``, and bench run zero_skew and bench run workload, in
+       which both channels carry payload at every position
+   * - M2
+     - Channel 1 lags with a payload head already buffered when
+       ``rst_rx1_n`` asserts. Channel 0's later head is released because
+       channel 1 is dead, and channel 1's earlier quantum is then dropped or
+       delivered out of order.
+     - serious
+     - When the other channel has a payload head, the heads are compared
+       whatever its state. Its state and the 625 ns wait decide only when
+       its deskew buffer is empty.
+     - ``make model``, and bench run skew: ``rst_rx1_n`` held while channel
+       1 trails by 600 ns
+   * - M3
+     - Channel 0 is in receive reset and channel 1 leads by 2 positions and
+       delivers (1, 1). ``rst_rx1_n`` asserts, both channels are unaligned
+       and the last delivered position is cleared. Channel 0 realigns and
+       delivers (1, 0) after (1, 1).
+     - serious
+     - The last delivered position is cleared only after both channels have
+       been unaligned or dead for 625 ns without a break. The 10 us quiet
+       clear stays.
+     - ``make model``, and bench (directed): a receive reset of the leading
+       channel while the lagging one is still in reset, then both back
+   * - M4
+     - The last request of a grant is answered "no data", and the hold-off
+       outlasts the grant. The channel's next grant begins with the
+       hold-off still running, its first slot is an idle, and the burst
+       opens without a header.
+     - serious
+     - A grant's first slot always carries a header, and the hold-off is
+       cleared there.
+     - ``make model``, and bench (directed): two grants of one channel,
+       the last answer of the first one "no data"

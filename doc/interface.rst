@@ -632,6 +632,10 @@ resource, or states that the order is free.
      - The envelope closes. The slots already requested stay in it and are
        filled by their own answers, data or idle. The channel then sends 32
        idle slots before its next header. The other channel is not affected.
+   * - "No data" hold-off still running when the channel's next grant
+       starts
+     - The hold-off is cleared, and the grant's first slot carries a
+       header.
    * - Requests of both channels, or of two links, in consecutive cycles
      - Each answer belongs to the request two cycles before it, whatever its
        channel or link.
@@ -654,9 +658,19 @@ resource, or states that the order is free.
      - The head is delivered and ``RX_TIMEOUTS`` counts once. The other
        channel is treated as unaligned until its next header reaches the
        merge, and its payload before that header is dropped and counted.
-   * - Channel regains alignment behind the last delivered position
-     - Its quanta at or before the last delivered position are dropped and
-       counted. Delivery resumes at the first position after it.
+   * - Channel regains alignment behind the last delivered quantum
+     - Its quanta that do not come after the last delivered quantum in
+       (position, channel) order are dropped and counted. A quantum of
+       channel 1 at the position channel 0 has just delivered is not
+       dropped.
+   * - Receive reset of one channel while the other holds buffered quanta
+     - Buffered quanta of both channels are still compared head to head and
+       delivered in order. The reset channel only stops being waited for
+       once its deskew buffer is empty.
+   * - Both channels out of alignment at once
+     - The last delivered quantum is kept until both have stayed out of
+       alignment for 625 ns, so a lagging channel that realigns sooner
+       cannot deliver behind it.
    * - Elastic FIFO overflow (core stalled)
      - The slot is dropped, the next entry carries the lost mark, and
        ``RX_LOST_SLOTS`` counts it.

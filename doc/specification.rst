@@ -183,7 +183,11 @@ An envelope closes on the first of these events:
 * a "no data" answer to one of its requests.
 
 Each request keeps the slot it was given, and an answer is written into that
-slot whenever it arrives. The header is written once the last answer for the
+slot whenever it arrives. The ingress registers the answer at the port, so the
+allocator sees it three cycles after its request. One more request of the same
+channel is then already in flight and stays in the envelope. Each channel
+therefore keeps two envelope records, the open one and the one still waiting
+for answers. The header is written once the last answer for the
 envelope has arrived, which is at most ``MAC_ANSWER_LATENCY`` cycles after the
 close. The length field counts every payload slot assigned to the envelope,
 including slots whose answer was "no data" and which therefore carry an idle.
@@ -191,7 +195,8 @@ After a "no data" answer, channel c makes ``NODATA_HOLDOFF`` idle slots before
 it opens a new envelope, so an empty link costs its own grant 32 slots and
 never holds up the other channel.
 
-A grant's first slot is a burst start and always carries a header. Its last
+A grant's first slot is a burst start and always carries a header. A
+hold-off still running from the previous grant is cleared there. Its last
 slot is the burst end. A grant that starts in the slot after the previous
 grant of its channel abuts it, and the two form one burst: the earlier grant's
 last slot is not a burst end, and the later grant's first slot carries a
@@ -303,8 +308,10 @@ The marker travels down the deskew path behind the channel's last good
 quantum, so the merge sees the loss of alignment in order.
 
 The checker gives the merge a state for its channel and the position of the
-last slot it has passed on. That position is timed so that every quantum at or
-before it is already visible to the merge.
+last slot it has passed on, idle slots included. That position is timed so
+that every quantum at or before it is already visible to the merge. A receive
+reset writes a marker at once if the channel was aligned, and the checker
+reports DEAD until the first slot after the reset.
 
 .. list-table:: Channel states seen by the merge
    :header-rows: 1
@@ -333,22 +340,29 @@ Merge
 
 ``mcrs_rx_merge`` holds one prefetched head per channel. A header at the head
 sets that channel's current LLID and header position and is consumed. A marker
-at the head makes that channel unaligned for the merge and is consumed. A
-payload head of channel c at position p (header position plus offset) is
-dropped and counted in ``RX_DROPPED`` if a last delivered position exists and
-p is not after it. Otherwise it is released to the MAC when the other channel
-o meets one of these conditions:
+at the head makes that channel unaligned for the merge and is consumed in its
+own cycle. Neither releases anything by itself, and a header or marker at one
+head is consumed before the other head is compared with it.
 
-* o is DEAD, or its head is a marker,
-* o has a payload head at position q, where q is after p, or q equals p and c
-  is 0,
-* o has an empty deskew buffer, is ALIGNED and has passed position p - 1 (for
-  c = 0) or p (for c = 1),
-* o is LIVE with an empty deskew buffer, and channel c's own checker has
-  passed p + ``SKEW_SPAN``,
+The merge keeps the position and the channel of the last quantum it
+delivered. A payload head of channel c at position p (header position plus
+offset) is dropped and counted in ``RX_DROPPED`` when (p, c) does not come
+after that quantum in (position, channel) order, that is when p is before the
+last position, or p equals it and either c is 0 or the last channel was 1.
+
+Otherwise the head is released to the MAC by the following rules, where o is
+the other channel. When o has a payload head at position q, the two heads are
+compared whatever o's state, and c's head is released if q is after p, or q
+equals p and c is 0. This keeps a quantum that o received while aligned from
+being overtaken when o then resets. When o's deskew buffer is empty, c's head
+is released if one of these holds:
+
+* o is DEAD,
+* o is ALIGNED and has passed position p - 1 (for c = 0) or p (for c = 1),
+* o is LIVE, and channel c's own checker has passed p + ``SKEW_SPAN``,
 * the head has waited ``MERGE_WAIT_CYCLES``. Channel o is then treated as
-  unaligned until its next header reaches its head, and ``RX_TIMEOUTS``
-  counts the event.
+  unaligned until its next header reaches its head, its payload heads until
+  then are dropped and counted, and ``RX_TIMEOUTS`` counts the wait once.
 
 The LIVE rule covers a channel that has just woken from a run of idles. Any
 header of o at or before p must have arrived by the time channel c passes
@@ -358,12 +372,43 @@ then, none of its quanta can precede p.
 The merge releases at most one quantum per core cycle. Its output register
 drives ``mac_rx_valid``, ``mac_rx_data``, ``mac_rx_ctrl`` and ``mac_rx_llid``,
 and ``RX_DELIVERED0`` and ``RX_DELIVERED1`` count the quanta. A channel that
-regains alignment joins at the first position after the last one delivered,
-and its older quanta are dropped and counted. The last delivered position is
-cleared when both channels are unaligned or dead, and when nothing has been
-delivered for ``DELIVERY_IDLE_CYCLES`` (10 us). Half the position range is
-2\ :sup:`19` positions (1.34 ms), so the compare cannot wrap while one
-channel stays aligned but idle during an outage of the other.
+regains alignment joins after the last quantum delivered, and its older quanta
+are dropped and counted.
+
+The last delivered quantum is forgotten in two cases. The first is when both
+channels have been unaligned or dead for ``MERGE_WAIT_CYCLES`` without a break
+(the count restarts whenever either channel is aligned). A clear at the moment
+both channels drop out is not safe, because a lagging channel that then
+realigns would deliver behind a quantum already sent. After 625 ns any
+channel that realigns has passed every delivered position. The second is when
+nothing has been delivered for ``DELIVERY_IDLE_CYCLES`` (10 us), which keeps
+the compare from wrapping while one channel stays aligned but idle during an
+outage of the other.
+
+
+Model checking
+==============
+
+The merge rules and the allocator's slot assignment were model-checked in
+Murphi before their RTL was written (``make model``, outside CI). The message
+model takes two channels, positions modulo 32, a skew of up to 2 positions, a
+deskew depth of 4 and envelopes of 0 to 2 payload slots. It allows up to two
+faults per run, in any mix of a CRC error, a lost slot and a receive reset,
+and lets the 625 ns wait fire once a blocked head has waited 3 to 4 slots of
+its own line. On transmit it takes two abutting 3-slot grants per channel with
+any pair of LLIDs, an ``ENVELOPE_MAX`` of 2, a hold-off of 2 and answers seen
+3 cycles after their request. It checks (position, channel) order at the MAC,
+that no aligned quantum within the skew bound is lost, that none is
+delivered twice, and that nothing deadlocks.
+
+The model found four cases in which the rules as first agreed lost or
+reordered quanta or opened a burst without a header (rows M1 to M4 of
+*MCRS design review*). The rules above are the corrected ones. The model
+leaves out the cycle timing of the deskew slots, the checker's passed
+position and the output register. Those belong to the cycle-by-cycle model of
+the merge pipeline, whose results are not yet part of this specification. Nor
+can it show the depths of the full-size buffers, which are derived under
+budgets below.
 
 
 Units
@@ -588,8 +633,10 @@ Reset of one domain alone
      - That channel's elastic FIFO is cleared on both sides. The merge treats
        the channel as DEAD from the first core cycle in which it sees the
        synchronized reset, so the other channel never waits for it. The first
-       entry written after the reset carries the restart mark, and the
-       channel stays unaligned until its next good header.
+       entry written after the reset carries the restart mark. The mark
+       takes the channel out of alignment before the slot itself is checked,
+       so a good header in that slot realigns the channel at once, and any
+       other slot leaves it unaligned until its next good header.
    * - reg
      - The register port returns to idle with ``reg_ack`` low. An access
        that has already started in the core domain completes there, and its
@@ -938,9 +985,13 @@ Buffer depths
    * - silence, 6 core cycles
      - longer than two receive periods (5.12 ns), so pointer jitter alone
        never marks a channel DEAD.
+   * - deskew beyond the head, 246 entries
+     - while the other channel is LIVE, a channel must hold ``SKEW_SPAN``
+       + 2 entries beyond its head without loss, which 256 entries allow.
    * - delivery idle, 10 us
-     - 3,906 positions, far below the 2\ :sup:`19` positions at which the
-       position compare would wrap.
+     - the quiet clear (3,906 positions) plus the longest head wait (245)
+       plus the skew (235) is 4,386 positions, far below the 524,287 at
+       which the position compare would wrap.
 
 Clock insertion, skew and Gray buses
 ------------------------------------
