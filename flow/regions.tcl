@@ -62,3 +62,14 @@ set cdc_y [expr {$core_y1 + $macro_height + $::plan_halo}]
 set cdc_limit [expr {($core_y2 - $cdc_y) / 2.0}]
 fence_unit u_tx_cdc0 [expr {$core_x1 + $pair_width}] $cdc_y $pair_width 1 1 $cdc_limit $density
 fence_unit u_tx_cdc1 [expr {$core_x2 - $pair_width}] $cdc_y $pair_width -1 1 $cdc_limit $density
+
+# Keep global placement off the die centre, where the core clock's trunk will
+# stand. The blockage is soft, so the legalizer can still put the trunk's
+# buffers there.
+set die [$block getDieArea]
+set trunk [expr {round(5.0 * $dbu)}]
+set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set blockage [odb::dbBlockage_create $block [expr {$die_x - $trunk}] [expr {$die_y - $trunk}] \
+  [expr {$die_x + $trunk}] [expr {$die_y + $trunk}]]
+$blockage setSoft
