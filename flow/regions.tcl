@@ -50,11 +50,16 @@ proc fence_unit { unit x y width dx dy height_limit density } {
 
 set density 0.55
 
-# elastic FIFOs in the south corners below their deskew pairs, by the PCS receive pins
-set elastic_limit [expr {$core_y2 - $macro_height - 2.0 * $::plan_halo - $core_y1}]
+# Elastic FIFOs stand in the south corners below their deskew pairs, by the
+# PCS receive pins. Eight rows below each fence stay free for the port
+# buffers, which join no group: above the fence, each receive bit would cross
+# it twice.
+set port_rows [expr {8 * 0.27}]
+set elastic_y [expr {$core_y1 + $port_rows}]
+set elastic_limit [expr {$core_y2 - $macro_height - 2.0 * $::plan_halo - $elastic_y}]
 set elastic_width [expr {$pair_width - $::plan_halo}]
-fence_unit u_rx_elastic0 $core_x1 $core_y1 $elastic_width 1 1 $elastic_limit $density
-fence_unit u_rx_elastic1 $core_x2 $core_y1 $elastic_width -1 1 $elastic_limit $density
+fence_unit u_rx_elastic0 $core_x1 $elastic_y $elastic_width 1 1 $elastic_limit $density
+fence_unit u_rx_elastic1 $core_x2 $elastic_y $elastic_width -1 1 $elastic_limit $density
 
 # Transmit crossing FIFOs stand on top of their transmit pairs, near the PCS
 # transmit pins. The middle of the die stays free for the core clock's trunk.
