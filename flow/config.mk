@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(MCRS_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(MCRS_FLOW)/regions.tcl
 export TAPCELL_TCL = $(MCRS_FLOW)/tapcell.tcl
 export PDN_TCL = $(MCRS_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MCRS_FLOW)/pdn_check.tcl
 
 # routing layers, signals on M1 to M7
 export MIN_ROUTING_LAYER = M2

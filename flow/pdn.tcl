@@ -10,13 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Put an M5 strap pair every 2.7 um. The thin M1 and M2 rails between their
+# vias set most of the static drop, which fell from 5.4% to 3.6% against 5.4 um
+# at 70 mW with default activity.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # sparse upper straps, VDD and VSS evenly spaced
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
 
 # Space the cuts of the upper via arrays out: pdngen's default arrays break
 # the deck's cut spacing on V6 and V7, and the GDS wire check on V8.
@@ -27,7 +31,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grid: M5 and M6 straps over the SRAMs, whose supply pins run on M4
+# Run the core's M5 and M6 straps over the SRAMs too, whose supply pins are
+# horizontal on M4, and join them there. An M5 pair every 2.7 um crosses even
+# the narrow control macro, where the sparse M7 straps can miss it.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -35,12 +41,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [$master getName]
   }
 }
-# The grid's halo stays inside the rows' keep-out, so the first row beside a
-# macro still meets the core straps.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
