@@ -29,7 +29,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # what each stage reads
 LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) tools/layout.mk \
   flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl
+  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.key flow/scan_stitch.tcl flow/report_clocks.tcl
 
 # Write a stage's key from the content of its inputs, and touch it only when
