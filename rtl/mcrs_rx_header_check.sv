@@ -113,12 +113,21 @@ module mcrs_rx_header_check
   always_ff @(posedge clk) begin
     if (entry_take) begin
       expected <= admit_header ? header_position + 1'b1 : expected + 1'b1;
-      count <= admit_header ? '0 : count + 1'b1;
       if (admit_header) begin
         remaining <= header_length;
       end else if (in_envelope) begin
         remaining <= remaining - 1'b1;
       end
+    end
+  end
+
+  // The slot count is reset because it also fills the unused offset field
+  // of a header entry, which the word parity covers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+    end else if (entry_take) begin
+      count <= admit_header ? '0 : count + 1'b1;
     end
   end
 
@@ -153,8 +162,10 @@ module mcrs_rx_header_check
     end
   end
 
+  // Load the fields only with a slot, so a marker never carries unknown
+  // data into the buffer and its parity check.
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (entry_take) begin
       out_header <= header;
       out_position <= header ? header_position : expected;
       deskew_data <= entry_data;
