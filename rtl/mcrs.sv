@@ -3,7 +3,7 @@
 module mcrs
   import mcrs_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 24
 ) (
   input  logic        clk_core,
   input  logic        clk_tx,
