@@ -1,7 +1,7 @@
 # Synthesis and equivalence rules
 
 SYNTH_DIR ?= build/synth
-FIFO_DEPTH ?= 16
+FIFO_DEPTH ?= 24
 SYNTH_NETLIST := $(SYNTH_DIR)/mcrs.v
 CLOCK_PORTS := clk_core clk_tx clk_rx0 clk_rx1 clk_reg
 
@@ -86,8 +86,14 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 eq: $(SYNTH_NETLIST)
 	$(call equivalence,$(EQ_ROOT)/eq,$(SYNTH_NETLIST),)
 
-# the flow's last netlist before routing, with the scan chains stitched
-PLACED_NETLIST ?= build/layout/3_place.v
-eq-placed: $(SYNTH_NETLIST)
-	@test -f $(PLACED_NETLIST) || { echo "no placed netlist $(PLACED_NETLIST)"; exit 1; }
+# The flow's last netlist before routing, with the scan chains stitched, is
+# written from the placed database.
+PLACED_DB ?= build/layout/3_place.odb
+PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	@mkdir -p $(@D)
+	echo 'read_db $(PLACED_DB); write_verilog $@; exit' | laypnr -no_init -no_splash -threads 1 > $(@D)/write.log 2>&1
+
+eq-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(call equivalence,$(EQ_ROOT)/eq_placed,$(PLACED_NETLIST),scan_out)
