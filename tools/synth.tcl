@@ -56,14 +56,14 @@ report_estimate -path_count 4 > $out_dir/reports/estimate.txt
 report_check_types > $out_dir/reports/electrical.txt
 write_register_record $out_dir/reports/registers.tsv
 
-# Report the worst paths into each clock
+# Report the worst paths inside each clock, then those that cross into it
 set timing_report $out_dir/reports/timing.txt
 file delete $timing_report
 foreach clock {clk_core clk_tx clk_rx0 clk_rx1 clk_reg} {
-  set endpoints [all_registers -clock $clock -data_pins]
-  puts "worst paths into $clock"
-  report_checks -to $endpoints -group_path_count 3 -format end >> $timing_report
-  report_checks -to $endpoints >> $timing_report
+  puts "worst paths of $clock"
+  report_checks -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 3 -format end >> $timing_report
+  report_checks -from [get_clocks $clock] -to [get_clocks $clock] >> $timing_report
+  report_checks -to [get_clocks $clock] -group_path_count 3 -format end >> $timing_report
 }
 
 # Count instances by threshold voltage
