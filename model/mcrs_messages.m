@@ -3,7 +3,6 @@
 const
   -- contract rules that the model showed wrong, kept to replay their counterexamples
   DROP_BY_POSITION_ONLY: false;
-  RELEASE_ON_DEAD_FIRST: false;
   HOLDOFF_ACROSS_GRANTS: false;
   CLEAR_AT_ONCE: false;
 
@@ -231,17 +230,7 @@ begin
   o := 1 - c;
   p := buffer[c][0].position;
 
-  if RELEASE_ON_DEAD_FIRST then
-    if check_state[o] = DEAD then
-      return true;
-    end;
-    if fill[o] > 0 then
-      if buffer[o][0].kind = MARKER then
-        return true;
-      end;
-    end;
-  end;
-
+  -- compare heads first, whatever the other channel's state
   if fill[o] > 0 then
     if buffer[o][0].kind = PAYLOAD & !timed_out[o] then
       q := buffer[o][0].position;
