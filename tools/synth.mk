@@ -87,13 +87,15 @@ eq: $(SYNTH_NETLIST)
 	$(call equivalence,$(EQ_ROOT)/eq,$(SYNTH_NETLIST),)
 
 # The flow's last netlist before routing, with the scan chains stitched, is
-# written from the placed database.
+# written afresh from the placed database. A missing database fails here
+# rather than starting the flow again.
 PLACED_DB ?= build/layout/3_place.odb
 PLACED_NETLIST := $(SYNTH_DIR)/placed/3_place.v
 
-$(PLACED_NETLIST): $(PLACED_DB)
-	@mkdir -p $(@D)
-	echo 'read_db $(PLACED_DB); write_verilog $@; exit' | laypnr -no_init -no_splash -threads 1 > $(@D)/write.log 2>&1
-
-eq-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+eq-placed: $(SYNTH_NETLIST)
+	@test -f $(PLACED_DB) || { echo "no placed database $(PLACED_DB)"; exit 1; }
+	@mkdir -p $(dir $(PLACED_NETLIST)) && rm -f $(PLACED_NETLIST)
+	echo 'read_db $(PLACED_DB); write_verilog $(PLACED_NETLIST); exit' | \
+	  laypnr -no_init -no_splash -threads 1 > $(dir $(PLACED_NETLIST))write.log 2>&1
+	@test -s $(PLACED_NETLIST) || { cat $(dir $(PLACED_NETLIST))write.log; exit 1; }
 	$(call equivalence,$(EQ_ROOT)/eq_placed,$(PLACED_NETLIST),scan_out)

@@ -42,6 +42,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Build choices whose arms agree so that the gates know what the RTL knows.
+# Without it a four-state run of the netlist shows x on mac_rx_ctrl after reset.
+set_design_rules -needed_arms
+
 # Constrain
 read_sdc -read_dir /opt/signoff $constraints
 
