@@ -21,14 +21,15 @@ CHECK_STEPS := lock-design-bench synth place eq-placed early floorplan-check
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "== $$step passed"; \
+	    passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	    failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	mkdir -p $(SYNTH_DIR); \
+	echo "$$passed passed, $$failed failed" | tee $(SYNTH_DIR)/check_summary.txt; \
 	test $$failed -eq 0
 
 # Rebuild to GDS and run the whole sign-off
