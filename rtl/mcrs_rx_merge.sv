@@ -55,6 +55,7 @@ module mcrs_rx_merge
   position_t   header_position [2];
   logic [15:0] llid [2];
   logic [1:0]  unaligned;
+  logic [1:0]  left_valid;
   logic [9:0]  waited [2];
 
   position_t   last_position;
@@ -66,9 +67,11 @@ module mcrs_rx_merge
   position_t   difference;
   position_t   behind;
   position_t   gap [2];
+  position_t   lead [2];
   position_t   span_gap [2];
   logic [1:0]  first;
   logic [1:0]  covered;
+  logic [1:0]  behind_left;
   logic [1:0]  spanned;
   logic [1:0]  other_empty;
   logic [1:0]  stale;
@@ -107,10 +110,18 @@ module mcrs_rx_merge
   assign gap[0] = passed[1] - head_before;
   assign gap[1] = passed[0] - head_position[1];
 
+  // An empty head keeps the position of the last payload that left it.
+  // Later payloads of that channel follow it, so once it is at or past
+  // p - 1 (channel 0) or p (channel 1) the payload still in the other
+  // read pipeline cannot come first, and the head need not wait for it.
+  assign lead[0] = head_position[1] - head_before;
+  assign lead[1] = head_position[0] - head_position[1];
+
   for (genvar c = 0; c < 2; c++) begin : g_channel
     localparam int O = 1 - c;
 
     assign covered[c] = !gap[c][POSITION_BITS-1];
+    assign behind_left[c] = left_valid[O] && !lead[c][POSITION_BITS-1];
     assign span_gap[c] = passed[c] - head_span[c];
     assign spanned[c] = (state[c] == RX_ALIGNED) && !span_gap[c][POSITION_BITS-1];
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
@@ -119,10 +130,11 @@ module mcrs_rx_merge
     // Two payload heads are compared whatever the other channel's state.
     // The state and the timeout decide only when the other holds no payload.
     assign clear[c] = head_valid[O] ? first[c]
-                    : other_empty[c] && ((state[O] == RX_DEAD)
-                                      || unaligned[O]
-                                      || ((state[O] == RX_ALIGNED) && covered[c])
-                                      || ((state[O] == RX_LIVE) && spanned[c]));
+                    : (other_empty[c] && ((state[O] == RX_DEAD)
+                                       || unaligned[O]
+                                       || ((state[O] == RX_ALIGNED) && covered[c])
+                                       || ((state[O] == RX_LIVE) && spanned[c])))
+                   || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]);
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
     assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && !unaligned[O] && (waited[c] == WAIT_LIMIT);
@@ -135,8 +147,12 @@ module mcrs_rx_merge
       if (reset) begin
         head_valid[c] <= 1'b0;
         unaligned[c] <= 1'b0;
+        left_valid[c] <= 1'b0;
       end else begin
         head_valid[c] <= (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) || !vacate[c];
+        if (deliver[c] || drop[c]) begin
+          left_valid[c] <= 1'b1;
+        end
         if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
           unaligned[c] <= 1'b0;
         end else if (timeout[O]) begin
