@@ -1,9 +1,10 @@
 # Block outline
 
 # The core holds the standard cells, as they will be after scan, and the eight
-# macros at 53% utilization, with its width exactly twice its height. The first
-# full netlist has 6,343 um2 of cells after scan and 4,309 um2 of macros, so
-# 20,098 um2 and 200.5 by 100.2 um, rounded up to 372 rows: 200.88 by 100.44 um.
+# macros at 53% utilization, with its width exactly twice its height. The
+# netlist at FIFO depth 24 has 7,475 um2 of cells after scan and 4,309 um2 of
+# macros, so 22,234 um2 and 210.9 by 105.4 um, rounded up to 391 rows: 211.14
+# by 105.57 um.
 set utilization 0.53
 set row_height 0.27
 

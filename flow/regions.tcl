@@ -35,17 +35,28 @@ proc fence_unit { unit x y width dx dy height_limit density } {
   }
   set x2 [expr {$x + $dx * $width}]
   set y2 [expr {$y + $dy * $height}]
-  set box [list [expr {min($x, $x2)}] [expr {min($y, $y2)}] [expr {max($x, $x2)}] [expr {max($y, $y2)}]]
+  fence_cells $unit $cells [list [expr {min($x, $x2)}] [expr {min($y, $y2)}] \
+    [expr {max($x, $x2)}] [expr {max($y, $y2)}]]
+}
 
-  set region [odb::dbRegion_create $block fence_$unit]
+# Make an exclusive fence of a box in microns for the given cells.
+proc fence_cells { name cells box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block fence_$name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region group_$unit]
+  set group [odb::dbGroup_create $region group_$name]
   foreach inst $cells {
     $group addInst $inst
   }
   puts [format "Fence %-14s %5d cells, %7.1f um2 in %.2f %.2f %.2f %.2f" \
-    $unit [llength $cells] $area {*}$box]
+    $name [llength $cells] $area {*}$box]
 }
 
 set density 0.55
@@ -62,11 +73,110 @@ fence_unit u_rx_elastic0 $core_x1 $elastic_y $elastic_width 1 1 $elastic_limit $
 fence_unit u_rx_elastic1 $core_x2 $elastic_y $elastic_width -1 1 $elastic_limit $density
 
 # Transmit crossing FIFOs stand on top of their transmit pairs, near the PCS
-# transmit pins. The middle of the die stays free for the core clock's trunk.
+# transmit pins. The middle of the die stays free for the core clock's trunk,
+# and 16 um below the north edge for the MAC and grant port registers.
 set cdc_y [expr {$core_y1 + $macro_height + $::plan_halo}]
-set cdc_limit [expr {($core_y2 - $cdc_y) / 2.0}]
+set cdc_limit [expr {$core_y2 - 16.0 - $cdc_y}]
 fence_unit u_tx_cdc0 [expr {$core_x1 + $pair_width}] $cdc_y $pair_width 1 1 $cdc_limit $density
 fence_unit u_tx_cdc1 [expr {$core_x2 - $pair_width}] $cdc_y $pair_width -1 1 $cdc_limit $density
+
+# Return the registers that take or drive the matching ports, with the one
+# gate (an enable mux or an output inverter) that may stand between.
+proc port_registers { patterns } {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set match 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set match 1
+      }
+    }
+    if { $net == "NULL" || !$match } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst getGroup] != "NULL" } {
+        continue
+      }
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        lappend cells $inst
+        continue
+      }
+
+      # Follow one gate to the registers on its other side: an output's one
+      # driver always, an input's loads only where they are few.
+      set input [$iterm isInputSignal]
+      foreach other [$inst getITerms] {
+        set far [$other getNet]
+        if { $far == "NULL" || [$other isInputSignal] == $input \
+          || $input && [llength [$far getITerms]] > 5 } {
+          continue
+        }
+        foreach next [$far getITerms] {
+          set register [$next getInst]
+          if { [string match SDFH* [[$register getMaster] getName]] && [$register getGroup] == "NULL" } {
+            lappend cells $inst $register
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Fence the port registers of one interface into a strip along its pins, set
+# in from the core's edge by the rows that the port buffers need.
+proc fence_ports { name patterns edge density } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [plan_core_box] core_x1 core_y1 core_x2 core_y2
+  set cells [port_registers $patterns]
+  if { [llength $cells] == 0 } {
+    utl::error FLW 908 "Interface $name has no port registers"
+  }
+
+  # span of the interface's pins along the edge
+  set low 1e9
+  set high -1e9
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set along [expr {$edge == "west" ? [$box yMin] : [$box xMin]}]
+        set low [expr {min($low, $along / double($dbu))}]
+        set high [expr {max($high, $along / double($dbu))}]
+      }
+    }
+  }
+  set low [expr {$low - 1.0}]
+  set high [expr {$high + 1.0}]
+
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  set depth [expr {max(1.08, $area / $density / ($high - $low))}]
+  set inset [expr {8 * 0.27}]
+  switch $edge {
+    north { set box [list $low [expr {$core_y2 - $inset - $depth}] $high [expr {$core_y2 - $inset}]] }
+    south { set box [list $low [expr {$core_y1 + $inset}] $high [expr {$core_y1 + $inset + $depth}]] }
+    west  { set box [list [expr {$core_x1 + $inset}] $low [expr {$core_x1 + $inset + $depth}] $high] }
+  }
+  fence_cells $name $cells $box
+}
+
+# port registers next to their pins
+set port_density 0.5
+fence_ports mac_transmit {mac_tx_*} north $port_density
+fence_ports grant {grant_*} north $port_density
+fence_ports mac_receive {mac_rx_*} north $port_density
+fence_ports pcs_transmit0 {pcs_tx0_*} south $port_density
+fence_ports pcs_transmit1 {pcs_tx1_*} south $port_density
+fence_ports register_port {reg_*} west $port_density
 
 # Keep global placement off the die centre, where the core clock's trunk will
 # stand. The blockage is soft, so the legalizer can still put the trunk's
