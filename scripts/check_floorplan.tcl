@@ -354,8 +354,83 @@ if { $stage == "place" } {
   check {$in_halo == 0} "no cell inside a macro's keep-out ($in_halo)"
 }
 
-# Gray pointer groups: each first synchronizer stage of a FIFO stays next to the
-# register that drives it
+# port registers next to their pins
+if { $stage == "place" } {
+  puts "Checking the port registers"
+  set far 0
+  set missing {}
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [regexp {^(clk_|rst_|scan_|test_mode|pcs_rx)} $name] || [$bterm getNet] == "NULL" \
+      || [lsearch {POWER GROUND} [$bterm getSigType]] >= 0 } {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+
+    # look through up to two gates for the nearest register, skipping wide nets
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    set best 1e9
+    for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        if { [dict exists $seen [$net getName]] || [llength [$net getITerms]] > 64 } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set input [$iterm isInputSignal]
+          if { [$bterm getIoType] == "INPUT" && !$input || [$bterm getIoType] == "OUTPUT" && $input } {
+            continue
+          }
+          if { [string match SDFH* [[$inst getMaster] getName]] } {
+            set box [$inst getBBox]
+            set distance [um [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]]
+            set best [expr {min($best, $distance)}]
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if { [$other getNet] != "NULL" && [$other isInputSignal] != $input } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if { $best == 1e9 } {
+      lappend missing $name
+    } else {
+      set worst [expr {max($worst, $best)}]
+      if { $best > 25.0 } {
+        check 0 [format "port %s has its register %.1f um away" $name $best]
+        incr far
+      }
+    }
+  }
+  if { [llength $missing] > 0 } {
+    puts "note  [llength $missing] ports pass more than two gates before a register, such as [lrange $missing 0 4]"
+  }
+  check {$far == 0} [format "every port register within 25 um of its pin (worst %.1f um)" $worst]
+
+  # The receive array takes each PCS bit in every entry, so its fence stands over the pins.
+  foreach channel {0 1} {
+    set region [$block findRegion fence_u_rx_elastic$channel]
+    set covered 0
+    if { $region != "NULL" } {
+      set fence [lindex [$region getBoundaries] 0]
+      lassign [span [list pcs_rx${channel}_*]] low high
+      set covered [expr {$low >= [$fence xMin] && $high <= [$fence xMax]}]
+    }
+    check $covered "the elastic FIFO $channel fence stands over the pcs_rx$channel pins"
+  }
+}
+
+# Gray pointer groups: each first synchronizer stage stays next to the register
+# that drives it. At 20 um a bit's wire costs some tens of ps against the 1.0 ns
+# bound, and bits within 10 um of each other keep the spread small against 150 ps.
 if { $stage == "place" } {
   puts "Checking the Gray pointer groups"
   set pairs 0
@@ -366,7 +441,9 @@ if { $stage == "place" } {
     if { ![regexp {^(u_(rx_elastic|tx_cdc)[01][./]u_(write|read)\w*_sync)[./]first} $name -> bus] } {
       continue
     }
-    dict set buses $bus 1
+    if { ![dict exists $buses $bus] } {
+      dict set buses $bus {}
+    }
     # Trace the data pin back through up to three gates to the pointer register.
     # The reset flops that gate the synchronizer's clear are left out.
     set nets [list [[$inst findITerm D] getNet]]
@@ -406,10 +483,18 @@ if { $stage == "place" } {
     set b [$source getBBox]
     set distance [um [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]]
     set worst [expr {max($worst, $distance)}]
+    dict lappend buses $bus $distance
     incr pairs
   }
-  check {[dict size $buses] == 8 && $pairs >= 8 && $worst <= 10.0} [format "%d Gray buses, %d bits, each bit within 10 um of its first stage (worst %.1f um)" \
-    [dict size $buses] $pairs $worst]
+  set spread 0.0
+  dict for {bus distances} $buses {
+    if { [llength $distances] > 0 } {
+      set spread [expr {max($spread, [tcl::mathfunc::max {*}$distances] - [tcl::mathfunc::min {*}$distances])}]
+    }
+  }
+  check {[dict size $buses] == 8 && $pairs >= 8 && $worst <= 20.0 && $spread <= 10.0} \
+    [format "%d Gray buses, %d bits, each within 20 um of its first stage (worst %.1f um) and within 10 um of the others (worst spread %.1f um)" \
+    [dict size $buses] $pairs $worst $spread]
 }
 
 # scan chains
