@@ -40,6 +40,7 @@ module mcrs_tx_alloc
   // request register, two for the MAC, two for the ingress registers
   localparam int MERGE_DELAY = MAC_ANSWER_LATENCY + 3;
   localparam logic [7:0] ROOM_LIMIT = 8'd240;
+  localparam int GRANT_LEAD = 256;
 
   typedef struct packed {
     logic       valid;
@@ -137,12 +138,16 @@ module mcrs_tx_alloc
     end
   end
 
-  // lead over the transmit position
+  // Take the lead modulo 2^20 and keep the walk only while the lead lies in
+  // MIN_AHEAD to GRANT_LEAD. A time load can move the position by any amount,
+  // so a lead outside that window, even one that looks far ahead, restarts the
+  // walk. Only a walk at most GRANT_LEAD ahead can wait without making an
+  // on-time grant late.
   always_ff @(posedge clk) begin
     position_t lead;
     lead = walk - position;
-    behind <= ($signed(lead) < $signed(20'(MIN_AHEAD)));
-    waiting <= ($signed(lead) >= $signed(20'(AHEAD)));
+    behind <= (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
+    waiting <= (lead >= position_t'(AHEAD)) && (lead <= position_t'(GRANT_LEAD));
     max_minus_one <= envelope_max - 1'b1;
   end
 
