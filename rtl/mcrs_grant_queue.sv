@@ -128,8 +128,8 @@ module mcrs_grant_queue
       event_grant <= '0;
       event_zero_grant <= 1'b0;
     end else begin
-      event_grant[0] <= push_valid && !taken_channel;
-      event_grant[1] <= push_valid && taken_channel;
+      event_grant[0] <= taken_valid && !taken_channel;
+      event_grant[1] <= taken_valid && taken_channel;
       event_zero_grant <= taken_valid && (taken_length == '0);
     end
   end
