@@ -71,7 +71,10 @@ module mcrs_tx_buffer
   logic [63:0] sram_write_data;
   logic [33:0] sram_write_ctrl;
   logic [63:0] sram_read_data;
+  // the upper control bits are written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] sram_read_ctrl;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0] written;
   logic [7:0]  read_pointer;
   logic [1:0]  pending;
