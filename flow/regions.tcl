@@ -77,8 +77,34 @@ fence_unit u_rx_elastic1 $core_x2 $elastic_y $elastic_width -1 1 $elastic_limit 
 # and 16 um below the north edge for the MAC and grant port registers.
 set cdc_y [expr {$core_y1 + $macro_height + $::plan_halo}]
 set cdc_limit [expr {$core_y2 - 16.0 - $cdc_y}]
-fence_unit u_tx_cdc0 [expr {$core_x1 + $pair_width}] $cdc_y $pair_width 1 1 $cdc_limit $density
-fence_unit u_tx_cdc1 [expr {$core_x2 - $pair_width}] $cdc_y $pair_width -1 1 $cdc_limit $density
+set cdc_width [expr {$pair_width - $::plan_halo}]
+set cdc_inset [expr {$pair_width + $::plan_halo + 0.054}]
+fence_unit u_tx_cdc0 [expr {$core_x1 + $cdc_inset}] $cdc_y $cdc_width 1 1 $cdc_limit $density
+fence_unit u_tx_cdc1 [expr {$core_x2 - $cdc_inset}] $cdc_y $cdc_width -1 1 $cdc_limit $density
+
+# Fences and macro keep-outs made so far, as {owner x1 y1 x2 y2} in microns.
+proc obstacles { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$region getName] [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$box xMin] / double($dbu) - $::plan_halo}] \
+      [expr {[$box yMin] / double($dbu) - $::plan_halo}] [expr {[$box xMax] / double($dbu) + $::plan_halo}] \
+      [expr {[$box yMax] / double($dbu) + $::plan_halo}]]
+  }
+  return $boxes
+}
 
 # Return the registers that take or drive the matching ports, with the one
 # gate (an enable mux or an output inverter) that may stand between.
@@ -112,7 +138,7 @@ proc port_registers { patterns } {
       foreach other [$inst getITerms] {
         set far [$other getNet]
         if { $far == "NULL" || [$other isInputSignal] == $input \
-          || $input && [llength [$far getITerms]] > 5 } {
+          || $input && [llength [$far getITerms]] > 16 } {
           continue
         }
         foreach next [$far getITerms] {
@@ -154,13 +180,36 @@ proc fence_ports { name patterns edge density } {
   set low [expr {$low - 1.0}]
   set high [expr {$high + 1.0}]
 
+  # shorten the strip where it would run into a fence made before or a keep-out
+  set inset [expr {8 * 0.27}]
+  foreach obstacle [obstacles] {
+    lassign $obstacle owner x1 y1 x2 y2
+    switch $edge {
+      north { set across [expr {$y2 > $core_y2 - $inset - 4.0}]; set from $x1; set to $x2 }
+      south { set across [expr {$y1 < $core_y1 + $inset + 4.0}]; set from $x1; set to $x2 }
+      west  { set across [expr {$x1 < $core_x1 + $inset + 4.0}]; set from $y1; set to $y2 }
+    }
+    if { !$across || $to <= $low || $from >= $high } {
+      continue
+    }
+    if { $from <= $low } {
+      set low [expr {$to + 0.27}]
+    } elseif { $to >= $high } {
+      set high [expr {$from - 0.27}]
+    } else {
+      utl::error FLW 909 "Port strip $name would enclose $owner"
+    }
+  }
+
   set area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   }
+  if { $high - $low < 4.0 } {
+    utl::error FLW 910 "Port strip $name has no room along its edge"
+  }
   set depth [expr {max(1.08, $area / $density / ($high - $low))}]
-  set inset [expr {8 * 0.27}]
   switch $edge {
     north { set box [list $low [expr {$core_y2 - $inset - $depth}] $high [expr {$core_y2 - $inset}]] }
     south { set box [list $low [expr {$core_y1 + $inset}] $high [expr {$core_y1 + $inset + $depth}]] }
