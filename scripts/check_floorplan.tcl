@@ -210,6 +210,32 @@ foreach a $boxes {
 }
 check {$gap_failures == 0} "no macro above another, and every macro gap 0 or at least 14 um"
 
+# fences stay apart, off the macros' keep-outs
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend fences [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+set overlaps 0
+for { set i 0 } { $i < [llength $fences] } { incr i } {
+  for { set j [expr {$i + 1}] } { $j < [llength $fences] } { incr j } {
+    lassign [lindex $fences $i] a ax1 ay1 ax2 ay2
+    lassign [lindex $fences $j] b bx1 by1 bx2 by2
+    if { min($ax2, $bx2) > max($ax1, $bx1) && min($ay2, $by2) > max($ay1, $by1) } {
+      check 0 "$a overlaps $b"
+      incr overlaps
+    }
+  }
+}
+check {[llength [$block getRegions]] > 0 && $overlaps == 0} "[llength [$block getRegions]] fences, apart from each other and the keep-outs"
+
 # rows stay out of the keep-outs and each holds a tap
 puts "Checking rows and taps"
 set tap_rows [dict create]
@@ -354,7 +380,8 @@ if { $stage == "place" } {
   check {$in_halo == 0} "no cell inside a macro's keep-out ($in_halo)"
 }
 
-# port registers next to their pins
+# Port registers next to their pins. Each stands in its interface's strip, and
+# 30 um of wire costs some 15 ps against port budgets of 450 ps and more.
 if { $stage == "place" } {
   puts "Checking the port registers"
   set far 0
@@ -368,52 +395,56 @@ if { $stage == "place" } {
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
 
-    # look through up to two gates for the nearest register, skipping wide nets
-    set nets [list [$bterm getNet]]
+    # Look for the nearest register through buffers, inverters and at most one
+    # gate such as an enable mux, skipping wide nets.
+    set front [list [list [$bterm getNet] 0]]
     set seen [dict create]
     set best 1e9
-    for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
-      set next {}
-      foreach net $nets {
-        if { [dict exists $seen [$net getName]] || [llength [$net getITerms]] > 64 } {
+    while { [llength $front] > 0 } {
+      set front [lassign $front entry]
+      lassign $entry net gates
+      if { [dict exists $seen [$net getName]] || [llength [$net getITerms]] > 16 } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set input [$iterm isInputSignal]
+        if { [$bterm getIoType] == "INPUT" && !$input || [$bterm getIoType] == "OUTPUT" && $input } {
           continue
         }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set input [$iterm isInputSignal]
-          if { [$bterm getIoType] == "INPUT" && !$input || [$bterm getIoType] == "OUTPUT" && $input } {
-            continue
-          }
-          if { [string match SDFH* [[$inst getMaster] getName]] } {
-            set box [$inst getBBox]
-            set distance [um [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]]
-            set best [expr {min($best, $distance)}]
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if { [$other getNet] != "NULL" && [$other isInputSignal] != $input } {
-              lappend next [$other getNet]
-            }
+        set master [[$inst getMaster] getName]
+        if { [string match SDFH* $master] } {
+          set box [$inst getBBox]
+          set distance [um [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]]
+          set best [expr {min($best, $distance)}]
+          continue
+        }
+        set next [expr {[regexp {^(BUF|INV)} $master] ? $gates : $gates + 1}]
+        if { $next > 1 } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { [$other getNet] != "NULL" && [$other isInputSignal] != $input } {
+            lappend front [list [$other getNet] $next]
           }
         }
       }
-      set nets $next
     }
     if { $best == 1e9 } {
       lappend missing $name
     } else {
       set worst [expr {max($worst, $best)}]
-      if { $best > 25.0 } {
+      if { $best > 30.0 } {
         check 0 [format "port %s has its register %.1f um away" $name $best]
         incr far
       }
     }
   }
   if { [llength $missing] > 0 } {
-    puts "note  [llength $missing] ports pass more than two gates before a register, such as [lrange $missing 0 4]"
+    puts "note  [llength $missing] ports pass more than one gate before a register, such as [lrange $missing 0 4]"
   }
-  check {$far == 0} [format "every port register within 25 um of its pin (worst %.1f um)" $worst]
+  check {$far == 0} [format "every port register within 30 um of its pin (worst %.1f um)" $worst]
 
   # The receive array takes each PCS bit in every entry, so its fence stands over the pins.
   foreach channel {0 1} {
