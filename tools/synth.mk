@@ -68,7 +68,7 @@ define equivalence
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eq.log"; } > $(1)/job.yaml
 	cd $(1); status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
