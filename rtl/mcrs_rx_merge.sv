@@ -128,13 +128,16 @@ module mcrs_rx_merge
     assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
 
     // Two payload heads are compared whatever the other channel's state.
-    // The state and the timeout decide only when the other holds no payload.
-    assign clear[c] = head_valid[O] ? first[c]
-                    : (other_empty[c] && ((state[O] == RX_DEAD)
-                                       || unaligned[O]
-                                       || ((state[O] == RX_ALIGNED) && covered[c])
-                                       || ((state[O] == RX_LIVE) && spanned[c])))
-                   || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]);
+    // The state decides only when the other holds no payload. A timed-out
+    // channel holds back nothing, because its line keeps writing payload
+    // that is only dropped, and waiting for that to drain would overflow
+    // this buffer.
+    assign clear[c] = unaligned[O]
+                   || (head_valid[O] ? first[c]
+                       : (other_empty[c] && ((state[O] == RX_DEAD)
+                                          || ((state[O] == RX_ALIGNED) && covered[c])
+                                          || ((state[O] == RX_LIVE) && spanned[c])))
+                      || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
     assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && !unaligned[O] && (waited[c] == WAIT_LIMIT);
