@@ -28,6 +28,14 @@ proc fence_unit { unit x y width dx dy height_limit density } {
   if { [llength $cells] == 0 } {
     utl::error FLW 906 "Unit $unit has no cells to fence"
   }
+  set named [llength $cells]
+  foreach inst [unit_logic $cells] {
+    lappend cells $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  puts [format "Fence %s takes %d unnamed gates beside its %d named cells" $unit \
+    [expr {[llength $cells] - $named}] $named]
   set height [expr {$area / $density / $width}]
   if { $height > $height_limit } {
     utl::error FLW 907 [format "Unit %s needs %.1f um of height, %.1f um are free" \
@@ -37,6 +45,69 @@ proc fence_unit { unit x y width dx dy height_limit density } {
   set y2 [expr {$y + $dy * $height}]
   fence_cells $unit $cells [list [expr {min($x, $x2)}] [expr {min($y, $y2)}] \
     [expr {max($x, $x2)}] [expr {max($y, $y2)}]]
+}
+
+# Return the unnamed gates that only the given cells drive, taken cone by cone
+# until none is left. Synthesis flattens the netlist, so a unit's read mux and
+# decode keep no unit name. Left outside the fence, they pile up along its edge,
+# and every mux input crosses that edge.
+proc unit_logic { cells } {
+  set member [dict create]
+  foreach inst $cells {
+    dict set member [$inst getName] 1
+  }
+  set added {}
+  set frontier $cells
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || ![$iterm isOutputSignal] } {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set candidate [$load getInst]
+          set name [$candidate getName]
+          if { [dict exists $member $name] || [string first . $name] >= 0 \
+            || [[$candidate getMaster] isBlock] || [$candidate getGroup] != "NULL" } {
+            continue
+          }
+          if { [driven_by_members $candidate $member] } {
+            dict set member $name 1
+            lappend next $candidate
+            lappend added $candidate
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
+}
+
+# Tell whether every signal input of a gate is driven by a member cell.
+proc driven_by_members { inst member } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+        break
+      }
+    }
+    if { $driver == "NULL" || ![dict exists $member [$driver getName]] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Make an exclusive fence of a box in microns for the given cells.
