@@ -45,3 +45,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MCRS_FLOW)/report_clocks.tcl
+
+# clock trees, with timing repair after them at both corners
+export PRE_CTS_TCL = $(MCRS_FLOW)/cts.tcl
+export CTS_ARGS = -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCRS_FLOW)/post_cts.tcl
+export MCRS_SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_FINAL_REPORT_TCL = $(MCRS_FLOW)/final_report.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,134 @@
+# Clock tree finish and timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the driver of a net, or NULL.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Return the nets of a clock's tree that drive registers, walking down from
+# the port net through buffers and inverters. Nets behind clock gates are left
+# out, so an SRAM never hangs on a gated branch.
+proc register_leaves { port_net } {
+  set leaves {}
+  set nets [list $port_net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      set drives_register 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|INV|CKINV)} $master] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif { [string match SDF* $master] || [string match DFF* $master] } {
+          set drives_register 1
+        }
+      }
+      if { $drives_register && [net_driver $net] != "NULL" } {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the register leaf whose driver is nearest, so
+# that the macros are clocked with the registers around them.
+set hung 0
+foreach {name clock_net} $::sram_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if { ![info exists leaves($clock_net)] } {
+    set leaves($clock_net) [register_leaves [$block findNet $clock_net]]
+    if { [llength $leaves($clock_net)] == 0 } {
+      utl::error FLW 932 "Clock net $clock_net has no register leaves"
+    }
+  }
+  set best NULL
+  set best_distance 1e18
+  foreach net $leaves($clock_net) {
+    set driver [[net_driver $net] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  incr hung
+  puts [format "Clock tree: %s clk on %s, %.1f um from its driver" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+if { $hung != 8 } {
+  utl::error FLW 933 "Hung $hung SRAM clock pins, expected 8"
+}
+
+# Give a clock port that still drives registers directly one buffer, since
+# the builder may leave a clock of ten registers or fewer without a tree.
+foreach clock {clk_core clk_tx clk_rx0 clk_rx1 clk_reg} {
+  set net [$block findNet $clock]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
+      incr bare
+    }
+  }
+  if { $bare > 0 } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $clock \
+      -buffer_name ${clock}_tree -net_name ${clock}_tree
+    puts "Clock tree: $clock drove $bare pins directly and got a buffer"
+  }
+}
+
+# Route the core clock's trunk, from the port to the centre buffer and on to
+# the first branches, at double width and spacing on M5 to M7.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk [list [$block findNet clk_core]]
+foreach iterm [[$block findNet clk_core] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if { [$output isOutputSignal] } {
+      lappend trunk [$output getNet]
+    }
+  }
+}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M5-M7 [get_nets [$net getName]]
+  puts "Clock tree: trunk net [$net getName] on M5 to M7 at double width"
+}
+
+# Time against the built trees. The constraints are read again, so that the
+# port budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(MCRS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# report the state after repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns
