@@ -92,6 +92,11 @@ package mcrs_pkg;
   localparam logic [1:0] RX_LIVE = 2'd1;
   localparam logic [1:0] RX_ALIGNED = 2'd2;
 
+  // A LIVE channel is STARTING until it first aligns after a reset, and
+  // FAULTED once it has lost an alignment by a fault.
+  localparam logic [1:0] RX_STARTING = RX_LIVE;
+  localparam logic [1:0] RX_FAULTED = 2'd3;
+
   // deskew entry kinds
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_HEADER = 2'd1;

@@ -38,6 +38,7 @@ module mcrs_rx_header_check
   logic [2:0]  quiet_cycles;
   logic        marker_pending;
   logic        passed_valid;
+  logic        aligned_once;
 
   logic        out_marker;
   logic        out_entry;
@@ -195,13 +196,28 @@ module mcrs_rx_header_check
     end
   end
 
+  // Remember a completed alignment until the next receive or core reset.
+  // It is set only once the state shows ALIGNED, so the cycles between a
+  // first header and its deskew write still read as STARTING.
+  always_ff @(posedge clk) begin
+    if (reset || rx_reset_core) begin
+      aligned_once <= 1'b0;
+    end else if (entry_take && entry_restart) begin
+      aligned_once <= 1'b0;
+    end else if (aligned && passed_valid) begin
+      aligned_once <= 1'b1;
+    end
+  end
+
   always_comb begin
     if (dead) begin
       state = RX_DEAD;
     end else if (aligned && passed_valid) begin
       state = RX_ALIGNED;
+    end else if (aligned_once) begin
+      state = RX_FAULTED;
     end else begin
-      state = RX_LIVE;
+      state = RX_STARTING;
     end
   end
 

@@ -57,6 +57,8 @@ module mcrs_rx_merge
   logic [1:0]  unaligned;
   logic [1:0]  left_valid;
   logic [9:0]  waited [2];
+  logic [1:0]  was_aligned;
+  logic [1:0]  aligned_later;
 
   position_t   last_position;
   logic        last_channel;
@@ -74,6 +76,9 @@ module mcrs_rx_merge
   logic [1:0]  behind_left;
   logic [1:0]  spanned;
   logic [1:0]  other_empty;
+  logic [1:0]  aligned_now;
+  logic [1:0]  began;
+  logic [1:0]  passes;
   logic [1:0]  stale;
   logic [1:0]  drop;
   logic [1:0]  clear;
@@ -125,18 +130,21 @@ module mcrs_rx_merge
     assign span_gap[c] = passed[c] - head_span[c];
     assign spanned[c] = (state[c] == RX_ALIGNED) && !span_gap[c][POSITION_BITS-1];
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
+    assign passes[c] = (state[O] == RX_DEAD) || (state[O] == RX_FAULTED);
     assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
 
     // Two payload heads are compared whatever the other channel's state.
     // The state decides only when the other holds no payload. A timed-out
     // channel holds back nothing, because its line keeps writing payload
     // that is only dropped, and waiting for that to drain would overflow
-    // this buffer.
+    // this buffer. A FAULTED channel is passed at once like a DEAD one. A
+    // span wait for it would build a backlog here that cannot drain before
+    // its first head after realigning times out.
     assign clear[c] = unaligned[O]
                    || (head_valid[O] ? first[c]
-                       : (other_empty[c] && ((state[O] == RX_DEAD)
+                       : (other_empty[c] && (passes[c]
                                           || ((state[O] == RX_ALIGNED) && covered[c])
-                                          || ((state[O] == RX_LIVE) && spanned[c])))
+                                          || ((state[O] == RX_STARTING) && spanned[c])))
                       || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
@@ -146,6 +154,8 @@ module mcrs_rx_merge
 
     // Load the head, or consume a header or marker. A marker has no effect
     // here because the checker state already carries the loss of alignment.
+    // A timeout unaligns the channel whose alignment began later, whichever
+    // head waited, so a channel that realigned behind a backlog pays for it.
     always_ff @(posedge clk) begin
       if (reset) begin
         head_valid[c] <= 1'b0;
@@ -158,7 +168,7 @@ module mcrs_rx_merge
         end
         if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
           unaligned[c] <= 1'b0;
-        end else if (timeout[O]) begin
+        end else if ((timeout[O] && !aligned_later[O]) || (timeout[c] && aligned_later[c])) begin
           unaligned[c] <= 1'b1;
         end
       end
@@ -174,6 +184,22 @@ module mcrs_rx_merge
       if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
         header_position[c] <= buffer_data[c][43:24];
         llid[c] <= buffer_data[c][23:8];
+      end
+    end
+
+    // Flag the channel whose alignment began later. The flag stays clear
+    // while either channel is out of alignment, so a timeout then falls on
+    // the channel waited for, as before.
+    assign aligned_now[c] = state[c] == RX_ALIGNED;
+    assign began[c] = aligned_now[c] && !was_aligned[c];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        was_aligned[c] <= 1'b0;
+        aligned_later[c] <= 1'b0;
+      end else begin
+        was_aligned[c] <= aligned_now[c];
+        aligned_later[c] <= aligned_now[c] && aligned_now[O] && !began[O] && (began[c] || aligned_later[c]);
       end
     end
 
