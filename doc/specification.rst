@@ -10,7 +10,9 @@ each channel's PCS, checks every envelope header, absorbs up to 600 ns of skew
 between the channels and rebuilds a single MAC stream in position order.
 
 The block is implemented flat in ASAP7 on a 1.0 GHz core clock. It contains
-about 50,000 placed standard-cell instances and eight SRAM macros. The
+eight SRAM macros and, at the FIFO depth chosen under memories, 37,490
+standard cells after synthesis (13,669 of them flops), before scan, taps,
+clock trees and repair. The
 envelope scheme follows the multi-channel reconciliation sublayer of IEEE Std
 802.3ca-2020 (Clause 143) in outline, but the header layout, the code values
 and all timing below are this block's own.
@@ -542,9 +544,38 @@ The kit's SRAM models are typical-only. Timing carries a 10% derate on the
 macros, and every figure that rests on SRAM timing or power is an estimate.
 
 The elastic and transmit-crossing FIFOs are flop arrays of ``FIFO_DEPTH``
-entries, each entry with its own clock gate. ``FIFO_DEPTH`` may lie between
-12 and 24. It is set at the first synthesis, to the depth that comes nearest
-50,000 placed instances, and is 16 until then. The fakeram model in the kit
+entries, each entry with its own clock gate. ``FIFO_DEPTH`` is 24. The
+accepted range was 12 to 24, and the trial synthesis picked the depth whose
+netlist comes nearest 50,000 placed instances. Every step of eight entries
+adds about 1,200 flops and 1,700 cells over the four FIFOs, and even at 24
+the netlist stays below that count, so the top of the range was taken.
+
+.. list-table:: Trial synthesis at the slow corner
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``FIFO_DEPTH``
+     - Cells
+     - Flops
+     - Area (um\ :sup:`2`)
+     - SLVT cells
+   * - 12
+     - 31,967
+     - 10,081
+     - 9,363
+     - 2.7%
+   * - 16
+     - 34,107
+     - 11,265
+     - 9,837
+     - 2.2%
+   * - 24
+     - 37,490
+     - 13,669
+     - 10,692
+     - 2.4%
+
+The fakeram model in the kit
 ORs a write into the old contents, so the project's simulation models of the
 macros (``tb/models``) write plainly.
 
@@ -977,11 +1008,12 @@ Buffer depths
    * - grant lead, 256 positions
      - larger than ``AHEAD``, so an on-time grant is queued before the
        allocator reaches its start.
-   * - elastic and crossing FIFOs, 16 entries
+   * - elastic and crossing FIFOs, 24 entries
      - a pointer round trip takes about 3 receive cycles and the reader is
        faster than the writer, so the elastic FIFO holds a few entries. The
        transmit crossing runs full inside a burst, since the buffer's read
-       slots (500 M per second) outpace ``clk_tx``.
+       slots (500 M per second) outpace ``clk_tx``. Any depth from 12 up
+       covers this, and 24 was set by the instance count (see memories).
    * - silence, 6 core cycles
      - longer than two receive periods (5.12 ns), so pointer jitter alone
        never marks a channel DEAD.
