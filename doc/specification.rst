@@ -725,97 +725,191 @@ The register read data register is not cleared by a core reset until
 Floorplan
 =========
 
-The outline is a 2:1 rectangle with its long edges north and south, set by
-53% utilization of standard cells (after scan) and macros over the core.
+The outline is derived from the synthesized netlist by ``flow/floorplan.tcl``.
+The standard cells are counted as they will be after the scan swap, with
+every plain flop at the area of its scan twin, and the eight macros are
+added. The sum at 53% utilization gives the core area, and the core is a
+2:1 rectangle with its long edges north and south, rounded up to whole rows.
 
-.. list-table:: Outline derivation
+.. list-table:: Outline derivation at ``FIFO_DEPTH`` 24
    :header-rows: 1
    :widths: 55 45
 
    * - Item
-     - Area
-   * - standard cells after scan (trial estimate)
-     - 6,200 um\ :sup:`2`
+     - Figure
+   * - standard cells after the scan swap (13,669 flops)
+     - 7,475 um\ :sup:`2`
    * - 4 x ``fakeram_256x64`` (16.72 x 42 um)
      - 2,809 um\ :sup:`2`
    * - 4 x ``fakeram7_256x34`` (8.93 x 42 um)
      - 1,500 um\ :sup:`2`
    * - cells and macros
-     - 10,509 um\ :sup:`2`
+     - 11,784 um\ :sup:`2`
    * - core at 53%
-     - 19,829 um\ :sup:`2`
-   * - 2:1 core, width x height
-     - 199.1 x 99.6 um
+     - 22,234 um\ :sup:`2`
+   * - 2:1 core, rounded up to 391 rows of 0.27 um
+     - 211.14 x 105.57 um
+   * - margin, 8 rows north and south, 4.32 um east and west
+     - 2.16 um and 4.32 um
+   * - die
+     - 219.78 x 109.89 um
 
-The trial outline is therefore about 200 x 100 um. The standard-cell area is
-an estimate, and the outline is fixed at RTL freeze from the trial synthesis.
-Note that a depth of 12 brings the core height down to about 97.6 um, which
-rules out two macros stacked in one column (42 + 14 + 42 = 98 um).
+The die is 2:1 as well, and the core's lower-left corner (4.32, 2.16) lies on
+both the row grid and the M4 track grid. The outline is fixed at RTL freeze.
+Until then the script derives it again from each netlist.
 
 .. code-block:: text
 
-               north: MAC transmit | grant | MAC receive (clk_core)
+                 north: MAC transmit | grant, clk_core | MAC receive
       +-------------+------------------------------------+-------------+
       | RX0    RX0  | ingress, allocator, grant queue,   | RX1    RX1  |
       | data   ctl  | timer, merge, registers, counters  | ctl    data |
       |-------------+                                    +-------------|
-    W | reg port       header check 0     header check 1          test | E
-      | elastic 0 +-----------+  tx buffer  +-----------+  elastic 1   |
-      |           | TX0   TX0 |  control,   | TX1   TX1 |              |
-      |           | data  ctl | cdc, egress | ctl   data|              |
-      +-----------+-----------+-------------+-----------+--------------+
-               south: RX0 | TX0 | clk_tx | TX1 | RX1
+    W | reg port       header check 0     header check 1    scan, test | E
+      | elastic 0 +------------+            +------------+  elastic 1  |
+      |           | TX0    TX0 | tx buffer, | TX1    TX1 |             |
+      |           | data   ctl | cdc,       | ctl   data |             |
+      |           |            | egress     |            |             |
+      +-----------+------------+------------+------------+-------------+
+          south: RX0                TX0 | clk_tx | TX1              RX1
 
-The deskew pairs are placed in the north-west and north-east corners, next to
-the merge. The transmit pairs are placed on the south edge, inboard of the
-deskew pairs and near the crossing FIFOs and the PCS transmit pins, so no
-macro sits above another. Each elastic FIFO is placed in the south corner
-below its channel's deskew pair, next to its PCS receive pins.
+The deskew pairs are placed in the north-west and north-east corners, flush
+with the core edges and next to the merge. The transmit pairs are placed on
+the south edge, inboard of the deskew pairs, so no macro sits above another.
+Each elastic FIFO is placed in the south corner below its channel's deskew
+pair, over its PCS receive pins, and the PCS transmit pins lie between the
+two transmit pairs, next to the crossing FIFOs.
 
 In each pair the data macro is the outer column and the control macro the
-inner one, with a routing channel between them that holds no standard cells.
-The fakeram pins all lie on one vertical edge on M4, so every macro faces the
-core: MY on the west half and R0 on the east half. The outer macro's pins
-reach the core through the channel and over the inner macro, because the macro
-obstructions cover M1 to M4 and M5 to M7 route over them. A pair is about
-31 um wide with its channel. Every other gap between a macro and the core edge
-or another macro is either closed or at least 14 um wide, so its rows get tap
-cells. The rest of the core is one standard-cell region. The floorplan, pin
-and macro scripts find their objects by query and place them from this data
-flow.
+inner one, with a 14 um routing channel between them that holds no standard
+cells. The fakeram pins all lie on one vertical edge on M4, so every macro
+faces the core: MY on the west half and R0 on the east half. The outer
+macro's pins reach the core through the channel and over the inner macro,
+because the macro obstructions cover M1 to M4 and M5 to M7 route over them.
+``flow/macros.tcl`` finds the macros by master and unit and places them as
+follows. The inner column is snapped to the 0.054 um site grid away from the
+outer one, so the channel never shrinks below 14 um, and the y coordinate is
+snapped to the 0.048 um M4 track grid.
+
+.. list-table:: Macro placement (lower-left corner, um)
+   :header-rows: 1
+   :widths: 34 22 10 17 17
+
+   * - Instance
+     - Master
+     - Orient
+     - x
+     - y
+   * - ``u_rx_deskew0.u_data.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 4.320
+     - 65.712
+   * - ``u_rx_deskew0.u_ctrl.u_macro``
+     - ``fakeram7_256x34``
+     - MY
+     - 35.046
+     - 65.712
+   * - ``u_rx_deskew1.u_ctrl.u_macro``
+     - ``fakeram7_256x34``
+     - R0
+     - 175.770
+     - 65.712
+   * - ``u_rx_deskew1.u_data.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 198.740
+     - 65.712
+   * - ``u_tx_buffer0.u_data.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 44.010
+     - 2.160
+   * - ``u_tx_buffer0.u_ctrl.u_macro``
+     - ``fakeram7_256x34``
+     - MY
+     - 74.736
+     - 2.160
+   * - ``u_tx_buffer1.u_ctrl.u_macro``
+     - ``fakeram7_256x34``
+     - R0
+     - 136.080
+     - 2.160
+   * - ``u_tx_buffer1.u_data.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 159.050
+     - 2.160
+
+Each transmit pair starts at the inner edge of the deskew pair above it,
+snapped to the site grid, which leaves 52.41 um between the two transmit
+pairs. Every macro has a 2 um keep-out. Every gap between a macro and the
+core edge or another macro is either closed or at least 14 um wide, so its
+rows get tap cells, and the macro script stops if the gap between the
+transmit pairs falls below 14 um. The rest of the core is one standard-cell
+region.
 
 Pins
 ----
 
+``flow/pins.tcl`` spreads each group of ports evenly over its span, on the
+0.048 um track grid, and stops on any port left without a place. Spans are
+measured along the edge from the die's lower-left corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 15 25
+   :widths: 10 44 9 9 28
 
    * - Edge
-     - Ports
+     - Ports, in order along the edge
      - Pins
      - Layer
+     - Span (um)
    * - north
-     - MAC transmit, MAC receive, grant, ``clk_core``, ``rst_core_n``
+     - ``mac_tx_*``, first half of ``grant_*``, ``clk_core``,
+       ``rst_core_n``, second half of ``grant_*``, ``mac_rx_*``
      - 257
      - M5
+     - 45.97 to 173.81, between the deskew pairs
    * - south
-     - PCS receive and transmit, ``clk_tx``, ``clk_rx0``, ``clk_rx1`` and
-       their resets
-     - 298
+     - ``pcs_rx0_*`` with ``clk_rx0`` and ``rst_rx0_n`` in their middle
+     - 75
      - M5
+     - 4.32 to 41.97, below elastic 0
+   * - south
+     - ``pcs_tx0_*``
+     - 73
+     - M5
+     - 85.62 to 108.89
+   * - south
+     - ``clk_tx``, ``rst_tx_n``
+     - 2
+     - M5
+     - 108.89 to 110.89, the die's centre
+   * - south
+     - ``pcs_tx1_*``
+     - 73
+     - M5
+     - 110.89 to 134.16
+   * - south
+     - ``pcs_rx1_*`` with ``clk_rx1`` and ``rst_rx1_n`` in their middle
+     - 75
+     - M5
+     - 177.81 to 215.46, below elastic 1
    * - west
-     - register port, ``clk_reg``, ``rst_reg_n``
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``
      - 79
      - M4
+     - 37.73 to 61.73, below the deskew pair's keep-out
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
      - M4
+     - 37.73 to 61.73
 
-On the south edge the channel 0 pins lie on the west half and the channel 1
-pins on the east half, with ``clk_tx`` in the middle, matching the figure. The
-busiest edge uses about 7% of its M5 tracks (48 nm pitch).
+The MAC groups put their control bits toward the middle of the north edge,
+where their logic is. The densest groups, the register port and each PCS
+transmit group, use about one track in six on their span.
 
 
 Power grid
