@@ -47,10 +47,11 @@ proc fence_unit { unit x y width dx dy height_limit density } {
     [expr {max($x, $x2)}] [expr {max($y, $y2)}]]
 }
 
-# Return the unnamed gates that only the given cells drive, taken cone by cone
-# until none is left. Synthesis flattens the netlist, so a unit's read mux and
-# decode keep no unit name. Left outside the fence, they pile up along its edge,
-# and every mux input crosses that edge.
+# Return the unnamed gates that take at least half of their inputs from the
+# given cells, taken cone by cone until none is left. Synthesis flattens the
+# netlist, so a unit's read mux keeps no unit name. Left outside the fence, the
+# mux piles up along its edge, and every mux input crosses that edge. Its
+# select lines may come from outside, hence the half.
 proc unit_logic { cells } {
   set member [dict create]
   foreach inst $cells {
@@ -73,7 +74,7 @@ proc unit_logic { cells } {
             || [[$candidate getMaster] isBlock] || [$candidate getGroup] != "NULL" } {
             continue
           }
-          if { [driven_by_members $candidate $member] } {
+          if { [mostly_driven_by_members $candidate $member] } {
             dict set member $name 1
             lappend next $candidate
             lappend added $candidate
@@ -86,28 +87,24 @@ proc unit_logic { cells } {
   return $added
 }
 
-# Tell whether every signal input of a gate is driven by a member cell.
-proc driven_by_members { inst member } {
+# Tell whether member cells drive at least half of a gate's signal inputs.
+proc mostly_driven_by_members { inst member } {
+  set inputs 0
+  set driven 0
   foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
     set net [$iterm getNet]
-    if { $net == "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+    if { ![$iterm isInputSignal] || $net == "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
       continue
     }
-    set driver NULL
+    incr inputs
     foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        set driver [$other getInst]
+      if { [$other isOutputSignal] && [dict exists $member [[$other getInst] getName]] } {
+        incr driven
         break
       }
     }
-    if { $driver == "NULL" || ![dict exists $member [$driver getName]] } {
-      return 0
-    }
   }
-  return 1
+  return [expr {$inputs > 0 && 2 * $driven >= $inputs}]
 }
 
 # Make an exclusive fence of a box in microns for the given cells.
