@@ -48,9 +48,8 @@ export POST_DETAIL_PLACE_TCL = $(MCRS_FLOW)/report_clocks.tcl
 
 # clock trees, with timing repair after them at both corners
 export PRE_CTS_TCL = $(MCRS_FLOW)/cts.tcl
-export CTS_ARGS = -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -apply_ndr none
+# flow/cts.tcl builds the trees, so the flow's own call only keeps them
+export CTS_ARGS = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCRS_FLOW)/post_cts.tcl
 export MCRS_SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc

@@ -1,4 +1,6 @@
-# Clock tree preparation
+# Clock trees
+
+source [file join [file dirname [info script]] plan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,3 +39,13 @@ set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clk_core -location 
 set_dont_touch [get_cells [$root getName]]
 set_cts_config -skip_nets clk_core
 puts [format "Clock tree: clk_core root %s at %.2f %.2f um" [$root getName] {*}$centre]
+
+# Build the trees. The skew bound keeps the builder from spending skew on
+# timing, which it does unbounded.
+clock_tree_synthesis -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -apply_ndr none
+
+# Keep the buffers below each fenced clock gate inside the fence, then legalize.
+puts "Clock tree: [plan_join_fences] tree buffers joined their fences"
+detailed_placement

@@ -48,3 +48,43 @@ proc plan_core_box { } {
   return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 }
+
+# Add each ungrouped buffer or inverter whose loads all lie in one fence to
+# that fence, so that legalization keeps it beside its loads. Tree and repair
+# buffers join no group when they are made, and would otherwise be pushed out
+# of the fence, with their wires across its edge. Repeat until no buffer joins,
+# so that whole subtrees below a clock gate follow.
+proc plan_join_fences { } {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while { $changed } {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] != "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if { [$load isInputSignal] } {
+            lappend groups [[$load getInst] getGroup]
+          }
+        }
+        if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+          lappend groups NULL
+        }
+      }
+      set groups [lsort -unique $groups]
+      if { [llength $groups] == 1 && $groups != "NULL" } {
+        $groups addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  return $joined
+}
