@@ -39,6 +39,16 @@ proc clock_port { net } {
   return ""
 }
 
+# Return the output pin that drives a net, or NULL.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Give an output pin a net, making one if it has none.
 proc output_net { iterm name } {
   set net [$iterm getNet]
@@ -105,31 +115,64 @@ foreach inst [$block getInsts] {
 # A chain must not end on a synchronizer's first stage.
 set first_stage {[./]first\M|[./]stage\\?\[0\\?\]}
 
+# Return the flops of a list of {inst x y} in a serpentine of 10-row bands.
+proc serpentine { entries } {
+  set band [expr {round(2.7 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry item x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $item $row $along]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
 # Cut each clock's flops into vertical strips of equal count, one a chain, and
-# run each strip in a serpentine of 10-row bands.
-set band [expr {round(2.7 * $dbu)}]
+# run each strip in a serpentine. The flops behind one clock gate stay together
+# as one piece at their centre: a chain that hopped between gated branches,
+# whose clocks arrive apart, would need a hold buffer at almost every hop.
 set chain 0
 set report {}
 foreach {clock count} $chain_plan {
-  set sorted [lsort -integer -index 1 $flops($clock)]
-  set total [llength $sorted]
+  set total [llength $flops($clock)]
   if { $total < $count } {
     utl::error FLW 921 "Clock $clock has $total scan flops for $count chains"
   }
+  set pieces {}
+  foreach entry $flops($clock) {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      dict lappend gated [$net getName] $entry
+    } else {
+      lappend pieces [list [list [lindex $entry 0]] [lindex $entry 1] [lindex $entry 2]]
+    }
+  }
+  if { [info exists gated] } {
+    dict for {net members} $gated {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+      lappend pieces [list [serpentine $members] $x $y]
+    }
+    unset gated
+  }
+  set pieces [lsort -integer -index 1 $pieces]
+
+  set taken 0
   for { set part 0 } { $part < $count } { incr part } {
-    set strip [lrange $sorted [expr {$part * $total / $count}] \
-      [expr {($part + 1) * $total / $count - 1}]]
-    set keyed {}
-    foreach entry $strip {
-      lassign $entry inst x y
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $inst $row $along]
+    set strip {}
+    set limit [expr {($part + 1) * $total / $count}]
+    while { [llength $pieces] > 0 && ($taken < $limit || $part == $count - 1) } {
+      set piece [lindex $pieces 0]
+      set pieces [lrange $pieces 1 end]
+      lappend strip $piece
+      incr taken [llength [lindex $piece 0]]
     }
-    set order {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $entry 0]
+    if { [llength $strip] == 0 } {
+      utl::error FLW 923 "Clock $clock has no flops left for chain $chain"
     }
+    set order [concat {*}[serpentine $strip]]
 
     # move the last flop that is no first stage to the end
     if { [regexp $first_stage [[lindex $order end] getName]] } {
