@@ -1,5 +1,7 @@
 # Clock tree finish and timing repair
 
+source [file join [file dirname [info script]] plan.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -124,7 +126,44 @@ source $::env(MCRS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Put one buffer behind each input port whose net feeds many registers that
+# miss hold, such as the PCS receive bits into every elastic FIFO entry. Hold
+# repair would otherwise give each of those registers a buffer of its own.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN)}]
+set shared 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { $net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    foreach output [[[lindex $loads 0] getInst] getITerms] {
+      if { [$output isOutputSignal] } {
+        set net [$output getNet]
+      }
+    }
+  }
+  set missing 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin != "" && [get_property $pin slack_min] < $hold_margin } {
+        incr missing
+      }
+    }
+  }
+  if { $missing >= 8 } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -buffer_name port_hold -net_name port_hold
+    incr shared
+  }
+}
+puts "Repair: $shared input nets got one shared hold buffer"
+estimate_parasitics -placement
+
 repair_timing_helper
+puts "Repair: [plan_join_fences] buffers joined their fences"
 detailed_placement
 estimate_parasitics -placement
 
