@@ -309,11 +309,36 @@ on ``mac_rx_llid``. The MAC always accepts. Headers, idles, and payload slots
 that carry an idle are never delivered.
 
 Quanta are delivered in (position, channel) order: by position, and at equal
-position channel 0 before channel 1. No quantum is delivered twice. Every
-payload quantum of a channel that is aligned, and whose skew to the other
-channel is within 600 ns, is delivered. At zero skew each quantum is driven on
-``mac_rx_data`` at most 20 ns after the receive-clock edge on which the PCS
-launched it.
+position channel 0 before channel 1. No quantum is delivered twice. At zero
+skew each quantum is driven on ``mac_rx_data`` at most 20 ns after the
+receive-clock edge on which the PCS launched it.
+
+Every payload quantum of a channel that stays aligned (no fault and no
+receive reset on it) and whose skew to the other channel is within 600 ns is
+delivered, whatever faults or resets hit the other channel. A channel that
+is hit loses quanta as follows, and every lost quantum that reached the
+checker counts in ``RX_DROPPED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event on the channel
+     - Quanta that channel may lose
+   * - bad CRC, position mismatch, lost slot, silence, full deskew buffer
+     - from the fault until its next good header. If it trails the other
+       channel, also its quanta at or before the last delivered (position,
+       channel) once it has realigned, up to about the skew (240
+       positions).
+   * - receive reset, channel trailing when it restarts
+     - from the reset until its first header after the reset
+   * - receive reset, channel leading when it restarts
+     - from the reset until its first header after the reset, then until
+       the other channel's backlog has drained (up to about 2.5 us after
+       that header), then up to one more envelope until its next header
+
+``RX_TIMEOUTS`` stays 0 in traffic without faults and for a fault of the
+trailing channel. It rises by 0 or 1 for each restart of a leading channel.
 
 
 Grant and time load
@@ -655,9 +680,12 @@ resource, or states that the order is free.
        channel is taken out of alignment, and its marker is written as soon
        as there is room. Quanta already in the buffer are delivered in order.
    * - Merge head waits 625 ns for the other channel
-     - The head is delivered and ``RX_TIMEOUTS`` counts once. The other
-       channel is treated as unaligned until its next header reaches the
-       merge, and its payload before that header is dropped and counted.
+     - ``RX_TIMEOUTS`` counts once. If both channels are aligned and the
+       waiting channel's alignment began later, the waiting channel is
+       treated as unaligned: its head and its payload up to its next header
+       are dropped and counted, and the other channel is delivered without
+       waiting. In every other case the other channel is treated that way,
+       and the waiting head is delivered.
    * - Channel regains alignment behind the last delivered quantum
      - Its quanta that do not come after the last delivered quantum in
        (position, channel) order are dropped and counted. A quantum of
@@ -719,8 +747,10 @@ Reset in mid-transfer
        delivered without waiting for it. Quanta of the channel already past
        the elastic FIFO are delivered in order. After the reset the first
        slot carries the restart mark (``RX_RESTARTS``), and the channel stays
-       unaligned until its next good header. The rest of the interrupted
-       envelope is dropped and counted in ``RX_DROPPED``.
+       unaligned until its next good header, while the other channel waits
+       for it as a starting channel. The rest of the interrupted envelope is
+       dropped and counted in ``RX_DROPPED``, and the losses of a channel
+       that restarts ahead of the other are listed under MAC receive.
    * - ``rst_reg_n``
      - ``reg_ack`` falls. An access already started in the core domain
        completes there, and its acknowledge is lost. The host must start the

@@ -262,8 +262,8 @@ Receive path
      - longest gap between slots before a channel counts as dead
    * - ``SKEW_SPAN``
      - 244 positions
-     - how far a channel runs on before a live but unaligned channel is
-       no longer waited for
+     - how far a channel runs on before a STARTING channel is no longer
+       waited for
    * - ``MERGE_WAIT_CYCLES``
      - 625 core cycles
      - longest wait of a merge head for the other channel
@@ -315,19 +315,38 @@ that every quantum at or before it is already visible to the merge. A receive
 reset writes a marker at once if the channel was aligned, and the checker
 reports DEAD until the first slot after the reset.
 
+A channel whose slots arrive but which is unaligned is STARTING or FAULTED.
+It is STARTING from a receive reset (seen as the reset itself or as the
+restart mark) or a core reset until it first shows ALIGNED. Once it has
+shown ALIGNED, any later loss of alignment makes it FAULTED: a bad CRC, a
+position mismatch (the channel realigns at once, but is FAULTED until its
+header is in the deskew buffer), a lost slot, a full deskew buffer, or
+silence. A silent channel is DEAD while no slots come and FAULTED when they
+resume, and only a reset makes it STARTING again. The codes are in
+``mcrs_pkg``.
+
 .. list-table:: Channel states seen by the merge
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 10 75
 
    * - State
+     - Code
      - Meaning
-   * - ALIGNED
-     - slots arrive and the last good header set the position
-   * - LIVE
-     - slots arrive but the channel is unaligned
    * - DEAD
+     - 0
      - the receive domain is in reset, or no slot for more than
        ``SILENCE_CYCLES``
+   * - STARTING
+     - 1
+     - slots arrive, and the channel has not been aligned since its last
+       reset
+   * - ALIGNED
+     - 2
+     - slots arrive, the last good header set the position and that header
+       is in the deskew buffer
+   * - FAULTED
+     - 3
+     - slots arrive, and the channel lost its alignment by a fault
 
 Deskew buffer
 -------------
@@ -356,20 +375,52 @@ Otherwise the head is released to the MAC by the following rules, where o is
 the other channel. When o has a payload head at position q, the two heads are
 compared whatever o's state, and c's head is released if q is after p, or q
 equals p and c is 0. This keeps a quantum that o received while aligned from
-being overtaken when o then resets. When o's deskew buffer is empty, c's head
-is released if one of these holds:
+being overtaken when o then resets. When o holds no payload (its head and its
+deskew buffer are empty), c's head is released according to o's state:
 
-* o is DEAD,
-* o is ALIGNED and has passed position p - 1 (for c = 0) or p (for c = 1),
-* o is LIVE, and channel c's own checker has passed p + ``SKEW_SPAN``,
-* the head has waited ``MERGE_WAIT_CYCLES``. Channel o is then treated as
-  unaligned until its next header reaches its head, its payload heads until
-  then are dropped and counted, and ``RX_TIMEOUTS`` counts the wait once.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-The LIVE rule covers a channel that has just woken from a run of idles. Any
-header of o at or before p must have arrived by the time channel c passes
-p + 244, because 600 ns of skew is 234.4 positions. If o is still unaligned
-then, none of its quanta can precede p.
+   * - o is
+     - c's head at p is released when
+   * - DEAD or FAULTED
+     - at once
+   * - ALIGNED
+     - o's checker has passed p - 1 (for c = 0) or p (for c = 1)
+   * - STARTING
+     - c's own checker has passed p + ``SKEW_SPAN`` while c is ALIGNED
+
+An ALIGNED channel o whose head is empty but whose read pipeline still holds
+entries does not hold c back either, if o has passed p - 1 (c = 0) or p
+(c = 1) and the last payload that left o's head was at or after that
+position, because o's later entries can only come after it.
+
+The STARTING rule covers a channel that starts or restarts after a reset, so
+that a trailing channel's first envelope is delivered whole. Any header of o
+at or before p must have arrived by the time channel c passes p + 244,
+because 600 ns of skew is 234.4 positions. If o is still unaligned then, none
+of its quanta can precede p. A FAULTED channel is not waited for, because a
+wait of up to ``SKEW_SPAN`` for it would leave the healthy channel a backlog
+that it drains at one read per two core cycles, too slowly to clear before
+the faulted channel's first head after realigning reaches the 625-cycle wait.
+The fault's cost therefore falls on the channel that had the fault.
+
+A payload head that has waited ``MERGE_WAIT_CYCLES`` times out, and
+``RX_TIMEOUTS`` counts the timeout once. The merge then treats one channel as
+unaligned until that channel's next header reaches its head. Its payload
+heads until then are dropped and counted in ``RX_DROPPED``, and the other
+channel's heads are released without waiting. The channel treated as
+unaligned is chosen as follows:
+
+* If both channels are ALIGNED and the waiting channel c began its current
+  alignment after o did (it realigned or started more recently), c loses,
+  starting with the head that waited.
+* In every other case, o loses, and c's waiting head is released.
+
+A registered flag in the merge remembers which channel began its alignment
+later. It is clear while either channel is unaligned, and neither channel
+is flagged if both align in the same cycle.
 
 The merge releases at most one quantum per core cycle. Its output register
 drives ``mac_rx_valid``, ``mac_rx_data``, ``mac_rx_ctrl`` and ``mac_rx_llid``,
@@ -667,7 +718,9 @@ Reset of one domain alone
        entry written after the reset carries the restart mark. The mark
        takes the channel out of alignment before the slot itself is checked,
        so a good header in that slot realigns the channel at once, and any
-       other slot leaves it unaligned until its next good header.
+       other slot leaves it unaligned until its next good header. From its
+       first slot until it is ALIGNED the channel is STARTING, so the other
+       channel waits for it under the ``SKEW_SPAN`` rule.
    * - reg
      - The register port returns to idle with ``reg_ack`` low. An access
        that has already started in the core domain completes there, and its
@@ -1112,7 +1165,7 @@ Buffer depths
      - longer than two receive periods (5.12 ns), so pointer jitter alone
        never marks a channel DEAD.
    * - deskew beyond the head, 246 entries
-     - while the other channel is LIVE, a channel must hold ``SKEW_SPAN``
+     - while the other channel is STARTING, a channel must hold ``SKEW_SPAN``
        + 2 entries beyond its head without loss, which 256 entries allow.
    * - delivery idle, 10 us
      - the quiet clear (3,906 positions) plus the longest head wait (245)
