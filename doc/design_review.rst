@@ -5,9 +5,10 @@ MCRS design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who took no part in it. They worked concrete cases through the plan
 by reading and arithmetic and reported only faults they could show. A second
-review of the agreed design found six more cases (R15 to R20), and the model
-check of the ordering rules found four (M1 to M4). Every fix below is part of
-*MCRS block specification* and *MCRS interface*.
+review of the agreed design found six more cases (R15 to R20), the model
+check of the ordering rules found four (M1 to M4), and the testbench found
+one (B1). Every fix below is part of *MCRS block specification* and *MCRS
+interface*.
 
 A test named "bench run NAME" is the testbench run selected by the plusarg
 ``+test=NAME``.
@@ -62,10 +63,12 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        channel. After a core reset the planned 1 us start-up wait needs 391
        entries.
      - serious
-     - A merge head that has waited 625 ns treats the other channel as
-       unaligned, and the same bound ends the wait after a reset. A
-       receive domain in reset counts as dead at once. A full buffer drops
-       the quantum, counts it and unaligns the channel.
+     - A merge head that has waited 625 ns makes one channel unaligned:
+       the waiting channel if both are aligned and its alignment began
+       later, else the channel waited for (B1). The same bound ends the
+       wait after a reset. A receive domain in reset counts as dead at
+       once. A full buffer drops the quantum, counts it and unaligns the
+       channel.
      - bench run skew: at 600 ns skew with channel 0 early, ``clk_rx1``
        stopped and ``rst_rx1_n`` held for 2 us, and the merge wait limit.
        bench run reset_core: a core reset inside a 4,000-quantum envelope of
@@ -175,9 +178,10 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        channel 1's first envelope, which starts at earlier positions, finds
        them already passed and loses about 230 quanta.
      - serious
-     - A channel that is live but unaligned makes the other channel wait
-       until that channel has passed 244 positions (``SKEW_SPAN``) further
-       on.
+     - A channel that is STARTING (unaligned since its last reset) makes
+       the other channel wait until that channel has passed 244 positions
+       (``SKEW_SPAN``) further on. A FAULTED channel is not waited for
+       (B1).
      - bench run skew: channel 1 on idles before its first header, 600 ns
        behind channel 0, with none of its first envelope dropped
    * - R17
@@ -259,3 +263,20 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        cleared there.
      - ``make model``, and bench (directed): two grants of one channel,
        the last answer of the first one "no data"
+   * - B1
+     - A channel loses alignment by an in-band fault while it leads by
+       600 ns. The merge waits for it over the whole ``SKEW_SPAN``, so the
+       healthy trailing channel builds a backlog of up to ``SKEW_SPAN``
+       entries that it drains at one read per two core cycles. The faulted
+       channel's first head after realigning reaches the 625-cycle wait
+       first, and the timeout drops the healthy channel's quanta.
+     - serious
+     - The checker reports an unaligned channel as STARTING until its first
+       alignment after a reset and as FAULTED after a fault. The merge
+       passes a FAULTED channel at once like a DEAD one, and a timeout
+       falls on the channel whose alignment began later. The faulted
+       channel pays for its fault.
+     - bench run rx_errors (faults on the leading channel 0) and bench run
+       reset_rx_reg (receive resets of either channel at 600 ns skew), each
+       at several seeds (``+seed``), where they first failed at seed 1 and
+       at seeds 2 and 3
