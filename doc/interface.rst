@@ -626,22 +626,29 @@ resource, or states that the order is free.
    * - Time load while a grant queue is full
      - The time is loaded, because the time load has its own ports and is
        never held off. Queued grants keep their start positions, which are
-       then compared with the new time.
+       then compared with the new time. A grant queued before a load of more
+       than 2\ :sup:`19` positions can block its queue (an open weakness,
+       see *MCRS block specification*).
    * - Time load in the same cycle as a grant is taken
      - Both are taken. The grant's start is compared with the newly loaded
        time.
-   * - Time load that moves the position forward
-     - If the allocator is then fewer than 32 positions ahead, it closes
-       any burst it is building with an idle burst-end entry and jumps to
-       the new position plus 32. The rest of the grant opens a new burst
-       with a header. A burst already on the line finishes unchanged. Buffered
-       envelopes whose start has now passed are discarded and counted in
-       ``TX_DISCARDS`` when they reach the head, and the first header whose
-       start has not passed opens the next burst.
-   * - Time load that moves the position back by less than
-       2\ :sup:`19` - 224 positions
-     - The allocator waits until the position is within 224 of it again.
+   * - Time load that leaves the allocator 32 to 256 positions ahead
+       (a small step either way)
+     - The allocator steps on, or waits while it is 224 or more ahead.
        Buffered bursts are released against the new time.
+   * - Time load that leaves the allocator fewer than 32 or more than 256
+       positions ahead, modulo 2\ :sup:`20` (a forward step, or a step
+       back of more than about 32)
+     - The allocator closes any burst it is building with an idle
+       burst-end entry and jumps to the new position plus 32. The rest of a
+       grant it had begun opens a new burst with a header. A burst already
+       on the line finishes unchanged. A buffered burst-start header more
+       than 256 positions ahead of the new position, whether its start has
+       passed or it was built before a step back, is discarded with its
+       envelope and counted in ``TX_DISCARDS`` when it reaches the head,
+       and the next header opens the next burst. After a step back of up to
+       about 256 positions, bursts already buffered are kept and can
+       overlap the rebuilt ones (an open weakness).
    * - Grant arriving late (start behind the allocator when the grant
        reaches the head of its queue)
      - Its slots before the allocator's position are not sent. The first
@@ -738,7 +745,8 @@ Reset in mid-transfer
        progress is dropped and counted.
    * - ``rst_tx_n``
      - Both PCS enables fall and the data becomes idle. After the reset each
-       transmit buffer discards every envelope whose start has passed
+       transmit buffer discards every envelope at its head whose header
+       position is not 4 to 256 positions ahead of the transmit position
        (``TX_DISCARDS``). The first kept header opens a new burst at its own
        start, and the rest of its grant follows. The allocator, the MAC port
        and the grant port carry on.

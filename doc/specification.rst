@@ -126,7 +126,7 @@ in the ``clk_tx`` domain from there to the PCS ports.
      - 192 (1 to 200)
      - most payload slots in an envelope, set by register
    * - ``RELEASE_LEAD``
-     - set in the RTL
+     - 4 positions
      - positions before its start at which a burst's first header is
        released
 
@@ -159,12 +159,35 @@ Allocator
 ---------
 
 ``mcrs_tx_alloc`` walks positions p in order and, at each p, channel 0 before
-channel 1. It takes at most one (p, c) step per core cycle. It never runs more
-than ``AHEAD`` positions beyond the transmit position. When it is fewer than
-``MIN_AHEAD`` positions ahead (after a reset, a time load or a stall) it jumps
-to the transmit position plus ``MIN_AHEAD``, and the slots it jumps over are
-not sent. Positions where neither channel's head grant is active can be passed
-over without one cycle each.
+channel 1. It takes at most one (p, c) step per core cycle. Positions where
+neither channel's head grant is active can be passed over without one cycle
+each. Before each step it takes its lead over the transmit position,
+lead = (p - position) mod 2\ :sup:`20`, and acts on it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Lead (positions)
+     - Allocator
+   * - 32 to 223
+     - steps
+   * - 224 to 256
+     - waits (``AHEAD`` to ``GRANT_LEAD``)
+   * - any other
+     - closes any burst it is building with an idle burst-end entry,
+       closes the open envelope, and jumps to the transmit position plus
+       ``MIN_AHEAD``
+
+A lead below 32 comes from a reset, a stall or a time load that moved the
+position forward. A lead above 256 comes from a time load that moved the
+position back, and is taken modulo 2\ :sup:`20` so that a forward load of
+more than 2\ :sup:`19` positions is not mistaken for a walk far ahead. Only
+a walk at most ``GRANT_LEAD`` ahead may wait, because a longer wait would make
+an on-time grant late. The slots jumped over are not sent. A grant that the
+allocator had begun goes on with a header at the first slot it reaches,
+which opens a new burst, and is not counted as late. A grant whose start the
+jump passes is late.
 
 At a step (p, c) whose position lies in channel c's head grant, the allocator
 makes exactly one entry for channel c:
@@ -214,18 +237,32 @@ Transmit buffer and release
 
 Each channel has one ``mcrs_tx_buffer``, a 256-entry ring on one data macro
 and one control macro. Entries become readable in order. A reserved header
-that has not yet been written stops the read side. The burst-start header at
-the head, with position S, is released when S minus the transmit position is
-at most ``RELEASE_LEAD``. The rest of the burst follows as fast as the crossing
-FIFO takes it. ``RELEASE_LEAD`` is chosen in the RTL so that the header leaves
-the PCS port within 2 slots of slot S, that is while the transmit position
-lies between S - 2 and S + 2.
+that has not yet been written stops the read side. For the burst-start header
+at the head, with position S, the buffer takes
+d = (S - position) mod 2\ :sup:`20`.
 
-A burst-start header whose start has passed when it reaches the head (S minus
-the transmit position is below ``RELEASE_LEAD`` - 4) is discarded with its
-envelope and counted in ``TX_DISCARDS``. The next header is then treated as a
-burst start. A full buffer makes the allocator wait, which cannot happen in
-normal operation because the allocator is at most 224 positions ahead.
+* When d is at most ``RELEASE_LEAD`` (4), the header is released, and the
+  rest of the burst follows as fast as the crossing FIFO takes it.
+  ``RELEASE_LEAD`` is chosen so that the header leaves the PCS port within 2
+  slots of slot S, that is while the transmit position lies between S - 2
+  and S + 2.
+* When d is above ``GRANT_LEAD`` (256), the start has already passed, or the
+  burst was built before a time load moved the position back. The header is
+  discarded with its envelope and counted in ``TX_DISCARDS``, and the next
+  header is then treated as a burst start.
+* Otherwise the header waits.
+
+A full buffer makes the allocator wait, which cannot happen in normal
+operation because the allocator is at most 224 positions ahead.
+
+Two weaknesses of the time-load rule are known and not fixed:
+
+* A small load back, of about 33 to 256 positions, makes the allocator jump
+  back while the older bursts stay in the buffer with d of at most 256. The
+  rebuilt positions can then overlap the older bursts.
+* A grant queued before a load of more than 2\ :sup:`19` positions is still
+  compared with the position as a signed difference, so it can look far in
+  the future and block its queue.
 
 Crossing and egress
 -------------------
@@ -706,9 +743,8 @@ Reset of one domain alone
      - Both egresses end any burst at once (enable low, idle data) and both
        transmit-crossing FIFOs are cleared on both sides. Each transmit
        buffer enters resync. It discards from its head every entry up to the
-       next envelope header whose start has not passed (position minus the
-       transmit position at least ``RELEASE_LEAD``) and counts each
-       discarded header in ``TX_DISCARDS``. The first header kept becomes a
+       next envelope header with 4 <= d <= 256 (d as for a release) and
+       counts each discarded header in ``TX_DISCARDS``. The first header kept becomes a
        burst start and is released for its own start. The allocator carries
        on unaffected.
    * - rx0, rx1
