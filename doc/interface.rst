@@ -399,10 +399,12 @@ driven from flops on ``clk_tx``.
   grant's last slot.
 * If the crossing FIFO runs empty inside a burst, the egress drives the idle
   quantum with the enable at 1 and counts an underrun in ``TX_UNDERRUNS``.
-  This does not happen in normal operation.
+  The idles come in addition to the burst's entries, so the rest of the
+  burst leaves late, its headers are off their slots, and the far end
+  realigns on them. Underruns happen only while the core clock stalls.
 
-The enable is never 1 outside a granted window, and every burst opens with a
-header.
+Every burst opens with a header. The enable is never 1 outside a granted
+window, except for the slots by which an underrun has delayed a burst.
 
 
 PCS receive
@@ -505,6 +507,7 @@ no side effects.
      - RO
      - 0
      - idle slots sent because the crossing FIFO was empty in a burst
+       (see below for a stopped core clock)
    * - 0x018
      - ``TX_LATE_GRANTS``
      - RO
@@ -567,8 +570,12 @@ no side effects.
      - 0
      - deskew buffer parity errors
 
-Every counted event is counted exactly once. Events of one counter in the same
-core cycle from different units add up.
+Every counted event is counted exactly once, with one exception. Underruns
+and elastic FIFO overflows cross into the core by toggle synchronizers, and
+while the core clock is stopped several of them can merge, so
+``TX_UNDERRUNS`` and the overflow share of ``RX_LOST_SLOTS`` rise by at least
+one for each run of such events, not by one per event. Events of one counter
+in the same core cycle from different units add up.
 
 
 Scan

@@ -274,9 +274,15 @@ written in the core domain and read through a ``clk_tx`` mux. An entry holds
 ``mcrs_tx_egress`` sends an idle with ``pcs_txN_enable`` low outside a burst.
 A burst starts only on a burst-start entry at the FIFO head and sends one
 entry per ``clk_tx`` cycle with the enable high. It ends after the burst-end
-entry. A non-start entry at the head outside a burst is dropped. An empty FIFO
-inside a burst sends an idle with the enable high and counts an underrun in
-``TX_UNDERRUNS``. The underrun event crosses to the core by a toggle
+entry. A non-start entry at the head outside a burst is dropped.
+
+An empty FIFO inside a burst sends an idle with the enable high and counts an
+underrun in ``TX_UNDERRUNS``, one for each idle slot. The idles are sent in
+addition to the entries and do not stand in for late ones, so after an
+underrun the rest of the burst leaves late and its headers are off their
+slots. The far end sees position mismatches and realigns on those headers.
+Underruns happen only if the core clock stalls, since the buffer's read slots
+outpace ``clk_tx``. The underrun event crosses to the core by a toggle
 synchronizer.
 
 MAC quanta that would read as a header (``ctrl = 8'h01`` with byte 0 equal to
@@ -795,7 +801,9 @@ Crossings
        cycles of the receiving clock before use
    * - underrun and overflow events to the core counters
      - toggle flop, two-flop synchronizer, edge detect
-     - max delay 1.0 ns, single toggling bit
+     - max delay 1.0 ns, single toggling bit. While the core clock is
+       stopped, several toggles can merge into one, so these counters show
+       at least one count for each run of events rather than one per event
    * - resets, and each FIFO's reset into the other domain
      - ``mcrs_reset_sync`` or ``mcrs_sync``
      - max delay 1.0 ns, asynchronous level
