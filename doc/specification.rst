@@ -222,12 +222,22 @@ never holds up the other channel.
 
 A grant's first slot is a burst start and always carries a header. A
 hold-off still running from the previous grant is cleared there. Its last
-slot is the burst end. A grant that starts in the slot after the previous
-grant of its channel abuts it, and the two form one burst: the earlier grant's
-last slot is not a burst end, and the later grant's first slot carries a
-header but is not a burst start. Every slot of the grant gets an entry (header, payload
-or idle), so a burst has one entry for every granted slot and the position of
-every header can be counted from the burst's first slot. A grant whose start
+slot is the burst end and closes the open envelope. Every slot of the grant
+gets an entry (header, payload or idle), so a burst has one entry for every
+granted slot and the position of every header can be counted from the
+burst's first slot.
+
+Abutting grants of one channel go out as one burst. The grant queue marks a
+grant as abutting when its start is the slot after the last slot of the
+channel's previous grant, and it flags the head grant as continued
+(``head_continued``) while the grant queued behind it abuts it. The
+continued grant's last slot still closes its envelope but does not end the
+burst, and the next grant opens with an ordinary header, which is not a
+burst start. The flag is seen only if the next grant is already queued when
+the allocator reaches the last slot, which on-time grants ensure because
+``GRANT_LEAD`` exceeds ``AHEAD``.
+
+A grant whose start
 is already behind the allocator when it reaches the head of its queue is late.
 Its slots before the allocator's position are lost, the first slot reached
 opens the burst, and ``TX_LATE_GRANTS`` counts the grant.
