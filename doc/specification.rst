@@ -570,7 +570,7 @@ Units
      - core
      - configuration and counters
 
-Every SRAM, clock gate and synchronizer sits behind a wrapper
+Every SRAM, clock gate, synchronizer and reset select sits behind a wrapper
 (``mcrs_sram_data``, ``mcrs_sram_ctrl``, ``mcrs_clock_gate``, ``mcrs_sync``
 and ``mcrs_reset_sync``), and no other module instantiates a kit cell or
 macro. The constants above and the CRC function are in ``mcrs_pkg``. All
@@ -731,6 +731,14 @@ asynchronous reset. A domain therefore sees its reset only while its clock
 runs, and the least reset width in *MCRS interface* makes sure that both
 sides of every crossing see it. In ``test_mode`` the domain reset follows the
 port directly.
+
+The test-mode select is built from two kit cells inside ``mcrs_reset_sync``,
+an inverter on ``test_mode`` and an OAI22 that gives the active-high domain
+reset as NOT((``test_mode`` OR stage 2) AND (NOT ``test_mode`` OR port)).
+Synthesis would otherwise build the mux with its consensus term, which lets
+the raw reset port reach every register of the domain while ``test_mode`` is
+low. The two cells are instantiated like the other wrapped kit cells, and
+the project's simulation models of them are in ``tb/models``.
 
 Every crossing FIFO is cleared on both sides when either of its domains is in
 reset. Each side takes its own reset or the other side's reset through a
