@@ -737,8 +737,8 @@ an inverter on ``test_mode`` and an OAI22 that gives the active-high domain
 reset as NOT((``test_mode`` OR stage 2) AND (NOT ``test_mode`` OR port)).
 Synthesis would otherwise build the mux with its consensus term, which lets
 the raw reset port reach every register of the domain while ``test_mode`` is
-low. The two cells are instantiated like the other wrapped kit cells, and
-the project's simulation models of them are in ``tb/models``.
+low. The project's simulation models of the two cells are in
+``tb/models``.
 
 Every crossing FIFO is cleared on both sides when either of its domains is in
 reset. Each side takes its own reset or the other side's reset through a
