@@ -354,9 +354,17 @@ the grant and its fields until it is taken.
 
 ``grant_ready`` is registered. It is 0 while the core is in reset and while
 either channel's queue holds four grants, whichever channel the offered grant
-is for. It is 1 in a cycle only if both queues have room, so a grant taken
-while ``grant_ready`` is 1 is never lost. ``TX_GRANTS0`` and ``TX_GRANTS1``
-count taken grants.
+is for. It is 1 in a cycle only if both queues have room, so outside a core
+reset a grant taken while ``grant_ready`` is 1 is never lost. ``TX_GRANTS0``
+and ``TX_GRANTS1`` count taken grants.
+
+``grant_ready`` and ``mac_tx_ready`` fall one core cycle after the core
+domain enters reset, that is just after the third rising edge of
+``clk_core`` after ``rst_core_n`` falls, or the fourth if the fall lies in the
+setup window. A grant offered at that edge, with ``grant_ready`` still 1, is
+taken by the handshake and then lost in the reset without being counted. A
+MAC request made in the same cycle is lost likewise, and its answer is
+ignored.
 
 The MPCP must send each channel's grants in start order, without overlap, and
 at least 256 positions (``GRANT_LEAD``) before their start. A grant of length
@@ -742,7 +750,8 @@ Reset in mid-transfer
    * - Reset
      - Outcome
    * - ``rst_core_n``
-     - ``mac_tx_ready``, ``grant_ready`` and ``mac_rx_valid`` fall. Answers
+     - ``mac_tx_ready``, ``grant_ready`` and ``mac_rx_valid`` fall, one core
+       cycle after the domain enters reset (see grants). Answers
        to requests made before the reset are ignored and their quanta are
        lost. Queued grants and buffered envelopes are lost. Both PCS enables
        fall within 8 ``clk_tx`` cycles of the port falling, so a burst ends
