@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who took no part in it. They worked concrete cases through the plan
 by reading and arithmetic and reported only faults they could show. A second
 review of the agreed design found six more cases (R15 to R20), the model
-check of the ordering rules found four (M1 to M4), and the testbench found
-one (B1). Every fix below is part of *MCRS block specification* and *MCRS
+check of the ordering rules found five (M1 to M5, counterexamples C1 to C5
+of *MCRS block specification*), and the testbench found one (B1). Every fix below is part of *MCRS block specification* and *MCRS
 interface*.
 
 A test named "bench run NAME" is the testbench run selected by the plusarg
@@ -153,7 +153,7 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
      - A long outage of both channels wraps the 20-bit position compare.
      - minor
      - The last delivered position is cleared once both channels have been
-       unaligned for 625 ns without a break (M3).
+       unaligned for 625 ns without a break (M2).
      - bench run rx_outage: both channels silent for 1.5 ms of positions,
        then traffic
    * - R14
@@ -224,7 +224,7 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        position 1 is delivered, then channel 1's payload at position 1
        reaches its head and is dropped as "not after" the last delivered
        position, so an aligned quantum is lost wherever both channels carry
-       payload.
+       payload (C1).
      - serious
      - The merge keeps the channel of the last delivered quantum too, and
        drops a head only if it does not come after that quantum in
@@ -232,37 +232,51 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
      - ``make model``, and bench run zero_skew and bench run workload, in
        which both channels carry payload at every position
    * - M2
-     - Channel 1 lags with a payload head already buffered when
-       ``rst_rx1_n`` asserts. Channel 0's later head is released because
-       channel 1 is dead, and channel 1's earlier quantum is then dropped or
-       delivered out of order.
-     - serious
-     - When the other channel has a payload head, the heads are compared
-       whatever its state. Its state and the 625 ns wait decide only when
-       its deskew buffer is empty.
-     - ``make model``, and bench run skew: ``rst_rx1_n`` held while channel
-       1 trails by 600 ns
-   * - M3
      - Channel 0 is in receive reset and channel 1 leads by 2 positions and
        delivers (1, 1). ``rst_rx1_n`` asserts, both channels are unaligned
        and the last delivered position is cleared. Channel 0 realigns and
-       delivers (1, 0) after (1, 1).
+       delivers (1, 0) after (1, 1) (C2).
      - serious
      - The last delivered position is cleared only after both channels have
        been unaligned or dead for 625 ns without a break. The 10 us quiet
        clear stays.
-     - ``make model``, and bench (directed): a receive reset of the leading
-       channel while the lagging one is still in reset, then both back
-   * - M4
+     - ``make model``, and bench run reset_rx_reg: ``rst_rx0_n`` asserted
+       while the trailing channel 1 is still in reset, then both released,
+       three times at different overlaps
+   * - M3
      - The last request of a grant is answered "no data", and the hold-off
        outlasts the grant. The channel's next grant begins with the
        hold-off still running, its first slot is an idle, and the burst
-       opens without a header.
+       opens without a header (C3).
      - serious
      - A grant's first slot always carries a header, and the hold-off is
        cleared there.
-     - ``make model``, and bench (directed): two grants of one channel,
-       the last answer of the first one "no data"
+     - ``make model``, and bench run tx_links: grants of a link without
+       data followed by abutting and nearby grants of the same channel
+   * - M4
+     - Both channels run at full load with a skew of 2 positions. The merge
+       compares a head only with the other channel's head register, so it
+       waits while the other channel's next quantum sits in its read
+       register. The merge falls below line rate and the leading deskew
+       buffer overflows (C4).
+     - serious
+     - A head is not held back by the other channel's read pipeline when
+       the last payload that left the other head was at or after p - 1
+       (channel 0) or p (channel 1) and that channel has passed the same
+       position.
+     - ``make model``, and bench run workload: both channels at full rate
+       across 600 ns of skew, at least 49.9 Gb/s on receive
+   * - M5
+     - Channel 1's payload at position 15 waits in the deskew write queue
+       for its write slot, while channel 0's head at 0 is released because
+       channel 1 is empty and has passed 15, so the merge can release past
+       a quantum it cannot yet see (C5).
+     - serious
+     - The passed position reaches the merge 3 core cycles after the
+       checker register, after the entry's write slot.
+     - ``make model``, and bench run zero_skew: order and latency checked
+       while ``clk_rx1`` is swept over a full period each way against
+       ``clk_rx0``
    * - B1
      - A channel loses alignment by an in-band fault while it leads by
        600 ns. The merge waits for it over the whole ``SKEW_SPAN``, so the

@@ -495,26 +495,106 @@ outage of the other.
 Model checking
 ==============
 
-The merge rules and the allocator's slot assignment were model-checked in
-Murphi before their RTL was written (``make model``, outside CI). The message
-model takes two channels, positions modulo 32, a skew of up to 2 positions, a
-deskew depth of 4 and envelopes of 0 to 2 payload slots. It allows up to two
-faults per run, in any mix of a CRC error, a lost slot and a receive reset,
-and lets the 625 ns wait fire once a blocked head has waited 3 to 4 slots of
-its own line. On transmit it takes two abutting 3-slot grants per channel with
-any pair of LLIDs, an ``ENVELOPE_MAX`` of 2, a hold-off of 2 and answers seen
-3 cycles after their request. It checks (position, channel) order at the MAC,
-that no aligned quantum within the skew bound is lost, that none is
-delivered twice, and that nothing deadlocks.
+The ordering rules of the merge and the allocator are model-checked in Murphi
+by two models in ``model/``. You run them with ``make model``, which is not
+part of CI. ``make -C model replay`` brings back each rule as first written
+and must find each counterexample below again.
 
-The model found four cases in which the rules as first agreed lost or
-reordered quanta or opened a burst without a header (rows M1 to M4 of
-*MCRS design review*). The rules above are the corrected ones. The model
-leaves out the cycle timing of the deskew slots, the checker's passed
-position and the output register. Those belong to the cycle-by-cycle model of
-the merge pipeline, whose results are not yet part of this specification. Nor
-can it show the depths of the full-size buffers, which are derived under
-budgets below.
+.. list-table:: Models and results
+   :header-rows: 1
+   :widths: 18 42 14 10 16
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``mcrs_messages``
+     - 24 positions, skew 2, deskew depth 4, envelopes of 0 to 2 payload
+       slots, 2 faults. Grants of 4 slots, ``ENVELOPE_MAX`` 3, hold-off 2
+     - 2,100,155
+     - 202 s
+     - no error
+   * - ``mcrs_merge_pipeline``
+     - 16 positions, skew 2, deskew depth 5, write queue 2, passed delay 3,
+       two slots per five core cycles
+     - 585,780
+     - 18 s
+     - no error
+
+Times are on two threads. The message model works at message level. On
+receive it has two lines with a bounded skew, a checker and a deskew buffer
+per channel and the merge's release, drop, timeout and clear rules, with up
+to two faults per run in any mix of a bad CRC, a lost slot and a receive
+reset. The 625-cycle wait may fire once a blocked head has waited 3 slots of
+its own line and must fire before the fifth. On transmit it walks two
+back-to-back grants per channel with any pair of LLIDs, with answers seen
+three cycles after their request, "no data" answers, the envelope close and
+the hold-off. The pipeline model works cycle by cycle on the receive side
+with both channels aligned, from the checker register through the deskew
+slots, the read register and the head registers to the merge's output
+register.
+
+The models check (position, channel) order at the MAC, that no quantum
+written while its channel was aligned is dropped, that none is delivered
+twice, that nothing deadlocks and every buffer can drain, that the merge
+never releases past a quantum of the other channel still in its checker
+register or write queue, and on transmit that every answer belongs to a live
+envelope of its LLID, every burst starts with a header and at most two
+envelope records per channel are in use.
+
+.. list-table:: Counterexamples to the rules as first written
+   :header-rows: 1
+   :widths: 7 30 43 20
+
+   * - ID
+     - Replay switch
+     - What broke
+     - Review row
+   * - C1
+     - ``DROP_BY_POSITION_ONLY``
+     - channel 1's payload at the position channel 0 just delivered is
+       dropped
+     - M1
+   * - C2
+     - ``CLEAR_AT_ONCE``
+     - the last delivered position is cleared as both channels drop out, and
+       a lagging channel then delivers out of order
+     - M2
+   * - C3
+     - ``HOLDOFF_ACROSS_GRANTS``
+     - a hold-off runs into the next grant, whose burst opens with an idle
+     - M3
+   * - C4
+     - ``HEAD_ONLY`` (pipeline)
+     - the merge waits while the other channel's next quantum is in its
+       read register, falls below line rate and lets the leading deskew
+       buffer overflow
+     - M4
+   * - C5
+     - ``PASS_DELAY`` 2 (pipeline)
+     - a head is released on a passed position that runs ahead of a
+       quantum still waiting in the other channel's write queue
+     - M5
+
+The rules above are the corrected ones. Comparing two payload heads before
+the other channel's state is a decision the models use, not a
+counterexample: at message level, releasing on DEAD first shows no fault,
+because the merge drains before a line moves, so that choice rests on the
+pipeline timing.
+
+Note what the models leave out. They use positions modulo 24 and 16, a skew
+of 2 positions and deskew depths of 4 and 5, and the 10 us quiet clear is
+scaled down. The message model still has the single LIVE state and the
+timeout rule as first written, so the STARTING and FAULTED rules and the
+choice of the later-aligned channel at a timeout are covered by the
+testbench only (review row B1). The pipeline model has no headers, markers,
+faults, timeouts or drops, and both lines run at exactly two slots per five
+core cycles. Silence, position mismatches, payload past an envelope's length
+and parity errors are not modelled. On transmit the transmit position, the
+lead rule and its jumps, the close deadline, late grants, a full transmit
+buffer, the release and the egress are not modelled. The depths of the
+full-size buffers are derived under budgets below.
 
 
 Units
