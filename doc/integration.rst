@@ -120,6 +120,28 @@ the setup uncertainty (3% of the period).
      - 6700 ps
      - ``scan_in``, ``scan_out``
 
+The functional budgets above hold in the ``func`` mode only, and the scan
+budget in the ``shift`` mode only. Each mode constrains the other mode's
+ports as follows (``constraints/mcrs_func.sdc`` and ``mcrs_shift.sdc``), so
+you must not time a port against its budget in the other mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Mode
+     - Inputs of the other mode
+     - Outputs of the other mode
+   * - ``func``
+     - ``scan_in`` held at 0 by case analysis, with ``scan_en`` and
+       ``test_mode`` at 0
+     - ``scan_out`` bounded by a maximum delay of 1 ns
+   * - ``shift``
+     - every functional input held at 0 by case analysis (MAC transmit,
+       grant and time load, PCS receive, register port), with ``scan_en``,
+       ``test_mode`` and every reset port at 1
+     - every functional output bounded by a maximum delay of 1 ns
+
 Every clocked port has a flop next to its pin. Channel 0's PCS pins lie on the
 west half of the south edge and channel 1's on the east half, with ``clk_tx``
 between them. The receive clocks and resets enter on the south edge next to
