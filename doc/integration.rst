@@ -142,18 +142,21 @@ you must not time a port against its budget in the other mode.
        ``test_mode`` and every reset port at 1
      - every functional output bounded by a maximum delay of 1 ns
 
-Every clocked port has a flop next to its pin. Channel 0's PCS pins lie on the
-west half of the south edge and channel 1's on the east half, with ``clk_tx``
-between them. The receive clocks and resets enter on the south edge next to
-their channel's pins, ``clk_core`` and ``rst_core_n`` on the north edge, and
-``clk_reg`` and ``rst_reg_n`` on the west edge. Signal pins are on M5 on the
-north and south edges and on M4 on the west and east edges.
+Every clocked port has a flop next to its pin. On the south edge each
+channel's PCS receive pins lie near its corner (channel 0 west, channel 1
+east) with the receive clock and reset in their middle, and the two PCS
+transmit groups lie between the transmit macros, with ``clk_tx`` and
+``rst_tx_n`` at the centre. ``clk_core`` and ``rst_core_n`` enter in the
+middle of the north edge, and ``clk_reg`` and ``rst_reg_n`` with the register
+port on the west edge. Signal pins are on M5 on the north and south edges and
+on M4 on the west and east edges. The spans of every group are listed in
+*MCRS block specification*, under floorplan.
 
 Abstract and timing model
 =========================
 
-The abstract (LEF) gives the outline, the signal pins and the supply pins on
-M9. Signals inside the block use M1 to M7 and the grid uses M8 and M9, so the
+The abstract (LEF) gives the outline (219.78 x 109.89 um), the signal pins
+and the supply pins on M9. Signals inside the block use M1 to M7 and the grid uses M8 and M9, so the
 abstract obstructs every layer from M1 to M9 and nothing of the parent can
 route over the block.
 
