@@ -33,9 +33,10 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
      - The allocator fills every granted slot with a header, payload or
        idle. Only a burst's first entry waits for its start, and the rest
        follows at one entry per transmit cycle.
-     - bench run tx_phases: multi-envelope grants over 16 ``clk_tx``
-       phases, every header checked against the slot count from its burst's
-       first header, no idle or underrun inside a burst
+     - bench run tx_phases: multi-envelope grants (``ENVELOPE_MAX`` 37)
+       after time loads at 16 ``clk_tx`` phases, every header checked
+       against the slot count from its burst's first header, every slot
+       within 2 of the transmit position, and ``TX_UNDERRUNS`` at 0
    * - R2
      - Grants for LLID 5 on channel 0 and LLID 9 on channel 1 overlap, so
        consecutive MAC quanta alternate between two envelopes, and the MAC
@@ -70,7 +71,9 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        once. A full buffer drops the quantum, counts it and unaligns the
        channel.
      - bench run skew: at 600 ns skew with channel 0 early, ``clk_rx1``
-       stopped and ``rst_rx1_n`` held for 2 us, and the merge wait limit.
+       stopped for 300 ns and then ``rst_rx1_n`` held for 2 us, and the
+       merge wait limit reached four times by channel 1 headers 1,000
+       positions back.
        bench run reset_core: a core reset inside a 4,000-quantum envelope of
        channel 1. No aligned quantum lost or reordered
    * - R5
@@ -182,8 +185,9 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        the other channel wait until that channel has passed 244 positions
        (``SKEW_SPAN``) further on. A FAULTED channel is not waited for
        (B1).
-     - bench run skew: channel 1 on idles before its first header, 600 ns
-       behind channel 0, with none of its first envelope dropped
+     - bench run skew: channel 1 restarted from a receive reset 600 ns
+       behind channel 0 and on idles before its first header, with none of
+       its first envelope dropped
    * - R17
      - After a transmit reset in mid-burst the rest of the burst has no
        burst-start entry, so the egress drops it or the buffer blocks.
@@ -290,7 +294,8 @@ A test named "bench run NAME" is the testbench run selected by the plusarg
        passes a FAULTED channel at once like a DEAD one, and a timeout
        falls on the channel whose alignment began later. The faulted
        channel pays for its fault.
-     - bench run rx_errors (faults on the leading channel 0) and bench run
-       reset_rx_reg (receive resets of either channel at 600 ns skew), each
-       at several seeds (``+seed``), where they first failed at seed 1 and
-       at seeds 2 and 3
+     - bench run rx_errors (CRC, lost-slot, overrun and position faults on
+       the leading channel 0 at 600 ns skew) and bench run reset_rx_reg
+       (receive resets of either channel at 600 ns skew), each at several
+       seeds (``+seed``). Before the fix rx_errors failed at seed 1 and
+       reset_rx_reg at seeds 2 and 3
