@@ -11,7 +11,54 @@ of *MCRS block specification*), and the testbench found one (B1). Every fix belo
 interface*.
 
 A test named "bench run NAME" is the testbench run selected by the plusarg
-``+test=NAME``.
+``+test=NAME``. Every run starts from seed 1 unless ``+seed`` gives another,
+and the twelve runs are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - workload
+     - both channels at full rate across 600 ns of skew, at +100 ppm and
+       then -100 ppm, with throughput of at least 49.9 Gb/s each way and no
+       idle inside a burst
+   * - zero_skew
+     - zero skew, ``clk_rx1`` swept over a full receive period each way, and
+       the worst receive latency against 20 ns
+   * - skew
+     - 600 ns of skew with each channel trailing, a channel restarting from
+       reset on idles, a clock stop with a long receive reset, and the
+       merge wait limit
+   * - rx_errors
+     - CRC, position, lost-slot and overrun faults on both channels, each
+       receive clock stopped, a short receive reset, and elastic overflow
+       with ``clk_core`` held
+   * - rx_outage
+     - both channels silent for 1.5 ms of positions, then one channel dead
+       while the other stays aligned on idles
+   * - reset_core
+     - a core reset in mid-traffic, with a register read across it and a
+       grant and a read offered inside it
+   * - reset_tx
+     - a transmit reset inside a 10,000-slot grant, then a short one before
+       a grant
+   * - reset_rx_reg
+     - receive resets of each channel, overlapping receive resets, and
+       register resets inside a read and while ``reg_ack`` is high
+   * - grants
+     - nonzero MPCP time, a full grant queue with a time load, a load past a
+       queued start, and late, past and zero-length grants
+   * - tx_phases
+     - multi-envelope grants after time loads at 16 phases of ``clk_tx``
+   * - tx_links
+     - overlapping links, links that run dry or have no data, illegal
+       quanta, hold-off across grant starts, and ``clk_core`` held in
+       mid-burst
+   * - registers
+     - reset values, write limits, read-only and unmapped addresses,
+       ``STATUS``, ``TX_POSITION`` and counters read while they count
 
 .. list-table::
    :header-rows: 1
