@@ -173,8 +173,10 @@ and the twelve runs are these.
        their own domain's reset could not be counted as planned.
      - serious
      - ``grant_ready`` is registered, low in reset and while either queue is
-       full. The specification states that quanta arriving in their own
-       domain's reset are not counted.
+       full. It falls one core cycle after the reset begins, so a grant
+       taken at that one edge is still lost, as *MCRS interface* states.
+       The specification states that quanta arriving in their own domain's
+       reset are not counted.
      - bench run reset_core: a grant offered during the core reset and
        taken only once ``grant_ready`` rises
    * - R10
