@@ -237,10 +237,9 @@ burst start. The flag is seen only if the next grant is already queued when
 the allocator reaches the last slot, which on-time grants ensure because
 ``GRANT_LEAD`` exceeds ``AHEAD``.
 
-A grant whose start
-is already behind the allocator when it reaches the head of its queue is late.
-Its slots before the allocator's position are lost, the first slot reached
-opens the burst, and ``TX_LATE_GRANTS`` counts the grant.
+A grant whose start is already behind the allocator when it reaches the head
+of its queue is late. Its slots before the allocator's position are lost, the
+first slot reached opens the burst, and ``TX_LATE_GRANTS`` counts the grant.
 
 Transmit buffer and release
 ---------------------------
