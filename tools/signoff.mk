@@ -5,9 +5,9 @@ SIGNOFF_CONFIG := signoff/mcrs.toml
 # the placed design that the early check reads
 PLACED_DEF ?= build/layout/3_place.def
 
-.PHONY: lock-design-bench early signoff-run
-lock-design-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+.PHONY: function-checks early signoff-run
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 early:
 	@test -f $(PLACED_DEF) || { echo "no placed DEF $(PLACED_DEF)"; exit 1; }
