@@ -1,0 +1,90 @@
+# Post-layout checks: scan shift, four-state reset, SLVT share and utilization
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+SHELL := /bin/bash
+
+CHECKS_DIR ?= build/checks
+CHECKS_LAYOUT ?= build/layout
+CHECKS_THREADS := 4
+CHECKS_TIMEOUT := 900
+CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS)
+CHECKS_PNR := laypnr -no_init -no_splash -threads $(CHECKS_THREADS)
+
+# cell models from the slow-corner Liberty of both flavors, and the project's macro models
+CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_LIBS := $(foreach vt,L SL,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
+  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_MACROS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v
+
+$(CHECKS_CELLS): scripts/scan_shift.py
+	python3 scripts/scan_shift.py models --output $@ $(CHECKS_LIBS)
+
+# The placed netlist is written afresh from the placed database, for use
+# until the routed netlist exists.
+$(CHECKS_DIR)/placed/3_place.v: $(CHECKS_LAYOUT)/3_place.odb
+	@mkdir -p $(@D) && rm -f $@
+	echo 'read_db $<; write_verilog $@; exit' | $(CHECKS_PNR) > $(@D)/write.log 2>&1
+	@test -s $@ || { cat $(@D)/write.log; echo "FAIL  no netlist written from $<"; exit 1; }
+
+CHECKS_NETLIST ?= $(or $(wildcard $(CHECKS_LAYOUT)/6_final.v),$(CHECKS_DIR)/placed/3_place.v)
+
+.PHONY: own-checks scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases vt-util vt-util-cases
+
+# Run all three and fail if any failed, after running each.
+own-checks:
+	@failed=0; \
+	for target in scan-shift reset-xcheck vt-util; do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target; then \
+	    echo "== $$target passed in $$((SECONDS - start)) s"; \
+	  else \
+	    echo "== $$target FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# scan shift
+
+SCAN_NETLIST ?= $(CHECKS_NETLIST)
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_LISTING ?= $(wildcard $(CHECKS_LAYOUT)/scan_chains.txt)
+
+# The netlist is copied first, because the flow may rewrite it during the run.
+scan-shift: $(CHECKS_CELLS) $(SCAN_NETLIST)
+	@echo "scan shift of $(SCAN_NETLIST) in $(SCAN_DIR)"
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_DIR)/netlist.v --work $(SCAN_DIR) \
+	  --models $(CHECKS_CELLS) $(CHECKS_MACROS) $(if $(SCAN_LISTING),--listing $(SCAN_LISTING))
+	@status=0; \
+	$(CHECKS_SIM) $(CHECKS_CELLS) $(CHECKS_MACROS) $(SCAN_DIR)/netlist.v scripts/scan_shift.sv \
+	  -I $(SCAN_DIR) --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	echo "simulator exit status $$status, log in $(SCAN_DIR)/sim.log"; \
+	python3 scripts/scan_shift.py judge --work $(SCAN_DIR) --log $(SCAN_DIR)/sim.log && test $$status -eq 0
+
+# Each case edits a copy of the netlist, and the check must then fail with
+# the message in its expect file.
+define check_cases
+	@for case in tests/cases/$(1)_*; do \
+	  name=$$(basename $$case); \
+	  mkdir -p $(CHECKS_DIR)/$$name; \
+	  echo "running $(2) on $$case, which must fail"; \
+	  python3 $$case/edit.py $(3) $(CHECKS_DIR)/$$name/$(4) || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(2) $(5)=$(CHECKS_DIR)/$$name/$(4) \
+	    $(6)=$(CHECKS_DIR)/$$name/run > $(CHECKS_DIR)/$$name/check.log 2>&1; then \
+	    echo "FAIL  $$case passed $(2)"; exit 1; \
+	  fi; \
+	  if ! grep -qF -f $$case/expect $(CHECKS_DIR)/$$name/check.log; then \
+	    tail -20 $(CHECKS_DIR)/$$name/check.log; \
+	    echo "FAIL  $$case failed for another reason than: $$(cat $$case/expect)"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL' $(CHECKS_DIR)/$$name/check.log | head -5; \
+	  echo "$$case failed as expected"; \
+	done
+endef
+
+scan-shift-cases: $(CHECKS_CELLS) $(SCAN_NETLIST)
+	$(call check_cases,scan,scan-shift,$(SCAN_NETLIST),netlist.v,SCAN_NETLIST,SCAN_DIR)
