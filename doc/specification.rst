@@ -1326,3 +1326,12 @@ spread of every Gray bus.
 
 Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5ec0ebe``, with ``FIFO_DEPTH`` 24 and the outline
+above (core 211.14 x 105.57 um, die 219.78 x 109.89 um). From there on the
+floorplan takes these figures as fixed instead of deriving them from each
+netlist, and every RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
