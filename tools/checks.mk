@@ -88,3 +88,57 @@ endef
 
 scan-shift-cases: $(CHECKS_CELLS) $(SCAN_NETLIST)
 	$(call check_cases,scan,scan-shift,$(SCAN_NETLIST),netlist.v,SCAN_NETLIST,SCAN_DIR)
+
+# four-state reset
+
+XCHECK_NETLIST ?= $(CHECKS_NETLIST)
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+
+reset-xcheck: $(CHECKS_CELLS) $(XCHECK_NETLIST)
+	@echo "four-state reset run of $(XCHECK_NETLIST) in $(XCHECK_DIR)"
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
+	@status=0; \
+	$(CHECKS_SIM) $(CHECKS_CELLS) $(CHECKS_MACROS) $(XCHECK_DIR)/netlist.v scripts/reset_xcheck.sv \
+	  --top reset_xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
+	echo "simulator exit status $$status, log in $(XCHECK_DIR)/sim.log"; \
+	python3 scripts/reset_xcheck.py $(XCHECK_DIR)/sim.log && test $$status -eq 0
+
+reset-xcheck-cases: $(CHECKS_CELLS) $(XCHECK_NETLIST)
+	$(call check_cases,xcheck,reset-xcheck,$(XCHECK_NETLIST),netlist.v,XCHECK_NETLIST,XCHECK_DIR)
+
+# SLVT share and utilization
+
+VT_DEF ?= $(or $(wildcard $(CHECKS_LAYOUT)/6_final.def),$(CHECKS_LAYOUT)/3_place.def)
+VT_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT)/2_floorplan.def
+VT_DIR ?= $(CHECKS_DIR)/vt
+VT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x34.lef)
+VT_SLVT_LIMIT := 35
+
+# The outline is sized for 53% and then rounded up to whole rows at 2:1,
+# which adds up to one row of 0.27 um to a 105.57 um core height and twice
+# that to its width, 0.51% of area or 0.27 points of utilization. Cells that
+# the floorplan step adds after sizing raise it by a few hundredths.
+VT_UTILIZATION := 53
+VT_BELOW := 0.3
+VT_ABOVE := 0.1
+
+vt-util: $(VT_DEF) $(VT_FLOORPLAN_DEF)
+	@rm -rf $(VT_DIR) && mkdir -p $(VT_DIR)
+	cp $(VT_FLOORPLAN_DEF) $(VT_DIR)/floorplan.def
+	cp $(VT_DEF) $(VT_DIR)/design.def
+	@echo "utilization of $(VT_FLOORPLAN_DEF)"
+	@status=0; \
+	python3 scripts/check_vt_util.py $(VT_DIR)/floorplan.def --lef $(VT_LEFS) \
+	  --utilization $(VT_UTILIZATION) --below $(VT_BELOW) --above $(VT_ABOVE) || status=1; \
+	echo "SLVT share of $(VT_DEF)"; \
+	python3 scripts/check_vt_util.py $(VT_DIR)/design.def --lef $(VT_LEFS) --slvt-limit $(VT_SLVT_LIMIT) || status=1; \
+	test $$status -eq 0
+
+vt-util-cases: $(VT_DEF) $(VT_FLOORPLAN_DEF)
+	$(call check_cases,vt_slvt,vt-util,$(VT_DEF),design.def,VT_DEF,VT_DIR)
+	$(call check_cases,vt_util,vt-util,$(VT_FLOORPLAN_DEF),floorplan.def,VT_FLOORPLAN_DEF,VT_DIR)
+
+.PHONY: own-checks-cases
+own-checks-cases: scan-shift-cases reset-xcheck-cases vt-util-cases
