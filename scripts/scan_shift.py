@@ -229,11 +229,27 @@ def trace_chains(netlist):
     return chains, problems, on_chain
 
 
-def write_models(output, libraries):
+def supply_only_cells(lefs):
+    """LEF macros whose pins are all supplies: taps, fill and decap."""
+    names = []
+    for lef in lefs:
+        if not Path(lef).is_file():
+            fail(f"no LEF file {lef}")
+        text = Path(lef).read_text()
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            uses = re.findall(r"^\s*PIN\s+\S+.*?^\s*USE\s+(\w+)", found.group(2), re.S | re.M)
+            pins = re.findall(r"^\s*PIN\s+\S+", found.group(2), re.M)
+            if len(uses) == len(pins) and all(use in ("POWER", "GROUND") for use in uses):
+                names.append(found.group(1))
+    return names
+
+
+def write_models(output, libraries, lefs):
     """Cell models from the kit's Liberty, with the clock gates written out by hand.
 
     The Liberty describes the clock gates by a state table, which the reader
-    leaves out, so they get a latch model here."""
+    leaves out, so they get a latch model here. Taps, fill and decap, which a
+    placed netlist lists, get empty modules."""
     output = Path(output)
     output.parent.mkdir(parents=True, exist_ok=True)
     for library in libraries:
@@ -269,9 +285,12 @@ def write_models(output, libraries):
   assign GCLK = CLK & enable;
 endmodule
 """)
-    output.write_text("// Cell models from the kit's Liberty\n\n`timescale 1ns/1ps\n\n" + text + "\n" + "\n".join(gate_models))
+    empty = [f"module {name} ();\nendmodule\n" for name in sorted(set(supply_only_cells(lefs)) - modules - gates)]
+    output.write_text("// Cell models from the kit's Liberty\n\n`timescale 1ns/1ps\n\n" + text + "\n"
+                      + "\n".join(gate_models + empty))
     plain.unlink()
-    print(f"{len(modules)} cell models from the Liberty and {len(gate_models)} clock gate models in {output}")
+    print(f"{len(modules)} cell models from the Liberty, {len(gate_models)} clock gate models "
+          f"and {len(empty)} empty models of supply-only cells in {output}")
 
 
 def check_models(netlist, model_files):
@@ -389,6 +408,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     models = commands.add_parser("models", help="write cell models from Liberty files")
     models.add_argument("--output", required=True)
+    models.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for taps, fill and decap")
     models.add_argument("libraries", nargs="+")
     setup = commands.add_parser("prepare", help="trace the chains and write the testbench settings")
     setup.add_argument("--netlist", required=True)
@@ -400,7 +420,7 @@ def main():
     verdict.add_argument("--log", required=True)
     arguments = parser.parse_args()
     if arguments.command == "models":
-        write_models(arguments.output, arguments.libraries)
+        write_models(arguments.output, arguments.libraries, arguments.lef)
     elif arguments.command == "prepare":
         prepare(arguments)
     else:
