@@ -16,11 +16,13 @@ CHECKS_LIBS := $(foreach vt,L SL,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+CHECKS_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
 CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECKS_MACROS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v
 
 $(CHECKS_CELLS): scripts/scan_shift.py
-	python3 scripts/scan_shift.py models --output $@ $(CHECKS_LIBS)
+	python3 scripts/scan_shift.py models --output $@ --lef $(CHECKS_CELL_LEFS) -- $(CHECKS_LIBS)
 
 # The placed netlist is written afresh from the placed database, for use
 # until the routed netlist exists.
@@ -112,8 +114,7 @@ reset-xcheck-cases: $(CHECKS_CELLS) $(XCHECK_NETLIST)
 VT_DEF ?= $(or $(wildcard $(CHECKS_LAYOUT)/6_final.def),$(CHECKS_LAYOUT)/3_place.def)
 VT_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT)/2_floorplan.def
 VT_DIR ?= $(CHECKS_DIR)/vt
-VT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x34.lef)
+VT_LEFS := $(CHECKS_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x34.lef)
 VT_SLVT_LIMIT := 35
 
 # The outline is sized for 53% and then rounded up to whole rows at 2:1,
