@@ -52,10 +52,10 @@ def main():
 
     finished = re.search(r"^RESET XCHECK (PASS|FAIL)", log.read_text(), re.M)
     if not finished:
-        print("the simulation did not finish")
-        failures += 1
+        print("FAIL  reset check: the simulation did not finish")
     if failures:
         print(f"FAIL  reset check: {failures} control outputs unknown after reset, known before it, or not read")
+    if failures or not finished:
         sys.exit(1)
     print(f"PASS  all {len(OUTPUTS)} control outputs unknown at the start, known in reset and after its release")
 
