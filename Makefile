@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/bench.mk
 include tools/signoff.mk
 -include tools/layout.mk
+-include tools/checks.mk
 
 .PHONY: model check signoff
 
@@ -33,5 +34,13 @@ check:
 	test $$failed -eq 0
 
 # Rebuild to GDS and run the whole sign-off
+# Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_STEPS := signoff-run clock-report own-checks
+
 signoff: final
-	$(MAKE) --no-print-directory signoff-run
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
