@@ -43,7 +43,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(MCRS_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(MCRS_FLOW)/report_clocks.tcl
 
 # clock trees, with timing repair after them at both corners
@@ -56,5 +58,6 @@ export MCRS_SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(MCRS_FLOW)/padding.tcl
 export PRE_FINAL_REPORT_TCL = $(MCRS_FLOW)/final_report.tcl
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,6 +1,7 @@
 # Clock tree finish and timing repair
 
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
