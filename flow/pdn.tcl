@@ -11,14 +11,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Put an M5 strap pair every 1.35 um, an M6 pair every 2.7 um and an M7 pair
-# every 5.4 um. The CRC gates of the header units draw up to 60 times the mean
-# power density, and the drop there comes from the thin M1 and M2 rails, the
-# stacked vias up to M5 and the short M5 runs to M6. At 80 mW (default activity
-# plus the SRAM figures) the worst drop fell from 3.6% to 1.9% on VDD and from
-# 3.9% to 1.8% on VSS against pitches of 2.7, 5.4 and 10.8 um.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+# Put an M5 strap pair every 0.9 um, an M6 pair every 1.8 um and an M7 pair
+# every 5.4 um. The CRC gates of the header units draw many times the mean
+# power density, and the drop there is mostly along the thin M1 and M2 rails
+# between their vias up to M5, so the M5 pitch sets it. The CRC gates are also
+# spread in placement (padding.tcl). Estimated at 93 mW (default activity plus
+# the SRAM figures), the routed block dropped 2.7% on VDD and 2.4% on VSS with
+# M5 every 1.35 um and M6 every 2.7 um, and 2.1% and 1.9% with this grid
+# before the spreading. M5 every 0.675 um dropped 1.8%, but left M5 almost
+# without signal tracks. Narrow M5 straps gave 2.9%, and M2 rails of the next
+# legal width (0.09 um) left the full adders' SN pins without access.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
 
 # upper straps, VDD and VSS evenly spaced
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
@@ -35,7 +39,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Run the core's M5 and M6 straps over the SRAMs too, whose supply pins are
-# horizontal on M4, and join them there. An M5 pair every 1.35 um crosses even
+# horizontal on M4, and join them there. An M5 pair every 0.9 um crosses even
 # the narrow control macro, where the sparse M7 straps can miss it.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
