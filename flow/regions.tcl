@@ -147,8 +147,12 @@ set cdc_y [expr {$core_y1 + $macro_height + $::plan_halo}]
 set cdc_limit [expr {$core_y2 - 16.0 - $cdc_y}]
 set cdc_width [expr {$pair_width - $::plan_halo}]
 set cdc_inset [expr {$pair_width + $::plan_halo + 0.054}]
-fence_unit u_tx_cdc0 [expr {$core_x1 + $cdc_inset}] $cdc_y $cdc_width 1 1 $cdc_limit $density
-fence_unit u_tx_cdc1 [expr {$core_x2 - $cdc_inset}] $cdc_y $cdc_width -1 1 $cdc_limit $density
+# Fill the transmit crossing fences to 50% only. Their write data, read mux
+# and scan chains run across the whole fence, and at 55% global routing was
+# short of a few horizontal tracks inside them.
+set cdc_density 0.5
+fence_unit u_tx_cdc0 [expr {$core_x1 + $cdc_inset}] $cdc_y $cdc_width 1 1 $cdc_limit $cdc_density
+fence_unit u_tx_cdc1 [expr {$core_x2 - $cdc_inset}] $cdc_y $cdc_width -1 1 $cdc_limit $cdc_density
 
 # Fences and macro keep-outs made so far, as {owner x1 y1 x2 y2} in microns.
 proc obstacles { } {
