@@ -30,7 +30,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # what each stage reads
 LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) tools/layout.mk \
   flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/padding.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.key flow/scan_stitch.tcl flow/report_clocks.tcl
 LAYOUT_CTS_INPUTS = $(LAYOUT_DIR)/place.key flow/cts.tcl flow/post_cts.tcl
 LAYOUT_ROUTE_INPUTS = $(LAYOUT_DIR)/cts.key
