@@ -104,7 +104,7 @@ foreach clock {clk_core clk_tx clk_rx0 clk_rx1 clk_reg} {
 }
 
 # Route the core clock's trunk, from the port to the centre buffer and on to
-# the first branches, at double width and spacing on M5 to M7.
+# the first branches, at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk [list [$block findNet clk_core]]
 foreach iterm [[$block findNet clk_core] getITerms] {
@@ -116,8 +116,7 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 }
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M5-M7 [get_nets [$net getName]]
-  puts "Clock tree: trunk net [$net getName] on M5 to M7 at double width"
+  puts "Clock tree: trunk net [$net getName] at double width and spacing"
 }
 
 # Time against the built trees. The constraints are read again, so that the
