@@ -8,27 +8,13 @@ module mcrs_reset_sync (
 );
 
   logic [1:0] stage;
-  logic       test_mode_n;
 
   // shift the port level in, no asynchronous assert
   always_ff @(posedge clk) begin
     stage <= {stage[0], reset_n_port};
   end
 
-  // Select the port in test mode with kit cells rather than inferred logic.
-  // Synthesis would add the consensus term of a mux, which lets the raw port
-  // reach every register even while test_mode is held low.
-  INVx1_ASAP7_75t_L u_test_mode_n (
-    .A (test_mode),
-    .Y (test_mode_n)
-  );
-
-  OAI22x1_ASAP7_75t_L u_select (
-    .A1 (test_mode),
-    .A2 (stage[1]),
-    .B1 (test_mode_n),
-    .B2 (reset_n_port),
-    .Y  (reset)
-  );
+  // let test mode drive resets straight from the port
+  assign reset = test_mode ? !reset_n_port : !stage[1];
 
 endmodule
