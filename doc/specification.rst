@@ -811,13 +811,13 @@ runs, and the least reset width in *MCRS interface* makes sure that both
 sides of every crossing see it. In ``test_mode`` the domain reset follows the
 port directly.
 
-The test-mode select is built from two kit cells inside ``mcrs_reset_sync``,
-an inverter on ``test_mode`` and an OAI22 that gives the active-high domain
-reset as NOT((``test_mode`` OR stage 2) AND (NOT ``test_mode`` OR port)).
-Synthesis would otherwise build the mux with its consensus term, which lets
-the raw reset port reach every register of the domain while ``test_mode`` is
-low. The project's simulation models of the two cells are in
-``tb/models``.
+The test-mode select is a plain mux in the RTL. Synthesis keeps a mux on an
+asynchronous input free of glitches, so it adds the consensus term, and the
+raw reset port can then reach the registers of its domain while ``test_mode``
+is low. A select built from kit cells removed that term but left synthesis
+unable to cut the bypass in its own timing, and the core clock was then missed
+by more than 800 ps, so the plain mux stays and the constraints bound every
+path from a reset port at 1 ns.
 
 Every crossing FIFO is cleared on both sides when either of its domains is in
 reset. Each side takes its own reset or the other side's reset through a
@@ -1330,7 +1330,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``5ec0ebe``, with ``FIFO_DEPTH`` 24 and the outline
+The RTL is frozen at commit ``621b72d``, with ``FIFO_DEPTH`` 24 and the outline
 above (core 211.14 x 105.57 um, die 219.78 x 109.89 um). From there on the
 floorplan takes these figures as fixed instead of deriving them from each
 netlist, and every RTL change needs a reason from a report, a review or a
