@@ -618,7 +618,8 @@ In the ``shift`` mode every clock port runs at 10 ns, ``scan_en`` and
 
 ``scan_in`` is sampled and ``scan_out`` changes at the rising edge of the
 chain's clock. The RTL drives ``scan_out`` at 0 until the chains are
-stitched. Chain lengths are fixed by the stitching and listed with the
+stitched. Once they are, each ``scan_out`` follows the last flop of its chain
+in every mode, so you should ignore it outside the shift mode. Chain lengths are fixed by the stitching and listed with the
 hand-off views.
 
 
