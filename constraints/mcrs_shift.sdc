@@ -52,3 +52,8 @@ set_case_analysis 0 [get_ports {mac_tx_valid mac_tx_data* mac_tx_ctrl* grant_val
 # Functional outputs move with the flops that shift, and the tester ignores
 # them, so they keep only a bound.
 set_max_delay 1000 -to [get_ports {mac_tx_ready mac_tx_llid* mac_rx_* grant_ready pcs_tx0_* pcs_tx1_* reg_ack reg_rdata*}]
+
+# Functional crossings carry nothing while the chains shift, because every
+# flop takes its chain input. They keep the functional bound and no hold
+# check, as in the functional mode.
+source [file join [file dirname [file normalize [info script]]] mcrs_crossings.sdc]
