@@ -28,7 +28,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 # what each stage reads
-LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) tools/layout.mk \
+LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/mcrs_crossings.sdc tools/layout.mk \
   flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/padding.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.key flow/scan_stitch.tcl flow/report_clocks.tcl
@@ -74,6 +74,7 @@ $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.key
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(dir $(LAYOUT_SDC))mcrs_crossings.sdc $(LAYOUT_RESULTS)/
 	$(LAYOUT_ORFS) do-1_synth do-floorplan
 	cp $(LAYOUT_RESULTS)/2_floorplan.sdc $(LAYOUT_DIR)/2_floorplan.sdc
 	$(call layout_save,2_floorplan)
