@@ -55,7 +55,7 @@ export CTS_ARGS = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCRS_FLOW)/post_cts.tcl
 export MCRS_SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MCRS_FLOW)/padding.tcl

@@ -2,6 +2,8 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_right [[$block getCoreArea] xMax]
+set scan_in_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # chains per clock, in scan port order
 set chain_plan {clk_core 10 clk_rx0 2 clk_rx1 2 clk_tx 1 clk_reg 1}
@@ -195,6 +197,16 @@ foreach {clock count} $chain_plan {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
+
+    # Buffer the port next to its pin. Synthesis saw no load on it, so the
+    # flow's port buffering passed it by.
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_$chain"]
+    $buffer setLocation [expr {$core_right - 2 * $dbu}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
     set index 0
     foreach inst $order {
       [$inst findITerm SI] connect $net
@@ -226,3 +238,6 @@ foreach entry $report {
   }
 }
 close $listing
+
+# connect the supplies of the port buffers
+global_connect
