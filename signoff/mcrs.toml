@@ -30,3 +30,41 @@ reason = "scan chains are stitched after global placement; functional mode holds
 
 [power]
 workload = "test=workload"
+
+# Gray pointers, event toggles and the register handshake, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_elastic0.write_code", "u_rx_elastic0.read_code", "u_rx_elastic1.write_code", "u_rx_elastic1.read_code", "u_tx_cdc0.write_gray", "u_tx_cdc0.read_gray", "u_tx_cdc1.write_gray", "u_tx_cdc1.read_gray", "u_rx_elastic0.overflow_toggle", "u_rx_elastic1.overflow_toggle", "u_tx_egress0.underrun_toggle", "u_tx_egress1.underrun_toggle", "u_reg_port.request", "u_regs.acknowledge"]
+reason = "Gray-coded FIFO pointers change one bit at a time; toggles and the four-phase request and acknowledge hold each level until it is answered"
+
+# each domain's reset port into its own synchronizer
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n", "rst_reg_n"]
+to = ["u_core_reset_sync.stage", "u_tx_reset_sync.stage", "u_rx0_reset_sync.stage", "u_rx1_reset_sync.stage", "u_reg_reset_sync.stage", "u_core_reset_tx_sync.stage", "u_core_reset_rx0_sync.stage", "u_core_reset_rx1_sync.stage", "u_tx_reset_core_sync.stage", "u_rx0_reset_core_sync.stage", "u_rx1_reset_core_sync.stage"]
+reason = "asynchronous reset ports, each brought into every domain that clears on it through a two-flop reset synchronizer"
+
+# synchronized resets into the far side of each crossing FIFO
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage[1]", "u_tx_reset_sync.stage[1]", "u_rx0_reset_sync.stage[1]", "u_rx1_reset_sync.stage[1]"]
+to = ["u_core_reset_tx_sync.stage", "u_core_reset_rx0_sync.stage", "u_core_reset_rx1_sync.stage", "u_tx_reset_core_sync.stage", "u_rx0_reset_core_sync.stage", "u_rx1_reset_core_sync.stage"]
+reason = "a crossing FIFO is cleared on both sides when either domain is in reset, so each domain reset is synchronized again into the other domain"
+
+# The test-mode select of each reset synchronizer is a mux on an asynchronous
+# input, which synthesis builds free of glitches with the consensus term. With
+# test_mode at 0 that term is covered by the synchronized reset, so the port
+# never changes a register, but the structure remains.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n", "u_core_reset_sync.stage[1]", "u_tx_reset_sync.stage[1]", "u_rx0_reset_sync.stage[1]", "u_rx1_reset_sync.stage[1]"]
+reason = "consensus term of the test-mode reset select; with test_mode at 0 the synchronized reset covers it, so the raw reset never changes a register"
+
+# FIFO words and register transfers, held until a synchronized pointer or handshake qualifies them
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_elastic0.g_entry[*].value", "u_rx_elastic1.g_entry[*].value", "u_tx_cdc0.g_entry[*].stored", "u_tx_cdc1.g_entry[*].stored", "u_reg_port.write", "u_reg_port.write_data", "u_reg_port.address", "u_regs.read_data"]
+reason = "FIFO entries are read only behind the synchronized write pointer; the register address, write data and read data are held by the four-phase handshake while the far side samples them"
