@@ -131,6 +131,13 @@ estimate_parasitics -placement
 # repair would otherwise give each of those registers a buffer of its own.
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN)}]
 set shared 0
+
+# Give the port registers a wider hold margin. The budgets count from the mean
+# clock arrival, and after routing sign-off found that mean up to 40 ps earlier
+# than the port registers' own clock (mac_tx_ctrl[0] to u_tx_ingress.ctrl_port[0],
+# -31 ps), which the margin here cannot see.
+set port_hold_margin 45
+set delayed 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if { $net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" } {
@@ -145,11 +152,15 @@ foreach port [$block getBTerms] {
     }
   }
   set missing 0
+  set near 0
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if { $pin != "" && [get_property $pin slack_min] < $hold_margin } {
         incr missing
+      }
+      if { $pin != "" && [get_property $pin slack_min] < $port_hold_margin } {
+        incr near
       }
     }
   }
@@ -157,9 +168,16 @@ foreach port [$block getBTerms] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
       -buffer_name port_hold -net_name port_hold
     incr shared
+  } elseif { $near > 0 } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -buffer_name port_delay -net_name port_delay
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -buffer_name port_delay -net_name port_delay
+    incr delayed
   }
 }
 puts "Repair: $shared input nets got one shared hold buffer"
+puts "Repair: $delayed input nets got two delay buffers"
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -198,15 +198,21 @@ foreach {clock count} $chain_plan {
       $scan_in connect $net
     }
 
-    # Buffer the port next to its pin. Synthesis saw no load on it, so the
-    # flow's port buffering passed it by.
+    # Buffer the port next to its pin, twice. Synthesis saw no load on it, so
+    # the flow's port buffering passed it by, and the tester's input arrives
+    # with no minimum delay in shift, which the functional repair never sees.
+    # Repair takes a port held by case analysis as constant and removes its
+    # buffers, so they are kept untouched.
     set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_$chain"]
-    $buffer setLocation [expr {$core_right - 2 * $dbu}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    [$buffer findITerm Y] connect $net
+    foreach stage {0 1} {
+      set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_${chain}_$stage"]
+      $buffer setLocation [expr {$core_right - (2 + 2 * $stage) * $dbu}] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered_${chain}_$stage"]
+      [$buffer findITerm Y] connect $net
+      $buffer setDoNotTouch 1
+    }
     set index 0
     foreach inst $order {
       [$inst findITerm SI] connect $net
