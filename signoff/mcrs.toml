@@ -60,7 +60,7 @@ reason = "a crossing FIFO is cleared on both sides when either domain is in rese
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n", "u_core_reset_sync.stage[1]", "u_tx_reset_sync.stage[1]", "u_rx0_reset_sync.stage[1]", "u_rx1_reset_sync.stage[1]"]
+from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n"]
 reason = "consensus term of the test-mode reset select; with test_mode at 0 the synchronized reset covers it, so the raw reset never changes a register"
 
 # FIFO words and register transfers, held until a synchronized pointer or handshake qualifies them
