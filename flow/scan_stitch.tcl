@@ -198,13 +198,14 @@ foreach {clock count} $chain_plan {
       $scan_in connect $net
     }
 
-    # Buffer the port next to its pin, twice. Synthesis saw no load on it, so
-    # the flow's port buffering passed it by, and the tester's input arrives
-    # with no minimum delay in shift, which the functional repair never sees.
-    # Repair takes a port held by case analysis as constant and removes its
-    # buffers, so they are kept untouched.
+    # Buffer the port next to its pin, three deep. Synthesis saw no load on it,
+    # so the flow's port buffering passed it by, and the tester's input arrives
+    # with no minimum delay in shift, which the functional repair never sees
+    # (two buffers left scan_in[9] 1.6 ps short at the fast corner). Repair
+    # takes a port held by case analysis as constant and removes its buffers,
+    # so they are kept untouched.
     set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-    foreach stage {0 1} {
+    foreach stage {0 1 2} {
       set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_${chain}_$stage"]
       $buffer setLocation [expr {$core_right - (2 + 2 * $stage) * $dbu}] [$pin_box yMin]
       $buffer setPlacementStatus PLACED
@@ -219,8 +220,18 @@ foreach {clock count} $chain_plan {
       set net [output_net [$inst findITerm QN] "scan_chain${chain}_$index"]
       incr index
     }
+    # Drive the output port through a kept buffer of its own, as every
+    # switching port needs one.
     set old_net [$scan_out getNet]
     $scan_out disconnect
+    set out_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation [expr {$core_right - 2 * $dbu}] [$out_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
     $scan_out connect $net
     if { $old_net != "NULL" } {
       remove_dead_drivers $old_net
