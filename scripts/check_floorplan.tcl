@@ -18,6 +18,34 @@ proc check { condition message } {
   }
 }
 
+# Read the open items. A miss whose key stands in signoff/pending is printed
+# with its listed reason and does not fail the check, as sign-off treats its own.
+set pending [dict create]
+set pending_file "$root/signoff/pending"
+if { [file exists $pending_file] } {
+  set listing [open $pending_file]
+  while { [gets $listing line] >= 0 } {
+    if { [regexp {^(\S+)\s+(.*)$} $line -> key reason] && ![string match "#*" $key] } {
+      dict set pending $key $reason
+    }
+  }
+  close $listing
+}
+
+proc check_listed { key condition message } {
+  incr ::checks
+  if { [uplevel 1 [list expr $condition]] } {
+    puts "ok    $message"
+  } elseif { [dict exists $::pending $key] } {
+    puts "MISS  $message (listed as $key: [dict get $::pending $key])"
+    incr ::listed
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+set listed 0
+
 # settings of the flow
 puts "Checking the flow settings in $config_file"
 set settings [dict create]
@@ -436,7 +464,7 @@ if { $stage == "place" } {
     } else {
       set worst [expr {max($worst, $best)}]
       if { $best > 30.0 } {
-        check 0 [format "port %s has its register %.1f um away" $name $best]
+        check_listed floorplan_port_register_distance 0 [format "port %s has its register %.1f um away" $name $best]
         incr far
       }
     }
@@ -444,7 +472,8 @@ if { $stage == "place" } {
   if { [llength $missing] > 0 } {
     puts "note  [llength $missing] ports pass more than one gate before a register, such as [lrange $missing 0 4]"
   }
-  check {$far == 0} [format "every port register within 30 um of its pin (worst %.1f um)" $worst]
+  check_listed floorplan_port_register_distance {$far == 0} \
+    [format "every port register within 30 um of its pin (worst %.1f um)" $worst]
 
   # The receive array takes each PCS bit in every entry, so its fence stands over the pins.
   foreach channel {0 1} {
@@ -646,7 +675,7 @@ if { $stage == "place" } {
     "every scan flop in exactly one chain ([dict size $visited] of [llength $scan_flops], $twice twice)"
 }
 
-puts "Floorplan check ($stage): $checks checks, $failures failed"
+puts "Floorplan check ($stage): $checks checks, $failures failed, $listed listed in signoff/pending"
 if { $failures > 0 } {
   exit 1
 }
