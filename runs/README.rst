@@ -1,14 +1,21 @@
 Runs
 ====
 
-One line for each run that decided something. Figures at the slow corner unless a column says
-otherwise; hold is the worst hold slack at the fast corner.
+One line for each run that decided something. Setup figures are at the slow corner and hold
+at the fast corner unless a column says otherwise. Overflow is the global router's count of
+gcell edges over capacity, DRC the detailed router's violations.
 
-===  ==============================  =============  =======  ========  =======  ========  =====  ==========
-run  what                            stage reached  WNS ps   TNS ps    hold ps  overflow  DRC    cell area
-===  ==============================  =============  =======  ========  =======  ========  =====  ==========
-01   trial synthesis, depths 12-24   synthesis      -53      -984      n/a      n/a       n/a    10,692 um2
-02   first placement, depth 24       placement      +26      0         n/a      101       n/a    40,160 cells
-===  ==============================  =============  =======  ========  =======  ========  =====  ==========
+===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
+run  what                                  stage reached   WNS ps       TNS    hold ps      overflow  DRC  size
+===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
+01   trial synthesis, depths 12 to 24      synthesis       -53 (d. 16)  -984   n/a          n/a       n/a  10,692 um2
+02   first placement, depth 24             placement       +26 ideal    0      n/a          101       n/a  40,160 cells
+03   clock trees and routing, 14 runs      GDS             +95.3        0      +3.44        3         0    43,695 cells
+04   first whole sign-off (621b72d)        sign-off        +96.8        0      -97 shift    3         0    43,796 cells
+05   scan port buffers, port hold delay    sign-off        see record   0      -1.6 shift   n/a       0    n/a
+06   final layout (51b688f)                sign-off        +66.9 flow   0      see record   n/a       0    44,080 cells
+===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
-Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``.
+Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
+``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``. ``signoff.csv`` holds the
+figures of the last whole sign-off run, written by the sign-off command.
