@@ -9,17 +9,19 @@ one MAC stream in position order.
 
 ![Routed layout](doc/images/mcrs_routed.png)
 
-**Status: not signed off.** The whole sign-off run (`signoff run signoff/mcrs.toml`, both modes, slow,
-typical and fast corners) on the routed database built from commit `51b688f`
-passed every check it had finished when this README was written (list below);
-its routing check and verdict were still running, so the block is not declared
-signed off here. `runs/06_final_signoff.rst` keeps the report's lines.
+**Status: SIGNOFF PASS** from the whole sign-off run (`signoff run
+signoff/mcrs.toml`, modes func and shift at the slow, typical and fast corners)
+on the routed database built from commit `51b688f`: 28 checks passed, none
+failed (`runs/06_final_signoff.rst`, `runs/signoff.csv`). The project's own
+scripts pass, with one listed miss of the floorplan check
+(`signoff/pending`). The hand-off views are not built yet, so the block is not
+ready for integration.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz, slack >= 0 | +75.2 ps (func, slow corner) | sign-off, `51b688f` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz, slack >= 0 | +75.2 ps (worst of both modes) | sign-off, `51b688f` |
 | hold at SS / FF | >= 0 | +20.2 ps / +4.2 ps (func and shift) | sign-off, `51b688f` |
 | transmit and receive throughput | >= 49.9 Gb/s | 50.0 / 50.0 Gb/s | bench run workload |
 | receive latency at zero skew | <= 20 ns | 15.149 ns (worst over swept phases) | bench run zero_skew |
@@ -27,7 +29,7 @@ signed off here. `runs/06_final_signoff.rst` keeps the report's lines.
 | clock skew (core / tx / rx0 / rx1) | <= 80 ps | 33 / 3 / 18 / 15 ps | same |
 | Gray bus delay, worst of 8 | <= 1.0 ns | 211 ps | same |
 | Gray bus bit spread, worst of 8 | <= 150 ps | 86 ps | same |
-| static IR drop, VDD / VSS | <= 2% | 0.15% / 0.13% (estimate: typical SRAM views) | sign-off ir |
+| static IR drop, VDD / VSS | <= 2% | 0.15% / 0.13% at 47.8 mW (estimate: typical SRAM views) | sign-off ir |
 | SLVT share | <= 35% | 4.26% of 44,080 cells | `make own-checks` |
 | starting utilization | 53% | 52.77% at the floorplan | `make own-checks` |
 | outline | 2:1, long edges north and south | die 220.32 x 110.16 um, core 211.68 x 105.84 um | sign-off placement |
@@ -46,17 +48,15 @@ Closed, each by a passing check of the sign-off command on the final routed
 database: lock, design, bench (12 runs), coverage, mutants, gate simulation of
 the synthesized and final netlists from random starts, size, structure,
 crossings (every one listed with its scheme), equivalence, RTL comparison,
-placement, macros, grid, power, IR drop, LVS, DRC, parasitics, corners, slack
-in both modes at three corners, clocks, electrical, SDC, constraints and
-exceptions. The project's own checks pass: clock insertion, skew and Gray
+placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
+corners, slack in both modes at three corners, clocks, electrical, SDC,
+constraints, exceptions and goals. The project's own checks pass: clock insertion, skew and Gray
 buses, scan shift through all 16 chains, the four-state reset check, SLVT share
 and utilization, and the floorplan check. CI (`make check`) passes on a clean
 checkout.
 
 Open:
 
-- The sign-off verdict of the final run, whose routing check was still running
-  (it passed on the earlier routed database of the same floorplan).
 - `floorplan_port_register_distance` in `signoff/pending`: reg_ack's register
   stands 31.7 um from its pin against the 30 um aim.
 - Two control mutants survive: 96 (a reset select's `test_mode` stuck at 1,
