@@ -5,17 +5,17 @@ Fourteen runs took the placed depth-24 design from the clock tree to GDS. Every 
 tree to GDS took under three minutes at eight threads. Setup is at the slow corner, hold at the
 fast one; figures marked extracted come from the flow's final parasitics.
 
-======  ================  ==============  ===========  ========  ===  ======================================
+======  ================  ==============  ===========  ========  ===  ============================================
 run     stage reached     WNS slow ps     hold fast    overflow  DRC  change
-======  ================  ==============  ===========  ========  ===  ======================================
+======  ================  ==============  ===========  ========  ===  ============================================
 1       placement         +19.7 ideal     n/a          9         n/a  fences take the unnamed read-mux gates
 2       GDS               +54 extracted   -0.6         48        0    first tree; 8,807 + 825 hold buffers
 4       global route      +28             +3.7         0         n/a  tree buffers and half-input gates in fences
 5       GDS               +96.8 extr.     +4.95 extr.  0         0    chains kept behind one clock gate
-8       detailed route    +42.0           +5.0         7         stop 0.09 um M2 rails: 531 FAx1 pins unreachable
+8       detailed route    +42.0           +5.0         7         --   0.09 um M2 rails (stopped): 531 FAx1 pins unreachable
 10      global route      +36.9           +5.1         3         n/a  M5 0.9 um, M6 1.8 um, padding at XOR gates
 14      GDS               +95.3 extr.     +3.44 extr.  3         0    kept
-======  ================  ==============  ===========  ========  ===  ======================================
+======  ================  ==============  ===========  ========  ===  ============================================
 
 Fence congestion. Synthesis is flat, so the FIFO read muxes had no unit name and were placed
 outside the exclusive fences, and every one of the 24 x 74 mux inputs crossed a fence edge
