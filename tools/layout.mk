@@ -54,7 +54,7 @@ endef
 .PHONY: layout_force floorplan place cts route final layout_picture clock-report
 layout_force:
 
-$(LAYOUT_DIR)/floorplan.key: layout_force
+$(LAYOUT_DIR)/floorplan.key: $(LAYOUT_NETLIST) layout_force
 	$(call layout_key,$(LAYOUT_FLOORPLAN_INPUTS))
 
 $(LAYOUT_DIR)/place.key: $(LAYOUT_DIR)/floorplan.key layout_force
