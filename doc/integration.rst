@@ -155,7 +155,7 @@ on M4 on the west and east edges. The spans of every group are listed in
 Abstract and timing model
 =========================
 
-The abstract (LEF) gives the outline (219.78 x 109.89 um), the signal pins
+The abstract (LEF) gives the outline (220.32 x 110.16 um), the signal pins
 and the supply pins on M9. Signals inside the block use M1 to M7 and the grid uses M8 and M9, so the
 abstract obstructs every layer from M1 to M9 and nothing of the parent can
 route over the block.

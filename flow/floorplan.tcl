@@ -1,10 +1,22 @@
 # Block outline
 
-# The core holds the standard cells, as they will be after scan, and the eight
-# macros at 53% utilization, with its width exactly twice its height. The
-# netlist at FIFO depth 24 has 7,475 um2 of cells after scan and 4,309 um2 of
-# macros, so 22,234 um2 and 210.9 by 105.4 um, rounded up to 391 rows: 211.14
-# by 105.57 um.
+# The outline was fixed at RTL freeze: 392 rows at 53% of the frozen netlist
+# after scan and the eight macros, a 2:1 core with 8 rows of margin above and
+# below and twice that at the sides. Integration plans with these numbers, so
+# they stay fixed while the netlist changes.
+set die_width 220.320
+set die_height 110.160
+set core_x 4.320
+set core_y 2.160
+set core_width 211.680
+set core_height 105.840
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y \
+  [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# Compare with the outline that this netlist would give. Each plain flop is
+# counted at the size of its scan twin, as after the scan swap.
 set utilization 0.53
 set row_height 0.27
 
@@ -37,27 +49,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {2.0 * $core_height}]
+# size the core this netlist would need
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_rows [expr {int(ceil(sqrt($derived_area / 2.0) / $row_height))}]
 
-# Keep 8 rows of margin above and below and twice that at the sides, so that the
-# die is 2:1 as well and the core's corner lies on both the row and the M4 track grid.
-set margin_y [expr {8 * $row_height}]
-set margin_x [expr {2 * $margin_y}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-# report the derivation
+# report the comparison
 puts [format "Outline: %.1f um2 of cells after scan (%d flops), %.1f um2 of macros" \
   $cell_area $flop_count $macro_area]
-puts [format "Outline: core %.3f x %.3f um (%d rows), utilization %.2f%%, die %.3f x %.3f um" \
-  $core_width $core_height $rows \
+puts [format "Outline: fixed core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+  $core_width $core_height [expr {int(round($core_height / $row_height))}] $die_width $die_height]
+puts [format "Outline: this netlist fills %.2f%% of the fixed core, and %d rows at %.0f%% would be its own" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $die_width $die_height]
+  $derived_rows [expr {100.0 * $utilization}]]
