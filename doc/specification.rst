@@ -919,11 +919,11 @@ The register read data register is not cleared by a core reset until
 Floorplan
 =========
 
-The outline is derived from the synthesized netlist by ``flow/floorplan.tcl``.
-The standard cells are counted as they will be after the scan swap, with
-every plain flop at the area of its scan twin, and the eight macros are
-added. The sum at 53% utilization gives the core area, and the core is a
-2:1 rectangle with its long edges north and south, rounded up to whole rows.
+The outline was derived from the netlist frozen with the RTL. The standard
+cells are counted as they will be after the scan swap, with every plain flop
+at the area of its scan twin, and the eight macros are added. The sum at 53%
+utilization gives the core area, and the core is a 2:1 rectangle with its
+long edges north and south, rounded up to whole rows.
 
 .. list-table:: Outline derivation at ``FIFO_DEPTH`` 24
    :header-rows: 1
@@ -931,26 +931,31 @@ added. The sum at 53% utilization gives the core area, and the core is a
 
    * - Item
      - Figure
-   * - standard cells after the scan swap (13,669 flops)
-     - 7,475 um\ :sup:`2`
+   * - standard cells after the scan swap (13,677 flops)
+     - 7,512 um\ :sup:`2`
    * - 4 x ``fakeram_256x64`` (16.72 x 42 um)
      - 2,809 um\ :sup:`2`
    * - 4 x ``fakeram7_256x34`` (8.93 x 42 um)
      - 1,500 um\ :sup:`2`
    * - cells and macros
-     - 11,784 um\ :sup:`2`
+     - 11,821 um\ :sup:`2`
    * - core at 53%
-     - 22,234 um\ :sup:`2`
-   * - 2:1 core, rounded up to 391 rows of 0.27 um
-     - 211.14 x 105.57 um
+     - 22,303 um\ :sup:`2`
+   * - 2:1 core, rounded up to 392 rows of 0.27 um
+     - 211.68 x 105.84 um
    * - margin, 8 rows north and south, 4.32 um east and west
      - 2.16 um and 4.32 um
    * - die
-     - 219.78 x 109.89 um
+     - 220.32 x 110.16 um (24,270.45 um\ :sup:`2`)
 
 The die is 2:1 as well, and the core's lower-left corner (4.32, 2.16) lies on
-both the row grid and the M4 track grid. The outline is fixed at RTL freeze.
-Until then the script derives it again from each netlist.
+both the row grid and the M4 track grid. The outline is fixed at RTL freeze,
+so ``flow/floorplan.tcl`` holds these figures as numbers. It still counts the
+cells of the netlist it is given and prints the utilization that they reach
+in the fixed core (52.76% for the frozen netlist), beside the number of rows
+that the netlist alone would ask for, so that you can see a netlist outgrow
+the outline. The sign-off limits hold the die area between 24,260 and
+24,280 um\ :sup:`2`.
 
 .. code-block:: text
 
@@ -1048,7 +1053,11 @@ Pins
 
 ``flow/pins.tcl`` spreads each group of ports evenly over its span, on the
 0.048 um track grid, and stops on any port left without a place. Spans are
-measured along the edge from the die's lower-left corner.
+measured along the edge from the die's lower-left corner. The register port's
+pins are placed twice. They first take the 24 um band below the deskew pair's
+keep-out, and once the fences exist ``flow/regions.tcl`` spreads them again
+over the register port's own strip, which starts above the receive elastic
+FIFO fence. Every register of the port then stands within 30 um of its pin.
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1103,8 @@ measured along the edge from the die's lower-left corner.
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
      - 79
      - M4
-     - 37.73 to 61.73, below the deskew pair's keep-out
+     - 50.19 to 62.27, over the register port strip, above elastic 0 and
+       below the deskew pair's keep-out
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
@@ -1331,7 +1341,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``621b72d``, with ``FIFO_DEPTH`` 24 and the outline
-above (core 211.14 x 105.57 um, die 219.78 x 109.89 um). From there on the
+above (core 211.68 x 105.84 um in 392 rows, die 220.32 x 110.16 um). From there on the
 floorplan takes these figures as fixed instead of deriving them from each
 netlist, and every RTL change needs a reason from a report, a review or a
 failing test, named in its commit.

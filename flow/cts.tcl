@@ -49,4 +49,5 @@ clock_tree_synthesis -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
 
 # Keep the buffers below each fenced clock gate inside the fence, then legalize.
 puts "Clock tree: [plan_join_fences] tree buffers joined their fences"
+plan_report_fences
 detailed_placement

@@ -12,51 +12,6 @@ set pair_width [plan_pair_width]
 set macro_height [plan_macro_height]
 set center [expr {$die_width / 2.0}]
 
-# Return the block's ports that match any of the patterns, in bit order.
-proc ports_matching { patterns } {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# Spread pins evenly from one point to another along an edge, on the layer's tracks.
-proc spread_pins { names edge from to } {
-  set count [llength $names]
-  if { $count == 0 } {
-    return
-  }
-  set pitch [expr {($to - $from) / $count}]
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set index 0
-  foreach name $names {
-    set along [expr {$from + ($index + 0.5) * $pitch}]
-    set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
-    switch $edge {
-      north { set layer M5; set location [list $along [expr {[$die yMax] / double($dbu)}]] }
-      south { set layer M5; set location [list $along 0] }
-      west  { set layer M4; set location [list 0 $along] }
-      east  { set layer M4; set location [list [expr {[$die xMax] / double($dbu)}] $along] }
-    }
-    if { $layer == "M5" } {
-      set size {0.024 0.144}
-    } else {
-      set size {0.144 0.024}
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
-      -force_to_die_boundary
-    incr index
-  }
-}
-
 # North: MAC transmit, grant with the core clock and reset in its middle, and
 # MAC receive. Each MAC group has its control bits toward the middle, where
 # their logic is.

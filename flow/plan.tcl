@@ -88,3 +88,72 @@ proc plan_join_fences { } {
   }
   return $joined
 }
+
+# Return the block's ports that match any of the patterns, in bit order.
+proc ports_matching { patterns } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread pins evenly from one point to another along an edge, on the layer's tracks.
+proc spread_pins { names edge from to } {
+  set count [llength $names]
+  if { $count == 0 } {
+    return
+  }
+  set pitch [expr {($to - $from) / $count}]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $pitch}]
+    set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
+    switch $edge {
+      north { set layer M5; set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      south { set layer M5; set location [list $along 0] }
+      west  { set layer M4; set location [list 0 $along] }
+      east  { set layer M4; set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    if { $layer == "M5" } {
+      set size {0.024 0.144}
+    } else {
+      set size {0.144 0.024}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+# Print how full each fence is, since a fence that fills up stops the legalizer
+# without naming it.
+proc plan_report_fences { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region == "NULL" } {
+      continue
+    }
+    set region_area 0.0
+    foreach box [$region getBoundaries] {
+      set region_area [expr {$region_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+    }
+    set cell_area 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    puts [format "Fence %-22s %5d cells, %7.1f of %7.1f um2 (%.0f%%)" [$region getName] \
+      [llength [$group getInsts]] $cell_area $region_area [expr {100.0 * $cell_area / $region_area}]]
+  }
+}

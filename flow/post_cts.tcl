@@ -182,6 +182,7 @@ estimate_parasitics -placement
 
 repair_timing_helper
 puts "Repair: [plan_join_fences] buffers joined their fences"
+plan_report_fences
 detailed_placement
 estimate_parasitics -placement
 

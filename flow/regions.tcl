@@ -281,7 +281,11 @@ proc fence_ports { name patterns edge density } {
   if { $high - $low < 4.0 } {
     utl::error FLW 910 "Port strip $name has no room along its edge"
   }
+  # Round the depth up to whole rows, since the legalizer can't use a part row.
   set depth [expr {max(1.08, $area / $density / ($high - $low))}]
+  if { $edge != "west" } {
+    set depth [expr {0.27 * ceil($depth / 0.27 - 1e-6)}]
+  }
   switch $edge {
     north { set box [list $low [expr {$core_y2 - $inset - $depth}] $high [expr {$core_y2 - $inset}]] }
     south { set box [list $low [expr {$core_y1 + $inset}] $high [expr {$core_y1 + $inset + $depth}]] }
@@ -290,14 +294,24 @@ proc fence_ports { name patterns edge density } {
   fence_cells $name $cells $box
 }
 
-# port registers next to their pins
-set port_density 0.5
+# Fill the port strips to 40% with registers only. The hold buffers of their
+# inputs join them after the tree, and at 50% the MAC transmit strip was 86%
+# full before legalization.
+set port_density 0.4
 fence_ports mac_transmit {mac_tx_*} north $port_density
 fence_ports grant {grant_*} north $port_density
 fence_ports mac_receive {mac_rx_*} north $port_density
 fence_ports pcs_transmit0 {pcs_tx0_*} south $port_density
 fence_ports pcs_transmit1 {pcs_tx1_*} south $port_density
 fence_ports register_port {reg_*} west $port_density
+
+# Spread the register port's pins over its strip. The strip starts above the
+# receive elastic FIFO fence, which cuts off the lower part of the band that
+# the pins were given before the fences existed, and a register at the top of
+# the strip would stand over 30 um from a pin at the bottom of the band.
+set strip [lindex [[$block findRegion fence_register_port] getBoundaries] 0]
+spread_pins [ports_matching {reg_* clk_reg rst_reg_n}] west \
+  [expr {[$strip yMin] / double($dbu) + 0.27}] [expr {[$strip yMax] / double($dbu) - 0.27}]
 
 # Keep global placement off the die centre, where the core clock's trunk will
 # stand. The blockage is soft, so the legalizer can still put the trunk's
