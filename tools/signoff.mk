@@ -2,6 +2,9 @@
 
 SIGNOFF_CONFIG := signoff/mcrs.toml
 
+# Whole runs use a fixed number of cores, so that a rerun repeats.
+SIGNOFF_JOBS := 12
+
 # the placed design that the early check reads
 PLACED_DEF ?= build/layout/3_place.def
 
@@ -14,4 +17,4 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
