@@ -9,6 +9,7 @@ include tools/bench.mk
 include tools/signoff.mk
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 .PHONY: model check signoff
 
@@ -33,14 +34,20 @@ check:
 	echo "$$passed passed, $$failed failed" | tee $(SYNTH_DIR)/check_summary.txt; \
 	test $$failed -eq 0
 
-# Rebuild to GDS and run the whole sign-off
-# Every step runs even after a failure, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run clock-report own-checks
+# Rebuild to GDS, run the whole sign-off and the project's own checks, and
+# build the hand-off views. Every step runs even after a failure, and the
+# target fails if any did.
+SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check handoff handoff-check
 
 signoff: final
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	  fi; \
 	done; \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
