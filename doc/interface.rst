@@ -451,6 +451,45 @@ than 8 cycles after the edge that first samples it at 0. Once ``reg_ack`` has
 risen it stays at 1 until ``reg_req`` falls, and ``reg_rdata`` does not change
 while ``reg_ack`` is 1, whatever the core does in that time.
 
+Broken handshakes
+-----------------
+
+The rules above give no outcome when the host breaks them. The port acts only
+on the levels of ``reg_req`` that ``clk_reg`` edges sample, so a pulse or a
+gap that no edge samples is not seen at all. The outcomes below are those of
+the design. The cycle counts were measured in the registers testbench run,
+with ``clk_core`` running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Outcome
+   * - ``reg_req`` falls before ``reg_ack`` has risen
+     - The access is not withdrawn. It is performed once, with the
+       ``reg_write``, ``reg_addr`` and ``reg_wdata`` sampled on the edge after
+       the one that first saw ``reg_req`` at 1, so they must be held up to
+       that edge. ``reg_ack`` then gives one pulse on its own, rising 4
+       cycles after that first edge and falling 7 cycles after the first edge
+       that sampled ``reg_req`` at 0. After a read ``reg_rdata`` holds the
+       data read. The next access completes normally once the pulse has
+       ended. A request raised before then is taken as the old access (read
+       from the RTL, not run in the testbench), so you must wait for the
+       pulse to end.
+   * - ``reg_req`` rises again before ``reg_ack`` has fallen
+     - The new request waits for the old handshake. ``reg_ack`` falls 4
+       cycles after the edge that sampled ``reg_req`` at 0, as if the request
+       had stayed low, and rises again 4 cycles later for the new access,
+       which is performed once with its own fields. A host that takes the
+       old ``reg_ack`` as the answer to the new request reads the old data.
+
+A user would expect a request that falls before ``reg_ack`` to be either
+cancelled or answered, with the port idle again by the time ``reg_ack`` is 0.
+The design answers it, but ``reg_ack`` is 0 while the late pulse is still on
+its way, so a host that raises its next request at once has that request
+taken for the old one. The second case behaves as a user would expect.
+
 Registers
 ---------
 
@@ -740,6 +779,73 @@ of its own clock, and ``rst_core_n`` for at least 10 ns, so that the transmit
 and receive sides of the crossings see a core reset too. The domain enters and
 leaves reset on the second rising edge of its clock after the port changes,
 or the third if the change falls in the setup window.
+
+Release cycle
+-------------
+
+The table counts rising edges of the domain clock from the first edge that
+samples the reset port at 1, which is edge 1. The second synchronizer flop
+takes the 1 on edge 2. Every flop of the domain resets synchronously, so it
+still sees the reset on edge 2 and takes its first input on edge 3, and a
+registered output keeps its reset value up to edge 3 and can change just
+after it. If the port rises in the setup window of edge 1, every edge below
+comes one later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Domain
+     - First transfer taken
+     - First output change
+   * - core
+     - A time load on edge 3. Loads on edges 1 and 2 are ignored and leave
+       ``STATUS`` bit 2 at 0. A grant offered across the release is taken on
+       edge 4, the first edge that sees ``grant_ready`` at 1.
+     - ``grant_ready`` rises just after edge 3. ``mac_tx_ready`` and
+       ``mac_rx_valid`` stay 0 at least up to edge 3.
+   * - tx
+     - The egresses read the crossing FIFOs from edge 3, but the FIFOs are
+       empty after the reset and the next burst waits for its grant's start.
+     - ``pcs_txN_enable`` stays 0 and the data idle at least up to edge 3.
+       The first burst opens with a header at its start.
+   * - rx0, rx1
+     - The slot sampled on edge 3 is the first one written, with the
+       restart mark. Slots on edges 1 and 2 are dropped and not counted. A
+       lost slot on edge 3 counts in ``RX_LOST_SLOTS``, and a good header on
+       edge 3 aligns the channel at once.
+     - The domain has no output of its own. Its quanta reach ``mac_rx_*``
+       through the core.
+   * - reg
+     - ``reg_req`` sampled on edge 3 starts an access.
+     - ``reg_ack`` stays 0 up to edge 7. For a request held across the
+       release it rises just after edge 7, because the request and the
+       acknowledge each cross a two-flop synchronizer.
+
+The entry into reset follows the same count. Edges 1 and 2 after the port
+falls still act normally, the domain's registered outputs take their reset
+values just after edge 3, and the last receive slot written is the one on
+edge 2.
+
+The far side of each crossing FIFO takes the near domain's synchronized
+reset through a second two-flop synchronizer on the far clock, so it acts on
+the third far-clock edge after the near domain's reset changes. Two of these
+show at the ports:
+
+* ``u_core_reset_tx_sync``: the PCS enables fall just after the third
+  ``clk_tx`` edge after the core domain enters reset, which lies within 8
+  ``clk_tx`` cycles of ``rst_core_n`` falling.
+* ``u_core_reset_rx0_sync`` and ``u_core_reset_rx1_sync``: after a core
+  reset, the first receive slot written, with the restart mark, is the one
+  on the third ``clk_rxN`` edge after the core domain leaves reset on
+  ``clk_core`` edge 2.
+
+``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
+``u_rx1_reset_core_sync`` clear the core side of their FIFOs two to three
+core cycles after the transmit or receive domain changes. Their release is
+not visible at the ports, because the core side is out of reset before the
+other side has written its first entry. Their entry shows only in how soon
+the merge stops waiting for a receive channel in reset.
 
 Reset in mid-transfer
 ---------------------
