@@ -60,7 +60,7 @@ proc port_delay_lines { command arguments ports_text } {
   set clock [get_name [get_clocks $clock]]
   if { $ports_text eq "" } {
     set names [lsort [lmap port $objects { get_full_name $port }]]
-    set ports_text "\[get_ports {$names}\]"
+    set ports_text "\[get_ports {[join $names]}\]"
   }
   if { $sides eq {} } {
     set sides {max min}
@@ -114,6 +114,7 @@ proc commands_of { path } {
 set constraints_dir [file dirname $source_sdc]
 proc expand { path } {
   set out {}
+  set assignments {}
   set previous_script [info script]
   info script $path
   foreach entry [commands_of $path] {
@@ -144,7 +145,11 @@ proc expand { path } {
       continue
     }
     if { $::captured eq {} } {
-      lappend out {*}$leading $text
+      lappend out {*}$leading
+      if { [regexp {^\s*set\s+(\w+)\s} $text -> name] } {
+        lappend assignments [list $name [llength $out] [llength [split $text "\n"]]]
+      }
+      lappend out {*}[split $text "\n"]
       continue
     }
     # Keep the port expression of a single call, and name the ports of a loop.
@@ -159,6 +164,15 @@ proc expand { path } {
     }
   }
   info script $previous_script
+
+  # Drop a variable that only the replaced port delays read.
+  foreach assignment [lreverse $assignments] {
+    lassign $assignment name start count
+    set rest [join [lrange $out [expr { $start + $count }] end] "\n"]
+    if { ![regexp "\\\$$name\\M" $rest] } {
+      set out [lreplace $out $start [expr { $start + $count - 1 }]]
+    }
+  }
   return $out
 }
 
