@@ -596,6 +596,63 @@ buffer, the release and the egress are not modelled. The depths of the
 full-size buffers are derived under budgets below.
 
 
+Testbench
+=========
+
+The testbench (``tb/mcrs_tb.sv``, with its models in ``tb/mcrs_model.sv``)
+has twelve runs, each chosen by ``+test=NAME`` and listed with what it
+covers in *MCRS design review*. The release edges of *MCRS interface*, the
+broken register handshakes and opposite receive clock offsets are checked
+by the phases below, which were added to existing runs. No run fails, so no
+miss is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Phase
+   * - every run
+     - The start releases the core with a time load on edges 1 and 2, which
+       must leave ``STATUS`` bit 2 clear, then the transmit domain, then both
+       receive domains with lost slots on edges 1 to 3, of which only the
+       third may count, and then the register domain under a read of ``ID``,
+       whose ``reg_ack`` must rise on edge 7. After every reset the core,
+       transmit and register outputs are checked at their reset values up
+       to their release edge, and from edge 3 of the reset on.
+   * - reset_core
+     - A time load on edge 3 after the release must be taken, and the grant
+       offered in the reset must be taken on edge 4. On each receive channel
+       the slot on the third ``clk_rxN`` edge after core edge 2 must be the
+       first written, and a burst on the line must end on the third
+       ``clk_tx`` edge after core edge 2 of the reset.
+   * - reset_tx
+     - ``pcs_tx0_enable`` in mid-burst stays 1 for two ``clk_tx`` edges after
+       ``rst_tx_n`` falls and is 0 from edge 3.
+   * - reset_rx_reg
+     - Each of the two single receive resets is released with lost slots on
+       edges 1 and 2 and a header on edge 3, which must align the channel.
+       A read of ``SCRATCH`` held across a register reset must be
+       acknowledged on edge 7.
+   * - registers
+     - ``reg_req`` dropped one edge after it rose, for a write and a read,
+       must give one ``reg_ack`` pulse and perform the access. ``reg_req``
+       raised again one edge after it fell must wait for ``reg_ack`` to fall
+       and then complete as a new access.
+   * - skew
+     - Channel 1 trails by 600 ns at full rate, with ``clk_rx0`` at +100 ppm
+       and ``clk_rx1`` at -100 ppm for 123 us and then the reverse for
+       123 us, so that the skew grows by 24.6 ns to the deskew span and
+       comes back. Every quantum is checked for loss, duplication and order.
+       At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
+       were delivered with none dropped and no merge timeout.
+
+Two cases are not checked to the edge. A request raised during the late
+``reg_ack`` pulse of a dropped one is not run, and the release of the
+transmit and receive resets into the core (``u_tx_reset_core_sync``,
+``u_rx0_reset_core_sync`` and ``u_rx1_reset_core_sync``) shows at no port.
+
+
 Units
 =====
 
