@@ -169,7 +169,7 @@ handoff-check-cases: $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_CHECK)/flat_$(pai
 	@for case in tests/cases/handoff_*; do \
 	  name=$$(basename $$case); \
 	  echo "running handoff-check on $$case, which must fail"; \
-	  mkdir -p $(HANDOFF_WORK)/$$name; \
+	  rm -rf $(HANDOFF_WORK)/$$name && mkdir -p $(HANDOFF_WORK)/$$name; \
 	  for pair in $(HANDOFF_PAIRS); do cp $(HANDOFF_CHECK)/flat_$$pair.tsv $(HANDOFF_WORK)/$$name/; done; \
 	  if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK=$(HANDOFF_WORK)/$$name \
 	    HANDOFF_MODEL_EDIT=$$case/edit.py > $(HANDOFF_WORK)/$$name/check.log 2>&1; then \
