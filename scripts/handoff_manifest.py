@@ -16,8 +16,9 @@ NOTES = [
     " extraction and min RC equals max RC.",
     "Each SDC holds for its own corner: a port delay is the budget plus the clock arrival at the"
     " register nearest the mean arrival of its clock at that corner. The reconvergence credit"
-    " that the timer gives against that register inside the block is left out, so output slack"
-    " reads up to about 20 ps lower than with the block's own SDC.",
+    " that the timer gives against that register inside the block is left out, because a parent's"
+    " registers share no tree with it, so output slack reads lower than with the block's own SDC"
+    " by that credit.",
     "The Liberty models carry the block's derates in their checks and none in their delays:"
     " derate the cell as any other in the parent. Arcs through the SRAMs are estimates, because"
     " the SRAM views are typical only.",
