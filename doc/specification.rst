@@ -647,10 +647,12 @@ miss is listed.
        At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
        were delivered with none dropped and no merge timeout.
 
-Two cases are not checked to the edge. A request raised during the late
-``reg_ack`` pulse of a dropped one is not run, and the release of the
-transmit and receive resets into the core (``u_tx_reset_core_sync``,
-``u_rx0_reset_core_sync`` and ``u_rx1_reset_core_sync``) shows at no port.
+Three cases are not checked to the edge. A request raised during the late
+``reg_ack`` pulse of a dropped one is not run. The last receive slot written
+before a receive reset is taken within a few slots, not on edge 2 exactly.
+The release of the transmit and receive resets into the core
+(``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
+``u_rx1_reset_core_sync``) shows at no port.
 
 
 Units
