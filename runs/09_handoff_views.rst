@@ -13,9 +13,9 @@ reports as missing. Times are of a run into an empty folder.
 ============================  ========  ================================================
 step                          time      sessions
 ============================  ========  ================================================
-``make handoff``              2 m 25 s   6 SDC, 4 model and 1 abstract session, 4 threads
-``make handoff-check``        15 s       4 flat and 4 model sessions
-``make handoff-check-cases``  7 s        4 model sessions on the edited models
+``make handoff``              2 m 25 s  6 SDC, 4 model and 1 abstract session, 4 threads
+``make handoff-check``        15 s      4 flat and 4 model sessions
+``make handoff-check-cases``  7 s       4 model sessions on the edited models
 ============================  ========  ================================================
 
 Model against the flat block
