@@ -51,3 +51,16 @@ signoff: final
 	done; \
 	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
+
+# Pin table of the integration guide, from the abstract of the hand-off
+.PHONY: pin-table pin-table-cases
+pin-table:
+	python3 scripts/lef_pin_table.py build/handoff/lef/mcrs.lef > doc/integration_pins.rst
+
+# A pin off the outline must stop the table.
+pin-table-cases:
+	@if python3 scripts/lef_pin_table.py tests/cases/lef_pin_inside/mcrs.lef > /dev/null; then \
+	  echo "pin table: tests/cases/lef_pin_inside passed"; exit 1; \
+	else \
+	  echo "pin table: tests/cases/lef_pin_inside failed, as it must"; \
+	fi

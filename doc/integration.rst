@@ -1,192 +1,356 @@
 =========================
-MCRS integration notes
+MCRS integration guide
 =========================
 
-The MCRS block is hardened flat in ASAP7 and delivered as a routed macro with
-its abstract, timing models and constraints. These notes give what you need to
-place it in the ONU MAC: clocks, resets, port budgets, the views and the power
-figures. Formats and protocols are in *MCRS interface*.
+The MCRS block is hardened flat in ASAP7 as a 220.32 x 110.16 um macro with
+eight SRAM macros inside. You place it in the ONU MAC from the hand-off views
+that ``make handoff`` writes into ``build/handoff``: the routed database and
+GDS, an abstract (LEF), timing models (Liberty) for both modes, the netlist,
+parasitics, stand-alone constraints and the sign-off reports. This guide gives
+what you need to place, clock, power and time it. Formats and protocols are in
+*MCRS interface*, and the design itself in *MCRS block specification*.
+
+The figures below come from the release run recorded in
+``runs/07_clean_signoff.rst`` unless a line names another run.
+
+
+Outline and pins
+================
+
+The die is 220.32 x 110.16 um with its long edges north and south, and the
+core inside it runs from (4.32, 2.16) to (216.00, 108.00). Signals use M1 to
+M7 inside the block. The abstract obstructs M1 to M8 over the whole outline
+and leaves M9 to the supply pins, so nothing of the parent may route over the
+block below M9.
+
+Every signal pin sits on the outline, on M5 on the north and south edges and
+on M4 on the west and east edges, each 0.024 um wide and 0.144 um deep. Each
+clocked port has a register close to its pin (the worst is 24.4 um away). The
+MAC and grant ports face the MAC on the north edge, the PCS ports face the
+SerDes on the south edge, the register port is on the west edge and the test
+port on the east edge. The table is written from the abstract, and spans are
+measured along the edge from the die's lower-left corner, to the pin's centre.
+
+.. include:: integration_pins.rst
+
 
 Clocks
 ======
 
+All five clocks are asynchronous to each other. Build each one to the block's
+pin and balance the registers next to the block to the insertion delay below,
+because every port budget counts from the mean clock arrival at the block's
+own registers. The insertion delay is measured from the clock pin to the
+clock pins of the registers at the slow corner (``make clock-report`` on the
+routed database), against a cap of 350 ps.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 28 32
+   :widths: 14 22 14 14 14 12 10
 
    * - Port
      - Frequency
-     - Source
-     - Note
+     - Registers
+     - Mean insertion
+     - Max insertion
+     - Skew
+     - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - ONU core PLL
-     - must share its reference with the transmit PLL
+     - 9,779
+     - 224.6 ps
+     - 261.5 ps
+     - 48.4 ps
+     - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
-     - transmit PLL
-     - both channels
-   * - ``clk_rx0``, ``clk_rx1``
+     - 212
+     - 123.4 ps
+     - 127.8 ps
+     - 6.5 ps
+     - 14
+   * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
-     - each channel's SerDes
-     - one frequency over time, skew within 600 ns
+     - 1,806
+     - 144.5 ps
+     - 154.1 ps
+     - 19.9 ps
+     - 10, 11
+   * - ``clk_rx1``
+     - 390.625 MHz +/-100 ppm
+     - 1,806
+     - 178.1 ps
+     - 186.8 ps
+     - 19.4 ps
+     - 12, 13
    * - ``clk_reg``
      - 100 MHz
-     - board
-     -
+     - 82
+     - 71.0 ps
+     - 71.7 ps
+     - 1.4 ps
+     - 15
 
-All clocks are asynchronous to each other. The transmit position is counted in
-the core domain at 25/64 of a slot per cycle, so the core and transmit PLLs
-must lock to the same reference, or bursts drift off their grants. The two
-receive clocks must track the OLT's one slot rate, and their phase difference
-(the channel skew) must stay within 600 ns. In the scan shift mode every clock
+The SRAM clock pins hang on the register tree of their domain, so the table
+covers them. The core and transmit PLLs must lock to the same reference,
+because the transmit position is counted in the core domain at 25/64 of a
+slot per cycle and bursts would drift off their grants otherwise. The two
+receive clocks must track the OLT's slot rate, and their phase difference
+(the channel skew) must stay within 600 ns. In the ``shift`` mode every clock
 port runs at 100 MHz.
 
-Resets
-======
 
-Each domain has its own active-low reset, and they can be asserted and
-released in any order. The block synchronizes resets through flops without
-an asynchronous path, so each clock must run while its reset is held, and the
-least reset widths in *MCRS interface* (section Resets) apply. A domain leaves
-reset on the second or third rising edge of its clock after the port rises.
+Port budgets
+============
+
+Each budget is the external delay that the parent may use, counted from the
+mean clock arrival at the block's registers. The internal share is what is
+left of the period after the budget and the setup uncertainty (3% of the
+period). Hold is checked with 0 ps of external delay and 8 ps of uncertainty.
+
+.. list-table:: ``func`` mode
+   :header-rows: 1
+   :widths: 24 10 14 20 14
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Internal share
+   * - ``mac_tx_valid``, ``mac_tx_data``, ``mac_tx_ctrl`` in, ``mac_tx_ready``,
+       ``mac_tx_llid``, ``mac_rx_*`` out
+     - north
+     - ``clk_core``
+     - 450 ps in and out
+     - 520 ps
+   * - ``grant_*`` in, ``grant_ready`` out
+     - north
+     - ``clk_core``
+     - 500 ps in and out
+     - 470 ps
+   * - ``pcs_rx0_*``, ``pcs_rx1_*`` in
+     - south
+     - ``clk_rx0``, ``clk_rx1``
+     - 1100 ps in
+     - 1383 ps
+   * - ``pcs_tx0_*``, ``pcs_tx1_*`` out
+     - south
+     - ``clk_tx``
+     - 1200 ps out
+     - 1283 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - west
+     - ``clk_reg``
+     - 5000 ps in and out
+     - 4700 ps
+   * - ``scan_in`` in, ``scan_out`` out
+     - east
+     - none
+     - ``scan_in`` held at 0, ``scan_out`` bounded at 1 ns
+     -
+
+.. list-table:: ``shift`` mode (every clock at 10 ns)
+   :header-rows: 1
+   :widths: 24 10 14 20 14
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Internal share
+   * - ``scan_in[n]`` in, ``scan_out[n]`` out
+     - east
+     - the clock of chain n
+     - 3000 ps in and out
+     - 6700 ps
+   * - every functional input
+     - all
+     - none
+     - held at 0 by case analysis
+     -
+   * - every functional output
+     - all
+     - none
+     - bounded at 1 ns
+     -
+
+You must not time a port against the budget of the other mode. The stand-alone
+constraints in ``build/handoff/sdc`` write every port delay as a number for
+one mode and corner (``mcrs_func_ss.sdc`` and so on), because the clock
+arrival at the reference register differs by about 35 ps between corners.
+They keep the crossing constraints of the block with their reasons, so that a
+flat run of the chip times the block as its own sign-off did.
+
+
+Resets and test control
+=======================
+
+Each domain has its own active-low reset port (``rst_core_n``, ``rst_tx_n``,
+``rst_rx0_n``, ``rst_rx1_n``, ``rst_reg_n``). The ports are asynchronous and
+can be asserted and released in any order. The block brings each one into its
+domain through a two-flop synchronizer without an asynchronous path, so each
+clock must run while its reset is held, and the least reset widths and the
+exact release edge of every domain are given in *MCRS interface* (section
+Resets).
+
+Inside the block, the longest path from a reset pin is bounded at 1 ns
+without clock latency, and it met that bound with 283.6 ps to spare at SS
+(run 09). The timing models cannot carry that bound, because their check from
+a reset pin already holds the tree's latency. Drive the resets from
+registers or synchronizers of the parent, free of glitches, and time the 1 ns
+bound on the flat block, never on the model.
 
 A typical start is:
 
-#. Start all clocks and hold all resets.
+#. Start all clocks and hold all resets low.
 #. Release the resets in any order.
 #. Load the MPCP time with ``grant_time_load`` once the core is out of reset,
    and check ``STATUS`` bit 2.
 #. Configure ``ENVELOPE_MAX`` if the default of 192 does not suit, and start
    sending grants.
 
-After a core reset alone the transmit position is 0 and must be loaded again,
-and configuration registers are back at their defaults. In ``test_mode`` the
-resets bypass the synchronizers, and in the shift mode they are held
-inactive.
+``test_mode`` and ``scan_en`` must be held at 0 in functional operation. With
+``test_mode`` at 1 every domain reset follows its port directly, and the
+shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
-Port budgets and pin sides
-==========================
-
-External delays are counted from the mean clock arrival at the neighbor's
-flops, which is balanced to the block's own insertion delay (at most 350 ps).
-The internal share is what is left of the period after the external delay and
-the setup uncertainty (3% of the period).
-
-.. list-table::
+.. list-table:: Scan chains (``scan_in[n]`` to ``scan_out[n]``)
    :header-rows: 1
-   :widths: 22 10 14 14 14 26
+   :widths: 12 20 16
 
-   * - Interface
-     - Edge
+   * - Chain
      - Clock
-     - External
-     - Internal share
-     - Ports
-   * - PCS receive
-     - south
-     - ``clk_rxN``
-     - 1.1 ns in
-     - 1383 ps
-     - ``pcs_rx0_*``, ``pcs_rx1_*``
-   * - PCS transmit
-     - south
+     - Flops
+   * - 0
+     - ``clk_core``
+     - 979
+   * - 1
+     - ``clk_core``
+     - 1,046
+   * - 2
+     - ``clk_core``
+     - 906
+   * - 3
+     - ``clk_core``
+     - 977
+   * - 4
+     - ``clk_core``
+     - 977
+   * - 5
+     - ``clk_core``
+     - 977
+   * - 6
+     - ``clk_core``
+     - 977
+   * - 7
+     - ``clk_core``
+     - 1,019
+   * - 8
+     - ``clk_core``
+     - 1,006
+   * - 9
+     - ``clk_core``
+     - 907
+   * - 10
+     - ``clk_rx0``
+     - 962
+   * - 11
+     - ``clk_rx0``
+     - 844
+   * - 12
+     - ``clk_rx1``
+     - 918
+   * - 13
+     - ``clk_rx1``
+     - 888
+   * - 14
      - ``clk_tx``
-     - 1.2 ns out
-     - 1283 ps
-     - ``pcs_tx0_*``, ``pcs_tx1_*``
-   * - MAC transmit and receive
-     - north
-     - ``clk_core``
-     - 450 ps in and out
-     - 520 ps
-     - ``mac_tx_*``, ``mac_rx_*``
-   * - grant
-     - north
-     - ``clk_core``
-     - 500 ps in and out
-     - 470 ps
-     - ``grant_*``
-   * - register
-     - west
+     - 212
+   * - 15
      - ``clk_reg``
-     - 5 ns in and out
-     - 4700 ps
-     - ``reg_*``
-   * - scan (shift mode)
-     - east
-     - shift clocks
-     - 3 ns in and out
-     - 6700 ps
-     - ``scan_in``, ``scan_out``
+     - 82
 
-The functional budgets above hold in the ``func`` mode only, and the scan
-budget in the ``shift`` mode only. Each mode constrains the other mode's
-ports as follows (``constraints/mcrs_func.sdc`` and ``mcrs_shift.sdc``), so
-you must not time a port against its budget in the other mode.
+Each chain holds one clock domain, and no chain ends on a synchronizer's first
+stage. The scan flops of ASAP7 have only an inverted output, so each flop
+inverts the bit that it passes on, and a chain of odd length delivers the
+complement of what was shifted in. The chains are ordered by placement, so
+their order changes with every layout, and ``build/layout/scan_chains.txt``
+lists the flops of each.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - Mode
-     - Inputs of the other mode
-     - Outputs of the other mode
-   * - ``func``
-     - ``scan_in`` held at 0 by case analysis, with ``scan_en`` and
-       ``test_mode`` at 0
-     - ``scan_out`` bounded by a maximum delay of 1 ns
-   * - ``shift``
-     - every functional input held at 0 by case analysis (MAC transmit,
-       grant and time load, PCS receive, register port), with ``scan_en``,
-       ``test_mode`` and every reset port at 1
-     - every functional output bounded by a maximum delay of 1 ns
-
-Every clocked port has a flop next to its pin. On the south edge each
-channel's PCS receive pins lie near its corner (channel 0 west, channel 1
-east) with the receive clock and reset in their middle, and the two PCS
-transmit groups lie between the transmit macros, with ``clk_tx`` and
-``rst_tx_n`` at the centre. ``clk_core`` and ``rst_core_n`` enter in the
-middle of the north edge, and ``clk_reg`` and ``rst_reg_n`` with the register
-port on the west edge. Signal pins are on M5 on the north and south edges and
-on M4 on the west and east edges. The spans of every group are listed in
-*MCRS block specification*, under floorplan.
-
-Abstract and timing model
-=========================
-
-The abstract (LEF) gives the outline (220.32 x 110.16 um), the signal pins
-and the supply pins on M9. Signals inside the block use M1 to M7 and the grid uses M8 and M9, so the
-abstract obstructs every layer from M1 to M9 and nothing of the parent can
-route over the block.
-
-The timing model (Liberty) is written from the routed database for the slow
-corner (SS, 0.63 V, 100 C) and the fast corner (FF), in the functional mode.
-The SRAM macros have typical-only models and carry a 10% derate, so every arc
-through a macro is an estimate. Arcs from the ports to the first flops and
-from the last flops to the ports stay within the internal shares above.
 
 Power
 =====
 
-The eight macros are taken at 10 mW together (1.5 mW for each
-``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x34``). These are
-estimates from typical-only models. Standard-cell power is taken from the
-activity of the sustained workload run. Static IR drop inside the block is
-held to 2% of the supply on each rail, and the drop of the parent's grid up to
-the block's M9 pins adds to it, so the parent must budget its own share.
+The block has one supply, VDD at 0.7 V, with VSS. Its supply pins are the M9
+straps of its own grid, 1.6 um wide, running from 2.15 to 108.01 um across
+the core. The 19 VDD straps start at x = 14.32 + 10.8 k um and the 20 VSS
+straps at x = 8.92 + 10.8 k um (left edge of each strap). Run the chip's
+grid over them on M9 and land vias on every strap, or feed them from the
+chip's bumps directly. Below M9 the block has its own M8 straps at the same
+pitch, M7 straps every 5.4 um, M5 and M6 straps over cells and macros, and the
+M1 and M2 rails.
 
-Hand-off
-========
+Static IR drop is limited to 2% of the supply from the bump to every cell.
+The block's sign-off measures its own share from its M9 pins down, with every
+M9 strap held at the supply, and found 0.15% on VDD and 0.13% on VSS at
+47.8 mW (run 06 of ``runs/``). Budget 0.5% of the 2% to the block, which
+leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
+power is an estimate, because the SRAM models are typical only, and it was
+taken from the activity of the sustained workload bench run.
 
-``make`` builds the hand-off views from a clean checkout:
 
-* the routed database (DEF) and the merged GDS,
-* the abstract (LEF) and the timing models (Liberty, slow and fast),
-* the routed netlist and its extracted parasitics (SPEF),
-* the constraints for the functional and the shift mode (SDC),
-* the sign-off reports, the clock and Gray bus reports, and the scan chain
-  lengths,
-* these documents.
+Hand-off files
+==============
 
-Figures that rest on the SRAM models are marked as estimates in the reports.
+``make handoff`` writes these files into ``build/handoff`` from the routed
+database, and ``build/handoff/MANIFEST`` lists each with its mode, corner and
+the step that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``layout/mcrs.odb``, ``mcrs.def``, ``mcrs.gds``
+     - routed database, its DEF and the merged GDS
+   * - ``lef/mcrs.lef``
+     - abstract: outline, signal pins as placed, supply pins on M9,
+       obstructions on M1 to M8
+   * - ``lib/mcrs_func_ss.lib``, ``mcrs_func_ff.lib``,
+       ``mcrs_shift_ss.lib``, ``mcrs_shift_ff.lib``
+     - timing models from the routed database and its parasitics, one mode
+       and one corner each
+   * - ``netlist/mcrs.v``, ``mcrs_sim.v``
+     - final netlist, and a copy without taps, fill and decaps for simulation
+   * - ``spef/mcrs_ss.spef``, ``mcrs_tt.spef``, ``mcrs_ff.spef``
+     - parasitics of each sign-off corner
+   * - ``sdc/mcrs_MODE_CORNER.sdc``
+     - stand-alone constraints of each mode and corner
+   * - ``reports/``
+     - sign-off summary, worst paths by mode and corner, power, IR drop,
+       clock and Gray bus report, DRC and LVS summaries
+
+``make handoff-check`` times each model in a wrapper under the same
+constraints and compares every port group's worst setup and hold slack with
+the flat block (``runs/09_handoff_views.rst``).
+
+
+Estimates and what was not checked
+==================================
+
+* Every figure that rests on the SRAM models is an estimate, because the
+  fakeram views of the kit are typical only: timing through the macros
+  (derated by 10% instead of 5%), the power and the IR drop. The timing
+  models' arcs through the SRAMs are estimates for the same reason, and the
+  10% SRAM derate cannot be carried by a model arc.
+* The SRAM cells of the kit are empty in GDS. DRC and LVS therefore do not see
+  inside the macros, and the wiring that lands on their pins is checked only
+  against their LEF.
+* ASAP7 has one set of extraction rules, so the SPEF of every corner is the
+  same extraction. There are no separate maximum and minimum RC corners.
+* The timing models' delay arcs carry no derate, so the parent must derate
+  the model like any cell (5% late and early).
+* The reset bound above cannot be timed on the models.
+* No chip has read the abstract or the models yet, and no tool other than the
+  project's own timer has read the models.
