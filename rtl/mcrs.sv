@@ -173,6 +173,7 @@ module mcrs
   mcrs_reset_sync u_core_reset_sync (
     .clk          (clk_core),
     .reset_n_port (rst_core_n),
+    .reset_n_test (rst_core_n),
     .test_mode    (test_mode),
     .reset        (core_reset)
   );
@@ -180,6 +181,7 @@ module mcrs
   mcrs_reset_sync u_tx_reset_sync (
     .clk          (clk_tx),
     .reset_n_port (rst_tx_n),
+    .reset_n_test (rst_tx_n),
     .test_mode    (test_mode),
     .reset        (tx_reset)
   );
@@ -187,6 +189,7 @@ module mcrs
   mcrs_reset_sync u_rx0_reset_sync (
     .clk          (clk_rx0),
     .reset_n_port (rst_rx0_n),
+    .reset_n_test (rst_rx0_n),
     .test_mode    (test_mode),
     .reset        (rx0_reset)
   );
@@ -194,6 +197,7 @@ module mcrs
   mcrs_reset_sync u_rx1_reset_sync (
     .clk          (clk_rx1),
     .reset_n_port (rst_rx1_n),
+    .reset_n_test (rst_rx1_n),
     .test_mode    (test_mode),
     .reset        (rx1_reset)
   );
@@ -201,15 +205,19 @@ module mcrs
   mcrs_reset_sync u_reg_reset_sync (
     .clk          (clk_reg),
     .reset_n_port (rst_reg_n),
+    .reset_n_test (rst_reg_n),
     .test_mode    (test_mode),
     .reset        (reg_reset)
   );
 
   // Carry each domain's synchronized reset, not its port, into the other side of
   // a crossing. The far side then never clears a FIFO that the near side kept.
+  // The test bypass takes the near port itself, so that no select passes a
+  // register of one domain straight into another.
   mcrs_reset_sync u_core_reset_tx_sync (
     .clk          (clk_tx),
     .reset_n_port (!core_reset),
+    .reset_n_test (rst_core_n),
     .test_mode    (test_mode),
     .reset        (core_reset_tx)
   );
@@ -217,6 +225,7 @@ module mcrs
   mcrs_reset_sync u_tx_reset_core_sync (
     .clk          (clk_core),
     .reset_n_port (!tx_reset),
+    .reset_n_test (rst_tx_n),
     .test_mode    (test_mode),
     .reset        (tx_reset_core)
   );
@@ -224,6 +233,7 @@ module mcrs
   mcrs_reset_sync u_core_reset_rx0_sync (
     .clk          (clk_rx0),
     .reset_n_port (!core_reset),
+    .reset_n_test (rst_core_n),
     .test_mode    (test_mode),
     .reset        (core_reset_rx0)
   );
@@ -231,6 +241,7 @@ module mcrs
   mcrs_reset_sync u_core_reset_rx1_sync (
     .clk          (clk_rx1),
     .reset_n_port (!core_reset),
+    .reset_n_test (rst_core_n),
     .test_mode    (test_mode),
     .reset        (core_reset_rx1)
   );
@@ -238,6 +249,7 @@ module mcrs
   mcrs_reset_sync u_rx0_reset_core_sync (
     .clk          (clk_core),
     .reset_n_port (!rx0_reset),
+    .reset_n_test (rst_rx0_n),
     .test_mode    (test_mode),
     .reset        (rx0_reset_core)
   );
@@ -245,6 +257,7 @@ module mcrs
   mcrs_reset_sync u_rx1_reset_core_sync (
     .clk          (clk_core),
     .reset_n_port (!rx1_reset),
+    .reset_n_test (rst_rx1_n),
     .test_mode    (test_mode),
     .reset        (rx1_reset_core)
   );
