@@ -88,10 +88,10 @@ set_max_delay 1000 -to [get_ports scan_out*]
 # check. The 1 ns bound keeps pointer bits close and the data ahead of its
 # qualifier.
 
-# Reset ports, asynchronous. Each reaches the first stage of its domain's
-# reset synchronizer, and through the test bypass the logic that the domain
-# reset feeds. Case analysis on test_mode does not cut the bypass, because
-# synthesis builds that choice free of glitches, so the bound covers it too.
+# Reset ports, asynchronous. Each reaches the first stage of the reset
+# synchronizers that take it and the test select beside them. With test_mode
+# at 0 the select holds the port off the domain reset, but synthesis does not
+# carry that value through the kept inverter, so the bound covers the select.
 set reset_ports [get_ports {rst_core_n rst_tx_n rst_rx0_n rst_rx1_n rst_reg_n}]
 # bound every path from the reset ports
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
