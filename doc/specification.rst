@@ -811,13 +811,24 @@ runs, and the least reset width in *MCRS interface* makes sure that both
 sides of every crossing see it. In ``test_mode`` the domain reset follows the
 port directly.
 
-The test-mode select is a plain mux in the RTL. Synthesis keeps a mux on an
-asynchronous input free of glitches, so it adds the consensus term, and the
-raw reset port can then reach the registers of its domain while ``test_mode``
-is low. A select built from kit cells removed that term but left synthesis
-unable to cut the bypass in its own timing, and the core clock was then missed
-by more than 800 ps, so the plain mux stays and the constraints bound every
-path from a reset port at 1 ns.
+The test-mode select is made of two kit cells inside ``mcrs_reset_sync``, an
+inverter on ``test_mode`` and an OAI22 that gives the active-high domain reset
+as NOT((``test_mode`` OR stage 2) AND (NOT ``test_mode`` OR bypass)). With
+``test_mode`` low the inverted input holds the bypass off, so a raw reset port
+reaches only the first flop of its own synchronizer. An inferred mux would not
+do this, because synthesis keeps a mux on an asynchronous input free of
+glitches and adds the consensus term, through which the port reaches every
+register of its domain.
+
+A synchronizer on the far side of a crossing FIFO takes the other domain's
+synchronized reset into its chain and that domain's reset port on its bypass,
+which carry the same level in test mode. Keep the bypass on a port if you
+change the select. Synthesis does not carry the case value of ``test_mode``
+through the kept inverter and times the bypass as live, so a synchronized
+reset there would form a path from one domain's register into the other
+domain's registers that no clock relation can meet. The constraints bound
+every path from a reset port at 1 ns, which covers the bypass pins in
+synthesis.
 
 Every crossing FIFO is cleared on both sides when either of its domains is in
 reset. Each side takes its own reset or the other side's reset through a

@@ -42,8 +42,8 @@ reason = "Gray-coded FIFO pointers change one bit at a time; toggles and the fou
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n", "rst_reg_n"]
-to = ["u_core_reset_sync.stage", "u_tx_reset_sync.stage", "u_rx0_reset_sync.stage", "u_rx1_reset_sync.stage", "u_reg_reset_sync.stage", "u_core_reset_tx_sync.stage", "u_core_reset_rx0_sync.stage", "u_core_reset_rx1_sync.stage", "u_tx_reset_core_sync.stage", "u_rx0_reset_core_sync.stage", "u_rx1_reset_core_sync.stage"]
-reason = "asynchronous reset ports, each brought into every domain that clears on it through a two-flop reset synchronizer"
+to = ["u_core_reset_sync.stage", "u_tx_reset_sync.stage", "u_rx0_reset_sync.stage", "u_rx1_reset_sync.stage", "u_reg_reset_sync.stage"]
+reason = "asynchronous reset ports, each brought into its own domain through a two-flop reset synchronizer; the kit-cell test select holds the port off the domain reset while test_mode is 0"
 
 # synchronized resets into the far side of each crossing FIFO
 [[crossing]]
@@ -52,16 +52,6 @@ modes = ["func"]
 from = ["u_core_reset_sync.stage[1]", "u_tx_reset_sync.stage[1]", "u_rx0_reset_sync.stage[1]", "u_rx1_reset_sync.stage[1]"]
 to = ["u_core_reset_tx_sync.stage", "u_core_reset_rx0_sync.stage", "u_core_reset_rx1_sync.stage", "u_tx_reset_core_sync.stage", "u_rx0_reset_core_sync.stage", "u_rx1_reset_core_sync.stage"]
 reason = "a crossing FIFO is cleared on both sides when either domain is in reset, so each domain reset is synchronized again into the other domain"
-
-# The test-mode select of each reset synchronizer is a mux on an asynchronous
-# input, which synthesis builds free of glitches with the consensus term. With
-# test_mode at 0 that term is covered by the synchronized reset, so the port
-# never changes a register, but the structure remains.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n"]
-reason = "consensus term of the test-mode reset select; with test_mode at 0 the synchronized reset covers it, so the raw reset never changes a register"
 
 # FIFO words and register transfers, held until a synchronized pointer or handshake qualifies them
 [[crossing]]

@@ -62,8 +62,6 @@ Open:
 - Two control mutants survive: 96 (a reset select's `test_mode` stuck at 1,
   which shortens one domain's reset by two cycles) and 99 (the register port's
   drop condition, visible only to a host that breaks the handshake).
-- The test-mode reset select keeps a consensus term from synthesis, listed as a
-  crossing of scheme other with its reason (doc/specification.rst).
 - The 3 gcell edges that global routing leaves one track over inside the
   transmit crossing FIFO fence, which detailed routing clears.
 - Known design weaknesses, listed in the specification: a small backward time
