@@ -99,6 +99,10 @@ Checks run on the fix:
   function with ``scan_en`` at 0.
 * Sign-off ``lock,design,bench``: PASS, 19 of 19 bench items, which include the exact release
   edge of every domain (100 s).
+* The project's simulator on the same twelve runs, with every model in ``tb/models`` named on
+  the command line: 12 passed, 0 failed (11 s). ``make bench`` itself stops at once, because it
+  hands the model files to the simulator as one argument joined by newlines. That happens with
+  the three older models as well, and the rule was not changed here.
 * Sign-off ``crossings`` on the routed layout, without the scheme other entry: PASS, 6 of 6. Each
   reset port reaches only ``stage[0]`` of its own synchronizer.
 * Sign-off ``slack`` and ``electrical`` on the routed layout: PASS, 36 of 36 and 13 of 13, with
