@@ -1415,3 +1415,10 @@ above (core 211.68 x 105.84 um in 392 rows, die 220.32 x 110.16 um). From there 
 floorplan takes these figures as fixed instead of deriving them from each
 netlist, and every RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
+
+One change has been made since the freeze, in commit ``989da73``. The
+test-mode reset select is built from kit cells behind ``mcrs_reset_sync``, and
+its bypass takes a reset port directly, because the plain mux let the raw
+reset ports reach functional registers through its consensus term, which a
+crossing review would reject. Equivalence with the frozen RTL holds with
+``scan_en`` at 0, and the record is ``runs/08_reset_select.rst``.
