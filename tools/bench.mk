@@ -14,7 +14,7 @@ bench:
 	  files='$(call design_key,*design["files"]$(comma) *design["bench"]["files"])'; \
 	  includes='$(call design_key,*["-I" + folder for folder in design["inc"] + design["bench"]["inc"]])'; \
 	  runs='$(call design_key,";".join(design["bench"]["plusargs"]))'; \
-	  models=$$(ls tb/models/*.v); \
+	  models=$$(echo tb/models/*.v); \
 	  test -n "$$top" -a -n "$$files" -a -n "$$runs" || { echo "design.json lacks the bench"; exit 1; }; \
 	  IFS=';'; for run in $$runs; do \
 	    name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); \
