@@ -1416,7 +1416,7 @@ floorplan takes these figures as fixed instead of deriving them from each
 netlist, and every RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-One change has been made since the freeze, in commit ``989da73``. The
+One change has been made since the freeze, in commit ``3f9ce20``. The
 test-mode reset select is built from kit cells behind ``mcrs_reset_sync``, and
 its bypass takes a reset port directly, because the plain mux let the raw
 reset ports reach functional registers through its consensus term, which a

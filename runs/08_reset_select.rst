@@ -2,7 +2,7 @@ Kit-cell reset select
 =====================
 
 A crossing review finds that the raw reset ports reach functional registers through the consensus
-term of the inferred test-mode select. On the synthesized netlist of ``e166f2d``, with
+term of the inferred test-mode select. On the synthesized netlist of ``ce17b5b``, with
 ``test_mode`` held at 0, OpenSTA (run by hand) traced ``rst_core_n`` to 2,161 register inputs,
 ``rst_tx_n`` to 226 and each receive port to 27. This run takes up the kit-cell select of
 ``b4b5910`` again (an INVx1 and an OAI22x1 inside ``mcrs_reset_sync``), which had missed clk_core
@@ -65,8 +65,8 @@ Results
 
 Synthesis figures are from ``make synth``. Flow figures are from the final report of
 ``make final`` at the slow corner. Cells are standard cells with taps, without fillers. The
-baseline is the layout of ``e166f2d`` in the main build folder, whose RTL equals that of
-``8879c13``.
+baseline is the layout of ``ce17b5b`` in the main build folder, whose RTL equals that of
+``e88c301``.
 
 ==========================================  ==================  ===================  ==================
 figure                                      inferred mux        kit cells, b4b5910   kit cells, fix
@@ -88,13 +88,13 @@ crossings with the scheme other entry       needed              not run         
 The 35 ps that the synthesis estimate still misses is on ``rst_rx1_n`` to
 ``u_rx1_reset_core_sync.stage[0]`` through ``u_rx1_reset_sync.u_select``, a crossing under the
 1 ns bound. Neither the flow nor the sign-off slack check reports it. For comparison, the final layout of
-``8879c13`` (run 06) gave +66.90 ps.
+``e88c301`` (run 06) gave +66.90 ps.
 
 Checks run on the fix:
 
 * Equivalence of the synthesized netlist with the RTL: EQUIVALENT (exit 0, 38 s). Glitches on
   resets are not judged there (control_rule off).
-* Equivalence of the same netlist with the RTL of ``e166f2d`` (the inferred mux), by the same job
+* Equivalence of the same netlist with the RTL of ``ce17b5b`` (the inferred mux), by the same job
   in a scratch folder: EQUIVALENT (exit 0, 30 s), so the select and the port bypass change no
   function with ``scan_en`` at 0.
 * Sign-off ``lock,design,bench``: PASS, 19 of 19 bench items, which include the exact release
@@ -112,10 +112,10 @@ Checks run on the fix:
 Not run or not checked
 ----------------------
 
-* The first layout of the fix, on ``8879c13``, stopped in clock tree synthesis with ``[ERROR
+* The first layout of the fix, on ``e88c301``, stopped in clock tree synthesis with ``[ERROR
   DPL-0036] Detailed placement failed, 74 sites short``. Its outline was derived from the smaller
   netlist (22,176 against 22,404 um2 of core), and 1,987 hold buffers went in. The fence that ran
-  short was not found. On ``e166f2d``, which holds the outline as numbers and sizes the port
+  short was not found. On ``ce17b5b``, which holds the outline as numbers and sizes the port
   strips for their hold buffers, the same RTL reached GDS.
 * Mutants, coverage, gate-level simulation, power, IR drop, DRC, LVS and the other timing groups
   were not run on this layout. Mutant 96 (``test_mode`` stuck at 1 in a reset select) now falls

@@ -2,11 +2,11 @@ Hand-off views and their timing models
 ======================================
 
 The hand-off views were built with ``make handoff`` from the routed database that
-``build/layout`` held at commit ``e166f2d`` (written just before it), copied aside so that later
+``build/layout`` held at commit ``ce17b5b`` (written just before it), copied aside so that later
 layouts could not change it under the run. The parasitics were those of the sign-off command's
 parasitics group (``signoff run signoff/mcrs.toml --only parasitics -j 4``, 13 minutes, of which
 the extraction took one and the rest timed both modes). The views come from the scripts of
-commit ``cd2bf9c``. ``build/signoff`` held no run of this layout and the clock report had not
+commit ``f0283ec``. ``build/signoff`` held no run of this layout and the clock report had not
 been made, so the run was made with ``HANDOFF_ALLOW_MISSING=1`` and the manifest lists those six
 reports as missing. Times are of a run into an empty folder.
 
@@ -80,7 +80,7 @@ but the reset ports' bound.
 Differences found and their causes
 ----------------------------------
 
-The first comparison, on the layout before ``e166f2d``, had three kinds of difference.
+The first comparison, on the layout before ``ce17b5b``, had three kinds of difference.
 
 * Every output group read 9 to 24 ps better on the model, at setup and at hold alike. The
   model's delay arcs are written without the block's 5% derates (its arc to ``grant_ready``
@@ -99,7 +99,7 @@ The first comparison, on the layout before ``e166f2d``, had three kinds of diffe
 * ``scan_in[10]`` in shift at SS read 6.3 ps worse on the model (6414.76 against 6421.04 ps).
   Its pin drives 15.8 fF through a long wire to a slew buffer, and the port's driving cell sees
   that as one lumped load on the model, against a resistive net on the flat block. On the
-  layout of ``e166f2d`` the same group is within 0.8 ps. It is the one group where the model's
+  layout of ``ce17b5b`` the same group is within 0.8 ps. It is the one group where the model's
   form costs more than a picosecond or two, so it is watched by the check at every layout.
 
 The stand-alone SDC writes every port delay as the budget plus the clock arrival at the block's

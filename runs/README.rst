@@ -14,7 +14,7 @@ run  what                                  stage reached   WNS ps       TNS    h
 04   first whole sign-off (621b72d)        sign-off        +96.8        0      -97 shift    3         0    43,796 cells
 05   scan port buffers, port hold delay    sign-off        see record   0      -1.6 shift   n/a       0    n/a
 06   final layout (51b688f)                sign-off        +66.9 flow   0      see record   n/a       0    44,080 cells
-08   kit-cell reset select (e166f2d)       GDS             +69.25 flow  0      +6.81 flow   n/a       0    see record
+08   kit-cell reset select (ce17b5b)       GDS             +69.25 flow  0      +6.81 flow   n/a       0    see record
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
