@@ -2,6 +2,7 @@
 """Reports and manifest of the hand-off folder"""
 
 import argparse
+import json
 import os
 import shutil
 import sys
@@ -69,12 +70,57 @@ def copy_report(name, source, folder, database, copied, missing, skipped):
         copied[relative] = ("-", "-", "copy of %s" % origin)
 
 
+def write_summary(name, check, report, folder, database, copied, missing):
+    target = os.path.join(folder, "reports", name)
+    relative = os.path.join("reports", name)
+    if os.path.exists(target):
+        os.remove(target)
+    if not os.path.exists(report):
+        missing.append((relative, "missing, no %s" % report))
+        return
+    if os.path.getmtime(report) < os.path.getmtime(database):
+        missing.append((relative, "stale, %s is older than %s" % (report, database)))
+        return
+    with open(report) as handle:
+        verdict = json.load(handle)
+    checks = verdict.get("checks")
+    if not isinstance(checks, dict):
+        sys.exit("FAIL  %s has no checks" % report)
+
+    # one line a check, or the items and notes of one check
+    if check == "all":
+        names = list(checks)
+        lines = ["Sign-off verdict: %s" % verdict.get("verdict", "none")]
+    elif check in checks:
+        names = [check]
+        lines = []
+    else:
+        missing.append((relative, "no check %s in %s" % (check, report)))
+        return
+    for entry in names:
+        result = checks[entry]
+        lines.append("%-12s %s" % (entry, result.get("status", "unknown")))
+        if check == "all":
+            continue
+        for item in result.get("items", []):
+            lines.append("  %-5s %s: %s" % (item.get("status", "?"), item.get("name", "?"), item.get("text", "")))
+        for note in result.get("notes", []):
+            lines.append("  note: %s" % note)
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    copied[relative] = ("-", "-", "summary of %s in %s" % (check, report))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--steps", required=True, help="folder of the step files that the build wrote")
     parser.add_argument("--report", action="append", default=[], metavar="NAME=SOURCE",
                         help="a report to copy under reports/, file or folder")
+    parser.add_argument("--summary", action="append", default=[], metavar="NAME=CHECK",
+                        help="a summary of one sign-off check, or of all, under reports/")
+    parser.add_argument("--signoff-report", help="the sign-off command's report.json")
     parser.add_argument("--header", action="append", default=[], help="a line for the head of the manifest")
     parser.add_argument("--database", required=True, help="the routed database; older reports are stale")
     parser.add_argument("--allow-missing", action="store_true", help="list missing reports, and pass")
@@ -86,6 +132,11 @@ def main():
         if not name or not source:
             sys.exit("FAIL  report %r is not NAME=SOURCE" % entry)
         copy_report(name, source, args.dir, args.database, copied, missing, skipped)
+    for entry in args.summary:
+        name, _, check = entry.partition("=")
+        if not name or not check or not args.signoff_report:
+            sys.exit("FAIL  summary %r needs NAME=CHECK and --signoff-report" % entry)
+        write_summary(name, check, args.signoff_report, args.dir, args.database, copied, missing)
 
     rows = []
     unknown = []
