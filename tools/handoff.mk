@@ -44,13 +44,19 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,layout/mcrs.odb layout/mcrs.def lay
 
 HANDOFF_REPORTS := signoff_report.json=$(SIGNOFF_OUT)/mcrs/report.json \
   power=$(SIGNOFF_OUT)/mcrs/power ir=$(SIGNOFF_OUT)/mcrs/ir \
-  drc=$(SIGNOFF_OUT)/mcrs/drc lvs=$(SIGNOFF_OUT)/mcrs/lvs \
   clock_report.log=$(HANDOFF_LAYOUT)/clock_report.log
+
+# The sign-off command keeps its DRC and LVS results in its report, and the
+# DRC folder holds mostly window layouts, so both are summarized from there.
+HANDOFF_SUMMARIES := signoff_summary.txt=all drc_summary.txt=drc lvs_summary.txt=lvs
 
 .PHONY: handoff handoff-check handoff-check-cases
 handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_DIR)/reports/signoff_report.json $(HANDOFF_DIR)/reports/power $(HANDOFF_DIR)/reports/ir \
+	  $(HANDOFF_DIR)/reports/drc $(HANDOFF_DIR)/reports/lvs $(HANDOFF_DIR)/reports/clock_report.log
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
 	  $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	  $(addprefix --summary ,$(HANDOFF_SUMMARIES)) --signoff-report $(SIGNOFF_OUT)/mcrs/report.json \
 	  --header "Routed database: $(abspath $(HANDOFF_DB)), written $$(date -r $(HANDOFF_DB) '+%F %T')" \
 	  --header "Commit: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with changes')" \
 	  --header "Parasitics: $(if $(HANDOFF_SPEF_FRESH),the sign-off command's extraction of each corner ($(abspath $(HANDOFF_SPEF_DIR))),the flow's own extraction ($(abspath $(HANDOFF_LAYOUT)/6_final.spef)) for every corner)" \
