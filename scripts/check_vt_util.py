@@ -112,6 +112,21 @@ def flavor(master):
     return {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}[found.group(1)] if found else None
 
 
+def listed_reason(pending, key):
+    if not pending:
+        return None
+    path = Path(pending)
+    if not path.is_file():
+        fail(f"no open item list {path}")
+    for line in path.read_text().splitlines():
+        name, _, reason = line.strip().partition(" ")
+        if name == key:
+            if not reason.strip():
+                fail(f"open item {key} gives no reason")
+            return reason.strip()
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="SLVT share and floorplan utilization")
     parser.add_argument("design", help="a DEF, or a netlist for the SLVT share alone")
@@ -120,6 +135,7 @@ def main():
     parser.add_argument("--utilization", type=float, help="planned utilization in percent")
     parser.add_argument("--below", type=float, default=0.0, help="points the utilization may lie below the plan")
     parser.add_argument("--above", type=float, default=0.0, help="points the utilization may lie above the plan")
+    parser.add_argument("--pending", help="open items; a row utilization_plan turns a utilization miss into a listed one")
     arguments = parser.parse_args()
     if arguments.slvt_limit is None and arguments.utilization is None:
         fail("nothing to check: give --slvt-limit, --utilization or both")
@@ -177,11 +193,17 @@ def main():
         utilization = 100.0 * (cell_area + macro_area) / core_area
         low, high = arguments.utilization - arguments.below, arguments.utilization + arguments.above
         good = low <= utilization <= high
-        failures += not good
         print(f"core {right - left:.3f} x {top - bottom:.3f} um from {len(rows)} rows, {core_area:.1f} um2")
         print(f"standard cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
-        print(f"{'PASS' if good else 'FAIL'}  utilization {utilization:.2f}% "
-              f"(plan {arguments.utilization:g}%, allowed {low:.2f}% to {high:.2f}%)")
+        result = f"utilization {utilization:.2f}% (plan {arguments.utilization:g}%, allowed {low:.2f}% to {high:.2f}%)"
+        reason = listed_reason(arguments.pending, "utilization_plan")
+        if good:
+            print(f"PASS  {result}")
+        elif reason:
+            print(f"MISS  {result}, listed as utilization_plan: {reason}")
+        else:
+            failures += 1
+            print(f"FAIL  {result}")
 
     if failures:
         fail(f"{failures} of the checks on {design} failed")
