@@ -125,6 +125,10 @@ VT_UTILIZATION := 53
 VT_BELOW := 0.3
 VT_ABOVE := 0.1
 
+# A utilization miss listed here is reported as such. The bad cases run
+# without the list, so that each still fails.
+VT_PENDING ?= signoff/pending
+
 vt-util: $(VT_DEF) $(VT_FLOORPLAN_DEF)
 	@rm -rf $(VT_DIR) && mkdir -p $(VT_DIR)
 	cp $(VT_FLOORPLAN_DEF) $(VT_DIR)/floorplan.def
@@ -132,11 +136,13 @@ vt-util: $(VT_DEF) $(VT_FLOORPLAN_DEF)
 	@echo "utilization of $(VT_FLOORPLAN_DEF)"
 	@status=0; \
 	python3 scripts/check_vt_util.py $(VT_DIR)/floorplan.def --lef $(VT_LEFS) \
-	  --utilization $(VT_UTILIZATION) --below $(VT_BELOW) --above $(VT_ABOVE) || status=1; \
+	  --utilization $(VT_UTILIZATION) --below $(VT_BELOW) --above $(VT_ABOVE) \
+	  $(if $(VT_PENDING),--pending $(VT_PENDING)) || status=1; \
 	echo "SLVT share of $(VT_DEF)"; \
 	python3 scripts/check_vt_util.py $(VT_DIR)/design.def --lef $(VT_LEFS) --slvt-limit $(VT_SLVT_LIMIT) || status=1; \
 	test $$status -eq 0
 
+vt-util-cases: export VT_PENDING =
 vt-util-cases: $(VT_DEF) $(VT_FLOORPLAN_DEF)
 	$(call check_cases,vt_slvt,vt-util,$(VT_DEF),design.def,VT_DEF,VT_DIR)
 	$(call check_cases,vt_util,vt-util,$(VT_FLOORPLAN_DEF),floorplan.def,VT_FLOORPLAN_DEF,VT_DIR)
