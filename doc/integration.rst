@@ -25,7 +25,7 @@ block below M9.
 
 Every signal pin sits on the outline, on M5 on the north and south edges and
 on M4 on the west and east edges, each 0.024 um wide and 0.144 um deep. Each
-clocked port has a register close to its pin (the worst is 24.4 um away). The
+clocked port has a register close to its pin (the worst is 28.1 um away). The
 MAC and grant ports face the MAC on the north edge, the PCS ports face the
 SerDes on the south edge, the register port is on the west edge and the test
 port on the east edge. The table is written from the abstract, and spans are
@@ -58,37 +58,37 @@ routed database), against a cap of 350 ps.
    * - ``clk_core``
      - 1.0 GHz
      - 9,779
-     - 224.6 ps
-     - 261.5 ps
-     - 48.4 ps
+     - 216.7 ps
+     - 236.0 ps
+     - 30.8 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
      - 212
-     - 123.4 ps
-     - 127.8 ps
-     - 6.5 ps
+     - 166.1 ps
+     - 167.6 ps
+     - 4.0 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 144.5 ps
-     - 154.1 ps
-     - 19.9 ps
+     - 178.7 ps
+     - 190.7 ps
+     - 21.1 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 178.1 ps
-     - 186.8 ps
-     - 19.4 ps
+     - 174.0 ps
+     - 179.3 ps
+     - 11.7 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
      - 82
-     - 71.0 ps
-     - 71.7 ps
-     - 1.4 ps
+     - 67.8 ps
+     - 68.5 ps
+     - 1.6 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -195,8 +195,8 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 283.6 ps to spare at SS
-(run 09). The timing models cannot carry that bound, because their check from
+without clock latency, and it met that bound with 885.2 ps to spare at SS,
+since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
 bound on the flat block, never on the model.
@@ -223,13 +223,13 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - Flops
    * - 0
      - ``clk_core``
-     - 979
+     - 977
    * - 1
      - ``clk_core``
-     - 1,046
+     - 977
    * - 2
      - ``clk_core``
-     - 906
+     - 977
    * - 3
      - ``clk_core``
      - 977
@@ -244,13 +244,13 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - 977
    * - 7
      - ``clk_core``
-     - 1,019
+     - 986
    * - 8
      - ``clk_core``
-     - 1,006
+     - 993
    * - 9
      - ``clk_core``
-     - 907
+     - 953
    * - 10
      - ``clk_rx0``
      - 962
@@ -292,8 +292,7 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.15% on VDD and 0.13% on VSS at
-47.8 mW (run 06 of ``runs/``). Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.148% (1.035 mV) at 47.7 mW. Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

@@ -1173,7 +1173,7 @@ FIFO fence. Every register of the port then stands within 30 um of its pin.
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
      - 79
      - M4
-     - 50.19 to 62.27, over the register port strip, above elastic 0 and
+     - 48.95 to 62.24, over the register port strip, above elastic 0 and
        below the deskew pair's keep-out
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
