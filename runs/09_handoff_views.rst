@@ -149,3 +149,11 @@ Not run or not checked
 * No parent has read the abstract and placed or routed against it, and no other reader than
   the router's timer has read the models.
 * The SRAMs are empty in the GDS, so nothing inside them is checked by DRC or LVS.
+
+Release run
+-----------
+
+The clean ``make signoff`` of ``fb27234`` (run 07) built the views again on the release layout,
+with the sign-off command's parasitics, and ran the model check as one of its steps: 68 figures
+compared, every group within 3.3 ps but the reset ports' bound, which read 121.4 ps (SS) and
+67.5 ps (FF) looser on the models. Its record gives the figures.

@@ -14,9 +14,12 @@ run  what                                  stage reached   WNS ps       TNS    h
 04   first whole sign-off (621b72d)        sign-off        +96.8        0      -97 shift    3         0    43,796 cells
 05   scan port buffers, port hold delay    sign-off        see record   0      -1.6 shift   n/a       0    n/a
 06   final layout (51b688f)                sign-off        +66.9 flow   0      see record   n/a       0    44,080 cells
+07   clean make signoff, release 1.0       sign-off        +77.3        0      +6.6         7         0    43,083 cells
 08   kit-cell reset select (ce17b5b)       GDS             +69.25 flow  0      +6.81 flow   n/a       0    see record
+09   hand-off views and model check        hand-off        n/a          n/a    n/a          n/a       n/a  within 2.2 ps
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
-``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``08_reset_select.rst``. ``signoff.csv`` holds the
+``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``07_clean_signoff.rst``,
+``08_reset_select.rst``, ``09_handoff_views.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, written by the sign-off command.
