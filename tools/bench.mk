@@ -1,13 +1,14 @@
 # Testbench rules
 
 BENCH_DIR ?= build/synth/bench
-design_key = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+design_key = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
 
 # Run each of the bench's runs in the simulator, with the first clock's period
 # added last as sign-off does, and stop at the first that fails.
 .PHONY: bench
 bench:
-	@test -f design.json || { echo "no design.json"; exit 1; }
+	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@top='$(call design_key,design["bench"]["top"])'; \
 	  period='$(call design_key,design["clocks"][0]["period_ns"])'; \
@@ -15,7 +16,7 @@ bench:
 	  includes='$(call design_key,*["-I" + folder for folder in design["inc"] + design["bench"]["inc"]])'; \
 	  runs='$(call design_key,";".join(design["bench"]["plusargs"]))'; \
 	  models=$$(echo tb/models/*.v); \
-	  test -n "$$top" -a -n "$$files" -a -n "$$runs" || { echo "design.json lacks the bench"; exit 1; }; \
+	  test -n "$$top" -a -n "$$files" -a -n "$$runs" || { echo "$(DESIGN_JSON) lacks the bench"; exit 1; }; \
 	  IFS=';'; for run in $$runs; do \
 	    name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); \
 	    echo "bench run $$run"; \

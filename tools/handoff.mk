@@ -6,6 +6,7 @@ HANDOFF_LAYOUT ?= build/layout
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 SIGNOFF_OUT ?= build/signoff
+HANDOFF_LEVEL ?= mcrs
 HANDOFF_ALLOW_MISSING ?= 0
 HANDOFF_THREADS := 4
 HANDOFF_PNR := laypnr -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -20,7 +21,7 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # Take the sign-off command's extraction when it is younger than the
 # database, else the flow's own. ASAP7 has one set of extraction rules, so the
 # flow's single file stands for every corner.
-HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/mcrs/parasitics
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/$(HANDOFF_LEVEL)/parasitics
 HANDOFF_SPEF_FRESH := $(shell test $(HANDOFF_SPEF_DIR)/SS.spef -nt $(HANDOFF_DB) && echo 1)
 handoff_spef_source = $(if $(HANDOFF_SPEF_FRESH),$(HANDOFF_SPEF_DIR)/$(call upper,$(1)).spef,$(HANDOFF_LAYOUT)/6_final.spef)
 
@@ -42,8 +43,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,layout/mcrs.odb layout/mcrs.def lay
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/mcrs_$(mode)_$(corner).sdc)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),lib/mcrs_$(mode)_$(corner).lib)))
 
-HANDOFF_REPORTS := signoff_report.json=$(SIGNOFF_OUT)/mcrs/report.json \
-  power=$(SIGNOFF_OUT)/mcrs/power ir=$(SIGNOFF_OUT)/mcrs/ir \
+HANDOFF_REPORTS := signoff_report.json=$(SIGNOFF_OUT)/$(HANDOFF_LEVEL)/report.json \
+  power=$(SIGNOFF_OUT)/$(HANDOFF_LEVEL)/power ir=$(SIGNOFF_OUT)/$(HANDOFF_LEVEL)/ir \
   clock_report.log=$(HANDOFF_LAYOUT)/clock_report.log
 
 # The sign-off command keeps its DRC and LVS results in its report, and the
@@ -56,7 +57,7 @@ handoff: $(HANDOFF_VIEWS)
 	  $(HANDOFF_DIR)/reports/drc $(HANDOFF_DIR)/reports/lvs $(HANDOFF_DIR)/reports/clock_report.log
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
 	  $(addprefix --report ,$(HANDOFF_REPORTS)) \
-	  $(addprefix --summary ,$(HANDOFF_SUMMARIES)) --signoff-report $(SIGNOFF_OUT)/mcrs/report.json \
+	  $(addprefix --summary ,$(HANDOFF_SUMMARIES)) --signoff-report $(SIGNOFF_OUT)/$(HANDOFF_LEVEL)/report.json \
 	  --header "Routed database: $(abspath $(HANDOFF_DB)), written $$(date -r $(HANDOFF_DB) '+%F %T')" \
 	  --header "Commit: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with changes')" \
 	  --header "Parasitics: $(if $(HANDOFF_SPEF_FRESH),the sign-off command's extraction of each corner ($(abspath $(HANDOFF_SPEF_DIR))),the flow's own extraction ($(abspath $(HANDOFF_LAYOUT)/6_final.spef)) for every corner)" \
