@@ -10,6 +10,7 @@ include tools/signoff.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 .PHONY: model check signoff
 
@@ -37,9 +38,10 @@ check:
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check handoff handoff-check
+SIGNOFF_STEPS := release-def-check signoff-run clock-report own-checks floorplan-check handoff handoff-check \
+  eco-bench eco-signoff-run eco-clock-report eco-own-checks eco-floorplan-check eco-handoff eco-handoff-check
 
-signoff: final
+signoff: final eco
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -64,3 +66,19 @@ pin-table-cases:
 	else \
 	  echo "pin table: tests/cases/lef_pin_inside failed, as it must"; \
 	fi
+
+# The routed DEF of release 1.0 must stay that of its sign-off run, but for
+# the header comment, since the time-load ECO starts from it.
+RELEASE_DEF ?= build/layout/6_final.def
+.PHONY: release-def-check release-def-digest
+release-def-check:
+	@test -f $(RELEASE_DEF) || { echo "no routed DEF $(RELEASE_DEF)"; exit 1; }
+	@if grep -v '^#' $(RELEASE_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/07_routed_def.sha256); then \
+	  echo "PASS  $(RELEASE_DEF) equals the routed DEF of release 1.0 but for its header"; \
+	else \
+	  echo "FAIL  $(RELEASE_DEF) differs from the routed DEF of release 1.0"; exit 1; \
+	fi
+
+release-def-digest:
+	{ echo "# SHA-256 of the routed DEF of release 1.0 (run 07) without its header comment, written by make release-def-digest"; \
+	  grep -v '^#' $(RELEASE_DEF) | sha256sum | cut -d' ' -f1; } > runs/07_routed_def.sha256

@@ -383,6 +383,15 @@ edge 0, the transmit position after edge n is T + floor(25n/64), modulo
 second edge may fall in reset and be ignored, and ``STATUS`` bit 2 shows
 whether it was taken.
 
+The MPCP must keep every load within 2\ :sup:`19` positions of the position it
+replaces, either way. A load from T to T' is a load back of
+k = (T - T') mod 2\ :sup:`20` when k is 1 to 2\ :sup:`19` - 1, and a forward
+load otherwise, so a grant queued j positions ahead is j + k ahead after a
+load back of k. Release 1.0 listed a load of more than 2\ :sup:`19` positions
+as an open weakness, because a queued grant could then look far in the
+future and block its queue. Release 1.1 takes the rule above in its place.
+The outcome of each kind of load is given under *Where requests meet*.
+
 
 PCS transmit
 ============
@@ -681,9 +690,8 @@ resource, or states that the order is free.
    * - Time load while a grant queue is full
      - The time is loaded, because the time load has its own ports and is
        never held off. Queued grants keep their start positions, which are
-       then compared with the new time. A grant queued before a load of more
-       than 2\ :sup:`19` positions can block its queue (an open weakness,
-       see *MCRS block specification*).
+       then compared with the new time. The MPCP must keep every load
+       within 2\ :sup:`19` positions either way (see *Time load*).
    * - Time load in the same cycle as a grant is taken
      - Both are taken. The grant's start is compared with the newly loaded
        time.
@@ -691,19 +699,30 @@ resource, or states that the order is free.
        (a small step either way)
      - The allocator steps on, or waits while it is 224 or more ahead.
        Buffered bursts are released against the new time.
-   * - Time load that leaves the allocator fewer than 32 or more than 256
-       positions ahead, modulo 2\ :sup:`20` (a forward step, or a step
-       back of more than about 32)
+   * - Time load that leaves the allocator fewer than 32 positions ahead,
+       or 2\ :sup:`19` or more, modulo 2\ :sup:`20` (a forward load)
      - The allocator closes any burst it is building with an idle
        burst-end entry and jumps to the new position plus 32. The rest of a
-       grant it had begun opens a new burst with a header. A burst already
-       on the line finishes unchanged. A buffered burst-start header more
-       than 256 positions ahead of the new position, whether its start has
-       passed or it was built before a step back, is discarded with its
-       envelope and counted in ``TX_DISCARDS`` when it reaches the head,
-       and the next header opens the next burst. After a step back of up to
-       about 256 positions, bursts already buffered are kept and can
-       overlap the rebuilt ones (an open weakness).
+       grant it had begun opens a new burst with a header at the first slot
+       reached, and is not counted as late. A burst already released
+       finishes unchanged. A buffered burst-start header whose start lies
+       behind the new position, read the shorter way round, is discarded
+       with its envelope and counted in ``TX_DISCARDS`` when it reaches the
+       head, and the next header opens the next burst.
+   * - Time load that leaves the allocator 257 to 2\ :sup:`19` - 1
+       positions ahead (a load back)
+     - The allocator closes any burst it is building with an idle
+       burst-end entry, which takes the slot at the allocator's position p,
+       and jumps to the new position plus 32. Positions are built once: slot
+       p + 1 stays idle with the enable low, and the rest of a grant it had
+       begun goes on at p + 2 with a header that opens a new burst. The grant
+       is not counted as late. A burst already released
+       finishes unchanged. Buffered bursts are kept and each is released at
+       its start in the new count. Grants taken after the load are sent in
+       the positions they name. Release 1.0 discarded buffered bursts more
+       than 256 positions ahead and built a begun grant again from the new
+       position plus 32, which could overlap the buffered bursts.
+
    * - Grant arriving late (start behind the allocator when the grant
        reaches the head of its queue)
      - Its slots before the allocator's position are not sent. The first

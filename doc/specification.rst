@@ -181,13 +181,29 @@ lead = (p - position) mod 2\ :sup:`20`, and acts on it as follows.
 
 A lead below 32 comes from a reset, a stall or a time load that moved the
 position forward. A lead above 256 comes from a time load that moved the
-position back, and is taken modulo 2\ :sup:`20` so that a forward load of
-more than 2\ :sup:`19` positions is not mistaken for a walk far ahead. Only
-a walk at most ``GRANT_LEAD`` ahead may wait, because a longer wait would make
-an on-time grant late. The slots jumped over are not sent. A grant that the
-allocator had begun goes on with a header at the first slot it reaches,
-which opens a new burst, and is not counted as late. A grant whose start the
+position back. The lead is taken modulo 2\ :sup:`20` and read the shorter way
+round: a lead of 257 to 2\ :sup:`19` - 1 is a load back, and a lead of
+2\ :sup:`19` or more means that the position has passed the walk. Only a walk
+at most ``GRANT_LEAD`` ahead may wait, because a longer wait would make an
+on-time grant late, and grants that the MPCP sends after a load back must
+still be met. The slots jumped over are not sent. A grant whose start the
 jump passes is late.
+
+A grant that the allocator had begun goes on without being counted as late.
+After a forward jump it goes on with a header at the first slot it reaches,
+which opens a new burst. After a jump back (a lead of 257 to
+2\ :sup:`19` - 1), the idle burst-end entry takes the grant's slot at the
+walk's position p, and the allocator keeps p in the channel's envelope
+position with a resume flag. While the flag is set, the channel's head grant
+is not covered at positions up to p + 1, read the shorter way round, so that
+no position is built twice and slot p + 1 stays idle with the enable low
+between the two bursts. The grant goes on at p + 2 with a header, which opens
+a new burst, and the flag clears when the grant leaves the queue. Between
+abutting grants the idle takes the first slot of the next grant, which then
+opens at its third slot. Grants that
+the MPCP sends after the load are walked in the positions they name. Release
+1.0 had no resume flag and built the begun grant again from the position plus
+``MIN_AHEAD``.
 
 At a step (p, c) whose position lies in channel c's head grant, the allocator
 makes exactly one entry for channel c:
@@ -255,23 +271,45 @@ d = (S - position) mod 2\ :sup:`20`.
   ``RELEASE_LEAD`` is chosen so that the header leaves the PCS port within 2
   slots of slot S, that is while the transmit position lies between S - 2
   and S + 2.
-* When d is above ``GRANT_LEAD`` (256), the start has already passed, or the
-  burst was built before a time load moved the position back. The header is
-  discarded with its envelope and counted in ``TX_DISCARDS``, and the next
-  header is then treated as a burst start.
-* Otherwise the header waits.
+* When d is 2\ :sup:`19` or more, the start lies behind the position, read
+  the shorter way round. The header is discarded with its envelope and
+  counted in ``TX_DISCARDS``, and the next header is then treated as a burst
+  start.
+* Otherwise the header waits. After a load back, d can exceed
+  ``GRANT_LEAD``, and the burst then waits for its start in the new count.
+
+Once a burst-start header is released, the rest of the burst follows
+without further checks, so a burst on the line finishes unchanged whatever
+the position does. After a transmit reset the buffer discards headers until
+one has d of at least 4 and below 2\ :sup:`19`.
 
 A full buffer makes the allocator wait, which cannot happen in normal
 operation because the allocator is at most 224 positions ahead.
 
-Two weaknesses of the time-load rule are known and not fixed:
+The MPCP must keep every time load within 2\ :sup:`19` positions either way.
+A load from T to T' is read modulo 2\ :sup:`20`: a load back of
+k = (T - T') mod 2\ :sup:`20` when k is 1 to 2\ :sup:`19` - 1, and a forward
+load otherwise. A grant queued j positions ahead is then j + k ahead after a
+load back of k, and compares with the position as a signed difference. Once
+j + k reaches 2\ :sup:`19`, the grant, a buffered burst or the allocator's own
+walk reads as passed, and the load acts as a forward load. Because the
+allocator runs up to 256 positions ahead, every load back of up to
+2\ :sup:`19` - 257 keeps what is queued and buffered.
 
-* A small load back, of about 33 to 256 positions, makes the allocator jump
-  back while the older bursts stay in the buffer with d of at most 256. The
-  rebuilt positions can then overlap the older bursts.
-* A grant queued before a load of more than 2\ :sup:`19` positions is still
-  compared with the position as a signed difference, so it can look far in
-  the future and block its queue.
+One weakness of the time-load rule is known and not fixed. A load back that
+leaves the allocator within ``GRANT_LEAD`` makes it wait, as in release 1.0,
+while a burst already released keeps leaving at line rate. The open
+envelope's deadline moves back with the count, so a load back of about 24 to
+32 positions during a released burst can delay a header past the slot where
+the line needs it, and the burst underruns (``TX_UNDERRUNS``). Release 1.0
+does the same.
+
+Release 1.0 (the frozen layout) discarded every buffered burst-start header
+with d above ``GRANT_LEAD`` and had no resume flag. A load back that left the
+allocator more than 256 positions ahead therefore discarded bursts that the
+new count could still send, and rebuilt the positions of a begun grant, which
+could overlap bursts still in the buffer. Release 1.1 changes the rule as
+given above, as a gate-level change of the 1.0 layout.
 
 Crossing and egress
 -------------------

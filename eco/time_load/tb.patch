@@ -1,0 +1,752 @@
+diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
+--- a/tb/mcrs_model.sv
++++ b/tb/mcrs_model.sv
+@@ -20,6 +20,7 @@
+   localparam int ENVELOPE_MAX_DEFAULT = 192;
+   localparam int ENVELOPE_MAX_LIMIT = 200;
+   localparam int RELEASE_TOLERANCE = 2;
++  localparam int RELEASE_FLIGHT = 8;
+   localparam int ANSWERS_IN_FLIGHT = 3;
+   localparam real POSITIONS_PER_NS = 0.390625;
+ 
+@@ -761,6 +762,7 @@
+     bit          dropped;
+     int          slots;
+     real         taken_ns;
++    bit          sent[longint];
+ 
+     function longint finish();
+       return start + length;
+@@ -814,6 +816,18 @@
+     tx_grant     burst_grant[2];
+     bit          lane_relaxed[2];
+ 
++    // time loads
++    real         line_shift[2];
++    real         recent_shift[2];
++    int          recent_slots[2];
++    int          split_rule[2];
++    longint      split_low[2];
++    longint      split_high[2];
++    longint      resume_at[2];
++    bit          last_idle[2];
++    bit          split_idle[2];
++    longint      splits[2];
++
+     // counts since the last checkpoint
+     longint      headers_seen[2];
+     longint      grants_taken[2];
+@@ -837,6 +851,8 @@
+       settle_failure = "";
+       late_grants = new();
+       strict_holdoff = 1'b1;
++      resume_at[0] = -1;
++      resume_at[1] = -1;
+     endfunction
+ 
+     function void fail(input string text);
+@@ -869,6 +885,32 @@
+       grants_taken[grant.channel]++;
+     endfunction
+ 
++    // A burst already released keeps the count it was released in, so its slots are checked against the
++    // position before the load. A header released just before the load may reach the port a few slots after it.
++    function void time_load(input real shift);
++      for (int channel = 0; channel < 2; channel++) begin
++        if (in_burst[channel]) begin
++          line_shift[channel] += shift;
++        end
++        recent_shift[channel] = (recent_slots[channel] > 0) ? recent_shift[channel] + shift : shift;
++        recent_slots[channel] = RELEASE_FLIGHT;
++      end
++    endfunction
++
++    // After a load back the allocator ends the burst it is building with an idle at its own position, between
++    // low and high, and the rest of the grant opens a new burst in the next slot. Rule 1 allows this split, and
++    // rule 2 requires it before the next checkpoint.
++    function void expect_split(input int channel, input int rule, input longint low, input longint high);
++      split_rule[channel] = rule;
++      split_low[channel] = low;
++      split_high[channel] = high;
++    endfunction
++
++    function bit split_open(input int channel, input longint at_position);
++      return (split_rule[channel] != 0) && (at_position >= split_low[channel]) &&
++             (at_position <= split_high[channel]);
++    endfunction
++
+     // MAC answer to a request of one link
+     function void answer(input logic [15:0] llid, output bit valid, output logic [63:0] data,
+                          output logic [7:0] ctrl);
+@@ -928,7 +970,11 @@
+ 
+     // the end of a burst
+     function void close_burst(input int channel, input bit cut);
+-      if (!cut && !lane_relaxed[channel] && (burst_grant[channel] != null) && !burst_grant[channel].relaxed &&
++      if (last_idle[channel] && split_open(channel, slot_position[channel]) && (remaining[channel] == 0)) begin
++        splits[channel]++;
++        split_rule[channel] = 0;
++        resume_at[channel] = slot_position[channel] + 1;
++      end else if (!cut && !lane_relaxed[channel] && (burst_grant[channel] != null) && !burst_grant[channel].relaxed &&
+           !burst_grant[channel].cut) begin
+         if (slot_position[channel] != burst_grant[channel].finish() - 1) begin
+           fail($sformatf("pcs_tx%0d burst ended at position %0d, its grant ends at %0d", channel,
+@@ -942,6 +988,8 @@
+       in_burst[channel] = 1'b0;
+       remaining[channel] = 0;
+       holdoff_due[channel] = 1'b0;
++      line_shift[channel] = 0.0;
++      split_idle[channel] = 1'b0;
+     endfunction
+ 
+     // one slot on a PCS transmit lane; reference is the expected transmit position
+@@ -952,6 +1000,9 @@
+       bit relaxed;
+       bit cut;
+       header = is_header(ctrl, data);
++      if (recent_slots[channel] > 0) begin
++        recent_slots[channel]--;
++      end
+       if (!enable) begin
+         if (!is_idle(ctrl, data)) begin
+           fail($sformatf("pcs_tx%0d carried data %h ctrl %h with the enable low", channel, data, ctrl));
+@@ -961,6 +1012,11 @@
+         end
+         return;
+       end
++      if (split_idle[channel]) begin
++        fail($sformatf("pcs_tx%0d idle at %0d inside a burst did not end it", channel, slot_position[channel]));
++        split_idle[channel] = 1'b0;
++      end
++      last_idle[channel] = is_idle(ctrl, data);
+ 
+       // open a burst
+       if (!in_burst[channel]) begin
+@@ -974,16 +1030,33 @@
+         end
+         start = unwrap(reference_valid ? longint'($floor(reference)) : slot_position[channel],
+                        data[43:24]);
++        line_shift[channel] = 0.0;
++
++        // a header that fits only the count before a load was released before it
++        if (reference_valid && (recent_slots[channel] > 0)) begin
++          real error;
++          longint earlier;
++          error = reference - real'(start);
++          earlier = unwrap(longint'($floor(reference + recent_shift[channel])), data[43:24]);
++          if (((error > RELEASE_TOLERANCE + 1.0) || (error < -RELEASE_TOLERANCE)) &&
++              (reference + recent_shift[channel] - real'(earlier) <= RELEASE_TOLERANCE + 1.0) &&
++              (reference + recent_shift[channel] - real'(earlier) >= -RELEASE_TOLERANCE)) begin
++            start = earlier;
++            line_shift[channel] = recent_shift[channel];
++          end
++        end
+         grant = covering(channel, start);
+         if (grant == null) begin
+           fail($sformatf("pcs_tx%0d burst opened at position %0d, in no grant of that channel", channel,
+                          start));
+           return;
+         end
+-        if ((start != grant.start) && !grant.late && !grant.cut && !grant.relaxed && !lane_relaxed[channel]) begin
++        if ((start != grant.start) && (start != resume_at[channel]) && !grant.late && !grant.cut && !grant.relaxed &&
++            !lane_relaxed[channel]) begin
+           fail($sformatf("pcs_tx%0d burst opened at position %0d inside a grant that starts at %0d",
+                          channel, start, grant.start));
+         end
++        resume_at[channel] = -1;
+         in_burst[channel] = 1'b1;
+         burst_count[channel]++;
+         slot_position[channel] = start;
+@@ -1016,7 +1089,7 @@
+           fail($sformatf("pcs_tx%0d envelope ran across a grant boundary at %0d", channel,
+                          slot_position[channel]));
+         end
+-        if (!header) begin
++        if (!header && !(is_idle(ctrl, data) && (cut || split_open(channel, slot_position[channel])))) begin
+           fail($sformatf("pcs_tx%0d first slot of the grant at %0d is not a header", channel,
+                          grant.start));
+         end
+@@ -1024,13 +1097,18 @@
+         remaining[channel] = 0;
+         holdoff_due[channel] = 1'b0;
+       end
++      if (grant.sent.exists(slot_position[channel]) && !relaxed) begin
++        fail($sformatf("pcs_tx%0d position %0d of the grant at %0d went out twice", channel, slot_position[channel],
++                       grant.start));
++      end
++      grant.sent[slot_position[channel]] = 1'b1;
+       grant.slots++;
+       if (reference_valid) begin
+         real error;
+-        error = reference - real'(slot_position[channel]);
++        error = reference + line_shift[channel] - real'(slot_position[channel]);
+         if (((error > RELEASE_TOLERANCE + 1.0) || (error < -RELEASE_TOLERANCE)) && !relaxed) begin
+           fail($sformatf("pcs_tx%0d slot %0d left at transmit position %0.2f, off by more than %0d slots",
+-                         channel, slot_position[channel], reference, RELEASE_TOLERANCE));
++                         channel, slot_position[channel], reference + line_shift[channel], RELEASE_TOLERANCE));
+         end
+         if (header && (slot_position[channel] == grant.start) && !relaxed) begin
+           if (error < release_low) begin
+@@ -1132,8 +1210,12 @@
+       end
+       idle_in_burst[channel]++;
+       if (!holdoff_due[channel] && strict_holdoff && !cut) begin
+-        fail($sformatf("pcs_tx%0d idle at %0d inside a burst with no \"no data\" answer before it",
+-                       channel, slot_position[channel]));
++        if (split_open(channel, slot_position[channel])) begin
++          split_idle[channel] = 1'b1;
++        end else begin
++          fail($sformatf("pcs_tx%0d idle at %0d inside a burst with no \"no data\" answer before it",
++                         channel, slot_position[channel]));
++        end
+       end
+     endfunction
+ 
+@@ -1186,6 +1268,16 @@
+     // order of each link across both lanes, and nothing answered left behind
+     function void settle(input bit complete, input bit check_order, output longint lost_quanta);
+       lost_quanta = 0;
++
++      // a load back must have ended the burst being built at the allocator's position
++      for (int channel = 0; channel < 2; channel++) begin
++        if (split_rule[channel] == 2) begin
++          settle_fail($sformatf("pcs_tx%0d burst did not end with an idle between %0d and %0d after the load back",
++                                channel, split_low[channel], split_high[channel]));
++        end
++        split_rule[channel] = 0;
++        resume_at[channel] = -1;
++      end
+       if (complete) begin
+         foreach (links[key]) begin
+           if (links[key].requests != links[key].header_slots) begin
+diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
+--- a/tb/mcrs_tb.sv
++++ b/tb/mcrs_tb.sv
+@@ -147,6 +147,12 @@
+   longint       load_driven;
+   bit           grants_paused;
+ 
++  // time load taken at a given position, relative to the position it replaces
++  bit           load_relative;
++  longint       load_at;
++  longint       load_step;
++  longint       load_replaced;
++
+   // reset tracking
+   int           core_reset_cycles;
+   bit           core_reset_acted;
+@@ -167,6 +173,7 @@
+   // checkpoint baseline
+   longint       baseline[COUNTER_COUNT];
+   count_range   discards_expected;
++  count_range   lane_discards[2];
+   count_range   underruns_expected;
+   count_range   timeouts_expected;
+   count_range   extra_lost[2];
+@@ -419,10 +426,28 @@
+ 
+     // a load sampled at this edge sets the position from here on, from the third edge after a core reset
+     if ((grant_time_load === 1'b1) && (rst_core_n === 1'b1) && (core_release_edges >= 2)) begin
++      if (ref_valid) begin
++        tx.time_load(reference_at($realtime) - real'(load_driven));
++      end
+       ref_valid = 1'b1;
+       ref_value = load_driven;
+       ref_time_ns = $realtime;
+     end
++
++    // Drive a relative load only where the count does not step at the sampling edge, so the position it
++    // replaces is the same whichever side of that edge it is read.
++    if (load_relative && ref_valid && (load_cycles == 0)) begin
++      longint here;
++      longint sampled;
++      here = longint'($floor(reference_at($realtime)));
++      sampled = longint'($floor(reference_at($realtime + 1.0)));
++      if ((sampled == here) && (sampled >= load_at)) begin
++        load_replaced = sampled;
++        load_value = sampled + load_step;
++        load_cycles = 1;
++        load_relative = 1'b0;
++      end
++    end
+     if (load_cycles > 0) begin
+       load_driven = load_value;
+       grant_time_load <= 1'b1;
+@@ -739,6 +764,8 @@
+     ref_valid = 1'b0;
+     clear_tx_counts();
+     discards_expected.clear();
++    lane_discards[0].clear();
++    lane_discards[1].clear();
+     underruns_expected.clear();
+     timeouts_expected.clear();
+   endtask
+@@ -1110,9 +1137,11 @@
+     for (int channel = 0; channel < 2; channel++) begin
+       expected[channel ? TX_GRANTS1 : TX_GRANTS0] = exact(tx.grants_taken[channel]);
+       expected[channel ? TX_UNDERRUNS1 : TX_UNDERRUNS0] = underruns_expected;
+-      expected[channel ? TX_DISCARDS1 : TX_DISCARDS0] = discards_expected;
+-      expected[channel ? TX_ENVELOPES1 : TX_ENVELOPES0] = between(tx.headers_seen[channel],
+-                                                                  tx.headers_seen[channel] + discards_expected.high);
++      expected[channel ? TX_DISCARDS1 : TX_DISCARDS0] = between(discards_expected.low + lane_discards[channel].low,
++                                                                discards_expected.high + lane_discards[channel].high);
++      expected[channel ? TX_ENVELOPES1 : TX_ENVELOPES0] =
++        between(tx.headers_seen[channel],
++                tx.headers_seen[channel] + discards_expected.high + lane_discards[channel].high);
+       expected[channel ? RX_HEADERS1 : RX_HEADERS0] = rx_lane[channel].headers;
+       expected[channel ? RX_CRC_ERRORS1 : RX_CRC_ERRORS0] = rx_lane[channel].crc_errors;
+       expected[channel ? RX_POSITION_ERRORS1 : RX_POSITION_ERRORS0] = rx_lane[channel].position_errors;
+@@ -1189,6 +1218,8 @@
+     clear_tx_counts();
+     tx.nodata_answers = 0;
+     discards_expected.clear();
++    lane_discards[0].clear();
++    lane_discards[1].clear();
+     underruns_expected.clear();
+     timeouts_expected.clear();
+     tx_complete = 1'b1;
+@@ -2235,6 +2266,356 @@
+     checkpoint("registers");
+   endtask
+ 
++  // ---------------------------------------------------------------- runs: time loads
++
++  // Where a channel stands when the time is loaded at position T. In full traffic the allocator waits at a
++  // lead of 224, so it is about to build T + 224, and a burst-end idle after a load back is looked for from
++  // FRONTIER_LOW to FRONTIER_HIGH past T.
++  typedef enum int {
++    POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_RELEASED, POINT_LAST, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT,
++    POINT_END, POINT_PAST_END
++  } point_t;
++
++  localparam longint FRONTIER_LOW = 222;
++  localparam longint FRONTIER_HIGH = 226;
++  localparam longint HALF_MODULUS = 64'd1 << 19;
++
++  int case_count;
++
++  function automatic string point_name(input point_t point);
++    case (point)
++      POINT_IDLE:     return "idle";
++      POINT_LONG:     return "inside a long burst";
++      POINT_FIRST:    return "at a burst's first slot";
++      POINT_RELEASED: return "burst released, its header not yet out";
++      POINT_LAST:     return "at a burst's last slot";
++      POINT_BEGUN:    return "grant begun by the allocator";
++      POINT_BUFFERED: return "50-slot burst buffered 150 ahead";
++      POINT_ABUT:     return "allocator between abutting grants";
++      POINT_END:      return "allocator at a grant's last slot";
++      default:        return "allocator just past a grant's last slot";
++    endcase
++  endfunction
++
++  // grants of one channel around the load position, as start and end offsets
++  task automatic place_point(input int channel, input point_t point, input longint at);
++    longint bounds[$];
++    logic [15:0] llid;
++    case (point)
++      POINT_IDLE:     bounds = '{-640, -300, 420, 700};
++      POINT_LONG:     bounds = '{-600, 600};
++      POINT_FIRST:    bounds = '{-640, -300, 0, 600};
++      POINT_RELEASED: bounds = '{-640, -300, 2, 600};
++      POINT_LAST:     bounds = '{-400, 1, 100, 600};
++      POINT_BEGUN:    bounds = '{-640, -300, 100, 600};
++      POINT_BUFFERED: bounds = '{-500, -200, 150, 200, 400, 600};
++      POINT_ABUT:     bounds = '{-300, 224, 224, 600};
++      POINT_END:      bounds = '{-300, 225, 400, 600};
++      default:        bounds = '{-300, 224, 400, 600};
++    endcase
++    for (int index = 0; index < bounds.size(); index += 2) begin
++      llid = 16'h3000 + 16 * (case_count % 200) + 8 * channel + index / 2;
++      offer(make_grant(channel, at + bounds[index], int'(bounds[index + 1] - bounds[index]), llid));
++    end
++  endtask
++
++  // positions of the allocator's window that a channel's grants cover
++  function automatic int frontier_cover(input int channel, input longint at);
++    int covered;
++    covered = 0;
++    for (longint position = at + FRONTIER_LOW; position <= at + FRONTIER_HIGH; position++) begin
++      if (tx.covering(channel, position) != null) begin
++        covered++;
++      end
++    end
++    return covered;
++  endfunction
++
++  // Expectations for a load back that leaves the allocator lead_low to lead_high ahead. Up to 256 it waits
++  // and nothing is split. From 257 it ends the burst it is building at its own position, which must happen
++  // where the channel's grants cover the whole window and may happen where they cover part of it.
++  function automatic void expect_load_back(input int channel, input longint at, input longint lead_low,
++                                           input longint lead_high);
++    int covered;
++    int rule;
++    covered = frontier_cover(channel, at);
++    rule = 0;
++    if ((lead_high > GRANT_LEAD) && (covered > 0)) begin
++      rule = ((lead_low > GRANT_LEAD) && (covered == FRONTIER_HIGH - FRONTIER_LOW + 1)) ? 2 : 1;
++    end
++    tx.expect_split(channel, rule, at + FRONTIER_LOW, at + FRONTIER_HIGH);
++  endfunction
++
++  // Expectations for a load back of back positions that leaves the allocator 2^19 or more ahead, so the
++  // position has passed the walk. A burst already released finishes and the grant being built is cut. A
++  // queued grant whose start now lies behind the position is late with every slot passed. A buffered burst
++  // whose start lies behind the position, read the shorter way round, is discarded with its envelopes, and
++  // one whose start is still ahead is kept.
++  function automatic void expect_passed(input int channel, input longint at, input longint back);
++    longint chain_start;
++    longint previous_end;
++    chain_start = 0;
++    previous_end = 0;
++    for (int index = 0; index < tx.grants[channel].size(); index++) begin
++      tx_grant grant;
++      longint built;
++      grant = tx.grants[channel][index];
++      if ((index == 0) || (grant.start != previous_end)) begin
++        chain_start = grant.start;
++      end
++      previous_end = grant.finish();
++      grant.dropped = 1'b1;
++      if (grant.start > at + FRONTIER_HIGH) begin
++        if (((grant.start - at + back) & (POSITION_MODULUS - 1)) >= HALF_MODULUS) begin
++          grant.late = 1'b1;
++          tx.late_grants.add(1'b1);
++        end
++        continue;
++      end
++      if (grant.finish() > at + FRONTIER_LOW) begin
++        grant.cut = 1'b1;
++        if (grant.start >= at + FRONTIER_LOW) begin
++          tx.late_grants.add(1'b0);
++        end
++      end
++
++      // bursts that were not released when the load came
++      if (chain_start > at - RELEASE_FLIGHT) begin
++        if (((chain_start - at + back) & (POSITION_MODULUS - 1)) >= HALF_MODULUS) begin
++          built = ((grant.finish() < at + FRONTIER_HIGH) ? grant.finish() : at + FRONTIER_HIGH) - grant.start;
++          grant.cut = 1'b1;
++          if ((grant.start == chain_start) && (chain_start >= at + RELEASE_FLIGHT) &&
++              (chain_start < at + FRONTIER_LOW)) begin
++            lane_discards[channel].low++;
++          end
++          lane_discards[channel].high += (built + ENVELOPE_MAX_DEFAULT) / (ENVELOPE_MAX_DEFAULT + 1) + 1;
++        end else if (!grant.cut) begin
++          grant.dropped = 1'b0;
++        end
++      end
++    end
++  endfunction
++
++  // wait for the position at, then load the time step positions away from the position it replaces
++  task automatic load_relative_at(input longint at, input longint step);
++    load_at = at;
++    load_step = step;
++    load_relative = 1'b1;
++    wait (!load_relative);
++    wait (load_cycles == 0);
++    wait_core(3);
++    note($sformatf("transmit position %0d loaded with %0d (%0d modulo 2^20), %s %0d", load_replaced, load_value,
++                   load_value & (POSITION_MODULUS - 1), (step < 0) ? "back by" : "forward by",
++                   (step < 0) ? -step : step));
++  endtask
++
++  // One case: grants of both channels around position at, a load of step positions there and, unless second
++  // is 0, a load of second positions 20 positions later, then one grant on each channel in the new count and
++  // a checkpoint.
++  task automatic load_case(input point_t point0, input point_t point1, input longint step, input longint second);
++    longint at;
++    longint back;
++    longint after;
++    longint counted[COUNTER_COUNT];
++    longint splits_before[2];
++    string label;
++    case_count++;
++    splits_before[0] = tx.splits[0];
++    splits_before[1] = tx.splits[1];
++    label = $sformatf("case %0d, channel 0 %s, channel 1 %s, %s %0d", case_count, point_name(point0),
++                      point_name(point1), (step < 0) ? "back" : "forward", (step < 0) ? -step : step);
++    if (second != 0) begin
++      label = $sformatf("%s, then %s %0d 20 later", label, (second < 0) ? "back" : "forward",
++                        (second < 0) ? -second : second);
++    end
++    note(label);
++    at = position_now() + 900;
++    place_point(0, point0, at);
++    place_point(1, point1, at);
++    wait (grant_offers.size() == 0);
++    wait_core(10);
++
++    // the first load, read modulo 2^20 as the block reads it
++    back = (-step) & (POSITION_MODULUS - 1);
++    if (back + AHEAD - 1 >= HALF_MODULUS) begin
++      for (int channel = 0; channel < 2; channel++) begin
++        expect_passed(channel, at, back);
++      end
++      tx_complete = (lane_discards[0].high + lane_discards[1].high == 0);
++      load_relative_at(at, step);
++    end else if ((back + AHEAD <= GRANT_LEAD) && (second < 0)) begin
++      // the allocator waits after the first load back, so the second decides
++      for (int channel = 0; channel < 2; channel++) begin
++        expect_load_back(channel, at, 0, 0);
++      end
++      load_relative_at(at, step);
++      for (int channel = 0; channel < 2; channel++) begin
++        expect_load_back(channel, at, AHEAD - 1 + back - 20 - second, AHEAD + back - 20 - second);
++      end
++    end else begin
++      for (int channel = 0; channel < 2; channel++) begin
++        expect_load_back(channel, at, AHEAD - 1 + back, AHEAD + back);
++      end
++      load_relative_at(at, step);
++    end
++    after = at + step;
++    if (second != 0) begin
++      load_relative_at(at + step + 20, second);
++      after += 20 + second;
++    end
++
++    // one grant on each channel after the loads, in the new count and after the channel's grants near it
++    for (int channel = 0; channel < 2; channel++) begin
++      longint start;
++      start = after + 300;
++      for (int index = 0; index < tx.grants[channel].size(); index++) begin
++        longint finish;
++        finish = tx.grants[channel][index].finish();
++        if ((finish > start) && (finish - after < HALF_MODULUS / 2)) begin
++          start = finish;
++        end
++      end
++      offer(make_grant(channel, start + 16, 100, 16'h3F00 + channel));
++    end
++    counted = baseline;
++    checkpoint(label);
++    note($sformatf("case %0d: TX_DISCARDS %0d/%0d, TX_LATE_GRANTS %0d, TX_UNDERRUNS %0d/%0d, bursts split %0d/%0d",
++                   case_count, baseline[TX_DISCARDS0] - counted[TX_DISCARDS0],
++                   baseline[TX_DISCARDS1] - counted[TX_DISCARDS1], baseline[TX_LATE_GRANTS] - counted[TX_LATE_GRANTS],
++                   baseline[TX_UNDERRUNS0] - counted[TX_UNDERRUNS0], baseline[TX_UNDERRUNS1] - counted[TX_UNDERRUNS1],
++                   tx.splits[0] - splits_before[0], tx.splits[1] - splits_before[1]));
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_back
++
++  // loads back with channel 1 in a long burst, at points where channel 0 has no burst on the line
++  task automatic run_time_load_back();
++    longint backs[9];
++    point_t points[5];
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, POSITION_MODULUS - 120000);
++    backs = '{1, 20, 33, 100, 120, 224, 256, 257, 1000};
++    points = '{POINT_IDLE, POINT_BUFFERED, POINT_END, POINT_PAST_END, POINT_ABUT};
++    foreach (points[point]) begin
++      foreach (backs[index]) begin
++        load_case(points[point], POINT_LONG, -backs[index], 0);
++      end
++    end
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_burst
++
++  // loads back while both channels have a burst on the line, then the other points on channel 1
++  task automatic run_time_load_burst();
++    longint backs[9];
++    longint few[4];
++    point_t points[3];
++    point_t others[4];
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    backs = '{1, 20, 33, 100, 120, 224, 256, 257, 1000};
++    points = '{POINT_LONG, POINT_FIRST, POINT_RELEASED};
++    foreach (points[point]) begin
++      foreach (backs[index]) begin
++        load_case(points[point], POINT_LONG, -backs[index], 0);
++      end
++    end
++    few = '{33, 100, 257, 1000};
++    others = '{POINT_FIRST, POINT_ABUT, POINT_BUFFERED, POINT_END};
++    foreach (others[point]) begin
++      foreach (few[index]) begin
++        load_case(POINT_LONG, others[point], -few[index], 0);
++      end
++    end
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_pairs
++
++  // two loads back of 32, 20 positions apart
++  task automatic run_time_load_pairs();
++    point_t points[6];
++    point_t others[3];
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, 40);
++    points = '{POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_BUFFERED, POINT_ABUT, POINT_END};
++    foreach (points[point]) begin
++      load_case(points[point], POINT_LONG, -32, -32);
++    end
++    others = '{POINT_FIRST, POINT_ABUT, POINT_END};
++    foreach (others[point]) begin
++      load_case(POINT_LONG, others[point], -32, -32);
++    end
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_wide
++
++  // loads of about half the count either way, and loads back that leave a buffered burst just inside and
++  // just outside 2^19 before a forward load brings it close again
++  task automatic run_time_load_wide();
++    point_t points[8];
++    point_t few[5];
++
++    // the bench counts positions without wrapping, so start high enough for eight loads back of 2^19 - 1
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0,
++                8 * POSITION_MODULUS + longint'($urandom_range(900000, 1000)));
++    points = '{POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_LAST, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT, POINT_END};
++    foreach (points[point]) begin
++      load_case(points[point], POINT_LONG, -(HALF_MODULUS - 1), 0);
++    end
++    few = '{POINT_IDLE, POINT_LONG, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT};
++    foreach (few[point]) begin
++      load_case(few[point], POINT_LONG, HALF_MODULUS - 1, 0);
++    end
++    foreach (few[point]) begin
++      load_case(few[point], POINT_LONG, HALF_MODULUS, 0);
++    end
++    load_case(POINT_LONG, POINT_BEGUN, HALF_MODULUS + 1, 0);
++    load_case(POINT_BUFFERED, POINT_LONG, HALF_MODULUS + 1, 0);
++    load_case(POINT_BEGUN, POINT_ABUT, HALF_MODULUS + 1, 0);
++
++    // the buffered burst starts 150 ahead, so it is left 2^19 - 1, 2^19 and 300,150 ahead
++    load_case(POINT_BUFFERED, POINT_LONG, -(HALF_MODULUS - 151), HALF_MODULUS - 211);
++    load_case(POINT_BUFFERED, POINT_LONG, -(HALF_MODULUS - 150), HALF_MODULUS - 210);
++    load_case(POINT_BUFFERED, POINT_LONG, -300000, 299940);
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_resume
++
++  // loads back while the allocator builds a grant whose first part is still buffered, so that part and the
++  // rest of the grant leave one after the other in the new count
++  task automatic run_time_load_resume();
++    longint backs[7];
++    longint few[4];
++    point_t points[2];
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    backs = '{33, 100, 120, 224, 256, 257, 1000};
++    points = '{POINT_BEGUN, POINT_LAST};
++    foreach (points[point]) begin
++      foreach (backs[index]) begin
++        load_case(points[point], POINT_LONG, -backs[index], 0);
++      end
++    end
++    few = '{33, 100, 257, 1000};
++    foreach (points[point]) begin
++      foreach (few[index]) begin
++        load_case(POINT_LONG, points[point], -few[index], 0);
++      end
++    end
++    load_case(POINT_BEGUN, POINT_LONG, -32, -32);
++    load_case(POINT_LAST, POINT_LONG, -32, -32);
++    load_case(POINT_LONG, POINT_BEGUN, -32, -32);
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_32
++
++  // a load back of 32, which leaves the allocator waiting, at every point with channel 1 in a long burst
++  task automatic run_time_load_32();
++    point_t points[9];
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    points = '{POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_LAST, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT, POINT_END,
++               POINT_PAST_END};
++    foreach (points[point]) begin
++      load_case(points[point], POINT_LONG, -32, 0);
++    end
++  endtask
++
+   // ---------------------------------------------------------------- run processes
+ 
+   bit run_go;
+@@ -2336,6 +2717,54 @@
+     end
+   end
+ 
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_back") begin
++      run_time_load_back();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_burst") begin
++      run_time_load_burst();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_pairs") begin
++      run_time_load_pairs();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_wide") begin
++      run_time_load_wide();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_resume") begin
++      run_time_load_resume();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_32") begin
++      run_time_load_32();
++      run_done = 1'b1;
++    end
++  end
++
+   // ---------------------------------------------------------------- main
+ 
+   initial begin
+@@ -2348,6 +2777,8 @@
+     rx_lane[0].llids = '{16'h0A01, 16'h0A02, 16'h0A03};
+     rx_lane[1].llids = '{16'h0B01, 16'h0B02, 16'h0A01};
+     discards_expected = new();
++    lane_discards[0] = new();
++    lane_discards[1] = new();
+     underruns_expected = new();
+     timeouts_expected = new();
+     extra_lost[0] = new();
+@@ -2429,7 +2860,9 @@
+ 
+     note("start");
+     if (!(test_name inside {"workload", "zero_skew", "skew", "rx_errors", "rx_outage", "reset_core", "reset_tx",
+-                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers"})) begin
++                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers", "time_load_back",
++                            "time_load_burst", "time_load_pairs", "time_load_wide", "time_load_resume",
++                            "time_load_32"})) begin
+       bench_fail($sformatf("unknown test %s", test_name));
+     end
+     run_go = 1'b1;
+@@ -2446,8 +2879,12 @@
+ 
+   // watchdog
+   initial begin
++    string name;
+     if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) begin
+       watchdog_ns = 400.0;
++      if ($value$plusargs("test=%s", name) && (name.substr(0, 8) == "time_load")) begin
++        watchdog_ns = 1000.0;
++      end
+     end
+     watchdog_ns *= 1000.0;
+     #(watchdog_ns);
