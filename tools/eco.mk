@@ -1,7 +1,7 @@
 # Time-load ECO (release 1.1) on the routed 1.0 database
 
 ECO_SOURCE := eco/time_load
-ECO_DIR := build/eco/time_load
+ECO_DIR ?= build/eco/time_load
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_WORK := $(ECO_DIR)/work
 ECO_THREADS := 8
@@ -75,7 +75,8 @@ eco-bench: $(ECO_DIR)/design.json
 	      echo "MISS  $$run (listed in signoff/pending): $$(grep -m1 'BENCH FAIL' $(ECO_BENCH_DIR)/$$name.log)"; \
 	      missed=$$((missed + 1)); \
 	    else \
-	      echo "FAIL  $$run: $$last, log in $(ECO_BENCH_DIR)/$$name.log"; failed=$$((failed + 1)); \
+	      echo "FAIL  $$run: $$(grep -m1 'BENCH FAIL' $(ECO_BENCH_DIR)/$$name.log || echo "$$last"), log in $(ECO_BENCH_DIR)/$$name.log"; \
+	      failed=$$((failed + 1)); \
 	    fi; \
 	  done < $(ECO_BENCH_DIR)/runs.txt; \
 	  echo "eco bench: $$failed failed, $$missed listed misses"; \
@@ -93,6 +94,16 @@ $(ECO_PATCH_DIR)/patch.tcl: $(ECO_SOURCE)/eco_time_load.sv $(ECO_SOURCE)/eco_tim
 	@grep -q '"exit_code": *0' $(ECO_PATCH_DIR)/run.json
 	@grep -E 'FLOW-040' $(ECO_PATCH_DIR)/synth.log
 	python3 $(ECO_SOURCE)/splice.py $(ECO_PATCH_DIR)/eco_time_load.v $@
+
+# The 1.0 synthesis with the patch spliced in, as files.synth of release 1.1.
+# A fresh synthesis of the patched copy builds registers of unchanged units
+# with other cell types, so sign-off's equivalence cannot pair it with the
+# ECO's netlist. The rtl check proves the ECO against the patched RTL.
+ECO_SPLICED := $(ECO_DIR)/spliced/mcrs.v
+
+$(ECO_SPLICED): $(SYNTH_NETLIST) $(ECO_PATCH_DIR)/patch.tcl $(ECO_SOURCE)/splice_netlist.py
+	@mkdir -p $(@D)
+	python3 $(ECO_SOURCE)/splice_netlist.py $(SYNTH_NETLIST) $(ECO_PATCH_DIR)/eco_time_load.v $@
 
 # Round 1: patch, place and route on the 1.0 database
 $(ECO_WORK)/eco_routed.odb: $(ECO_PATCH_DIR)/patch.tcl $(ECO_SOURCE)/eco_patch.tcl \
@@ -147,14 +158,17 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_WORK)/eco_repaired.odb
 	$(call eco_finish,$<,$(ECO_LAYOUT))
 
 eco-final: $(ECO_LAYOUT)/6_final.odb
-eco: eco-final $(ECO_SYNTH_NETLIST)
+eco: eco-final $(ECO_SPLICED) $(ECO_DIR)/design.json
 
 # Equivalence of the ECO's netlist with the patched RTL, the project's own
 # check ahead of sign-off
 ECO_EQ_LAYOUT ?= $(ECO_LAYOUT)
 
+# The ECO's netlist keeps the register names of 1.0, so the stages of the
+# 1.0 synthesis guide the pairing. Those of the patched copy name many
+# registers with other cell-type suffixes, and the search then pairs too few.
 eco-eq: RTL_FILES = $(ECO_RTL_FILES)
-eco-eq: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-eq: SYNTH_DIR := $(SYNTH_DIR)
 eco-eq: $(ECO_EQ_LAYOUT)/6_final.odb $(ECO_SYNTH_NETLIST)
 	$(call equivalence,$(EQ_ROOT)/eq_eco,$(ECO_EQ_LAYOUT)/6_final.v,scan_out)
 
@@ -185,3 +199,26 @@ eco-handoff: $(ECO_LAYOUT)/6_final.odb
 
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# Each case edits a copy of an input of an ECO check, which must then fail
+# with the message in its expect file.
+.PHONY: eco-cases
+ECO_CASES_DIR := $(ECO_DIR)/cases
+
+eco-cases: $(ECO_DIR)/design.json
+	@rm -rf $(ECO_CASES_DIR) && mkdir -p $(ECO_CASES_DIR)
+	@run_case() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(ECO_CASES_DIR)/$$name.log 2>&1; then echo "FAIL  tests/cases/$$name passed"; return 1; fi; \
+	  if ! grep -qF -f tests/cases/$$name/expect $(ECO_CASES_DIR)/$$name.log; then \
+	    tail -5 $(ECO_CASES_DIR)/$$name.log; echo "FAIL  tests/cases/$$name failed for another reason"; return 1; \
+	  fi; \
+	  echo "tests/cases/$$name failed as expected: $$(grep -m1 -F -f tests/cases/$$name/expect $(ECO_CASES_DIR)/$$name.log)"; \
+	}; \
+	python3 tests/cases/eco_lef_pin_moved/edit.py $(HANDOFF_DIR)/lef/mcrs.lef $(ECO_CASES_DIR)/moved.lef && \
+	run_case eco_lef_pin_moved python3 $(ECO_SOURCE)/lef_pins.py $(HANDOFF_DIR)/lef/mcrs.lef $(ECO_CASES_DIR)/moved.lef && \
+	python3 tests/cases/eco_def_changed/edit.py $(RELEASE_DEF) $(ECO_CASES_DIR)/changed.def && \
+	run_case eco_def_changed $(MAKE) --no-print-directory release-def-check RELEASE_DEF=$(ECO_CASES_DIR)/changed.def && \
+	python3 tests/cases/eco_extra_bench_short/edit.py signoff/mcrs_time_load.toml $(ECO_CASES_DIR)/short.toml && \
+	run_case eco_extra_bench_short python3 $(ECO_SOURCE)/bench_runs.py --design $(ECO_DIR)/design.json \
+	  --runs $(ECO_SOURCE)/runs.txt --config $(ECO_CASES_DIR)/short.toml
