@@ -19,7 +19,7 @@ model:
 
 # Run the CI sequence. Every step runs even after a failure, so that the log
 # shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks synth place eq-placed early floorplan-check
+CHECK_STEPS := function-checks eco-bench synth place eq-placed early floorplan-check
 
 check:
 	@passed=0; failed=0; \
@@ -39,7 +39,8 @@ check:
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
 SIGNOFF_STEPS := release-def-check signoff-run clock-report own-checks floorplan-check handoff handoff-check \
-  eco-bench eco-signoff-run eco-clock-report eco-own-checks eco-floorplan-check eco-handoff eco-handoff-check
+  eco-bench eco-signoff-run eco-clock-report eco-own-checks eco-floorplan-check eco-handoff eco-handoff-check \
+  eco-cases
 
 signoff: final eco
 	@failed=0; \

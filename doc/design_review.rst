@@ -348,3 +348,73 @@ and the twelve runs are these.
        (receive resets of either channel at 600 ns skew), each at several
        seeds (``+seed``). Before the fix rx_errors failed at seed 1 and
        reset_rx_reg at seeds 2 and 3
+
+Time-load change (release 1.1)
+==============================
+
+The plan of the time-load change was reviewed against the requirements,
+the specification and RTL of the transmit path of release 1.0, and the
+sign-off command's notes on frozen layouts and ECOs, by reading only. Four
+findings were taken into the change. A fifth, that the ECO's configuration
+would need a locked limits file of its own name, was checked and does not
+hold: a configuration that includes the locked limits passes the lock check.
+The runs named below are runs of the second bench of the patched copy
+(``make eco-bench``, listed in ``eco/time_load/runs.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - E1
+     - A grant of 500 slots with headers every 38 slots takes a load back
+       of 20 at slot S + 30. The later headers leave 20 positions early in
+       the new count, and up to 24 entries are already in the crossing FIFO
+       on the ``clk_tx`` side. Cutting the burst would need a new crossing.
+     - serious
+     - A burst whose first header is released finishes unchanged for every
+       load. The buffer releases the rest of a burst without further
+       checks, as in 1.0.
+     - bench runs time_load_back and time_load_burst: loads back of 1 to
+       1,000 inside a long burst, at its first and last slots and with its
+       header released but not yet out; every slot of both ports checked,
+       each released burst whole and unshifted
+   * - E2
+     - A finished 50-slot burst waits 150 positions ahead and the time is
+       loaded back by 120, so d = 270. Release 1.0 discards the burst at
+       once, and its grant was already taken from the queue.
+     - serious
+     - A buffered burst is discarded only once its start lies behind the
+       position read the shorter way round (d of 2\ :sup:`19` or more).
+     - bench runs time_load_back and time_load_burst (the buffered burst
+       with loads back of 1 to 1,000, released at its start and
+       ``TX_DISCARDS`` unchanged), and time_load_wide (bursts left
+       2\ :sup:`19` - 1 and 300,150 ahead, then a forward load)
+   * - E3
+     - Loading P - 100 is a load back of 100 and a forward load of
+       1,048,476 at once, and two loads back of 32, 20 positions apart,
+       leave a lead of 268, which 1.0 already mishandles.
+     - serious
+     - Loads are read modulo 2\ :sup:`20`. The "as in 1.0" case is tied to
+       the allocator's lead staying within ``GRANT_LEAD``. The MPCP keeps
+       every load within 2\ :sup:`19` either way, which replaces the second
+       weakness of 1.0.
+     - bench runs time_load_pairs (two loads back of 32, 20 apart, at nine
+       points) and time_load_wide (loads of 2\ :sup:`19` - 1 either way,
+       2\ :sup:`19` and 2\ :sup:`19` + 1)
+   * - E5
+     - The router and the repairs touch more than the patch, and the 1.0
+       margins are small (setup +77.3 ps on the allocator's position
+       facts, hold +6.6 ps at FF on a scan hop), so a few picoseconds moved
+       at a leaf fail sign-off.
+     - serious
+     - The ECO's goals on added, removed and moved cells and rerouted nets
+       are set from a trial round with a stated margin. After routing,
+       the whole design is timed in both modes at SS and FF with the
+       sign-off parasitics, and a repair round adds cells only.
+     - run 10: trial round figures, repair round, and the sign-off timing
+       of both modes at SS and FF

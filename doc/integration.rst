@@ -13,6 +13,28 @@ what you need to place, clock, power and time it. Formats and protocols are in
 The figures below come from the release run recorded in
 ``runs/07_clean_signoff.rst`` unless a line names another run.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of the routed release 1.0 that changes what
+the transmit path does after a time load back (*MCRS block specification*,
+"Allocator" and "Transmit buffer and release"). Its hand-off views are built
+by ``make eco-handoff`` into ``build/eco/time_load/handoff`` with the same
+file names as those of release 1.0, and ``make signoff`` builds both. For a
+parent, the change is this:
+
+* The abstract is unchanged. ``make eco-handoff`` compares every pin of the
+  1.1 abstract with that of 1.0, shape by shape, and fails on any difference.
+  The outline, the supply pins and the obstructions are those of 1.0.
+* The timing models, netlists, parasitics and stand-alone constraints are
+  new, because the ECO adds cells. Use the 1.1 set together, and do not mix
+  it with 1.0 files.
+* Four scan flops are added to the core-domain chains, so the chain lengths
+  of 1.1 are given in the table below.
+* Ports, pins, the register map, counters, SRAMs, clocks and constraints are
+  unchanged, and so is every figure of this guide that the ECO does not
+  name.
+
 
 Outline and pins
 ================
@@ -21,7 +43,10 @@ The die is 220.32 x 110.16 um with its long edges north and south, and the
 core inside it runs from (4.32, 2.16) to (216.00, 108.00). Signals use M1 to
 M7 inside the block. The abstract obstructs M1 to M8 over the whole outline
 and leaves M9 to the supply pins, so nothing of the parent may route over the
-block below M9.
+block below M9. It also obstructs the threshold-voltage implant layers (LVTN,
+LVTP, SLVTN and SLVTP) over the whole outline. These are kept because the
+block's rows carry LVT and SLVT cells everywhere, so no cell or fill of the
+parent may overlap the block on those layers.
 
 Every signal pin sits on the outline, on M5 on the north and south edges and
 on M4 on the west and east edges, each 0.024 um wide and 0.144 um deep. Each
@@ -315,7 +340,7 @@ the step that made it.
      - routed database, its DEF and the merged GDS
    * - ``lef/mcrs.lef``
      - abstract: outline, signal pins as placed, supply pins on M9,
-       obstructions on M1 to M8
+       obstructions on M1 to M8 and on the LVT and SLVT implant layers
    * - ``lib/mcrs_func_ss.lib``, ``mcrs_func_ff.lib``,
        ``mcrs_shift_ss.lib``, ``mcrs_shift_ff.lib``
      - timing models from the routed database and its parasitics, one mode

@@ -713,10 +713,10 @@ resource, or states that the order is free.
        positions ahead (a load back)
      - The allocator closes any burst it is building with an idle
        burst-end entry, which takes the slot at the allocator's position p,
-       and jumps to the new position plus 32. Positions are built once: slot
-       p + 1 stays idle with the enable low, and the rest of a grant it had
-       begun goes on at p + 2 with a header that opens a new burst. The grant
-       is not counted as late. A burst already released
+       and jumps to the new position plus 32. Positions are built once:
+       slots p + 1 and p + 2 stay idle with the enable low, and the rest of
+       a grant it had begun goes on at p + 3 with a header that opens a new
+       burst. The grant is not counted as late. A burst already released
        finishes unchanged. Buffered bursts are kept and each is released at
        its start in the new count. Grants taken after the load are sent in
        the positions they name. Release 1.0 discarded buffered bursts more

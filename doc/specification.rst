@@ -195,12 +195,17 @@ which opens a new burst. After a jump back (a lead of 257 to
 2\ :sup:`19` - 1), the idle burst-end entry takes the grant's slot at the
 walk's position p, and the allocator keeps p in the channel's envelope
 position with a resume flag. While the flag is set, the channel's head grant
-is not covered at positions up to p + 1, read the shorter way round, so that
-no position is built twice and slot p + 1 stays idle with the enable low
-between the two bursts. The grant goes on at p + 2 with a header, which opens
-a new burst, and the flag clears when the grant leaves the queue. Between
-abutting grants the idle takes the first slot of the next grant, which then
-opens at its third slot. Grants that
+is not covered at positions up to p + 2, read the shorter way round, so that
+no position is built twice. Slots p + 1 and p + 2 stay idle with the enable
+low, because the resumed header is released by the transmit position while
+the ending idle leaves with the older burst, and the two can be a slot
+apart. The grant goes on at p + 3 with a header, which opens a new burst,
+and the flag clears at the first step that covers the head grant, or that
+passes it when no abutting grant follows. Between abutting grants the idle
+takes the first slot of the next grant, which then opens at its fourth slot.
+When the idle takes the last slot of a grant that an abutting grant
+continues, the flag stays set across the two, and the next grant opens at
+its third slot without being counted as late. Grants that
 the MPCP sends after the load are walked in the positions they name. Release
 1.0 had no resume flag and built the begun grant again from the position plus
 ``MIN_AHEAD``.

@@ -5,9 +5,10 @@ design = "build/eco/time_load/design.json"
 [vars]
 layout = "build/eco/time_load/layout"
 
-# The synthesis of the patched RTL, against which equivalence proves the ECO
+# The 1.0 synthesis with the patch spliced in, against which equivalence
+# proves the ECO; the rtl check proves the ECO against the patched RTL
 [files]
-synth = "build/eco/time_load/synth/mcrs.v"
+synth = "build/eco/time_load/spliced/mcrs.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -17,7 +18,7 @@ gds = "$layout/6_final.gds"
 top = "mcrs_tb"
 files = ["build/eco/time_load/tb/mcrs_model.sv", "build/eco/time_load/tb/mcrs_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=time_load_back", "+test=time_load_burst", "+test=time_load_pairs", "+test=time_load_wide"]
+plusargs = ["+test=time_load_wide", "+test=time_load_keep", "+test=time_load_back", "+test=time_load_burst", "+test=time_load_pairs", "+test=time_load_far", "+test=time_load_resume"]
 
 [[mode]]
 name = "func"
@@ -76,5 +77,28 @@ reason = "FIFO entries are read only behind the synchronized write pointer; the 
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tx_alloc.back$_DFF_P_", "u_tx_alloc.returning$_SDFF_PP0_", "u_tx_alloc.resuming\\[0\\]$_SDFFE_PP0P_", "u_tx_alloc.resuming\\[1\\]$_SDFFE_PP0P_"]
+except = ["u_tx_alloc.back$*", "u_tx_alloc.returning$*", "u_tx_alloc.resuming*"]
 reason = "the four u_tx_alloc flip-flops are the registers that the time-load change adds, each a scan flop hung on a core-clock leaf beside its chain neighbour, so the clock tree gains these sinks and nothing else"
+
+# Goals of the ECO, set from its trial round (round 1: 402 cells added, 765
+# nets rerouted, none removed, resized or moved) with 25% more for the cells
+# and nets of the repair round, which buffers the patched endpoints
+[[goal]]
+figure = "cells_added"
+max = 503
+
+[[goal]]
+figure = "nets_rerouted"
+max = 957
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

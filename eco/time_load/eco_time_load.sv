@@ -26,10 +26,10 @@ module eco_time_load (
   input  logic [19:0] fact_position1_n,
   input  logic        fact_covered0_n,
   input  logic        fact_covered1_n,
-  input  logic        fact_last0_n,
-  input  logic        fact_last1_n,
   input  logic        fact_passed0_n,
   input  logic        fact_passed1_n,
+  input  logic        fact_continued0_n,
+  input  logic        fact_continued1_n,
   input  logic        covered0_next,
   input  logic        covered1_next,
   input  logic [19:0] envelope_position0_next,
@@ -77,8 +77,8 @@ module eco_time_load (
   logic        step_ending;
   logic        step_returning;
   logic        popping;
-  logic        pop0;
-  logic        pop1;
+  logic        ends0;
+  logic        ends1;
   logic        resume_here0;
   logic        resume_here1;
 
@@ -109,10 +109,11 @@ module eco_time_load (
   assign step_ending = phase ? ending : ending_next;
   assign step_returning = phase ? returning : back;
   assign popping = !step_ending && step_normal;
-  assign pop0 = !phase && popping && (!fact_passed0_n || (!fact_covered0_n && !fact_last0_n));
-  assign pop1 = phase && popping && (!fact_passed1_n || (!fact_covered1_n && !fact_last1_n));
-  assign resume_here0 = !phase && step_ending && step_returning && !in_burst0_n;
-  assign resume_here1 = phase && step_ending && step_returning && !in_burst1_n;
+  assign ends0 = !phase && popping && (!fact_covered0_n || (!fact_passed0_n && fact_continued0_n));
+  assign ends1 = phase && popping && (!fact_covered1_n || (!fact_passed1_n && fact_continued1_n));
+  // The allocator's state steps only out of reset, so the resume does too.
+  assign resume_here0 = !reset && !phase && step_ending && step_returning && !in_burst0_n;
+  assign resume_here1 = !reset && phase && step_ending && step_returning && !in_burst1_n;
 
   // resume state
   always_ff @(posedge clk) begin
@@ -123,12 +124,12 @@ module eco_time_load (
       if (!phase) begin
         returning <= back;
       end
-      if (pop0) begin
+      if (ends0) begin
         resuming[0] <= 1'b0;
       end else if (resume_here0) begin
         resuming[0] <= 1'b1;
       end
-      if (pop1) begin
+      if (ends1) begin
         resuming[1] <= 1'b0;
       end else if (resume_here1) begin
         resuming[1] <= 1'b1;
@@ -137,8 +138,8 @@ module eco_time_load (
   end
 
   // mask positions built before the load, and the gap after them
-  assign to_resume0 = ~envelope_position0_n - walk + 20'd1;
-  assign to_resume1 = ~envelope_position1_n - walk + 20'd1;
+  assign to_resume0 = ~envelope_position0_n - walk + 20'd2;
+  assign to_resume1 = ~envelope_position1_n - walk + 20'd2;
   assign covered0_d = covered0_next && !(resuming[0] && !to_resume0[19]);
   assign covered1_d = covered1_next && !(resuming[1] && !to_resume1[19]);
 

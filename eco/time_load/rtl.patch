@@ -33,13 +33,15 @@
    logic [11:0] close_length;
    logic       nodata_close;
    logic       deadline_close;
-@@ -131,10 +136,20 @@
+@@ -131,10 +136,22 @@
      return result;
    endfunction
  
 +  // While a channel resumes a grant after a load back, the positions up to the
 +  // one held in envelope_position were built before the load and are skipped,
-+  // and so is the next, which keeps the enable low between the two bursts.
++  // and so are the next two. The resumed header is released by the position
++  // while the ending idle leaves with the older burst, up to a slot apart, so
++  // two idle slots keep the enable low between the bursts.
    always_ff @(posedge clk) begin
      for (int index = 0; index < 2; index++) begin
 -      facts[index] <= facts_of(walk, head_valid[index], head_start[index], head_end[index],
@@ -48,7 +50,7 @@
 +      position_t to_resume;
 +      result = facts_of(walk, head_valid[index], head_start[index], head_end[index],
 +                        head_llid[index], head_continued[index]);
-+      to_resume = envelope_position[index] - walk + 1'b1;
++      to_resume = envelope_position[index] - walk + 2'd2;
 +      if (resuming[index] && !to_resume[POSITION_BITS-1]) begin
 +        result.covered = 1'b0;
 +      end
@@ -56,7 +58,7 @@
      end
    end
  
-@@ -142,11 +157,13 @@
+@@ -142,11 +159,13 @@
    // MIN_AHEAD to GRANT_LEAD. A time load can move the position by any amount,
    // so a lead outside that window, even one that looks far ahead, restarts the
    // walk. Only a walk at most GRANT_LEAD ahead can wait without making an
@@ -71,7 +73,7 @@
      waiting <= (lead >= position_t'(AHEAD)) && (lead <= position_t'(GRANT_LEAD));
      max_minus_one <= envelope_max - 1'b1;
    end
-@@ -168,6 +185,7 @@
+@@ -168,6 +187,7 @@
    assign other = !phase;
    assign step_normal = phase ? go : go_next;
    assign step_ending = phase ? ending : ending_next;
@@ -79,7 +81,7 @@
    assign fact = facts[channel];
    assign ends = fact.last && !fact.continued;
  
-@@ -185,10 +203,10 @@
+@@ -185,10 +205,10 @@
        close_step = in_burst[channel] && open[channel];
      end else if (step_normal && fact.passed) begin
        pop[channel] = 1'b1;
@@ -92,18 +94,18 @@
        slot_burst_end = ends;
        if (!in_burst[channel] || fact.first || (!open[channel] && (holdoff[channel] == '0))) begin
          make_header = 1'b1;
-@@ -202,6 +220,10 @@
+@@ -202,6 +222,10 @@
      end
    end
  
 +  // The idle that ends a burst at a load back takes the walk's position, and
-+  // the grant resumes two positions later.
++  // the grant resumes three positions later.
 +  assign resume_here = step_ending && step_returning && in_burst[channel];
 +
    // closes of the other channel: a "no data" answer or the deadline
    assign merge = slots[MERGE_DELAY];
    assign nodata_close = merge.valid && merge.payload && !answer_valid && open[other]
-@@ -217,8 +239,10 @@
+@@ -217,8 +241,10 @@
        walk <= '0;
        go <= 1'b0;
        ending <= 1'b0;
@@ -114,7 +116,7 @@
          in_burst[index] <= 1'b0;
          open[index] <= 1'b0;
          tag[index] <= '0;
-@@ -234,6 +258,7 @@
+@@ -234,6 +260,7 @@
        if (!phase) begin
          go <= go_next;
          ending <= ending_next;
@@ -122,7 +124,7 @@
          if (ending_next) begin
            walk <= position + position_t'(MIN_AHEAD);
          end else if (go_next) begin
-@@ -263,6 +288,13 @@
+@@ -263,6 +290,13 @@
          envelope_start[channel] <= !in_burst[channel];
          holdoff[channel] <= '0;
        end
@@ -130,7 +132,7 @@
 +        resuming[channel] <= 1'b1;
 +        envelope_position[channel] <= fact.position;
 +      end
-+      if (pop[channel]) begin
++      if (!step_ending && step_normal && (fact.covered || (fact.passed && !fact.continued))) begin
 +        resuming[channel] <= 1'b0;
 +      end
        if (make_idle) begin

@@ -47,8 +47,8 @@ def tap_of(port):
     match = re.fullmatch(r"fact_position([01])", name)
     if match:
         return ("input", f"{alloc}facts[{match[1]}][{bit}]", "QN")
-    fields = {"covered": 40, "last": 38, "passed": 37}
-    match = re.fullmatch(r"fact_(covered|last|passed)([01])", name)
+    fields = {"covered": 40, "last": 38, "passed": 37, "continued": 36}
+    match = re.fullmatch(r"fact_(covered|last|passed|continued)([01])", name)
     if match:
         return ("input", f"{alloc}facts[{match[2]}][{fields[match[1]]}]", "QN")
     match = re.fullmatch(r"covered([01])_(next|d)", name)

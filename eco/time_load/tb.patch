@@ -1,23 +1,27 @@
 diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 --- a/tb/mcrs_model.sv
 +++ b/tb/mcrs_model.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,8 @@
    localparam int ENVELOPE_MAX_DEFAULT = 192;
    localparam int ENVELOPE_MAX_LIMIT = 200;
    localparam int RELEASE_TOLERANCE = 2;
 +  localparam int RELEASE_FLIGHT = 8;
++  localparam int SPLIT_GAP = 2;
    localparam int ANSWERS_IN_FLIGHT = 3;
    localparam real POSITIONS_PER_NS = 0.390625;
  
-@@ -761,6 +762,7 @@
+@@ -760,7 +762,10 @@
+     bit          relaxed;
      bit          dropped;
      int          slots;
++    int          skipped;
      real         taken_ns;
 +    bit          sent[longint];
++    bit          left_idle[longint];
  
      function longint finish();
        return start + length;
-@@ -814,6 +816,18 @@
+@@ -814,6 +819,21 @@
      tx_grant     burst_grant[2];
      bit          lane_relaxed[2];
  
@@ -29,23 +33,30 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +    longint      split_low[2];
 +    longint      split_high[2];
 +    longint      resume_at[2];
++    bit          resume_due[2];
 +    bit          last_idle[2];
 +    bit          split_idle[2];
 +    longint      splits[2];
++    longint      split_at[2];
++    longint      resumed_at[2];
 +
      // counts since the last checkpoint
      longint      headers_seen[2];
      longint      grants_taken[2];
-@@ -837,6 +851,8 @@
+@@ -837,6 +857,12 @@
        settle_failure = "";
        late_grants = new();
        strict_holdoff = 1'b1;
 +      resume_at[0] = -1;
 +      resume_at[1] = -1;
++      split_at[0] = -1;
++      split_at[1] = -1;
++      resumed_at[0] = -1;
++      resumed_at[1] = -1;
      endfunction
  
      function void fail(input string text);
-@@ -869,6 +885,32 @@
+@@ -869,6 +895,32 @@
        grants_taken[grant.channel]++;
      endfunction
  
@@ -61,9 +72,9 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +      end
 +    endfunction
 +
-+    // After a load back the allocator ends the burst it is building with an idle at its own position, between
-+    // low and high, and the rest of the grant opens a new burst in the next slot. Rule 1 allows this split, and
-+    // rule 2 requires it before the next checkpoint.
++    // After a load back the allocator ends the burst it is building with an idle at its own position p, between
++    // low and high. Slots p + 1 and p + 2 are never built, and the rest of the grant opens a new burst at p + 3.
++    // Rule 1 allows this split, and rule 2 requires it before the next checkpoint.
 +    function void expect_split(input int channel, input int rule, input longint low, input longint high);
 +      split_rule[channel] = rule;
 +      split_low[channel] = low;
@@ -78,20 +89,34 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
      // MAC answer to a request of one link
      function void answer(input logic [15:0] llid, output bit valid, output logic [63:0] data,
                           output logic [7:0] ctrl);
-@@ -928,7 +970,11 @@
+@@ -928,7 +980,25 @@
  
      // the end of a burst
      function void close_burst(input int channel, input bit cut);
 -      if (!cut && !lane_relaxed[channel] && (burst_grant[channel] != null) && !burst_grant[channel].relaxed &&
 +      if (last_idle[channel] && split_open(channel, slot_position[channel]) && (remaining[channel] == 0)) begin
++        tx_grant gap;
++        tx_grant rest;
 +        splits[channel]++;
 +        split_rule[channel] = 0;
-+        resume_at[channel] = slot_position[channel] + 1;
++        split_at[channel] = slot_position[channel];
++        resume_at[channel] = slot_position[channel] + SPLIT_GAP + 1;
++        for (int offset = 1; offset <= SPLIT_GAP; offset++) begin
++          gap = covering(channel, slot_position[channel] + offset);
++          if (gap != null) begin
++            gap.skipped++;
++            gap.left_idle[slot_position[channel] + offset] = 1'b1;
++          end
++        end
++
++        // the grant that covers p + 3, the rest of this one or an abutting one, must open there
++        rest = covering(channel, resume_at[channel]);
++        resume_due[channel] = (rest != null) && !rest.late && !rest.cut && !rest.relaxed && !lane_relaxed[channel];
 +      end else if (!cut && !lane_relaxed[channel] && (burst_grant[channel] != null) && !burst_grant[channel].relaxed &&
            !burst_grant[channel].cut) begin
          if (slot_position[channel] != burst_grant[channel].finish() - 1) begin
            fail($sformatf("pcs_tx%0d burst ended at position %0d, its grant ends at %0d", channel,
-@@ -942,6 +988,8 @@
+@@ -942,6 +1012,8 @@
        in_burst[channel] = 1'b0;
        remaining[channel] = 0;
        holdoff_due[channel] = 1'b0;
@@ -100,7 +125,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
      endfunction
  
      // one slot on a PCS transmit lane; reference is the expected transmit position
-@@ -952,6 +1000,9 @@
+@@ -952,6 +1024,9 @@
        bit relaxed;
        bit cut;
        header = is_header(ctrl, data);
@@ -110,7 +135,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
        if (!enable) begin
          if (!is_idle(ctrl, data)) begin
            fail($sformatf("pcs_tx%0d carried data %h ctrl %h with the enable low", channel, data, ctrl));
-@@ -961,6 +1012,11 @@
+@@ -961,6 +1036,11 @@
          end
          return;
        end
@@ -122,7 +147,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
  
        // open a burst
        if (!in_burst[channel]) begin
-@@ -974,16 +1030,33 @@
+@@ -974,16 +1054,41 @@
          end
          start = unwrap(reference_valid ? longint'($floor(reference)) : slot_position[channel],
                         data[43:24]);
@@ -153,11 +178,19 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
            fail($sformatf("pcs_tx%0d burst opened at position %0d inside a grant that starts at %0d",
                           channel, start, grant.start));
          end
++        if (resume_due[channel] && (start != resume_at[channel])) begin
++          fail($sformatf("pcs_tx%0d burst after the split at %0d opened at position %0d, expected %0d", channel,
++                         resume_at[channel] - SPLIT_GAP - 1, start, resume_at[channel]));
++        end
++        if (start == resume_at[channel]) begin
++          resumed_at[channel] = start;
++        end
 +        resume_at[channel] = -1;
++        resume_due[channel] = 1'b0;
          in_burst[channel] = 1'b1;
          burst_count[channel]++;
          slot_position[channel] = start;
-@@ -1016,7 +1089,7 @@
+@@ -1016,7 +1121,7 @@
            fail($sformatf("pcs_tx%0d envelope ran across a grant boundary at %0d", channel,
                           slot_position[channel]));
          end
@@ -166,13 +199,17 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
            fail($sformatf("pcs_tx%0d first slot of the grant at %0d is not a header", channel,
                           grant.start));
          end
-@@ -1024,13 +1097,18 @@
+@@ -1024,13 +1129,22 @@
          remaining[channel] = 0;
          holdoff_due[channel] = 1'b0;
        end
 +      if (grant.sent.exists(slot_position[channel]) && !relaxed) begin
 +        fail($sformatf("pcs_tx%0d position %0d of the grant at %0d went out twice", channel, slot_position[channel],
 +                       grant.start));
++      end
++      if (grant.left_idle.exists(slot_position[channel]) && !relaxed) begin
++        fail($sformatf("pcs_tx%0d position %0d of the grant at %0d went out, but the split before it leaves it idle",
++                       channel, slot_position[channel], grant.start));
 +      end
 +      grant.sent[slot_position[channel]] = 1'b1;
        grant.slots++;
@@ -187,7 +224,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
          end
          if (header && (slot_position[channel] == grant.start) && !relaxed) begin
            if (error < release_low) begin
-@@ -1132,8 +1210,12 @@
+@@ -1132,8 +1246,12 @@
        end
        idle_in_burst[channel]++;
        if (!holdoff_due[channel] && strict_holdoff && !cut) begin
@@ -202,7 +239,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
        end
      endfunction
  
-@@ -1186,6 +1268,16 @@
+@@ -1186,6 +1304,17 @@
      // order of each link across both lanes, and nothing answered left behind
      function void settle(input bit complete, input bit check_order, output longint lost_quanta);
        lost_quanta = 0;
@@ -215,6 +252,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +        end
 +        split_rule[channel] = 0;
 +        resume_at[channel] = -1;
++        resume_due[channel] = 1'b0;
 +      end
        if (complete) begin
          foreach (links[key]) begin
@@ -281,7 +319,21 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
      underruns_expected.clear();
      timeouts_expected.clear();
    endtask
-@@ -1110,9 +1137,11 @@
+@@ -1098,9 +1125,10 @@
+       for (int index = 0; index < tx.grants[channel].size(); index++) begin
+         tx_grant grant;
+         grant = tx.grants[channel][index];
+-        if (!grant.late && !grant.cut && !grant.relaxed && (grant.slots != grant.length)) begin
+-          tx.settle_fail($sformatf("grant of channel %0d at %0d for %0d slots sent %0d slots", channel,
+-                            grant.start, grant.length, grant.slots));
++        if (!grant.late && !grant.cut && !grant.relaxed && (grant.slots + grant.skipped != grant.length)) begin
++          tx.settle_fail($sformatf("grant of channel %0d at %0d for %0d slots sent %0d slots%s", channel,
++                            grant.start, grant.length, grant.slots,
++                            (grant.skipped != 0) ? $sformatf(" and left %0d idle", grant.skipped) : ""));
+         end
+       end
+       tx.grants[channel].delete();
+@@ -1110,9 +1138,11 @@
      for (int channel = 0; channel < 2; channel++) begin
        expected[channel ? TX_GRANTS1 : TX_GRANTS0] = exact(tx.grants_taken[channel]);
        expected[channel ? TX_UNDERRUNS1 : TX_UNDERRUNS0] = underruns_expected;
@@ -296,7 +348,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
        expected[channel ? RX_HEADERS1 : RX_HEADERS0] = rx_lane[channel].headers;
        expected[channel ? RX_CRC_ERRORS1 : RX_CRC_ERRORS0] = rx_lane[channel].crc_errors;
        expected[channel ? RX_POSITION_ERRORS1 : RX_POSITION_ERRORS0] = rx_lane[channel].position_errors;
-@@ -1189,6 +1218,8 @@
+@@ -1189,6 +1219,8 @@
      clear_tx_counts();
      tx.nodata_answers = 0;
      discards_expected.clear();
@@ -305,7 +357,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
      underruns_expected.clear();
      timeouts_expected.clear();
      tx_complete = 1'b1;
-@@ -2235,6 +2266,356 @@
+@@ -2235,6 +2267,428 @@
      checkpoint("registers");
    endtask
  
@@ -316,7 +368,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +  // FRONTIER_LOW to FRONTIER_HIGH past T.
 +  typedef enum int {
 +    POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_RELEASED, POINT_LAST, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT,
-+    POINT_END, POINT_PAST_END
++    POINT_END, POINT_PAST_END, POINT_NEAR, POINT_SHORT, POINT_END_ABUT
 +  } point_t;
 +
 +  localparam longint FRONTIER_LOW = 222;
@@ -324,6 +376,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +  localparam longint HALF_MODULUS = 64'd1 << 19;
 +
 +  int case_count;
++  longint case_at;
 +
 +  function automatic string point_name(input point_t point);
 +    case (point)
@@ -336,6 +389,9 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +      POINT_BUFFERED: return "50-slot burst buffered 150 ahead";
 +      POINT_ABUT:     return "allocator between abutting grants";
 +      POINT_END:      return "allocator at a grant's last slot";
++      POINT_NEAR:     return "50-slot burst buffered 150 ahead, nothing queued";
++      POINT_SHORT:    return "allocator in a grant that ends 250 ahead";
++      POINT_END_ABUT: return "allocator at a grant's last slot, an abutting grant next";
 +      default:        return "allocator just past a grant's last slot";
 +    endcase
 +  endfunction
@@ -354,6 +410,9 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +      POINT_BUFFERED: bounds = '{-500, -200, 150, 200, 400, 600};
 +      POINT_ABUT:     bounds = '{-300, 224, 224, 600};
 +      POINT_END:      bounds = '{-300, 225, 400, 600};
++      POINT_NEAR:     bounds = '{-500, -200, 150, 200};
++      POINT_SHORT:    bounds = '{-300, 250};
++      POINT_END_ABUT: bounds = '{-300, 225, 225, 600};
 +      default:        bounds = '{-300, 224, 400, 600};
 +    endcase
 +    for (int index = 0; index < bounds.size(); index += 2) begin
@@ -473,6 +532,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    end
 +    note(label);
 +    at = position_now() + 900;
++    case_at = at;
 +    place_point(0, point0, at);
 +    place_point(1, point1, at);
 +    wait (grant_offers.size() == 0);
@@ -529,45 +589,39 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +                   tx.splits[0] - splits_before[0], tx.splits[1] - splits_before[1]));
 +  endtask
 +
++  // one case for each load back in backs, at the same pair of points
++  task automatic load_sweep(input point_t point0, input point_t point1, input longint backs[$]);
++    foreach (backs[index]) begin
++      load_case(point0, point1, -backs[index], 0);
++    end
++  endtask
++
 +  // ---------------------------------------------------------------- run: time_load_back
 +
-+  // loads back with channel 1 in a long burst, at points where channel 0 has no burst on the line
++  // Loads back with channel 1 in a long burst, at points where channel 0 has no burst on the line. The
++  // buffered burst takes every load, because its start crosses 256 ahead between 100 and 120. Each other
++  // point takes one load that leaves the allocator waiting, the load of 33 and two that split.
 +  task automatic run_time_load_back();
-+    longint backs[9];
-+    point_t points[5];
-+    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, POSITION_MODULUS - 120000);
-+    backs = '{1, 20, 33, 100, 120, 224, 256, 257, 1000};
-+    points = '{POINT_IDLE, POINT_BUFFERED, POINT_END, POINT_PAST_END, POINT_ABUT};
-+    foreach (points[point]) begin
-+      foreach (backs[index]) begin
-+        load_case(points[point], POINT_LONG, -backs[index], 0);
-+      end
-+    end
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, POSITION_MODULUS - 60000);
++    load_sweep(POINT_BUFFERED, POINT_LONG, '{1, 20, 33, 100, 120, 224, 256, 257, 1000});
++    load_sweep(POINT_IDLE, POINT_LONG, '{1, 33, 120, 257});
++    load_sweep(POINT_END, POINT_LONG, '{20, 33, 224, 1000});
++    load_sweep(POINT_PAST_END, POINT_LONG, '{1, 33, 100, 256});
++    load_sweep(POINT_ABUT, POINT_LONG, '{20, 33, 120, 1000});
 +  endtask
 +
 +  // ---------------------------------------------------------------- run: time_load_burst
 +
 +  // loads back while both channels have a burst on the line, then the other points on channel 1
 +  task automatic run_time_load_burst();
-+    longint backs[9];
-+    longint few[4];
-+    point_t points[3];
-+    point_t others[4];
 +    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
-+    backs = '{1, 20, 33, 100, 120, 224, 256, 257, 1000};
-+    points = '{POINT_LONG, POINT_FIRST, POINT_RELEASED};
-+    foreach (points[point]) begin
-+      foreach (backs[index]) begin
-+        load_case(points[point], POINT_LONG, -backs[index], 0);
-+      end
-+    end
-+    few = '{33, 100, 257, 1000};
-+    others = '{POINT_FIRST, POINT_ABUT, POINT_BUFFERED, POINT_END};
-+    foreach (others[point]) begin
-+      foreach (few[index]) begin
-+        load_case(POINT_LONG, others[point], -few[index], 0);
-+      end
-+    end
++    load_sweep(POINT_LONG, POINT_LONG, '{1, 33, 224, 1000});
++    load_sweep(POINT_FIRST, POINT_LONG, '{20, 33, 100, 257});
++    load_sweep(POINT_RELEASED, POINT_LONG, '{1, 33, 120, 256});
++    load_sweep(POINT_LONG, POINT_FIRST, '{33, 1000});
++    load_sweep(POINT_LONG, POINT_ABUT, '{33, 257});
++    load_sweep(POINT_LONG, POINT_BUFFERED, '{100, 257});
++    load_sweep(POINT_LONG, POINT_END, '{33, 1000});
 +  endtask
 +
 +  // ---------------------------------------------------------------- run: time_load_pairs
@@ -593,7 +647,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +  // just outside 2^19 before a forward load brings it close again
 +  task automatic run_time_load_wide();
 +    point_t points[8];
-+    point_t few[5];
++    point_t few[3];
 +
 +    // the bench counts positions without wrapping, so start high enough for eight loads back of 2^19 - 1
 +    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0,
@@ -602,10 +656,11 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    foreach (points[point]) begin
 +      load_case(points[point], POINT_LONG, -(HALF_MODULUS - 1), 0);
 +    end
-+    few = '{POINT_IDLE, POINT_LONG, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT};
++    few = '{POINT_IDLE, POINT_BEGUN, POINT_BUFFERED};
 +    foreach (few[point]) begin
 +      load_case(few[point], POINT_LONG, HALF_MODULUS - 1, 0);
 +    end
++    few = '{POINT_LONG, POINT_BEGUN, POINT_ABUT};
 +    foreach (few[point]) begin
 +      load_case(few[point], POINT_LONG, HALF_MODULUS, 0);
 +    end
@@ -613,10 +668,36 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    load_case(POINT_BUFFERED, POINT_LONG, HALF_MODULUS + 1, 0);
 +    load_case(POINT_BEGUN, POINT_ABUT, HALF_MODULUS + 1, 0);
 +
-+    // the buffered burst starts 150 ahead, so it is left 2^19 - 1, 2^19 and 300,150 ahead
++    // the buffered burst starts 150 ahead, so it is left 2^19 - 1 and 2^19 ahead
 +    load_case(POINT_BUFFERED, POINT_LONG, -(HALF_MODULUS - 151), HALF_MODULUS - 211);
 +    load_case(POINT_BUFFERED, POINT_LONG, -(HALF_MODULUS - 150), HALF_MODULUS - 210);
++
++    // the largest load back that keeps every burst buffered within 256 of the position
++    load_case(POINT_NEAR, POINT_NEAR, -(HALF_MODULUS - 257), HALF_MODULUS - 317);
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_keep
++
++  // loads back with no grant begun on either channel, so buffered bursts wait for their start in the new
++  // count and a burst is ended only at its grant's last slot
++  task automatic run_time_load_keep();
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    load_sweep(POINT_BUFFERED, POINT_IDLE, '{33, 257});
++    load_sweep(POINT_IDLE, POINT_BUFFERED, '{33, 257});
++    load_sweep(POINT_END, POINT_BUFFERED, '{33, 257});
++    load_sweep(POINT_PAST_END, POINT_END, '{33, 257});
++  endtask
++
++  // ---------------------------------------------------------------- run: time_load_far
++
++  // Loads back of 300,000 and of 2^19 - 257 while a grant is being built, each brought back 20 positions later
++  // to a net load back of 60. At the second, every grant ends within 256 of the position, so each stays short
++  // of 2^19 ahead.
++  task automatic run_time_load_far();
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0,
++                POSITION_MODULUS + longint'($urandom_range(900000, 1000)));
 +    load_case(POINT_BUFFERED, POINT_LONG, -300000, 299940);
++    load_case(POINT_SHORT, POINT_SHORT, -(HALF_MODULUS - 257), HALF_MODULUS - 317);
 +  endtask
 +
 +  // ---------------------------------------------------------------- run: time_load_resume
@@ -644,6 +725,49 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    load_case(POINT_BEGUN, POINT_LONG, -32, -32);
 +    load_case(POINT_LAST, POINT_LONG, -32, -32);
 +    load_case(POINT_LONG, POINT_BEGUN, -32, -32);
++
++    // the allocator at the last slot of a grant that an abutting grant continues
++    for (int channel = 0; channel < 2; channel++) begin
++      resume_across_case(channel, 300);
++      resume_across_case(channel, 1000);
++    end
++  endtask
++
++  // A load back that lands while the allocator builds the last slot of a grant, at + 224, that an abutting grant
++  // continues. The idle takes that slot, the abutting grant leaves its first two slots idle and opens with a
++  // header at its third, and it is not late.
++  task automatic resume_across_case(input int channel, input longint back);
++    longint splits_before;
++    longint late_before;
++    longint at;
++    late_before = baseline[TX_LATE_GRANTS];
++    splits_before = tx.splits[channel];
++    tx.split_at[channel] = -1;
++    tx.resumed_at[channel] = -1;
++    if (channel == 0) begin
++      load_case(POINT_END_ABUT, POINT_LONG, -back, 0);
++    end else begin
++      load_case(POINT_LONG, POINT_END_ABUT, -back, 0);
++    end
++    at = case_at;
++    note($sformatf("case %0d: pcs_tx%0d split at %0d, resumed at %0d, the abutting grant starts at %0d", case_count,
++                   channel, tx.split_at[channel], tx.resumed_at[channel], at + 225));
++    if (tx.splits[channel] - splits_before != 1) begin
++      bench_fail($sformatf("pcs_tx%0d split %0d times at the load back of %0d, expected once", channel,
++                           tx.splits[channel] - splits_before, back));
++    end
++    if (tx.split_at[channel] != at + 224) begin
++      bench_fail($sformatf("pcs_tx%0d split idle at %0d, expected at the grant's last slot %0d", channel,
++                           tx.split_at[channel], at + 224));
++    end
++    if (tx.resumed_at[channel] != at + 227) begin
++      bench_fail($sformatf("pcs_tx%0d abutting grant at %0d opened at %0d, expected its third slot %0d", channel,
++                           at + 225, tx.resumed_at[channel], at + 227));
++    end
++    if (((baseline[TX_LATE_GRANTS] - late_before) & 64'hFFFF_FFFF) != 0) begin
++      bench_fail($sformatf("TX_LATE_GRANTS rose by %0d at the load back of %0d",
++                           (baseline[TX_LATE_GRANTS] - late_before) & 64'hFFFF_FFFF, back));
++    end
 +  endtask
 +
 +  // ---------------------------------------------------------------- run: time_load_32
@@ -662,7 +786,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
    // ---------------------------------------------------------------- run processes
  
    bit run_go;
-@@ -2336,6 +2717,54 @@
+@@ -2336,6 +2790,70 @@
      end
    end
  
@@ -714,10 +838,26 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    end
 +  end
 +
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_keep") begin
++      run_time_load_keep();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_far") begin
++      run_time_load_far();
++      run_done = 1'b1;
++    end
++  end
++
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -2348,6 +2777,8 @@
+@@ -2348,6 +2866,8 @@
      rx_lane[0].llids = '{16'h0A01, 16'h0A02, 16'h0A03};
      rx_lane[1].llids = '{16'h0B01, 16'h0B02, 16'h0A01};
      discards_expected = new();
@@ -726,18 +866,18 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
      underruns_expected = new();
      timeouts_expected = new();
      extra_lost[0] = new();
-@@ -2429,7 +2860,9 @@
+@@ -2429,7 +2949,9 @@
  
      note("start");
      if (!(test_name inside {"workload", "zero_skew", "skew", "rx_errors", "rx_outage", "reset_core", "reset_tx",
 -                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers"})) begin
 +                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers", "time_load_back",
-+                            "time_load_burst", "time_load_pairs", "time_load_wide", "time_load_resume",
-+                            "time_load_32"})) begin
++                            "time_load_burst", "time_load_pairs", "time_load_wide", "time_load_keep",
++                            "time_load_far", "time_load_resume", "time_load_32"})) begin
        bench_fail($sformatf("unknown test %s", test_name));
      end
      run_go = 1'b1;
-@@ -2446,8 +2879,12 @@
+@@ -2446,8 +2968,12 @@
  
    // watchdog
    initial begin
