@@ -80,16 +80,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_tx_alloc.back$*", "u_tx_alloc.returning$*", "u_tx_alloc.resuming*"]
 reason = "the four u_tx_alloc flip-flops are the registers that the time-load change adds, each a scan flop hung on a core-clock leaf beside its chain neighbour, so the clock tree gains these sinks and nothing else"
 
-# Goals of the ECO, set from its trial round (round 1: 402 cells added, 765
+# Goals of the ECO, set from its trial round (round 1: 406 cells added, 787
 # nets rerouted, none removed, resized or moved) with 25% more for the cells
 # and nets of the repair round, which buffers the patched endpoints
 [[goal]]
 figure = "cells_added"
-max = 503
+max = 507
 
 [[goal]]
 figure = "nets_rerouted"
-max = 957
+max = 983
 
 [[goal]]
 figure = "cells_removed"
