@@ -29,8 +29,12 @@ parent, the change is this:
 * The timing models, netlists, parasitics and stand-alone constraints are
   new, because the ECO adds cells. Use the 1.1 set together, and do not mix
   it with 1.0 files.
-* Four scan flops are added to the core-domain chains, so the chain lengths
-  of 1.1 are given in the table below.
+* Four scan flops are added to the core-domain chains. In 1.1 chain 4 holds
+  978 flops and chain 5 holds 980 (977 each in 1.0); the other chains are as
+  in the scan table below.
+* The reset ports' 1 ns bound, which the models cannot carry, has 883.5 ps to
+  spare on the flat block of 1.1 (885.2 ps in 1.0). Every other port group of
+  the 1.1 models lies within 3.3 ps of the flat block (``runs/10_time_load_eco.rst``).
 * Ports, pins, the register map, counters, SRAMs, clocks and constraints are
   unchanged, and so is every figure of this guide that the ECO does not
   name.

@@ -690,6 +690,45 @@ miss is listed.
        At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
        were delivered with none dropped and no merge timeout.
 
+Release 1.1 adds eight runs to the patched copy of the testbench
+(``eco/time_load/tb.patch``), which ``make eco-bench`` runs after the twelve
+above and the sign-off runs as a second bench. The reference model checks
+every slot of both PCS transmit ports after each load: positions sent once,
+each released burst whole and unshifted, each burst-start header in its
+window, the resumed grant at p + 3, and every counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Loads and points
+   * - time_load_back
+     - loads back of 1 to 1,000 with one channel idle, with a finished
+       50-slot burst buffered 150 ahead, at a grant's last slot, just past it
+       and between abutting grants, the other channel inside a long burst
+   * - time_load_burst
+     - loads back inside a long burst on both channels, at a burst's first
+       slot, and with a header released but not yet out
+   * - time_load_pairs
+     - two loads back of 32, 20 positions apart, at nine points
+   * - time_load_wide
+     - loads back of 2\ :sup:`19` - 1, forward loads of 2\ :sup:`19` - 1 and
+       2\ :sup:`19`, a load of 2\ :sup:`19` + 1, and buffered bursts left far
+       ahead and brought back by a forward load
+   * - time_load_keep
+     - loads back of 33 and 257 with no grant begun, buffered bursts kept
+   * - time_load_far
+     - a load back of 300,000 that splits a burst, and one of
+       2\ :sup:`19` - 257
+   * - time_load_resume
+     - loads back of 33 to 1,000 with a begun grant, at a burst's last slot,
+       and at the last slot of a grant that an abutting grant continues
+   * - time_load_32
+     - a load back of 32 at nine points, which underruns a released burst on
+       both releases (the known weakness above, listed in
+       ``signoff/pending``)
+
 Three cases are not checked to the edge. A request raised during the late
 ``reg_ack`` pulse of a dropped one is not run. The last receive slot written
 before a receive reset is taken within a few slots, not on edge 2 exactly.
