@@ -135,7 +135,7 @@ ECO_ROUND1 := $(ECO_DIR)/round1
 $(ECO_ROUND1)/6_final.odb: $(ECO_WORK)/eco_routed.odb
 	$(call eco_finish,$<,$(ECO_ROUND1))
 
-$(ECO_ROUND1)/signoff/report.json: $(ECO_ROUND1)/6_final.odb signoff/mcrs_time_load.toml
+$(ECO_ROUND1)/signoff/report.json: $(ECO_ROUND1)/6_final.odb $(ECO_DIR)/design.json signoff/mcrs_time_load.toml
 	signoff run signoff/mcrs_time_load.toml --only frozen,slack -D layout=$(ECO_ROUND1) -j 8 \
 	  --out $(ECO_ROUND1)/signoff > $(ECO_ROUND1)/signoff.log 2>&1 || true
 	@tail -4 $(ECO_ROUND1)/signoff.log
