@@ -301,13 +301,16 @@ walk reads as passed, and the load acts as a forward load. Because the
 allocator runs up to 256 positions ahead, every load back of up to
 2\ :sup:`19` - 257 keeps what is queued and buffered.
 
-One weakness of the time-load rule is known and not fixed. A load back that
+Two weaknesses of the time-load rule are known and not fixed. A load back that
 leaves the allocator within ``GRANT_LEAD`` makes it wait, as in release 1.0,
 while a burst already released keeps leaving at line rate. The open
 envelope's deadline moves back with the count, so a load back of about 24 to
 32 positions during a released burst can delay a header past the slot where
 the line needs it, and the burst underruns (``TX_UNDERRUNS``). Release 1.0
-does the same.
+does the same. A forward load also loses the rest of a begun grant whose first
+part still waits in the buffer, on both releases: its envelopes are discarded
+rather than sent after the jump. The bench shows it (time_load_forward_begun);
+its cause is not confirmed.
 
 Release 1.0 (the frozen layout) discarded every buffered burst-start header
 with d above ``GRANT_LEAD`` and had no resume flag. A load back that left the
@@ -690,7 +693,7 @@ miss is listed.
        At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
        were delivered with none dropped and no merge timeout.
 
-Release 1.1 adds eight runs to the patched copy of the testbench
+Release 1.1 adds ten runs to the patched copy of the testbench
 (``eco/time_load/tb.patch``), which ``make eco-bench`` runs after the twelve
 above and the sign-off runs as a second bench. The reference model checks
 every slot of both PCS transmit ports after each load: positions sent once,
@@ -724,10 +727,19 @@ window, the resumed grant at p + 3, and every counter.
    * - time_load_resume
      - loads back of 33 to 1,000 with a begun grant, at a burst's last slot,
        and at the last slot of a grant that an abutting grant continues
+   * - time_load_forward
+     - forward loads of 100, 193, 194 and 300 inside a long burst and
+       between abutting grants: every granted position built once but the
+       idle and the positions jumped over, and ``TX_LATE_GRANTS`` exact
    * - time_load_32
      - a load back of 32 at nine points, which underruns a released burst on
        both releases (the known weakness above, listed in
        ``signoff/pending``)
+   * - time_load_forward_begun
+     - a forward load of 193 while a begun grant's first part waits in the
+       buffer. On both releases the rest of the grant is built but its
+       envelopes are discarded in the buffer instead of opening a burst
+       after the jump (listed in ``signoff/pending``)
 
 Three cases are not checked to the edge. A request raised during the late
 ``reg_ack`` pulse of a dropped one is not run. The last receive slot written

@@ -18,7 +18,7 @@ gds = "$layout/6_final.gds"
 top = "mcrs_tb"
 files = ["build/eco/time_load/tb/mcrs_model.sv", "build/eco/time_load/tb/mcrs_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=time_load_wide", "+test=time_load_keep", "+test=time_load_back", "+test=time_load_burst", "+test=time_load_pairs", "+test=time_load_far", "+test=time_load_resume"]
+plusargs = ["+test=time_load_wide", "+test=time_load_keep", "+test=time_load_back", "+test=time_load_burst", "+test=time_load_pairs", "+test=time_load_far", "+test=time_load_resume", "+test=time_load_forward"]
 
 [[mode]]
 name = "func"

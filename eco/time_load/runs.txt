@@ -6,5 +6,7 @@
 +test=time_load_pairs
 +test=time_load_far
 +test=time_load_resume
++test=time_load_forward
 # listed misses
 +test=time_load_32
++test=time_load_forward_begun

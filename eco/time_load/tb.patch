@@ -21,7 +21,15 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
  
      function longint finish();
        return start + length;
-@@ -814,6 +819,21 @@
+@@ -776,6 +781,7 @@
+     logic [71:0] answered_word[longint];
+     longint      answered_epoch[longint];
+     longint      requests;
++    longint      asked;
+     longint      nodata;
+     longint      line_seq[longint];
+     longint      last_line_seq[2];
+@@ -814,6 +820,22 @@
      tx_grant     burst_grant[2];
      bit          lane_relaxed[2];
  
@@ -39,11 +47,12 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +    longint      splits[2];
 +    longint      split_at[2];
 +    longint      resumed_at[2];
++    longint      opened_at[2];
 +
      // counts since the last checkpoint
      longint      headers_seen[2];
      longint      grants_taken[2];
-@@ -837,6 +857,12 @@
+@@ -837,6 +859,14 @@
        settle_failure = "";
        late_grants = new();
        strict_holdoff = 1'b1;
@@ -53,10 +62,12 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +      split_at[1] = -1;
 +      resumed_at[0] = -1;
 +      resumed_at[1] = -1;
++      opened_at[0] = -1;
++      opened_at[1] = -1;
      endfunction
  
      function void fail(input string text);
-@@ -869,6 +895,32 @@
+@@ -869,12 +899,39 @@
        grants_taken[grant.channel]++;
      endfunction
  
@@ -89,7 +100,14 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
      // MAC answer to a request of one link
      function void answer(input logic [15:0] llid, output bit valid, output logic [63:0] data,
                           output logic [7:0] ctrl);
-@@ -928,7 +980,25 @@
+       tx_link queue;
+       queue = link(llid);
+       queue.requests++;
++      queue.asked++;
+       valid = 1'b0;
+       data = {$urandom(), $urandom()};
+       ctrl = $urandom();
+@@ -928,7 +985,25 @@
  
      // the end of a burst
      function void close_burst(input int channel, input bit cut);
@@ -116,7 +134,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
            !burst_grant[channel].cut) begin
          if (slot_position[channel] != burst_grant[channel].finish() - 1) begin
            fail($sformatf("pcs_tx%0d burst ended at position %0d, its grant ends at %0d", channel,
-@@ -942,6 +1012,8 @@
+@@ -942,6 +1017,8 @@
        in_burst[channel] = 1'b0;
        remaining[channel] = 0;
        holdoff_due[channel] = 1'b0;
@@ -125,7 +143,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
      endfunction
  
      // one slot on a PCS transmit lane; reference is the expected transmit position
-@@ -952,6 +1024,9 @@
+@@ -952,6 +1029,9 @@
        bit relaxed;
        bit cut;
        header = is_header(ctrl, data);
@@ -135,7 +153,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
        if (!enable) begin
          if (!is_idle(ctrl, data)) begin
            fail($sformatf("pcs_tx%0d carried data %h ctrl %h with the enable low", channel, data, ctrl));
-@@ -961,6 +1036,11 @@
+@@ -961,6 +1041,11 @@
          end
          return;
        end
@@ -147,7 +165,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
  
        // open a burst
        if (!in_burst[channel]) begin
-@@ -974,16 +1054,41 @@
+@@ -974,16 +1059,44 @@
          end
          start = unwrap(reference_valid ? longint'($floor(reference)) : slot_position[channel],
                         data[43:24]);
@@ -185,12 +203,15 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
 +        if (start == resume_at[channel]) begin
 +          resumed_at[channel] = start;
 +        end
++        if (opened_at[channel] == -1) begin
++          opened_at[channel] = start;
++        end
 +        resume_at[channel] = -1;
 +        resume_due[channel] = 1'b0;
          in_burst[channel] = 1'b1;
          burst_count[channel]++;
          slot_position[channel] = start;
-@@ -1016,7 +1121,7 @@
+@@ -1016,7 +1129,7 @@
            fail($sformatf("pcs_tx%0d envelope ran across a grant boundary at %0d", channel,
                           slot_position[channel]));
          end
@@ -199,7 +220,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
            fail($sformatf("pcs_tx%0d first slot of the grant at %0d is not a header", channel,
                           grant.start));
          end
-@@ -1024,13 +1129,22 @@
+@@ -1024,13 +1137,22 @@
          remaining[channel] = 0;
          holdoff_due[channel] = 1'b0;
        end
@@ -224,7 +245,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
          end
          if (header && (slot_position[channel] == grant.start) && !relaxed) begin
            if (error < release_low) begin
-@@ -1132,8 +1246,12 @@
+@@ -1132,8 +1254,12 @@
        end
        idle_in_burst[channel]++;
        if (!holdoff_due[channel] && strict_holdoff && !cut) begin
@@ -239,7 +260,7 @@ diff -ruN a/tb/mcrs_model.sv b/tb/mcrs_model.sv
        end
      endfunction
  
-@@ -1186,6 +1304,17 @@
+@@ -1186,6 +1312,17 @@
      // order of each link across both lanes, and nothing answered left behind
      function void settle(input bit complete, input bit check_order, output longint lost_quanta);
        lost_quanta = 0;
@@ -357,7 +378,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
      underruns_expected.clear();
      timeouts_expected.clear();
      tx_complete = 1'b1;
-@@ -2235,6 +2267,428 @@
+@@ -2235,6 +2267,594 @@
      checkpoint("registers");
    endtask
  
@@ -368,7 +389,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +  // FRONTIER_LOW to FRONTIER_HIGH past T.
 +  typedef enum int {
 +    POINT_IDLE, POINT_LONG, POINT_FIRST, POINT_RELEASED, POINT_LAST, POINT_BEGUN, POINT_BUFFERED, POINT_ABUT,
-+    POINT_END, POINT_PAST_END, POINT_NEAR, POINT_SHORT, POINT_END_ABUT
++    POINT_END, POINT_PAST_END, POINT_NEAR, POINT_SHORT, POINT_END_ABUT, POINT_LONG_ABUT, POINT_LONG_NEXT
 +  } point_t;
 +
 +  localparam longint FRONTIER_LOW = 222;
@@ -392,6 +413,8 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +      POINT_NEAR:     return "50-slot burst buffered 150 ahead, nothing queued";
 +      POINT_SHORT:    return "allocator in a grant that ends 250 ahead";
 +      POINT_END_ABUT: return "allocator at a grant's last slot, an abutting grant next";
++      POINT_LONG_ABUT: return "inside a long burst that an abutting grant continues at 250";
++      POINT_LONG_NEXT: return "inside a long burst that ends at 250, the next grant at 280";
 +      default:        return "allocator just past a grant's last slot";
 +    endcase
 +  endfunction
@@ -413,6 +436,8 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +      POINT_NEAR:     bounds = '{-500, -200, 150, 200};
 +      POINT_SHORT:    bounds = '{-300, 250};
 +      POINT_END_ABUT: bounds = '{-300, 225, 225, 600};
++      POINT_LONG_ABUT: bounds = '{-600, 250, 250, 600};
++      POINT_LONG_NEXT: bounds = '{-600, 250, 280, 600};
 +      default:        bounds = '{-300, 224, 400, 600};
 +    endcase
 +    for (int index = 0; index < bounds.size(); index += 2) begin
@@ -770,6 +795,168 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +    end
 +  endtask
 +
++  // ---------------------------------------------------------------- run: time_load_forward
++
++  // Forward loads of 193 and 194 leave the allocator 31 and 30 ahead, so it jumps to p + 1 or p + 2, and the
++  // begun grant goes on from there. Loads of 100 leave it stepping, and loads of 300 pass the first slot of the
++  // grant after the one being built.
++  task automatic run_time_load_forward();
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    forward_case(POINT_LONG, 193, 0);
++    forward_case(POINT_LONG, 194, 0);
++    forward_case(POINT_ABUT, 100, 0);
++    forward_case(POINT_ABUT, 300, 2);
++    forward_case(POINT_LONG_ABUT, 100, 0);
++    forward_case(POINT_LONG_ABUT, 300, 2);
++    forward_case(POINT_LONG_NEXT, 300, 2);
++  endtask
++
++  // The begun grant's first part is still buffered, so it is discarded and the rest must open a burst on the
++  // line at the slot the jump reaches.
++  task automatic run_time_load_forward_begun();
++    start_bench(longint'($urandom_range(900000, 1000)), 0.0, 1, 100.0, 100.0, longint'($urandom_range(900000, 1000)));
++    forward_case(POINT_BEGUN, 193, 0);
++    forward_case(POINT_BEGUN, 194, 0);
++  endtask
++
++  // One forward load of step positions at the same point on both channels. Where the lead falls below
++  // MIN_AHEAD, the allocator ends the burst it builds with an idle at p = at + 224 and jumps to the position
++  // plus MIN_AHEAD. The position may step once between the load and the jump, so the jump lands at
++  // at + step + 32 or one later. Every granted position is built once (a header or a MAC request) except the
++  // idle at p and the positions jumped over, whatever then happens to the bursts in the buffer.
++  task automatic forward_case(input point_t point, input longint step, input int late_expected);
++    longint at;
++    longint p;
++    longint late_before;
++    longint envelopes_before[2];
++    longint asked_before[2][$];
++    tx_grant case_grants[2][$];
++    tx_grant begun[2];
++    bit jumps;
++    bit on_line;
++    string label;
++    case_count++;
++    label = $sformatf("case %0d, both channels %s, forward %0d", case_count, point_name(point), step);
++    note(label);
++    at = position_now() + 900;
++    case_at = at;
++    p = at + AHEAD;
++    jumps = (AHEAD - step < MIN_AHEAD);
++    on_line = (point != POINT_BEGUN);
++    place_point(0, point, at);
++    place_point(1, point, at);
++    wait (grant_offers.size() == 0);
++    wait_core(10);
++
++    // what the load leaves to the line
++    for (int channel = 0; channel < 2; channel++) begin
++      tx.expect_split(channel, (jumps && on_line) ? 2 : 0, p, p);
++      tx.split_at[channel] = -1;
++      begun[channel] = tx.covering(channel, p);
++      for (int index = 0; index < tx.grants[channel].size(); index++) begin
++        tx_grant grant;
++        grant = tx.grants[channel][index];
++        case_grants[channel].push_back(grant);
++        asked_before[channel].push_back(tx.link(grant.llid).asked);
++        if (jumps && (grant.finish() > p)) begin
++          grant.cut = 1'b1;
++          lane_discards[channel].high += grant.length;
++        end
++      end
++      envelopes_before[channel] = baseline[channel ? TX_ENVELOPES1 : TX_ENVELOPES0];
++    end
++    if (jumps || (point == POINT_LONG_NEXT)) begin
++      tx_complete = 1'b0;
++    end
++    if (point == POINT_LONG_NEXT) begin
++      lane_discards[0].high += 320;
++      lane_discards[1].high += 320;
++    end
++    for (int count = 0; count < late_expected; count++) begin
++      tx.late_grants.add(1'b1);
++    end
++    late_before = baseline[TX_LATE_GRANTS];
++    load_relative_at(at, step);
++    tx.opened_at[0] = -1;
++    tx.opened_at[1] = -1;
++
++    // one grant on each channel in the new count, after the case's grants
++    for (int channel = 0; channel < 2; channel++) begin
++      tx_grant after;
++      after = make_grant(channel, at + step + 1000, 100, 16'h3F00 + channel);
++      case_grants[channel].push_back(after);
++      asked_before[channel].push_back(tx.link(after.llid).asked);
++      offer(after);
++    end
++    checkpoint(label);
++
++    // exact outcome of the jump on each channel
++    for (int channel = 0; channel < 2; channel++) begin
++      longint built;
++      longint expected_low;
++      longint expected_high;
++      longint envelopes;
++      envelopes = (baseline[channel ? TX_ENVELOPES1 : TX_ENVELOPES0] - envelopes_before[channel]) & 64'hFFFF_FFFF;
++      built = envelopes;
++      expected_low = 0;
++      for (int index = 0; index < case_grants[channel].size(); index++) begin
++        built += tx.link(case_grants[channel][index].llid).asked - asked_before[channel][index];
++        expected_low += case_grants[channel][index].length;
++      end
++      expected_high = expected_low;
++      if (jumps) begin
++        for (longint position = p; position < at + step + MIN_AHEAD; position++) begin
++          for (int index = 0; index < case_grants[channel].size(); index++) begin
++            if ((position >= case_grants[channel][index].start) && (position < case_grants[channel][index].finish())) begin
++              expected_low--;
++              expected_high--;
++            end
++          end
++        end
++        for (int index = 0; index < case_grants[channel].size(); index++) begin
++          if ((at + step + MIN_AHEAD >= case_grants[channel][index].start) &&
++              (at + step + MIN_AHEAD < case_grants[channel][index].finish())) begin
++            expected_low--;
++          end
++        end
++
++        // A grant whose end the jump passes is taken off its queue at the step that lands, and that step may
++        // build nothing.
++        for (int index = 0; index < case_grants[channel].size(); index++) begin
++          if ((case_grants[channel][index].finish() > p + 1) &&
++              (case_grants[channel][index].finish() <= at + step + MIN_AHEAD + 1)) begin
++            expected_low--;
++          end
++        end
++      end
++      note($sformatf("case %0d: pcs_tx%0d split at %0d, first burst after the load opened at %0d, %0d positions built, %0d envelopes",
++                     case_count, channel, tx.split_at[channel], tx.opened_at[channel], built, envelopes));
++      if ((built < expected_low) || (built > expected_high)) begin
++        bench_fail($sformatf("pcs_tx%0d built %0d granted positions after the forward load of %0d, expected %0d..%0d",
++                             channel, built, step, expected_low, expected_high));
++      end
++      if (jumps && on_line && (tx.split_at[channel] != p)) begin
++        bench_fail($sformatf("pcs_tx%0d burst ended at %0d after the forward load of %0d, expected an idle at %0d",
++                             channel, tx.split_at[channel], step, p));
++      end
++      if (jumps && !on_line) begin
++        longint jump;
++        jump = tx.opened_at[channel];
++        if ((jump != at + step + MIN_AHEAD) && (jump != at + step + MIN_AHEAD + 1)) begin
++          bench_fail($sformatf("pcs_tx%0d begun grant went on at %0d after the forward load of %0d, expected %0d or %0d",
++                               channel, jump, step, at + step + MIN_AHEAD, at + step + MIN_AHEAD + 1));
++        end else if (begun[channel].slots != begun[channel].finish() - jump) begin
++          bench_fail($sformatf("pcs_tx%0d begun grant sent %0d slots from %0d, expected %0d", channel,
++                               begun[channel].slots, jump, begun[channel].finish() - jump));
++        end
++      end
++    end
++    if (((baseline[TX_LATE_GRANTS] - late_before) & 64'hFFFF_FFFF) != late_expected) begin
++      bench_fail($sformatf("TX_LATE_GRANTS rose by %0d at the forward load of %0d, expected %0d",
++                           (baseline[TX_LATE_GRANTS] - late_before) & 64'hFFFF_FFFF, step, late_expected));
++    end
++  endtask
++
 +  // ---------------------------------------------------------------- run: time_load_32
 +
 +  // a load back of 32, which leaves the allocator waiting, at every point with channel 1 in a long burst
@@ -786,7 +973,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
    // ---------------------------------------------------------------- run processes
  
    bit run_go;
-@@ -2336,6 +2790,70 @@
+@@ -2336,6 +2956,86 @@
      end
    end
  
@@ -832,6 +1019,22 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
 +
 +  initial begin
 +    wait (run_go);
++    if (test_name == "time_load_forward") begin
++      run_time_load_forward();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "time_load_forward_begun") begin
++      run_time_load_forward_begun();
++      run_done = 1'b1;
++    end
++  end
++
++  initial begin
++    wait (run_go);
 +    if (test_name == "time_load_32") begin
 +      run_time_load_32();
 +      run_done = 1'b1;
@@ -857,7 +1060,7 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -2348,6 +2866,8 @@
+@@ -2348,6 +3048,8 @@
      rx_lane[0].llids = '{16'h0A01, 16'h0A02, 16'h0A03};
      rx_lane[1].llids = '{16'h0B01, 16'h0B02, 16'h0A01};
      discards_expected = new();
@@ -866,18 +1069,18 @@ diff -ruN a/tb/mcrs_tb.sv b/tb/mcrs_tb.sv
      underruns_expected = new();
      timeouts_expected = new();
      extra_lost[0] = new();
-@@ -2429,7 +2949,9 @@
+@@ -2429,7 +3131,9 @@
  
      note("start");
      if (!(test_name inside {"workload", "zero_skew", "skew", "rx_errors", "rx_outage", "reset_core", "reset_tx",
 -                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers"})) begin
 +                            "reset_rx_reg", "grants", "tx_phases", "tx_links", "registers", "time_load_back",
 +                            "time_load_burst", "time_load_pairs", "time_load_wide", "time_load_keep",
-+                            "time_load_far", "time_load_resume", "time_load_32"})) begin
++                            "time_load_far", "time_load_resume", "time_load_forward", "time_load_forward_begun", "time_load_32"})) begin
        bench_fail($sformatf("unknown test %s", test_name));
      end
      run_go = 1'b1;
-@@ -2446,8 +2968,12 @@
+@@ -2446,8 +3150,12 @@
  
    // watchdog
    initial begin
