@@ -15,3 +15,19 @@ mcrs,setup_slack_ns,0.077309
 mcrs,synth_cells,36956
 mcrs,timed_endpoints,52707
 mcrs,wire_length_um,350566
+mcrs_time_load,bench_rx_gbps,50
+mcrs_time_load,bench_tx_gbps,50
+mcrs_time_load,bench_zero_skew_latency_ns,15.381
+mcrs_time_load,cell_area_um2,8188.04
+mcrs_time_load,core_area_um2,22404.2
+mcrs_time_load,die_area_um2,24270.5
+mcrs_time_load,excepted_endpoints,2046
+mcrs_time_load,exceptions,37
+mcrs_time_load,hold_slack_ns,0.006672
+mcrs_time_load,max_delays_ns,1
+mcrs_time_load,period_ns,1
+mcrs_time_load,power_mw,47.7392
+mcrs_time_load,setup_slack_ns,0.042418
+mcrs_time_load,synth_cells,37362
+mcrs_time_load,timed_endpoints,52723
+mcrs_time_load,wire_length_um,355905
