@@ -15,19 +15,24 @@ more). Where the lead stays within 256, the logic is that of 1.0. The specificat
 interface guide give the rule and what 1.0 did.
 
 The figures below come from one call of ``make signoff`` on a clean checkout of the release
-commit (see the README), which built and signed off both levels. The trial round and the patch
-were also run in the working build, with the same results, since the flow repeats exactly.
+commit ``d00d441``, into an empty build folder. It synthesized the RTL, ran the flow to GDS,
+checked that the routed DEF of release 1.0 equals run 07's but for its header, built the ECO,
+signed off both levels on 12 cores with ``--record``, and ran the project's own checks and the
+hand-off views of both. It took 111 minutes 16 seconds and ended with ``make signoff: 0 of 15
+steps failed``. Level ``mcrs`` gave ``SIGNOFF PASS mcrs: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` with every figure of run 07. The ECO's routed DEF and
+its picture are identical to those of the working build, since the flow repeats exactly.
 
 Failing runs on release 1.0
 ---------------------------
 
-Eight bench runs were written from the specification for the change (``eco/time_load/tb.patch``,
+Ten bench runs were written from the specification for the change (``eco/time_load/tb.patch``,
 listed in ``eco/time_load/runs.txt``). They load the time back by 1 to 1,000 and 2\ :sup:`19` - 1
 positions during full traffic on both channels, at ten points (idle, inside a long burst, at a
 burst's first and last slots, with the header released but not yet out, between abutting grants,
 at a grant's last slot with an abutting grant behind it, with a finished 50-slot burst buffered
 150 ahead, with a grant begun by the allocator), two loads back of 32 twenty positions apart, and
-forward loads of 2\ :sup:`19` - 1 and 2\ :sup:`19`. The checker compares every slot of both PCS
+forward loads of 100 to 300, 2\ :sup:`19` - 1 and 2\ :sup:`19`. The checker compares every slot of both PCS
 transmit ports with the reference model. ``make eco-bench`` on a copy with the bench patch alone,
 that is on the 1.0 RTL, gave (first failure of each run, from
 ``make eco-bench ECO_DIR=build/eco/time_load_on_1_0 ECO_PATCHES=eco/time_load/tb.patch``):
@@ -52,6 +57,10 @@ that is on the 1.0 RTL, gave (first failure of each run, from
    MISS  time_load_32: BENCH FAIL pcs_tx1 idle at 548137 inside a burst with no "no data" answer before it
    eco bench: 7 failed, 1 listed misses
 
+That run was made before ``time_load_forward`` and ``time_load_forward_begun`` joined the bench.
+``time_load_forward`` checks forward loads, whose rule is 1.0's, and passes on both releases;
+``time_load_forward_begun`` fails on both (below).
+
 On 1.0 the quanta answered for the discarded and rebuilt envelopes never reach the line, and a
 copy of the bench that reports every case and goes on found positions sent twice (18 cases),
 required splits missing (8) and bursts opening inside their grant (5) among 80 failing cases.
@@ -59,7 +68,10 @@ The same runs pass on the patched copy but ``time_load_32``, which fails the sam
 releases: a load back of 24 to 32 leaves the allocator waiting within ``GRANT_LEAD``, as in 1.0,
 while the released burst keeps leaving, so a header is written after the line needs it and the
 burst underruns. That weakness is listed in the specification and in ``signoff/pending``
-(``bench_time_load_32``), and the run stays in the bench.
+(``bench_time_load_32``), and the run stays in the bench. ``time_load_forward_begun`` also fails on
+both releases: a forward load of 193 over a begun grant whose first part still waits in the
+buffer loses the rest of that grant, whose envelopes are built and then discarded in the buffer.
+Its cause is not confirmed, and it is listed as ``bench_time_load_forward_begun``.
 
 The patch
 ---------
@@ -138,42 +150,53 @@ Sign-off of release 1.1
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         1 of 1 items passed
+   PASS  lock         1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    6 of 6 items passed
-   PASS  design       14 of 14 items passed
-   PASS  crossings    6 of 6 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  bench        19 of 19 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  frozen       7 of 7 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  power        7 of 7 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  clocks       34 of 34 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  sdc          26 of 26 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  goals        10 of 10 items passed
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 89 s
+   PASS  size         2 of 2 items passed, 103 s
+   PASS  structure    6 of 6 items passed, 108 s
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  macros       11 of 11 items passed, 416 s
+   PASS  bench        19 of 19 items passed, 417 s
+   PASS  coverage     3 of 3 items passed, 420 s
+   PASS  frozen       7 of 7 items passed, 463 s
+   PASS  parasitics   3 of 3 items passed, 491 s
+   PASS  electrical   13 of 13 items passed, 492 s
+   PASS  corners      11 of 11 items passed, 508 s
+   PASS  slack        36 of 36 items passed, 514 s
+   PASS  crossings    6 of 6 items passed, 564 s
+   PASS  lvs          7 of 7 items passed, 711 s
+   PASS  rtl          6 of 6 items passed, 1218 s
+   PASS  exceptions   3 of 3 items passed, 2120 s
+   PASS  clocks       34 of 34 items passed, 2122 s
+   PASS  constrained  19 of 19 items passed, 2122 s
+   PASS  sdc          26 of 26 items passed, 2123 s
+   PASS  power        7 of 7 items passed, 2346 s
+   PASS  gatesim      24 of 24 items passed, 2404 s
+   PASS  drc          3 of 3 items passed, 2507 s
+   PASS  ir           2 of 2 items passed, 2576 s
+   PASS  mutants      2 of 2 items passed, 2670 s
+   PASS  routing      6 of 6 items passed, 2816 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mcrs_time_load: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Coverage reaches 100% of the patched RTL's 867 lines and 372 branches, and the mutants 30 of 30
+(100%) and 20 of 20 control (100%). A trial sign-off of the previous commit (``49df03a``) had
+left one mutant uncaught, the allocator's load-back flag stuck at 1, because no run checked a
+forward load exactly. ``time_load_forward`` was written for it: it checks every granted position
+built once and the exact late-grant count after forward loads of 100 to 300, fails with the flag
+stuck at 1 and passes on both releases. ``runs/signoff.csv`` now holds the figures of both
+levels.
 
 The frozen figures of the signed-off layout: 420 cells added (406 of the patch, 14 of the
 repair), 810 nets rerouted, none removed, resized or moved. The frozen group keeps ports, pins,
 pin order, outline, placement and clock tree, with the four new flip-flops as the clock tree's
-only listed change. The second bench (``[[extra_bench]]``, the seven passing time-load runs)
+only listed change. The second bench (``[[extra_bench]]``, the eight passing time-load runs)
 counts for coverage and mutants.
 
 Worst paths
@@ -204,6 +227,23 @@ SS is run 07's 1 ns bound of the transmit crossing, +290.6 ps.
 
 Clocks, scan and own checks
 ---------------------------
+
+The steps of release 1.1 in the same call of ``make signoff``:
+
+.. code-block:: text
+
+   == eco-bench passed              eco bench: 0 failed, 2 listed misses (time_load_32, time_load_forward_begun)
+   == eco-signoff-run passed        SIGNOFF PASS mcrs_time_load: 29 passed
+   == eco-clock-report passed       Clock report: PASS
+   == eco-own-checks passed         PASS  every one of 16 chains returned its pattern
+                                    PASS  all 6 control outputs unknown at the start, known in reset and after its release
+                                    MISS  utilization 52.27% (plan 53%, allowed 52.70% to 53.10%), listed as utilization_plan
+                                    PASS  SLVT share 6.39% of 43503 placed standard cells (limit 35%)
+   == eco-floorplan-check passed    Floorplan check (place): 119 checks, 0 failed, 0 listed in signoff/pending
+   == eco-handoff passed            PASS  670 pins of build/eco/time_load/handoff/lef/mcrs.lef equal those of build/handoff/lef/mcrs.lef
+   == eco-handoff-check passed      Model check: 68 figures compared, 52 untimed on both sides, 0 over 5 ps, 2 listed in signoff/pending
+   == eco-cases passed              tests/cases/eco_lef_pin_moved, eco_def_changed, eco_extra_bench_short failed as expected
+   make signoff: 0 of 15 steps failed
 
 The clock trees gained four sinks on two ``clk_core`` leaves. From ``make eco-clock-report``:
 
@@ -266,8 +306,9 @@ toward their macros.
 What was not checked
 --------------------
 
-* The Murphi models do not model time loads, so the rule did not change there and they were not
-  run again.
+* The Murphi models do not model time loads, so the rule did not change there and they are
+  unchanged. ``make model`` ran them again on this release with rumur 2025.02.02: the message
+  model passed over 2,100,155 states in 226 s and the pipeline model over 585,780 in 21 s.
 * The bench ran at seed 1 only. Loads back of 24 to 32 inside a released burst underrun on both
   releases (``time_load_32``, listed). Each kind of load is run at a few sizes, not every size.
 * The project's own equivalence check of the ECO's netlist against the patched RTL (``make

@@ -9,18 +9,20 @@ one MAC stream in position order.
 
 ![Routed layout](doc/images/mcrs_routed.png)
 
-**Status: SIGNOFF PASS at both levels.** Release 1.1 is commit `49df03a`,
+**Status: SIGNOFF PASS at both levels.** Release 1.1 is commit `d00d441`,
 the time-load ECO of the routed release 1.0, signed off as level
 `mcrs_time_load` (run 10, `runs/10_time_load_eco.rst`). Release 1.0 is
 commit `fb27234`, signed off as level `mcrs` (run 07,
 `runs/07_clean_signoff.rst`). One call of `make signoff` on a clean checkout
-of `49df03a`, into an empty build folder, rebuilt release 1.0 from the RTL to
+of `d00d441`, into an empty build folder, rebuilt release 1.0 from the RTL to
 GDS (its routed DEF equal to run 07's but for the header), applied the ECO to
 it, ran the whole sign-off command on both levels and the project's own checks
 on both databases, and built and checked the hand-off views of both. The
 figures of release 1.0 below come from run 07 and those of release 1.1 from
-run 10, unless a line names another run. The checks that remain open are
-listed in `signoff/pending` and below.
+run 10, unless a line names another run. That call took 111 minutes and ended
+with `make signoff: 0 of 15 steps failed`, and CI (`make check`) passed on a
+clean checkout of `b6120e0` (7 passed, 0 failed, 18 minutes). The checks that
+remain open are listed in `signoff/pending` and below.
 
 ## Release 1.1: the time-load ECO
 
@@ -41,9 +43,10 @@ requirements ask for a frozen design: `rtl/`, `flow/`, `constraints/` and
 patches, the gate-level patch and the ECO's scripts, which `make eco` applies
 to copies under `build/eco/time_load/`. The patch adds 406 cells with four
 scan flip-flops, placed with every existing cell locked and routed
-incrementally, and a repair round adds 14 buffers. Eight new bench runs load
-the time at every point of a burst on both channels; seven fail on 1.0 and pass
-on 1.1, and the eighth shows a weakness of both releases (below). The
+incrementally, and a repair round adds 14 buffers. Ten new bench runs load
+the time at every point of a burst on both channels. Seven fail on 1.0 and pass
+on 1.1, one checks forward loads and passes on both, and two show weaknesses of
+both releases (below). The
 picture `doc/images/mcrs_time_load_routed.png` marks the new cells.
 
 | target | limit | release 1.1 (run 10) | release 1.0 (run 07) |
@@ -51,15 +54,16 @@ picture `doc/images/mcrs_time_load_routed.png` marks the new cells.
 | setup at SS, func / shift | slack >= 0 | +42.4 ps / +290.6 ps | +77.3 ps / +290.3 ps |
 | hold at SS / FF | >= 0 | +19.2 ps / +6.7 ps | +19.1 ps / +6.6 ps |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged, four flip-flops added to the tree (listed) | n/a |
+| bench of the patched copy | every run passes | 12 runs of 1.0 and 8 time-load runs pass, 2 listed misses | 12 runs pass |
 | cells added / nets rerouted (ECO goals) | <= 507 / <= 983 | 420 / 810 | n/a |
 | cells removed / resized / moved (ECO goals) | 0 | 0 / 0 / 0 | n/a |
-| clock insertion, clk_core / others | <= 350 ps | 236.3 ps / unchanged | 236.0 ps |
-| clock skew, clk_core | <= 80 ps | 30.8 ps | 30.8 ps |
+| clock insertion (core / tx / rx0 / rx1 / reg) | <= 350 ps | 236.3 / 167.9 / 190.7 / 179.3 / 68.5 ps | 236.0 / 167.6 / 190.7 / 179.3 / 68.5 ps |
+| clock skew (core / tx / rx0 / rx1 / reg) | <= 80 ps | 30.8 / 3.8 / 21.1 / 11.7 / 1.6 ps | 30.8 / 4.0 / 21.1 / 11.7 / 1.6 ps |
 | Gray bus delay / spread, worst | <= 1.0 ns / <= 150 ps | 149.0 ps / 33.7 ps | 149.0 ps / 33.6 ps |
 | static IR drop | <= 2% | 0.148% at 47.7 mW | 0.148% at 47.7 mW |
 | SLVT share | <= 35% | 6.39% of 43,503 placed cells | 6.10% of 43,083 |
 | coverage, lines / branches | 90% | 100% / 100% (with the time-load runs) | 99.18% / 98.90% |
-| mutants, all / control | 85% / 70% | 96.7% (29 of 30, one survivor, see below) / 100% | 100% / 100% |
+| mutants, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% |
 | scan | 16 chains shift | 16 chains shift (chains 4 and 5 one and three flops longer) | 16 chains shift |
 | abstract pins | equal to 1.0 | 670 of 670 equal | n/a |
 | hand-off timing models | within 5 ps per port group | within 3.3 ps but the reset ports (listed) | same |
@@ -101,7 +105,7 @@ random starts, size, structure, crossings (every one listed with its scheme,
 none of scheme other), equivalence, RTL comparison, placement, macros, grid,
 routing, power, IR drop, LVS, DRC, parasitics, corners, slack in both modes at
 three corners, clocks, electrical, SDC, constraints, exceptions and goals. For
-release 1.1 also frozen, and the second bench of seven time-load runs, which
+release 1.1 also frozen, and the second bench of eight time-load runs, which
 counts for coverage and mutants. The project's own checks pass on both
 databases: clock insertion, skew and Gray buses, scan shift through all 16
 chains, the four-state reset check, the SLVT share, the floorplan check and the
@@ -123,7 +127,7 @@ The sign-off command reports these groups as not applicable:
 
 Open:
 
-- `signoff/pending` holds three rows of the project's own checks. The
+- `signoff/pending` holds four rows of the project's own checks. The
   sign-off command has no open item at either level.
   - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
     ports ignores clock latency, and the Liberty models cannot carry that, so
@@ -140,9 +144,10 @@ Open:
     within `GRANT_LEAD` as in 1.0 while the burst keeps leaving, and a header
     is written after the line needs it. The run stays in the bench of 1.1 as a
     listed miss, and the specification lists the weakness.
-- The sign-off run of release 1.1 left one mutant of 30 uncaught, the
-  allocator's load-back flag stuck at 1, so forward loads were not checked
-  exactly enough (see `runs/10_time_load_eco.rst`).
+  - `bench_time_load_forward_begun`: a forward load over a begun grant
+    whose first part still waits in the buffer loses the rest of that grant
+    on both releases. Forward loads follow the rule of 1.0, and the cause is
+    not confirmed.
 - The register port answers a host that drops `reg_req` before `reg_ack` with
   a late `reg_ack` pulse, and `reg_ack` reads 0 while that pulse is still to
   come, so a request raised at once is taken as the old access
@@ -169,7 +174,7 @@ Open:
 
 Release 1.0 is commit `fb27234`. Its run is `runs/07_clean_signoff.rst`, which
 gives the sign-off summary, the worst paths, the clock and Gray bus tables and
-the hand-off manifest. Release 1.1 is commit `49df03a`. Its run is
+the hand-off manifest. Release 1.1 is commit `d00d441`. Its run is
 `runs/10_time_load_eco.rst`, which gives the failing runs on 1.0, the patch,
 the trial and repair rounds, the sign-off summary, the worst paths, the clock
 table and the hand-off check. The hand-off views are built, not committed: run
