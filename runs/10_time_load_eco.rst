@@ -100,10 +100,12 @@ pins, and the outputs drive those D pins, so no gate of 1.0 changes. Synthesis b
 cells (4 flip-flops), with full adders barred and input delays that make each late old next value
 meet the patch in its last gate. ``eco/time_load/splice.py`` turns it into data for the ECO, and
 ``eco/time_load/splice_netlist.py`` splices it into the 1.0 synthesis as ``files.synth``. A fresh
-synthesis of the patched copy built registers of unchanged units with other cell types, and
-equivalence against the ECO's netlist then left 8,816 registers unpaired, so the spliced netlist
-serves as ``files.synth`` and the ``rtl`` check proves the layout against the patched RTL (6 of
-6).
+synthesis of the patched copy built registers of unchanged units with other cell types (enable
+flops become plain ones, for example), and the sign-off command's equivalence of an earlier
+revision's layout against it found 8,816 of 13,652 registers' next states different and 45
+registers without a partner, while the same layout against the spliced netlist passed. So the
+spliced netlist serves as ``files.synth``, and the ``rtl`` check proves the layout against the
+patched RTL (6 of 6).
 
 The ECO rounds
 --------------
@@ -133,8 +135,8 @@ round: at most 507 cells added and 983 nets rerouted, and no cell removed, resiz
 Round 2 (``eco/time_load/eco_repair.tcl``) reads round 1 with the sign-off command's SS and FF
 parasitics, holds every existing cell with ``set_dont_touch``, and repairs setup to a 40 ps margin
 and hold to 5 ps without moving cells or touching the clock tree. Four endpoints lay under
-40 ps, the patched flags of the buffers and the facts of the allocator; 14 buffers and three
-sizes of new cells lifted them, and no hold end missed.
+40 ps, the patched flags of the buffers and the facts of the allocator. Fourteen buffers and
+new sizes for three of the patch's cells lifted them, and no hold end missed.
 
 .. code-block:: text
 
