@@ -698,7 +698,19 @@ resource, or states that the order is free.
    * - Time load that leaves the allocator 32 to 256 positions ahead
        (a small step either way)
      - The allocator steps on, or waits while it is 224 or more ahead.
-       Buffered bursts are released against the new time.
+       Buffered bursts are released against the new time. A burst already
+       released keeps leaving in the count it was released in, and its
+       envelopes close 24 positions before the line reaches their headers.
+       If loads back hold the allocator so long that such a burst's
+       buffered lead over the line would fall below 32, the burst ends as
+       at a load back of more than 256 (below): an idle burst-end entry at
+       the allocator's position p, slots p + 1 and p + 2 idle, and the rest
+       of the grant opens a new burst at p + 3. Because both channels share
+       the allocator's walk, the other channel's burst, if it is building
+       one, ends at the same p and goes on at p + 3 as well. Releases 1.0
+       and 1.1 closed those envelopes against the new time, so a load back
+       of about 24 to 32 positions during a released burst could make it
+       underrun (``TX_UNDERRUNS``).
    * - Time load that leaves the allocator fewer than 32 positions ahead,
        or 2\ :sup:`19` or more, modulo 2\ :sup:`20` (a forward load)
      - The allocator closes any burst it is building with an idle
@@ -708,7 +720,11 @@ resource, or states that the order is free.
        finishes unchanged. A buffered burst-start header whose start lies
        behind the new position, read the shorter way round, is discarded
        with its envelope and counted in ``TX_DISCARDS`` when it reaches the
-       head, and the next header opens the next burst.
+       head, and the next header opens the next burst. Where the first part
+       of the begun grant is still in the buffer, that part is discarded
+       entry by entry, and the buffer reaches the new header only after its
+       slot, so the rest of the grant is discarded and counted as well. This
+       is a known weakness of every release so far.
    * - Time load that leaves the allocator 257 to 2\ :sup:`19` - 1
        positions ahead (a load back)
      - The allocator closes any burst it is building with an idle

@@ -191,7 +191,11 @@ jump passes is late.
 
 A grant that the allocator had begun goes on without being counted as late.
 After a forward jump it goes on with a header at the first slot it reaches,
-which opens a new burst. After a jump back (a lead of 257 to
+which opens a new burst. Where the grant's burst was already released, that
+burst keeps leaving in the old count after the jump. When it still leaves
+after the new header's slot, the new header reaches the buffer's head after
+its slot and is discarded with the rest of the grant, each envelope counted
+in ``TX_DISCARDS``, so that the released burst is not cut. After a jump back (a lead of 257 to
 2\ :sup:`19` - 1), the idle burst-end entry takes the grant's slot at the
 walk's position p, and the allocator keeps p in the channel's envelope
 position with a resume flag. While the flag is set, the channel's head grant
@@ -301,16 +305,72 @@ walk reads as passed, and the load acts as a forward load. Because the
 allocator runs up to 256 positions ahead, every load back of up to
 2\ :sup:`19` - 257 keeps what is queued and buffered.
 
-Two weaknesses of the time-load rule are known and not fixed. A load back that
-leaves the allocator within ``GRANT_LEAD`` makes it wait, as in release 1.0,
-while a burst already released keeps leaving at line rate. The open
-envelope's deadline moves back with the count, so a load back of about 24 to
-32 positions during a released burst can delay a header past the slot where
-the line needs it, and the burst underruns (``TX_UNDERRUNS``). Release 1.0
-does the same. A forward load also loses the rest of a begun grant whose first
-part still waits in the buffer, on both releases: its envelopes are discarded
-rather than sent after the jump. The bench shows it (time_load_forward_begun);
-its cause is not confirmed.
+Release 1.2 takes the line's progress into account for a burst already on
+the line. For each channel the allocator keeps the start position of the
+burst it builds and a released flag, set once the transmit position comes
+within ``RELEASE_LEAD`` of that start, as the buffer's release does, and
+cleared when the channel's next burst starts. From the release on, the
+channel keeps a line count: it advances with the transmit position's steps
+and ignores time loads, so it tells which slot the line is sending in the
+count that the released burst left in.
+
+* While the burst is released, its open envelope also closes when the line
+  count reaches the header position minus ``CLOSE_LEAD``, so every header of
+  a burst on the line is written before the line reads it. The deadline on
+  the transmit position still applies, so after a forward load an envelope
+  closes early, never late.
+* A released burst whose buffered lead over the line, (p - line count),
+  falls below ``MIN_AHEAD`` is ended as at a load back beyond ``GRANT_LEAD``:
+  an idle burst-end entry at p, and the grant resumed at p + 3 with a header
+  in the new count, which opens a new burst. This happens when loads back
+  within ``GRANT_LEAD`` add up (seven loads back of 32, 40 positions apart,
+  inside a released burst at lead 224: each holds the allocator 32 positions
+  while the line takes 32 entries) and the walk is held for so long that the
+  line would otherwise empty the buffer. Both channels share the walk, so
+  the other channel's burst, if it is building one, ends at the same p and
+  goes on at p + 3 as well, and loses those three slots.
+* The line count and the released flag act only on a burst already on the
+  line. A burst not yet released leaves in the new count, and its deadline
+  and lead are those of release 1.1. A load whose lead is outside
+  ``MIN_AHEAD`` to ``GRANT_LEAD`` is handled as in release 1.1.
+
+Releases 1.0 and 1.1 took the deadline against the transmit position alone.
+The open envelope's deadline moved back with the count, so a load back of
+about 24 to 32 positions during a released burst delayed a header past the
+slot where the line needed it, and the burst underran (``TX_UNDERRUNS``).
+
+Two weaknesses of the forward-load rule are known and not fixed in release
+1.2. Both are faults of releases 1.0 to 1.2 and are listed.
+
+A forward load loses the rest of a begun grant whose first part still waits
+in the buffer: its envelopes are discarded rather than sent after the jump.
+The cause lies in the buffer. After a forward load of f over such a grant,
+the burst-start header of the buffered part is passed and discarded, and the
+buffer discards the rest of that burst entry by entry. It reads one entry
+every second core cycle, because reads and writes alternate on the
+single-port macros, and a position lasts 2.56 core cycles, so the entries
+ahead of the resumed header (up to about 220) are passed at about 1.3 a
+position. The resumed header, at the position plus ``MIN_AHEAD``, reaches the
+head after its slot, is passed and discarded with the rest of the grant. The
+sweep measures the loss against the load size (record of release 1.2). A fix
+would have the read side skip a discarded burst without reading it: move the
+read pointer, clear the written marks of the skipped entries, several a
+cycle, and count each skipped envelope, which needs the skip's end and
+envelope count from the allocator. An estimate from the design's structure,
+not a synthesized trial, puts that at about 70 flip-flops and 1,300 to 1,600
+cells in the two buffers and the allocator, above the 1,000 cells and few
+dozen flip-flops allowed for a gate-level change of the routed block, so it
+is left for an RTL release.
+
+A forward load that leaves a released burst's buffered lead over the line
+below about 45 positions makes the begun grant's new burst leave late. The
+burst on the line keeps leaving in the old count and ends with the idle at
+p. The new header, at the position plus ``MIN_AHEAD``, reaches the buffer's
+head just after that idle, while the crossing FIFO still holds the end of
+the old burst. Its start then lies within ``RELEASE_LEAD``, so the buffer
+releases it, and it leaves behind the FIFO's remaining entries, about 13
+slots after its own slot for a load of 50 from a lead of 45. The release
+rule does not see entries already in the crossing FIFO.
 
 Release 1.0 (the frozen layout) discarded every buffered burst-start header
 with d above ``GRANT_LEAD`` and had no resume flag. A load back that left the
@@ -747,6 +807,23 @@ before a receive reset is taken within a few slots, not on edge 2 exactly.
 The release of the transmit and receive resets into the core
 (``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
 ``u_rx1_reset_core_sync``) shows at no port.
+
+Release 1.2 adds four runs to its patched copy of the testbench
+(``eco/load_fix/tb.patch``). load_fix_leads loads the time so that the walk
+is left 32, 223, 224, 256 and 257 positions ahead. load_fix_back_low and
+load_fix_back_waiting load back by 23 to 216 positions inside a burst
+released at a low lead or at the waiting lead, and load_fix_sequence makes
+seven loads back of 32, 40 positions apart, which must end the burst on each
+channel exactly once. The load sweep (``+test=load_sweep``) takes every size
+from 1 to 300 of six kinds of load (back and forward, with the walk waiting,
+inside a burst released at a low lead, and over a begun grant) and nine
+sequences of loads back, which gives 3,618 cases over both channels.
+``make signoff`` runs it as a step of its own, outside the sign-off
+configuration. The sweep tables every case by kind, size and channel, with
+the slots of the begun grant that each forward load over it lost. A kind that fails must be listed in
+``signoff/pending`` as ``sweep_KIND``, and a case without a result always
+fails the sweep. In release 1.2 the begun_forward and low_forward kinds fail
+and are listed.
 
 
 Units
