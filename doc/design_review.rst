@@ -418,3 +418,81 @@ The runs named below are runs of the second bench of the patched copy
        sign-off parasitics, and a repair round adds cells only.
      - run 10: trial round figures, repair round, and the sign-off timing
        of both modes at SS and FF
+
+Time-load fix (release 1.2)
+===========================
+
+The plan of the time-load fix was reviewed against the requirements, the
+1.1 specification, RTL, patch, run record and sign-off configuration, by
+reading only, once through the function of the fix and once through the
+ECO's process and budgets. Eight findings were taken into the fix. Three
+minor ones are not in the table: the full sweep runs as a step of its own in
+``make signoff``, outside the sign-off configuration and CI (L6); the record
+of run 10 is corrected where it said that the repair resized three patch
+cells (L7); and the cost of the 1.1 patch on the paths it reads is "at least
+35 ps", since run 07's +77.3 ps lay on another path than run 10's +42.4 ps
+(L8). The bench runs named below are those of ``eco/load_fix/runs.txt``, and
+the sweep is ``make load-fix-sweep``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - L1
+     - A released burst at lead 224 takes a forward load of 193. The lead
+       falls to 31, the idle takes T + 224 and the grant goes on at
+       T + 225 in the new count, but the released part keeps leaving in the
+       old count until T + 417, so sending the new header would cut it.
+     - serious
+     - The rest of the grant is sent only where no released burst of its
+       channel still leaves after the new header's slot, and is discarded
+       and counted otherwise. At the waiting lead that holds. From a low
+       lead the old burst ends about 13 slots after the new header's slot,
+       which the buffer then releases late: not fixed, listed as
+       ``sweep_low_forward``.
+     - sweep kinds waiting_forward (passes) and low_forward (fails at 15 to
+       300 on releases 1.0 to 1.2)
+   * - L2
+     - Seven loads back of 32, 40 positions apart, inside a 2,000-slot
+       released burst at lead 224 each hold the allocator 33 positions
+       while the line takes 33 entries, and the buffered lead over the line
+       ends at -7.
+     - serious
+     - Deadlines of a released burst are taken against the line count, and
+       a released burst whose lead over the line falls below
+       ``MIN_AHEAD`` ends as at a load back (idle at p, grant resumed at
+       p + 3).
+     - bench runs load_fix_sequence and time_load_32; sweep kinds sequence,
+       waiting_back and low_back (all pass on 1.2; on 1.1 they fail)
+   * - L3
+     - A grant from T + 100 and a forward load of 193: 125 entries stand
+       ahead of the resumed header, and the read side passes one every
+       second core cycle, so the header reaches the head after its slot.
+     - serious
+     - Confirmed by trace (the header reached the head at T + 295). The
+       skip in the buffer is estimated above the size of a gate-level
+       change and left for an RTL release, with the cause and the measured
+       loss in the specification.
+     - bench run time_load_forward_begun and sweep kind begun_forward,
+       both listed misses of releases 1.0 to 1.2
+   * - L4
+     - A buffer in series with an old next value costs 49 to 73 ps at SS
+       on the changed endpoints, against +42.4 ps on the deadline compare.
+     - serious
+     - Only registers read at QN go through buffers of the patch's own,
+       and the 1.1 loads on those nets move behind them. Old next values
+       meet the patch in one SLVT gate. The repair may resize the 1.2
+       patch's own cells.
+     - run 11: worst paths at SS and FF against runs 07 and 10
+   * - L5
+     - Nothing checks that the rebuilt 1.1 layout equals run 10, so the
+       1.2 rounds could start from another layout.
+     - serious
+     - ``runs/10_routed_def.sha256``, checked by ``make
+       time-load-def-check`` before the 1.2 rounds start.
+     - run 11: the check in ``make signoff``

@@ -135,8 +135,12 @@ round: at most 507 cells added and 983 nets rerouted, and no cell removed, resiz
 Round 2 (``eco/time_load/eco_repair.tcl``) reads round 1 with the sign-off command's SS and FF
 parasitics, holds every existing cell with ``set_dont_touch``, and repairs setup to a 40 ps margin
 and hold to 5 ps without moving cells or touching the clock tree. Four endpoints lay under
-40 ps, the patched flags of the buffers and the facts of the allocator. Fourteen buffers and
-new sizes for three of the patch's cells lifted them, and no hold end missed.
+40 ps, the patched flags of the buffers and the facts of the allocator. Fourteen buffers
+lifted them, and no hold end missed. The repair log's "Resized 3 instances" counts buffers
+that the repair itself had just inserted: every cell present before it was held with
+``set_dont_touch``, and the masters of all 406 patch cells are the same in the DEFs of round 1
+and round 2 (compared when release 1.2 was prepared). Seven of the fourteen buffers are
+``HB1xp67``, a size that the flow's don't-use list bars; sign-off's DRC and LVS passed with them.
 
 .. code-block:: text
 
