@@ -11,6 +11,7 @@ include tools/signoff.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/eco.mk
+-include tools/load_fix.mk
 
 .PHONY: model check signoff
 
@@ -19,7 +20,7 @@ model:
 
 # Run the CI sequence. Every step runs even after a failure, so that the log
 # shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks eco-bench synth place eq-placed early floorplan-check
+CHECK_STEPS := function-checks load-fix-bench synth place eq-placed early floorplan-check
 
 check:
 	@passed=0; failed=0; \
@@ -40,9 +41,10 @@ check:
 # target fails if any did.
 SIGNOFF_STEPS := release-def-check signoff-run clock-report own-checks floorplan-check handoff handoff-check \
   eco-bench eco-signoff-run eco-clock-report eco-own-checks eco-floorplan-check eco-handoff eco-handoff-check \
-  eco-cases
+  eco-cases load-fix-bench load-fix-sweep load-fix-signoff-run load-fix-clock-report load-fix-own-checks \
+  load-fix-floorplan-check load-fix-handoff load-fix-handoff-check load-fix-cases
 
-signoff: final eco
+signoff: final eco load-fix
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -83,3 +85,20 @@ release-def-check:
 release-def-digest:
 	{ echo "# SHA-256 of the routed DEF of release 1.0 (run 07) without its header comment, written by make release-def-digest"; \
 	  grep -v '^#' $(RELEASE_DEF) | sha256sum | cut -d' ' -f1; } > runs/07_routed_def.sha256
+
+# The routed DEF of release 1.1 must stay that of its sign-off run, but for
+# the header comment, since the rounds of the load-fix ECO start from it.
+TIME_LOAD_DEF ?= build/eco/time_load/layout/6_final.def
+.PHONY: time-load-def-check time-load-def-digest
+time-load-def-check:
+	@test -f $(TIME_LOAD_DEF) || { echo "no routed DEF $(TIME_LOAD_DEF)"; exit 1; }
+	@test -s runs/10_routed_def.sha256 || { echo "no digest runs/10_routed_def.sha256"; exit 1; }
+	@if grep -v '^#' $(TIME_LOAD_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/10_routed_def.sha256); then \
+	  echo "PASS  $(TIME_LOAD_DEF) equals the routed DEF of release 1.1 but for its header"; \
+	else \
+	  echo "FAIL  $(TIME_LOAD_DEF) differs from the routed DEF of release 1.1"; exit 1; \
+	fi
+
+time-load-def-digest:
+	{ echo "# SHA-256 of the routed DEF of release 1.1 (run 10) without its header comment, written by make time-load-def-digest"; \
+	  grep -v '^#' $(TIME_LOAD_DEF) | sha256sum | cut -d' ' -f1; } > runs/10_routed_def.sha256
