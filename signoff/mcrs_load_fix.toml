@@ -82,17 +82,17 @@ except = ["u_tx_alloc.burst_start*", "u_tx_alloc.released*", "u_tx_alloc.line_po
 reason = "the u_tx_alloc flip-flops of burst_start, released and line_position are the registers that the load fix adds, each a scan flop hung on a core-clock leaf beside its chain neighbour, so the clock tree gains these sinks and nothing else"
 
 # Goals of the ECO, set from its trial round (round 1, make load-fix-trial:
-# 499 cells added, 1,380 nets rerouted, none removed, resized or moved) with
+# 492 cells added, 1,636 nets rerouted, none removed, resized or moved) with
 # 25% more for the cells and nets of the repair round. No cell of 1.0 or of
 # the 1.1 patch is removed, resized or moved: the fix moves 20 input pins of
 # 1.1 patch cells behind its own buffers and reworks no 1.1 cell.
 [[goal]]
 figure = "cells_added"
-max = 624
+max = 615
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1725
+max = 2045
 
 [[goal]]
 figure = "cells_removed"

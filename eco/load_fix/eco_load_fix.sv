@@ -97,8 +97,8 @@ module eco_load_fix (
   assign ending_next = credit_ok && room_ok && behind;
   assign step_normal = phase ? go : go_next;
   assign step_ending = phase ? ending : ending_next;
-  assign starts[0] = !phase && !step_ending && step_normal && !fact_passed0_n && !fact_covered0_n && !in_burst[0];
-  assign starts[1] = phase && !step_ending && step_normal && !fact_passed1_n && !fact_covered1_n && !in_burst[1];
+  assign starts[0] = !phase && !step_ending && step_normal && fact_passed0_n && !fact_covered0_n && !in_burst[0];
+  assign starts[1] = phase && !step_ending && step_normal && fact_passed1_n && !fact_covered1_n && !in_burst[1];
 
   // burst start, release and line count of each channel
   always_ff @(posedge clk) begin
