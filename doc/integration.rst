@@ -13,6 +13,33 @@ what you need to place, clock, power and time it. Formats and protocols are in
 The figures below come from the release run recorded in
 ``runs/07_clean_signoff.rst`` unless a line names another run.
 
+Release 1.2
+===========
+
+Release 1.2 is a second functional ECO, stacked on the routed release 1.1,
+that keeps a burst already on the line from underrunning after time loads
+back (*MCRS block specification*, "Transmit buffer and release"). Its
+hand-off views are built by ``make load-fix-handoff`` into
+``build/eco/load_fix/handoff`` with the same file names as those of the
+earlier releases, and ``make signoff`` builds all three. For a parent, the
+change is this:
+
+* The abstract is unchanged. ``make load-fix-handoff`` compares every pin of
+  the 1.2 abstract with that of 1.0, shape by shape, and fails on any
+  difference.
+* The timing models, netlists, parasitics and stand-alone constraints are
+  new. Use the 1.2 set together, and do not mix it with files of 1.0 or 1.1.
+* The ECO adds 42 scan flops, all stitched into core-domain chains beside
+  the allocator. In 1.2 chain 4 holds 978 flops and chain 5 holds 1,022
+  (980 in 1.1, 977 in 1.0); the other chains are as in the scan table below.
+  A tester's shift takes the longest chain.
+* The reset ports' 1 ns bound, which the models cannot carry, has 878.9 ps
+  to spare on the flat block of 1.2. Every other port group of the 1.2
+  models lies within 3.2 ps of the flat block (``runs/11_load_fix_eco.rst``).
+* Ports, pins, the register map, counters, SRAMs, clocks and constraints are
+  unchanged, and so is every figure of this guide that the ECO does not
+  name.
+
 Release 1.1
 ===========
 

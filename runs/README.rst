@@ -18,11 +18,13 @@ run  what                                  stage reached   WNS ps       TNS    h
 08   kit-cell reset select (ce17b5b)       GDS             +69.25 flow  0      +6.81 flow   n/a       0    see record
 09   hand-off views and model check        hand-off        n/a          n/a    n/a          n/a       n/a  within 2.2 ps
 10   time-load ECO, release 1.1            sign-off        +42.4        0      +6.7         n/a       0    43,503 cells
+11   load-fix ECO, release 1.2             sign-off        +18.3        0      +5.8         n/a       0    44,046 cells
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
 ``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``07_clean_signoff.rst``,
-``08_reset_select.rst``, ``09_handoff_views.rst``, ``10_time_load_eco.rst``. ``signoff.csv``
+``08_reset_select.rst``, ``09_handoff_views.rst``, ``10_time_load_eco.rst``,
+``11_load_fix_eco.rst``. ``signoff.csv``
 holds the figures of the last whole sign-off run of each level, written by the sign-off
-command, and ``07_routed_def.sha256`` the digest of run 07's routed DEF that ``make signoff``
-checks.
+command, and ``07_routed_def.sha256`` and ``10_routed_def.sha256`` the digests of the routed DEFs of
+runs 07 and 10 that ``make signoff`` checks.

@@ -15,6 +15,22 @@ mcrs,setup_slack_ns,0.077309
 mcrs,synth_cells,36956
 mcrs,timed_endpoints,52707
 mcrs,wire_length_um,350566
+mcrs_load_fix,bench_rx_gbps,50
+mcrs_load_fix,bench_tx_gbps,50
+mcrs_load_fix,bench_zero_skew_latency_ns,15.381
+mcrs_load_fix,cell_area_um2,8256.7
+mcrs_load_fix,core_area_um2,22404.2
+mcrs_load_fix,die_area_um2,24270.5
+mcrs_load_fix,excepted_endpoints,2046
+mcrs_load_fix,exceptions,37
+mcrs_load_fix,hold_slack_ns,0.005755
+mcrs_load_fix,max_delays_ns,1
+mcrs_load_fix,period_ns,1
+mcrs_load_fix,power_mw,47.9334
+mcrs_load_fix,setup_slack_ns,0.01828
+mcrs_load_fix,synth_cells,37854
+mcrs_load_fix,timed_endpoints,52891
+mcrs_load_fix,wire_length_um,370459
 mcrs_time_load,bench_rx_gbps,50
 mcrs_time_load,bench_tx_gbps,50
 mcrs_time_load,bench_zero_skew_latency_ns,15.381
