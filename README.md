@@ -22,8 +22,8 @@ sweep of the patched copies and the project's own checks on all three
 databases, and built and checked the hand-off views of all three. It took 170
 minutes and ended with `make signoff: 0 of 24 steps failed`: SIGNOFF PASS for
 `mcrs` (28 passed), `mcrs_time_load` (29) and `mcrs_load_fix` (29). CI
-(`make check`) passed on a clean checkout of `afa9360` (7 passed, 0 failed,
-15 minutes). The figures of each release below come from its own run (07, 10
+(`make check`) passed on clean checkouts of `afa9360` and of `d836fe2`, which
+adds only records and documents (7 passed, 0 failed, 15 minutes each). The figures of each release below come from its own run (07, 10
 or 11) unless a line names another. The checks that remain open are listed in
 `signoff/pending` and below.
 
