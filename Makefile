@@ -10,8 +10,6 @@ include tools/signoff.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/handoff.mk
--include tools/eco.mk
--include tools/load_fix.mk
 
 .PHONY: model check signoff
 
@@ -20,7 +18,7 @@ model:
 
 # Run the CI sequence. Every step runs even after a failure, so that the log
 # shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks load-fix-bench synth place eq-placed early floorplan-check
+CHECK_STEPS := function-checks bench-edge synth place eq-placed early floorplan-check
 
 check:
 	@passed=0; failed=0; \
@@ -39,12 +37,9 @@ check:
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := release-def-check signoff-run clock-report own-checks floorplan-check handoff handoff-check \
-  eco-bench eco-signoff-run eco-clock-report eco-own-checks eco-floorplan-check eco-handoff eco-handoff-check \
-  eco-cases load-fix-bench load-fix-sweep load-fix-signoff-run load-fix-clock-report load-fix-own-checks \
-  load-fix-floorplan-check load-fix-handoff load-fix-handoff-check load-fix-cases
+SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check sweep handoff handoff-check
 
-signoff: final eco load-fix
+signoff: final
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -69,36 +64,3 @@ pin-table-cases:
 	else \
 	  echo "pin table: tests/cases/lef_pin_inside failed, as it must"; \
 	fi
-
-# The routed DEF of release 1.0 must stay that of its sign-off run, but for
-# the header comment, since the time-load ECO starts from it.
-RELEASE_DEF ?= build/layout/6_final.def
-.PHONY: release-def-check release-def-digest
-release-def-check:
-	@test -f $(RELEASE_DEF) || { echo "no routed DEF $(RELEASE_DEF)"; exit 1; }
-	@if grep -v '^#' $(RELEASE_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/07_routed_def.sha256); then \
-	  echo "PASS  $(RELEASE_DEF) equals the routed DEF of release 1.0 but for its header"; \
-	else \
-	  echo "FAIL  $(RELEASE_DEF) differs from the routed DEF of release 1.0"; exit 1; \
-	fi
-
-release-def-digest:
-	{ echo "# SHA-256 of the routed DEF of release 1.0 (run 07) without its header comment, written by make release-def-digest"; \
-	  grep -v '^#' $(RELEASE_DEF) | sha256sum | cut -d' ' -f1; } > runs/07_routed_def.sha256
-
-# The routed DEF of release 1.1 must stay that of its sign-off run, but for
-# the header comment, since the rounds of the load-fix ECO start from it.
-TIME_LOAD_DEF ?= build/eco/time_load/layout/6_final.def
-.PHONY: time-load-def-check time-load-def-digest
-time-load-def-check:
-	@test -f $(TIME_LOAD_DEF) || { echo "no routed DEF $(TIME_LOAD_DEF)"; exit 1; }
-	@test -s runs/10_routed_def.sha256 || { echo "no digest runs/10_routed_def.sha256"; exit 1; }
-	@if grep -v '^#' $(TIME_LOAD_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/10_routed_def.sha256); then \
-	  echo "PASS  $(TIME_LOAD_DEF) equals the routed DEF of release 1.1 but for its header"; \
-	else \
-	  echo "FAIL  $(TIME_LOAD_DEF) differs from the routed DEF of release 1.1"; exit 1; \
-	fi
-
-time-load-def-digest:
-	{ echo "# SHA-256 of the routed DEF of release 1.1 (run 10) without its header comment, written by make time-load-def-digest"; \
-	  grep -v '^#' $(TIME_LOAD_DEF) | sha256sum | cut -d' ' -f1; } > runs/10_routed_def.sha256

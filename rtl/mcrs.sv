@@ -75,6 +75,7 @@ module mcrs
 
   // transmit, core side
   position_t        tx_position;
+  logic             tx_advance;
   logic             tx_position_loaded;
   logic [1:0]       head_valid;
   position_t [1:0]  head_start;
@@ -292,7 +293,8 @@ module mcrs
     .grant_time_load (grant_time_load),
     .grant_time      (grant_time),
     .position        (tx_position),
-    .loaded          (tx_position_loaded)
+    .loaded          (tx_position_loaded),
+    .advance         (tx_advance)
   );
 
   // MAC transmit port
@@ -313,6 +315,7 @@ module mcrs
     .clk                        (clk_core),
     .reset                      (core_reset),
     .position                   (tx_position),
+    .advance                    (tx_advance),
     .envelope_max               (envelope_max),
     .head_valid                 (head_valid),
     .head_start                 (head_start),

@@ -6,6 +6,7 @@ module mcrs_tx_alloc
   input  logic             clk,
   input  logic             reset,
   input  position_t        position,
+  input  logic             advance,
   input  logic [7:0]       envelope_max,
   input  logic [1:0]       head_valid,
   input  position_t [1:0]  head_start,
@@ -65,6 +66,8 @@ module mcrs_tx_alloc
   logic      phase;
   position_t walk;
   logic      behind;
+  logic      back;
+  logic      returning;
   logic      waiting;
   logic      go_next;
   logic      ending_next;
@@ -74,6 +77,7 @@ module mcrs_tx_alloc
   logic      room_ok;
   logic      step_normal;
   logic      step_ending;
+  logic      step_returning;
   logic      channel;
   logic      other;
 
@@ -88,6 +92,7 @@ module mcrs_tx_alloc
   position_t  envelope_position [2];
   logic [7:0] envelope_index [2];
   logic       envelope_start [2];
+  logic       resuming [2];
   logic [5:0] holdoff [2];
   logic [7:0] tail [2];
   logic [2:0] credit [2];
@@ -95,6 +100,12 @@ module mcrs_tx_alloc
   logic       deadline [2];
   logic [1:0] deadline_tag [2];
   logic [7:0] max_minus_one;
+
+  // line count of a released burst
+  logic [9:0] burst_start [2];
+  logic       released [2];
+  logic [9:0] line_position [2];
+  logic [1:0] line_low;
 
   // decision of the channel in its phase
   facts_t     fact;
@@ -105,6 +116,7 @@ module mcrs_tx_alloc
   logic       ends;
   logic       close_step;
   logic       late;
+  logic       resume_here;
   logic [11:0] close_length;
   logic       nodata_close;
   logic       deadline_close;
@@ -131,10 +143,22 @@ module mcrs_tx_alloc
     return result;
   endfunction
 
+  // While a channel resumes a grant after a load back, the positions up to the
+  // one held in envelope_position were built before the load and are skipped,
+  // and so are the next two. The resumed header is released by the position
+  // while the ending idle leaves with the older burst, up to a slot apart, so
+  // two idle slots keep the enable low between the bursts.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
-      facts[index] <= facts_of(walk, head_valid[index], head_start[index], head_end[index],
-                               head_llid[index], head_continued[index]);
+      facts_t    result;
+      position_t to_resume;
+      result = facts_of(walk, head_valid[index], head_start[index], head_end[index],
+                        head_llid[index], head_continued[index]);
+      to_resume = envelope_position[index] - walk + 2'd2;
+      if (resuming[index] && !to_resume[POSITION_BITS-1]) begin
+        result.covered = 1'b0;
+      end
+      facts[index] <= result;
     end
   end
 
@@ -142,13 +166,57 @@ module mcrs_tx_alloc
   // MIN_AHEAD to GRANT_LEAD. A time load can move the position by any amount,
   // so a lead outside that window, even one that looks far ahead, restarts the
   // walk. Only a walk at most GRANT_LEAD ahead can wait without making an
-  // on-time grant late.
+  // on-time grant late. A lead above GRANT_LEAD and below 2^19 comes from a
+  // load back, after which a begun grant resumes where it was cut.
+  //
+  // A released burst leaves in the count it was released in. When loads back
+  // hold the walk so long that the burst's buffered lead over the line falls
+  // below MIN_AHEAD, the burst ends as at a load back beyond GRANT_LEAD.
   always_ff @(posedge clk) begin
     position_t lead;
+    logic      outside;
     lead = walk - position;
-    behind <= (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
+    outside = (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
+    behind <= outside || (line_low != '0);
+    back <= ((lead > position_t'(GRANT_LEAD)) && !lead[POSITION_BITS-1]) || (!outside && (line_low != '0));
     waiting <= (lead >= position_t'(AHEAD)) && (lead <= position_t'(GRANT_LEAD));
     max_minus_one <= envelope_max - 1'b1;
+  end
+
+  // Mark a burst released once the position comes within RELEASE_LEAD of its
+  // start, as the buffer releases it. From then on the line count follows
+  // the position's steps but not its loads, and never falls behind the
+  // position, since after a forward load the position's own deadline is the
+  // earlier one.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      logic [9:0] to_start;
+      logic [9:0] line_base;
+      logic [9:0] line_ahead;
+      to_start = burst_start[index] - position[9:0];
+      line_ahead = line_position[index] - position[9:0];
+      line_base = (released[index] && ($signed(line_ahead) >= 0)) ? line_position[index] : position[9:0];
+      line_position[index] <= line_base + 10'(advance);
+      if (reset) begin
+        released[index] <= 1'b0;
+      end else if (make_header && !in_burst[index] && (channel == 1'(index))) begin
+        released[index] <= 1'b0;
+      end else if (in_burst[index] && ($signed(to_start) <= $signed(10'(RELEASE_LEAD)))) begin
+        released[index] <= 1'b1;
+      end
+      if (make_header && !in_burst[index] && (channel == 1'(index))) begin
+        burst_start[index] <= fact.position[9:0];
+      end
+    end
+  end
+
+  // lead of a released burst over the line
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      logic [9:0] line_lead;
+      line_lead = walk[9:0] - line_position[index];
+      line_low[index] = released[index] && in_burst[index] && $signed(line_lead) < $signed(10'(MIN_AHEAD));
+    end
   end
 
   // entry credits and buffer room, checked for both channels at phase 0
@@ -168,6 +236,7 @@ module mcrs_tx_alloc
   assign other = !phase;
   assign step_normal = phase ? go : go_next;
   assign step_ending = phase ? ending : ending_next;
+  assign step_returning = phase ? returning : back;
   assign fact = facts[channel];
   assign ends = fact.last && !fact.continued;
 
@@ -185,10 +254,10 @@ module mcrs_tx_alloc
       close_step = in_burst[channel] && open[channel];
     end else if (step_normal && fact.passed) begin
       pop[channel] = 1'b1;
-      late = !started[channel];
+      late = !started[channel] && !resuming[channel];
     end else if (step_normal && fact.covered) begin
       pop[channel] = fact.last;
-      late = !started[channel] && !fact.first;
+      late = !started[channel] && !fact.first && !resuming[channel];
       slot_burst_end = ends;
       if (!in_burst[channel] || fact.first || (!open[channel] && (holdoff[channel] == '0))) begin
         make_header = 1'b1;
@@ -201,6 +270,10 @@ module mcrs_tx_alloc
       end
     end
   end
+
+  // The idle that ends a burst at a load back takes the walk's position, and
+  // the grant resumes three positions later.
+  assign resume_here = step_ending && step_returning && in_burst[channel];
 
   // closes of the other channel: a "no data" answer or the deadline
   assign merge = slots[MERGE_DELAY];
@@ -217,8 +290,10 @@ module mcrs_tx_alloc
       walk <= '0;
       go <= 1'b0;
       ending <= 1'b0;
+      returning <= 1'b0;
       for (int index = 0; index < 2; index++) begin
         started[index] <= 1'b0;
+        resuming[index] <= 1'b0;
         in_burst[index] <= 1'b0;
         open[index] <= 1'b0;
         tag[index] <= '0;
@@ -234,6 +309,7 @@ module mcrs_tx_alloc
       if (!phase) begin
         go <= go_next;
         ending <= ending_next;
+        returning <= back;
         if (ending_next) begin
           walk <= position + position_t'(MIN_AHEAD);
         end else if (go_next) begin
@@ -262,6 +338,13 @@ module mcrs_tx_alloc
         envelope_index[channel] <= tail[channel];
         envelope_start[channel] <= !in_burst[channel];
         holdoff[channel] <= '0;
+      end
+      if (resume_here) begin
+        resuming[channel] <= 1'b1;
+        envelope_position[channel] <= fact.position;
+      end
+      if (!step_ending && step_normal && (fact.covered || (fact.passed && !fact.continued))) begin
+        resuming[channel] <= 1'b0;
       end
       if (make_idle) begin
         holdoff[channel] <= (holdoff[channel] == '0) ? '0 : holdoff[channel] - 1'b1;
@@ -292,12 +375,16 @@ module mcrs_tx_alloc
     end
   end
 
-  // deadline of each open envelope, tagged so that a newer envelope ignores it
+  // Deadline of each open envelope, tagged so that a newer envelope ignores
+  // it. A released burst's envelope also closes on the line count.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
-      position_t remaining;
+      position_t  remaining;
+      logic [9:0] line_remaining;
       remaining = envelope_position[index] - position;
-      deadline[index] <= open[index] && ($signed(remaining) <= $signed(20'(CLOSE_LEAD)));
+      line_remaining = envelope_position[index][9:0] - line_position[index];
+      deadline[index] <= open[index] && (($signed(remaining) <= $signed(20'(CLOSE_LEAD)))
+                         || (released[index] && ($signed(line_remaining) <= $signed(10'(CLOSE_LEAD)))));
       deadline_tag[index] <= tag[index];
     end
   end

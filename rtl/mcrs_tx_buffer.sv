@@ -33,7 +33,6 @@ module mcrs_tx_buffer
   localparam int ENTRY_SLOTS = TX_ENTRY_QUEUE;
   localparam int HEADER_SLOTS = 2;
   localparam int PASSED_LEAD = RELEASE_LEAD - 4;
-  localparam int GRANT_LEAD = 256;
 
   // control word without its upper zero bits
   typedef logic [19:0] word_t;
@@ -108,15 +107,15 @@ module mcrs_tx_buffer
   logic        leave_resync;
   logic        parity_error;
 
-  // A start more than GRANT_LEAD ahead was built before a time load moved the
-  // position back, so it counts as passed like one already behind.
+  // A start counts as passed only once it lies behind the position, read the
+  // shorter way round the count. A start far ahead after a load back waits.
   function automatic logic [2:0] position_flags(input position_t start, input position_t now);
     position_t difference;
     difference = start - now - position_t'(PASSED_LEAD);
     return {difference <= position_t'(RELEASE_LEAD - PASSED_LEAD),
-            difference > position_t'(GRANT_LEAD - PASSED_LEAD),
+            difference[$bits(position_t)-1],
             (difference >= position_t'(RELEASE_LEAD - PASSED_LEAD))
-              && (difference <= position_t'(GRANT_LEAD - PASSED_LEAD))};
+              && !difference[$bits(position_t)-1]};
   endfunction
 
   // entry queue

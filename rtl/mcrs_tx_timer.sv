@@ -8,7 +8,8 @@ module mcrs_tx_timer
   input  logic      grant_time_load,
   input  position_t grant_time,
   output position_t position,
-  output logic      loaded
+  output logic      loaded,
+  output logic      advance
 );
 
   localparam logic [5:0] STEP = 6'd25;
@@ -43,5 +44,9 @@ module mcrs_tx_timer
       {position, fraction} <= {position, fraction} + {20'd0, STEP};
     end
   end
+
+  // The line moves on one position whenever the fraction carries, whatever
+  // a load does to the count.
+  assign advance = (7'(fraction) + 7'(STEP)) >= 7'd64;
 
 endmodule
