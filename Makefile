@@ -37,7 +37,8 @@ check:
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check sweep handoff handoff-check
+SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
+  abstract-pins-cases handoff-check
 
 signoff: final
 	@failed=0; \
@@ -64,3 +65,23 @@ pin-table-cases:
 	else \
 	  echo "pin table: tests/cases/lef_pin_inside failed, as it must"; \
 	fi
+
+# The abstract's pins must equal those of release 1.0, whose table
+# scripts/lef_pins.py wrote from its hand-off.
+ABSTRACT_PINS := signoff/abstract_pins_1_0.txt
+ABSTRACT_LEF ?= build/handoff/lef/mcrs.lef
+.PHONY: abstract-pins abstract-pins-cases
+abstract-pins:
+	python3 scripts/lef_pins.py compare $(ABSTRACT_PINS) $(ABSTRACT_LEF)
+
+# A pin moved by 0.1 um must fail the comparison.
+abstract-pins-cases:
+	@mkdir -p build/handoff_work/cases
+	python3 tests/cases/abstract_pin_moved/edit.py $(ABSTRACT_LEF) build/handoff_work/cases/moved.lef
+	@if python3 scripts/lef_pins.py compare $(ABSTRACT_PINS) build/handoff_work/cases/moved.lef \
+	    > build/handoff_work/cases/moved.log 2>&1; then \
+	  echo "FAIL  tests/cases/abstract_pin_moved passed the comparison"; exit 1; \
+	fi
+	@grep -qF -f tests/cases/abstract_pin_moved/expect build/handoff_work/cases/moved.log || \
+	  { cat build/handoff_work/cases/moved.log; echo "FAIL  tests/cases/abstract_pin_moved failed for another reason"; exit 1; }
+	@echo "tests/cases/abstract_pin_moved failed as expected: $$(tail -1 build/handoff_work/cases/moved.log)"
