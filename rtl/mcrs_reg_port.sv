@@ -19,8 +19,10 @@ module mcrs_reg_port (
 
   logic request_in;
   logic acknowledge_sync;
+  logic dropped;
   logic start_access;
   logic complete_access;
+  logic cancel_access;
   logic drop_request;
   logic drop_ack;
 
@@ -51,10 +53,23 @@ module mcrs_reg_port (
 
   // Walk {reg_ack, request} through 00, 01, 11, 10. A new request waits for the
   // core's acknowledge of the last one to fall, also after a reset of this side.
+  // A request dropped before reg_ack has risen still completes in the core, but
+  // returns to 00 with reg_ack low, so a request raised meanwhile never takes the
+  // old acknowledge as its own.
   assign start_access = !request && !reg_ack && request_in && !acknowledge_sync;
-  assign complete_access = request && !reg_ack && acknowledge_sync;
+  assign complete_access = request && !reg_ack && acknowledge_sync && request_in && !dropped;
+  assign cancel_access = request && !reg_ack && acknowledge_sync && (!request_in || dropped);
   assign drop_request = request && reg_ack && !request_in;
   assign drop_ack = !request && reg_ack && !acknowledge_sync;
+
+  // note a request dropped while its access is under way
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= request && !reg_ack && !cancel_access && (dropped || !request_in);
+    end
+  end
 
   // handshake
   always_ff @(posedge clk) begin
@@ -65,7 +80,7 @@ module mcrs_reg_port (
       if (start_access) begin
         request <= 1'b1;
       end
-      if (drop_request) begin
+      if (cancel_access || drop_request) begin
         request <= 1'b0;
       end
       if (complete_access) begin
