@@ -21,6 +21,8 @@ KINDS = {
     "low_forward": range(1, 301),
     "begun_back": range(1, 301),
     "begun_forward": range(1, 301),
+    "stacked_forward": range(1, 301),
+    "many_forward": range(1, 301),
     "sequence": range(1, 10),
 }
 
@@ -209,7 +211,7 @@ def main():
         for row in errors[:3]:
             print(f"{'':16} error: size {row[1]} channel {row[2]}: {row[4]}")
 
-        # Slots of a begun grant lost at a forward load are measured, not checked.
+        # Slots of the begun grant lost at a forward load, each case judged by the bench against the rules
         measured = [row for row in own if row[5] != ""]
         if measured:
             worst = max(measured, key=lambda row: int(row[5]))
