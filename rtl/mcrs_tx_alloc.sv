@@ -65,6 +65,8 @@ module mcrs_tx_alloc
   // walk
   logic      phase;
   position_t walk;
+  position_t lead;
+  logic      outside;
   logic      behind;
   logic      back;
   logic      returning;
@@ -90,9 +92,11 @@ module mcrs_tx_alloc
   logic [7:0] count [2];
   logic [15:0] envelope_llid [2];
   position_t  envelope_position [2];
+  position_t  close_position [2];
   logic [7:0] envelope_index [2];
   logic       envelope_start [2];
   logic       resuming [2];
+  logic       end_due [2];
   logic [5:0] holdoff [2];
   logic [7:0] tail [2];
   logic [2:0] credit [2];
@@ -101,14 +105,19 @@ module mcrs_tx_alloc
   logic [1:0] deadline_tag [2];
   logic [7:0] max_minus_one;
 
-  // line count of a released burst
+  // release and line count of the burst being built
   logic [9:0] burst_start [2];
   logic       released [2];
+  logic       start_requested [2];
+  logic       start_lost [2];
   logic [9:0] line_position [2];
-  logic [1:0] line_low;
 
   // decision of the channel in its phase
   facts_t     fact;
+  logic       end_here;
+  logic       closing;
+  logic       building;
+  logic       burst_opens;
   logic       make_header;
   logic       make_idle;
   logic       make_payload;
@@ -143,18 +152,16 @@ module mcrs_tx_alloc
     return result;
   endfunction
 
-  // While a channel resumes a grant after a load back, the positions up to the
-  // one held in envelope_position were built before the load and are skipped,
-  // and so are the next two. The resumed header is released by the position
-  // while the ending idle leaves with the older burst, up to a slot apart, so
-  // two idle slots keep the enable low between the bursts.
+  // While a channel resumes a grant, envelope_position holds the last position
+  // it skips, p + 2 after an end at p. The resume compare has no grant term,
+  // so it runs beside the grant compares and joins them at the last gate.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       facts_t    result;
       position_t to_resume;
       result = facts_of(walk, head_valid[index], head_start[index], head_end[index],
                         head_llid[index], head_continued[index]);
-      to_resume = envelope_position[index] - walk + 2'd2;
+      to_resume = envelope_position[index] - walk;
       if (resuming[index] && !to_resume[POSITION_BITS-1]) begin
         result.covered = 1'b0;
       end
@@ -168,54 +175,83 @@ module mcrs_tx_alloc
   // walk. Only a walk at most GRANT_LEAD ahead can wait without making an
   // on-time grant late. A lead above GRANT_LEAD and below 2^19 comes from a
   // load back, after which a begun grant resumes where it was cut.
-  //
-  // A released burst leaves in the count it was released in. When loads back
-  // hold the walk so long that the burst's buffered lead over the line falls
-  // below MIN_AHEAD, the burst ends as at a load back beyond GRANT_LEAD.
+  assign lead = walk - position;
+  assign outside = (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
+
   always_ff @(posedge clk) begin
-    position_t lead;
-    logic      outside;
-    lead = walk - position;
-    outside = (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
-    behind <= outside || (line_low != '0);
-    back <= ((lead > position_t'(GRANT_LEAD)) && !lead[POSITION_BITS-1]) || (!outside && (line_low != '0));
+    behind <= outside;
+    back <= (lead > position_t'(GRANT_LEAD)) && !lead[POSITION_BITS-1];
     waiting <= (lead >= position_t'(AHEAD)) && (lead <= position_t'(GRANT_LEAD));
     max_minus_one <= envelope_max - 1'b1;
   end
 
   // Mark a burst released once the position comes within RELEASE_LEAD of its
-  // start, as the buffer releases it. From then on the line count follows
-  // the position's steps but not its loads, and never falls behind the
-  // position, since after a forward load the position's own deadline is the
-  // earlier one.
+  // start, as the buffer releases it. Its first header must be requested by
+  // then. The deadline requests it by CLOSE_LEAD, so only a forward load can
+  // leave it unwritten, and the buffer would find it at the head too late.
+  // Such a start is marked lost until the next burst, and so is one that a
+  // forward load carries behind the position. After the release the line
+  // count follows the position's steps but not its loads, and never falls
+  // behind the position.
+  //
+  // A lost start, or a released burst whose lead over the line falls below
+  // MIN_AHEAD, ends the channel's burst alone and leaves the walk in place.
+  // Outside MIN_AHEAD to GRANT_LEAD the walk ends both channels instead.
+  // Inside it a begun burst starts at most GRANT_LEAD ahead, so ten bits of
+  // its distance are exact. The end is registered a cycle early against the
+  // lead that behind takes, and for channel 1 the walk end it then takes.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       logic [9:0] to_start;
-      logic [9:0] line_base;
       logic [9:0] line_ahead;
+      logic [9:0] line_lead;
+      logic [9:0] line_next;
+      logic [9:0] position_next;
+      logic       requested;
+      logic       deciding;
+      logic       losing;
+      logic       starts;
       to_start = burst_start[index] - position[9:0];
       line_ahead = line_position[index] - position[9:0];
-      line_base = (released[index] && ($signed(line_ahead) >= 0)) ? line_position[index] : position[9:0];
-      line_position[index] <= line_base + 10'(advance);
-      if (reset) begin
+      line_lead = walk[9:0] - line_position[index];
+      line_next = line_position[index] + 10'(advance);
+      position_next = position[9:0] + 10'(advance);
+      requested = start_requested[index]
+                  || (deadline[index] && (deadline_tag[index] == tag[index]) && envelope_start[index]);
+      deciding = in_burst[index] && !released[index] && !start_lost[index];
+      losing = deciding && (($signed(to_start) < 0) || ((to_start <= 10'(RELEASE_LEAD)) && !requested));
+      starts = burst_opens && (channel == 1'(index));
+
+      // line count
+      line_position[index] <= (released[index] && ($signed(line_ahead) >= 0)) ? line_next : position_next;
+
+      // release of the burst being built
+      if (reset || starts) begin
         released[index] <= 1'b0;
-      end else if (make_header && !in_burst[index] && (channel == 1'(index))) begin
-        released[index] <= 1'b0;
-      end else if (in_burst[index] && ($signed(to_start) <= $signed(10'(RELEASE_LEAD)))) begin
-        released[index] <= 1'b1;
+        start_lost[index] <= 1'b0;
+        start_requested[index] <= 1'b0;
+      end else begin
+        if (losing) begin
+          start_lost[index] <= 1'b1;
+        end else if (deciding && (to_start <= 10'(RELEASE_LEAD))) begin
+          released[index] <= 1'b1;
+        end
+        if (header_request_valid[index] && header_request_burst_start[index]) begin
+          start_requested[index] <= 1'b1;
+        end
       end
-      if (make_header && !in_burst[index] && (channel == 1'(index))) begin
+      if (starts) begin
         burst_start[index] <= fact.position[9:0];
       end
-    end
-  end
 
-  // lead of a released burst over the line
-  always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      logic [9:0] line_lead;
-      line_lead = walk[9:0] - line_position[index];
-      line_low[index] = released[index] && in_burst[index] && $signed(line_lead) < $signed(10'(MIN_AHEAD));
+      // end of one channel's burst
+      if (reset) begin
+        end_due[index] <= 1'b0;
+      end else begin
+        end_due[index] <= in_burst[index] && !outside && !(!phase && ending_next)
+                          && (start_lost[index] || losing
+                              || (released[index] && ($signed(line_lead) < $signed(10'(MIN_AHEAD)))));
+      end
     end
   end
 
@@ -240,6 +276,11 @@ module mcrs_tx_alloc
   assign fact = facts[channel];
   assign ends = fact.last && !fact.continued;
 
+  // the deciding channel ends its burst alone, or with the walk, or builds
+  assign end_here = end_due[channel] && (credit[channel] != '0) && room[channel];
+  assign closing = step_ending || end_here;
+  assign building = step_normal && !closing;
+
   always_comb begin
     make_header = 1'b0;
     make_idle = 1'b0;
@@ -248,14 +289,14 @@ module mcrs_tx_alloc
     close_step = 1'b0;
     late = 1'b0;
     pop = '0;
-    if (step_ending) begin
+    if (closing) begin
       make_idle = in_burst[channel];
       slot_burst_end = 1'b1;
       close_step = in_burst[channel] && open[channel];
-    end else if (step_normal && fact.passed) begin
+    end else if (building && fact.passed) begin
       pop[channel] = 1'b1;
       late = !started[channel] && !resuming[channel];
-    end else if (step_normal && fact.covered) begin
+    end else if (building && fact.covered) begin
       pop[channel] = fact.last;
       late = !started[channel] && !fact.first && !resuming[channel];
       slot_burst_end = ends;
@@ -271,9 +312,14 @@ module mcrs_tx_alloc
     end
   end
 
-  // The idle that ends a burst at a load back takes the walk's position, and
-  // the grant resumes three positions later.
-  assign resume_here = step_ending && step_returning && in_burst[channel];
+  assign burst_opens = make_header && !in_burst[channel];
+
+  // The idle that ends a burst takes the walk's position p, and the grant
+  // resumes at p + 3 with a header that opens a new burst. The resumed header
+  // is released by the position while the ending idle can leave with the
+  // older burst, up to a slot apart, so p + 1 and p + 2 stay idle with the
+  // enable low between the bursts. A forward jump resumes where it lands.
+  assign resume_here = ((step_ending && step_returning) || end_here) && in_burst[channel];
 
   // closes of the other channel: a "no data" answer or the deadline
   assign merge = slots[MERGE_DELAY];
@@ -318,14 +364,14 @@ module mcrs_tx_alloc
       end
 
       // step of the deciding channel
-      if (step_ending) begin
+      if (closing) begin
         in_burst[channel] <= 1'b0;
         if (close_step) begin
           open[channel] <= 1'b0;
         end
-      end else if (step_normal && fact.passed) begin
+      end else if (building && fact.passed) begin
         started[channel] <= 1'b0;
-      end else if (step_normal && fact.covered) begin
+      end else if (building && fact.covered) begin
         started[channel] <= !fact.last;
         in_burst[channel] <= !ends;
       end
@@ -341,9 +387,9 @@ module mcrs_tx_alloc
       end
       if (resume_here) begin
         resuming[channel] <= 1'b1;
-        envelope_position[channel] <= fact.position;
+        envelope_position[channel] <= fact.position + position_t'(2);
       end
-      if (!step_ending && step_normal && (fact.covered || (fact.passed && !fact.continued))) begin
+      if (building && (fact.covered || (fact.passed && !fact.continued))) begin
         resuming[channel] <= 1'b0;
       end
       if (make_idle) begin
@@ -376,15 +422,23 @@ module mcrs_tx_alloc
   end
 
   // Deadline of each open envelope, tagged so that a newer envelope ignores
-  // it. A released burst's envelope also closes on the line count.
+  // it. Each envelope keeps its header position less CLOSE_LEAD + 1, so both
+  // compares are a bare sign. A released burst's envelope also closes on the
+  // line count.
+  always_ff @(posedge clk) begin
+    if (make_header) begin
+      close_position[channel] <= fact.position - position_t'(CLOSE_LEAD + 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
-      position_t  remaining;
-      logic [9:0] line_remaining;
-      remaining = envelope_position[index] - position;
-      line_remaining = envelope_position[index][9:0] - line_position[index];
-      deadline[index] <= open[index] && (($signed(remaining) <= $signed(20'(CLOSE_LEAD)))
-                         || (released[index] && ($signed(line_remaining) <= $signed(10'(CLOSE_LEAD)))));
+      position_t  to_close;
+      logic [9:0] line_to_close;
+      to_close = close_position[index] - position;
+      line_to_close = close_position[index][9:0] - line_position[index];
+      deadline[index] <= open[index]
+                         && (to_close[POSITION_BITS-1] || (released[index] && ($signed(line_to_close) < 0)));
       deadline_tag[index] <= tag[index];
     end
   end
