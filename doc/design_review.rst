@@ -358,8 +358,7 @@ sign-off command's notes on frozen layouts and ECOs, by reading only. Four
 findings were taken into the change. A fifth, that the ECO's configuration
 would need a locked limits file of its own name, was checked and does not
 hold: a configuration that includes the locked limits passes the lock check.
-The runs named below are runs of the second bench of the patched copy
-(``make eco-bench``, listed in ``eco/time_load/runs.txt``).
+The runs named below are runs of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +430,8 @@ minor ones are not in the table: the full sweep runs as a step of its own in
 of run 10 is corrected where it said that the repair resized three patch
 cells (L7); and the cost of the 1.1 patch on the paths it reads is "at least
 35 ps", since run 07's +77.3 ps lay on another path than run 10's +42.4 ps
-(L8). The bench runs named below are those of ``eco/load_fix/runs.txt``, and
-the sweep is ``make load-fix-sweep``.
+(L8). The bench runs named below are runs of the testbench, and the sweep
+is its run ``+test=load_sweep``.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +495,118 @@ the sweep is ``make load-fix-sweep``.
      - ``runs/10_routed_def.sha256``, checked by ``make
        time-load-def-check`` before the 1.2 rounds start.
      - run 11: the check in ``make signoff``
+
+RTL release (release 2.0)
+=========================
+
+The design of release 2.0 was reviewed against the requirements, the 1.2
+specification, RTL, patches, run records and sign-off configuration, by
+reading only, once through operation under time loads and once through
+limits, errors and budgets. The cycle counts were traced by hand, not
+simulated. Seven faults were taken into the release. The rows below are
+numbered within this section and are not the model-check rows M1 to M5
+above. Each is covered by run 12, the sign-off run of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - M1
+     - Seven loads back of 32, 40 positions apart. Channel 0's burst is
+       released before the first, channel 1's after the fourth. Channel
+       0's lead over the line falls below 32 with the walk near lead 240,
+       and release 1.2 moves the shared walk to the position plus 32. Ending
+       channel 0 alone while the walk moves would leave channel 1 building
+       about 208 positions twice or, with its positions masked, flagged low
+       at once or underrunning.
+     - serious
+     - The walk does not move. The low channel alone puts its idle at p,
+       masks p + 1 and p + 2 and opens at p + 3, and the other channel is
+       untouched. The jump to the position plus 32 stays for leads outside
+       32 to 256. The time-load model has the jump and the per-channel
+       resume.
+     - ``make model`` (replays C6 to C8), the sweep's sequence 8 with no
+       position of channel 1 built twice, run 12
+   * - M2
+     - A grant begun at T + 100 with the walk at T + 224 takes a forward
+       load of 97 to 192. The lead stays at 32 or more, so no idle ends the
+       burst. Its passed start is discarded, and the rest of the burst runs
+       on to the grant's end and is passed one entry every second cycle
+       (201 to 222 slots lost at loads of 124 to 140 in run 11).
+     - serious
+     - The allocator ends a begun burst whose start a forward load passes
+       before its release, whatever the lead, with an idle at p, and the
+       grant resumes at p + 3. The idle is the end of the skip.
+     - sweep kind begun_forward at loads of 97 to 192, ``make model``
+       (replay C9), run 12
+   * - M3
+     - A finished 100-slot burst at T + 20 waits behind the head, a grant
+       is begun at T + 130, and a forward load of 193 comes. The older burst
+       alone takes 200 cycles, 78 positions, to pass, so the resumed header
+       at T' + 32 is discarded as in release 1.2. Up to about 20 bursts can
+       wait per channel.
+     - serious
+     - The buffer keeps the end and envelope count of every burst it holds
+       and skips every passed burst, at least five entries a cycle, with
+       the size taken at synthesis. The utilization estimate at the
+       floorplan rises to 53.5 to 54.5%.
+     - bench run time_load_forward_begun, the case of an older finished
+       burst waiting ahead of a begun grant at a forward load of 193, run 12
+   * - M4
+     - The begun grant's start header is written and waits. The load lands
+       at cycle 0 and the end of the skip is known at cycle 2 or 3, but the
+       ending idle is written at about cycle 10, behind the new read
+       pointer. One lap later the stale mark lets the read side push the old
+       idle into a reserved header's slot, which ends that burst, and the
+       late write leaves a new stale mark.
+     - serious
+     - A skip starts only once the written mark of its end entry is set.
+       A channel writes its entries in slot order, so nothing of the skipped
+       part is written later. An assertion checks that no write lands
+       between the old and the new read pointer.
+     - the assertion in every bench run, the case of a forward load just
+       after a begun grant's start header is written, ``make model``
+       (replay C10), run 12
+   * - M5
+     - Released burst A has 40 slots to go, begun grant B is buffered from
+       T + 60, and a forward load of 200 comes. The skip clears B's part by
+       slot 15, and the resumed header is released at d = 4 behind A's
+       last 12 entries in the crossing FIFO, so it leaves about 9 slots
+       late. The allocator's released flag and line count cover only the
+       burst it builds.
+     - serious
+     - The buffer releases a burst-start header only if the crossing
+       FIFO's occupancy, counted on the core side with the synchronizer's
+       lag, and the egress latency fit before its slot. Otherwise the burst
+       is discarded and counted, and the next header is judged as a start.
+     - sweep kind low_forward at loads of 15 to 300, the case above,
+       ``make model`` (replay C11), run 12
+   * - M6
+     - A burst at lead 45 at its grant's last slot takes a forward load of
+       50. Its last slot leaves 50 positions past the grant in the new
+       count.
+     - serious
+     - The specification states the bound, up to f slots for a forward
+       load of f, and the interface guide gives the MPCP's rule for it. A
+       released burst is not cut, because that would break the lengths of
+       its envelopes.
+     - the case above with the bound checked on both channels, run 12
+   * - M7
+     - Write A is sampled at edge 1 and ``reg_req`` is low at edge 2. The
+       late pulse is decided from the edge-4 sample and is high at edge 5.
+       Write B, first sampled at edge 5, sees ``reg_ack`` high, drops its
+       request and is lost. Any rule that still sends the late pulse has
+       such an edge.
+     - serious
+     - The port sends no ``reg_ack`` that the host did not ask for. A
+       dropped request completes in the core with ``reg_ack`` low, and the
+       next request starts once the core's acknowledge has fallen, within
+       the eight-edge bound (met with no edge to spare). The registers
+       run's check of one pulse is a stated change of the specification.
+     - bench run registers, with write B raised on each edge after A's
+       request falls, run 12

@@ -387,10 +387,27 @@ The MPCP must keep every load within 2\ :sup:`19` positions of the position it
 replaces, either way. A load from T to T' is a load back of
 k = (T - T') mod 2\ :sup:`20` when k is 1 to 2\ :sup:`19` - 1, and a forward
 load otherwise, so a grant queued j positions ahead is j + k ahead after a
-load back of k. Release 1.0 listed a load of more than 2\ :sup:`19` positions
-as an open weakness, because a queued grant could then look far in the
-future and block its queue. Release 1.1 takes the rule above in its place.
-The outcome of each kind of load is given under *Where requests meet*.
+load back of k. The outcome of each kind of load is given under *Where
+requests meet*.
+
+A burst is released 4 positions (``RELEASE_LEAD``) before its start and is
+never cut once released, because cutting it would break the lengths of its
+envelopes. It keeps leaving in the count it was released in. After a
+forward load of f taken between its release and its last slot, its
+remaining slots leave f positions later than the positions they name in the
+new count, so its last slot can leave up to f slots after the end of its
+grant, with ``pcs_txN_enable`` still at 1. For several forward loads during
+one burst, f is their sum less the loads back taken in that time. On the
+PON those late slots fall into the interval that the OLT leaves after this
+ONU's grant before the next burst on that channel. A forward load taken
+while a burst is released must therefore not exceed the guard interval, in
+positions, that the OLT leaves between the end of that grant and the next
+ONU's grant on the same channel. If a larger load is needed, take it while
+no burst of either channel is released, that is with both
+``pcs_txN_enable`` at 0 and no grant starting within the next 4 positions.
+Your own next grant on the channel is never overlapped: if the late tail
+still holds the line at its start, its burst is discarded and counted in
+``TX_DISCARDS``.
 
 
 PCS transmit
@@ -421,7 +438,8 @@ driven from flops on ``clk_tx``.
   realigns on them. Underruns happen only while the core clock stalls.
 
 Every burst opens with a header. The enable is never 1 outside a granted
-window, except for the slots by which an underrun has delayed a burst.
+window, except for the slots by which an underrun or a forward time load
+has delayed a burst (see *Time load*).
 
 
 PCS receive
@@ -479,13 +497,12 @@ with ``clk_core`` running.
      - The access is not withdrawn. It is performed once, with the
        ``reg_write``, ``reg_addr`` and ``reg_wdata`` sampled on the edge after
        the one that first saw ``reg_req`` at 1, so they must be held up to
-       that edge. ``reg_ack`` then gives one pulse on its own, rising 4
-       cycles after that first edge and falling 7 cycles after the first edge
-       that sampled ``reg_req`` at 0. After a read ``reg_rdata`` holds the
-       data read. The next access completes normally once the pulse has
-       ended. A request raised before then is taken as the old access (read
-       from the RTL, not run in the testbench), so you must wait for the
-       pulse to end.
+       that edge. It completes in the core, and ``reg_ack`` stays at 0: the
+       port sends no acknowledge that the host did not ask for. A read's
+       data is not returned. You may raise the next request at once. It
+       starts once the core's acknowledge of the dropped access has fallen,
+       is performed once with its own fields, and ``reg_ack`` still rises
+       within 8 cycles of the edge that first samples it at 1.
    * - ``reg_req`` rises again before ``reg_ack`` has fallen
      - The new request waits for the old handshake. ``reg_ack`` falls 4
        cycles after the edge that sampled ``reg_req`` at 0, as if the request
@@ -493,11 +510,14 @@ with ``clk_core`` running.
        which is performed once with its own fields. A host that takes the
        old ``reg_ack`` as the answer to the new request reads the old data.
 
-A user would expect a request that falls before ``reg_ack`` to be either
-cancelled or answered, with the port idle again by the time ``reg_ack`` is 0.
-The design answers it, but ``reg_ack`` is 0 while the late pulse is still on
-its way, so a host that raises its next request at once has that request
-taken for the old one. The second case behaves as a user would expect.
+Releases 1.0 to 1.2 answered a dropped request with one late ``reg_ack``
+pulse, and the registers testbench run checked for that pulse. Any rule that
+sends such a pulse has an edge at which the next request takes it as its own
+acknowledge. With write A sampled at edge 1 and ``reg_req`` low at edge 2,
+the pulse was high at edge 5, so a write B first sampled at edge 5 saw
+``reg_ack`` high, dropped its request and was lost. Release 2.0 therefore
+sends no pulse, and the registers run checks that none comes. This is a
+change of the specification.
 
 Registers
 ---------
@@ -702,29 +722,28 @@ resource, or states that the order is free.
        released keeps leaving in the count it was released in, and its
        envelopes close 24 positions before the line reaches their headers.
        If loads back hold the allocator so long that such a burst's
-       buffered lead over the line would fall below 32, the burst ends as
-       at a load back of more than 256 (below): an idle burst-end entry at
-       the allocator's position p, slots p + 1 and p + 2 idle, and the rest
-       of the grant opens a new burst at p + 3. Because both channels share
-       the allocator's walk, the other channel's burst, if it is building
-       one, ends at the same p and goes on at p + 3 as well. Releases 1.0
-       and 1.1 closed those envelopes against the new time, so a load back
-       of about 24 to 32 positions during a released burst could make it
-       underrun (``TX_UNDERRUNS``).
+       buffered lead over the line would fall below 32, that channel's burst
+       ends: an idle burst-end entry at the allocator's position p, slots
+       p + 1 and p + 2 idle, and the rest of the grant opens a new burst at
+       p + 3. The allocator does not move, and the other channel's burst
+       goes on in its own slots. A forward load that passes the start of a
+       begun burst not yet released ends that channel's burst in the same
+       way, and the passed part is discarded and counted in
+       ``TX_DISCARDS``.
    * - Time load that leaves the allocator fewer than 32 positions ahead,
        or 2\ :sup:`19` or more, modulo 2\ :sup:`20` (a forward load)
      - The allocator closes any burst it is building with an idle
-       burst-end entry and jumps to the new position plus 32. The rest of a
-       grant it had begun opens a new burst with a header at the first slot
-       reached, and is not counted as late. A burst already released
-       finishes unchanged. A buffered burst-start header whose start lies
-       behind the new position, read the shorter way round, is discarded
-       with its envelope and counted in ``TX_DISCARDS`` when it reaches the
-       head, and the next header opens the next burst. Where the first part
-       of the begun grant is still in the buffer, that part is discarded
-       entry by entry, and the buffer reaches the new header only after its
-       slot, so the rest of the grant is discarded and counted as well. This
-       is a known weakness of every release so far.
+       burst-end entry at its position p and jumps to the new position plus
+       32. The rest of a grant it had begun opens a new burst with a header
+       at the first slot reached, not before p + 3 where the burst's start
+       was passed before its release, and is not counted as late. A burst
+       already released finishes unchanged, up to f slots late (see *Time
+       load*). Every buffered burst whose start lies behind the new
+       position, read the shorter way round, is discarded without being
+       sent, and each of its envelopes is counted in ``TX_DISCARDS``. The
+       rest of the begun grant is sent at its own slots, unless a burst
+       released before the load still holds the line at its start, in which
+       case it is discarded and counted as well.
    * - Time load that leaves the allocator 257 to 2\ :sup:`19` - 1
        positions ahead (a load back)
      - The allocator closes any burst it is building with an idle
@@ -735,9 +754,7 @@ resource, or states that the order is free.
        burst. The grant is not counted as late. A burst already released
        finishes unchanged. Buffered bursts are kept and each is released at
        its start in the new count. Grants taken after the load are sent in
-       the positions they name. Release 1.0 discarded buffered bursts more
-       than 256 positions ahead and built a begun grant again from the new
-       position plus 32, which could overlap the buffered bursts.
+       the positions they name.
 
    * - Grant arriving late (start behind the allocator when the grant
        reaches the head of its queue)
@@ -968,3 +985,46 @@ First access after each reset
        that slot aligns the channel at once.
    * - reg
      - A request is accepted and completes as in normal operation.
+
+
+Earlier releases
+================
+
+The ports, pins, register map and counters are the same in every release.
+The outcomes at the boundary that changed are these. *MCRS block
+specification* gives each release's commit, level and run, with the misses
+it listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Release
+     - Outcome
+     - Changed because
+   * - 1.0
+     - A load back that left the allocator more than 256 positions ahead
+       discarded the buffered bursts and built the begun grant again from
+       the new position plus 32. A load of more than 2\ :sup:`19` was
+       listed as an open weakness.
+     - Rebuilt bursts could overlap older ones on the PON. Release 1.1 keeps
+       buffered bursts, resumes the begun grant at p + 3 and reads every
+       load modulo 2\ :sup:`20` under the 2\ :sup:`19` rule.
+   * - 1.1
+     - A load back of about 24 to 32 positions during a released burst
+       could make it underrun.
+     - The envelopes closed against the new time while the burst left in
+       the old count. Release 1.2 closes them against the line.
+   * - 1.2
+     - A burst whose lead over the line fell low ended both channels'
+       bursts. A forward load over a begun grant whose first part was still
+       buffered lost the rest of the grant, and after a forward jump inside
+       a burst released at a low lead the grant's new burst left about 13
+       slots late. A dropped register request was answered by a late
+       ``reg_ack`` pulse.
+     - The other channel lost three granted slots, the buffer passed a
+       discarded burst too slowly, the release did not see the crossing
+       FIFO, and the late pulse could be taken by the next request. Release
+       2.0 ends the low channel alone, ends and skips passed bursts,
+       releases only what the line can send at its slot, and sends no
+       pulse.

@@ -161,7 +161,7 @@ Allocator
 ``mcrs_tx_alloc`` walks positions p in order and, at each p, channel 0 before
 channel 1. It takes at most one (p, c) step per core cycle. Positions where
 neither channel's head grant is active can be passed over without one cycle
-each. Before each step it takes its lead over the transmit position,
+each. Before each position it takes its lead over the transmit position,
 lead = (p - position) mod 2\ :sup:`20`, and acts on it as follows.
 
 .. list-table::
@@ -175,44 +175,12 @@ lead = (p - position) mod 2\ :sup:`20`, and acts on it as follows.
    * - 224 to 256
      - waits (``AHEAD`` to ``GRANT_LEAD``)
    * - any other
-     - closes any burst it is building with an idle burst-end entry,
-       closes the open envelope, and jumps to the transmit position plus
-       ``MIN_AHEAD``
+     - ends any burst it is building, closes the open envelope, and jumps
+       to the transmit position plus ``MIN_AHEAD`` (see *Time loads*)
 
-A lead below 32 comes from a reset, a stall or a time load that moved the
-position forward. A lead above 256 comes from a time load that moved the
-position back. The lead is taken modulo 2\ :sup:`20` and read the shorter way
-round: a lead of 257 to 2\ :sup:`19` - 1 is a load back, and a lead of
-2\ :sup:`19` or more means that the position has passed the walk. Only a walk
-at most ``GRANT_LEAD`` ahead may wait, because a longer wait would make an
-on-time grant late, and grants that the MPCP sends after a load back must
-still be met. The slots jumped over are not sent. A grant whose start the
-jump passes is late.
-
-A grant that the allocator had begun goes on without being counted as late.
-After a forward jump it goes on with a header at the first slot it reaches,
-which opens a new burst. Where the grant's burst was already released, that
-burst keeps leaving in the old count after the jump. When it still leaves
-after the new header's slot, the new header reaches the buffer's head after
-its slot and is discarded with the rest of the grant, each envelope counted
-in ``TX_DISCARDS``, so that the released burst is not cut. After a jump back (a lead of 257 to
-2\ :sup:`19` - 1), the idle burst-end entry takes the grant's slot at the
-walk's position p, and the allocator keeps p in the channel's envelope
-position with a resume flag. While the flag is set, the channel's head grant
-is not covered at positions up to p + 2, read the shorter way round, so that
-no position is built twice. Slots p + 1 and p + 2 stay idle with the enable
-low, because the resumed header is released by the transmit position while
-the ending idle leaves with the older burst, and the two can be a slot
-apart. The grant goes on at p + 3 with a header, which opens a new burst,
-and the flag clears at the first step that covers the head grant, or that
-passes it when no abutting grant follows. Between abutting grants the idle
-takes the first slot of the next grant, which then opens at its fourth slot.
-When the idle takes the last slot of a grant that an abutting grant
-continues, the flag stays set across the two, and the next grant opens at
-its third slot without being counted as late. Grants that
-the MPCP sends after the load are walked in the positions they name. Release
-1.0 had no resume flag and built the begun grant again from the position plus
-``MIN_AHEAD``.
+In normal operation the lead stays between 32 and 256, because the
+allocator steps faster than the position advances and waits once it is 224
+ahead.
 
 At a step (p, c) whose position lies in channel c's head grant, the allocator
 makes exactly one entry for channel c:
@@ -229,7 +197,8 @@ An envelope closes on the first of these events:
 * its payload count reaches ``ENVELOPE_MAX``,
 * the grant's last slot,
 * its deadline, when the transmit position reaches the header position minus
-  ``CLOSE_LEAD``,
+  ``CLOSE_LEAD`` (for a burst already on the line, also when the line count
+  reaches it, see *Time loads*),
 * a "no data" answer to one of its requests.
 
 Each request keeps the slot it was given, and an answer is written into that
@@ -266,34 +235,8 @@ A grant whose start is already behind the allocator when it reaches the head
 of its queue is late. Its slots before the allocator's position are lost, the
 first slot reached opens the burst, and ``TX_LATE_GRANTS`` counts the grant.
 
-Transmit buffer and release
----------------------------
-
-Each channel has one ``mcrs_tx_buffer``, a 256-entry ring on one data macro
-and one control macro. Entries become readable in order. A reserved header
-that has not yet been written stops the read side. For the burst-start header
-at the head, with position S, the buffer takes
-d = (S - position) mod 2\ :sup:`20`.
-
-* When d is at most ``RELEASE_LEAD`` (4), the header is released, and the
-  rest of the burst follows as fast as the crossing FIFO takes it.
-  ``RELEASE_LEAD`` is chosen so that the header leaves the PCS port within 2
-  slots of slot S, that is while the transmit position lies between S - 2
-  and S + 2.
-* When d is 2\ :sup:`19` or more, the start lies behind the position, read
-  the shorter way round. The header is discarded with its envelope and
-  counted in ``TX_DISCARDS``, and the next header is then treated as a burst
-  start.
-* Otherwise the header waits. After a load back, d can exceed
-  ``GRANT_LEAD``, and the burst then waits for its start in the new count.
-
-Once a burst-start header is released, the rest of the burst follows
-without further checks, so a burst on the line finishes unchanged whatever
-the position does. After a transmit reset the buffer discards headers until
-one has d of at least 4 and below 2\ :sup:`19`.
-
-A full buffer makes the allocator wait, which cannot happen in normal
-operation because the allocator is at most 224 positions ahead.
+Time loads
+----------
 
 The MPCP must keep every time load within 2\ :sup:`19` positions either way.
 A load from T to T' is read modulo 2\ :sup:`20`: a load back of
@@ -305,79 +248,221 @@ walk reads as passed, and the load acts as a forward load. Because the
 allocator runs up to 256 positions ahead, every load back of up to
 2\ :sup:`19` - 257 keeps what is queued and buffered.
 
-Release 1.2 takes the line's progress into account for a burst already on
-the line. For each channel the allocator keeps the start position of the
-burst it builds and a released flag, set once the transmit position comes
-within ``RELEASE_LEAD`` of that start, as the buffer's release does, and
-cleared when the channel's next burst starts. From the release on, the
-channel keeps a line count: it advances with the transmit position's steps
-and ignores time loads, so it tells which slot the line is sending in the
-count that the released burst left in.
+A load changes the allocator's lead by the same amount. A lead below 32
+comes from a reset, a stall or a forward load, and a lead above 256 from a
+load back. A lead of 257 to 2\ :sup:`19` - 1 is read as a load back, and a
+lead of 2\ :sup:`19` or more means that the position has passed the walk.
+Only a walk at most ``GRANT_LEAD`` ahead may wait, because a longer wait
+would make an on-time grant late, and grants that the MPCP sends after a
+load back must still be met. For a lead outside 32 to 256 the allocator
+therefore ends every burst it is building, as below, and jumps to the
+transmit position plus ``MIN_AHEAD``. The slots jumped over are not sent,
+and a grant whose start the jump passes is late. Grants that the MPCP sends
+after the load are walked in the positions they name.
+
+Ending a burst
+~~~~~~~~~~~~~~
+
+A channel's burst is ended by an idle burst-end entry that takes the grant's
+slot at the walk's position p, and the open envelope closes. The channel keeps
+p in its envelope position with a resume flag. While the flag is set, the
+channel's head grant is not covered at positions up to p + 2, read the shorter
+way round, so that no position is built twice. Slots p + 1 and p + 2 stay idle
+with the enable low, because the resumed header is released by the transmit
+position while the ending idle leaves with the older burst, and the two can be
+a slot apart. The grant goes on at p + 3 with a header, which opens a new
+burst, and is not counted as late. The flag clears at the first step that
+covers the head grant, or that passes it when no abutting grant follows.
+Between abutting grants the idle takes the first slot of the next grant, which
+then opens at its fourth slot. When the idle takes the last slot of a grant
+that an abutting grant continues, the flag stays set across the two, and the
+next grant opens at its third slot.
+
+A burst is ended in this way in four cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Case
+     - Channels
+     - Walk
+   * - lead of 257 to 2\ :sup:`19` - 1 (load back)
+     - every channel building a burst
+     - jumps to the position plus ``MIN_AHEAD``, and each ended grant
+       resumes at p + 3
+   * - lead below 32 or of 2\ :sup:`19` or more (forward)
+     - every channel building a burst
+     - jumps to the position plus ``MIN_AHEAD``, and each ended grant goes
+       on with a header at the first slot the walk reaches
+   * - a forward load has passed the start of the burst before its release
+     - that channel alone
+     - does not move if the lead stays within 32 to 256. The grant resumes
+       at p + 3, or at the first slot reached after a jump if that is later
+   * - the burst is released and its lead over the line has fallen below
+       ``MIN_AHEAD`` (below)
+     - that channel alone
+     - does not move, and the other channel is left untouched
+
+The third case gives the passed burst an end at once, whatever the lead, so
+that the transmit buffer can skip it (see below) and the rest of the grant
+is sent at its own slots. With a lead that stays within 32 to 256, nothing
+else would end it, and the passed start would take the rest of the grant
+with it.
+
+Bursts on the line
+~~~~~~~~~~~~~~~~~~
+
+A burst whose first header has been released finishes unchanged, whatever the
+position does, because cutting it would break the lengths of its envelopes. It
+keeps leaving in the count that it was released in. For each channel the
+allocator keeps the start position of the burst it builds and a released flag,
+set once the transmit position comes within ``RELEASE_LEAD`` of that start, as
+the buffer's release does, and cleared when the channel's next burst starts. A
+forward load that moves the position past the start before then leaves the
+flag clear, and the burst is ended by the third case above. From the release
+on, the channel keeps a line count. It advances with the transmit position's
+steps, ignores time loads and never falls behind the position, so it tells
+which slot the line is sending in the count that the burst left in.
 
 * While the burst is released, its open envelope also closes when the line
   count reaches the header position minus ``CLOSE_LEAD``, so every header of
   a burst on the line is written before the line reads it. The deadline on
   the transmit position still applies, so after a forward load an envelope
   closes early, never late.
-* A released burst whose buffered lead over the line, (p - line count),
-  falls below ``MIN_AHEAD`` is ended as at a load back beyond ``GRANT_LEAD``:
-  an idle burst-end entry at p, and the grant resumed at p + 3 with a header
-  in the new count, which opens a new burst. This happens when loads back
-  within ``GRANT_LEAD`` add up (seven loads back of 32, 40 positions apart,
-  inside a released burst at lead 224: each holds the allocator 32 positions
-  while the line takes 32 entries) and the walk is held for so long that the
-  line would otherwise empty the buffer. Both channels share the walk, so
-  the other channel's burst, if it is building one, ends at the same p and
-  goes on at p + 3 as well, and loses those three slots.
-* The line count and the released flag act only on a burst already on the
-  line. A burst not yet released leaves in the new count, and its deadline
-  and lead are those of release 1.1. A load whose lead is outside
-  ``MIN_AHEAD`` to ``GRANT_LEAD`` is handled as in release 1.1.
+* When the burst's buffered lead over the line, (p - line count), falls below
+  ``MIN_AHEAD``, the burst is ended by the fourth case above. This happens
+  when loads back within ``GRANT_LEAD`` add up (seven loads back of 32, 40
+  positions apart, inside a released burst at lead 224: each holds the
+  allocator 32 positions while the line takes 32 entries), and the line
+  would otherwise empty the buffer. The walk stays where it is, so the
+  other channel's burst goes on in its own slots.
 
-Releases 1.0 and 1.1 took the deadline against the transmit position alone.
-The open envelope's deadline moved back with the count, so a load back of
-about 24 to 32 positions during a released burst delayed a header past the
-slot where the line needed it, and the burst underran (``TX_UNDERRUNS``).
+After a forward load of f, a burst released before the load leaves up to f
+slots later than its positions in the new count, and its last slot up to f
+slots past the end of its grant. For several forward loads during one
+burst, f is their sum less the loads back. *MCRS interface* gives the rule
+that the MPCP must keep for this.
 
-Two weaknesses of the forward-load rule are known and not fixed in release
-1.2. Both are faults of releases 1.0 to 1.2 and are listed.
+Transmit buffer and release
+---------------------------
 
-A forward load loses the rest of a begun grant whose first part still waits
-in the buffer: its envelopes are discarded rather than sent after the jump.
-The cause lies in the buffer. After a forward load of f over such a grant,
-the burst-start header of the buffered part is passed and discarded, and the
-buffer discards the rest of that burst entry by entry. It reads one entry
-every second core cycle, because reads and writes alternate on the
-single-port macros, and a position lasts 2.56 core cycles, so the entries
-ahead of the resumed header (up to about 220) are passed at about 1.3 a
-position. The resumed header, at the position plus ``MIN_AHEAD``, reaches the
-head after its slot, is passed and discarded with the rest of the grant. The
-sweep measures the loss against the load size (record of release 1.2). A fix
-would have the read side skip a discarded burst without reading it: move the
-read pointer, clear the written marks of the skipped entries, several a
-cycle, and count each skipped envelope, which needs the skip's end and
-envelope count from the allocator. An estimate from the design's structure,
-not a synthesized trial, puts that at about 70 flip-flops and 1,300 to 1,600
-cells in the two buffers and the allocator, above the 1,000 cells and few
-dozen flip-flops allowed for a gate-level change of the routed block, so it
-is left for an RTL release.
+Each channel has one ``mcrs_tx_buffer``, a 256-entry ring on one data macro
+and one control macro. Entries become readable in order. A reserved header
+that has not yet been written stops the read side. For the burst-start header
+at the head, with position S, the buffer takes
+d = (S - position) mod 2\ :sup:`20`.
 
-A forward load that leaves a released burst's buffered lead over the line
-below about 45 positions makes the begun grant's new burst leave late. The
-burst on the line keeps leaving in the old count and ends with the idle at
-p. The new header, at the position plus ``MIN_AHEAD``, reaches the buffer's
-head just after that idle, while the crossing FIFO still holds the end of
-the old burst. Its start then lies within ``RELEASE_LEAD``, so the buffer
-releases it, and it leaves behind the FIFO's remaining entries, about 13
-slots after its own slot for a load of 50 from a lead of 45. The release
-rule does not see entries already in the crossing FIFO.
+* When d is at most ``RELEASE_LEAD`` (4), the header is released if the
+  line can send it at its own slot. The entries that the crossing FIFO still
+  holds, counted on the core side with the synchronizer's lag, and the
+  egress latency must fit before slot S. Once released, the rest of the
+  burst follows as fast as the crossing FIFO takes it. ``RELEASE_LEAD`` is
+  chosen so that the header leaves the PCS port within 2 slots of slot S,
+  that is while the transmit position lies between S - 2 and S + 2.
+* When d is at most ``RELEASE_LEAD`` but the line cannot send the header at
+  its slot, the burst is discarded, each of its envelopes counted in
+  ``TX_DISCARDS``, and the next header is judged as a burst start. This
+  happens when a forward load leaves an older burst of the channel still
+  leaving after the new burst's start.
+* When d is 2\ :sup:`19` or more, the start lies behind the position, read
+  the shorter way round, and the burst is passed. It is skipped as below.
+* Otherwise the header waits. After a load back, d can exceed
+  ``GRANT_LEAD``, and the burst then waits for its start in the new count.
 
-Release 1.0 (the frozen layout) discarded every buffered burst-start header
-with d above ``GRANT_LEAD`` and had no resume flag. A load back that left the
-allocator more than 256 positions ahead therefore discarded bursts that the
-new count could still send, and rebuilt the positions of a begun grant, which
-could overlap bursts still in the buffer. Release 1.1 changes the rule as
-given above, as a gate-level change of the 1.0 layout.
+The read side skips a passed burst without reading it. It moves its read
+pointer past the burst's end entry, clears the written marks of the skipped
+entries, at least five a core cycle, and counts each of the burst's
+envelopes in ``TX_DISCARDS``. Every passed burst in the buffer is skipped in
+this way, one after the other, so the buffer keeps the end entry and the
+envelope count of each burst it holds. A skip starts only once the written
+mark of its end entry is set, and the read side waits until then. A
+channel's entries are written in slot order, so no entry of the skipped part
+is still to be written once its end is, and no late write can leave a stale
+mark behind the new read pointer for the next lap of the ring. An assertion
+checks that no write lands between the old and the new read pointer.
+
+The skip rate follows from the earliest header that must still be sent
+after a forward load. That header lies at least ``MIN_AHEAD`` positions
+ahead and is released ``RELEASE_LEAD`` positions before its slot, which
+leaves 28 positions, 71 core cycles. At five entries a cycle a full ring of
+256 entries is skipped in 52 cycles, and the rest covers the wait for the
+ending idle to be written.
+
+Once a burst-start header is released, the rest of the burst follows
+without further checks, so a burst on the line finishes unchanged whatever
+the position does. After a transmit reset the buffer discards headers until
+one has d of at least 4 and below 2\ :sup:`19`.
+
+A full buffer makes the allocator wait, which cannot happen in normal
+operation because the allocator is at most 224 positions ahead.
+
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 were gate-level changes of the routed 1.0 layout, and
+release 2.0 writes their rules and the fixes below into the RTL. Each
+release is rebuilt and signed off from its own commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 19 7 54
+
+   * - Release
+     - Commit
+     - Level
+     - Run
+     - Listed misses of the time-load rule
+   * - 1.0
+     - ``fb27234``
+     - ``mcrs``
+     - 07
+     - none in its bench. Its specification listed two weaknesses: a load
+       back beyond ``GRANT_LEAD`` and a load of more than 2\ :sup:`19`
+   * - 1.1
+     - ``d00d441``
+     - ``mcrs_time_load``
+     - 10
+     - bench runs time_load_32 and time_load_forward_begun
+   * - 1.2
+     - ``afa9360``
+     - ``mcrs_load_fix``
+     - 11
+     - bench run time_load_forward_begun, sweep kinds begun_forward and
+       low_forward
+
+Release 2.0 is level ``mcrs``, run 12.
+
+Release 1.0 discarded every buffered burst-start header with d above
+``GRANT_LEAD`` and had no resume flag. A load back that left the allocator
+more than 256 positions ahead discarded bursts that the new count could
+still send, and rebuilt the positions of a begun grant, which could overlap
+bursts still in the buffer and collide on the PON. Release 1.1 read loads
+modulo 2\ :sup:`20` under the MPCP's rule of 2\ :sup:`19` either way,
+discarded only passed bursts, and added the resume flag.
+
+Releases 1.0 and 1.1 took the close deadline against the transmit position
+alone. A load back of about 24 to 32 positions during a released burst
+moved the deadline back with the count, so a header was written after the
+line needed it, and the burst underran. Release 1.2 added the line count,
+the deadline on it, and the end of a released burst whose lead over the line
+falls low. That end moved the shared walk back to the position plus
+``MIN_AHEAD``, so the other channel's burst ended at the same p and lost
+three granted slots. Release 2.0 ends the low channel alone and keeps the
+walk.
+
+In releases 1.0 to 1.2 the buffer discarded a passed burst entry by entry.
+It read one entry every second core cycle, because reads and writes
+alternate on the single-port macros, so a forward load over a begun grant
+whose first part still waited in the buffer passed the entries ahead of the
+resumed header at about 1.3 a position. The header reached the head after
+its slot and was discarded with the rest of the grant. With a lead that
+stayed within 32 to 256 the allocator did not end the passed burst at all.
+The release rule did not see the entries already in the crossing FIFO, so
+after a forward jump inside a burst released at a low lead the grant's new
+burst was released behind the old one and left about 13 slots late.
+Release 2.0 ends the passed burst, skips every passed burst, and judges the
+release against the crossing FIFO.
 
 Crossing and egress
 -------------------
@@ -600,10 +685,11 @@ outage of the other.
 Model checking
 ==============
 
-The ordering rules of the merge and the allocator are model-checked in Murphi
-by two models in ``model/``. You run them with ``make model``, which is not
-part of CI. ``make -C model replay`` brings back each rule as first written
-and must find each counterexample below again.
+The ordering rules of the merge and the allocator, and the allocator's and
+buffer's rules under time loads, are model-checked in Murphi by three models
+in ``model/``. You run them with ``make model``, which is not part of CI.
+``make -C model replay`` brings back each rule as first written, or as an
+earlier release had it, and must find each counterexample below again.
 
 .. list-table:: Models and results
    :header-rows: 1
@@ -626,6 +712,13 @@ and must find each counterexample below again.
      - 585,780
      - 18 s
      - no error
+   * - ``mcrs_tx_loads``
+     - ``MIN_AHEAD`` 4, ``AHEAD`` 6, ``GRANT_LEAD`` 7, ``RELEASE_LEAD`` 1.
+       One grant of 8 slots per channel, two time loads of 1 to 9 either
+       way, three bursts per channel
+     - 7,061,197
+     - 306 s
+     - no error
 
 Times are on two threads. The message model works at message level. On
 receive it has two lines with a bounded skew, a checker and a deskew buffer
@@ -638,7 +731,14 @@ three cycles after their request, "no data" answers, the envelope close and
 the hold-off. The pipeline model works cycle by cycle on the receive side
 with both channels aligned, from the checker register through the deskew
 slots, the read register and the head registers to the merge's output
-register.
+register. The time-load model works position by position on the transmit
+side. The allocator takes two or three steps per position and follows the
+lead rule, the jumps, the resume flag, both single-channel ends and the
+line count. The buffer holds each channel's bursts in build order and
+applies the release rule with the line's remaining entries, the skip of
+passed bursts once their end is written, and the discard of a burst that the
+line cannot send at its slot. The line sends each released burst in its own
+count, at its slot or one slot late.
 
 The models check (position, channel) order at the MAC, that no quantum
 written while its channel was aligned is dropped, that none is delivered
@@ -646,9 +746,17 @@ twice, that nothing deadlocks and every buffer can drain, that the merge
 never releases past a quantum of the other channel still in its checker
 register or write queue, and on transmit that every answer belongs to a live
 envelope of its LLID, every burst starts with a header and at most two
-envelope records per channel are in use.
+envelope records per channel are in use. Under time loads the time-load
+model checks that no position of a channel is built twice, that a channel
+gives up a granted slot only for a jump of the walk or a cause of its own,
+that no released burst underruns, that every released header leaves at its
+slot with an idle slot after the channel's previous burst, that no burst is
+discarded with slots written after its start had passed, that with loads
+back only no burst is refused at its slot, that no entry is written into a
+burst already skipped, and that every grant ends and every burst leaves or
+is discarded.
 
-.. list-table:: Counterexamples to the rules as first written
+.. list-table:: Counterexamples to rules as first written or of an earlier release
    :header-rows: 1
    :widths: 7 30 43 20
 
@@ -681,6 +789,38 @@ envelope records per channel are in use.
      - a head is released on a passed position that runs ahead of a
        quantum still waiting in the other channel's write queue
      - M5
+   * - C6
+     - ``SHARED_LINE_END`` (time loads)
+     - release 1.2's line-lead end moves the walk and ends the other
+       channel's burst, which gives up a granted slot for a cause not its own
+     - 2.0 M1
+   * - C7
+     - ``MOVE_WALK`` (time loads)
+     - the low channel ends alone but the walk still moves to the position
+       plus ``MIN_AHEAD``, and the other channel's released burst lacks the
+       positions that the walk passes over and underruns
+     - 2.0 M1
+   * - C8
+     - ``NO_MASK`` (time loads)
+     - after a load back beyond ``GRANT_LEAD`` a resumed grant opens at
+       p + 1, right after the ending idle, and its burst is refused though
+       no forward load came
+     - 2.0 M1
+   * - C9
+     - ``NO_FORWARD_END`` (time loads)
+     - a begun burst whose start a forward load passed runs on, and slots
+       written after the load are discarded with it
+     - 2.0 M2
+   * - C10
+     - ``SKIP_BEFORE_END`` (time loads)
+     - a skip starts before the ending idle is written, and the idle lands
+       behind the read side
+     - 2.0 M4
+   * - C11
+     - ``RELEASE_IGNORES_LINE`` (time loads)
+     - a header is released while the old burst still holds the line and
+       leaves after its slot
+     - 2.0 M5
 
 The rules above are the corrected ones. Comparing two payload heads before
 the other channel's state is a decision the models use, not a
@@ -696,10 +836,19 @@ choice of the later-aligned channel at a timeout are covered by the
 testbench only (review row B1). The pipeline model has no headers, markers,
 faults, timeouts or drops, and both lines run at exactly two slots per five
 core cycles. Silence, position mismatches, payload past an envelope's length
-and parity errors are not modelled. On transmit the transmit position, the
-lead rule and its jumps, the close deadline, late grants, a full transmit
-buffer, the release and the egress are not modelled. The depths of the
-full-size buffers are derived under budgets below.
+and parity errors are not modelled. The message model has no transmit
+position, lead rule, close deadline, late grants, full transmit buffer,
+release or egress. The time-load model has those it needs, at burst level.
+It has no envelopes, MAC answers, headers written late, abutting or queued
+grants, entry-level buffer or written marks, crossing FIFO depth or skip
+rate, and no transmit reset. Its loads stay far inside 2\ :sup:`19`, so the
+reading of a load the shorter way round is not modelled. It takes a second
+load only after the allocator has decided a whole position on the first.
+With two loads closer together (``CLOSE_LOADS``) it finds a position built
+twice: a forward load ends a channel's burst and jumps the walk, and a load
+back before the channel's next step moves the walk back over the ended
+burst, whose channel has no resume flag. The depths of the full-size
+buffers are derived under budgets below.
 
 
 Testbench
@@ -753,9 +902,8 @@ miss is listed.
        At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
        were delivered with none dropped and no merge timeout.
 
-Release 1.1 adds ten runs to the patched copy of the testbench
-(``eco/time_load/tb.patch``), which ``make eco-bench`` runs after the twelve
-above and the sign-off runs as a second bench. The reference model checks
+Release 1.1 adds ten runs to the testbench, which run after the twelve
+above. The reference model checks
 every slot of both PCS transmit ports after each load: positions sent once,
 each released burst whole and unshifted, each burst-start header in its
 window, the resumed grant at p + 3, and every counter.
@@ -808,8 +956,7 @@ The release of the transmit and receive resets into the core
 (``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
 ``u_rx1_reset_core_sync``) shows at no port.
 
-Release 1.2 adds four runs to its patched copy of the testbench
-(``eco/load_fix/tb.patch``). load_fix_leads loads the time so that the walk
+Release 1.2 adds four runs to the testbench. load_fix_leads loads the time so that the walk
 is left 32, 223, 224, 256 and 257 positions ahead. load_fix_back_low and
 load_fix_back_waiting load back by 23 to 216 positions inside a burst
 released at a low lead or at the waiting lead, and load_fix_sequence makes

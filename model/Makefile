@@ -1,15 +1,18 @@
-# Murphi models of the merge and allocator rules
+# Murphi models of the merge, allocator and time-load rules
 
 BUILD ?= ../build/model
 THREADS ?= 2
 RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
 CFLAGS = -O2 -mcx16
-MODELS = mcrs_messages mcrs_merge_pipeline
+MODELS = mcrs_messages mcrs_merge_pipeline mcrs_tx_loads
 
-# rules as first written, each with the switch that brings it back
+# rules as first written or of an earlier release, each with the switch that brings it back
 REPLAYS = mcrs_messages:DROP_BY_POSITION_ONLY mcrs_messages:CLEAR_AT_ONCE \
           mcrs_messages:HOLDOFF_ACROSS_GRANTS mcrs_merge_pipeline:HEAD_ONLY \
-          mcrs_merge_pipeline:PASS_DELAY
+          mcrs_merge_pipeline:PASS_DELAY mcrs_tx_loads:SHARED_LINE_END \
+          mcrs_tx_loads:MOVE_WALK mcrs_tx_loads:NO_MASK mcrs_tx_loads:NO_FORWARD_END \
+          mcrs_tx_loads:SKIP_BEFORE_END mcrs_tx_loads:RELEASE_IGNORES_LINE \
+          mcrs_tx_loads:CLOSE_LOADS
 
 .PHONY: all tools replay clean
 
