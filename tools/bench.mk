@@ -31,33 +31,34 @@ bench:
 	  done; \
 	  echo "every bench run passed"
 
-# Edge runs of the time-load rules for CI, one run a line in tb/edge_runs.txt.
-# Every run is simulated, and the target fails if any failed.
-EDGE_RUNS := tb/edge_runs.txt
-EDGE_DIR ?= build/synth/edge
+# Every run of the bench, one a line in tb/runs.txt, eight side by side. The
+# target fails if any run failed.
+ALL_RUNS := tb/runs.txt
+ALL_RUNS_DIR ?= build/synth/runs
+ALL_RUNS_JOBS := 8
 
-.PHONY: bench-edge
-bench-edge:
-	@test -s $(EDGE_RUNS) || { echo "no edge runs in $(EDGE_RUNS)"; exit 1; }
-	@rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)
+.PHONY: bench-all
+bench-all:
+	@test -s $(ALL_RUNS) || { echo "no runs in $(ALL_RUNS)"; exit 1; }
+	@rm -rf $(ALL_RUNS_DIR) && mkdir -p $(ALL_RUNS_DIR)
 	@files='$(call design_key,*design["files"]$(comma) *design["bench"]["files"])'; \
 	  top='$(call design_key,design["bench"]["top"])'; \
 	  period='$(call design_key,design["clocks"][0]["period_ns"])'; \
-	  models=$$(echo tb/models/*.v); failed=0; total=0; \
-	  for run in $$(grep -v '^#' $(EDGE_RUNS)); do \
-	    name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); \
-	    total=$$((total + 1)); status=0; start=$$SECONDS; \
-	    poppy sim $$files $$models --top $$top $$run +period_ns=$$period > $(EDGE_DIR)/$$name.log 2>&1 || status=$$?; \
-	    last=$$(tail -n 1 $(EDGE_DIR)/$$name.log); \
-	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(EDGE_DIR)/$$name.log; then \
-	      echo "PASS  $$run in $$((SECONDS - start)) s"; \
+	  export files top period models="$$(echo tb/models/*.v)" dir=$(ALL_RUNS_DIR); \
+	  grep -v '^#' $(ALL_RUNS) | grep . | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
+	    name=$$(echo "RUN" | tr -d "+" | tr " =" ",="); status=0; start=$$SECONDS; \
+	    poppy sim $$files $$models --top $$top RUN +period_ns=$$period > $$dir/$$name.log 2>&1 || status=$$?; \
+	    last=$$(tail -n 1 $$dir/$$name.log); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$dir/$$name.log; then \
+	      echo "PASS  RUN in $$((SECONDS - start)) s" | tee $$dir/$$name.result; \
 	    else \
-	      echo "FAIL  $$run: $$(grep -m1 'BENCH FAIL' $(EDGE_DIR)/$$name.log || echo "$$last"), log in $(EDGE_DIR)/$$name.log"; \
-	      failed=$$((failed + 1)); \
-	    fi; \
-	  done; \
-	  echo "edge runs: $$((total - failed)) of $$total passed"; \
-	  test $$failed -eq 0
+	      echo "FAIL  RUN: $$(grep -m1 "BENCH FAIL" $$dir/$$name.log || echo "$$last"), log in $$dir/$$name.log" \
+	        | tee $$dir/$$name.result; \
+	    fi'; \
+	  total=$$(grep -v '^#' $(ALL_RUNS) | grep -c .); \
+	  passed=$$(cat $(ALL_RUNS_DIR)/*.result 2>/dev/null | grep -c '^PASS' || true); \
+	  echo "bench runs: $$passed of $$total passed"; \
+	  test "$$passed" -eq "$$total"
 
 # Sweep of time-load sizes, outside the sign-off bench. A failing kind must
 # be listed in signoff/pending as sweep_KIND.
