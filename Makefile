@@ -18,7 +18,7 @@ model:
 
 # Run the CI sequence. Every step runs even after a failure, so that the log
 # shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks bench-edge synth place eq-placed early floorplan-check
+CHECK_STEPS := function-checks bench-all synth place eq-placed early floorplan-check
 
 check:
 	@passed=0; failed=0; \
@@ -37,7 +37,7 @@ check:
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := signoff-run clock-report own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
+SIGNOFF_STEPS := signoff-run bench-all clock-report own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
   abstract-pins-cases handoff-check
 
 signoff: final
