@@ -47,7 +47,7 @@ bench-all:
 	  export files top period models="$$(echo tb/models/*.v)" dir=$(ALL_RUNS_DIR); \
 	  grep -v '^#' $(ALL_RUNS) | grep . | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
 	    name=$$(echo "RUN" | tr -d "+" | tr " =" ",="); status=0; start=$$SECONDS; \
-	    poppy sim $$files $$models --top $$top RUN +period_ns=$$period > $$dir/$$name.log 2>&1 || status=$$?; \
+	    poppy sim -D MCRS_TB_INSIDE $$files $$models --top $$top RUN +period_ns=$$period > $$dir/$$name.log 2>&1 || status=$$?; \
 	    last=$$(tail -n 1 $$dir/$$name.log); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$dir/$$name.log; then \
 	      echo "PASS  RUN in $$((SECONDS - start)) s" | tee $$dir/$$name.result; \
