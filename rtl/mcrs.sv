@@ -113,8 +113,11 @@ module mcrs
   logic [1:0]       cdc_write;
   logic [1:0][73:0] cdc_write_entry;
   logic [1:0]       cdc_full;
+  logic [1:0][2:0]  cdc_fill;
   logic [1:0]       event_discard;
   logic [1:0]       event_tx_parity_error;
+  logic [1:0]       start_resolved;
+  logic [1:0]       start_sent;
 
   // transmit, clk_tx side
   logic [1:0]       cdc_read_valid;
@@ -342,6 +345,8 @@ module mcrs
     .header_request_length      (header_request_length),
     .header_request_burst_start (header_request_burst_start),
     .header_request_burst_end   (header_request_burst_end),
+    .start_resolved             (start_resolved),
+    .start_sent                 (start_sent),
     .event_late_grant           (event_late_grant),
     .event_envelope             (event_envelope)
   );
@@ -384,8 +389,11 @@ module mcrs
     .cdc_write          (cdc_write[0]),
     .cdc_entry          (cdc_write_entry[0]),
     .cdc_full           (cdc_full[0]),
+    .cdc_fill           (cdc_fill[0]),
     .event_discard      (event_discard[0]),
-    .event_parity_error (event_tx_parity_error[0])
+    .event_parity_error (event_tx_parity_error[0]),
+    .start_resolved     (start_resolved[0]),
+    .start_sent         (start_sent[0])
   );
 
   mcrs_tx_cdc #(
@@ -397,6 +405,7 @@ module mcrs
     .write_enable (cdc_write[0]),
     .write_entry  (cdc_write_entry[0]),
     .write_full   (cdc_full[0]),
+    .write_fill   (cdc_fill[0]),
     .clk_tx       (clk_tx),
     .reset_tx     (tx_fifo_reset_tx),
     .read_valid   (cdc_read_valid[0]),
@@ -440,8 +449,11 @@ module mcrs
     .cdc_write          (cdc_write[1]),
     .cdc_entry          (cdc_write_entry[1]),
     .cdc_full           (cdc_full[1]),
+    .cdc_fill           (cdc_fill[1]),
     .event_discard      (event_discard[1]),
-    .event_parity_error (event_tx_parity_error[1])
+    .event_parity_error (event_tx_parity_error[1]),
+    .start_resolved     (start_resolved[1]),
+    .start_sent         (start_sent[1])
   );
 
   mcrs_tx_cdc #(
@@ -453,6 +465,7 @@ module mcrs
     .write_enable (cdc_write[1]),
     .write_entry  (cdc_write_entry[1]),
     .write_full   (cdc_full[1]),
+    .write_fill   (cdc_fill[1]),
     .clk_tx       (clk_tx),
     .reset_tx     (tx_fifo_reset_tx),
     .read_valid   (cdc_read_valid[1]),

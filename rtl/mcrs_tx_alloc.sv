@@ -33,6 +33,8 @@ module mcrs_tx_alloc
   output logic [1:0][11:0] header_request_length,
   output logic [1:0]       header_request_burst_start,
   output logic [1:0]       header_request_burst_end,
+  input  logic [1:0]       start_resolved,
+  input  logic [1:0]       start_sent,
   output logic             event_late_grant,
   output logic [1:0]       event_envelope
 );
@@ -110,6 +112,7 @@ module mcrs_tx_alloc
   logic       released [2];
   logic       start_requested [2];
   logic       start_lost [2];
+  logic [7:0] starts_waiting [2];
   logic [9:0] line_position [2];
 
   // decision of the channel in its phase
@@ -185,21 +188,24 @@ module mcrs_tx_alloc
     max_minus_one <= envelope_max - 1'b1;
   end
 
-  // Mark a burst released once the position comes within RELEASE_LEAD of its
-  // start, as the buffer releases it. Its first header must be requested by
-  // then. The deadline requests it by CLOSE_LEAD, so only a forward load can
-  // leave it unwritten, and the buffer would find it at the head too late.
-  // Such a start is marked lost until the next burst, and so is one that a
-  // forward load carries behind the position. After the release the line
-  // count follows the position's steps but not its loads, and never falls
-  // behind the position.
+  // The buffer reports each burst-start header it releases or discards, in
+  // the order they were requested. A report that leaves no other start
+  // waiting belongs to the burst being built once its own start has been
+  // requested: a release marks that burst released, and a discard ends it.
+  // After the release the line count follows the position's steps but not
+  // its loads, and never falls behind the position.
   //
-  // A lost start, or a released burst whose lead over the line falls below
-  // MIN_AHEAD, ends the channel's burst alone and leaves the walk in place.
-  // Outside MIN_AHEAD to GRANT_LEAD the walk ends both channels instead.
-  // Inside it a begun burst starts at most GRANT_LEAD ahead, so ten bits of
-  // its distance are exact. The end is registered a cycle early against the
-  // lead that behind takes, and for channel 1 the walk end it then takes.
+  // A forward load that carries the start behind the position ends the burst
+  // at once, before the buffer reaches the header and discards it. A release
+  // reported in that cycle still wins.
+  //
+  // A discarded start, or a released burst whose lead over the line falls
+  // below MIN_AHEAD, ends the channel's burst alone and leaves the walk in
+  // place. Outside MIN_AHEAD to GRANT_LEAD the walk ends both channels
+  // instead. Inside it a begun burst starts at most GRANT_LEAD ahead, so ten
+  // bits of its distance are exact. The end is registered a cycle early
+  // against the lead that behind takes, and for channel 1 the walk end it
+  // then takes.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       logic [9:0] to_start;
@@ -207,23 +213,34 @@ module mcrs_tx_alloc
       logic [9:0] line_lead;
       logic [9:0] line_next;
       logic [9:0] position_next;
-      logic       requested;
-      logic       deciding;
-      logic       losing;
+      logic       own;
+      logic       sent_now;
+      logic       lost_now;
+      logic       passing;
       logic       starts;
       to_start = burst_start[index] - position[9:0];
       line_ahead = line_position[index] - position[9:0];
       line_lead = walk[9:0] - line_position[index];
       line_next = line_position[index] + 10'(advance);
       position_next = position[9:0] + 10'(advance);
-      requested = start_requested[index]
-                  || (deadline[index] && (deadline_tag[index] == tag[index]) && envelope_start[index]);
-      deciding = in_burst[index] && !released[index] && !start_lost[index];
-      losing = deciding && (($signed(to_start) < 0) || ((to_start <= 10'(RELEASE_LEAD)) && !requested));
+      own = start_requested[index] && (starts_waiting[index] == 8'd1);
+      sent_now = start_resolved[index] && start_sent[index] && own;
+      lost_now = start_resolved[index] && !start_sent[index] && own;
+      passing = in_burst[index] && !released[index] && !start_lost[index] && ($signed(to_start) < 0)
+                && !sent_now;
       starts = burst_opens && (channel == 1'(index));
 
       // line count
       line_position[index] <= (released[index] && ($signed(line_ahead) >= 0)) ? line_next : position_next;
+
+      // starts requested and not yet reported
+      if (reset) begin
+        starts_waiting[index] <= '0;
+      end else begin
+        starts_waiting[index] <= starts_waiting[index]
+                                 + 8'(header_request_valid[index] && header_request_burst_start[index])
+                                 - 8'(start_resolved[index]);
+      end
 
       // release of the burst being built
       if (reset || starts) begin
@@ -231,10 +248,11 @@ module mcrs_tx_alloc
         start_lost[index] <= 1'b0;
         start_requested[index] <= 1'b0;
       end else begin
-        if (losing) begin
-          start_lost[index] <= 1'b1;
-        end else if (deciding && (to_start <= 10'(RELEASE_LEAD))) begin
+        if (sent_now) begin
           released[index] <= 1'b1;
+        end
+        if (lost_now || passing) begin
+          start_lost[index] <= 1'b1;
         end
         if (header_request_valid[index] && header_request_burst_start[index]) begin
           start_requested[index] <= 1'b1;
@@ -249,8 +267,17 @@ module mcrs_tx_alloc
         end_due[index] <= 1'b0;
       end else begin
         end_due[index] <= in_burst[index] && !outside && !(!phase && ending_next)
-                          && (start_lost[index] || losing
+                          && (start_lost[index] || lost_now || passing
                               || (released[index] && ($signed(line_lead) < $signed(10'(MIN_AHEAD)))));
+      end
+    end
+  end
+
+  // every report has a start waiting
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int index = 0; index < 2; index++) begin
+        assert (!(start_resolved[index] && (starts_waiting[index] == '0)));
       end
     end
   end

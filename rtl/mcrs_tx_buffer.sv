@@ -26,13 +26,18 @@ module mcrs_tx_buffer
   output logic        cdc_write,
   output logic [73:0] cdc_entry,
   input  logic        cdc_full,
+  input  logic [2:0]  cdc_fill,
   output logic        event_discard,
-  output logic        event_parity_error
+  output logic        event_parity_error,
+  output logic        start_resolved,
+  output logic        start_sent
 );
 
   localparam int ENTRY_SLOTS = TX_ENTRY_QUEUE;
   localparam int HEADER_SLOTS = 2;
   localparam int PASSED_LEAD = RELEASE_LEAD - 4;
+  localparam int GROUP = 8;
+  localparam logic [2:0] EGRESS_LEAD = 3'd2;
 
   // control word without its upper zero bits
   typedef logic [19:0] word_t;
@@ -74,8 +79,14 @@ module mcrs_tx_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] sram_read_ctrl;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [255:0] written;
+  logic [255:0] written_lap;
+  logic [255:0] header_mark;
+  logic [255:0] end_mark;
+  logic        write_lap;
+  logic        head_written;
   logic [7:0]  read_pointer;
+  logic        read_lap;
+  logic [8:0]  pointer_next;
   logic [1:0]  pending;
   logic [1:0]  pending_next;
 
@@ -106,12 +117,51 @@ module mcrs_tx_buffer
   logic        discard;
   logic        leave_resync;
   logic        parity_error;
+  logic [2:0]  head_lead;
+  logic        moved;
+  logic [2:0]  read_flags;
+  logic [2:0]  held_flags;
+  logic [2:0]  read_lead;
+  logic [2:0]  held_lead;
+  logic        fits;
+
+  // skip of a discarded burst
+  logic        dropping;
+  logic        drop_header;
+  logic        drop_end;
+  logic        skip_step;
+  logic [4:0]  skip_group;
+  logic [4:0]  window_group;
+  logic [2:0]  skip_offset;
+  logic [GROUP-1:0] window_written;
+  logic [GROUP-1:0] window_header;
+  logic [GROUP-1:0] window_end;
+  logic [GROUP-1:0] skip_taken;
+  logic [2:0]  skip_stop;
+  logic        skip_wrap;
+  logic        skip_end;
+  logic [5:0]  next_group;
+  logic [GROUP-1:0] skipped_headers;
+  logic [7:0]  discard_backlog;
+  logic [7:0]  backlog_added;
+  logic        discard_now;
+  logic        discard_pulse;
 
   // A start counts as passed only once it lies behind the position, read the
   // shorter way round the count. A start far ahead after a load back waits.
+  // Form the difference in two halves, with the upper half for both borrows,
+  // so that no carry runs the whole width.
   function automatic logic [2:0] position_flags(input position_t start, input position_t now);
-    position_t difference;
-    difference = start - now - position_t'(PASSED_LEAD);
+    position_t  target;
+    logic [10:0] lower;
+    logic [9:0]  upper;
+    logic [9:0]  upper_borrow;
+    position_t  difference;
+    target = start - position_t'(PASSED_LEAD);
+    lower = {1'b0, target[9:0]} - {1'b0, now[9:0]};
+    upper = target[19:10] - now[19:10];
+    upper_borrow = target[19:10] + ~now[19:10];
+    difference = {lower[10] ? upper_borrow : upper, lower[9:0]};
     return {difference <= position_t'(RELEASE_LEAD - PASSED_LEAD),
             difference[$bits(position_t)-1],
             (difference >= position_t'(RELEASE_LEAD - PASSED_LEAD))
@@ -172,7 +222,7 @@ module mcrs_tx_buffer
   // pick the access: headers first in a write slot, the armed read in a read slot
   assign write_header = write_slot && (header_count != '0);
   assign write_entry = write_slot && (header_count == '0) && (entry_count != '0);
-  assign read_now = !write_slot && read_armed;
+  assign read_now = !write_slot && read_armed && !dropping;
   assign sram_write = write_header || write_entry;
   assign sram_enable = sram_write || read_now;
 
@@ -206,23 +256,43 @@ module mcrs_tx_buffer
     .read_data  (sram_read_ctrl)
   );
 
-  // Mark each entry once written and clear it when read, so that a reserved
-  // header not yet written stops the read side whatever the write order.
+  // Tag each entry with the lap in which the read side will reach it. An
+  // entry counts as written while its tag equals the read pointer's lap, so
+  // the read and the skip move the pointer without clearing anything: every
+  // entry behind the pointer expects the next lap. A reserved header not yet
+  // written still stops the read side whatever the write order.
+  assign write_lap = read_lap ^ (sram_address < read_pointer);
+  assign head_written = written_lap[read_pointer] == read_lap;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      written <= '0;
+      written_lap <= '1;
+    end else if (sram_write) begin
+      written_lap[sram_address] <= write_lap;
+    end
+  end
+
+  // kind of each entry, valid while its tag is current
+  always_ff @(posedge clk) begin
+    if (sram_write) begin
+      header_mark[sram_address] <= sram_write_ctrl[16];
+      end_mark[sram_address] <= sram_write_ctrl[18];
+    end
+  end
+
+  // Move the pointer by a read or a skip step. The window select keeps its
+  // own copy of the pointer's group, so that the pointer drives fewer loads.
+  always_comb begin
+    if (read_now) begin
+      pointer_next = {read_lap, read_pointer} + 1'b1;
     end else begin
-      if (sram_write) begin
-        written[sram_address] <= 1'b1;
-      end
-      if (read_now) begin
-        written[read_pointer] <= 1'b0;
-      end
+      pointer_next = skip_wrap ? {next_group, 3'd0} : {read_lap, skip_group, skip_stop};
     end
   end
 
   // Arm the read in the write slot before it. At most two reads are between
   // the macro and the head, which is all the read register and head can hold.
+  // No read is armed or made while a skip may move the pointer.
   assign pending_next = pending + 2'(read_now) - 2'(consume);
 
   always_ff @(posedge clk) begin
@@ -230,18 +300,59 @@ module mcrs_tx_buffer
       write_slot <= 1'b1;
       read_armed <= 1'b0;
       read_pointer <= '0;
+      read_lap <= 1'b0;
+      window_group <= '0;
       pending <= '0;
       read_returned <= 1'b0;
       entry_taken <= 1'b0;
     end else begin
       write_slot <= !write_slot;
-      read_armed <= write_slot && written[read_pointer] && (pending_next < 2'd2);
-      if (read_now) begin
-        read_pointer <= read_pointer + 1'b1;
+      read_armed <= write_slot && head_written && (pending_next < 2'd2) && !dropping;
+      if (read_now || skip_step) begin
+        {read_lap, read_pointer} <= pointer_next;
+        window_group <= pointer_next[7:3];
       end
       pending <= pending_next;
       read_returned <= read_now;
       entry_taken <= write_entry;
+    end
+  end
+
+  // Skip the rest of a discarded burst once no read is in flight, up to the
+  // end of the read pointer's group of eight in a cycle. The skip passes only
+  // entries already written and stops after the burst-end entry, so no write
+  // of the burst can land behind the pointer, and a burst longer than the ring
+  // is skipped as the allocator writes it.
+  assign skip_group = read_pointer[7:3];
+  assign skip_offset = read_pointer[2:0];
+  assign skip_step = dropping && (pending == '0) && !discard_backlog[7] && head_written;
+  assign next_group = {read_lap, skip_group} + 1'b1;
+
+  assign window_header = header_mark[GROUP * window_group +: GROUP];
+  assign window_end = end_mark[GROUP * window_group +: GROUP];
+
+  // Stop at the first entry after the pointer that is not written or that
+  // follows the burst-end entry, or else at the end of the group. Each stop
+  // condition is one gate behind the window, and the rest is a priority pick.
+  always_comb begin
+    logic found;
+    window_written = ~(written_lap[GROUP * window_group +: GROUP] ^ {GROUP{read_lap}});
+    found = 1'b0;
+    skip_stop = '0;
+    skip_end = 1'b0;
+    for (int slot = 1; slot < GROUP; slot++) begin
+      if (!found && (slot > int'(skip_offset)) && (!window_written[slot] || window_end[slot-1])) begin
+        found = 1'b1;
+        skip_stop = 3'(slot);
+        skip_end = window_end[slot-1];
+      end
+    end
+    if (!found) begin
+      skip_end = window_end[GROUP-1];
+    end
+    skip_wrap = !found;
+    for (int slot = 0; slot < GROUP; slot++) begin
+      skip_taken[slot] = (slot >= int'(skip_offset)) && (!found || (slot < int'(skip_stop)));
     end
   end
 
@@ -273,27 +384,45 @@ module mcrs_tx_buffer
     end
   end
 
-  // head entry and its position flags against the transmit position
+  // Judge both candidates for the head against this cycle's position and
+  // register the results. The next cycle takes those of the entry that is
+  // then at the head, so no compare lies behind the choice of the head.
+  always_ff @(posedge clk) begin
+    read_flags <= position_flags(read_data[43:24], position);
+    held_flags <= position_flags(head_data[43:24], position);
+    read_lead <= read_data[26:24] - position[2:0];
+    held_lead <= head_data[26:24] - position[2:0];
+  end
+
+  // head entry
   assign move = read_data_valid && (!head_valid || consume);
   assign head_header = head_kind[0];
   assign head_start = head_kind[1];
   assign head_end = head_kind[2];
+  assign {release_ok, passed, keep} = moved ? read_flags : held_flags;
+  assign head_lead = moved ? read_lead : held_lead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
+      moved <= 1'b0;
     end else begin
       head_valid <= move || (head_valid && !consume);
+      moved <= move;
     end
     if (move) begin
       head_data <= read_data;
       head_kind <= read_word[18:16];
       head_ctrl <= read_word[7:0];
-      {release_ok, passed, keep} <= position_flags(read_data[43:24], position);
-    end else begin
-      {release_ok, passed, keep} <= position_flags(head_data[43:24], position);
     end
   end
+
+  // A released header reaches the PCS port on the third clk_tx edge, or one
+  // edge after the entries still in the crossing FIFO, whichever is later.
+  // Send a burst-start header only if that lands by one position after its
+  // slot: no more entries than its lead, and a lead of at least 2. The core
+  // side's count runs up to two high, which only errs towards a discard.
+  assign fits = (cdc_fill <= head_lead) && (head_lead >= EGRESS_LEAD);
 
   // release, discard and resync
   assign waiting_start = need_start || (head_header && head_start);
@@ -303,6 +432,8 @@ module mcrs_tx_buffer
     push = 1'b0;
     discard = 1'b0;
     leave_resync = 1'b0;
+    drop_header = 1'b0;
+    drop_end = 1'b0;
     if (head_valid) begin
       if (resync) begin
         if (!head_header) begin
@@ -313,10 +444,14 @@ module mcrs_tx_buffer
         end else if (!tx_reset) begin
           leave_resync = 1'b1;
         end
+      end else if (dropping) begin
+        consume = 1'b1;
+        drop_header = head_header;
+        drop_end = head_end;
       end else if (waiting_start) begin
         if (!head_header) begin
           consume = 1'b1;
-        end else if (passed) begin
+        end else if (passed || (release_ok && !fits)) begin
           consume = 1'b1;
           discard = 1'b1;
         end else if (release_ok && !cdc_full) begin
@@ -334,7 +469,7 @@ module mcrs_tx_buffer
     if (reset) begin
       need_start <= 1'b1;
       resync <= 1'b0;
-      event_discard <= 1'b0;
+      dropping <= 1'b0;
     end else begin
       if (tx_reset) begin
         resync <= 1'b1;
@@ -346,7 +481,44 @@ module mcrs_tx_buffer
       end else if (push) begin
         need_start <= head_end;
       end
-      event_discard <= discard;
+      if (tx_reset || drop_end || (skip_step && skip_end)) begin
+        dropping <= 1'b0;
+      end else if (discard && !resync && !head_end) begin
+        dropping <= 1'b1;
+      end
+    end
+  end
+
+  // Count every discarded envelope in TX_DISCARDS, one a cycle. A header
+  // discarded at the head counts in the next cycle as before, and the headers
+  // that a skip passes count from two cycles later, behind any still waiting.
+  // The sum is formed from registers alone, and the discard at the head only
+  // picks whether one is taken off it.
+  assign discard_now = discard || drop_header;
+  assign discard_pulse = discard_now || (discard_backlog != '0);
+  assign backlog_added = discard_backlog + 8'($countones(skipped_headers));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skipped_headers <= '0;
+      discard_backlog <= '0;
+      event_discard <= 1'b0;
+    end else begin
+      skipped_headers <= skip_step ? (skip_taken & window_header) : '0;
+      discard_backlog <= backlog_added - 8'(!discard_now && (discard_backlog != '0));
+      event_discard <= discard_pulse;
+    end
+  end
+
+  // Report each burst-start header as it leaves the head, released or
+  // discarded, including one dropped in a resync or inside a dropped burst.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_resolved <= 1'b0;
+      start_sent <= 1'b0;
+    end else begin
+      start_resolved <= consume && head_header && head_start;
+      start_sent <= push;
     end
   end
 
@@ -361,5 +533,45 @@ module mcrs_tx_buffer
       assert (!(header_valid && (header_count == 2'(HEADER_SLOTS)) && !write_header));
     end
   end
+
+  // every entry is written once a lap
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(sram_write && (written_lap[sram_address] == write_lap)));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Keep the entries passed by the last skip, up to about 128 behind its end,
+  // for 32 cycles after its last step. The allocator needs far longer to reach
+  // them in its next lap, so a write there is a late write of the skipped part.
+  logic [7:0] skip_from;
+  logic [7:0] skip_to;
+  logic [5:0] skip_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skip_from <= '0;
+      skip_to <= '0;
+      skip_age <= 6'd32;
+    end else if (skip_step) begin
+      if (skip_age == 6'd32) begin
+        skip_from <= read_pointer;
+      end else if ((read_pointer - skip_from) >= 8'd128) begin
+        skip_from <= read_pointer - 8'd64;
+      end
+      skip_to <= skip_wrap ? {next_group[4:0], 3'd0} : {skip_group, skip_stop};
+      skip_age <= '0;
+    end else if (skip_age != 6'd32) begin
+      skip_age <= skip_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && (skip_age != 6'd32)) begin
+      assert (!(sram_write && ((sram_address - skip_from) < (skip_to - skip_from))));
+    end
+  end
+`endif
 
 endmodule

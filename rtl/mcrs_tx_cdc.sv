@@ -9,6 +9,7 @@ module mcrs_tx_cdc #(
   input  logic        write_enable,
   input  logic [73:0] write_entry,
   output logic        write_full,
+  output logic [2:0]  write_fill,
   input  logic        clk_tx,
   input  logic        reset_tx,
   output logic        read_valid,
@@ -63,7 +64,12 @@ module mcrs_tx_cdc #(
   logic [1:0] reset_history;
   logic       push;
   count_t     write_count_next;
-  logic [COUNT_BITS:0] occupancy;
+  logic [COUNT_BITS:0] occupancy_held;
+  logic [COUNT_BITS:0] occupancy_pushed;
+  logic       full_held;
+  logic       full_pushed;
+  logic [2:0] fill_held;
+  logic [2:0] fill_pushed;
 
   // transmit side
   count_t read_count;
@@ -79,13 +85,25 @@ module mcrs_tx_cdc #(
   assign write_count_next = push ? next_count(write_count) : write_count;
   assign read_count_core = from_gray(read_gray_core);
 
-  always_comb begin
-    if (write_count_next >= read_count_core) begin
-      occupancy = {1'b0, write_count_next - read_count_core};
+  function automatic logic [COUNT_BITS:0] fill(input count_t written, input count_t read);
+    if (written >= read) begin
+      return {1'b0, written - read};
     end else begin
-      occupancy = {1'b0, write_count_next} + (COUNT_BITS+1)'(2 * DEPTH) - {1'b0, read_count_core};
+      return {1'b0, written} + (COUNT_BITS+1)'(2 * DEPTH) - {1'b0, read};
     end
-  end
+  endfunction
+
+  // Form the next full flag and fill for both outcomes of the write, so that
+  // the write enable only picks between them. The fill counts the entries
+  // written up to this cycle against the read pointer as the synchronizer
+  // shows it, so it runs up to two entries high, and it saturates at 7,
+  // which is all the transmit buffer compares.
+  assign occupancy_held = fill(write_count, read_count_core);
+  assign occupancy_pushed = fill(next_count(write_count), read_count_core);
+  assign full_held = occupancy_held >= (COUNT_BITS+1)'(DEPTH);
+  assign full_pushed = occupancy_pushed >= (COUNT_BITS+1)'(DEPTH);
+  assign fill_held = (occupancy_held > (COUNT_BITS+1)'(7)) ? 3'd7 : occupancy_held[2:0];
+  assign fill_pushed = (occupancy_pushed > (COUNT_BITS+1)'(7)) ? 3'd7 : occupancy_pushed[2:0];
 
   // Clear the write pointer only after three cycles of reset, so that the
   // transmit side has seen the reset before the pointer jumps back.
@@ -93,6 +111,7 @@ module mcrs_tx_cdc #(
     reset_history <= {reset_history[0], reset_core};
     if (reset_core) begin
       write_full <= 1'b1;
+      write_fill <= 3'd7;
       if (reset_history == 2'b11) begin
         write_count <= '0;
         write_index <= '0;
@@ -104,7 +123,8 @@ module mcrs_tx_cdc #(
       if (push) begin
         write_index <= next_index(write_index);
       end
-      write_full <= (occupancy >= (COUNT_BITS+1)'(DEPTH));
+      write_full <= push ? full_pushed : full_held;
+      write_fill <= push ? fill_pushed : fill_held;
     end
   end
 
