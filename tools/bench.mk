@@ -87,3 +87,30 @@ sweep-cases:
 	@grep -qF -f tests/cases/sweep_case_missing/expect build/synth/cases/sweep.log || \
 	  { tail -5 build/synth/cases/sweep.log; echo "FAIL  tests/cases/sweep_case_missing failed for another reason"; exit 1; }
 	@echo "tests/cases/sweep_case_missing failed as expected: $$(grep -m1 -F -f tests/cases/sweep_case_missing/expect build/synth/cases/sweep.log)"
+
+# Each bad design must fail its run: tests/cases/bench_*/case.txt names the
+# RTL file that edit.py changes and the run, expect the failure's text.
+BENCH_CASES_DIR ?= build/synth/bench_cases
+
+.PHONY: bench-cases
+bench-cases:
+	@rm -rf $(BENCH_CASES_DIR) && mkdir -p $(BENCH_CASES_DIR)
+	@files='$(call design_key,*design["files"]$(comma) *design["bench"]["files"])'; \
+	  top='$(call design_key,design["bench"]["top"])'; \
+	  period='$(call design_key,design["clocks"][0]["period_ns"])'; \
+	  failed=0; \
+	  for case in tests/cases/bench_*; do \
+	    name=$$(basename $$case); work=$(BENCH_CASES_DIR)/$$name; mkdir -p $$work; \
+	    read file run < $$case/case.txt; \
+	    python3 $$case/edit.py $$file $$work/$$(basename $$file) || { echo "FAIL  $$case: edit.py stopped"; failed=$$((failed + 1)); continue; }; \
+	    edited=$$(echo "$$files" | sed "s#$$file#$$work/$$(basename $$file)#"); \
+	    poppy sim -D MCRS_TB_INSIDE $$edited tb/models/*.v --top $$top $$run +period_ns=$$period > $$work/run.log 2>&1 || true; \
+	    if ! grep -q 'BENCH FAIL' $$work/run.log; then \
+	      echo "FAIL  $$case passed $$run"; failed=$$((failed + 1)); \
+	    elif ! grep -qF -f $$case/expect $$work/run.log; then \
+	      echo "FAIL  $$case failed for another reason: $$(grep -m1 'BENCH FAIL' $$work/run.log)"; failed=$$((failed + 1)); \
+	    else \
+	      echo "$$case failed $$run as expected: $$(grep -m1 -F -f $$case/expect $$work/run.log | cut -c1-160)"; \
+	    fi; \
+	  done; \
+	  test $$failed -eq 0
