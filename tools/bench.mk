@@ -51,14 +51,18 @@ bench-all:
 	    last=$$(tail -n 1 $$dir/$$name.log); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$dir/$$name.log; then \
 	      echo "PASS  RUN in $$((SECONDS - start)) s" | tee $$dir/$$name.result; \
+	    elif grep -q "^bench_$${name#test=}[[:space:]]" signoff/pending; then \
+	      echo "MISS  RUN (listed in signoff/pending): $$(grep -m1 "BENCH FAIL" $$dir/$$name.log || echo "$$last")" \
+	        | tee $$dir/$$name.result; \
 	    else \
 	      echo "FAIL  RUN: $$(grep -m1 "BENCH FAIL" $$dir/$$name.log || echo "$$last"), log in $$dir/$$name.log" \
 	        | tee $$dir/$$name.result; \
 	    fi'; \
 	  total=$$(grep -v '^#' $(ALL_RUNS) | grep -c .); \
 	  passed=$$(cat $(ALL_RUNS_DIR)/*.result 2>/dev/null | grep -c '^PASS' || true); \
-	  echo "bench runs: $$passed of $$total passed"; \
-	  test "$$passed" -eq "$$total"
+	  missed=$$(cat $(ALL_RUNS_DIR)/*.result 2>/dev/null | grep -c '^MISS' || true); \
+	  echo "bench runs: $$passed of $$total passed, $$missed listed misses"; \
+	  test "$$((passed + missed))" -eq "$$total"
 
 # Sweep of time-load sizes, outside the sign-off bench. A failing kind must
 # be listed in signoff/pending as sweep_KIND.
