@@ -28,6 +28,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en low"
 
+# the runs of the 2.0 rules and the edge cases of the time-load rules, beside release 1.0's twelve
+[[extra_bench]]
+top = "mcrs_tb"
+files = ["tb/mcrs_model.sv", "tb/mcrs_tb.sv"]
+plusargs = ["+test=reg_drop", "+test=forward_skip_begun", "+test=time_load_forward", "+test=forward_low_release",
+  "+test=forward_skip_tail", "+test=forward_tail_bound", "+test=line_lead_single", "+test=time_load_forward_begun",
+  "+test=time_load_32", "+test=load_fix_leads", "+test=load_fix_back_low", "+test=load_fix_sequence"]
+
 [power]
 workload = "test=workload"
 
