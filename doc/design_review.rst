@@ -11,8 +11,9 @@ of *MCRS block specification*), and the testbench found one (B1). Every fix belo
 interface*.
 
 A test named "bench run NAME" is the testbench run selected by the plusarg
-``+test=NAME``. Every run starts from seed 1 unless ``+seed`` gives another,
-and the twelve runs are these.
+``+test=NAME``. Every run starts from seed 1 unless ``+seed`` gives another.
+Release 1.0 had the twelve runs below. The runs that releases 1.1 to 2.0
+added are listed under *Testbench* in *MCRS block specification*.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +531,9 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        untouched. The jump to the position plus 32 stays for leads outside
        32 to 256. The time-load model has the jump and the per-channel
        resume.
-     - ``make model`` (replays C6 to C8), the sweep's sequence 8 with no
-       position of channel 1 built twice, run 12
+     - bench run line_lead_single (channel 0 ends once, channel 1 never,
+       and every position of channel 1 is built once), load_fix_sequence,
+       the sweep's sequence kind, ``make model`` (replays C6 to C8), run 12
    * - M2
      - A grant begun at T + 100 with the walk at T + 224 takes a forward
        load of 97 to 192. The lead stays at 32 or more, so no idle ends the
@@ -540,10 +542,15 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        (201 to 222 slots lost at loads of 124 to 140 in run 11).
      - serious
      - The allocator ends a begun burst whose start a forward load passes
-       before its release, whatever the lead, with an idle at p, and the
-       grant resumes at p + 3. The idle is the end of the skip.
-     - sweep kind begun_forward at loads of 97 to 192, ``make model``
-       (replay C9), run 12
+       before its release, or whose start header the buffer reports as
+       discarded, whatever the lead, with an idle at p, and the grant
+       resumes at p + 3. The idle is the end of the skip. A resumed header
+       that a burst released before the load holds back is discarded in
+       turn, and the allocator ends and resumes again until one can leave
+       at its slot.
+     - bench run forward_skip_begun (loads of 96 to 2\ :sup:`19` - 1 over a
+       begun grant), sweep kind begun_forward, ``make model`` (replay C9),
+       run 12
    * - M3
      - A finished 100-slot burst at T + 20 waits behind the head, a grant
        is begun at T + 130, and a forward load of 193 comes. The older burst
@@ -551,12 +558,17 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        at T' + 32 is discarded as in release 1.2. Up to about 20 bursts can
        wait per channel.
      - serious
-     - The buffer keeps the end and envelope count of every burst it holds
-       and skips every passed burst, at least five entries a cycle, with
-       the size taken at synthesis. The utilization estimate at the
-       floorplan rises to 53.5 to 54.5%.
-     - bench run time_load_forward_begun, the case of an older finished
-       burst waiting ahead of a begun grant at a forward load of 193, run 12
+     - Every buffer entry carries a lap tag, a header mark and an end mark,
+       and the read side skips every discarded burst, up to eight entries a
+       cycle within a burst. The start header of each passed burst is still
+       read to the head first, so short bursts pass at about one entry a
+       cycle. The utilization at the floorplan is 56.77%, above the 53.5 to
+       54.5% estimated.
+     - bench runs time_load_forward_begun and forward_skip_stacked (this
+       case, and ten finished 10-slot bursts ahead of the begun grant),
+       sweep kinds stacked_forward and many_forward, run 12. The ten short
+       bursts are listed misses (``bench_forward_skip_stacked``,
+       ``sweep_many_forward``)
    * - M4
      - The begun grant's start header is written and waits. The load lands
        at cycle 0 and the end of the skip is known at cycle 2 or 3, but the
@@ -565,13 +577,15 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        idle into a reserved header's slot, which ends that burst, and the
        late write leaves a new stale mark.
      - serious
-     - A skip starts only once the written mark of its end entry is set.
-       A channel writes its entries in slot order, so nothing of the skipped
-       part is written later. An assertion checks that no write lands
-       between the old and the new read pointer.
-     - the assertion in every bench run, the case of a forward load just
-       after a begun grant's start header is written, ``make model``
-       (replay C10), run 12
+     - The skip never passes an entry that is not yet written. A channel
+       writes its entries in slot order, so every later write of the burst
+       lands at or ahead of the read pointer. The skip follows the writes
+       rather than wait for the end entry, because a discarded resumed burst
+       can be longer than the 240 entries the allocator writes ahead, and
+       the wait would stall it. An assertion checks that no write lands in
+       the entries that the last skip passed.
+     - the assertion in every bench run, bench runs forward_skip_begun and
+       forward_skip_tail, ``make model`` (replay C10), run 12
    * - M5
      - Released burst A has 40 slots to go, begun grant B is buffered from
        T + 60, and a forward load of 200 comes. The skip clears B's part by
@@ -581,11 +595,14 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        burst it builds.
      - serious
      - The buffer releases a burst-start header only if the crossing
-       FIFO's occupancy, counted on the core side with the synchronizer's
-       lag, and the egress latency fit before its slot. Otherwise the burst
-       is discarded and counted, and the next header is judged as a start.
-     - sweep kind low_forward at loads of 15 to 300, the case above,
-       ``make model`` (replay C11), run 12
+       FIFO's fill, counted on the core side with the synchronizer's lag,
+       and the egress latency let it leave by one position after its slot.
+       Otherwise the burst is discarded and counted, and the next header is
+       judged as a start.
+     - bench runs forward_low_release (loads of 14, 15, 50 and 300 inside a
+       burst released at a low lead) and forward_skip_tail (this case at
+       loads of 150, 193 and 200), sweep kind low_forward, ``make model``
+       (replay C11), run 12
    * - M6
      - A burst at lead 45 at its grant's last slot takes a forward load of
        50. Its last slot leaves 50 positions past the grant in the new
@@ -595,7 +612,9 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        load of f, and the interface guide gives the MPCP's rule for it. A
        released burst is not cut, because that would break the lengths of
        its envelopes.
-     - the case above with the bound checked on both channels, run 12
+     - bench run forward_tail_bound (this case, and loads of 14 and 300
+       and a 300-slot burst), with the bound checked on both channels,
+       run 12
    * - M7
      - Write A is sampled at edge 1 and ``reg_req`` is low at edge 2. The
        late pulse is decided from the edge-4 sample and is high at edge 5.
@@ -608,5 +627,7 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        next request starts once the core's acknowledge has fallen, within
        the eight-edge bound (met with no edge to spare). The registers
        run's check of one pulse is a stated change of the specification.
-     - bench run registers, with write B raised on each edge after A's
-       request falls, run 12
+     - bench run reg_drop (the next write or read raised on each of edges
+       1 to 8 after a dropped write or read, and a drop with ``clk_core``
+       held), bench run registers (no ``reg_ack`` for a dropped request),
+       run 12

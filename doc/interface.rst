@@ -390,6 +390,14 @@ load otherwise, so a grant queued j positions ahead is j + k ahead after a
 load back of k. The outcome of each kind of load is given under *Where
 requests meet*.
 
+Time loads must be at least 16 core cycles apart. A forward load that makes
+the allocator jump ends the bursts it builds and keeps no resume point for
+them, because the walk lands ahead of them. A load back of more than 224
+positions within about two core cycles, before the allocator's next step,
+moves the walk back over an ended burst, and a position can then be built
+twice. The MPCP's frames that carry time loads come far further apart than
+16 core cycles.
+
 A burst is released 4 positions (``RELEASE_LEAD``) before its start and is
 never cut once released, because cutting it would break the lengths of its
 envelopes. It keeps leaving in the count it was released in. After a
@@ -405,9 +413,11 @@ positions, that the OLT leaves between the end of that grant and the next
 ONU's grant on the same channel. If a larger load is needed, take it while
 no burst of either channel is released, that is with both
 ``pcs_txN_enable`` at 0 and no grant starting within the next 4 positions.
-Your own next grant on the channel is never overlapped: if the late tail
-still holds the line at its start, its burst is discarded and counted in
-``TX_DISCARDS``.
+Your own next grant on the channel is never overlapped. If the late tail
+still holds the line at its start, its burst is discarded and each of its
+envelopes counted in ``TX_DISCARDS``. A grant that the block is still
+building then goes on with a new header at the first of its slots that the
+line can send it at.
 
 
 PCS transmit
@@ -484,8 +494,8 @@ Broken handshakes
 The rules above give no outcome when the host breaks them. The port acts only
 on the levels of ``reg_req`` that ``clk_reg`` edges sample, so a pulse or a
 gap that no edge samples is not seen at all. The outcomes below are those of
-the design. The cycle counts were measured in the registers testbench run,
-with ``clk_core`` running.
+the design. The cycle counts were measured in the registers and reg_drop
+testbench runs, with ``clk_core`` running.
 
 .. list-table::
    :header-rows: 1
@@ -497,27 +507,38 @@ with ``clk_core`` running.
      - The access is not withdrawn. It is performed once, with the
        ``reg_write``, ``reg_addr`` and ``reg_wdata`` sampled on the edge after
        the one that first saw ``reg_req`` at 1, so they must be held up to
-       that edge. It completes in the core, and ``reg_ack`` stays at 0: the
-       port sends no acknowledge that the host did not ask for. A read's
-       data is not returned. You may raise the next request at once. It
-       starts once the core's acknowledge of the dropped access has fallen,
-       is performed once with its own fields, and ``reg_ack`` still rises
-       within 8 cycles of the edge that first samples it at 1.
+       that edge. It completes in the core with ``reg_ack`` held at 0,
+       because the port sends no acknowledge that the host did not ask for.
+       A dropped read does not load ``reg_rdata``, which keeps its value.
+       You may raise the next request at once. It starts once the core's
+       acknowledge of the dropped access has fallen, is performed once with
+       its own fields, and ``reg_ack`` still rises within 8 cycles of the
+       edge that first samples it at 1. The worst case is exactly 8.
+   * - ``reg_req`` falls on the edge at which ``reg_ack`` rises
+     - The port decides on the level that the previous edge sampled, so the
+       access completes and is acknowledged as in normal operation, with
+       ``reg_rdata`` loaded for a read. ``reg_ack`` then falls as for any
+       request that has dropped.
    * - ``reg_req`` rises again before ``reg_ack`` has fallen
-     - The new request waits for the old handshake. ``reg_ack`` falls 4
-       cycles after the edge that sampled ``reg_req`` at 0, as if the request
-       had stayed low, and rises again 4 cycles later for the new access,
-       which is performed once with its own fields. A host that takes the
-       old ``reg_ack`` as the answer to the new request reads the old data.
+     - The host must not do this. The new request waits for the old
+       handshake. ``reg_ack`` falls 4 cycles after the edge that sampled
+       ``reg_req`` at 0, as if the request had stayed low, and rises again
+       4 cycles later for the new access, which is performed once with its
+       own fields. A host that takes the old ``reg_ack`` as the answer to the
+       new request reads the old data.
+
+A request dropped while the core is in reset has not been simulated, and its
+outcome is not specified.
 
 Releases 1.0 to 1.2 answered a dropped request with one late ``reg_ack``
-pulse, and the registers testbench run checked for that pulse. Any rule that
-sends such a pulse has an edge at which the next request takes it as its own
-acknowledge. With write A sampled at edge 1 and ``reg_req`` low at edge 2,
-the pulse was high at edge 5, so a write B first sampled at edge 5 saw
-``reg_ack`` high, dropped its request and was lost. Release 2.0 therefore
-sends no pulse, and the registers run checks that none comes. This is a
-change of the specification.
+pulse, and loaded ``reg_rdata`` for a dropped read. The registers testbench
+run checked for that pulse. Any rule that sends such a pulse has an edge at
+which the next request takes it as its own acknowledge. With write A sampled
+at edge 1 and ``reg_req`` low at edge 2, the pulse was high at edge 5, so a
+write B first sampled at edge 5 saw ``reg_ack`` high, dropped its request and
+was lost. Release 2.0 therefore sends no pulse. The registers run checks
+that none comes, and the reg_drop run raises the next request on each of
+edges 1 to 8 after the drop. This is a change of the specification.
 
 Registers
 ---------
@@ -726,10 +747,14 @@ resource, or states that the order is free.
        ends: an idle burst-end entry at the allocator's position p, slots
        p + 1 and p + 2 idle, and the rest of the grant opens a new burst at
        p + 3. The allocator does not move, and the other channel's burst
-       goes on in its own slots. A forward load that passes the start of a
-       begun burst not yet released ends that channel's burst in the same
-       way, and the passed part is discarded and counted in
-       ``TX_DISCARDS``.
+       goes on in its own slots. A begun burst whose start header the
+       transmit buffer discards ends that channel's burst in the same way,
+       at the channel's next step, and the discarded part is counted in
+       ``TX_DISCARDS``. The buffer discards such a header when a forward
+       load has passed it, when passed bursts skipped ahead of it bring it
+       to the head too late, or when a burst released before the load still
+       holds the line at its slot. A forward load that carries the start
+       behind the position ends the burst at once.
    * - Time load that leaves the allocator fewer than 32 positions ahead,
        or 2\ :sup:`19` or more, modulo 2\ :sup:`20` (a forward load)
      - The allocator closes any burst it is building with an idle
@@ -741,9 +766,12 @@ resource, or states that the order is free.
        load*). Every buffered burst whose start lies behind the new
        position, read the shorter way round, is discarded without being
        sent, and each of its envelopes is counted in ``TX_DISCARDS``. The
-       rest of the begun grant is sent at its own slots, unless a burst
-       released before the load still holds the line at its start, in which
-       case it is discarded and counted as well.
+       rest of the begun grant is sent at its own slots. Where a burst
+       released before the load still holds the line at the slot of its
+       new header, that header is discarded and counted, the allocator ends
+       the burst again and resumes 3 positions on, and so on until a header
+       can leave at its slot. The rest of the grant is then sent, less p to
+       p + 2 and the discarded part at each end.
    * - Time load that leaves the allocator 257 to 2\ :sup:`19` - 1
        positions ahead (a load back)
      - The allocator closes any burst it is building with an idle
@@ -876,8 +904,9 @@ comes one later.
 
 The entry into reset follows the same count. Edges 1 and 2 after the port
 falls still act normally, the domain's registered outputs take their reset
-values just after edge 3, and the last receive slot written is the one on
-edge 2.
+values just after edge 3. The receive slot on edge 2 is still written to the
+elastic FIFO but never read, because the reset clears the FIFO's core side
+first, so the last receive slot that counts is the one on edge 1.
 
 The far side of each crossing FIFO takes the near domain's synchronized
 reset through a second two-flop synchronizer on the far clock, so it acts on
@@ -1020,11 +1049,14 @@ it listed.
        bursts. A forward load over a begun grant whose first part was still
        buffered lost the rest of the grant, and after a forward jump inside
        a burst released at a low lead the grant's new burst left about 13
-       slots late. A dropped register request was answered by a late
+       slots late. Where a burst released before a forward load held the
+       line at the new header's slot, the rest of the begun grant was
+       discarded. A dropped register request was answered by a late
        ``reg_ack`` pulse.
      - The other channel lost three granted slots, the buffer passed a
        discarded burst too slowly, the release did not see the crossing
-       FIFO, and the late pulse could be taken by the next request. Release
-       2.0 ends the low channel alone, ends and skips passed bursts,
-       releases only what the line can send at its slot, and sends no
-       pulse.
+       FIFO, granted slots that the line could still carry were lost, and
+       the late pulse could be taken by the next request. Release 2.0 ends
+       the low channel alone, ends and skips passed bursts, releases only
+       what the line can send at its slot, ends and resumes a begun grant
+       until a header can leave, and sends no pulse.

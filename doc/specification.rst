@@ -295,7 +295,8 @@ A burst is ended in this way in four cases:
      - every channel building a burst
      - jumps to the position plus ``MIN_AHEAD``, and each ended grant goes
        on with a header at the first slot the walk reaches
-   * - a forward load has passed the start of the burst before its release
+   * - the burst's start header is discarded by the buffer, or a forward
+       load has carried the start behind the position before its release
      - that channel alone
      - does not move if the lead stays within 32 to 256. The grant resumes
        at p + 3, or at the first slot reached after a jump if that is later
@@ -304,11 +305,60 @@ A burst is ended in this way in four cases:
      - that channel alone
      - does not move, and the other channel is left untouched
 
-The third case gives the passed burst an end at once, whatever the lead, so
-that the transmit buffer can skip it (see below) and the rest of the grant
-is sent at its own slots. With a lead that stays within 32 to 256, nothing
-else would end it, and the passed start would take the rest of the grant
-with it.
+The transmit buffer reports every burst-start header that leaves its head,
+released or discarded (``start_resolved`` with ``start_sent``), in the order
+the headers were requested. The report that leaves no other start waiting
+belongs to the burst being built. A release marks that burst released, and a
+discard ends it by the third case at the channel's next decision slot p,
+whatever the lead. The buffer discards a start header that a forward load
+has passed, one that reaches the head too late because passed bursts were
+being skipped ahead of it, and one that the line cannot send at its slot
+(see *Transmit buffer and release*). Where a forward load carries the start
+behind the position before the release, the allocator does not wait for the
+report and ends the burst at once. With a lead that stays within 32 to 256
+nothing else would end the burst, and the discarded start would take the
+rest of the grant with it.
+
+A resumed header can in turn be discarded, when a burst released before the
+load still holds the line at its slot. The allocator then ends the burst
+again and resumes three positions on, and so on until a header can leave at
+its slot. The rest of the grant is then sent. Each end loses the part built
+since the last discarded header and the positions p to p + 2.
+
+The testbench holds a forward load taken with the walk at p to the bounds
+below, with T' the new position. A burst that the channel released
+before the load takes the line up to its last slot b in the new count, and h
+is b - T' + 1, or 0 if no such burst leaves after T'.
+
+.. list-table:: Bounds of a forward load
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Bound
+   * - release bound B of a buffered start with n entries ahead of it
+     - max(``RELEASE_LEAD``, h) + 3 + n / 12.8 positions, rounded up. The
+       header is judged no earlier than ``RELEASE_LEAD`` or h positions
+       before its slot, the entries ahead of it are taken as skipped at
+       five a core cycle (12.8 a position), and the crossing FIFO and the
+       egress need 3 positions more. A start at least B ahead of T' is sent
+       at its own slot.
+   * - finished burst with its start less than B ahead
+     - may be discarded whole, each envelope counted
+   * - begun grant with its start less than B ahead, no jump
+     - sent whole, or ended and resumed as if its start had been passed
+   * - begun grant whose start is passed or ended as above, no jump
+     - opens from p + 3 to p + r + 3, where r = 1.28 B + 1 rounded up (the
+       walk builds a position every two core cycles below ``AHEAD``)
+   * - begun grant after a jump
+     - opens at the landing, the new position plus ``MIN_AHEAD``, or one
+       position later
+   * - grant resumed behind the released burst
+     - opens from b + 4 to b + m + 10, where m is the lead after the load
+       plus 0.28 of the positions from the new position to b + 3, rounded
+       up, and at most ``AHEAD``. Between two ends of such a grant lie at
+       least the lead after the load less 3 positions, and never fewer
+       than 4
 
 Bursts on the line
 ~~~~~~~~~~~~~~~~~~
@@ -317,11 +367,11 @@ A burst whose first header has been released finishes unchanged, whatever the
 position does, because cutting it would break the lengths of its envelopes. It
 keeps leaving in the count that it was released in. For each channel the
 allocator keeps the start position of the burst it builds and a released flag,
-set once the transmit position comes within ``RELEASE_LEAD`` of that start, as
-the buffer's release does, and cleared when the channel's next burst starts. A
-forward load that moves the position past the start before then leaves the
-flag clear, and the burst is ended by the third case above. From the release
-on, the channel keeps a line count. It advances with the transmit position's
+set when the buffer reports the release of that burst's start header and
+cleared when the channel's next burst starts. A forward load that moves the
+position past the start before then leaves the flag clear, and the burst is
+ended by the third case above. From the release on, the channel keeps a line
+count. It advances with the transmit position's
 steps, ignores time loads and never falls behind the position, so it tells
 which slot the line is sending in the count that the burst left in.
 
@@ -348,46 +398,71 @@ Transmit buffer and release
 ---------------------------
 
 Each channel has one ``mcrs_tx_buffer``, a 256-entry ring on one data macro
-and one control macro. Entries become readable in order. A reserved header
-that has not yet been written stops the read side. For the burst-start header
-at the head, with position S, the buffer takes
+and one control macro. Every entry has three marks in flops beside the
+macros: a lap tag, a header mark and a burst-end mark, set when the entry is
+written. An entry counts as written while its lap tag equals the lap of the
+read pointer, so moving the read pointer clears nothing, and every entry
+behind it waits for the next lap. Entries become readable in order. A
+reserved header that has not yet been written stops the read side. For the
+burst-start header at the head, with position S, the buffer takes
 d = (S - position) mod 2\ :sup:`20`.
 
-* When d is at most ``RELEASE_LEAD`` (4), the header is released if the
-  line can send it at its own slot. The entries that the crossing FIFO still
-  holds, counted on the core side with the synchronizer's lag, and the
-  egress latency must fit before slot S. Once released, the rest of the
-  burst follows as fast as the crossing FIFO takes it. ``RELEASE_LEAD`` is
-  chosen so that the header leaves the PCS port within 2 slots of slot S,
-  that is while the transmit position lies between S - 2 and S + 2.
-* When d is at most ``RELEASE_LEAD`` but the line cannot send the header at
-  its slot, the burst is discarded, each of its envelopes counted in
-  ``TX_DISCARDS``, and the next header is judged as a burst start. This
-  happens when a forward load leaves an older burst of the channel still
-  leaving after the new burst's start.
+* When d is 2 to ``RELEASE_LEAD`` (4) and the crossing FIFO holds at most d
+  entries, the header is released. A released header reaches the PCS port
+  on the third ``clk_tx`` edge, or one edge after the entries still in the
+  FIFO, whichever is later, so it leaves by one position after slot S. The
+  fill is counted on the core side, where the read pointer arrives through
+  the synchronizer, and can read up to two entries high, which only errs
+  towards a discard. Once released, the rest of the burst follows as fast as
+  the crossing FIFO takes it, and the header leaves the PCS port while the
+  transmit position lies between S - 2 and S + 2.
+* When d is at most ``RELEASE_LEAD`` but the FIFO holds more than d entries,
+  or d is below 2, the burst is discarded, and the next header is judged as
+  a burst start. This happens when a forward load leaves an older burst of
+  the channel still leaving after the new burst's start, or when the header
+  reaches the head late behind a skip.
 * When d is 2\ :sup:`19` or more, the start lies behind the position, read
-  the shorter way round, and the burst is passed. It is skipped as below.
+  the shorter way round, and the burst is discarded.
 * Otherwise the header waits. After a load back, d can exceed
   ``GRANT_LEAD``, and the burst then waits for its start in the new count.
 
-The read side skips a passed burst without reading it. It moves its read
-pointer past the burst's end entry, clears the written marks of the skipped
-entries, at least five a core cycle, and counts each of the burst's
-envelopes in ``TX_DISCARDS``. Every passed burst in the buffer is skipped in
-this way, one after the other, so the buffer keeps the end entry and the
-envelope count of each burst it holds. A skip starts only once the written
-mark of its end entry is set, and the read side waits until then. A
-channel's entries are written in slot order, so no entry of the skipped part
-is still to be written once its end is, and no late write can leave a stale
-mark behind the new read pointer for the next lap of the ring. An assertion
-checks that no write lands between the old and the new read pointer.
+Every start header that leaves the head, released or discarded, is reported
+to the allocator (``start_resolved``, with ``start_sent`` for a release),
+including one dropped in a resync or inside a dropped burst.
 
-The skip rate follows from the earliest header that must still be sent
-after a forward load. That header lies at least ``MIN_AHEAD`` positions
-ahead and is released ``RELEASE_LEAD`` positions before its slot, which
-leaves 28 positions, 71 core cycles. At five entries a cycle a full ring of
-256 entries is skipped in 52 cycles, and the rest covers the wait for the
-ending idle to be written.
+The read side drops a discarded burst without sending it. Entries already
+read behind the discarded header are dropped at the head. Once no read is in
+flight, the read pointer moves over the burst's written entries, in one core
+cycle up to the end of the group of eight entries that it points into, and
+stops after the burst-end entry. Each header that is dropped or passed counts
+in ``TX_DISCARDS``, one a cycle. The skip pauses while 128 or more counts
+wait, and every passed burst in the buffer is dropped in the same way, one
+after the other.
+
+The skip never passes an entry that is not yet written. A channel's entries
+are written in slot order, so every later write of the burst lands at or
+ahead of the read pointer and is skipped in turn, and no write leaves a mark
+behind the pointer for the next lap of the ring. The skip does not wait for
+the burst's end entry to be written. A resumed burst that is discarded can be
+longer than the 240 entries that the allocator may write ahead of the read
+pointer, so waiting for its end would stall the allocator, and the end would
+never come. Following the writes gives the same guarantee without the wait.
+An assertion in simulation checks that no write lands in the entries that
+the last skip passed.
+
+Within a long burst the skip passes up to eight entries a core cycle, well
+above the five a cycle that the earliest header to be sent after a forward
+load needs. That header lies at least ``MIN_AHEAD`` positions ahead and is
+released ``RELEASE_LEAD`` positions before its slot, which leaves 28
+positions, 71 core cycles, and five entries a cycle pass a full ring of 256
+entries in 52 cycles. Between bursts the rate is far lower. The start header
+of each passed burst is read to the head and discarded there before its skip
+begins, about 10 core cycles a burst, so short bursts pass at about one entry
+a cycle. Ten finished 10-slot bursts buffered ahead of a begun grant then
+delay its start past its slot, and it is discarded and resumed instead of
+sent. This is a listed miss of release 2.0 (see *Testbench*). A skip that
+judges a burst passed without reading its header needs a record of each
+waiting burst's start, end and envelope count, about 740 flops a buffer.
 
 Once a burst-start header is released, the rest of the burst follows
 without further checks, so a burst on the line finishes unchanged whatever
@@ -431,7 +506,8 @@ release is rebuilt and signed off from its own commit.
      - bench run time_load_forward_begun, sweep kinds begun_forward and
        low_forward
 
-Release 2.0 is level ``mcrs``, run 12.
+Release 2.0 is level ``mcrs``, run 12, and its listed misses are given
+under *Testbench*.
 
 Release 1.0 discarded every buffered burst-start header with d above
 ``GRANT_LEAD`` and had no resume flag. A load back that left the allocator
@@ -460,9 +536,13 @@ its slot and was discarded with the rest of the grant. With a lead that
 stayed within 32 to 256 the allocator did not end the passed burst at all.
 The release rule did not see the entries already in the crossing FIFO, so
 after a forward jump inside a burst released at a low lead the grant's new
-burst was released behind the old one and left about 13 slots late.
-Release 2.0 ends the passed burst, skips every passed burst, and judges the
-release against the crossing FIFO.
+burst was released behind the old one and left about 13 slots late. Where
+a burst released before a forward load still held the line at the slot of a
+begun grant's new header, releases 1.1 and 1.2 discarded the rest of that
+grant. Release 2.0 ends the passed burst, skips every passed burst, judges
+the release against the crossing FIFO, and ends and resumes a begun grant
+until one of its headers can leave at its slot, so the rest of the grant is
+sent.
 
 Crossing and egress
 -------------------
@@ -736,8 +816,8 @@ side. The allocator takes two or three steps per position and follows the
 lead rule, the jumps, the resume flag, both single-channel ends and the
 line count. The buffer holds each channel's bursts in build order and
 applies the release rule with the line's remaining entries, the skip of
-passed bursts once their end is written, and the discard of a burst that the
-line cannot send at its slot. The line sends each released burst in its own
+discarded bursts over their written entries, and the discard of a burst that
+the line cannot send at its slot. The line sends each released burst in its own
 count, at its slot or one slot late.
 
 The models check (position, channel) order at the MAC, that no quantum
@@ -813,8 +893,8 @@ is discarded.
      - 2.0 M2
    * - C10
      - ``SKIP_BEFORE_END`` (time loads)
-     - a skip starts before the ending idle is written, and the idle lands
-       behind the read side
+     - a skip passes entries of a discarded burst not yet written, and its
+       ending idle lands behind the read side
      - 2.0 M4
    * - C11
      - ``RELEASE_IGNORES_LINE`` (time loads)
@@ -841,25 +921,42 @@ position, lead rule, close deadline, late grants, full transmit buffer,
 release or egress. The time-load model has those it needs, at burst level.
 It has no envelopes, MAC answers, headers written late, abutting or queued
 grants, entry-level buffer or written marks, crossing FIFO depth or skip
-rate, and no transmit reset. Its loads stay far inside 2\ :sup:`19`, so the
-reading of a load the shorter way round is not modelled. It takes a second
-load only after the allocator has decided a whole position on the first.
-With two loads closer together (``CLOSE_LOADS``) it finds a position built
-twice: a forward load ends a channel's burst and jumps the walk, and a load
-back before the channel's next step moves the walk back over the ended
-burst, whose channel has no resume flag. The depths of the full-size
-buffers are derived under budgets below.
+rate, and no transmit reset. Its allocator ends a burst for a start passed
+by a forward load, but not for the buffer's report of a discarded start, so
+the repeated end and resume of a grant behind a released burst is covered by
+the testbench only. Its loads stay far inside 2\ :sup:`19`, so the reading of
+a load the shorter way round is not modelled. It takes a second load only
+after the allocator has decided a whole position on the first. With two
+loads closer together (``CLOSE_LOADS``) it finds a position built twice: a
+forward load ends a channel's burst and jumps the walk, and a load back
+before the channel's next step moves the walk back over the ended burst,
+whose channel has no resume flag. At full size that needs a load back of
+more than 224 positions within about two core cycles of a forward load that
+jumps the walk, which the interface excludes by keeping loads at least 16
+core cycles apart. The depths of the full-size buffers are derived under
+budgets below.
 
 
 Testbench
 =========
 
-The testbench (``tb/mcrs_tb.sv``, with its models in ``tb/mcrs_model.sv``)
-has twelve runs, each chosen by ``+test=NAME`` and listed with what it
-covers in *MCRS design review*. The release edges of *MCRS interface*, the
-broken register handshakes and opposite receive clock offsets are checked
-by the phases below, which were added to existing runs. No run fails, so no
-miss is listed.
+The testbench is ``tb/mcrs_tb.sv``, with its reference models in
+``tb/mcrs_model.sv``. Each run is chosen by ``+test=NAME``, and
+``tb/runs.txt`` lists all 33 runs: the twelve of release 1.0, the fourteen
+time-load runs of releases 1.1 and 1.2, and the seven runs of release 2.0.
+``make bench-all`` runs every one of them, and CI and ``make signoff`` do
+the same. The sign-off configuration runs release 1.0's twelve from
+``design.json`` and twelve more as its extra bench: reg_drop,
+forward_skip_begun, time_load_forward, forward_low_release,
+forward_skip_tail, forward_tail_bound, line_lead_single,
+time_load_forward_begun, time_load_32, load_fix_leads, load_fix_back_low and
+load_fix_sequence. A run that fails stays in and must be listed in
+``signoff/pending`` as ``bench_RUN``, which makes it a listed miss.
+
+Release 1.0's twelve runs are listed with what they cover in *MCRS design
+review*. The release edges of *MCRS interface*, the broken register
+handshakes and opposite receive clock offsets are checked by the phases
+below, which were added to existing runs.
 
 .. list-table::
    :header-rows: 1
@@ -885,15 +982,17 @@ miss is listed.
      - ``pcs_tx0_enable`` in mid-burst stays 1 for two ``clk_tx`` edges after
        ``rst_tx_n`` falls and is 0 from edge 3.
    * - reset_rx_reg
-     - Each of the two single receive resets is released with lost slots on
-       edges 1 and 2 and a header on edge 3, which must align the channel.
-       A read of ``SCRATCH`` held across a register reset must be
-       acknowledged on edge 7.
+     - Each of the two single receive resets is entered just after a known
+       edge with lost slots on edges 1 to 3, of which only the first may
+       count, and released with lost slots on edges 1 and 2 and a header on
+       edge 3, which must align the channel. A read of ``SCRATCH`` held
+       across a register reset must be acknowledged on edge 7.
    * - registers
      - ``reg_req`` dropped one edge after it rose, for a write and a read,
-       must give one ``reg_ack`` pulse and perform the access. ``reg_req``
-       raised again one edge after it fell must wait for ``reg_ack`` to fall
-       and then complete as a new access.
+       must leave ``reg_ack`` low for the next 20 edges, and the write must
+       be performed. ``reg_req`` raised again one edge after it fell must see
+       ``reg_ack`` fall within 8 edges and rise again within 8 more, and
+       complete as a new access.
    * - skew
      - Channel 1 trails by 600 ns at full rate, with ``clk_rx0`` at +100 ppm
        and ``clk_rx1`` at -100 ppm for 123 us and then the reverse for
@@ -902,11 +1001,38 @@ miss is listed.
        At seed 1 the skew went from 599.85 to 624.45 ns, and 193,063 quanta
        were delivered with none dropped and no merge timeout.
 
-Release 1.1 adds ten runs to the testbench, which run after the twelve
-above. The reference model checks
-every slot of both PCS transmit ports after each load: positions sent once,
-each released burst whole and unshifted, each burst-start header in its
-window, the resumed grant at p + 3, and every counter.
+The registers run checked one late ``reg_ack`` pulse for a dropped request
+up to release 1.2. Release 2.0 sends none, a change of the specification
+whose reason is given in *MCRS interface*.
+
+Two further checks read signals inside the design, because they show at
+no port. The project's own runs define ``MCRS_TB_INSIDE`` for them, and the
+sign-off bench leaves them out, since it may not reach inside.
+
+* After ``rst_rx0_n`` or ``rst_rx1_n`` falls, the channel's elastic FIFO
+  must write on ``clk_rxN`` edges 1 and 2 and not on edge 3. After it
+  rises, the FIFO must not write on edges 1 and 2 and must write on edge 3.
+* The core's view of the transmit and receive resets
+  (``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
+  ``u_rx1_reset_core_sync``) must change just after the second core edge
+  past the domain's edge 2, for each fall and rise of the port. A core edge
+  in the same time step as the domain's edge 2 may take it one edge
+  earlier, and the run notes it.
+
+The assertions of the RTL are live in every run, among them the check that
+no transmit-buffer write lands in the entries that the last skip passed.
+
+``make bench-cases`` runs four bad designs from ``tests/cases/bench_*``
+against the run that must catch each of them: a register port that answers
+a dropped request (reg_drop), one that holds the next request off too long
+(reg_drop), a receive 0 reset taken from its port without the synchronizer
+(reset_rx_reg) and a core view of the transmit reset taken from its port
+(reset_tx). Each must fail with the message in its ``expect`` file.
+
+Release 1.1 added ten time-load runs. The reference model checks every slot
+of both PCS transmit ports after each load: positions sent once, each
+released burst whole and unshifted, each burst-start header in its window,
+the resumed grant at p + 3, and every counter.
 
 .. list-table::
    :header-rows: 1
@@ -940,37 +1066,125 @@ window, the resumed grant at p + 3, and every counter.
        between abutting grants: every granted position built once but the
        idle and the positions jumped over, and ``TX_LATE_GRANTS`` exact
    * - time_load_32
-     - a load back of 32 at nine points, which underruns a released burst on
-       both releases (the known weakness above, listed in
-       ``signoff/pending``)
+     - a load back of 32 at nine points. It underran a released burst on
+       releases 1.0 and 1.1, and passes from release 1.2 on
    * - time_load_forward_begun
-     - a forward load of 193 while a begun grant's first part waits in the
-       buffer. On both releases the rest of the grant is built but its
-       envelopes are discarded in the buffer instead of opening a burst
-       after the jump (listed in ``signoff/pending``)
+     - forward loads of 193 and 194 while a begun grant's first part waits
+       in the buffer. Releases 1.0 to 1.2 built the rest of the grant but
+       discarded its envelopes in the buffer. It passes on release 2.0
 
-Three cases are not checked to the edge. A request raised during the late
-``reg_ack`` pulse of a dropped one is not run. The last receive slot written
-before a receive reset is taken within a few slots, not on edge 2 exactly.
-The release of the transmit and receive resets into the core
-(``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
-``u_rx1_reset_core_sync``) shows at no port.
-
-Release 1.2 adds four runs to the testbench. load_fix_leads loads the time so that the walk
+Release 1.2 added four runs. load_fix_leads loads the time so that the walk
 is left 32, 223, 224, 256 and 257 positions ahead. load_fix_back_low and
 load_fix_back_waiting load back by 23 to 216 positions inside a burst
 released at a low lead or at the waiting lead, and load_fix_sequence makes
 seven loads back of 32, 40 positions apart, which must end the burst on each
-channel exactly once. The load sweep (``+test=load_sweep``) takes every size
-from 1 to 300 of six kinds of load (back and forward, with the walk waiting,
-inside a burst released at a low lead, and over a begun grant) and nine
-sequences of loads back, which gives 3,618 cases over both channels.
-``make signoff`` runs it as a step of its own, outside the sign-off
-configuration. The sweep tables every case by kind, size and channel, with
-the slots of the begun grant that each forward load over it lost. A kind that fails must be listed in
-``signoff/pending`` as ``sweep_KIND``, and a case without a result always
-fails the sweep. In release 1.2 the begun_forward and low_forward kinds fail
-and are listed.
+channel exactly once.
+
+Release 2.0 adds seven runs. Each forward-load run checks every grant of
+both channels against the bounds under *Time loads*, and the positions built
+against the grants, less p to p + 2 for each end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - forward_skip_begun
+     - forward loads of 96, 97, 123, 124, 150, 192, 193, 196, 197, 300 and
+       2\ :sup:`19` - 1 on both channels while a grant begun 100 ahead waits
+       in the buffer: the passed part skipped and counted, and the rest of
+       the grant sent from p + 3 or from the landing of a jump
+   * - forward_skip_stacked
+     - the same loads with a finished 100-slot burst buffered 20 ahead of a
+       grant begun 130 ahead, and then with ten finished 10-slot bursts
+       buffered from 4 ahead of it, one every 12 positions
+   * - forward_low_release
+     - forward loads of 14, 15, 50 and 300 inside a burst released at a low
+       lead: a header that cannot leave at its slot behind the burst on the
+       line is discarded and counted, and the grant opens at its first
+       header that can
+   * - forward_skip_tail
+     - forward loads of 200, 193 and 150 with a released burst 40 slots from
+       its end and a grant begun 60 ahead: the begun part skipped while the
+       released burst still leaves, and the grant ended and resumed until a
+       header can leave at its slot
+   * - forward_tail_bound
+     - forward loads of 50 and 14 over a 60-slot burst, 50 over a 300-slot
+       burst and 300 over a 60-slot burst, each released at a low lead,
+       with the burst's last slot 45 ahead: that slot must leave after
+       the end of its grant and no more than f + 3 positions past it in the
+       new count, which allows the header's window of 2 positions and one
+       more
+   * - line_lead_single
+     - seven loads back of 32, 40 positions apart, inside a 2,000-slot burst
+       of channel 0 at the waiting lead, with a 1,250-slot grant of channel
+       1 from 32 ahead (released after the fourth load) and from 150 ahead
+       (not yet released at the seventh): channel 0 ends exactly once,
+       channel 1 never, and every position of channel 1 is built once
+   * - reg_drop
+     - a write or a read dropped one edge after it rose, and the next write
+       or read first sampled on each of edges 1 to 8 after the drop (32
+       cases), and a write and a read dropped with ``clk_core`` held for
+       40 ns: no ``reg_ack`` before the next request's own, that one within
+       8 edges of its first sample, the right read data held while
+       ``reg_ack`` is 1, ``reg_ack`` low within 8 edges of the next drop,
+       and each access performed once
+
+The load sweep (``+test=load_sweep``, ``make sweep``) takes every size from
+1 to 300 of eight kinds of load and nine sequences of loads back, 2,409
+cases, each judged on both channels. ``make signoff`` runs it as a step of
+its own, outside the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kind
+     - Loads
+   * - waiting_back, waiting_forward
+     - back and forward inside a long burst with the walk waiting at 224
+   * - low_back, low_forward
+     - back and forward inside a burst released at a low lead
+   * - begun_back, begun_forward
+     - back and forward over a begun grant with its first part buffered
+   * - stacked_forward
+     - forward with a finished 100-slot burst buffered ahead of a begun
+       grant
+   * - many_forward
+     - forward with ten finished 10-slot bursts buffered ahead of a begun
+       grant
+   * - sequence
+     - nine sequences of loads back inside a released burst, among them
+       seven of 32, 40 positions apart, ten of 24 and fourteen of 16
+
+The sweep tables every case by kind, size and channel, with the slots of the
+begun grant that each forward load over it lost. A kind that fails must be
+listed in ``signoff/pending`` as ``sweep_KIND``, and a case without a result
+always fails the sweep.
+
+Release 2.0 lists two misses, both from the skip rate over short bursts (see
+*Transmit buffer and release*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pending row
+     - Failure
+   * - ``bench_forward_skip_stacked``
+     - case 12 (ten finished 10-slot bursts ahead of a begun grant, forward
+       load of 96): the begun grant's start reaches the head late and is
+       discarded, and the grant resumes 47 positions after the allocator's
+       position instead of being sent
+   * - ``sweep_many_forward``
+     - 378 of 600 cases. At sizes 41 to 105 and 178 to 300 a finished burst
+       at or above its release bound is discarded, or the begun grant opens
+       later than its bound or ends once more than needed. At sizes 15, 16,
+       23, 24, 32 and 40 to 65 a burst whose start meets the last slot of a
+       burst released before the load leaves one slot late, with its enable
+       high one slot past its grant, because the release rule lets a header
+       land one position after its slot (traced at size 15 only)
 
 
 Units
@@ -1000,7 +1214,8 @@ Units
      - header quantum and CRC-8
    * - ``mcrs_tx_buffer`` (2)
      - core
-     - envelope buffer, burst release, resync after a transmit reset
+     - envelope buffer, burst release, skip of discarded bursts, resync
+       after a transmit reset
    * - ``mcrs_tx_cdc`` (2)
      - core to tx
      - crossing FIFO

@@ -172,7 +172,9 @@ begin
         bursts[c][h].state := PASSED;
       end;
       if bursts[c][h].state = PASSED | bursts[c][h].state = REFUSED then
-        -- skip a discarded burst once its end entry is written
+        -- Skip a discarded burst over its written entries as they come, and
+        -- drop its record with its end entry. SKIP_BEFORE_END passes the
+        -- entries not yet written as well, so the rest lands behind the skip.
         if bursts[c][h].ended | SKIP_BEFORE_END then
           assert !bursts[c][h].tainted "burst discarded with slots written after its start had passed";
           remove(c, h);
@@ -446,8 +448,8 @@ end;
 
 ruleset back: boolean; size: 1..LOAD_MAX; late: 0..1 do
 -- Take a load only once the allocator has decided a whole position after the
--- previous one. Two loads within that time can rebuild a position, which is
--- left out here and replayed by CLOSE_LOADS.
+-- previous one, as the interface's spacing of loads ensures. Two loads within
+-- that time can rebuild a position, which CLOSE_LOADS replays.
 rule "time load"
   loads < LOADS & (settle = 2 | CLOSE_LOADS)
 ==>
