@@ -198,14 +198,15 @@ foreach {clock count} $chain_plan {
       $scan_in connect $net
     }
 
-    # Buffer the port next to its pin, three deep. Synthesis saw no load on it,
+    # Buffer the port next to its pin, four deep. Synthesis saw no load on it,
     # so the flow's port buffering passed it by, and the tester's input arrives
     # with no minimum delay in shift, which the functional repair never sees
-    # (two buffers left scan_in[9] 1.6 ps short at the fast corner). Repair
+    # (two buffers left scan_in[9] 1.6 ps short at the fast corner, and three
+    # left it 2.4 ps over in the larger 2.0 netlist). Repair
     # takes a port held by case analysis as constant and removes its buffers,
     # so they are kept untouched.
     set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-    foreach stage {0 1 2} {
+    foreach stage {0 1 2 3} {
       set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_${chain}_$stage"]
       $buffer setLocation [expr {$core_right - (2 + 2 * $stage) * $dbu}] [$pin_box yMin]
       $buffer setPlacementStatus PLACED
