@@ -59,5 +59,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MCRS_FLOW)/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(MCRS_FLOW)/route_hold.tcl
 export PRE_FINAL_REPORT_TCL = $(MCRS_FLOW)/final_report.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
