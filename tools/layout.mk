@@ -33,7 +33,7 @@ LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/mcrs_cross
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/padding.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.key flow/scan_stitch.tcl flow/report_clocks.tcl
 LAYOUT_CTS_INPUTS = $(LAYOUT_DIR)/place.key flow/cts.tcl flow/post_cts.tcl
-LAYOUT_ROUTE_INPUTS = $(LAYOUT_DIR)/cts.key
+LAYOUT_ROUTE_INPUTS = $(LAYOUT_DIR)/cts.key flow/route_hold.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_DIR)/route.key flow/final_report.tcl
 
 # Write a stage's key from the content of its inputs, and touch it only when
