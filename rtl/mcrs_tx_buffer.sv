@@ -37,7 +37,9 @@ module mcrs_tx_buffer
   localparam int HEADER_SLOTS = 2;
   localparam int PASSED_LEAD = RELEASE_LEAD - 4;
   localparam int GROUP = 8;
-  localparam logic [2:0] EGRESS_LEAD = 3'd2;
+  localparam int RECORDS = 16;
+  localparam int RECORD_BITS = $clog2(RECORDS);
+  localparam logic [3:0] EGRESS_LEAD = 4'd3;
 
   // control word without its upper zero bits
   typedef logic [19:0] word_t;
@@ -124,6 +126,9 @@ module mcrs_tx_buffer
   logic [2:0]  read_lead;
   logic [2:0]  held_lead;
   logic        fits;
+  logic        position_low;
+  logic        stepped;
+  logic [3:0]  landing;
 
   // skip of a discarded burst
   logic        dropping;
@@ -140,12 +145,28 @@ module mcrs_tx_buffer
   logic [2:0]  skip_stop;
   logic        skip_wrap;
   logic        skip_end;
+  logic [GROUP-1:0] ends_ahead;
   logic [5:0]  next_group;
   logic [GROUP-1:0] skipped_headers;
   logic [7:0]  discard_backlog;
   logic [7:0]  backlog_added;
   logic        discard_now;
   logic        discard_pulse;
+
+  // starts of the waiting bursts
+  position_t   record_start [RECORDS];
+  logic [RECORD_BITS-1:0] record_write;
+  logic [RECORD_BITS:0]   record_count;
+  logic [7:0]  unrecorded;
+  logic        record_push;
+  logic        start_passes;
+  logic        record_popped;
+  logic [RECORD_BITS-1:0] record_first;
+  logic [RECORD_BITS-1:0] record_second;
+  logic        first_passed;
+  logic        second_passed;
+  logic        cross_ok;
+  logic        skip_cross;
 
   // A start counts as passed only once it lies behind the position, read the
   // shorter way round the count. A start far ahead after a load back waits.
@@ -334,26 +355,53 @@ module mcrs_tx_buffer
   // Stop at the first entry after the pointer that is not written or that
   // follows the burst-end entry, or else at the end of the group. Each stop
   // condition is one gate behind the window, and the rest is a priority pick.
+  //
+  // Once the next start is judged passed from its record, the skip goes on
+  // into that burst, and the start is reported as discarded. A window with
+  // at most one burst end from the pointer on is then passed up to the first
+  // entry not written, and any other step still stops after the end. Both
+  // picks are formed side by side, and the choice between them is the last
+  // gate.
   always_comb begin
     logic found;
+    logic open_found;
+    logic [2:0] open_stop;
+    logic [2:0] end_stop;
+    logic end_found;
+    logic end_last;
+    logic run_on;
     window_written = ~(written_lap[GROUP * window_group +: GROUP] ^ {GROUP{read_lap}});
-    found = 1'b0;
-    skip_stop = '0;
-    skip_end = 1'b0;
+    end_found = 1'b0;
+    end_stop = '0;
+    end_last = 1'b0;
+    open_found = 1'b0;
+    open_stop = '0;
     for (int slot = 1; slot < GROUP; slot++) begin
-      if (!found && (slot > int'(skip_offset)) && (!window_written[slot] || window_end[slot-1])) begin
-        found = 1'b1;
-        skip_stop = 3'(slot);
-        skip_end = window_end[slot-1];
+      if (!end_found && (slot > int'(skip_offset)) && (!window_written[slot] || window_end[slot-1])) begin
+        end_found = 1'b1;
+        end_stop = 3'(slot);
+        end_last = window_end[slot-1];
+      end
+      if (!open_found && (slot > int'(skip_offset)) && !window_written[slot]) begin
+        open_found = 1'b1;
+        open_stop = 3'(slot);
       end
     end
-    if (!found) begin
-      skip_end = window_end[GROUP-1];
+    if (!end_found) begin
+      end_last = window_end[GROUP-1];
     end
+    for (int slot = 0; slot < GROUP; slot++) begin
+      ends_ahead[slot] = window_end[slot] && (slot >= int'(skip_offset));
+    end
+    run_on = cross_ok && ($countones(ends_ahead) <= 1);
+    found = run_on ? open_found : end_found;
+    skip_stop = run_on ? open_stop : end_stop;
+    skip_end = !run_on && end_last;
     skip_wrap = !found;
     for (int slot = 0; slot < GROUP; slot++) begin
       skip_taken[slot] = (slot >= int'(skip_offset)) && (!found || (slot < int'(skip_stop)));
     end
+    skip_cross = run_on ? ((ends_ahead & skip_taken) != '0) : (end_last && cross_ok);
   end
 
   assign read_index = read_pointer;
@@ -419,10 +467,18 @@ module mcrs_tx_buffer
 
   // A released header reaches the PCS port on the third clk_tx edge, or one
   // edge after the entries still in the crossing FIFO, whichever is later.
-  // Send a burst-start header only if that lands by one position after its
-  // slot: no more entries than its lead, and a lead of at least 2. The core
-  // side's count runs up to two high, which only errs towards a discard.
-  assign fits = (cdc_fill <= head_lead) && (head_lead >= EGRESS_LEAD);
+  // Send a burst-start header only if that edge comes by its lead, counted
+  // from the position of the cycle the lead was taken in. A position that
+  // steps at the next edge was already more than half way on, so the header
+  // then needs a lead of one more. The core side's fill runs up to two high,
+  // which only errs towards a discard.
+  always_ff @(posedge clk) begin
+    position_low <= position[0];
+  end
+
+  assign stepped = position[0] ^ position_low;
+  assign landing = (({1'b0, cdc_fill} < EGRESS_LEAD) ? EGRESS_LEAD : {1'b0, cdc_fill} + 4'd1) + 4'(stepped);
+  assign fits = landing <= {1'b0, head_lead};
 
   // release, discard and resync
   assign waiting_start = need_start || (head_header && head_start);
@@ -481,7 +537,7 @@ module mcrs_tx_buffer
       end else if (push) begin
         need_start <= head_end;
       end
-      if (tx_reset || drop_end || (skip_step && skip_end)) begin
+      if (tx_reset || drop_end || (skip_step && skip_end && !cross_ok)) begin
         dropping <= 1'b0;
       end else if (discard && !resync && !head_end) begin
         dropping <= 1'b1;
@@ -510,14 +566,66 @@ module mcrs_tx_buffer
     end
   end
 
+  // Record the start of each burst as its first header comes in, while the
+  // queue has room and no start before it went unrecorded. Starts leave in
+  // order, from the head or by a skip step, so the first record is always
+  // the next start after the read pointer. The count drops in the cycle
+  // after a start leaves, away from the skip's paths, while the first two
+  // records move on at once.
+  assign record_push = header_valid && header_burst_start && (unrecorded == '0)
+                       && (record_count != (RECORD_BITS+1)'(RECORDS));
+  assign start_passes = (consume && head_header && head_start) || (skip_step && skip_cross);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_first <= '0;
+      record_second <= RECORD_BITS'(1);
+      record_write <= '0;
+      record_count <= '0;
+      unrecorded <= '0;
+      record_popped <= 1'b0;
+    end else begin
+      if (record_push) begin
+        record_write <= record_write + 1'b1;
+      end
+      if (start_passes && (record_count > (RECORD_BITS+1)'(record_popped))) begin
+        record_first <= record_first + 1'b1;
+        record_second <= record_second + 1'b1;
+      end
+      record_count <= record_count + (RECORD_BITS+1)'(record_push)
+                      - (RECORD_BITS+1)'(record_popped && (record_count != '0));
+      unrecorded <= unrecorded + 8'(header_valid && header_burst_start && !record_push)
+                    - 8'(record_popped && (record_count == '0));
+      record_popped <= start_passes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_start[record_write] <= header_data[43:24];
+    end
+  end
+
+  // Judge the first two records against this cycle's position, as the head
+  // does, and take the second in the cycle after a start leaves.
+  always_ff @(posedge clk) begin
+    first_passed <= position_flags(record_start[record_first], position)[1]
+                    && (record_count > (RECORD_BITS+1)'(record_popped));
+    second_passed <= position_flags(record_start[record_second], position)[1]
+                     && (record_count > (RECORD_BITS+1)'(record_popped) + 1'b1);
+  end
+
+  assign cross_ok = record_popped ? second_passed : first_passed;
+
   // Report each burst-start header as it leaves the head, released or
-  // discarded, including one dropped in a resync or inside a dropped burst.
+  // discarded, including one dropped in a resync or inside a dropped burst,
+  // and each start that a skip step runs over.
   always_ff @(posedge clk) begin
     if (reset) begin
       start_resolved <= 1'b0;
       start_sent <= 1'b0;
     end else begin
-      start_resolved <= consume && head_header && head_start;
+      start_resolved <= start_passes;
       start_sent <= push;
     end
   end
@@ -531,6 +639,13 @@ module mcrs_tx_buffer
     if (!reset) begin
       assert (!(entry_valid && (entry_count == 3'(ENTRY_SLOTS)) && !write_entry));
       assert (!(header_valid && (header_count == 2'(HEADER_SLOTS)) && !write_header));
+    end
+  end
+
+  // every start that leaves has its record or is counted as unrecorded
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(record_popped && (record_count == '0) && (unrecorded == '0)));
     end
   end
 
