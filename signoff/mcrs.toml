@@ -34,7 +34,7 @@ top = "mcrs_tb"
 files = ["tb/mcrs_model.sv", "tb/mcrs_tb.sv"]
 plusargs = ["+test=reg_drop", "+test=forward_skip_begun", "+test=time_load_forward", "+test=forward_low_release",
   "+test=forward_skip_tail", "+test=forward_tail_bound", "+test=line_lead_single", "+test=time_load_forward_begun",
-  "+test=time_load_32", "+test=load_fix_leads", "+test=load_fix_back_low", "+test=load_fix_sequence"]
+  "+test=time_load_32", "+test=load_fix_leads", "+test=forward_skip_stacked", "+test=load_fix_sequence"]
 
 [power]
 workload = "test=workload"
