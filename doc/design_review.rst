@@ -560,15 +560,18 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
      - serious
      - Every buffer entry carries a lap tag, a header mark and an end mark,
        and the read side skips every discarded burst, up to eight entries a
-       cycle within a burst. The start header of each passed burst is still
-       read to the head first, so short bursts pass at about one entry a
-       cycle. The utilization at the floorplan is 56.77%, above the 53.5 to
-       54.5% estimated.
+       cycle. Each buffer keeps the start positions of the next sixteen
+       bursts in a queue, so a skip judges the next burst passed from its
+       record and runs on into it without reading its header, and short
+       passed bursts also go at up to eight entries a cycle. A start that
+       arrives with the queue full, or behind one that did, is only
+       counted, and its header is read to the head and judged there.
+       Before the queue was added the utilization at the floorplan was
+       56.77%, above the 53.5 to 54.5% estimated. Run 12 gives the figure
+       with it.
      - bench runs time_load_forward_begun and forward_skip_stacked (this
        case, and ten finished 10-slot bursts ahead of the begun grant),
-       sweep kinds stacked_forward and many_forward, run 12. The ten short
-       bursts are listed misses (``bench_forward_skip_stacked``,
-       ``sweep_many_forward``)
+       sweep kinds stacked_forward and many_forward, run 12
    * - M4
      - The begun grant's start header is written and waits. The load lands
        at cycle 0 and the end of the skip is known at cycle 2 or 3, but the
@@ -594,15 +597,18 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        late. The allocator's released flag and line count cover only the
        burst it builds.
      - serious
-     - The buffer releases a burst-start header only if the crossing
-       FIFO's fill, counted on the core side with the synchronizer's lag,
-       and the egress latency let it leave by one position after its slot.
-       Otherwise the burst is discarded and counted, and the next header is
-       judged as a start.
+     - The buffer releases a burst-start header only if it lands at its
+       own slot. The ``clk_tx`` edges it needs, max(n + 1, 3) for a
+       crossing FIFO fill of n counted on the core side with the
+       synchronizer's lag, plus one when the position steps at the next
+       core edge, must fit within its lead. Otherwise the burst is
+       discarded and counted, and the next header is judged as a start.
+       The phase of ``clk_tx``, which the core cannot see, still sets
+       where within about one position of its slot the header lands.
      - bench runs forward_low_release (loads of 14, 15, 50 and 300 inside a
        burst released at a low lead) and forward_skip_tail (this case at
-       loads of 150, 193 and 200), sweep kind low_forward, ``make model``
-       (replay C11), run 12
+       loads of 150, 193 and 200), sweep kinds low_forward and
+       many_forward, ``make model`` (replay C11), run 12
    * - M6
      - A burst at lead 45 at its grant's last slot takes a forward load of
        50. Its last slot leaves 50 positions past the grant in the new

@@ -398,9 +398,10 @@ moves the walk back over an ended burst, and a position can then be built
 twice. The MPCP's frames that carry time loads come far further apart than
 16 core cycles.
 
-A burst is released 4 positions (``RELEASE_LEAD``) before its start and is
-never cut once released, because cutting it would break the lengths of its
-envelopes. It keeps leaving in the count it was released in. After a
+A burst is released at most 4 positions (``RELEASE_LEAD``) before its
+start, and only if its first header can reach the PCS port at its own slot.
+It is never cut once released, because cutting it would break the lengths
+of its envelopes. It keeps leaving in the count it was released in. After a
 forward load of f taken between its release and its last slot, its
 remaining slots leave f positions later than the positions they name in the
 new count, so its last slot can leave up to f slots after the end of its
@@ -431,7 +432,9 @@ driven from flops on ``clk_tx``.
   first entry is a header, and a grant of L slots that is on time gives a
   burst of exactly L entries (abutting grants are the exception below).
 * The header that opens the burst for a grant with start S is driven while
-  the transmit position lies between S - 2 and S + 2.
+  the transmit position lies between S - 2 and S + 2. It lands within about
+  one position of slot S, and the phase of ``clk_tx`` against ``clk_core``
+  decides where. The block cannot see that phase.
 * Every header inside a burst carries the position of its own slot, counted
   from the burst's first header at one position per ``clk_tx`` cycle, and is
   followed by exactly as many entries as its length field gives before the

@@ -305,19 +305,19 @@ A burst is ended in this way in four cases:
      - that channel alone
      - does not move, and the other channel is left untouched
 
-The transmit buffer reports every burst-start header that leaves its head,
-released or discarded (``start_resolved`` with ``start_sent``), in the order
-the headers were requested. The report that leaves no other start waiting
-belongs to the burst being built. A release marks that burst released, and a
-discard ends it by the third case at the channel's next decision slot p,
-whatever the lead. The buffer discards a start header that a forward load
-has passed, one that reaches the head too late because passed bursts were
-being skipped ahead of it, and one that the line cannot send at its slot
-(see *Transmit buffer and release*). Where a forward load carries the start
-behind the position before the release, the allocator does not wait for the
-report and ends the burst at once. With a lead that stays within 32 to 256
-nothing else would end the burst, and the discarded start would take the
-rest of the grant with it.
+The transmit buffer reports every burst start that leaves it, released or
+discarded, at its head or passed by a skip (``start_resolved`` with
+``start_sent``), in the order the headers were requested. The report that
+leaves no other start waiting belongs to the burst being built. A release
+marks that burst released, and a discard ends it by the third case at the
+channel's next decision slot p, whatever the lead. The buffer discards a
+start that a forward load has passed, one whose header reaches the head too
+late because passed bursts were being skipped ahead of it, and one that the
+line cannot send at its slot (see *Transmit buffer and release*). Where a
+forward load carries the start behind the position before the release, the
+allocator does not wait for the report and ends the burst at once. With a
+lead that stays within 32 to 256 nothing else would end the burst, and the
+discarded start would take the rest of the grant with it.
 
 A resumed header can in turn be discarded, when a burst released before the
 load still holds the line at its slot. The allocator then ends the burst
@@ -407,37 +407,68 @@ reserved header that has not yet been written stops the read side. For the
 burst-start header at the head, with position S, the buffer takes
 d = (S - position) mod 2\ :sup:`20`.
 
-* When d is 2 to ``RELEASE_LEAD`` (4) and the crossing FIFO holds at most d
-  entries, the header is released. A released header reaches the PCS port
-  on the third ``clk_tx`` edge, or one edge after the entries still in the
-  FIFO, whichever is later, so it leaves by one position after slot S. The
-  fill is counted on the core side, where the read pointer arrives through
-  the synchronizer, and can read up to two entries high, which only errs
-  towards a discard. Once released, the rest of the burst follows as fast as
-  the crossing FIFO takes it, and the header leaves the PCS port while the
-  transmit position lies between S - 2 and S + 2.
-* When d is at most ``RELEASE_LEAD`` but the FIFO holds more than d entries,
-  or d is below 2, the burst is discarded, and the next header is judged as
-  a burst start. This happens when a forward load leaves an older burst of
-  the channel still leaving after the new burst's start, or when the header
-  reaches the head late behind a skip.
+* When d is at most ``RELEASE_LEAD`` (4), the header is released if it
+  lands at its own slot, and the burst is discarded otherwise (below).
 * When d is 2\ :sup:`19` or more, the start lies behind the position, read
   the shorter way round, and the burst is discarded.
 * Otherwise the header waits. After a load back, d can exceed
   ``GRANT_LEAD``, and the burst then waits for its start in the new count.
 
-Every start header that leaves the head, released or discarded, is reported
-to the allocator (``start_resolved``, with ``start_sent`` for a release),
-including one dropped in a resync or inside a dropped burst.
+A released header reaches the PCS port on ``clk_tx`` edge max(n + 1, 3),
+that is on the third edge, or one edge after the n entries still in the
+crossing FIFO if that is later. The buffer takes d against the position in
+one core cycle and decides in the next. If the position steps at the core
+edge between the two, it was already at least 39/64 of the way to that step
+when d was taken, and the header needs one edge more. A flop on bit 0 of the
+position shows the step. The header is released only if max(n + 1, 3)
+edges, plus one after a step, fit within d, so a header with d below 3 is
+always discarded. The fill n is counted on the core side, where the read
+pointer arrives through the synchronizer, and can read up to two entries
+high, which only errs towards a discard. The rule cannot see the phase of
+``clk_tx`` against the core clock, which decides where within about one
+position of slot S the header lands. In traces it landed from 1.2 slots
+before to 0.5 slots after slot S when released at d = 4, and from 0.2
+before to 1.1 after when released at d = 3. Once released, the rest of the burst follows as fast as the crossing
+FIFO takes it, and the header leaves the PCS port while the transmit
+position lies between S - 2 and S + 2.
+
+After a discard, the next header is judged as a burst start. A header does
+not fit when a forward load leaves an older burst of the channel still
+leaving after the new burst's start, or when it reaches the head late
+behind a skip.
 
 The read side drops a discarded burst without sending it. Entries already
 read behind the discarded header are dropped at the head. Once no read is in
 flight, the read pointer moves over the burst's written entries, in one core
 cycle up to the end of the group of eight entries that it points into, and
 stops after the burst-end entry. Each header that is dropped or passed counts
-in ``TX_DISCARDS``, one a cycle. The skip pauses while 128 or more counts
-wait, and every passed burst in the buffer is dropped in the same way, one
-after the other.
+in ``TX_DISCARDS``, one a cycle, and the skip pauses while 128 or more
+counts wait.
+
+To pass short bursts quickly, each buffer also keeps a queue of the next
+sixteen burst starts. The 20-bit start position of each burst-start header
+is recorded as the header arrives from the allocator. A start that arrives
+with the queue full, or while an earlier start that was not recorded still
+waits, is only counted. Starts leave in order, at the head or in a skip
+step, so the first record always belongs to the next start after the read
+pointer. The first two records are judged passed in every cycle, with the
+same position compare as the head.
+
+When a skip step reaches a burst end and the next start's record is judged
+passed, the skip runs on into that burst instead of stopping. That start is
+reported to the allocator as discarded, and its envelopes count in
+``TX_DISCARDS`` like the rest. When the next start is judged passed and the
+group of eight from the read pointer holds at most one burst end, a step
+goes over that end to the first entry not yet written, or to the end of the
+group. A group with two or more burst ends is passed one end per step.
+Where the next start has no record, or its record is not judged passed, the
+skip stops after the burst end, and that start's header is read to the head
+and judged there. For a passed burst without a record this is the slow path.
+
+Every burst start that leaves the buffer is reported to the allocator
+(``start_resolved``, with ``start_sent`` for a release): a start header
+released or discarded at the head, including one dropped in a resync or
+inside a dropped burst, and each start that a skip step runs over.
 
 The skip never passes an entry that is not yet written. A channel's entries
 are written in slot order, so every later write of the burst lands at or
@@ -450,19 +481,15 @@ never come. Following the writes gives the same guarantee without the wait.
 An assertion in simulation checks that no write lands in the entries that
 the last skip passed.
 
-Within a long burst the skip passes up to eight entries a core cycle, well
-above the five a cycle that the earliest header to be sent after a forward
-load needs. That header lies at least ``MIN_AHEAD`` positions ahead and is
+The skip passes up to eight entries a core cycle, within a long burst and
+across short passed bursts whose starts are recorded. This is well above
+the five a cycle that the earliest header to be sent after a forward load
+needs. Such a header lies at least ``MIN_AHEAD`` positions ahead and is
 released ``RELEASE_LEAD`` positions before its slot, which leaves 28
 positions, 71 core cycles, and five entries a cycle pass a full ring of 256
-entries in 52 cycles. Between bursts the rate is far lower. The start header
-of each passed burst is read to the head and discarded there before its skip
-begins, about 10 core cycles a burst, so short bursts pass at about one entry
-a cycle. Ten finished 10-slot bursts buffered ahead of a begun grant then
-delay its start past its slot, and it is discarded and resumed instead of
-sent. This is a listed miss of release 2.0 (see *Testbench*). A skip that
-judges a burst passed without reading its header needs a record of each
-waiting burst's start, end and envelope count, about 740 flops a buffer.
+entries in 52 cycles. On the slow path the start header of a passed burst is
+read to the head and discarded there before its skip begins, about 10 core
+cycles a burst.
 
 Once a burst-start header is released, the rest of the burst follows
 without further checks, so a burst on the line finishes unchanged whatever
@@ -506,8 +533,7 @@ release is rebuilt and signed off from its own commit.
      - bench run time_load_forward_begun, sweep kinds begun_forward and
        low_forward
 
-Release 2.0 is level ``mcrs``, run 12, and its listed misses are given
-under *Testbench*.
+Release 2.0 is level ``mcrs``, run 12, and has no listed miss.
 
 Release 1.0 discarded every buffered burst-start header with d above
 ``GRANT_LEAD`` and had no resume flag. A load back that left the allocator
@@ -817,8 +843,9 @@ lead rule, the jumps, the resume flag, both single-channel ends and the
 line count. The buffer holds each channel's bursts in build order and
 applies the release rule with the line's remaining entries, the skip of
 discarded bursts over their written entries, and the discard of a burst that
-the line cannot send at its slot. The line sends each released burst in its own
-count, at its slot or one slot late.
+the line cannot send at its slot. The line sends each released burst in its
+own count, with its header at its slot or one slot late, which stands for
+the phase of ``clk_tx`` that the release rule cannot see.
 
 The models check (position, channel) order at the MAC, that no quantum
 written while its channel was aligned is dropped, that none is delivered
@@ -920,8 +947,10 @@ and parity errors are not modelled. The message model has no transmit
 position, lead rule, close deadline, late grants, full transmit buffer,
 release or egress. The time-load model has those it needs, at burst level.
 It has no envelopes, MAC answers, headers written late, abutting or queued
-grants, entry-level buffer or written marks, crossing FIFO depth or skip
-rate, and no transmit reset. Its allocator ends a burst for a start passed
+grants, entry-level buffer or written marks, start queue, crossing FIFO
+depth or skip rate, and no transmit reset. Its headers never leave before
+their slot, though the RTL's can land about one slot early (see *Transmit
+buffer and release*). Its allocator ends a burst for a start passed
 by a forward load, but not for the buffer's report of a discarded start, so
 the repeated end and resume of a grant behind a released burst is covered by
 the testbench only. Its loads stay far inside 2\ :sup:`19`, so the reading of
@@ -949,8 +978,8 @@ the same. The sign-off configuration runs release 1.0's twelve from
 ``design.json`` and twelve more as its extra bench: reg_drop,
 forward_skip_begun, time_load_forward, forward_low_release,
 forward_skip_tail, forward_tail_bound, line_lead_single,
-time_load_forward_begun, time_load_32, load_fix_leads, load_fix_back_low and
-load_fix_sequence. A run that fails stays in and must be listed in
+time_load_forward_begun, time_load_32, load_fix_leads, forward_skip_stacked
+and load_fix_sequence. A run that fails stays in and must be listed in
 ``signoff/pending`` as ``bench_RUN``, which makes it a listed miss.
 
 Release 1.0's twelve runs are listed with what they cover in *MCRS design
@@ -1019,8 +1048,10 @@ sign-off bench leaves them out, since it may not reach inside.
   in the same time step as the domain's edge 2 may take it one edge
   earlier, and the run notes it.
 
-The assertions of the RTL are live in every run, among them the check that
-no transmit-buffer write lands in the entries that the last skip passed.
+The assertions of the RTL are live in every run, among them the checks that
+no transmit-buffer write lands in the entries that the last skip passed, and
+that every burst start leaving the buffer had a record in its start queue or
+was counted as unrecorded.
 
 ``make bench-cases`` runs four bad designs from ``tests/cases/bench_*``
 against the run that must catch each of them: a register port that answers
@@ -1163,28 +1194,8 @@ begun grant that each forward load over it lost. A kind that fails must be
 listed in ``signoff/pending`` as ``sweep_KIND``, and a case without a result
 always fails the sweep.
 
-Release 2.0 lists two misses, both from the skip rate over short bursts (see
-*Transmit buffer and release*).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Pending row
-     - Failure
-   * - ``bench_forward_skip_stacked``
-     - case 12 (ten finished 10-slot bursts ahead of a begun grant, forward
-       load of 96): the begun grant's start reaches the head late and is
-       discarded, and the grant resumes 47 positions after the allocator's
-       position instead of being sent
-   * - ``sweep_many_forward``
-     - 378 of 600 cases. At sizes 41 to 105 and 178 to 300 a finished burst
-       at or above its release bound is discarded, or the begun grant opens
-       later than its bound or ends once more than needed. At sizes 15, 16,
-       23, 24, 32 and 40 to 65 a burst whose start meets the last slot of a
-       burst released before the load leaves one slot late, with its enable
-       high one slot past its grant, because the release rule lets a header
-       land one position after its slot (traced at size 15 only)
+Release 2.0 has no listed miss. Every run of the testbench passes, and the
+sweep passes every kind.
 
 
 Units
