@@ -56,6 +56,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCRS_FLOW)/post_cts.tcl
 export MCRS_SDC_FILE ?= $(MCRS_ROOT)/constraints/mcrs_func.sdc
 export HOLD_SLACK_MARGIN = 10
+# Repair setup to 40 ps in the flow's own timing: the receive counters
+# (u_rx_elastic0.read_data into u_regs.rx_counts) ended at +35 ps there and
+# +39.6 ps at sign-off in the first 2.0 layout, against release 1.0's +77.3 ps.
+export SETUP_SLACK_MARGIN = 40
+# Keep 10% under the kit's 320 ps slew limit: a scan hop into
+# u_rx_header_check0 reached 323.6 ps at sign-off in that layout.
+export SLEW_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MCRS_FLOW)/padding.tcl
