@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_right [[$block getCoreArea] xMax]
 set scan_in_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# The last stage drives the wire to the chain's first flop, which may stand
+# far from the pin: a BUFx2 there reached 323.7 ps of slew at sign-off.
+set scan_in_driver_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # chains per clock, in scan port order
 set chain_plan {clk_core 10 clk_rx0 2 clk_rx1 2 clk_tx 1 clk_reg 1}
@@ -207,7 +210,8 @@ foreach {clock count} $chain_plan {
     # so they are kept untouched.
     set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
     foreach stage {0 1 2 3} {
-      set buffer [odb::dbInst_create $block $scan_in_buffer_master "scan_in_buffer_${chain}_$stage"]
+      set master [expr {$stage == 3 ? $scan_in_driver_master : $scan_in_buffer_master}]
+      set buffer [odb::dbInst_create $block $master "scan_in_buffer_${chain}_$stage"]
       $buffer setLocation [expr {$core_right - (2 + 2 * $stage) * $dbu}] [$pin_box yMin]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
