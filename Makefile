@@ -18,7 +18,7 @@ model:
 
 # Run the CI sequence. Every step runs even after a failure, so that the log
 # shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks bench-all synth place eq-placed early floorplan-check
+CHECK_STEPS := function-checks bench-all bench-cases synth place eq-placed early floorplan-check
 
 check:
 	@passed=0; failed=0; \
