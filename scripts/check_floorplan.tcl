@@ -123,7 +123,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 if { $stage == "floorplan" } {
-  check {$utilization >= 51.0 && $utilization <= 54.0} [format "starting utilization %.2f%% is 53%% within a row" $utilization]
+  check_listed utilization_plan {$utilization >= 51.0 && $utilization <= 54.0} \
+    [format "starting utilization %.2f%% is 53%% within a row" $utilization]
 } else {
   check {$utilization <= [setting PLACE_DENSITY] * 100.0} [format "placed utilization %.2f%% is under the placement density" $utilization]
   check {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
