@@ -305,13 +305,13 @@ fence_ports pcs_transmit0 {pcs_tx0_*} south $port_density
 fence_ports pcs_transmit1 {pcs_tx1_*} south $port_density
 fence_ports register_port {reg_*} west $port_density
 
-# Spread the register port's pins over its strip. The strip starts above the
-# receive elastic FIFO fence, which cuts off the lower part of the band that
-# the pins were given before the fences existed, and a register at the top of
-# the strip would stand over 30 um from a pin at the bottom of the band.
-set strip [lindex [[$block findRegion fence_register_port] getBoundaries] 0]
-spread_pins [ports_matching {reg_* clk_reg rst_reg_n}] west \
-  [expr {[$strip yMin] / double($dbu) + 0.27}] [expr {[$strip yMax] / double($dbu) - 0.27}]
+# Spread the register port's pins over the span that release 1.0 gave them,
+# from 48.94 to 62.266 um. The span came from the register port's strip,
+# which starts above the receive elastic FIFO fence, but that fence follows
+# the synthesized area, and the abstract's pins must stay those of 1.0. The
+# strip of release 2.0 starts 0.98 um lower, so its registers stay within
+# reach of every pin.
+spread_pins [ports_matching {reg_* clk_reg rst_reg_n}] west 48.94 62.266
 
 # Keep global placement off the die centre, where the core clock's trunk will
 # stand. The blockage is soft, so the legalizer can still put the trunk's
