@@ -85,3 +85,9 @@ abstract-pins-cases:
 	@grep -qF -f tests/cases/abstract_pin_moved/expect build/handoff_work/cases/moved.log || \
 	  { cat build/handoff_work/cases/moved.log; echo "FAIL  tests/cases/abstract_pin_moved failed for another reason"; exit 1; }
 	@echo "tests/cases/abstract_pin_moved failed as expected: $$(tail -1 build/handoff_work/cases/moved.log)"
+
+# Picture of the routed layout for the README, drawn by the flow's picture
+# step and reduced to 1,200 pixels across.
+.PHONY: doc-picture
+doc-picture: build/layout/6_final.png
+	convert $< -resize 1200x -colors 64 doc/images/mcrs_2_0_routed.png
