@@ -10,62 +10,50 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run recorded in
-``runs/07_clean_signoff.rst`` unless a line names another run.
+The figures below come from the release run of 2.0 recorded in
+``runs/12_rtl_release.rst`` unless a line names another run.
 
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 is a second functional ECO, stacked on the routed release 1.1,
-that keeps a burst already on the line from underrunning after time loads
-back (*MCRS block specification*, "Transmit buffer and release"). Its
-hand-off views are built by ``make load-fix-handoff`` into
-``build/eco/load_fix/handoff`` with the same file names as those of the
-earlier releases, and ``make signoff`` builds all three. For a parent, the
-change is this:
+Release 2.0 is a new layout of the block from its RTL, in the same outline
+with the same macros, pins, power grid, scan plan and clock-tree plan. It
+carries the time-load rules of releases 1.1 and 1.2 in the RTL and fixes the
+faults that those gate-level releases could not reach (*MCRS block
+specification*, "Time loads", "Transmit buffer and release" and "Register
+port"). ``make handoff`` builds its views into ``build/handoff`` with the file
+names of every earlier release. For a parent, the change is this:
 
-* The abstract is unchanged. ``make load-fix-handoff`` compares every pin of
-  the 1.2 abstract with that of 1.0, shape by shape, and fails on any
-  difference.
-* The timing models, netlists, parasitics and stand-alone constraints are
-  new. Use the 1.2 set together, and do not mix it with files of 1.0 or 1.1.
-* The ECO adds 42 scan flops, all stitched into core-domain chains beside
-  the allocator. In 1.2 chain 4 holds 978 flops and chain 5 holds 1,022
-  (980 in 1.1, 977 in 1.0); the other chains are as in the scan table below.
-  A tester's shift takes the longest chain.
-* The reset ports' 1 ns bound, which the models cannot carry, has 878.9 ps
-  to spare on the flat block of 1.2. Every other port group of the 1.2
-  models lies within 3.2 ps of the flat block (``runs/11_load_fix_eco.rst``).
-* Ports, pins, the register map, counters, SRAMs, clocks and constraints are
-  unchanged, and so is every figure of this guide that the ECO does not
-  name.
+* The abstract is unchanged. ``make abstract-pins`` compares every pin of the
+  2.0 abstract, shape by shape, with a table of release 1.0's abstract
+  (``signoff/abstract_pins_1_0.txt``) and fails on any difference.
+* Every other view is new: timing models, netlists, parasitics, stand-alone
+  constraints and the GDS. Use the 2.0 set together, and do not mix it with
+  files of an earlier release.
+* After a forward time load the block now sends the rest of a begun grant
+  from the slot at which the allocator resumes it, instead of losing it, and a
+  burst released before a forward load of f positions may leave up to f slots
+  past its grant. The MPCP must keep that overrun within the guard interval
+  that the OLT leaves before the next ONU, and must space time loads at least
+  16 core cycles apart (*MCRS interface*, "Time loads").
+* The register port no longer sends a ``reg_ack`` for a request that the host
+  dropped. The dropped access still completes in the core, and a dropped read
+  does not load ``reg_rdata``. A host must not raise ``reg_req`` again while
+  ``reg_ack`` is high (*MCRS interface*, "Register port").
+* The scan chains keep their ports and domains, and their lengths change with
+  the new placement (table below). A tester's shift takes the longest chain.
+* The reset ports' 1 ns bound, which the models cannot carry, has 799.5 ps
+  to spare on the flat block of 2.0 at SS. Every other port group of the 2.0
+  models lies within 2.4 ps of the flat block, but for ``scan_in[10]`` in the
+  ``shift`` mode, whose setup the model reads 19.8 ps tighter than the flat
+  block (on the safe side, with 6.4 ns to spare).
+* Ports, pins, the register map, counters, SRAMs, clocks, modes and
+  constraints are unchanged.
 
-Release 1.1
-===========
-
-Release 1.1 is a functional ECO of the routed release 1.0 that changes what
-the transmit path does after a time load back (*MCRS block specification*,
-"Allocator" and "Transmit buffer and release"). Its hand-off views are built
-by ``make eco-handoff`` into ``build/eco/time_load/handoff`` with the same
-file names as those of release 1.0, and ``make signoff`` builds both. For a
-parent, the change is this:
-
-* The abstract is unchanged. ``make eco-handoff`` compares every pin of the
-  1.1 abstract with that of 1.0, shape by shape, and fails on any difference.
-  The outline, the supply pins and the obstructions are those of 1.0.
-* The timing models, netlists, parasitics and stand-alone constraints are
-  new, because the ECO adds cells. Use the 1.1 set together, and do not mix
-  it with 1.0 files.
-* Four scan flops are added to the core-domain chains. In 1.1 chain 4 holds
-  978 flops and chain 5 holds 980 (977 each in 1.0); the other chains are as
-  in the scan table below.
-* The reset ports' 1 ns bound, which the models cannot carry, has 883.5 ps to
-  spare on the flat block of 1.1 (885.2 ps in 1.0). Every other port group of
-  the 1.1 models lies within 3.3 ps of the flat block (``runs/10_time_load_eco.rst``).
-* Ports, pins, the register map, counters, SRAMs, clocks and constraints are
-  unchanged, and so is every figure of this guide that the ECO does not
-  name.
-
+Releases 1.0, 1.1 and 1.2 are rebuilt by ``make signoff`` on a clean
+checkout of their own commits (fb27234, d00d441 and afa9360). Their hand-off
+views then lie in ``build/handoff``, ``build/eco/time_load/handoff`` and
+``build/eco/load_fix/handoff`` of that checkout.
 
 Outline and pins
 ================
@@ -113,38 +101,38 @@ routed database), against a cap of 350 ps.
      - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - 9,779
-     - 216.7 ps
-     - 236.0 ps
-     - 30.8 ps
+     - 11,685
+     - 219.8 ps
+     - 242.1 ps
+     - 34.6 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
      - 212
-     - 166.1 ps
-     - 167.6 ps
-     - 4.0 ps
+     - 131.7 ps
+     - 134.6 ps
+     - 4.6 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 178.7 ps
-     - 190.7 ps
-     - 21.1 ps
+     - 150.1 ps
+     - 157.4 ps
+     - 15.9 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 174.0 ps
-     - 179.3 ps
-     - 11.7 ps
+     - 170.1 ps
+     - 176.0 ps
+     - 11.9 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
-     - 82
-     - 67.8 ps
-     - 68.5 ps
-     - 1.6 ps
+     - 83
+     - 66.8 ps
+     - 67.3 ps
+     - 1.1 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -251,7 +239,7 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 885.2 ps to spare at SS,
+without clock latency, and it met that bound with 799.5 ps to spare at SS,
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -279,34 +267,34 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - Flops
    * - 0
      - ``clk_core``
-     - 977
+     - 1,167
    * - 1
      - ``clk_core``
-     - 977
+     - 1,237
    * - 2
      - ``clk_core``
-     - 977
+     - 1,099
    * - 3
      - ``clk_core``
-     - 977
+     - 1,167
    * - 4
      - ``clk_core``
-     - 977
+     - 1,168
    * - 5
      - ``clk_core``
-     - 977
+     - 1,168
    * - 6
      - ``clk_core``
-     - 977
+     - 1,167
    * - 7
      - ``clk_core``
-     - 986
+     - 1,227
    * - 8
      - ``clk_core``
-     - 993
+     - 1,109
    * - 9
      - ``clk_core``
-     - 953
+     - 1,168
    * - 10
      - ``clk_rx0``
      - 962
@@ -324,7 +312,7 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - 212
    * - 15
      - ``clk_reg``
-     - 82
+     - 83
 
 Each chain holds one clock domain, and no chain ends on a synchronizer's first
 stage. The scan flops of ASAP7 have only an inverted output, so each flop
@@ -348,7 +336,7 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.148% (1.035 mV) at 47.7 mW. Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.157% (1.098 mV) at 51.5 mW. Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

@@ -7,50 +7,167 @@ grant and sends them to the two 25 Gb/s PCS lanes. On receive it checks every
 envelope header, absorbs up to 600 ns of skew between the channels and rebuilds
 one MAC stream in position order.
 
-![Routed layout of release 1.2, the cells of its ECO in red](doc/images/mcrs_load_fix_routed.png)
+![Routed layout of release 2.0](doc/images/mcrs_2_0_routed.png)
 
-**Status: SIGNOFF PASS at all three levels.**
-Release 1.2 is commit `afa9360`, the load-fix ECO of the routed release 1.1,
-signed off as level `mcrs_load_fix` (run 11, `runs/11_load_fix_eco.rst`).
-Release 1.1 is commit `d00d441` (level `mcrs_time_load`, run 10) and release
-1.0 is commit `fb27234` (level `mcrs`, run 07). One call of `make signoff`
-on a clean checkout of `afa9360`, into an empty build folder, rebuilt release
-1.0 from the RTL to GDS (its routed DEF equal to run 07's but for the header),
-applied the 1.1 ECO (its routed DEF equal to run 10's) and the 1.2 ECO on it,
-ran the whole sign-off command on all three levels, the bench and the load
-sweep of the patched copies and the project's own checks on all three
-databases, and built and checked the hand-off views of all three. It took 170
-minutes and ended with `make signoff: 0 of 24 steps failed`: SIGNOFF PASS for
-`mcrs` (28 passed), `mcrs_time_load` (29) and `mcrs_load_fix` (29). CI
-(`make check`) passed on clean checkouts of `afa9360` and of `d836fe2`, which
-adds only records and documents (7 passed, 0 failed, 15 minutes each). The figures of each release below come from its own run (07, 10
-or 11) unless a line names another. The checks that remain open are listed in
-`signoff/pending` and below.
+**Status: SIGNOFF PASS for release 2.0.**
+Release 2.0 is commit `af29472`, laid out again from its RTL and signed off as
+level `mcrs` (run 12, `runs/12_rtl_release.rst`). One call of `make signoff`
+on a clean checkout of `af29472`, into an empty build folder, took
+65 minutes and ended with `make signoff: 0 of 12 steps failed`: the whole sign-off
+command (SIGNOFF PASS, 28 passed passed), every bench run, the bad bench designs, the
+load sweep, the project's own checks and the hand-off views with their
+checks. CI (`make check`) passed on a clean checkout of `af29472`
+(8 passed, 0 failed, 32 minutes, each step's time printed). The figures below come from run 12 unless a line names another
+run. Releases 1.0, 1.1 and 1.2 stay in their own commits (table under
+"Releases"), and what is still open is listed below.
 
-## Release 1.2: the load-fix ECO
+## Release 2.0: the RTL release
 
-A time load back of about 24 to 32 positions while a burst was on the line
-made releases 1.0 and 1.1 underrun that burst, because its envelopes closed
-against the transmit position, which moves back with the load, while the burst
-keeps leaving in the count it was released in. Several such loads in a row
-also emptied the buffer. Release 1.2 keeps a line count for each channel's
-released burst, which follows the position's steps but not its loads. The
-burst's envelopes also close against that count, and a released burst whose
-buffered lead over the line falls below 32 ends as at a large load back, with
-an idle at the allocator's position p and the grant resumed at p + 3. Loads
-that 1.1 handles as specified behave as in 1.1.
+Releases 1.1 and 1.2 were gate-level ECOs on the 1.0 layout, which left four
+faults on the PON that a gate-level change could not reach and took setup from
++77.3 ps to +18.3 ps. Release 2.0 writes the time-load rules of 1.1 and 1.2
+into `rtl/` and fixes those faults at their cause:
 
-The change is a second gate-level ECO, stacked on the routed 1.1 database:
-`rtl/`, `flow/`, `constraints/`, `scripts/` and `eco/time_load/` are those of
-the earlier releases, and `eco/load_fix/` holds the RTL and bench patches,
-applied after those of 1.1, the gate-level patch and the ECO's scripts, which
-`make load-fix` applies under `build/eco/load_fix/` once the rebuilt 1.1 DEF
-matches run 10's digest. The patch adds 492 cells with 42 scan flip-flops and
-moves 20 input pins of 1.1 patch cells behind its own buffers; a repair round
-adds 88 buffers and resizes 52 of the patch's own cells. Four new bench runs
-and a sweep of 1,809 load cases on both channels, written from the
-specification, fail on 1.1 and pass on 1.2, but for two forward-load faults of
-every release that stay listed. The picture above marks the new cells.
+- After a forward time load, the transmit buffer skips every passed burst
+  without reading it, up to eight entries a cycle, with per-entry lap, header
+  and end marks and a queue of the next sixteen burst starts. A begun burst
+  whose start the buffer discards is ended at the allocator's position p and
+  resumed at p + 3, so the rest of its grant is sent instead of lost.
+- A burst-start header is released only if it lands at its own slot,
+  counting what the crossing FIFO still holds, so the rest of a grant no
+  longer leaves about 13 slots late behind a burst released at a low lead.
+- A line-lead end of one channel no longer moves the shared walk, so the
+  other channel keeps its granted slots.
+- The register port sends no `reg_ack` for a request that the host dropped,
+  so the next request can no longer take it as its own.
+
+The block was laid out again in the locked outline with the same macros, pins,
+power grid, scan and clock-tree plan. Three changes to the flow came from the
+layout rounds: a hold repair after detailed routing (`flow/route_hold.tcl`),
+setup and slew margins for the flow's own repair, and a stronger last scan
+input buffer. Interfaces, registers, counters, SRAMs, clocks, modes and
+constraints are unchanged, and so are the abstract's pins.
+
+| target | limit | release 2.0 (run 12) | release 1.2 (run 11) | release 1.0 (run 07) |
+|---|---|---|---|---|
+| setup at SS, func / shift | slack >= 0, aim +77.3 ps in func | +86.8 ps / +352.8 ps | +18.3 ps / +290.6 ps | +77.3 ps / +290.3 ps |
+| hold at SS / FF | >= 0, at least 1.2's +5.8 ps at FF | +24.3 ps / +8.6 ps | +19.2 ps / +5.8 ps | +19.1 ps / +6.6 ps |
+| bench | every run passes | 33 of 33 runs pass in the simulator; sign-off's 24 pass | 25 pass, 1 listed miss | 12 pass |
+| load sweep, every kind | every case passes | 2,409 cases (4,818 rows) pass, no listed miss | fails begun_forward and low_forward (listed) | n/a |
+| transmit and receive throughput | >= 49.9 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s |
+| receive latency at zero skew | <= 20 ns | 15.381 ns | 15.381 ns | 15.381 ns |
+| clock insertion (core / tx / rx0 / rx1 / reg) | <= 350 ps | 242.1 / 134.6 / 157.4 / 176.0 / 67.3 ps | 245.0 / 169.7 / 190.7 / 179.3 / 68.5 ps | 236.0 / 167.6 / 190.7 / 179.3 / 68.5 ps |
+| clock skew (core / tx / rx0 / rx1 / reg) | <= 80 ps, 60 ps aim | 34.6 / 4.6 / 15.9 / 11.9 / 1.1 ps | 33.7 / 4.7 / 21.1 / 11.7 / 1.6 ps | 30.8 / 4.0 / 21.1 / 11.7 / 1.6 ps |
+| Gray bus delay / spread, worst of 8 | <= 1.0 ns / <= 150 ps | 182.2 ps / 61.3 ps | 149.0 ps / 33.1 ps | 149.0 ps / 33.6 ps |
+| static IR drop | <= 2% | 0.157% (1.098 mV) at 51.5 mW | 0.147% at 47.9 mW | 0.148% at 47.7 mW |
+| port register distance | <= 30 um (project's aim) | 24.5 um worst | as 1.0 | 28.1 um |
+| SLVT share | <= 35% | 6.51% of 54,385 | 6.92% of 44,083 | 6.10% of 43,083 |
+| utilization at the floorplan | 53% planned, 53.5 to 54.5% estimated for 2.0 | 58.91% (listed) | 52.27% (listed) | 52.27% (listed) |
+| placed instances | about 50,000 planned | 54,385 cells with taps + 8 macros (47,465 from synthesis) | 44,083 | 43,083 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | same | same |
+| coverage, lines / branches | 90% | 99.62% / 99.56% (96.9% / 95.2% by the twelve runs of design.json alone) | 100% / 100% | 99.18% / 98.90% |
+| mutants, all / control | 85% / 70% | 100% / 100% | 100% / 100% | 100% / 100% |
+| scan | 16 chains by domain | 16 chains shift (longest 1,237 flops) | 16 chains shift | 16 chains shift |
+| abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
+| hand-off timing models | within 5 ps per port group | within 2.4 ps but the reset ports and the shift-mode scan_in[10] setup (both listed) | within 3.24 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
+
+Figures that rest on the SRAM models (clk_core timing through the macros,
+power and IR drop) are estimates, because the fakeram views of the kit are
+typical only.
+
+## What is closed and what is open
+
+Closed for release 2.0 by a passing check of the sign-off command (run 12):
+lock, design, bench (release 1.0's twelve runs and twelve of the 2.0 rules and
+the time-load edges), coverage, mutants, gate simulation of the synthesized
+and final netlists, size, structure, crossings, equivalence, RTL comparison,
+placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
+corners, slack in both modes at three corners, clocks, electrical, SDC,
+constraints, exceptions and goals. The project's own checks pass: all 33 bench
+runs in the simulator, the four bad bench designs, the load sweep of 2,409
+cases with no listed miss, clock insertion, skew and Gray buses, scan shift
+through all 16 chains, the four-state reset check, the SLVT share, the
+floorplan check, the abstract's 670 pins against release 1.0's table and the
+model check, with the utilization reported as its listed miss. Every fault
+that releases 1.0 to 1.2 listed (`time_load_32`, `time_load_forward_begun`,
+sweep kinds begun_forward and low_forward) passes on 2.0, and so do the new
+runs of the line-lead end, the dropped register request and the forward-load
+overrun bound, which failed on 1.2 but for the last (`runs/12_rtl_release.rst`).
+
+The sign-off command reports these groups as not applicable:
+
+| group | why it does not apply |
+|---|---|
+| frozen | release 2.0 is laid out whole from its netlist, so no earlier layout is frozen under it |
+| antenna | the ASAP7 kit has no antenna rules |
+| rebuilt | no generated view is committed, so none is rebuilt and compared |
+| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
+| faults | no fault-injection build is listed |
+| record | the whole run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
+
+Open:
+
+- `signoff/pending` holds three rows of the project's own checks. The
+  sign-off command has no open item.
+  - `utilization_plan`: the floorplan starts at 58.91% against the 53% plan
+    and the 53.5 to 54.5% that was estimated for 2.0. The buffers' marks and
+    start queues and the allocator's time-load logic take synthesis from
+    37,799 cells (1.2 RTL) to 47,465, and the outline is the locked die area.
+    The block routes with no violation.
+  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
+    ports ignores clock latency, which a Liberty model cannot carry, so the
+    bound reads 172.9 ps (SS) and 107.5 ps (FF) looser on the 2.0 model than
+    on the flat block. The parent must time that bound on the flat block,
+    where it has 799.5 ps to spare at SS (`doc/integration.rst`).
+  - `handoff_model_shift_*_scan_input_setup`: the shift-mode model reads
+    `scan_in[10]`'s setup 19.8 ps (SS) and 10.8 ps (FF) tighter than the flat
+    block, because the pin reaches its first scan buffer through a 38 fF
+    wire that the model holds as pin capacitance. The model errs on the safe
+    side, and shift has 6.4 ns to spare.
+- The register port decides from the previous edge's sample, so a host that
+  drops `reg_req` first on the edge at which `reg_ack` rises has its access
+  completed and acknowledged normally; the host must not raise a new request
+  while `reg_ack` is high (`doc/interface.rst`). An access dropped while the
+  core is in reset is not simulated.
+- A released burst-start header lands within about one position of its slot,
+  set by the transmit clock's phase, which the core cannot see.
+- Time loads must come at least 16 core cycles apart (`doc/interface.rst`):
+  the Murphi model found that two closer loads can build a position twice,
+  and the RTL was not run with closer loads.
+- A skip over more than sixteen waiting bursts of one channel takes the slow
+  path for the rest; no run measures it.
+- Known design weakness of every release, listed in the specification: an
+  underrun inside a burst shifts the rest of the burst.
+- CI (`make check`) took 32 minutes on a clean checkout of `af29472`, against
+  about 20 planned, while the release run shared the machine; its sign-off
+  bench, coverage and mutants take 21 of them.
+- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
+  corners is the same extraction, and there is no separate maximum and minimum
+  RC.
+- No chip has yet read the abstract or the timing models of any release.
+
+## Releases
+
+| release | commit | level | run | what it is | misses it had |
+|---|---|---|---|---|---|
+| 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan |
+| 1.2 | `afa9360` | `mcrs_load_fix` | 11, `runs/11_load_fix_eco.rst` | gate-level ECO on the routed 1.1 | `time_load_forward_begun`, sweep kinds begun_forward (96 to 300) and low_forward (15 to 300) |
+| 1.1 | `d00d441` | `mcrs_time_load` | 10, `runs/10_time_load_eco.rst` | gate-level ECO on the routed 1.0 | `time_load_32`, `time_load_forward_begun` |
+| 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
+
+Each release is rebuilt by `make signoff` on a clean checkout of its own
+commit, as runs 07, 10, 11 and 12 were. The hand-off views are built, not
+committed: those of 2.0 are in `build/handoff` after `make signoff` on main.
+In a checkout of `afa9360` the views of 1.0, 1.1 and 1.2 are in
+`build/handoff`, `build/eco/time_load/handoff` and
+`build/eco/load_fix/handoff`. `doc/integration.rst` says what changes for a
+parent.
+
+### Earlier releases
+
+Their figures come from their own runs and stay as they were signed off.
+
+#### Release 1.2 (run 11)
 
 | target | limit | release 1.2 (run 11) | release 1.1 (run 10) |
 |---|---|---|---|
@@ -72,30 +189,7 @@ every release that stay listed. The picture above marks the new cells.
 | abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal |
 | hand-off timing models | within 5 ps per port group | within 3.24 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
 
-## Release 1.1: the time-load ECO
-
-A time load that moves the transmit position back by more than about 32
-positions made release 1.0 walk its allocator back, build the positions of a
-begun grant a second time, and discard buffered bursts that the new count could
-still send, so rebuilt bursts could overlap older ones on the PON. Release 1.1
-reads every load the shorter way round the 20-bit count. After a load back it
-ends the burst being built with an idle at the allocator's position p, resumes
-the begun grant at p + 3 with a header, and keeps buffered bursts until their
-start in the new count; only a start behind the position is discarded. Where
-the allocator stays within 256 positions ahead, it behaves as 1.0. The MPCP
-must keep every load within 2^19 positions either way.
-
-The change was made as a gate-level ECO of the routed 1.0 database, as the
-requirements ask for a frozen design: `rtl/`, `flow/`, `constraints/` and
-`scripts/` are those of 1.0, and `eco/time_load/` holds the RTL and bench
-patches, the gate-level patch and the ECO's scripts, which `make eco` applies
-to copies under `build/eco/time_load/`. The patch adds 406 cells with four
-scan flip-flops, placed with every existing cell locked and routed
-incrementally, and a repair round adds 14 buffers. Ten new bench runs load
-the time at every point of a burst on both channels. Seven fail on 1.0 and pass
-on 1.1, one checks forward loads and passes on both, and two show weaknesses of
-both releases (below). The
-picture `doc/images/mcrs_time_load_routed.png` marks the new cells.
+#### Release 1.1 (run 10)
 
 | target | limit | release 1.1 (run 10) | release 1.0 (run 07) |
 |---|---|---|---|
@@ -116,7 +210,7 @@ picture `doc/images/mcrs_time_load_routed.png` marks the new cells.
 | abstract pins | equal to 1.0 | 670 of 670 equal | n/a |
 | hand-off timing models | within 5 ps per port group | within 3.3 ps but the reset ports (listed) | same |
 
-## Targets and results, release 1.0
+#### Release 1.0 (run 07)
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -140,127 +234,19 @@ picture `doc/images/mcrs_time_load_routed.png` marks the new cells.
 | scan | 16 chains by domain | 16 chains shift their patterns | `make own-checks`, run 07 |
 | hand-off timing models | within 5 ps of the flat block per port group | within 3.3 ps but the reset ports (listed miss) | `make handoff-check`, run 07 |
 
-Figures that rest on the SRAM models (clk_core timing through the macros,
-power and IR drop) are estimates, because the fakeram views of the kit are
-typical only.
-
-## What is closed and what is open
-
-Closed for all three levels, each by a passing check of the sign-off command
-(run 07 for `mcrs`, run 10 for `mcrs_time_load`, run 11 for `mcrs_load_fix`): lock, design, bench (12 runs),
-coverage, mutants, gate simulation of the synthesized and final netlists from
-random starts, size, structure, crossings (every one listed with its scheme,
-none of scheme other), equivalence, RTL comparison, placement, macros, grid,
-routing, power, IR drop, LVS, DRC, parasitics, corners, slack in both modes at
-three corners, clocks, electrical, SDC, constraints, exceptions and goals. For
-releases 1.1 and 1.2 also frozen, and the second bench (eight time-load runs
-for 1.1, thirteen for 1.2), which counts for coverage and mutants. The
-project's own checks pass on all three databases: clock insertion, skew and Gray buses, scan shift through all 16
-chains, the four-state reset check, the SLVT share, the floorplan check and the
-model check, and the utilization check reports its listed miss. For releases
-1.1 and 1.2 the abstract's 670 pins equal those of 1.0, and the routed DEFs of
-1.0 and 1.1 are checked against runs 07 and 10 before the ECOs start from
-them. The load sweep passes but for its two listed kinds. CI (`make check`)
-also runs every bench run of the twice-patched copy of 1.2.
-
-The sign-off command reports these groups as not applicable:
-
-| group | why it does not apply |
-|---|---|
-| frozen (1.0 only) | release 1.0 is laid out whole from its netlist, so no earlier layout is frozen under it; release 1.1 freezes 1.0's and release 1.2 freezes 1.1's |
-| antenna | the ASAP7 kit has no antenna rules |
-| rebuilt | no generated view is committed, so none is rebuilt and compared |
-| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
-| faults | no fault-injection build is listed |
-| record | the whole run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
-
-Open:
-
-- `signoff/pending` holds six rows of the project's own checks. The
-  sign-off command has no open item at any level.
-  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
-    ports ignores clock latency, and the Liberty models cannot carry that, so
-    the bound reads 121 ps (SS) and 67 ps (FF) looser on a model than on the
-    flat block in 1.0, 123 ps and 67 ps in 1.1, and 128 ps and 68 ps in 1.2.
-    The parent must time that bound on the flat block, where it has 885.2 ps
-    (1.0), 883.5 ps (1.1) and 878.9 ps (1.2) to spare (`doc/integration.rst`).
-  - `utilization_plan`: the floorplan starts at 52.27% against the 53% plan.
-    The kit-cell reset select (run 08) took 1,095 cells out of the netlist
-    after the outline was fixed at RTL freeze, and the outline stays, since
-    the locked die area holds it. Releases 1.1 and 1.2 keep that floorplan.
-  - `bench_time_load_32`: a miss of releases 1.0 and 1.1, whose benches keep
-    the run as a listed miss. A load back of 24 to 32 positions during a
-    released burst underruns it. Release 1.2 fixes it and passes the run.
-  - `bench_time_load_forward_begun` and `sweep_begun_forward`: a forward load
-    over a begun grant whose first part still waits in the buffer loses the
-    rest of that grant on every release (up to the whole 500-slot grant in the
-    sweep), because the buffer discards the passed part one entry every second
-    core cycle and the grant's new header reaches the head after its slot. The
-    fix, a skip in the buffer, is estimated at about 70 flip-flops and 1,300
-    to 1,600 cells and is left for an RTL release.
-  - `sweep_low_forward`: a forward load of 15 or more inside a burst released
-    at a low lead makes the rest of the begun grant leave about 13 slots late
-    on every release, instead of being discarded and counted, because the
-    buffer releases its new header while the crossing FIFO still holds the
-    end of the old burst. Not fixed in 1.2.
-- The register port answers a host that drops `reg_req` before `reg_ack` with
-  a late `reg_ack` pulse, and `reg_ack` reads 0 while that pulse is still to
-  come, so a request raised at once is taken as the old access
-  (`doc/interface.rst`, broken handshakes). This was read from the RTL and is
-  not simulated.
-- Three cases of the bench are not checked to the edge: a request raised during
-  that late pulse, the receive-reset entry, and the resets that cross into the
-  core (specification, Testbench).
-- Known design weakness of every release, listed in the specification: an
-  underrun inside a burst shifts the rest of the burst. The overlap of rebuilt
-  and buffered bursts after a small load back, a weakness of 1.0, is fixed in
-  1.1, and the underrun after loads back within 256 positions in 1.2.
-- A line-lead end of one channel's released burst also ends the other
-  channel's burst at the same position, which loses three of its slots,
-  because both channels share the allocator's walk (specification).
-- Release 1.2 closes its worst setup path, the 1.1 resume mask into
-  `u_tx_alloc.facts[0][40]`, at +18.3 ps, under the 40 ps that the repair
-  aims at and under 1.1's +42.4 ps.
-- A fresh synthesis of the patched RTL cannot be paired with the ECO's
-  netlist, so the ECO's `files.synth` is the 1.0 synthesis with the patch
-  spliced in (1.1), or the 1.1 netlist with the second patch spliced in (1.2),
-  and the `rtl` check proves each layout against its patched RTL.
-  The project's own equivalence check of the ECO (`make eco-eq`) ends
-  undecided.
-- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
-  corners is the same extraction, and there is no separate maximum and minimum
-  RC.
-- No chip has yet read the abstract or the timing models of either release.
-
-## Releases
-
-Release 1.0 is commit `fb27234`. Its run is `runs/07_clean_signoff.rst`, which
-gives the sign-off summary, the worst paths, the clock and Gray bus tables and
-the hand-off manifest. Release 1.1 is commit `d00d441`. Its run is
-`runs/10_time_load_eco.rst`, which gives the failing runs on 1.0, the patch,
-the trial and repair rounds, the sign-off summary, the worst paths, the clock
-table and the hand-off check. Release 1.2 is commit `afa9360`. Its run is `runs/11_load_fix_eco.rst`,
-which gives the causes traced on 1.1, the failing sweep on 1.1, the patch,
-the trial and repair rounds, the sign-off summaries of all three levels, the
-worst paths against runs 07 and 10 and the clock tables. The hand-off views
-are built, not committed: run `make signoff` and take those of 1.0 from
-`build/handoff`, those of 1.1 from `build/eco/time_load/handoff` and those of
-1.2 from `build/eco/load_fix/handoff`, as `doc/integration.rst` describes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (top `mcrs`) |
-| `tb/` | self-checking testbench, reference model, own models of the SRAMs and the kit cells it instantiates |
-| `model/` | Murphi models of the ordering rules (`make model`, outside CI) |
+| `tb/` | self-checking testbench, reference model, own models of the SRAMs and the kit cells it instantiates, and the list of every run (`tb/runs.txt`) |
+| `model/` | Murphi models of the ordering and time-load rules (`make model`, outside CI) |
 | `constraints/` | SDC for the `func` and `shift` modes and the crossings they share |
 | `flow/` | floorplan, macro, pin, power grid, fence, scan, clock tree, repair and hand-off scripts, and the flow settings |
-| `scripts/` | the project's own checks: floorplan, clocks and Gray buses, scan shift, four-state reset, SLVT share, the timing model check and the pin table |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
+| `scripts/` | the project's own checks: floorplan, clocks and Gray buses, scan shift, four-state reset, SLVT share, the timing model check, the abstract's pins, the pin table and the load sweep |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) and the pin table of release 1.0's abstract |
 | `doc/` | specification, interface, integration guide, design review |
-| `eco/time_load/` | the time-load ECO of release 1.1: RTL and bench patches, the gate-level patch, and its splice, ECO, repair and picture scripts |
-| `eco/load_fix/` | the load-fix ECO of release 1.2: RTL and bench patches over 1.1's, the load sweep, the gate-level patch, and its splice, ECO, repair and picture scripts |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that each project check must fail on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
@@ -274,21 +260,15 @@ Build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make check` | the CI sequence (`.ci/run`): bench, coverage and mutants; the bench of the twice-patched copy (1.2); synthesis; the flow through placement; equivalence of the placed netlist; the early sign-off check; the floorplan check |
+| `make check` | the CI sequence (`.ci/run`): the sign-off bench with coverage and mutants, every bench run, the bad bench designs, synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check and the floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make final` | the layout through placement, or through routing and GDS, in `build/layout/` |
-| `make signoff` | all three releases: everything to GDS and both ECOs, the whole sign-off run of each level, the load sweep, the clock and Gray bus report, the scan, reset, Vt and floorplan checks, and the hand-off views with their model check |
-| `make handoff`, `make handoff-check` | the hand-off views from the routed database into `build/handoff/`, and their timing models against the flat block |
-| `make bench` | every bench run in the simulator |
+| `make signoff` | everything to GDS, the whole sign-off run, every bench run and the bad bench designs, the clock and Gray bus report, the scan, reset, Vt and floorplan checks, the load sweep, and the hand-off views with their abstract and model checks |
+| `make bench-all`, `make bench-cases` | every bench run of `tb/runs.txt`, and the bad bench designs |
+| `make sweep` | the sweep of 2,409 time-load cases on both channels |
+| `make handoff`, `make abstract-pins`, `make handoff-check` | the hand-off views into `build/handoff/`, their abstract's pins against release 1.0's table, and their timing models against the flat block |
 | `make model` | the Murphi models (needs rumur) |
-| `make eco` | release 1.1: patched copies under `build/eco/time_load/`, the patch spliced into the 1.0 synthesis, and the ECO's rounds on the routed 1.0 database |
-| `make eco-bench` | every bench run of the patched copy, the listed miss reported as such |
-| `make eco-handoff`, `make eco-handoff-check` | the hand-off views of 1.1, their abstract's pins against 1.0's, and their timing models against the flat block |
-| `make load-fix` | release 1.2: the twice-patched copies under `build/eco/load_fix/`, the digest check of the rebuilt 1.1 DEF, the patch spliced into the 1.1 netlist, and the ECO's rounds on the routed 1.1 database |
-| `make load-fix-bench`, `make load-fix-sweep` | every bench run of the twice-patched copy, and the sweep of 1,809 load cases (listed kinds reported as such) |
-| `make load-fix-handoff`, `make load-fix-handoff-check` | the hand-off views of 1.2, their abstract's pins against 1.0's, and their timing models against the flat block |
 
-The RTL was frozen at `621b72d` and changed once since, for the test-mode
-reset select (`runs/08_reset_select.rst`). Releases 1.1 and 1.2 change it only
-through the patches in `eco/time_load/` and `eco/load_fix/`, so `make` still
-builds release 1.0.
+The RTL was frozen for 1.0 at `621b72d` and changed once for the test-mode
+reset select (`runs/08_reset_select.rst`). Release 2.0 folds in the patches of
+1.1 and 1.2 and adds its own fixes, each in its own commit after `6720b3e`.
