@@ -567,8 +567,8 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        arrives with the queue full, or behind one that did, is only
        counted, and its header is read to the head and judged there.
        Before the queue was added the utilization at the floorplan was
-       56.77%, above the 53.5 to 54.5% estimated. Run 12 gives the figure
-       with it.
+       56.77%, and with it 58.91% in run 12, above the 53.5 to 54.5%
+       estimated (listed as ``utilization_plan``).
      - bench runs time_load_forward_begun and forward_skip_stacked (this
        case, and ten finished 10-slot bursts ahead of the begun grant),
        sweep kinds stacked_forward and many_forward, run 12
