@@ -18,8 +18,9 @@ command (SIGNOFF PASS, 28 passed passed), every bench run, the bad bench designs
 load sweep, the project's own checks and the hand-off views with their
 checks. CI (`make check`) passed on a clean checkout of `af29472`
 (8 passed, 0 failed, 32 minutes, each step's time printed). The figures below come from run 12 unless a line names another
-run. Releases 1.0, 1.1 and 1.2 stay in their own commits (table under
-"Releases"), and what is still open is listed below.
+run. Commits after `af29472` change only records, documents and the wording
+of pending rows. Releases 1.0, 1.1 and 1.2 stay in their own commits (table
+under "Releases"), and what is still open is listed below.
 
 ## Release 2.0: the RTL release
 
@@ -268,6 +269,7 @@ Build output goes to `build/`.
 | `make sweep` | the sweep of 2,409 time-load cases on both channels |
 | `make handoff`, `make abstract-pins`, `make handoff-check` | the hand-off views into `build/handoff/`, their abstract's pins against release 1.0's table, and their timing models against the flat block |
 | `make model` | the Murphi models (needs rumur) |
+| `make doc-picture` | the README's picture from the routed layout's picture |
 
 The RTL was frozen for 1.0 at `621b72d` and changed once for the test-mode
 reset select (`runs/08_reset_select.rst`). Release 2.0 folds in the patches of
