@@ -14,7 +14,7 @@ Release 2.0 is commit `af29472`, laid out again from its RTL and signed off as
 level `mcrs` (run 12, `runs/12_rtl_release.rst`). One call of `make signoff`
 on a clean checkout of `af29472`, into an empty build folder, took
 65 minutes and ended with `make signoff: 0 of 12 steps failed`: the whole sign-off
-command (SIGNOFF PASS, 28 passed passed), every bench run, the bad bench designs, the
+command (SIGNOFF PASS, 28 passed), every bench run, the bad bench designs, the
 load sweep, the project's own checks and the hand-off views with their
 checks. CI (`make check`) passed on a clean checkout of `af29472`
 (8 passed, 0 failed, 32 minutes, each step's time printed). The figures below come from run 12 unless a line names another
@@ -139,9 +139,11 @@ Open:
   path for the rest; no run measures it.
 - Known design weakness of every release, listed in the specification: an
   underrun inside a burst shifts the rest of the burst.
-- CI (`make check`) took 32 minutes on a clean checkout of `af29472`, against
-  about 20 planned, while the release run shared the machine; its sign-off
-  bench, coverage and mutants take 21 of them.
+- CI (`make check`) takes longer than the 20 minutes planned: 32 minutes on
+  a clean checkout of `af29472` while the release run shared the machine, and
+  28 minutes on a clean checkout of `af36430` alone (8 passed, 0 failed). The
+  sign-off bench with coverage and mutants takes 18 of them, most of it
+  building the larger bench, and the early sign-off check 6.
 - ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
   corners is the same extraction, and there is no separate maximum and minimum
   RC.
