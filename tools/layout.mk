@@ -148,18 +148,28 @@ CLOCK_REPORT = REPORT_LIBS="$(LAYOUT_SLOW_LIBS)" REPORT_SDC=$(LAYOUT_SDC) \
 
 .PHONY: clock-report clock-report-cases
 clock-report: $(CLOCK_REPORT_DB)
-	REPORT_DB=$(CLOCK_REPORT_DB) REPORT_SPEF=$(CLOCK_REPORT_SPEF) $(CLOCK_REPORT) \
+	@mkdir -p $(LAYOUT_DIR)
+	REPORT_DB=$(CLOCK_REPORT_DB) REPORT_SPEF=$(CLOCK_REPORT_SPEF) REPORT_FIFO_DEPTH=$(FIFO_DEPTH) $(CLOCK_REPORT) \
 	  2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
-# Each bad case must fail the report: edit.tcl changes the routed design.
+# Each bad case must fail the report: edit.tcl changes the routed design, and
+# fifo_depth replaces the depth that sets the Gray width. Where the case has
+# an expect file, the log must also hold its text.
 clock-report-cases: $(CLOCK_REPORT_DB)
+	@mkdir -p $(LAYOUT_DIR)
 	@for case in tests/cases/clock_report_*; do \
 	  echo "Layout: running the clock report on $$case, which must fail"; \
-	  if env REPORT_DB=$(CLOCK_REPORT_DB) REPORT_SPEF=$(CLOCK_REPORT_SPEF) REPORT_EDIT=$$case/edit.tcl \
-	    $(CLOCK_REPORT) > $(LAYOUT_DIR)/$$(basename $$case).log 2>&1; then \
+	  log=$(LAYOUT_DIR)/$$(basename $$case).log; \
+	  if [ -f $$case/edit.tcl ]; then edit=$$case/edit.tcl; else edit=; fi; \
+	  if [ -f $$case/fifo_depth ]; then depth=$$(cat $$case/fifo_depth); else depth=$(FIFO_DEPTH); fi; \
+	  if env REPORT_DB=$(CLOCK_REPORT_DB) REPORT_SPEF=$(CLOCK_REPORT_SPEF) REPORT_EDIT=$$edit \
+	    REPORT_FIFO_DEPTH=$$depth $(CLOCK_REPORT) > $$log 2>&1; then \
 	    echo "Layout: $$case passed the report"; exit 1; \
 	  fi; \
-	  grep FAIL $(LAYOUT_DIR)/$$(basename $$case).log; \
+	  if [ -f $$case/expect ] && ! grep -qF -f $$case/expect $$log; then \
+	    tail -5 $$log; echo "Layout: $$case failed for another reason than: $$(cat $$case/expect)"; exit 1; \
+	  fi; \
+	  grep FAIL $$log; \
 	done
 
 # Hold the saved floorplan and placement to the plan. A missing DEF fails.

@@ -1,8 +1,13 @@
 # Synthesis and equivalence rules
 
 SYNTH_DIR ?= build/synth
-FIFO_DEPTH ?= 24
 SYNTH_NETLIST := $(SYNTH_DIR)/mcrs.v
+
+# The FIFO depth is the RTL's default, read from rtl/mcrs.sv, unless make's
+# command line gives another for a trial (make synth FIFO_DEPTH=14 SYNTH_DIR=...).
+RTL_FIFO_DEPTH := $(shell sed -n 's/^[[:space:]]*parameter int FIFO_DEPTH = \([0-9][0-9]*\)[[:space:]]*,\{0,1\}[[:space:]]*$$/\1/p' rtl/mcrs.sv)
+FIFO_DEPTH ?= $(if $(filter 1,$(words $(RTL_FIFO_DEPTH))),$(RTL_FIFO_DEPTH),$(error \
+  the FIFO depth is not given and rtl/mcrs.sv has no single "parameter int FIFO_DEPTH = N" line to read it from))
 CLOCK_PORTS := clk_core clk_tx clk_rx0 clk_rx1 clk_reg
 
 # RTL in design order, from design.json once it lists the files
@@ -23,7 +28,17 @@ ASAP7_SS_LIBS := $(foreach vt,L SL,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/mcrs_func.sdc $(RTL_FILES)
+# Record the depth, touching the file only when it changes, so that a netlist
+# of another depth is synthesized again before the equivalence check reads it.
+.PHONY: synth_force
+synth_force:
+
+$(SYNTH_DIR)/fifo_depth: synth_force
+	@mkdir -p $(@D)
+	@echo $(FIFO_DEPTH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: FIFO_DEPTH $(FIFO_DEPTH) in $(SYNTH_DIR)"; fi
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/mcrs_func.sdc $(RTL_FILES) $(SYNTH_DIR)/fifo_depth
 	@echo "synthesis of mcrs at FIFO_DEPTH $(FIFO_DEPTH) into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $(SYNTH_DIR)/run.json
