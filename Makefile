@@ -16,23 +16,45 @@ include tools/signoff.mk
 model:
 	$(MAKE) -C model
 
-# Run the CI sequence. Every step runs even after a failure, so that the log
-# shows each one, and the target fails if any did.
-CHECK_STEPS := function-checks bench-all bench-cases synth place eq-placed early floorplan-check
+# Run CI as two chains side by side, the bench checks beside the layout from
+# synthesis to the placed checks. Every step runs even after a failure, and
+# the target fails if any did. Each step's output goes to its own log under
+# build/ci, printed whole when the step ends, so that the chains do not mix.
+# The bench chain's runs are held to FUNCTION_JOBS cores, as the layout chain
+# takes the rest of the machine.
+BENCH_CHAIN ?= function-checks bench-all bench-cases
+LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check
+CHECK_DIR := build/ci
 
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECK_STEPS); do \
-	  echo "== $$step"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
-	  fi; \
-	done; \
-	mkdir -p $(SYNTH_DIR); \
-	echo "$$passed passed, $$failed failed" | tee $(SYNTH_DIR)/check_summary.txt; \
-	test $$failed -eq 0
+	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR) $(SYNTH_DIR); \
+	chain() { \
+	  name=$$1; settings=$$2; shift 2; \
+	  for step in "$$@"; do \
+	    log=$(CHECK_DIR)/$$name-$$step.log; start=$$SECONDS; \
+	    { flock 9; echo "== $$name: $$step started"; } 9> $(CHECK_DIR)/print.lock; \
+	    if $(MAKE) --no-print-directory $$step $$settings > $$log 2>&1; then result=passed; else result=FAILED; fi; \
+	    seconds=$$((SECONDS - start)); \
+	    { flock 9; \
+	      echo "== $$name: $$step output"; cat $$log; \
+	      echo "== $$name: $$step $$result in $$seconds s"; \
+	      echo "$$name $$step $$result $$seconds" >> $(CHECK_DIR)/results; } 9> $(CHECK_DIR)/print.lock; \
+	  done; \
+	}; \
+	start=$$SECONDS; \
+	chain bench "ALL_RUNS_JOBS=$(FUNCTION_JOBS)" $(BENCH_CHAIN) & \
+	chain layout "" $(LAYOUT_CHAIN) & \
+	wait; \
+	echo "== make check: both chains ended in $$((SECONDS - start)) s"; \
+	touch $(CHECK_DIR)/results; \
+	printf '%-8s %-20s %-7s %s\n' chain step result seconds; \
+	while read -r name step result seconds; do \
+	  printf '%-8s %-20s %-7s %s\n' $$name $$step $$result $$seconds; \
+	done < $(CHECK_DIR)/results; \
+	total=$(words $(BENCH_CHAIN) $(LAYOUT_CHAIN)); \
+	passed=$$(grep -c ' passed ' $(CHECK_DIR)/results || true); \
+	echo "$$passed passed, $$((total - passed)) failed" | tee $(SYNTH_DIR)/check_summary.txt; \
+	test $$passed -eq $$total
 
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the

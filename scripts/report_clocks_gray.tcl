@@ -9,11 +9,29 @@ set gray_spread_limit 150.0
 # clocks whose insertion is bounded; clk_reg is reported but has no bound
 set bounded_clocks {clk_core clk_tx clk_rx0 clk_rx1}
 
-# Expect every functional clock, the eight SRAM clock pins on clk_core, and
-# Gray codes of 6 bits, which a FIFO depth of 24 gives.
+# Expect every functional clock and the eight SRAM clock pins on clk_core.
 set expected_clocks {clk_core clk_tx clk_rx0 clk_rx1 clk_reg}
 set expected_macro_pins 8
-set gray_bits 6
+
+set failures 0
+proc fail { text } {
+  puts "FAIL $text"
+  incr ::failures
+}
+
+# Derive the Gray code width from the depth that the layout was built at, as
+# the RTL does: clog2(2 * depth) bits, 6 at 24 and 5 from 9 to 16.
+if { ![info exists ::env(REPORT_FIFO_DEPTH)] || ![string is integer -strict $::env(REPORT_FIFO_DEPTH)]
+     || $::env(REPORT_FIFO_DEPTH) < 2 } {
+  puts "Clock report: FAIL, REPORT_FIFO_DEPTH must give the FIFO depth as a whole number of 2 or more"
+  exit 1
+}
+set fifo_depth $::env(REPORT_FIFO_DEPTH)
+set gray_bits 0
+while { (1 << $gray_bits) < 2 * $fifo_depth } {
+  incr gray_bits
+}
+puts "Clock report: FIFO depth $fifo_depth, Gray codes of $gray_bits bits"
 
 # source register and first synchronizer stage of each Gray bus
 set gray_buses {}
@@ -23,12 +41,6 @@ foreach channel {0 1} {
     rx_elastic${channel}_read u_rx_elastic$channel.read_code u_rx_elastic$channel.u_read_code_sync.first \
     tx_cdc${channel}_write u_tx_cdc$channel.write_gray u_tx_cdc$channel.u_write_sync.first \
     tx_cdc${channel}_read u_tx_cdc$channel.read_gray u_tx_cdc$channel.u_read_sync.first
-}
-
-set failures 0
-proc fail { text } {
-  puts "FAIL $text"
-  incr ::failures
 }
 
 # read the routed design and its parasitics at the slow corner
