@@ -53,7 +53,9 @@ proc plan_core_box { } {
 # that fence, so that legalization keeps it beside its loads. Tree and repair
 # buffers join no group when they are made, and would otherwise be pushed out
 # of the fence, with their wires across its edge. Repeat until no buffer joins,
-# so that whole subtrees below a clock gate follow.
+# so that whole subtrees below a clock gate follow. The kept scan port
+# buffers stay out: a scan input's chain may start in a fence across the die,
+# and joining it pulled scan_in[10]'s buffers 170 um from their pin.
 proc plan_join_fences { } {
   set block [ord::get_db_block]
   set joined 0
@@ -61,7 +63,7 @@ proc plan_join_fences { } {
   while { $changed } {
     set changed 0
     foreach inst [$block getInsts] {
-      if { [$inst getGroup] != "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      if { [$inst getGroup] != "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
         continue
       }
       set groups {}
