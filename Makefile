@@ -113,3 +113,35 @@ abstract-pins-cases:
 .PHONY: doc-picture
 doc-picture: build/layout/6_final.png
 	convert $< -resize 1200x -colors 64 doc/images/mcrs_2_0_routed.png
+
+# Area and power breakdown of a built block and its sign-off run
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_SIGNOFF ?= $(BREAKDOWN_BUILD)/signoff/mcrs
+BREAKDOWN_OUT ?= build/breakdown.rst
+BREAKDOWN_CASES ?= build/breakdown_cases
+.PHONY: breakdown breakdown-cases
+breakdown:
+	python3 scripts/breakdown.py $(BREAKDOWN_BUILD) $(BREAKDOWN_SIGNOFF) --output $(BREAKDOWN_OUT)
+
+# Each case edits a copy of one sign-off file, beside links to the others,
+# and the breakdown must then fail with the message in its expect file.
+BREAKDOWN_FILES := power/instances.tsv power/clocks.log activity/activity.tcl report.json
+breakdown-cases:
+	@for case in tests/cases/breakdown_*; do \
+	  work=$(BREAKDOWN_CASES)/$$(basename $$case); \
+	  echo "running the breakdown on $$case, which must fail"; \
+	  rm -rf $$work && mkdir -p $$work/power $$work/activity; \
+	  for file in $(BREAKDOWN_FILES); do \
+	    ln -s "$$(cd $(BREAKDOWN_SIGNOFF) && pwd)/$$file" $$work/$$file; \
+	  done; \
+	  python3 $$case/edit.py $(BREAKDOWN_SIGNOFF) $$work; \
+	  if python3 scripts/breakdown.py $(BREAKDOWN_BUILD) $$work --output $$work/breakdown.rst \
+	    > $$work/check.log 2>&1; then \
+	    echo "FAIL  $$case passed the breakdown"; exit 1; \
+	  fi; \
+	  if ! grep -qF -f $$case/expect $$work/check.log; then \
+	    tail -5 $$work/check.log; \
+	    echo "FAIL  $$case failed for another reason than: $$(cat $$case/expect)"; exit 1; \
+	  fi; \
+	  echo "$$case failed as expected: $$(grep -m1 '^FAIL' $$work/check.log)"; \
+	done
