@@ -59,7 +59,7 @@ check:
 # Rebuild to GDS, run the whole sign-off and the project's own checks, and
 # build the hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := signoff-run bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
+SIGNOFF_STEPS := signoff-run breakdown breakdown-cases bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
   abstract-pins-cases handoff-check
 
 signoff: final
