@@ -51,8 +51,11 @@ proc register_leaves { port_net } {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the register leaf whose driver is nearest, so
-# that the macros are clocked with the registers around them.
+# Clock each SRAM from a buffer of its own beside its clock pin, fed from the
+# net above the register leaf whose driver is nearest, so that the macro is
+# clocked with the registers around it. An SRAM clock pin loads 25 fF, as much
+# as some forty flops: hung straight on a leaf, it slowed that leaf's registers
+# by up to 70 ps, and two SRAMs on one leaf once gave 118 ps of slew there.
 set hung 0
 foreach {name clock_net} $::sram_clocks {
   set inst [$block findInst $name]
@@ -77,10 +80,20 @@ foreach {name clock_net} $::sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
+  set leaf_driver [[net_driver $best] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+    "sram_clock_buffer_$hung"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block "sram_clock_$hung"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
   incr hung
-  puts [format "Clock tree: %s clk on %s, %.1f um from its driver" $name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s clk on %s from %s, beside leaf %s %.1f um away" $name \
+    [$buffer getName] [$parent getName] [$leaf_driver getName] [expr {$best_distance / double($dbu)}]]
 }
 if { $hung != 8 } {
   utl::error FLW 933 "Hung $hung SRAM clock pins, expected 8"

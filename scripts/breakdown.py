@@ -1053,6 +1053,7 @@ class Report:
             (r"port_delay\d*", "port delay buffers"),
             (r"clkbuf_\S+", "clock-tree buffers"),
             (r"clk_\w+_root\d*", "clock root buffer"),
+            (r"sram_clock_buffer_\d+", "SRAM clock buffers"),
             (r"clk_\w+_tree\d*", "clock port buffers"),
         ]
         for pattern, label in patterns:
@@ -1064,8 +1065,8 @@ class Report:
         kinds = ["synthesized, as synthesized", "synthesized flops, as scan flops", "synthesized flops, resized",
                  "synthesized, resized or Vt-swapped", "endcaps", "taps", "ties", "port buffers, inputs",
                  "port buffers, outputs", "scan input buffers", "scan output buffers", "placement buffering",
-                 "slew and load repair", "clock-tree buffers", "clock root buffer", "clock port buffers",
-                 "clock gates", "setup repair, buffers", "setup repair, rebuilt logic", "hold repair",
+                 "slew and load repair", "clock-tree buffers", "clock root buffer", "SRAM clock buffers",
+                 "clock port buffers", "clock gates", "setup repair, buffers", "setup repair, rebuilt logic", "hold repair",
                  "port hold buffers", "port delay buffers", "fillers", "decaps", "other"]
         always = {"endcaps", "taps", "ties", "port buffers, inputs", "port buffers, outputs", "scan input buffers",
                   "clock-tree buffers", "clock gates", "setup repair, buffers", "hold repair", "fillers",
