@@ -274,6 +274,7 @@ module mcrs
   mcrs_grant_queue u_grant_queue (
     .clk            (clk_core),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .grant_valid    (grant_valid),
     .grant_ready    (grant_ready),
     .grant_channel  (grant_channel),
@@ -354,6 +355,7 @@ module mcrs
   mcrs_tx_header u_tx_header (
     .clk                 (clk_core),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .request_valid       (header_request_valid),
     .request_index       (header_request_index),
     .request_llid        (header_request_llid),
@@ -514,6 +516,7 @@ module mcrs
   mcrs_rx_header_check u_rx_header_check0 (
     .clk                  (clk_core),
     .reset                (core_reset),
+    .scan_en              (scan_en),
     .rx_reset_core        (rx0_reset_core),
     .entry_valid          (elastic_valid[0]),
     .entry_restart        (elastic_restart[0]),
@@ -543,6 +546,7 @@ module mcrs
   ) u_rx_deskew0 (
     .clk                (clk_core),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .write_valid        (deskew_write[0]),
     .write_kind         (deskew_write_kind[0]),
     .write_data         (deskew_write_data[0]),
@@ -586,6 +590,7 @@ module mcrs
   mcrs_rx_header_check u_rx_header_check1 (
     .clk                  (clk_core),
     .reset                (core_reset),
+    .scan_en              (scan_en),
     .rx_reset_core        (rx1_reset_core),
     .entry_valid          (elastic_valid[1]),
     .entry_restart        (elastic_restart[1]),
@@ -615,6 +620,7 @@ module mcrs
   ) u_rx_deskew1 (
     .clk                (clk_core),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .write_valid        (deskew_write[1]),
     .write_kind         (deskew_write_kind[1]),
     .write_data         (deskew_write_data[1]),
@@ -636,6 +642,7 @@ module mcrs
   mcrs_rx_merge u_rx_merge (
     .clk              (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .buffer0_valid    (deskew_valid[0]),
     .buffer0_kind     (deskew_kind[0]),
     .buffer0_data     (deskew_data[0]),
@@ -689,6 +696,7 @@ module mcrs
   mcrs_regs u_regs (
     .clk                       (clk_core),
     .reset                     (core_reset),
+    .scan_en                   (scan_en),
     .request                   (port_request),
     .write                     (port_write),
     .address                   (port_address),

@@ -5,6 +5,7 @@ module mcrs_grant_queue
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             grant_valid,
   output logic             grant_ready,
   input  logic             grant_channel,
@@ -30,6 +31,8 @@ module mcrs_grant_queue
     logic        abuts;
   } grant_t;
 
+  logic        grant_take;
+  logic        taken_clock;
   logic        taken_valid;
   logic        taken_channel;
   position_t   taken_start;
@@ -47,18 +50,28 @@ module mcrs_grant_queue
   logic [1:0] second;
 
   // take the grant into the port register
+  assign grant_take = grant_valid && grant_ready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       taken_valid <= 1'b0;
     end else begin
-      taken_valid <= grant_valid && grant_ready;
+      taken_valid <= grant_take;
     end
-    if (grant_valid && grant_ready) begin
-      taken_channel <= grant_channel;
-      taken_start <= grant_start;
-      taken_length <= grant_length;
-      taken_llid <= grant_llid;
-    end
+  end
+
+  mcrs_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (grant_take),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clock)
+  );
+
+  always_ff @(posedge taken_clock) begin
+    taken_channel <= grant_channel;
+    taken_start <= grant_start;
+    taken_length <= grant_length;
+    taken_llid <= grant_llid;
   end
 
   // A grant abuts when it starts in the slot after the previous grant of its
@@ -87,6 +100,7 @@ module mcrs_grant_queue
   // queues
   for (genvar channel = 0; channel < 2; channel++) begin : g_queue
     logic push_here;
+    logic following_clock;
 
     assign push_here = push_valid && (taken_channel == 1'(channel));
 
@@ -95,11 +109,9 @@ module mcrs_grant_queue
         read_pointer[channel] <= '0;
         write_pointer[channel] <= '0;
         count[channel] <= '0;
-        following[channel] <= '0;
       end else begin
         if (push_here) begin
           write_pointer[channel] <= write_pointer[channel] + 1'b1;
-          following[channel] <= push_grant.last + 1'b1;
         end
         if (pop[channel]) begin
           read_pointer[channel] <= read_pointer[channel] + 1'b1;
@@ -108,9 +120,35 @@ module mcrs_grant_queue
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push_here) begin
-        queue[channel][write_pointer[channel]] <= push_grant;
+    // track the slot after the channel's last grant
+    mcrs_clock_gate u_following_gate (
+      .clk         (clk),
+      .enable      (reset || push_here),
+      .test_enable (scan_en),
+      .gated_clk   (following_clock)
+    );
+
+    always_ff @(posedge following_clock) begin
+      if (reset) begin
+        following[channel] <= '0;
+      end else begin
+        following[channel] <= push_grant.last + 1'b1;
+      end
+    end
+
+    // write each slot on its own gated clock
+    for (genvar slot = 0; slot < SIZE; slot++) begin : g_slot
+      logic slot_clock;
+
+      mcrs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push_here && (write_pointer[channel] == 2'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        queue[channel][slot] <= push_grant;
       end
     end
 

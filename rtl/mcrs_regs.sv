@@ -5,6 +5,7 @@ module mcrs_regs
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        write,
   input  logic [9:0]  address,
@@ -51,17 +52,17 @@ module mcrs_regs
   logic        access_write;
   logic [9:0]  access_address;
   logic [31:0] access_data;
+  logic        access_clock;
   logic        write_strobe;
+  logic        envelope_clock;
+  logic        scratch_clock;
+  logic        read_clock;
   logic [31:0] scratch;
   logic [31:0] read_value;
   logic [1:0]  tx_events [TX_COUNTERS];
   logic [1:0]  rx_events [RX_COUNTERS];
   logic [31:0] tx_counts [TX_COUNTERS];
   logic [31:0] rx_counts [RX_COUNTERS];
-
-  function automatic logic [1:0] ones(input logic [1:0] events);
-    return 2'(events[0]) + 2'(events[1]);
-  endfunction
 
   function automatic logic [7:0] clamp_envelope_max(input logic [7:0] value);
     logic [7:0] result;
@@ -96,12 +97,17 @@ module mcrs_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      access_write <= write;
-      access_address <= address;
-      access_data <= write_data;
-    end
+  mcrs_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_write <= write;
+    access_address <= address;
+    access_data <= write_data;
   end
 
   // mark the access done until the request falls
@@ -124,17 +130,33 @@ module mcrs_regs
   // configuration writes
   assign write_strobe = pending && access_write;
 
-  always_ff @(posedge clk) begin
+  mcrs_clock_gate u_envelope_gate (
+    .clk         (clk),
+    .enable      (reset || (write_strobe && (access_address == ADDRESS_ENVELOPE_MAX))),
+    .test_enable (scan_en),
+    .gated_clk   (envelope_clock)
+  );
+
+  always_ff @(posedge envelope_clock) begin
     if (reset) begin
       envelope_max <= 8'(ENVELOPE_MAX_DEFAULT);
+    end else begin
+      envelope_max <= clamp_envelope_max(access_data[7:0]);
+    end
+  end
+
+  mcrs_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (reset || (write_strobe && (access_address == ADDRESS_SCRATCH))),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock) begin
+    if (reset) begin
       scratch <= '0;
-    end else if (write_strobe) begin
-      if (access_address == ADDRESS_ENVELOPE_MAX) begin
-        envelope_max <= clamp_envelope_max(access_data[7:0]);
-      end
-      if (access_address == ADDRESS_SCRATCH) begin
-        scratch <= access_data;
-      end
+    end else begin
+      scratch <= access_data;
     end
   end
 
@@ -168,23 +190,43 @@ module mcrs_regs
   assign rx_events[14] = {1'b0, count_rx_timeouts};
   assign rx_events[15] = count_rx_parity_errors;
 
-  // count events, wrapping at 32 bits
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < TX_COUNTERS; index++) begin
+  // Count events, wrapping at 32 bits. A counter is clocked only on reset or an
+  // event, so its step is two for a pair of events and one otherwise, and a
+  // single event line no longer feeds the adder.
+  for (genvar index = 0; index < TX_COUNTERS; index++) begin : g_tx_counter
+    logic count_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (tx_events[index] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (reset) begin
         tx_counts[index] <= '0;
       end else begin
-        tx_counts[index] <= tx_counts[index] + 32'(ones(tx_events[index]));
+        tx_counts[index] <= (tx_events[index] == 2'b11) ? tx_counts[index] + 32'd2 : tx_counts[index] + 32'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < RX_COUNTERS; index++) begin
+  for (genvar index = 0; index < RX_COUNTERS; index++) begin : g_rx_counter
+    logic count_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (rx_events[index] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (reset) begin
         rx_counts[index] <= '0;
       end else begin
-        rx_counts[index] <= rx_counts[index] + 32'(ones(rx_events[index]));
+        rx_counts[index] <= (rx_events[index] == 2'b11) ? rx_counts[index] + 32'd2 : rx_counts[index] + 32'd1;
       end
     end
   end
@@ -222,10 +264,17 @@ module mcrs_regs
 
   // The read data holds through a core reset while the request is up, because the
   // host side may be sampling it at that moment.
-  always_ff @(posedge clk) begin
-    if (reset && !request_sync) begin
+  mcrs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((reset && !request_sync) || (pending && !reset && !access_write)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset) begin
       read_data <= '0;
-    end else if (pending && !reset && !access_write) begin
+    end else begin
       read_data <= read_value;
     end
   end

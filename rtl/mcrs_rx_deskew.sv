@@ -7,6 +7,7 @@ module mcrs_rx_deskew
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [1:0]  write_kind,
   input  logic [63:0] write_data,
@@ -33,6 +34,7 @@ module mcrs_rx_deskew
   logic        read_now;
   logic        read_issued;
   logic        capture;
+  logic        capture_clock;
   logic        fresh;
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
@@ -115,11 +117,16 @@ module mcrs_rx_deskew
   end
 
   // read register next to the macros
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      read_data <= ram_data;
-      read_word <= ram_word;
-    end
+  mcrs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= ram_data;
+    read_word <= ram_word;
   end
 
   assign read_ctrl = read_word[7:0];

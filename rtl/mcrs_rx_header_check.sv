@@ -5,6 +5,7 @@ module mcrs_rx_header_check
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        rx_reset_core,
   input  logic        entry_valid,
   input  logic        entry_restart,
@@ -45,6 +46,9 @@ module mcrs_rx_header_check
   logic        out_header;
   position_t   out_position;
 
+  logic        slot_clock;
+  logic        count_clock;
+  logic        passed_clock;
   logic        write;
   logic        write_entry;
   logic        out_free;
@@ -111,23 +115,37 @@ module mcrs_rx_header_check
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      expected <= admit_header ? header_position + 1'b1 : expected + 1'b1;
-      if (admit_header) begin
-        remaining <= header_length;
-      end else if (in_envelope) begin
-        remaining <= remaining - 1'b1;
-      end
+  // Clock the registers that change only with a slot. The slot count below
+  // is reset, so it has a gate of its own.
+  mcrs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (entry_take),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    expected <= admit_header ? header_position + 1'b1 : expected + 1'b1;
+    if (admit_header) begin
+      remaining <= header_length;
+    end else if (in_envelope) begin
+      remaining <= remaining - 1'b1;
     end
   end
 
   // The slot count is reset because it also fills the unused offset field
   // of a header entry, which the word parity covers.
-  always_ff @(posedge clk) begin
+  mcrs_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (reset || entry_take),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       count <= '0;
-    end else if (entry_take) begin
+    end else begin
       count <= admit_header ? '0 : count + 1'b1;
     end
   end
@@ -165,34 +183,41 @@ module mcrs_rx_header_check
 
   // Load the fields only with a slot, so a marker never carries unknown
   // data into the buffer and its parity check.
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      out_header <= header;
-      out_position <= header ? header_position : expected;
-      deskew_data <= entry_data;
-      deskew_ctrl <= entry_ctrl;
-      deskew_offset <= count + 1'b1;
-    end
+  always_ff @(posedge slot_clock) begin
+    out_header <= header;
+    out_position <= header ? header_position : expected;
+    deskew_data <= entry_data;
+    deskew_ctrl <= entry_ctrl;
+    deskew_offset <= count + 1'b1;
   end
 
   // The passed position moves only when the slot is in the deskew buffer
   // or needs no entry there, so the merge never sees a position ahead of
   // the buffer contents.
+  mcrs_clock_gate u_passed_gate (
+    .clk         (clk),
+    .enable      (reset || (entry_take && silent_slot) || write_entry),
+    .test_enable (scan_en),
+    .gated_clk   (passed_clock)
+  );
+
+  always_ff @(posedge passed_clock) begin
+    if (reset) begin
+      passed_position <= '0;
+    end else if (entry_take && silent_slot) begin
+      passed_position <= expected;
+    end else begin
+      passed_position <= out_position;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       passed_valid <= 1'b0;
-      passed_position <= '0;
-    end else begin
-      if (entry_take && silent_slot) begin
-        passed_position <= expected;
-      end else if (write_entry) begin
-        passed_position <= out_position;
-      end
-      if (dead_loss || (entry_take && loss)) begin
-        passed_valid <= 1'b0;
-      end else if (aligned && ((entry_take && silent_slot) || write_entry)) begin
-        passed_valid <= 1'b1;
-      end
+    end else if (dead_loss || (entry_take && loss)) begin
+      passed_valid <= 1'b0;
+    end else if (aligned && ((entry_take && silent_slot) || write_entry)) begin
+      passed_valid <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ module mcrs_rx_merge
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        buffer0_valid,
   input  logic [1:0]  buffer0_kind,
   input  logic [63:0] buffer0_data,
@@ -87,6 +88,10 @@ module mcrs_rx_merge
   logic [1:0]  timeout;
   logic [1:0]  vacate;
   logic [1:0]  take;
+  logic [1:0]  take_payload;
+  logic [1:0]  take_header;
+  logic [1:0]  head_clock;
+  logic [1:0]  header_clock;
 
   assign buffer_valid = {buffer1_valid, buffer0_valid};
   assign buffer_kind = '{buffer0_kind, buffer1_kind};
@@ -151,6 +156,8 @@ module mcrs_rx_merge
     assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && !unaligned[O] && (waited[c] == WAIT_LIMIT);
     assign vacate[c] = !head_valid[c] || deliver[c] || drop[c];
     assign take[c] = buffer_valid[c] && vacate[c];
+    assign take_payload[c] = take[c] && (buffer_kind[c] == KIND_PAYLOAD);
+    assign take_header[c] = take[c] && (buffer_kind[c] == KIND_HEADER);
 
     // Load the head, or consume a header or marker. A marker has no effect
     // here because the checker state already carries the loss of alignment.
@@ -162,11 +169,11 @@ module mcrs_rx_merge
         unaligned[c] <= 1'b0;
         left_valid[c] <= 1'b0;
       end else begin
-        head_valid[c] <= (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) || !vacate[c];
+        head_valid[c] <= take_payload[c] || !vacate[c];
         if (deliver[c] || drop[c]) begin
           left_valid[c] <= 1'b1;
         end
-        if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
+        if (take_header[c]) begin
           unaligned[c] <= 1'b0;
         end else if ((timeout[O] && !aligned_later[O]) || (timeout[c] && aligned_later[c])) begin
           unaligned[c] <= 1'b1;
@@ -174,17 +181,31 @@ module mcrs_rx_merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take[c] && (buffer_kind[c] == KIND_PAYLOAD)) begin
-        head_data[c] <= buffer_data[c];
-        head_ctrl[c] <= buffer_ctrl[c];
-        head_position[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]);
-        head_span[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]) + POSITION_BITS'(SKEW_SPAN);
-      end
-      if (take[c] && (buffer_kind[c] == KIND_HEADER)) begin
-        header_position[c] <= buffer_data[c][43:24];
-        llid[c] <= buffer_data[c][23:8];
-      end
+    // load the head and the header fields
+    mcrs_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (take_payload[c]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock[c])
+    );
+
+    always_ff @(posedge head_clock[c]) begin
+      head_data[c] <= buffer_data[c];
+      head_ctrl[c] <= buffer_ctrl[c];
+      head_position[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]);
+      head_span[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]) + POSITION_BITS'(SKEW_SPAN);
+    end
+
+    mcrs_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (take_header[c]),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock[c])
+    );
+
+    always_ff @(posedge header_clock[c]) begin
+      header_position[c] <= buffer_data[c][43:24];
+      llid[c] <= buffer_data[c][23:8];
     end
 
     // Flag the channel whose alignment began later. The flag stays clear
@@ -213,10 +234,9 @@ module mcrs_rx_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take[0] && (buffer_kind[0] == KIND_PAYLOAD)) begin
-      head_before <= header_position[0] + POSITION_BITS'(buffer_offset[0]) - 1'b1;
-    end
+  // load with the channel 0 head, on its clock
+  always_ff @(posedge head_clock[0]) begin
+    head_before <= header_position[0] + POSITION_BITS'(buffer_offset[0]) - 1'b1;
   end
 
   // deliver at most one quantum, lower position first
