@@ -318,6 +318,7 @@ module mcrs
   mcrs_tx_alloc u_tx_alloc (
     .clk                        (clk_core),
     .reset                      (core_reset),
+    .scan_en                    (scan_en),
     .position                   (tx_position),
     .advance                    (tx_advance),
     .envelope_max               (envelope_max),
@@ -375,6 +376,7 @@ module mcrs
     .clk                (clk_core),
     .reset              (core_reset),
     .tx_reset           (tx_reset_core),
+    .scan_en            (scan_en),
     .position           (tx_position),
     .entry_valid        (entry_valid[0]),
     .entry_index        (entry_index),
@@ -435,6 +437,7 @@ module mcrs
     .clk                (clk_core),
     .reset              (core_reset),
     .tx_reset           (tx_reset_core),
+    .scan_en            (scan_en),
     .position           (tx_position),
     .entry_valid        (entry_valid[1]),
     .entry_index        (entry_index),

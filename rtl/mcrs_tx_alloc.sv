@@ -5,6 +5,7 @@ module mcrs_tx_alloc
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  position_t        position,
   input  logic             advance,
   input  logic [7:0]       envelope_max,
@@ -258,9 +259,6 @@ module mcrs_tx_alloc
           start_requested[index] <= 1'b1;
         end
       end
-      if (starts) begin
-        burst_start[index] <= fact.position[9:0];
-      end
 
       // end of one channel's burst
       if (reset) begin
@@ -406,15 +404,10 @@ module mcrs_tx_alloc
         open[channel] <= !close_step;
         tag[channel] <= tag[channel] + 1'b1;
         count[channel] <= '0;
-        envelope_llid[channel] <= fact.llid;
-        envelope_position[channel] <= fact.position;
-        envelope_index[channel] <= tail[channel];
-        envelope_start[channel] <= !in_burst[channel];
         holdoff[channel] <= '0;
       end
       if (resume_here) begin
         resuming[channel] <= 1'b1;
-        envelope_position[channel] <= fact.position + position_t'(2);
       end
       if (building && (fact.covered || (fact.passed && !fact.continued))) begin
         resuming[channel] <= 1'b0;
@@ -448,16 +441,62 @@ module mcrs_tx_alloc
     end
   end
 
+  // Clock each channel's envelope registers only when that channel makes a
+  // header or a resume. The enables keep the reset terms of the loads: the
+  // envelope and its position load only outside reset, close_position and
+  // burst_start in reset too. burst_start shares the header gate, because a
+  // gated clock of ten flops or fewer may be left without a tree in layout.
+  for (genvar index = 0; index < 2; index++) begin : g_channel
+    logic deciding;
+    logic envelope_clock;
+    logic position_clock;
+    logic header_clock;
+
+    assign deciding = channel == 1'(index);
+
+    mcrs_clock_gate u_envelope_gate (
+      .clk         (clk),
+      .enable      (!reset && make_header && deciding),
+      .test_enable (scan_en),
+      .gated_clk   (envelope_clock)
+    );
+
+    always_ff @(posedge envelope_clock) begin
+      envelope_llid[index] <= fact.llid;
+      envelope_index[index] <= tail[index];
+      envelope_start[index] <= !in_burst[index];
+    end
+
+    mcrs_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (!reset && (make_header || resume_here) && deciding),
+      .test_enable (scan_en),
+      .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      envelope_position[index] <= resume_here ? fact.position + position_t'(2) : fact.position;
+    end
+
+    mcrs_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (make_header && deciding),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      close_position[index] <= fact.position - position_t'(CLOSE_LEAD + 1);
+      if (!in_burst[index]) begin
+        burst_start[index] <= fact.position[9:0];
+      end
+    end
+  end
+
   // Deadline of each open envelope, tagged so that a newer envelope ignores
   // it. Each envelope keeps its header position less CLOSE_LEAD + 1, so both
   // compares are a bare sign. A released burst's envelope also closes on the
   // line count.
-  always_ff @(posedge clk) begin
-    if (make_header) begin
-      close_position[channel] <= fact.position - position_t'(CLOSE_LEAD + 1);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       position_t  to_close;

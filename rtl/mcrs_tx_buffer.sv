@@ -10,6 +10,7 @@ module mcrs_tx_buffer
   input  logic        clk,
   input  logic        reset,
   input  logic        tx_reset,
+  input  logic        scan_en,
   input  position_t   position,
   input  logic        entry_valid,
   input  logic [7:0]  entry_index,
@@ -37,6 +38,7 @@ module mcrs_tx_buffer
   localparam int HEADER_SLOTS = 2;
   localparam int PASSED_LEAD = RELEASE_LEAD - 4;
   localparam int GROUP = 8;
+  localparam int MARK_GROUPS = 256 / GROUP;
   localparam int RECORDS = 16;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam logic [3:0] EGRESS_LEAD = 4'd3;
@@ -55,12 +57,14 @@ module mcrs_tx_buffer
   logic [7:0]  entry_queue_index [ENTRY_SLOTS];
   logic [63:0] entry_queue_data [ENTRY_SLOTS];
   word_t       entry_queue_word [ENTRY_SLOTS];
+  word_t       entry_word;
   logic [2:0]  entry_read;
   logic [2:0]  entry_write;
   logic [2:0]  entry_count;
   logic [7:0]  header_queue_index [HEADER_SLOTS];
   logic [63:0] header_queue_data [HEADER_SLOTS];
   word_t       header_queue_word [HEADER_SLOTS];
+  word_t       header_word;
   logic        header_read;
   logic        header_write;
   logic [1:0]  header_count;
@@ -94,6 +98,8 @@ module mcrs_tx_buffer
 
   // read pipeline
   logic        read_returned;
+  logic        read_clock;
+  logic        head_clock;
   logic        read_checked;
   logic        read_data_valid;
   logic [63:0] read_data;
@@ -206,11 +212,23 @@ module mcrs_tx_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      entry_queue_index[entry_write] <= entry_index;
-      entry_queue_data[entry_write] <= entry_data;
-      entry_queue_word[entry_write] <= control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00});
+  // clock each entry slot on its own write
+  assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00});
+
+  for (genvar slot = 0; slot < ENTRY_SLOTS; slot++) begin : g_entry_slot
+    logic slot_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_valid && (entry_write == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry_queue_index[slot] <= entry_index;
+      entry_queue_data[slot] <= entry_data;
+      entry_queue_word[slot] <= entry_word;
     end
   end
 
@@ -231,12 +249,23 @@ module mcrs_tx_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      header_queue_index[header_write] <= header_index;
-      header_queue_data[header_write] <= header_data;
-      header_queue_word[header_write] <= control_word(HEADER_CTRL, header_data,
-                                                      {header_burst_end, header_burst_start, 1'b1});
+  // clock each header slot on its own write
+  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1});
+
+  for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_header_slot
+    logic slot_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (header_valid && (header_write == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      header_queue_index[slot] <= header_index;
+      header_queue_data[slot] <= header_data;
+      header_queue_word[slot] <= header_word;
     end
   end
 
@@ -285,19 +314,39 @@ module mcrs_tx_buffer
   assign write_lap = read_lap ^ (sram_address < read_pointer);
   assign head_written = written_lap[read_pointer] == read_lap;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      written_lap <= '1;
-    end else if (sram_write) begin
-      written_lap[sram_address] <= write_lap;
-    end
-  end
+  // Clock the tag and the kind of each entry in the skip's groups of eight.
+  // The reset must open every gate, because it sets each tag to ones, and a
+  // write in a reset cycle still sets the kind.
+  for (genvar group = 0; group < MARK_GROUPS; group++) begin : g_mark_group
+    logic group_write;
+    logic mark_clock;
 
-  // kind of each entry, valid while its tag is current
-  always_ff @(posedge clk) begin
-    if (sram_write) begin
-      header_mark[sram_address] <= sram_write_ctrl[16];
-      end_mark[sram_address] <= sram_write_ctrl[18];
+    assign group_write = sram_write && (sram_address[7:3] == 5'(group));
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || group_write),
+      .test_enable (scan_en),
+      .gated_clk   (mark_clock)
+    );
+
+    for (genvar slot = 0; slot < GROUP; slot++) begin : g_entry
+      localparam int ENTRY = GROUP * group + slot;
+      logic selected;
+
+      assign selected = group_write && (sram_address[2:0] == 3'(slot));
+
+      always_ff @(posedge mark_clock) begin
+        if (reset) begin
+          written_lap[ENTRY] <= 1'b1;
+        end else if (selected) begin
+          written_lap[ENTRY] <= write_lap;
+        end
+        if (selected) begin
+          header_mark[ENTRY] <= sram_write_ctrl[16];
+          end_mark[ENTRY] <= sram_write_ctrl[18];
+        end
+      end
     end
   end
 
@@ -415,10 +464,18 @@ module mcrs_tx_buffer
       read_data_valid <= read_returned || (read_data_valid && !move);
       read_checked <= read_returned;
     end
-    if (read_returned) begin
-      read_data <= sram_read_data;
-      read_word <= sram_read_ctrl[19:0];
-    end
+  end
+
+  mcrs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_returned),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= sram_read_data;
+    read_word <= sram_read_ctrl[19:0];
   end
 
   // check parity once per entry read, and pass the data on as read
@@ -458,11 +515,19 @@ module mcrs_tx_buffer
       head_valid <= move || (head_valid && !consume);
       moved <= move;
     end
-    if (move) begin
-      head_data <= read_data;
-      head_kind <= read_word[18:16];
-      head_ctrl <= read_word[7:0];
-    end
+  end
+
+  mcrs_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= read_data;
+    head_kind <= read_word[18:16];
+    head_ctrl <= read_word[7:0];
   end
 
   // A released header reaches the PCS port on the third clk_tx edge, or one
@@ -600,9 +665,19 @@ module mcrs_tx_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_start[record_write] <= header_data[43:24];
+  // clock each start record on its own push
+  for (genvar record = 0; record < RECORDS; record++) begin : g_record
+    logic record_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_push && (record_write == RECORD_BITS'(record))),
+      .test_enable (scan_en),
+      .gated_clk   (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      record_start[record] <= header_data[43:24];
     end
   end
 
