@@ -300,6 +300,10 @@ proc fence_ports { name patterns edge density } {
 set port_density 0.4
 fence_ports mac_transmit {mac_tx_*} north $port_density
 fence_ports grant {grant_*} north $port_density
+# Give the receive valid and LLID registers a strip of their own at the west
+# end of the receive pins. In one strip across all 89 receive pins the LLID
+# registers were placed toward the merge logic, up to 32.8 um from their pins.
+fence_ports mac_receive_control {mac_rx_valid mac_rx_llid*} north $port_density
 fence_ports mac_receive {mac_rx_*} north $port_density
 fence_ports pcs_transmit0 {pcs_tx0_*} south $port_density
 fence_ports pcs_transmit1 {pcs_tx1_*} south $port_density
