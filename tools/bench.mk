@@ -31,34 +31,44 @@ bench:
 	  done; \
 	  echo "every bench run passed"
 
-# Every run of the bench, one a line in tb/runs.txt, eight side by side. The
-# target fails if any run failed.
+# Every run of the bench, one a line in tb/runs.txt, eight side by side, and
+# then the runs of tests/bench/runs.txt with the files of tests/bench compiled
+# in. A line of that list that starts with a module name runs that module as
+# the top. The target fails if any run of either list failed.
 ALL_RUNS := tb/runs.txt
+ADDED_RUNS := tests/bench/runs.txt
+ADDED_FILES := tests/bench/mcrs_checks.sv tests/bench/mcrs_tx_cases.sv
 ALL_RUNS_DIR ?= build/synth/runs
 ALL_RUNS_JOBS := 8
 
 .PHONY: bench-all
 bench-all:
 	@test -s $(ALL_RUNS) || { echo "no runs in $(ALL_RUNS)"; exit 1; }
+	@test -s $(ADDED_RUNS) || { echo "no runs in $(ADDED_RUNS)"; exit 1; }
 	@rm -rf $(ALL_RUNS_DIR) && mkdir -p $(ALL_RUNS_DIR)
 	@files='$(call design_key,*design["files"]$(comma) *design["bench"]["files"])'; \
 	  top='$(call design_key,design["bench"]["top"])'; \
 	  period='$(call design_key,design["clocks"][0]["period_ns"])'; \
 	  export files top period models="$$(echo tb/models/*.v)" dir=$(ALL_RUNS_DIR); \
-	  grep -v '^#' $(ALL_RUNS) | grep . | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
-	    name=$$(echo "RUN" | tr -d "+" | tr " =" ",="); status=0; start=$$SECONDS; \
-	    poppy sim -D MCRS_TB_INSIDE $$files $$models --top $$top RUN +period_ns=$$period > $$dir/$$name.log 2>&1 || status=$$?; \
-	    last=$$(tail -n 1 $$dir/$$name.log); \
-	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$dir/$$name.log; then \
-	      echo "PASS  RUN in $$((SECONDS - start)) s" | tee $$dir/$$name.result; \
-	    elif grep -q "^bench_$${name#test=}[[:space:]]" signoff/pending; then \
-	      echo "MISS  RUN (listed in signoff/pending): $$(grep -m1 "BENCH FAIL" $$dir/$$name.log || echo "$$last")" \
-	        | tee $$dir/$$name.result; \
-	    else \
-	      echo "FAIL  RUN: $$(grep -m1 "BENCH FAIL" $$dir/$$name.log || echo "$$last"), log in $$dir/$$name.log" \
-	        | tee $$dir/$$name.result; \
-	    fi'; \
-	  total=$$(grep -v '^#' $(ALL_RUNS) | grep -c .); \
+	  for list in $(ALL_RUNS) $(ADDED_RUNS); do \
+	    if [ $$list = $(ADDED_RUNS) ]; then export added='$(ADDED_FILES)' prefix=added,; else export added= prefix=; fi; \
+	    grep -v '^#' $$list | grep . | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
+	      set -- RUN; run_top=$$top; \
+	      if [ "$${1#+}" = "$$1" ]; then run_top=$$1; shift; fi; \
+	      name=$$(echo "$$*" | tr -d "+" | tr " =" ",="); status=0; start=$$SECONDS; log=$$dir/$$prefix$$name.log; \
+	      poppy sim -D MCRS_TB_INSIDE $$files $$models $$added --top $$run_top "$$@" +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	      last=$$(tail -n 1 $$log); \
+	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS  RUN in $$((SECONDS - start)) s" | tee $$dir/$$prefix$$name.result; \
+	      elif grep -q "^bench_$${name#test=}[[:space:]]" signoff/pending; then \
+	        echo "MISS  RUN (listed in signoff/pending): $$(grep -m1 "BENCH FAIL" $$log || echo "$$last")" \
+	          | tee $$dir/$$prefix$$name.result; \
+	      else \
+	        echo "FAIL  RUN: $$(grep -m1 "BENCH FAIL" $$log || echo "$$last"), log in $$log" \
+	          | tee $$dir/$$prefix$$name.result; \
+	      fi'; \
+	  done; \
+	  total=$$(cat $(ALL_RUNS) $(ADDED_RUNS) | grep -v '^#' | grep -c .); \
 	  passed=$$(cat $(ALL_RUNS_DIR)/*.result 2>/dev/null | grep -c '^PASS' || true); \
 	  missed=$$(cat $(ALL_RUNS_DIR)/*.result 2>/dev/null | grep -c '^MISS' || true); \
 	  echo "bench runs: $$passed of $$total passed, $$missed listed misses"; \
@@ -93,7 +103,9 @@ sweep-cases:
 	@echo "tests/cases/sweep_case_missing failed as expected: $$(grep -m1 -F -f tests/cases/sweep_case_missing/expect build/synth/cases/sweep.log)"
 
 # Each bad design must fail its run: tests/cases/bench_*/case.txt names the
-# RTL file that edit.py changes and the run, expect the failure's text.
+# RTL file that edit.py changes and the run, expect the failure's text. The
+# files of tests/bench are compiled in, and a run that starts with a module
+# name runs that module as the top.
 BENCH_CASES_DIR ?= build/synth/bench_cases
 
 .PHONY: bench-cases
@@ -108,7 +120,10 @@ bench-cases:
 	    read file run < $$case/case.txt; \
 	    python3 $$case/edit.py $$file $$work/$$(basename $$file) || { echo "FAIL  $$case: edit.py stopped"; failed=$$((failed + 1)); continue; }; \
 	    edited=$$(echo "$$files" | sed "s#$$file#$$work/$$(basename $$file)#"); \
-	    poppy sim -D MCRS_TB_INSIDE $$edited tb/models/*.v --top $$top $$run +period_ns=$$period > $$work/run.log 2>&1 || true; \
+	    set -- $$run; run_top=$$top; \
+	    if [ "$${1#+}" = "$$1" ]; then run_top=$$1; shift; fi; \
+	    poppy sim -D MCRS_TB_INSIDE $$edited tb/models/*.v $(ADDED_FILES) --top $$run_top "$$@" +period_ns=$$period \
+	      > $$work/run.log 2>&1 || true; \
 	    if ! grep -q 'BENCH FAIL' $$work/run.log; then \
 	      echo "FAIL  $$case passed $$run"; failed=$$((failed + 1)); \
 	    elif ! grep -qF -f $$case/expect $$work/run.log; then \
