@@ -112,7 +112,7 @@ abstract-pins-cases:
 # step and reduced to 1,200 pixels across.
 .PHONY: doc-picture
 doc-picture: build/layout/6_final.png
-	convert $< -resize 1200x -colors 64 doc/images/mcrs_2_0_routed.png
+	convert $< -resize 1200x -colors 64 doc/images/mcrs_2_1_routed.png
 
 # Area and power breakdown of a built block and its sign-off run
 BREAKDOWN_BUILD ?= build
