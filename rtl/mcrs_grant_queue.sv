@@ -128,17 +128,22 @@ module mcrs_grant_queue
       .gated_clk   (following_clock)
     );
 
+    position_t next_slot;
+
     always_ff @(posedge following_clock) begin
       if (reset) begin
-        following[channel] <= '0;
+        next_slot <= '0;
       end else begin
-        following[channel] <= push_grant.last + 1'b1;
+        next_slot <= push_grant.last + 1'b1;
       end
     end
 
+    assign following[channel] = next_slot;
+
     // write each slot on its own gated clock
     for (genvar slot = 0; slot < SIZE; slot++) begin : g_slot
-      logic slot_clock;
+      logic   slot_clock;
+      grant_t stored;
 
       mcrs_clock_gate u_gate (
         .clk         (clk),
@@ -148,8 +153,10 @@ module mcrs_grant_queue
       );
 
       always_ff @(posedge slot_clock) begin
-        queue[channel][slot] <= push_grant;
+        stored <= push_grant;
       end
+
+      assign queue[channel][slot] = stored;
     end
 
     assign second[channel] = queue[channel][read_pointer[channel] + 1'b1].abuts;

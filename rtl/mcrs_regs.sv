@@ -194,7 +194,8 @@ module mcrs_regs
   // event, so its step is two for a pair of events and one otherwise, and a
   // single event line no longer feeds the adder.
   for (genvar index = 0; index < TX_COUNTERS; index++) begin : g_tx_counter
-    logic count_clock;
+    logic        count_clock;
+    logic [31:0] count;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -205,15 +206,18 @@ module mcrs_regs
 
     always_ff @(posedge count_clock) begin
       if (reset) begin
-        tx_counts[index] <= '0;
+        count <= '0;
       end else begin
-        tx_counts[index] <= (tx_events[index] == 2'b11) ? tx_counts[index] + 32'd2 : tx_counts[index] + 32'd1;
+        count <= (tx_events[index] == 2'b11) ? count + 32'd2 : count + 32'd1;
       end
     end
+
+    assign tx_counts[index] = count;
   end
 
   for (genvar index = 0; index < RX_COUNTERS; index++) begin : g_rx_counter
-    logic count_clock;
+    logic        count_clock;
+    logic [31:0] count;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -224,11 +228,13 @@ module mcrs_regs
 
     always_ff @(posedge count_clock) begin
       if (reset) begin
-        rx_counts[index] <= '0;
+        count <= '0;
       end else begin
-        rx_counts[index] <= (rx_events[index] == 2'b11) ? rx_counts[index] + 32'd2 : rx_counts[index] + 32'd1;
+        count <= (rx_events[index] == 2'b11) ? count + 32'd2 : count + 32'd1;
       end
     end
+
+    assign rx_counts[index] = count;
   end
 
   // read mux, counters before this cycle's increment

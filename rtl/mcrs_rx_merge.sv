@@ -189,12 +189,22 @@ module mcrs_rx_merge
       .gated_clk   (head_clock[c])
     );
 
+    logic [63:0] held_data;
+    logic [7:0]  held_ctrl;
+    position_t   held_position;
+    position_t   held_span;
+
     always_ff @(posedge head_clock[c]) begin
-      head_data[c] <= buffer_data[c];
-      head_ctrl[c] <= buffer_ctrl[c];
-      head_position[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]);
-      head_span[c] <= header_position[c] + POSITION_BITS'(buffer_offset[c]) + POSITION_BITS'(SKEW_SPAN);
+      held_data <= buffer_data[c];
+      held_ctrl <= buffer_ctrl[c];
+      held_position <= header_position[c] + POSITION_BITS'(buffer_offset[c]);
+      held_span <= header_position[c] + POSITION_BITS'(buffer_offset[c]) + POSITION_BITS'(SKEW_SPAN);
     end
+
+    assign head_data[c] = held_data;
+    assign head_ctrl[c] = held_ctrl;
+    assign head_position[c] = held_position;
+    assign head_span[c] = held_span;
 
     mcrs_clock_gate u_header_gate (
       .clk         (clk),
@@ -203,10 +213,16 @@ module mcrs_rx_merge
       .gated_clk   (header_clock[c])
     );
 
+    position_t   header_start;
+    logic [15:0] header_llid;
+
     always_ff @(posedge header_clock[c]) begin
-      header_position[c] <= buffer_data[c][43:24];
-      llid[c] <= buffer_data[c][23:8];
+      header_start <= buffer_data[c][43:24];
+      header_llid <= buffer_data[c][23:8];
     end
+
+    assign header_position[c] = header_start;
+    assign llid[c] = header_llid;
 
     // Flag the channel whose alignment began later. The flag stays clear
     // while either channel is out of alignment, so a timeout then falls on

@@ -447,10 +447,16 @@ module mcrs_tx_alloc
   // burst_start in reset too. burst_start shares the header gate, because a
   // gated clock of ten flops or fewer may be left without a tree in layout.
   for (genvar index = 0; index < 2; index++) begin : g_channel
-    logic deciding;
-    logic envelope_clock;
-    logic position_clock;
-    logic header_clock;
+    logic        deciding;
+    logic        envelope_clock;
+    logic        position_clock;
+    logic        header_clock;
+    logic [15:0] llid;
+    logic [7:0]  tail_index;
+    logic        opens;
+    position_t   header_position;
+    position_t   close_at;
+    logic [9:0]  start_low;
 
     assign deciding = channel == 1'(index);
 
@@ -462,10 +468,14 @@ module mcrs_tx_alloc
     );
 
     always_ff @(posedge envelope_clock) begin
-      envelope_llid[index] <= fact.llid;
-      envelope_index[index] <= tail[index];
-      envelope_start[index] <= !in_burst[index];
+      llid <= fact.llid;
+      tail_index <= tail[index];
+      opens <= !in_burst[index];
     end
+
+    assign envelope_llid[index] = llid;
+    assign envelope_index[index] = tail_index;
+    assign envelope_start[index] = opens;
 
     mcrs_clock_gate u_position_gate (
       .clk         (clk),
@@ -475,8 +485,10 @@ module mcrs_tx_alloc
     );
 
     always_ff @(posedge position_clock) begin
-      envelope_position[index] <= resume_here ? fact.position + position_t'(2) : fact.position;
+      header_position <= resume_here ? fact.position + position_t'(2) : fact.position;
     end
+
+    assign envelope_position[index] = header_position;
 
     mcrs_clock_gate u_header_gate (
       .clk         (clk),
@@ -486,11 +498,14 @@ module mcrs_tx_alloc
     );
 
     always_ff @(posedge header_clock) begin
-      close_position[index] <= fact.position - position_t'(CLOSE_LEAD + 1);
+      close_at <= fact.position - position_t'(CLOSE_LEAD + 1);
       if (!in_burst[index]) begin
-        burst_start[index] <= fact.position[9:0];
+        start_low <= fact.position[9:0];
       end
     end
+
+    assign close_position[index] = close_at;
+    assign burst_start[index] = start_low;
   end
 
   // Deadline of each open envelope, tagged so that a newer envelope ignores

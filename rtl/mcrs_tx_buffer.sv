@@ -216,7 +216,10 @@ module mcrs_tx_buffer
   assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00});
 
   for (genvar slot = 0; slot < ENTRY_SLOTS; slot++) begin : g_entry_slot
-    logic slot_clock;
+    logic        slot_clock;
+    logic [7:0]  index;
+    logic [63:0] data;
+    word_t       word;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -226,10 +229,14 @@ module mcrs_tx_buffer
     );
 
     always_ff @(posedge slot_clock) begin
-      entry_queue_index[slot] <= entry_index;
-      entry_queue_data[slot] <= entry_data;
-      entry_queue_word[slot] <= entry_word;
+      index <= entry_index;
+      data <= entry_data;
+      word <= entry_word;
     end
+
+    assign entry_queue_index[slot] = index;
+    assign entry_queue_data[slot] = data;
+    assign entry_queue_word[slot] = word;
   end
 
   // header queue
@@ -253,7 +260,10 @@ module mcrs_tx_buffer
   assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1});
 
   for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_header_slot
-    logic slot_clock;
+    logic        slot_clock;
+    logic [7:0]  index;
+    logic [63:0] data;
+    word_t       word;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -263,10 +273,14 @@ module mcrs_tx_buffer
     );
 
     always_ff @(posedge slot_clock) begin
-      header_queue_index[slot] <= header_index;
-      header_queue_data[slot] <= header_data;
-      header_queue_word[slot] <= header_word;
+      index <= header_index;
+      data <= header_data;
+      word <= header_word;
     end
+
+    assign header_queue_index[slot] = index;
+    assign header_queue_data[slot] = data;
+    assign header_queue_word[slot] = word;
   end
 
   // pick the access: headers first in a write slot, the armed read in a read slot
@@ -667,7 +681,8 @@ module mcrs_tx_buffer
 
   // clock each start record on its own push
   for (genvar record = 0; record < RECORDS; record++) begin : g_record
-    logic record_clock;
+    logic      record_clock;
+    position_t start;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -677,8 +692,10 @@ module mcrs_tx_buffer
     );
 
     always_ff @(posedge record_clock) begin
-      record_start[record] <= header_data[43:24];
+      start <= header_data[43:24];
     end
+
+    assign record_start[record] = start;
   end
 
   // Judge the first two records against this cycle's position, as the head
