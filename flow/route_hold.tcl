@@ -81,3 +81,72 @@ detailed_route {*}$::all_args
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min -digits 2
 report_worst_slack -max -digits 2
+
+# Repair slew and capacitance on the extracted wires. Detailed routing can
+# lengthen a net beyond what the repair after global route saw: in one 2.1
+# layout a BUFx2 from that repair drove 26 scan enable pins over 93 um at
+# 335 ps, over sign-off's 320 ps. Only the changed cells move, and only
+# their nets are routed again.
+set route_slew_margin 5
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend changed $inst
+  } elseif { [lindex [dict get $before [$inst getName]] 1] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+puts "Route slew: [llength $changed] cells added or resized"
+
+if { [llength $changed] > 0 } {
+  set moving [dict create]
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && ![dict exists $moving [$inst getName]] && ![$inst isFixed] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus [lindex $state 0]
+    }
+  }
+  check_placement
+
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $rerouted [$net getName]] } {
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if { $wire ne "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  puts "Route slew: [dict size $rerouted] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+} else {
+  global_route -end_incremental
+}
+
+# report the result on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
+report_check_types -max_slew -max_capacitance -violators
