@@ -637,3 +637,71 @@ above. Each is covered by run 12, the sign-off run of release 2.0.
        1 to 8 after a dropped write or read, and a drop with ``clk_core``
        held), bench run registers (no ``reg_ack`` for a dropped request),
        run 12
+
+Area and power recovery (release 2.1)
+=====================================
+
+The plan of release 2.1 was reviewed against release 2.0's RTL, scripts, run
+records and sizing figures, by reading and arithmetic only. Four findings were
+taken into the release. Each is covered by run 13, the sign-off run of release
+2.1 (``runs/13_area_power_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - A1
+     - A clock gate opened only by writes misses a synchronous reset. The
+       transmit buffer's ``written_lap`` marks are set to ones by the reset
+       and otherwise change only on a write. With no traffic after power-up
+       their gate never opens, so ``head_written`` and the read side's
+       pending count stay unknown up to ``pcs_tx0_enable``, and after a core
+       reset in traffic the marks keep the old lap.
+     - serious
+     - Every gate's enable covers each event that changes its flops: the
+       reset opens the mark groups, the register unit's counters, the
+       scratch and envelope registers and the grant queue's slot tracking.
+       Marks are gated in the skip's groups of eight entries, 32 gates a
+       buffer instead of 256.
+     - the four-state reset check (``make reset-xcheck``, every control
+       output and all 32 registers known after reset) and its failing cases
+       ``xcheck_counter_gate_open`` and ``xcheck_ack_stuck``, bench run
+       reset_core, run 13
+   * - A2
+     - The clock report expects Gray codes of 6 bits, which only depths 17
+       to 32 give, so at a depth of 16 or less it fails on all eight buses.
+       The depth was also written separately in the RTL and the synthesis
+       make include, where a mismatch fails equivalence.
+     - moderate
+     - The depth is set once, as the default of ``FIFO_DEPTH`` in
+       ``rtl/mcrs.sv``. Synthesis, the reference synthesis for equivalence
+       and the clock report read it there, and the report takes the Gray
+       width as clog2(2 D).
+     - clock report at depth 24 (6 bits) and its failing case
+       ``clock_report_wrong_width``, equivalence, run 13
+   * - A3
+     - The sizing figures point to the wrong depth. Run 01 gives per eight
+       entries what its table gives per four, and the plan's estimate adds
+       the 3,900 tap cells to a placed count that already leaves them out
+       (release 2.0 placed 54,385 cells besides its 3,900 taps).
+     - moderate
+     - Run 01 carries a note with the per-entry figures. The depth is chosen
+       on the 2.1 netlist, with the placed count taken as the synthesized
+       cells times the layout's own ratio, confirmed at placement and on the
+       final layout.
+     - the depth table of run 13
+   * - A4
+     - CI cannot return to about 20 minutes by the flop count alone, since
+       the sign-off bench with coverage and mutants takes 18 of its 28
+       minutes and the early check 6, in sequence.
+     - minor
+     - ``make check`` runs the bench chain beside the layout chain
+       (synthesis, placement, equivalence, the early check and the floorplan
+       check), with each step's time printed, and gives the bench step 7
+       cores.
+     - CI's step times on a clean checkout, run 13

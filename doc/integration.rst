@@ -10,8 +10,45 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run of 2.0 recorded in
-``runs/12_rtl_release.rst`` unless a line names another run.
+The figures below come from the release run of 2.1 recorded in
+``runs/13_area_power_recovery.rst`` unless a line names another run.
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of the block from the 2.0 RTL with clock gates on
+the registers that change only with a write, in the same outline with the
+same macros, pins, power grid, scan plan and clock-tree plan. What the block
+does is unchanged, and so is every port, register, counter, SRAM, clock, mode
+and constraint. ``make handoff`` builds its views into ``build/handoff`` with
+the file names of every earlier release. For a parent, the change is this:
+
+* Power at the sign-off workload falls from 51.5 mW to 42.2 mW, with the
+  same 10 mW that sign-off adds for the SRAM macros. The static IR drop of the
+  block's own grid is 0.147% (1.03 mV). Size the supply for the new figure, and keep the
+  0.5% budget below.
+* The abstract is unchanged. ``make abstract-pins`` compares every pin of the
+  2.1 abstract, shape by shape, with release 1.0's table and fails on any
+  difference.
+* Every other view is new: timing models, netlists, parasitics, stand-alone
+  constraints and the GDS. Use the 2.1 set together, and do not mix it with
+  files of an earlier release.
+* The timing models lie within 1.9 ps of the flat block for every
+  port group but the reset ports. The ``scan_in`` pins now reach their first
+  scan buffers directly, so the shift-mode model agrees with the flat block
+  there as well. The reset ports' 1 ns bound, which the models cannot carry,
+  has 845.6 ps to spare on the flat block at SS.
+* Receive latency (15.381 ns at zero skew) and throughput (50.0 Gb/s each way)
+  are unchanged, since the FIFO depth stays 24.
+* The scan chains keep their ports and domains, and their lengths change with
+  the new placement (table below). The clock gates pass every clock pulse
+  while ``scan_en`` is high, so shift needs no other setting.
+* Register names inside the block change where a register now stands behind
+  its own gate (for example ``u_regs.g_rx_counter[4].count`` for
+  ``u_regs.rx_counts[4]``). Nothing of the parent's refers to them.
+
+Release 2.0 stays rebuildable by ``make signoff`` on a clean checkout of
+``af29472``.
 
 Release 2.0
 ===========
@@ -239,7 +276,7 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 799.5 ps to spare at SS,
+without clock latency, and it met that bound with 845.6 ps to spare at SS,
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -267,34 +304,34 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - Flops
    * - 0
      - ``clk_core``
-     - 1,167
+     - 1,171
    * - 1
      - ``clk_core``
-     - 1,237
+     - 1,207
    * - 2
      - ``clk_core``
-     - 1,099
+     - 1,125
    * - 3
      - ``clk_core``
-     - 1,167
+     - 1,197
    * - 4
      - ``clk_core``
-     - 1,168
+     - 1,195
    * - 5
      - ``clk_core``
-     - 1,168
+     - 1,131
    * - 6
      - ``clk_core``
-     - 1,167
+     - 1,152
    * - 7
      - ``clk_core``
-     - 1,227
+     - 1,207
    * - 8
      - ``clk_core``
-     - 1,109
+     - 1,197
    * - 9
      - ``clk_core``
-     - 1,168
+     - 1,095
    * - 10
      - ``clk_rx0``
      - 962
@@ -336,7 +373,7 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.157% (1.098 mV) at 51.5 mW. Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.147% (1.03 mV) at 42.2 mW. Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

@@ -15,6 +15,13 @@ depth   cells     registers   area um2    SLVT   synthesis estimate
 ======  ========  ==========  ==========  =====  ==================
 
 Each step of eight entries adds about 1,200 registers and 1,700 cells across the four FIFOs.
+
+.. note::
+
+   The sentence above is wrong by half. By the table, each entry of depth adds about 296
+   registers (four FIFOs of 74 bits) and 423 to 535 cells: 12 to 16 adds 1,184 registers and
+   2,140 cells, and 16 to 24 adds 2,404 registers and 3,383 cells. Release 2.1 sets the depth
+   from these per-entry figures (``runs/13_area_power_recovery.rst``).
 Even at 24 the netlist stays short of 50,000, so D is set to 24, the top of the range, and the
 planned size is corrected to what the design needs rather than padded. After scan, taps, the
 clock trees and repair, the placed count at depth 24 is given by the placement record.
