@@ -273,7 +273,7 @@ Sign-off
 --------
 
 Run 13 is one call of ``make signoff`` on a clean checkout of ``d62b2b1`` into an empty build
-folder, beside the project's shared lock. It took 75 minutes.
+folder, with the lock of the limits and the testbench compared. It took 75 minutes.
 
 .. code-block:: text
 
