@@ -10,6 +10,7 @@ include tools/signoff.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/forward_load.mk
 
 .PHONY: model check signoff
 
