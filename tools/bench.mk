@@ -34,7 +34,8 @@ bench:
 # Every run of the bench, one a line in tb/runs.txt, eight side by side, and
 # then the runs of tests/bench/runs.txt with the files of tests/bench compiled
 # in. A line of that list that starts with a module name runs that module as
-# the top. The target fails if any run of either list failed.
+# the top. The target fails if any run of either list failed. A list may
+# hold no runs but comments.
 ALL_RUNS := tb/runs.txt
 ADDED_RUNS := tests/bench/runs.txt
 ADDED_FILES := tests/bench/mcrs_checks.sv tests/bench/mcrs_tx_cases.sv
@@ -52,7 +53,7 @@ bench-all:
 	  export files top period models="$$(echo tb/models/*.v)" dir=$(ALL_RUNS_DIR); \
 	  for list in $(ALL_RUNS) $(ADDED_RUNS); do \
 	    if [ $$list = $(ADDED_RUNS) ]; then export added='$(ADDED_FILES)' prefix=added,; else export added= prefix=; fi; \
-	    grep -v '^#' $$list | grep . | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
+	    sed -e '/^#/d' -e '/^$$/d' $$list | xargs -P $(ALL_RUNS_JOBS) -I RUN bash -c ' \
 	      set -- RUN; run_top=$$top; \
 	      if [ "$${1#+}" = "$$1" ]; then run_top=$$1; shift; fi; \
 	      name=$$(echo "$$*" | tr -d "+" | tr " =" ",="); status=0; start=$$SECONDS; log=$$dir/$$prefix$$name.log; \
