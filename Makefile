@@ -77,6 +77,23 @@ signoff: final
 	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
 
+# The routed DEF of release 2.1 must stay that of its sign-off run, but for
+# the header comment, since the rounds of the forward-load ECO start from it.
+RELEASE21_DEF ?= build/layout/6_final.def
+.PHONY: release21-def-check release21-def-digest
+release21-def-check:
+	@test -f $(RELEASE21_DEF) || { echo "no routed DEF $(RELEASE21_DEF)"; exit 1; }
+	@test -s runs/13_routed_def.sha256 || { echo "no digest runs/13_routed_def.sha256"; exit 1; }
+	@if grep -v '^#' $(RELEASE21_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/13_routed_def.sha256); then \
+	  echo "PASS  $(RELEASE21_DEF) equals the routed DEF of release 2.1 but for its header"; \
+	else \
+	  echo "FAIL  $(RELEASE21_DEF) differs from the routed DEF of release 2.1"; exit 1; \
+	fi
+
+release21-def-digest:
+	{ echo "# SHA-256 of the routed DEF of release 2.1 (run 13) without its header comment, written by make release21-def-digest"; \
+	  grep -v '^#' $(RELEASE21_DEF) | sha256sum | cut -d' ' -f1; } > runs/13_routed_def.sha256
+
 # Pin table of the integration guide, from the abstract of the hand-off
 .PHONY: pin-table pin-table-cases
 pin-table:
