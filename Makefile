@@ -11,6 +11,7 @@ include tools/signoff.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/forward_load.mk
+-include tools/forward_load_sweep.mk
 
 .PHONY: model check signoff
 
