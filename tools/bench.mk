@@ -74,10 +74,13 @@ bench-all:
 	  echo "bench runs: $$passed of $$total passed, $$missed listed misses"; \
 	  test "$$((passed + missed))" -eq "$$total"
 
-# Sweep of time-load sizes, outside the sign-off bench. A failing kind must
-# be listed in signoff/pending as sweep_KIND.
+# Sweep of time-load sizes, outside the sign-off bench, on the short plan of
+# sizes 1 to 300 unless SWEEP_PLAN=range. Each failing size must be listed in
+# SWEEP_PENDING as sweep_KIND_SIZE, and each listed size must fail.
 SWEEP_DIR ?= build/synth/sweep
 SWEEP_JOBS := 8
+SWEEP_PLAN ?= short
+SWEEP_PENDING ?= signoff/pending
 SWEEP_BENCH ?=
 SWEEP_ARGS ?=
 
@@ -88,7 +91,8 @@ sweep:
 	  top='$(call design_key,design["bench"]["top"])'; \
 	  period='$(call design_key,design["clocks"][0]["period_ns"])'; \
 	  python3 scripts/load_sweep.py --simulate "poppy sim $$files $$(echo tb/models/*.v) --top $$top" \
-	    --plusargs "+period_ns=$$period" -j $(SWEEP_JOBS) --out $(SWEEP_DIR) $(SWEEP_ARGS)
+	    --plusargs "+period_ns=$$period" --plan $(SWEEP_PLAN) --pending $(SWEEP_PENDING) -j $(SWEEP_JOBS) \
+	    --out $(SWEEP_DIR) $(SWEEP_ARGS)
 
 # A bench that drops a case's result must fail the sweep.
 sweep-cases:
