@@ -25,7 +25,7 @@ model:
 # build/ci, printed whole when the step ends, so that the chains do not mix.
 # The bench chain's runs are held to FUNCTION_JOBS cores, as the layout chain
 # takes the rest of the machine.
-BENCH_CHAIN ?= function-checks bench-all bench-cases
+BENCH_CHAIN ?= function-checks bench-all bench-cases forward-load-bench forward-load-bench-cases
 LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check
 CHECK_DIR := build/ci
 
@@ -59,13 +59,16 @@ check:
 	echo "$$passed passed, $$((total - passed)) failed" | tee $(SYNTH_DIR)/check_summary.txt; \
 	test $$passed -eq $$total
 
-# Rebuild to GDS, run the whole sign-off and the project's own checks, and
-# build the hand-off views. Every step runs even after a failure, and the
-# target fails if any did.
+# Rebuild release 2.1 to GDS and its forward-load ECO, run both sign-offs and
+# the project's own checks on each, and build the hand-off views of both.
+# Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run breakdown breakdown-cases bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
-  abstract-pins-cases handoff-check
+  abstract-pins-cases handoff-check \
+  forward-load-cases forward-load-bench forward-load-bench-cases forward-load-sweep forward-load-sweep-cases \
+  forward-load-signoff-run forward-load-clock-report forward-load-own-checks forward-load-floorplan-check \
+  forward-load-handoff forward-load-abstract-pins forward-load-handoff-check
 
-signoff: final
+signoff: final forward-load
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

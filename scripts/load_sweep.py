@@ -279,11 +279,12 @@ def main():
         if channel != "-":
             outcome.setdefault((kind, size), set()).add(result)
     unjudged = 0
+    # A row that no plan runs is stale. One that only the range plan runs is
+    # left to that plan when the short plan runs.
     for (kind, size), (key, _) in sorted(listed.items()):
-        if size not in plan[kind]:
-            faults.append(f"{key} is listed in {arguments.pending}, but the {arguments.plan} plan does not run "
-                          f"size {size} of {kind}")
-        elif (kind, size) not in outcome:
+        if size not in PLANS["range"][kind]:
+            faults.append(f"{key} is listed in {arguments.pending}, but no plan runs size {size} of {kind}")
+        elif size not in plan[kind] or (kind, size) not in outcome:
             unjudged += 1
         elif outcome[(kind, size)] == {"pass"}:
             faults.append(f"{key} is listed in {arguments.pending}, but size {size} of {kind} passes on both "

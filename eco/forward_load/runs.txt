@@ -35,8 +35,8 @@
 +test=load_sweep +sweep_kind=many_forward +sweep_from=599 +sweep_to=599
 
 # low_forward, 1,200-slot burst released at a low lead, loaded at its seventh slot: landing -2, -1, 0,
-# +1, +2. Here the position steps before the jump, so the walk lands one position later. At 0 it passes
-# the grant's last slot, and the run fails on the patched copy as on 2.1.
+# +1, +2. Here the jump is taken after the position's step, so on release 2.1 the walk lands one
+# position later and at 0 passes the grant's last slot. In the other kinds it is taken before the step.
 +test=load_sweep +sweep_kind=low_forward +sweep_from=1159 +sweep_to=1159
 +test=load_sweep +sweep_kind=low_forward +sweep_from=1160 +sweep_to=1160
 +test=load_sweep +sweep_kind=low_forward +sweep_from=1161 +sweep_to=1161
