@@ -113,3 +113,28 @@ start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_tx_alloc.landed*", "u_tx_alloc.stepped*"]
 reason = "landed and stepped are the u_tx_alloc registers that the forward-load fix adds, each a scan flop hung on a core-clock leaf beside its chain neighbour, so the clock tree gains these two sinks and nothing else"
+
+# Goals of the ECO, set from its trial round (round 1, make forward-load-trial:
+# 217 cells added, 342 nets rerouted, none removed, resized or moved; setup
+# +86.6 ps at SS and hold +5.96 ps at FF, both as in release 2.1), with
+# about 40% more cells and nets for the repair round. No cell of release 2.1
+# may be removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 480
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -45,15 +45,23 @@ if { [llength $own_gates] > 0 } {
 }
 puts "ECO: [llength $own_gates] gates of the patch open to repair"
 
-# Repair by resizing the patch's gates and by new buffers only, and leave
-# every end that already meets its margin. Margins are in ps, as the
-# libraries. Clone no gate and remove no buffer, since either would change
-# a cell of the frozen layout.
+# Repair by resizing the patch's gates and by new buffers only, and only
+# where the design misses a margin. Margins are in ps, as the libraries.
+# Clone no gate and remove no buffer, since either would change a cell of
+# the frozen layout. The router's hold repair also pads every end that
+# meets hold narrowly, so it runs only where an end misses the margin.
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts "ECO: worst setup slack [format %.1f $worst_setup] ps, worst hold slack [format %.1f $worst_hold] ps"
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
-  -skip_last_gasp -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -skip_pin_swap \
-  -skip_last_gasp -skip_buffer_removal
+if { $worst_setup < $::env(ECO_SETUP_MARGIN) } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+    -skip_last_gasp -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
+}
+if { $worst_hold < $::env(ECO_HOLD_MARGIN) } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -skip_pin_swap \
+    -skip_last_gasp -skip_buffer_removal
+}
 unset_dont_touch [get_cells *]
 
 # List every cell that repair added, resized or removed
