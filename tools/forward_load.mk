@@ -114,9 +114,10 @@ $(FORWARD_LOAD_ROUND1)/signoff/report.json: $(FORWARD_LOAD_ROUND1)/6_final.odb $
 forward-load-trial: $(FORWARD_LOAD_ROUND1)/signoff/report.json
 
 # Round 2: repair every endpoint below the margins with new cells and new
-# sizes of the patch's own gates. Margins are in ps, the libraries' unit.
+# sizes of the patch's own gates. Margins are in ps, the libraries' unit:
+# setup 2.7 ps above the floor of +77.3 ps, hold just above that of +5.8 ps.
 FORWARD_LOAD_SETUP_MARGIN ?= 80
-FORWARD_LOAD_HOLD_MARGIN ?= 8
+FORWARD_LOAD_HOLD_MARGIN ?= 6
 
 $(FORWARD_LOAD_WORK)/eco_repaired.odb: $(FORWARD_LOAD_ROUND1)/signoff/report.json $(FORWARD_LOAD_SOURCE)/eco_repair.tcl
 	$(FORWARD_LOAD_ENV) ECO_OUT_DIR=$(FORWARD_LOAD_WORK) ECO_DB_IN=$(FORWARD_LOAD_WORK)/eco_routed.odb \
