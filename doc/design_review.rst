@@ -705,3 +705,103 @@ taken into the release. Each is covered by run 13, the sign-off run of release
        check), with each step's time printed, and gives the bench step 7
        cores.
      - CI's step times on a clean checkout, run 13
+
+Forward-load ECO (release 2.2)
+==============================
+
+The plan of release 2.2 was reviewed against release 2.1's RTL, scripts, run
+records and the ECO rules of releases 1.1 and 1.2, by reading only. Five
+findings were taken into the release. The rows are numbered within this
+section and are not the time-load rows E1 to E5 above. Row E6 is a rule that
+the specification lacked, found by the landing runs of this release and
+written before the RTL was made to follow it. Each is covered by run 14, the
+sign-off run of release 2.2 (``runs/14_forward_load_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - E1
+     - The ECO can lose the timing floors on paths that it never touched.
+       Release 2.1 had 9.3 ps of setup above the +77.3 ps floor and 0.2 ps
+       of hold above the +5.8 ps floor, and the patches of 1.1 and 1.2 each
+       lost most of their margin on unchanged paths, through extra load on
+       shared registers and on loaded clock leaves.
+     - serious
+     - After each round the whole design is timed by sign-off's own slack
+       check in both modes at SS, TT and FF on its extracted parasitics.
+       The first trial round read the transmit position and the walk
+       straight from their registers and took the worst setup path through
+       them from +174.2 to +78.5 ps, so each of those 40 inputs now reaches
+       the patch through a buffer at its register. The repair round repairs
+       only ends below its margins (80 ps setup, 6 ps hold). The two new
+       flops hang on a core leaf of the allocator's header registers, off
+       2.1's worst paths.
+     - the trial round's and the final round's whole-design timing, run 14
+   * - E2
+     - A patch cut from a fresh synthesis misses the clock-gate enables and
+       pairs too few registers.
+     - serious
+     - The gate-level patch reads the 2.1 netlist's own QN and D pins and
+       is spliced into 2.1's synthesis. It changes no clock-gate enable:
+       ``behind``, ``walk`` and both new flops are on the free-running core
+       clock. The new flops ``landed`` and ``stepped`` are scan flops in a
+       core chain, with their reset in the D logic.
+     - equivalence of the spliced netlist with the patched RTL, the rtl
+       check, scan shift through all 16 chains and the four-state reset
+       check, run 14
+   * - E3
+     - Editing ``rtl/`` and ``tb/`` in place would make a clean checkout
+       build a new layout instead of the signed-off 2.1 database.
+     - serious
+     - ``rtl/``, ``tb/``, ``flow/`` and ``constraints/`` stay as at
+       d62b2b1. make rebuilds 2.1 and checks its routed DEF against the
+       digest of run 13 (``runs/13_routed_def.sha256``) before the ECO
+       starts. The patch, the runs and the ECO's scripts live in
+       ``eco/forward_load/``, and level ``mcrs_forward_load`` has its own
+       configuration with the locked limits, a [frozen] table and goals.
+     - the release run from a clean checkout, the frozen group, the digest
+       check and its failing case ``release21_def_changed``, run 14
+   * - E4
+     - The side of the fix could be chosen by preference. A model change
+       that also accepts "nothing sent" would pass the four runs and hide
+       an RTL that drops the last slot and miscounts a discard.
+     - serious
+     - The walk was traced on both channels (begun_forward 567: load
+       15142 to 15709, landing 15741, the grant's last slot). The walk
+       reached the landing, read the lead of 31 left by the position's
+       step at the jump as a new forward load and jumped again, so the RTL
+       broke the rule that a grant goes on at the first slot the walk
+       reaches. The RTL is fixed, the model is unchanged and ``tb/`` stays
+       locked.
+     - the four runs and the 25 landing runs on both channels, of which
+       the five at the grant's last slot fail on 2.1
+       (``make forward-load-bench-cases``), run 14
+   * - E5
+     - A sweep miss listed by kind hides every other failure of that kind,
+       and a row under which nothing fails is never flagged.
+     - moderate
+     - Misses are listed as ``sweep_KIND_SIZE`` with their message. The
+       sweep fails on an unlisted failing size, on a listed size that
+       passes, and on a listed size that no plan runs. Sizes stay inside
+       their direction's range, up to 2\ :sup:`19` - 1.
+     - the range sweep in ``make signoff`` and its failing case
+       ``sweep_pending_wrong``, run 14
+   * - E6
+     - Where the jump after a forward load is taken after the position's
+       step (the allocator's other phase, as in low_forward), the walk
+       lands one position late. For a grant whose last slot is the landing
+       the bounds (the landing or one later) and the jump rule disagree,
+       and release 2.1 sent nothing there (low_forward 1161).
+     - moderate
+     - Rule written first in the specification (*Time loads*): the jump
+       adds ``MIN_AHEAD`` to the transmit position before its last step, so
+       both phases land on the new position plus ``MIN_AHEAD``. The RTL
+       follows it with the one-bit ``stepped`` register. The model already
+       expected the header at the landing.
+     - landing run low_forward 1161 (fails on 2.1), the range sweep, run 14

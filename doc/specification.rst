@@ -260,6 +260,20 @@ transmit position plus ``MIN_AHEAD``. The slots jumped over are not sent,
 and a grant whose start the jump passes is late. Grants that the MPCP sends
 after the load are walked in the positions they name.
 
+The position that the jump adds ``MIN_AHEAD`` to is the transmit position
+before its last step. A load lands with its step already added, and the
+position steps again two core edges later. The jump is taken one or two
+edges after the load, as the allocator's phase falls, so without this rule
+it would land on the new position plus ``MIN_AHEAD`` or one position later.
+Where the position steps at the jump or just before it, the walk lands with
+a lead of ``MIN_AHEAD`` - 1. That lead is not a new forward load: from a
+jump on, the walk goes on from the landing while its lead stays at
+``MIN_AHEAD`` - 1, and any other lead ends this allowance. A grant whose
+last slot is the landing is therefore sent there (release 2.2). Release 2.1
+jumped from the position at the jump and read that lead as a new forward
+load, so at such a landing it sent nothing of the grant and counted no
+discard of the header that the buffer would have discarded.
+
 Ending a burst
 ~~~~~~~~~~~~~~
 
@@ -352,7 +366,8 @@ is b - T' + 1, or 0 if no such burst leaves after T'.
        walk builds a position every two core cycles below ``AHEAD``)
    * - begun grant after a jump
      - opens at the landing, the new position plus ``MIN_AHEAD``, or one
-       position later
+       position later if it has a slot there; a grant whose last slot is
+       the landing opens at the landing
    * - grant resumed behind the released burst
      - opens from b + 4 to b + m + 10, where m is the lead after the load
        plus 0.28 of the positions from the new position to b + 3, rounded
@@ -1162,10 +1177,16 @@ against the grants, less p to p + 2 for each end.
        ``reg_ack`` is 1, ``reg_ack`` low within 8 edges of the next drop,
        and each access performed once
 
-The load sweep (``+test=load_sweep``, ``make sweep``) takes every size from
-1 to 300 of eight kinds of load and nine sequences of loads back, 2,409
-cases, each judged on both channels. ``make signoff`` runs it as a step of
-its own, outside the sign-off configuration.
+The load sweep (``+test=load_sweep``) covers the range of a load by its
+structure. On release 2.2 (``make forward-load-sweep``) it takes every size
+from 1 to 2,400 of eight kinds of load, that is the sweep's longest grant of
+2,000 slots, the allocator's largest lead of 256 and a margin; above that,
+every power of two from 2\ :sup:`12` to 2\ :sup:`18` and its neighbours by 1
+and 2, and 2\ :sup:`19` - 2 and 2\ :sup:`19` - 1, the largest load of
+either direction; and the nine sequences of loads back. That is 19,505
+cases, each judged on both channels. ``make sweep`` runs sizes 1 to 300 on
+release 2.1. ``make signoff`` runs both as steps of their own, outside the
+sign-off configurations.
 
 .. list-table::
    :header-rows: 1
@@ -1190,9 +1211,20 @@ its own, outside the sign-off configuration.
        seven of 32, 40 positions apart, ten of 24 and fourteen of 16
 
 The sweep tables every case by kind, size and channel, with the slots of the
-begun grant that each forward load over it lost. A kind that fails must be
-listed in ``signoff/pending`` as ``sweep_KIND``, and a case without a result
-always fails the sweep.
+begun grant that each forward load over it lost. A size that fails must be
+listed in ``signoff/pending`` as ``sweep_KIND_SIZE`` with its message. The
+sweep fails on a failing size that is not listed, on a listed size that
+passes on both channels, on a listed size that no plan runs, and on a case
+without a result.
+
+Forward loads that land the walk next to the end of a grant are run one
+size a run (``eco/forward_load/runs.txt``): for begun_forward,
+waiting_forward, stacked_forward, many_forward and low_forward, landings
+from two slots before the grant's last slot to two slots past it, on both
+channels. The first four kinds take their jump before the position's step
+after the load, low_forward after it. The back kinds are left out, because
+a load back makes the walk jump only when every queued grant reads as
+passed.
 
 Release 2.0 has no listed miss. Every run of the testbench passes, and the
 sweep passes every kind.
