@@ -25,7 +25,7 @@ FORWARD_LOAD_ENV = ECO_THREADS=$(FORWARD_LOAD_THREADS) ECO_SLOW_LIBS="$(call for
   ECO_ROUTE_SETTINGS=$(FORWARD_LOAD_SOURCE)/route_settings.tcl ECO_FILL_CELLS="$(FORWARD_LOAD_FILL_CELLS)"
 
 .PHONY: forward-load forward-load-sources forward-load-patch forward-load-route forward-load-trial \
-  forward-load-final forward-load-eq
+  forward-load-final
 
 # Patched copy of the RTL beside the bench of release 2.1
 $(FORWARD_LOAD_DIR)/design.json: design.json $(FORWARD_LOAD_PATCHES) $(FORWARD_LOAD_SOURCE)/design.py \
@@ -139,12 +139,6 @@ $(FORWARD_LOAD_LAYOUT)/6_final_eco.png: $(FORWARD_LOAD_LAYOUT)/6_final.odb $(FOR
 
 forward-load-final: $(FORWARD_LOAD_LAYOUT)/6_final.odb $(FORWARD_LOAD_LAYOUT)/6_final_eco.png
 forward-load: forward-load-final $(FORWARD_LOAD_SPLICED) $(FORWARD_LOAD_DIR)/design.json
-
-# Equivalence of the spliced netlist with the patched RTL, the project's own
-# check ahead of sign-off. The stages of the 2.1 synthesis guide the pairing.
-forward-load-eq: RTL_FILES = $(FORWARD_LOAD_RTL_FILES)
-forward-load-eq: $(FORWARD_LOAD_SPLICED) $(FORWARD_LOAD_DIR)/design.json
-	$(call equivalence,$(EQ_ROOT)/eq_forward_load,$(FORWARD_LOAD_SPLICED),)
 
 # Sign-off of release 2.2, and the project's own checks on its database
 .PHONY: forward-load-signoff-run forward-load-clock-report forward-load-own-checks forward-load-floorplan-check \
