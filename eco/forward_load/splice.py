@@ -13,9 +13,12 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 PREFIX = "eco_"
 
 # QN inputs that reach the patch through a buffer of their own, placed at the
-# register, so that the register's own net gains one short load. Filled from
-# the trial round's paths, in ps of setup slack at SS.
-BUFFERED = {}
+# register, so that the register's own net gains one short load. In the trial
+# round the patch read them straight from the registers' nets, and the worst
+# setup path through the transmit position's registers fell by up to 96 ps
+# (position[6], 174.2 to 78.5 ps at SS with sign-off's parasitics), through
+# the walk's by up to 45 ps (walk[8], 303.7 to 258.0 ps).
+BUFFERED = [f"{name}_n[{bit}]" for name in ("position", "walk") for bit in range(20)]
 BUFFER = "BUFx4f_ASAP7_75t_SL"
 
 
