@@ -27,6 +27,18 @@ module mcrs_tx_cases;
   localparam int LOAD_FROM = 60;
   localparam int LOAD_TO = 10;
 
+  // In passed_beside_released one channel holds a released burst of HELD
+  // slots while the other builds a grant begun BEGUN_AFTER positions later. A
+  // forward load from PASS_FROM before that start passes it and leaves the walk
+  // 224 - step ahead, so it does not jump. Only the passing channel may end its
+  // burst, and the held one must be sent whole.
+  localparam int HELD = 800;
+  localparam int BEGUN = 400;
+  localparam int BEGUN_AFTER = 300;
+  localparam int PASS_FROM = 60;
+  localparam int PASS_STEPS = 3;
+  localparam longint PASS_STEP[PASS_STEPS] = '{70, 120, 180};
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
 
@@ -301,6 +313,100 @@ module mcrs_tx_cases;
     return errors;
   endfunction
 
+  // Check a round of passed_beside_released: the held burst sent whole with no
+  // discard, the passed start never sent, and every header of both channels
+  // counted exactly once.
+  function automatic string passed_errors(input int held, input longint held_start, input longint begun_start,
+                                          input longint envelopes[2], input longint discards[2],
+                                          input int sent_from[2]);
+    string errors;
+    int passing;
+    int held_slots;
+    bit held_start_seen;
+    errors = "";
+    passing = 1 - held;
+    held_slots = 0;
+    held_start_seen = 1'b0;
+    for (int index = sent_from[held]; index < headers_out[held].size(); index++) begin
+      header_t header;
+      header = headers_out[held][index];
+      if ((header.position >= held_start) && (header.position < held_start + HELD)) begin
+        held_slots += 1 + header.length;
+        held_start_seen |= (header.position == held_start);
+      end
+    end
+    if (!held_start_seen || (held_slots != HELD)) begin
+      errors = {errors, $sformatf(" pcs_tx%0d sent %0d of the %0d slots of its released burst at %0d%s;",
+                                  held, held_slots, HELD, held_start, held_start_seen ? "" : ", without its start")};
+    end
+    if (discards[held] != 0) begin
+      errors = {errors, $sformatf(" TX_DISCARDS%0d rose by %0d, expected 0;", held, discards[held])};
+    end
+    for (int index = sent_from[passing]; index < headers_out[passing].size(); index++) begin
+      if (headers_out[passing][index].position == begun_start) begin
+        errors = {errors, $sformatf(" pcs_tx%0d sent the passed start at %0d;", passing, begun_start)};
+      end
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (envelopes[channel] - discards[channel] != headers_out[channel].size() - sent_from[channel]) begin
+        errors = {errors, $sformatf(" TX_ENVELOPES%0d rose by %0d and TX_DISCARDS%0d by %0d, but %0d headers went out;",
+                                    channel, envelopes[channel], channel, discards[channel],
+                                    headers_out[channel].size() - sent_from[channel])};
+      end
+    end
+    return errors;
+  endfunction
+
+  // Pass the start of a begun grant on one channel while the other sends a
+  // released burst, each load size with either channel passing.
+  task automatic run_passed_beside_released();
+    longint envelopes_before[2];
+    longint discards_before[2];
+    longint envelopes_after[2];
+    longint discards_after[2];
+    longint envelopes[2];
+    longint discards[2];
+    int round;
+    round = 0;
+    for (int index = 0; index < PASS_STEPS; index++) begin
+      for (int held = 0; held < 2; held++) begin
+        longint held_start;
+        longint begun_start;
+        longint step;
+        int sent_from[2];
+        string errors;
+        step = PASS_STEP[index];
+        read_counts(envelopes_before, discards_before);
+        held_start = position_now() + 400;
+        begun_start = held_start + BEGUN_AFTER;
+        grant(held, held_start, HELD, 16'h5800 + 16'(16 * round));
+        grant(1 - held, begun_start, BEGUN, 16'h5800 + 16'(16 * round + 4));
+        sent_from[0] = headers_out[0].size();
+        sent_from[1] = headers_out[1].size();
+
+        // load forward over the begun start while the held burst is on the line
+        wait_position(begun_start - PASS_FROM);
+        load_time(begun_start - PASS_FROM + step);
+        wait_position(held_start + HELD + step + 40);
+        read_counts(envelopes_after, discards_after);
+
+        for (int channel = 0; channel < 2; channel++) begin
+          envelopes[channel] = envelopes_after[channel] - envelopes_before[channel];
+          discards[channel] = discards_after[channel] - discards_before[channel];
+        end
+        errors = passed_errors(held, held_start, begun_start, envelopes, discards, sent_from);
+        if (errors != "") begin
+          bench_fail($sformatf("round %0d, pcs_tx%0d released, forward %0d over the pcs_tx%0d start at %0d:%s",
+                               round, held, step, 1 - held, begun_start, errors));
+        end
+        note($sformatf("round %0d: pcs_tx%0d burst at %0d sent whole, forward %0d over the pcs_tx%0d start at %0d",
+                       round, held, held_start, step, 1 - held, begun_start));
+        round++;
+      end
+    end
+    note($sformatf("%0d rounds passed", round));
+  endtask
+
   initial begin
     longint envelopes_before[2];
     longint discards_before[2];
@@ -313,7 +419,7 @@ module mcrs_tx_cases;
       case_name = "none";
       bench_fail("no +case= given");
     end
-    if (!(case_name inside {"discard_lone_header", "discard_group_ends"})) begin
+    if (!(case_name inside {"discard_lone_header", "discard_group_ends", "passed_beside_released"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     lone = (case_name == "discard_lone_header");
@@ -348,6 +454,11 @@ module mcrs_tx_cases;
     rst_reg_n = 1'b1;
     #50.0;
     load_time(1000);
+    if (case_name == "passed_beside_released") begin
+      run_passed_beside_released();
+      $display("BENCH PASS");
+      $finish;
+    end
     read_counts(envelopes_before, discards_before);
     next_start = position_now() + 400;
 
