@@ -24,9 +24,10 @@ model:
 # the target fails if any did. Each step's output goes to its own log under
 # build/ci, printed whole when the step ends, so that the chains do not mix.
 # The bench chain's runs are held to FUNCTION_JOBS cores, as the layout chain
-# takes the rest of the machine.
-BENCH_CHAIN ?= function-checks bench-all bench-cases forward-load-bench forward-load-bench-cases
-LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check
+# takes the rest of the machine. The ECO's bench runs last in the layout chain,
+# once its eight cores are free.
+BENCH_CHAIN ?= function-checks bench-all bench-cases
+LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check forward-load-bench forward-load-bench-cases
 CHECK_DIR := build/ci
 
 check:
@@ -131,11 +132,13 @@ abstract-pins-cases:
 	  { cat build/handoff_work/cases/moved.log; echo "FAIL  tests/cases/abstract_pin_moved failed for another reason"; exit 1; }
 	@echo "tests/cases/abstract_pin_moved failed as expected: $$(tail -1 build/handoff_work/cases/moved.log)"
 
-# Picture of the routed layout for the README, drawn by the flow's picture
-# step and reduced to 1,200 pixels across.
+# Pictures of the routed layouts for the README: release 2.1 as the flow's
+# picture step draws it, and release 2.2 with the ECO's new cells marked by
+# eco/forward_load/picture.py, each reduced to 1,200 pixels across.
 .PHONY: doc-picture
-doc-picture: build/layout/6_final.png
-	convert $< -resize 1200x -colors 64 doc/images/mcrs_2_1_routed.png
+doc-picture: build/layout/6_final.png build/eco/forward_load/layout/6_final_eco.png
+	convert build/layout/6_final.png -resize 1200x -colors 64 doc/images/mcrs_2_1_routed.png
+	convert build/eco/forward_load/layout/6_final_eco.png -resize 1200x -colors 64 doc/images/mcrs_2_2_routed.png
 
 # Area and power breakdown of a built block and its sign-off run
 BREAKDOWN_BUILD ?= build
