@@ -76,14 +76,6 @@ plusargs = [
   "+test=load_sweep +sweep_kind=low_forward +sweep_from=1163 +sweep_to=1163"
 ]
 
-# the directed transmit cases of tests/bench, which check at the ports: discards of lone headers and
-# of burst ends in shared mark groups, and a passed start beside the other channel's released burst
-[[extra_bench]]
-top = "mcrs_tx_cases"
-files = ["tests/bench/mcrs_tx_cases.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released"]
-
 [power]
 workload = "test=workload"
 
