@@ -11,7 +11,39 @@ what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
 The figures below come from the release run of 2.1 recorded in
-``runs/13_area_power_recovery.rst`` unless a line names another run.
+``runs/13_area_power_recovery.rst`` unless a line names another run. Release
+2.2 changes only what its own section says.
+
+Release 2.2
+===========
+
+Release 2.2 is a functional ECO on the routed 2.1 database (level
+``mcrs_forward_load``, run 14, ``runs/14_forward_load_eco.rst``). It fixes the
+allocator's walk after a forward load, so that a grant whose last slot is the
+landing of the jump is sent there. ``make signoff`` builds its views into
+``build/eco/forward_load/handoff`` with the file names of every earlier
+release. For a parent, the change is this:
+
+* Take the 2.2 views from ``build/eco/forward_load/handoff``, not from
+  ``build/handoff``, which holds release 2.1's. Do not mix the two sets.
+* Ports, pins and the abstract are unchanged. ``make forward-load-abstract-pins``
+  compares every pin of the 2.2 abstract with release 1.0's table.
+* The MPCP sees one change. After a forward load whose jump lands on a
+  grant's last slot, the block now sends that slot, or counts in
+  ``TX_DISCARDSn`` the header that the buffer discards there. Release 2.1 sent
+  nothing and counted nothing in that case. No other behaviour, register or
+  counter changes.
+* The placement, the clock tree and the routing of 2.1 stay, with 217 cells
+  added beside the transmit allocator. Two of them are flops on a core clock
+  leaf, so one core scan chain is two flops longer (table below). Chains,
+  ports and domains are otherwise as in 2.1.
+* Timing, power, IR drop, clock insertion and skew and the Gray buses are
+  within a tenth of a unit of 2.1's (run 14 gives each), so a parent that
+  closed on 2.1's views closes on 2.2's.
+
+Release 2.1 stays rebuildable by ``make signoff`` on a clean checkout, which
+builds 2.1 in ``build/layout`` and checks its routed DEF against the digest of
+run 13 before the ECO starts.
 
 Release 2.1
 ===========
@@ -297,58 +329,75 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
 .. list-table:: Scan chains (``scan_in[n]`` to ``scan_out[n]``)
    :header-rows: 1
-   :widths: 12 20 16
+   :widths: 12 20 16 16
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, 2.1
+     - Flops, 2.2
    * - 0
      - ``clk_core``
+     - 1,171
      - 1,171
    * - 1
      - ``clk_core``
      - 1,207
+     - 1,207
    * - 2
      - ``clk_core``
+     - 1,125
      - 1,125
    * - 3
      - ``clk_core``
      - 1,197
+     - 1,197
    * - 4
      - ``clk_core``
+     - 1,195
      - 1,195
    * - 5
      - ``clk_core``
      - 1,131
+     - 1,133
    * - 6
      - ``clk_core``
+     - 1,152
      - 1,152
    * - 7
      - ``clk_core``
      - 1,207
+     - 1,207
    * - 8
      - ``clk_core``
+     - 1,197
      - 1,197
    * - 9
      - ``clk_core``
      - 1,095
+     - 1,095
    * - 10
      - ``clk_rx0``
+     - 962
      - 962
    * - 11
      - ``clk_rx0``
      - 844
+     - 844
    * - 12
      - ``clk_rx1``
+     - 918
      - 918
    * - 13
      - ``clk_rx1``
      - 888
+     - 888
    * - 14
      - ``clk_tx``
      - 212
+     - 212
    * - 15
      - ``clk_reg``
+     - 83
      - 83
 
 Each chain holds one clock domain, and no chain ends on a synchronizer's first
@@ -356,7 +405,9 @@ stage. The scan flops of ASAP7 have only an inverted output, so each flop
 inverts the bit that it passes on, and a chain of odd length delivers the
 complement of what was shifted in. The chains are ordered by placement, so
 their order changes with every layout, and ``build/layout/scan_chains.txt``
-lists the flops of each.
+lists the flops of each. In release 2.2 the two new flops of the allocator
+stand in chain 5, just ahead of ``u_tx_alloc.header_request_position[5]``
+(``build/eco/forward_load/work/scan_insertions.txt``).
 
 
 Power

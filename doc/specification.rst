@@ -1226,8 +1226,12 @@ after the load, low_forward after it. The back kinds are left out, because
 a load back makes the walk jump only when every queued grant reads as
 passed.
 
-Release 2.0 has no listed miss. Every run of the testbench passes, and the
-sweep passes every kind.
+Every run of the testbench passes on release 2.2. Its range sweep passes
+every size up to 2,400 in every kind, and lists 35 larger sizes: 33 loads
+near 2\ :sup:`18` and 2\ :sup:`19` that need the position to run farther than
+the testbench waits for it (400 us of simulated time), and two loads back of
+2\ :sup:`19` - 2 and 2\ :sup:`19` - 1 over a burst released at a low lead,
+which were not traced.
 
 
 Units

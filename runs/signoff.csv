@@ -15,6 +15,22 @@ mcrs,setup_slack_ns,0.086625
 mcrs,synth_cells,41906
 mcrs,timed_endpoints,59943
 mcrs,wire_length_um,408639
+mcrs_forward_load,bench_rx_gbps,50
+mcrs_forward_load,bench_tx_gbps,50
+mcrs_forward_load,bench_zero_skew_latency_ns,15.381
+mcrs_forward_load,cell_area_um2,9389.61
+mcrs_forward_load,core_area_um2,22404.2
+mcrs_forward_load,die_area_um2,24270.5
+mcrs_forward_load,excepted_endpoints,2046
+mcrs_forward_load,exceptions,37
+mcrs_forward_load,hold_slack_ns,0.005964
+mcrs_forward_load,max_delays_ns,1
+mcrs_forward_load,period_ns,1
+mcrs_forward_load,power_mw,42.2019
+mcrs_forward_load,setup_slack_ns,0.086625
+mcrs_forward_load,synth_cells,42123
+mcrs_forward_load,timed_endpoints,59951
+mcrs_forward_load,wire_length_um,410583
 mcrs_load_fix,bench_rx_gbps,50
 mcrs_load_fix,bench_tx_gbps,50
 mcrs_load_fix,bench_zero_skew_latency_ns,15.381
