@@ -432,7 +432,7 @@ Open and not done
   mutants 29, 93 and 100 stay survivors of the sign-off step.
 - The probe of 1 to 2,400 on 2.1 did not finish stacked_forward (1 to 1,400 run) or
   many_forward (not run).
-- CI ran on a later commit than the release run (@CICOMMIT@), with the directed case
+- CI ran on a later commit than the release run (``9457e3a``: 10 passed, 0 failed in 15 minutes, with the ECO's bench, 62 runs, and its runs on 2.1 in the layout chain), with the directed case
   passed_beside_released and its bad design, which the release run did not have.
 
 Picture

@@ -19,7 +19,9 @@ signoff` on a clean checkout of `7228a40`, into an empty build folder, took
 configurations (SIGNOFF PASS, 28 passed for `mcrs` and 29 for
 `mcrs_forward_load`), every bench run and the added runs on both designs, the
 bad bench designs, both load sweeps, the project's own checks on both layouts
-and the hand-off views of both with their checks. @CISTATUS@ The figures below
+and the hand-off views of both with their checks. CI (`make check`, run by `.ci/run` with an empty HOME) passed on a clean
+checkout of `9457e3a`, whose code equals that of the later commits, with 10 passed and 0 failed in
+15 minutes, its bench and layout chains side by side and each step's time printed. The figures below
 come from run 14 unless a line names another run. Commits after `7228a40` add
 the directed case `passed_beside_released` to `tests/bench` (run by `make
 bench-all` and CI, not by the release run), move the ECO's bench within CI,
@@ -177,7 +179,9 @@ Open:
   path for the rest; no run measures it.
 - Known design weakness of every release, listed in the specification: an
   underrun inside a burst shifts the rest of the burst.
-- @CI@
+- CI takes 15 minutes (the bench chain, of which the sign-off bench with
+  coverage and mutants is 14.5; the layout chain, with the ECO's bench and
+  its runs on 2.1 at its end, ends after 8.5).
 - ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
   corners is the same extraction, and there is no separate maximum and minimum
   RC.
