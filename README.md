@@ -419,9 +419,10 @@ typical only.
 | `constraints/` | SDC for the `func` and `shift` modes and the crossings they share |
 | `flow/` | floorplan, macro, pin, power grid, fence, scan, clock tree, repair and hand-off scripts, and the flow settings |
 | `scripts/` | the project's own checks: floorplan, clocks and Gray buses, scan shift, four-state reset, SLVT share, the timing model check, the abstract's pins, the pin table, the load sweep and the area and power breakdown |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) and the pin table of release 1.0's abstract |
+| `signoff/` | sign-off configurations of 2.1 (`mcrs.toml`) and 2.2 (`mcrs_forward_load.toml`), the specification's locked limits, open items (`pending`) and the pin table of release 1.0's abstract |
 | `doc/` | specification, interface, integration guide, design review |
 | `runs/` | table and records of the runs that decided something |
+| `eco/forward_load/` | release 2.2's ECO on the routed 2.1: the RTL patch, the gate-level patch and its constraints, the splice, place, route and repair scripts, the landing runs and the runs that must fail on 2.1 |
 | `tests/bench/` | runs beside the locked testbench: checks bound inside the design, a directed transmit bench and their list of runs |
 | `tests/cases/` | bad inputs that each project check must fail on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
@@ -435,13 +436,15 @@ Build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make check` | the CI sequence (`.ci/run`), as two chains side by side with each step's time printed: the bench chain (the sign-off bench with coverage and mutants, every bench run and the added runs, the bad bench designs) and the layout chain (synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check and the floorplan check) |
+| `make check` | the CI sequence (`.ci/run`), as two chains side by side with each step's time printed: the bench chain (the sign-off bench with coverage and mutants, every bench run and the added runs, the bad bench designs) and the layout chain (synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check, the floorplan check, and the ECO's bench with its runs on 2.1) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make final` | the layout through placement, or through routing and GDS, in `build/layout/` |
-| `make signoff` | everything to GDS, the whole sign-off run, the area and power breakdown, every bench run and the added runs, the bad bench designs, the clock and Gray bus report, the scan, reset, Vt and floorplan checks, the load sweep, and the hand-off views with their abstract and model checks |
+| `make signoff` | release 2.1 to GDS and the ECO of 2.2 on it, both whole sign-off runs, the area and power breakdown, every bench run and the added runs on both designs, the bad bench designs, the clock and Gray bus report, the scan, reset, Vt and floorplan checks on both layouts, both load sweeps, and the hand-off views of both with their abstract and model checks |
+| `make forward-load` | the ECO alone: the patched copy of the RTL, the patch, its splice and its rounds on the routed 2.1 database in `build/eco/forward_load/` |
+| `make forward-load-bench`, `make forward-load-sweep` | every bench run on the patched copy, and the range sweep of 19,505 cases on it |
 | `make bench-all`, `make bench-cases` | every bench run of `tb/runs.txt` and of `tests/bench/runs.txt`, and the bad bench designs |
 | `make breakdown` | the area and power breakdown of the build and its sign-off run into `build/breakdown.rst` (units, clock domains, placed cells by kind, power by group and unit, clock gating, Vt mix) |
-| `make sweep` | the sweep of 2,409 time-load cases on both channels |
+| `make sweep` | the short sweep of 2,409 time-load cases on release 2.1, both channels |
 | `make handoff`, `make abstract-pins`, `make handoff-check` | the hand-off views into `build/handoff/`, their abstract's pins against release 1.0's table, and their timing models against the flat block |
 | `make model` | the Murphi models (needs rumur) |
 | `make doc-picture` | the README's picture from the routed layout's picture |
@@ -450,4 +453,5 @@ The RTL was frozen for 1.0 at `621b72d` and changed once for the test-mode
 reset select (`runs/08_reset_select.rst`). Release 2.0 folds in the patches of
 1.1 and 1.2 and adds its own fixes, each in its own commit after `6720b3e`.
 Release 2.1 adds the clock gates in `58c3fbd` and `4fee690` and moves the gated
-registers into their generate blocks in `23d1451`.
+registers into their generate blocks in `23d1451`. Release 2.2 leaves `rtl/` as it is and
+keeps its fix in `eco/forward_load/rtl.patch`, which make applies to a copy.
