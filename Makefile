@@ -10,9 +10,6 @@ include tools/signoff.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/handoff.mk
--include tools/forward_load.mk
--include tools/forward_load_bench.mk
--include tools/forward_load_sweep.mk
 
 .PHONY: model check signoff
 
@@ -24,10 +21,9 @@ model:
 # the target fails if any did. Each step's output goes to its own log under
 # build/ci, printed whole when the step ends, so that the chains do not mix.
 # The bench chain's runs are held to FUNCTION_JOBS cores, as the layout chain
-# takes the rest of the machine. The ECO's bench runs last in the layout chain,
-# once its eight cores are free.
+# takes the rest of the machine.
 BENCH_CHAIN ?= function-checks bench-all bench-cases
-LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check forward-load-bench forward-load-bench-cases
+LAYOUT_CHAIN ?= synth place eq-placed early floorplan-check
 CHECK_DIR := build/ci
 
 check:
@@ -60,16 +56,13 @@ check:
 	echo "$$passed passed, $$((total - passed)) failed" | tee $(SYNTH_DIR)/check_summary.txt; \
 	test $$passed -eq $$total
 
-# Rebuild release 2.1 to GDS and its forward-load ECO, run both sign-offs and
-# the project's own checks on each, and build the hand-off views of both.
-# Every step runs even after a failure, and the target fails if any did.
+# Build the block to GDS, run the sign-off and the project's own checks on it,
+# and build its hand-off views. Every step runs even after a failure, and the
+# target fails if any did.
 SIGNOFF_STEPS := signoff-run breakdown breakdown-cases bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
-  abstract-pins-cases handoff-check \
-  forward-load-cases forward-load-bench forward-load-bench-cases forward-load-sweep forward-load-sweep-cases \
-  forward-load-signoff-run forward-load-clock-report forward-load-own-checks forward-load-floorplan-check \
-  forward-load-handoff forward-load-abstract-pins forward-load-handoff-check
+  abstract-pins-cases handoff-check
 
-signoff: final forward-load
+signoff: final
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -81,23 +74,6 @@ signoff: final forward-load
 	done; \
 	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
-
-# The routed DEF of release 2.1 must stay that of its sign-off run, but for
-# the header comment, since the rounds of the forward-load ECO start from it.
-RELEASE21_DEF ?= build/layout/6_final.def
-.PHONY: release21-def-check release21-def-digest
-release21-def-check:
-	@test -f $(RELEASE21_DEF) || { echo "no routed DEF $(RELEASE21_DEF)"; exit 1; }
-	@test -s runs/13_routed_def.sha256 || { echo "no digest runs/13_routed_def.sha256"; exit 1; }
-	@if grep -v '^#' $(RELEASE21_DEF) | sha256sum | cut -d' ' -f1 | cmp -s - <(grep -v '^#' runs/13_routed_def.sha256); then \
-	  echo "PASS  $(RELEASE21_DEF) equals the routed DEF of release 2.1 but for its header"; \
-	else \
-	  echo "FAIL  $(RELEASE21_DEF) differs from the routed DEF of release 2.1"; exit 1; \
-	fi
-
-release21-def-digest:
-	{ echo "# SHA-256 of the routed DEF of release 2.1 (run 13) without its header comment, written by make release21-def-digest"; \
-	  grep -v '^#' $(RELEASE21_DEF) | sha256sum | cut -d' ' -f1; } > runs/13_routed_def.sha256
 
 # Pin table of the integration guide, from the abstract of the hand-off
 .PHONY: pin-table pin-table-cases
@@ -132,13 +108,11 @@ abstract-pins-cases:
 	  { cat build/handoff_work/cases/moved.log; echo "FAIL  tests/cases/abstract_pin_moved failed for another reason"; exit 1; }
 	@echo "tests/cases/abstract_pin_moved failed as expected: $$(tail -1 build/handoff_work/cases/moved.log)"
 
-# Pictures of the routed layouts for the README: release 2.1 as the flow's
-# picture step draws it, and release 2.2 with the ECO's new cells marked by
-# eco/forward_load/picture.py, each reduced to 1,200 pixels across.
+# Picture of the routed layout for the README, as the flow's picture step
+# draws it, reduced to 1,200 pixels across
 .PHONY: doc-picture
-doc-picture: build/layout/6_final.png build/eco/forward_load/layout/6_final_eco.png
-	convert build/layout/6_final.png -resize 1200x -colors 64 doc/images/mcrs_2_1_routed.png
-	convert build/eco/forward_load/layout/6_final_eco.png -resize 1200x -colors 64 doc/images/mcrs_2_2_routed.png
+doc-picture: build/layout/6_final.png
+	convert build/layout/6_final.png -resize 1200x -colors 64 doc/images/mcrs_2_3_routed.png
 
 # Area and power breakdown of a built block and its sign-off run
 BREAKDOWN_BUILD ?= build

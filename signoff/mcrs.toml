@@ -36,6 +36,39 @@ plusargs = ["+test=reg_drop", "+test=forward_skip_begun", "+test=time_load_forwa
   "+test=forward_skip_tail", "+test=forward_tail_bound", "+test=line_lead_single", "+test=time_load_forward_begun",
   "+test=time_load_32", "+test=load_fix_leads", "+test=forward_skip_stacked", "+test=load_fix_sequence"]
 
+# forward loads that land the walk from two slots
+# before a grant's last slot to two past it
+[[extra_bench]]
+top = "mcrs_tb"
+files = ["tb/mcrs_model.sv", "tb/mcrs_tb.sv"]
+plusargs = [
+  "+test=load_sweep +sweep_kind=begun_forward +sweep_from=565 +sweep_to=565",
+  "+test=load_sweep +sweep_kind=begun_forward +sweep_from=566 +sweep_to=566",
+  "+test=load_sweep +sweep_kind=begun_forward +sweep_from=567 +sweep_to=567",
+  "+test=load_sweep +sweep_kind=begun_forward +sweep_from=568 +sweep_to=568",
+  "+test=load_sweep +sweep_kind=begun_forward +sweep_from=569 +sweep_to=569",
+  "+test=load_sweep +sweep_kind=waiting_forward +sweep_from=565 +sweep_to=565",
+  "+test=load_sweep +sweep_kind=waiting_forward +sweep_from=566 +sweep_to=566",
+  "+test=load_sweep +sweep_kind=waiting_forward +sweep_from=567 +sweep_to=567",
+  "+test=load_sweep +sweep_kind=waiting_forward +sweep_from=568 +sweep_to=568",
+  "+test=load_sweep +sweep_kind=waiting_forward +sweep_from=569 +sweep_to=569",
+  "+test=load_sweep +sweep_kind=stacked_forward +sweep_from=595 +sweep_to=595",
+  "+test=load_sweep +sweep_kind=stacked_forward +sweep_from=596 +sweep_to=596",
+  "+test=load_sweep +sweep_kind=stacked_forward +sweep_from=597 +sweep_to=597",
+  "+test=load_sweep +sweep_kind=stacked_forward +sweep_from=598 +sweep_to=598",
+  "+test=load_sweep +sweep_kind=stacked_forward +sweep_from=599 +sweep_to=599",
+  "+test=load_sweep +sweep_kind=many_forward +sweep_from=595 +sweep_to=595",
+  "+test=load_sweep +sweep_kind=many_forward +sweep_from=596 +sweep_to=596",
+  "+test=load_sweep +sweep_kind=many_forward +sweep_from=597 +sweep_to=597",
+  "+test=load_sweep +sweep_kind=many_forward +sweep_from=598 +sweep_to=598",
+  "+test=load_sweep +sweep_kind=many_forward +sweep_from=599 +sweep_to=599",
+  "+test=load_sweep +sweep_kind=low_forward +sweep_from=1159 +sweep_to=1159",
+  "+test=load_sweep +sweep_kind=low_forward +sweep_from=1160 +sweep_to=1160",
+  "+test=load_sweep +sweep_kind=low_forward +sweep_from=1161 +sweep_to=1161",
+  "+test=load_sweep +sweep_kind=low_forward +sweep_from=1162 +sweep_to=1162",
+  "+test=load_sweep +sweep_kind=low_forward +sweep_from=1163 +sweep_to=1163"
+]
+
 [power]
 workload = "test=workload"
 
