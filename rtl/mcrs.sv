@@ -266,7 +266,7 @@ module mcrs
     .reset        (rx1_reset_core)
   );
 
-  // clear both sides of the transmit crossings on either reset
+  // hold both sides of the transmit crossings in either reset
   assign tx_fifo_reset_core = core_reset || tx_reset_core;
   assign tx_fifo_reset_tx = tx_reset || core_reset_tx;
 
@@ -405,6 +405,7 @@ module mcrs
   ) u_tx_cdc0 (
     .clk_core     (clk_core),
     .reset_core   (tx_fifo_reset_core),
+    .clear_core   (core_reset),
     .scan_en      (scan_en),
     .write_enable (cdc_write[0]),
     .write_entry  (cdc_write_entry[0]),
@@ -466,6 +467,7 @@ module mcrs
   ) u_tx_cdc1 (
     .clk_core     (clk_core),
     .reset_core   (tx_fifo_reset_core),
+    .clear_core   (core_reset),
     .scan_en      (scan_en),
     .write_enable (cdc_write[1]),
     .write_entry  (cdc_write_entry[1]),
@@ -655,6 +657,7 @@ module mcrs
     .buffer0_take     (deskew_take[0]),
     .state0           (channel_state[0]),
     .passed0          (passed_position[0]),
+    .line_reset0      (rx0_reset_core),
     .buffer1_valid    (deskew_valid[1]),
     .buffer1_kind     (deskew_kind[1]),
     .buffer1_data     (deskew_data[1]),
@@ -664,6 +667,7 @@ module mcrs
     .buffer1_take     (deskew_take[1]),
     .state1           (channel_state[1]),
     .passed1          (passed_position[1]),
+    .line_reset1      (rx1_reset_core),
     .mac_rx_valid     (mac_rx_valid),
     .mac_rx_data      (mac_rx_data),
     .mac_rx_ctrl      (mac_rx_ctrl),

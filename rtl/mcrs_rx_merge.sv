@@ -15,6 +15,7 @@ module mcrs_rx_merge
   output logic        buffer0_take,
   input  logic [1:0]  state0,
   input  position_t   passed0,
+  input  logic        line_reset0,
   input  logic        buffer1_valid,
   input  logic [1:0]  buffer1_kind,
   input  logic [63:0] buffer1_data,
@@ -24,6 +25,7 @@ module mcrs_rx_merge
   output logic        buffer1_take,
   input  logic [1:0]  state1,
   input  position_t   passed1,
+  input  logic        line_reset1,
   output logic        mac_rx_valid,
   output logic [63:0] mac_rx_data,
   output logic [7:0]  mac_rx_ctrl,
@@ -37,6 +39,7 @@ module mcrs_rx_merge
 
   localparam logic [9:0]  WAIT_LIMIT = 10'(MERGE_WAIT_CYCLES - 1);
   localparam logic [13:0] IDLE_LIMIT = 14'(DELIVERY_IDLE_CYCLES - 1);
+  localparam int          RESTART_MARGIN = 4;
 
   logic [1:0]  buffer_valid;
   logic [1:0]  buffer_kind [2];
@@ -46,6 +49,8 @@ module mcrs_rx_merge
   logic [1:0]  buffer_empty;
   logic [1:0]  state [2];
   position_t   passed [2];
+  logic [1:0]  line_reset;
+  logic [1:0]  restarting;
 
   logic [1:0]  head_valid;
   logic [63:0] head_data [2];
@@ -76,6 +81,10 @@ module mcrs_rx_merge
   logic [1:0]  covered;
   logic [1:0]  behind_left;
   logic [1:0]  spanned;
+  position_t   skew [2];
+  position_t   restart_line [2];
+  position_t   restart_gap [2];
+  logic [1:0]  restart_covered;
   logic [1:0]  other_empty;
   logic [1:0]  aligned_now;
   logic [1:0]  began;
@@ -101,6 +110,7 @@ module mcrs_rx_merge
   assign buffer_empty = {buffer1_empty, buffer0_empty};
   assign state = '{state0, state1};
   assign passed = '{passed0, passed1};
+  assign line_reset = {line_reset1, line_reset0};
   assign buffer0_take = take[0];
   assign buffer1_take = take[1];
 
@@ -134,8 +144,10 @@ module mcrs_rx_merge
     assign behind_left[c] = left_valid[O] && !lead[c][POSITION_BITS-1];
     assign span_gap[c] = passed[c] - head_span[c];
     assign spanned[c] = (state[c] == RX_ALIGNED) && !span_gap[c][POSITION_BITS-1];
+    assign restart_gap[c] = restart_line[O] - ((c == 0) ? head_before : head_position[1]);
+    assign restart_covered[c] = (state[c] == RX_DEAD) || !restart_gap[c][POSITION_BITS-1];
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
-    assign passes[c] = (state[O] == RX_DEAD) || (state[O] == RX_FAULTED);
+    assign passes[c] = ((state[O] == RX_DEAD) && !restarting[O]) || (state[O] == RX_FAULTED);
     assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
 
     // Two payload heads are compared whatever the other channel's state.
@@ -144,12 +156,16 @@ module mcrs_rx_merge
     // that is only dropped, and waiting for that to drain would overflow
     // this buffer. A FAULTED channel is passed at once like a DEAD one. A
     // span wait for it would build a backlog here that cannot drain before
-    // its first head after realigning times out.
+    // its first head after realigning times out. A channel in receive reset,
+    // or DEAD since one, is waited for as if its line had run on with the skew
+    // it had, so that its first envelope after the restart is not behind a
+    // delivered quantum.
     assign clear[c] = unaligned[O]
                    || (head_valid[O] ? first[c]
                        : (other_empty[c] && (passes[c]
                                           || ((state[O] == RX_ALIGNED) && covered[c])
-                                          || ((state[O] == RX_STARTING) && spanned[c])))
+                                          || ((state[O] == RX_STARTING) && spanned[c])
+                                          || (restarting[O] && (state[O] == RX_DEAD) && restart_covered[c])))
                       || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
@@ -237,6 +253,30 @@ module mcrs_rx_merge
       end else begin
         was_aligned[c] <= aligned_now[c];
         aligned_later[c] <= aligned_now[c] && aligned_now[O] && !began[O] && (began[c] || aligned_later[c]);
+      end
+    end
+
+    // Keep the skew by which this channel trails the other while both are
+    // aligned, with a margin of RESTART_MARGIN positions, and SKEW_SPAN until
+    // they first are. Its line after a receive reset is taken to run that
+    // far behind the other's.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        skew[c] <= POSITION_BITS'(SKEW_SPAN);
+      end else if ((state[c] == RX_ALIGNED) && (state[O] == RX_ALIGNED)) begin
+        skew[c] <= passed[O] - passed[c] + POSITION_BITS'(RESTART_MARGIN);
+      end
+      restart_line[c] <= passed[O] - skew[c];
+    end
+
+    // Flag a receive reset until the channel leaves DEAD after it.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        restarting[c] <= 1'b0;
+      end else if (line_reset[c]) begin
+        restarting[c] <= 1'b1;
+      end else if (state[c] != RX_DEAD) begin
+        restarting[c] <= 1'b0;
       end
     end
 

@@ -70,12 +70,14 @@ module mcrs_tx_alloc
   position_t walk;
   position_t lead;
   logic      outside;
+  logic      back;
+  logic      returning;
   logic      landed;
+  logic      step_returning;
+  logic      jump_here;
   logic      landing;
   logic      stepped;
   logic      behind;
-  logic      back;
-  logic      returning;
   logic      waiting;
   logic      go_next;
   logic      ending_next;
@@ -85,7 +87,6 @@ module mcrs_tx_alloc
   logic      room_ok;
   logic      step_normal;
   logic      step_ending;
-  logic      step_returning;
   logic      channel;
   logic      other;
 
@@ -102,6 +103,7 @@ module mcrs_tx_alloc
   logic [7:0] envelope_index [2];
   logic       envelope_start [2];
   logic       resuming [2];
+  logic       jumped [2];
   logic       end_due [2];
   logic [5:0] holdoff [2];
   logic [7:0] tail [2];
@@ -186,14 +188,10 @@ module mcrs_tx_alloc
   assign outside = (lead < position_t'(MIN_AHEAD)) || (lead > position_t'(GRANT_LEAD));
 
   // A jump lands the walk MIN_AHEAD past the position as it stood before
-  // its last step, so that a jump taken a cycle after a load and its step
-  // lands where one taken at once would. Where the position steps at the
-  // jump or stepped just before it, the walk lands with a lead of
-  // MIN_AHEAD - 1. Read as a new forward load, that lead would jump the walk
-  // again past the landing, and a grant whose last slot is the landing would
-  // lose it. The walk therefore keeps a lead of MIN_AHEAD - 1 from its jump
-  // on, as long as the lead stays there. The window of the channels' own
-  // burst ends is unchanged.
+  // its last step. Where the position steps at the jump or just before it,
+  // the walk lands with a lead of MIN_AHEAD - 1, which must not read as
+  // another forward load, or the landing slot would never be built. The walk
+  // therefore keeps that lead from its jump on, as long as it stays there.
   assign landing = landed && (lead == position_t'(MIN_AHEAD - 1));
 
   always_ff @(posedge clk) begin
@@ -208,8 +206,8 @@ module mcrs_tx_alloc
 
   always_ff @(posedge clk) begin
     behind <= outside && !landing;
-    back <= (lead > position_t'(GRANT_LEAD)) && !lead[POSITION_BITS-1];
     waiting <= (lead >= position_t'(AHEAD)) && (lead <= position_t'(GRANT_LEAD));
+    back <= (lead > position_t'(GRANT_LEAD)) && !lead[POSITION_BITS-1];
     max_minus_one <= envelope_max - 1'b1;
   end
 
@@ -344,10 +342,10 @@ module mcrs_tx_alloc
       close_step = in_burst[channel] && open[channel];
     end else if (building && fact.passed) begin
       pop[channel] = 1'b1;
-      late = !started[channel] && !resuming[channel];
+      late = !started[channel] && !(resuming[channel] && !jumped[channel]);
     end else if (building && fact.covered) begin
       pop[channel] = fact.last;
-      late = !started[channel] && !fact.first && !resuming[channel];
+      late = !started[channel] && !fact.first && !(resuming[channel] && !jumped[channel]);
       slot_burst_end = ends;
       if (!in_burst[channel] || fact.first || (!open[channel] && (holdoff[channel] == '0))) begin
         make_header = 1'b1;
@@ -356,7 +354,7 @@ module mcrs_tx_alloc
         make_idle = 1'b1;
       end else begin
         make_payload = 1'b1;
-        close_step = fact.last || (count[channel] == max_minus_one);
+        close_step = fact.last || (count[channel] >= max_minus_one);
       end
     end
   end
@@ -367,8 +365,13 @@ module mcrs_tx_alloc
   // resumes at p + 3 with a header that opens a new burst. The resumed header
   // is released by the position while the ending idle can leave with the
   // older burst, up to a slot apart, so p + 1 and p + 2 stay idle with the
-  // enable low between the bursts. A forward jump resumes where it lands.
-  assign resume_here = ((step_ending && step_returning) || end_here) && in_burst[channel];
+  // enable low between the bursts. A forward jump that lands beyond p + 2
+  // resumes where it lands.
+  assign resume_here = (step_ending || end_here) && in_burst[channel];
+
+  // An end taken by a forward jump masks p + 1 and p + 2 as any other, but a
+  // grant whose start the jump passed still counts as late.
+  assign jump_here = step_ending && !step_returning && !end_here;
 
   // closes of the other channel: a "no data" answer or the deadline
   assign merge = slots[MERGE_DELAY];
@@ -389,6 +392,7 @@ module mcrs_tx_alloc
       for (int index = 0; index < 2; index++) begin
         started[index] <= 1'b0;
         resuming[index] <= 1'b0;
+        jumped[index] <= 1'b0;
         in_burst[index] <= 1'b0;
         open[index] <= 1'b0;
         tag[index] <= '0;
@@ -432,6 +436,7 @@ module mcrs_tx_alloc
       end
       if (resume_here) begin
         resuming[channel] <= 1'b1;
+        jumped[channel] <= jump_here;
       end
       if (building && (fact.covered || (fact.passed && !fact.continued))) begin
         resuming[channel] <= 1'b0;

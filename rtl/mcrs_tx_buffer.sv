@@ -135,6 +135,9 @@ module mcrs_tx_buffer
   logic        position_low;
   logic        stepped;
   logic [3:0]  landing;
+  logic        end_pushed;
+  logic [3:0]  queued;
+  logic        drained;
 
   // skip of a discarded burst
   logic        dropping;
@@ -171,6 +174,11 @@ module mcrs_tx_buffer
   logic [RECORD_BITS-1:0] record_second;
   logic        first_passed;
   logic        second_passed;
+  logic        first_reached;
+  logic        second_reached;
+  logic        first_gone;
+  logic        second_gone;
+  logic        start_gone;
   logic        cross_ok;
   logic        skip_cross;
 
@@ -178,7 +186,7 @@ module mcrs_tx_buffer
   // shorter way round the count. A start far ahead after a load back waits.
   // Form the difference in two halves, with the upper half for both borrows,
   // so that no carry runs the whole width.
-  function automatic logic [2:0] position_flags(input position_t start, input position_t now);
+  function automatic logic [3:0] position_flags(input position_t start, input position_t now);
     position_t  target;
     logic [10:0] lower;
     logic [9:0]  upper;
@@ -189,7 +197,8 @@ module mcrs_tx_buffer
     upper = target[19:10] - now[19:10];
     upper_borrow = target[19:10] + ~now[19:10];
     difference = {lower[10] ? upper_borrow : upper, lower[9:0]};
-    return {difference <= position_t'(RELEASE_LEAD - PASSED_LEAD),
+    return {difference[$bits(position_t)-1] || (difference == '0),
+            difference <= position_t'(RELEASE_LEAD - PASSED_LEAD),
             difference[$bits(position_t)-1],
             (difference >= position_t'(RELEASE_LEAD - PASSED_LEAD))
               && !difference[$bits(position_t)-1]};
@@ -507,8 +516,8 @@ module mcrs_tx_buffer
   // register the results. The next cycle takes those of the entry that is
   // then at the head, so no compare lies behind the choice of the head.
   always_ff @(posedge clk) begin
-    read_flags <= position_flags(read_data[43:24], position);
-    held_flags <= position_flags(head_data[43:24], position);
+    read_flags <= position_flags(read_data[43:24], position)[2:0];
+    held_flags <= position_flags(head_data[43:24], position)[2:0];
     read_lead <= read_data[26:24] - position[2:0];
     held_lead <= head_data[26:24] - position[2:0];
   end
@@ -546,6 +555,8 @@ module mcrs_tx_buffer
 
   // A released header reaches the PCS port on the third clk_tx edge, or one
   // edge after the entries still in the crossing FIFO, whichever is later.
+  // Behind a burst's last entry it needs one edge more, for the idle cycle
+  // that the egress leaves between two bursts.
   // Send a burst-start header only if that edge comes by its lead, counted
   // from the position of the cycle the lead was taken in. A position that
   // steps at the next edge was already more than half way on, so the header
@@ -555,9 +566,22 @@ module mcrs_tx_buffer
     position_low <= position[0];
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_pushed <= 1'b0;
+    end else if (push) begin
+      end_pushed <= head_end;
+    end
+  end
+
   assign stepped = position[0] ^ position_low;
-  assign landing = (({1'b0, cdc_fill} < EGRESS_LEAD) ? EGRESS_LEAD : {1'b0, cdc_fill} + 4'd1) + 4'(stepped);
+  assign queued = {1'b0, cdc_fill} + 4'(end_pushed && (cdc_fill != '0));
+  assign landing = ((queued < EGRESS_LEAD) ? EGRESS_LEAD : queued + 4'd1) + 4'(stepped);
   assign fits = landing <= {1'b0, head_lead};
+
+  // Leave the resync once the buffer holds nothing readable, since every
+  // entry that the reset found has then been judged.
+  assign drained = !head_valid && !read_data_valid && (pending == '0) && !head_written;
 
   // release, discard and resync
   assign waiting_start = need_start || (head_header && head_start);
@@ -586,7 +610,7 @@ module mcrs_tx_buffer
       end else if (waiting_start) begin
         if (!head_header) begin
           consume = 1'b1;
-        end else if (passed || (release_ok && !fits)) begin
+        end else if (passed || start_gone || (release_ok && !fits)) begin
           consume = 1'b1;
           discard = 1'b1;
         end else if (release_ok && !cdc_full) begin
@@ -608,10 +632,10 @@ module mcrs_tx_buffer
     end else begin
       if (tx_reset) begin
         resync <= 1'b1;
-      end else if (leave_resync) begin
+      end else if (leave_resync || drained) begin
         resync <= 1'b0;
       end
-      if (leave_resync || discard) begin
+      if (leave_resync || discard || (resync && !tx_reset && drained)) begin
         need_start <= 1'b1;
       end else if (push) begin
         need_start <= head_end;
@@ -700,6 +724,11 @@ module mcrs_tx_buffer
 
   // Judge the first two records against this cycle's position, as the head
   // does, and take the second in the cycle after a start leaves.
+  assign first_reached = position_flags(record_start[record_first], position)[3]
+                         && (record_count > (RECORD_BITS+1)'(record_popped));
+  assign second_reached = position_flags(record_start[record_second], position)[3]
+                          && (record_count > (RECORD_BITS+1)'(record_popped) + 1'b1);
+
   always_ff @(posedge clk) begin
     first_passed <= position_flags(record_start[record_first], position)[1]
                     && (record_count > (RECORD_BITS+1)'(record_popped));
@@ -707,7 +736,24 @@ module mcrs_tx_buffer
                      && (record_count > (RECORD_BITS+1)'(record_popped) + 1'b1);
   end
 
-  assign cross_ok = record_popped ? second_passed : first_passed;
+  // Keep a start that the position has reached as passed. A load back of
+  // nearly 2^19 would otherwise carry it far ahead, and it would hold the
+  // head, with every later burst of the channel behind it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_gone <= 1'b0;
+      second_gone <= 1'b0;
+    end else if (start_passes && (record_count > (RECORD_BITS+1)'(record_popped))) begin
+      first_gone <= second_gone || second_reached;
+      second_gone <= 1'b0;
+    end else begin
+      first_gone <= first_gone || first_reached;
+      second_gone <= second_gone || second_reached;
+    end
+  end
+
+  assign start_gone = first_gone && head_header && head_start;
+  assign cross_ok = (record_popped ? second_passed : first_passed) || first_gone;
 
   // Report each burst-start header as it leaves the head, released or
   // discarded, including one dropped in a resync or inside a dropped burst,
@@ -750,11 +796,14 @@ module mcrs_tx_buffer
 
 `ifndef SYNTHESIS
   // Keep the entries passed by the last skip, up to about 128 behind its end,
-  // for 32 cycles after its last step. The allocator needs far longer to reach
-  // them in its next lap, so a write there is a late write of the skipped part.
+  // for 32 cycles after its last step. A write there is a late write of the
+  // skipped part unless the entry before it already holds the next lap, as it
+  // does when the allocator has come round the ring to them.
   logic [7:0] skip_from;
   logic [7:0] skip_to;
   logic [5:0] skip_age;
+  logic [7:0] write_before;
+  logic       next_lap_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -774,9 +823,12 @@ module mcrs_tx_buffer
     end
   end
 
+  assign write_before = sram_address - 8'd1;
+  assign next_lap_write = written_lap[write_before] == (read_lap ^ (write_before < read_pointer));
+
   always_ff @(posedge clk) begin
     if (!reset && (skip_age != 6'd32)) begin
-      assert (!(sram_write && ((sram_address - skip_from) < (skip_to - skip_from))));
+      assert (!(sram_write && !next_lap_write && ((sram_address - skip_from) < (skip_to - skip_from))));
     end
   end
 `endif

@@ -5,6 +5,7 @@ module mcrs_tx_cdc #(
 ) (
   input  logic        clk_core,
   input  logic        reset_core,
+  input  logic        clear_core,
   input  logic        scan_en,
   input  logic        write_enable,
   input  logic [73:0] write_entry,
@@ -105,14 +106,16 @@ module mcrs_tx_cdc #(
   assign fill_held = (occupancy_held > (COUNT_BITS+1)'(7)) ? 3'd7 : occupancy_held[2:0];
   assign fill_pushed = (occupancy_pushed > (COUNT_BITS+1)'(7)) ? 3'd7 : occupancy_pushed[2:0];
 
-  // Clear the write pointer only after three cycles of reset, so that the
-  // transmit side has seen the reset before the pointer jumps back.
+  // Hold the write side in either domain's reset, but clear the pointer only
+  // on the third cycle of a core reset, which the transmit side follows to
+  // its end. A short transmit reset would end before a cleared pointer
+  // crossed back, and the read side would then replay the old entries.
   always_ff @(posedge clk_core) begin
-    reset_history <= {reset_history[0], reset_core};
+    reset_history <= {reset_history[0], clear_core};
     if (reset_core) begin
       write_full <= 1'b1;
       write_fill <= 3'd7;
-      if (reset_history == 2'b11) begin
+      if (clear_core && (reset_history == 2'b11)) begin
         write_count <= '0;
         write_index <= '0;
         write_gray <= to_gray('0);

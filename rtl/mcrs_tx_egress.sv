@@ -20,6 +20,8 @@ module mcrs_tx_egress
   logic entry_end;
   logic entry_start;
   logic in_burst;
+  logic ended;
+  logic held;
   logic underrun_toggle;
   logic underrun_core;
   logic underrun_seen;
@@ -27,25 +29,32 @@ module mcrs_tx_egress
   assign entry_end = read_entry[73];
   assign entry_start = read_entry[72];
 
-  // take every entry: send it inside a burst or at a burst start, else drop it
-  assign read_enable = read_valid && !reset_tx;
+  // Take every entry: send it inside a burst or at a burst start, else drop
+  // it. A burst start right after a burst's last entry waits one cycle, so
+  // that the enable is low between the bursts.
+  assign held = ended && read_entry[72];
+  assign read_enable = read_valid && !reset_tx && !held;
 
   always_ff @(posedge clk_tx) begin
     if (reset_tx) begin
       in_burst <= 1'b0;
+      ended <= 1'b0;
       pcs_enable <= 1'b0;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
-    end else if (read_valid && (in_burst || entry_start)) begin
+    end else if (read_valid && (in_burst || (entry_start && !held))) begin
       in_burst <= !entry_end;
+      ended <= entry_end;
       pcs_enable <= 1'b1;
       pcs_data <= read_entry[63:0];
       pcs_ctrl <= read_entry[71:64];
     end else if (in_burst) begin
+      ended <= 1'b0;
       pcs_enable <= 1'b1;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
     end else begin
+      ended <= 1'b0;
       pcs_enable <= 1'b0;
       pcs_data <= IDLE_DATA;
       pcs_ctrl <= IDLE_CTRL;
