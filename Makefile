@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
+# The bench runs from a copy of the locked tb/ with tests/bench/tb.patch applied.
+BENCH_COPY := build/tb
+DESIGN_JSON := $(BENCH_COPY)/design.json
+
 include tools/synth.mk
 include tools/bench.mk
 include tools/signoff.mk
@@ -12,6 +16,16 @@ include tools/signoff.mk
 -include tools/handoff.mk
 
 .PHONY: model check signoff
+
+# Copy the locked testbench and patch the copy
+$(DESIGN_JSON): design.json tests/bench/tb.patch scripts/bench_design.py $(wildcard tb/*.sv tb/models/*.v)
+	rm -rf $(BENCH_COPY)/tb
+	mkdir -p $(BENCH_COPY)
+	cp -r tb $(BENCH_COPY)/
+	cd $(BENCH_COPY) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/tests/bench/tb.patch
+	python3 scripts/bench_design.py --design design.json --copy $(BENCH_COPY) --output $@
+
+bench bench-all bench-cases sweep sweep-cases signoff-run: $(DESIGN_JSON)
 
 model:
 	$(MAKE) -C model

@@ -1,5 +1,5 @@
 include = "signoff/mcrs.limits.toml"
-design = "design.json"
+design = "build/tb/design.json"
 
 [files]
 synth = "build/synth/mcrs.v"
@@ -31,7 +31,7 @@ reason = "scan chains are stitched after global placement; functional mode holds
 # the runs of the 2.0 rules and the edge cases of the time-load rules, beside release 1.0's twelve
 [[extra_bench]]
 top = "mcrs_tb"
-files = ["tb/mcrs_model.sv", "tb/mcrs_tb.sv"]
+files = ["build/tb/tb/mcrs_model.sv", "build/tb/tb/mcrs_tb.sv"]
 plusargs = ["+test=reg_drop", "+test=forward_skip_begun", "+test=time_load_forward", "+test=forward_low_release",
   "+test=forward_skip_tail", "+test=forward_tail_bound", "+test=line_lead_single", "+test=time_load_forward_begun",
   "+test=time_load_32", "+test=load_fix_leads", "+test=forward_skip_stacked", "+test=load_fix_sequence"]
@@ -40,7 +40,7 @@ plusargs = ["+test=reg_drop", "+test=forward_skip_begun", "+test=time_load_forwa
 # before a grant's last slot to two past it
 [[extra_bench]]
 top = "mcrs_tb"
-files = ["tb/mcrs_model.sv", "tb/mcrs_tb.sv"]
+files = ["build/tb/tb/mcrs_model.sv", "build/tb/tb/mcrs_tb.sv"]
 plusargs = [
   "+test=load_sweep +sweep_kind=begun_forward +sweep_from=565 +sweep_to=565",
   "+test=load_sweep +sweep_kind=begun_forward +sweep_from=566 +sweep_to=566",
