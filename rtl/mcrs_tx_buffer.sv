@@ -135,8 +135,6 @@ module mcrs_tx_buffer
   logic        position_low;
   logic        stepped;
   logic [3:0]  landing;
-  logic        end_pushed;
-  logic [3:0]  queued;
   logic        drained;
 
   // skip of a discarded burst
@@ -555,8 +553,9 @@ module mcrs_tx_buffer
 
   // A released header reaches the PCS port on the third clk_tx edge, or one
   // edge after the entries still in the crossing FIFO, whichever is later.
-  // Behind a burst's last entry it needs one edge more, for the idle cycle
-  // that the egress leaves between two bursts.
+  // Behind a burst's last entry still in the FIFO the egress holds it one
+  // edge more for the idle between the bursts, which leaves it at most one
+  // slot late, inside the header's window.
   // Send a burst-start header only if that edge comes by its lead, counted
   // from the position of the cycle the lead was taken in. A position that
   // steps at the next edge was already more than half way on, so the header
@@ -566,17 +565,8 @@ module mcrs_tx_buffer
     position_low <= position[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      end_pushed <= 1'b0;
-    end else if (push) begin
-      end_pushed <= head_end;
-    end
-  end
-
   assign stepped = position[0] ^ position_low;
-  assign queued = {1'b0, cdc_fill} + 4'(end_pushed && (cdc_fill != '0));
-  assign landing = ((queued < EGRESS_LEAD) ? EGRESS_LEAD : queued + 4'd1) + 4'(stepped);
+  assign landing = (({1'b0, cdc_fill} < EGRESS_LEAD) ? EGRESS_LEAD : {1'b0, cdc_fill} + 4'd1) + 4'(stepped);
   assign fits = landing <= {1'b0, head_lead};
 
   // Leave the resync once the buffer holds nothing readable, since every
