@@ -38,7 +38,8 @@ bench:
 # hold no runs but comments.
 ALL_RUNS := tb/runs.txt
 ADDED_RUNS := tests/bench/runs.txt
-ADDED_FILES := tests/bench/mcrs_checks.sv tests/bench/mcrs_tx_cases.sv
+ADDED_FILES := tests/bench/mcrs_checks.sv tests/bench/mcrs_tx_cases.sv tests/bench/mcrs_reset_cases.sv \
+  tests/bench/mcrs_line_cases.sv tests/bench/mcrs_alloc_cases.sv
 ALL_RUNS_DIR ?= build/synth/runs
 ALL_RUNS_JOBS := 8
 
