@@ -1,0 +1,662 @@
+// Transmit line cases
+
+`timescale 1ns/1ps
+
+module mcrs_line_cases;
+  import mcrs_pkg::*;
+
+  localparam real CORE_NS = 1.0;
+  localparam real TX_NS = 2.56;
+  localparam real RX_NS = 2.5597;
+  localparam real REG_NS = 10.0;
+  localparam real POSITIONS_PER_NS = 25.0 / 64.0;
+  localparam longint WRAP = 64'd1 << 20;
+  localparam longint LEAD = 256;
+
+  // pairs_one_slot_apart: on each channel a grant of 1 to 6 slots and one of 2
+  // slots behind it with one free slot between. Each round loads the time at
+  // a chosen core edge of the 64-cycle pattern that clk_tx repeats on, and
+  // then sends PAIRS pairs per channel, PAIR_SPACING positions apart so that
+  // the starts fall on every phase of the position's steps. Round 0 holds the
+  // pair (89452, 2) and (89455, 2) on channel 0.
+  localparam int ROUNDS = 4;
+  localparam int PAIRS = 20;
+  localparam int PAIR_SPACING = 81;
+  localparam int CHANNEL_OFFSET = 40;
+  localparam longint PAIR_BASE = 89452;
+  localparam int PAIR_EDGE[ROUNDS] = '{3, 8, 16, 44};
+  localparam int PAIR_LOAD_AHEAD[ROUNDS] = '{613, 600, 600, 600};
+
+  // jump_then_back: a forward load over both begun grants of LONG slots, with
+  // nothing released, then a load back of nearly 2^19 before the landing
+  // header has been sent, and a fresh grant per channel after it.
+  localparam int LONG = 3000;
+  localparam int LONG_AHEAD = 1500;
+  localparam int FRESH = 60;
+  localparam int FRESH_AHEAD = 800;
+  localparam real FRESH_WAIT_NS = 2000.0;
+
+  // released_tail: ENVELOPE_MAX 93 and the time loaded TAIL_LOAD_AHEAD
+  // positions before the first grants, so that the walk stands 224 ahead at
+  // the forward load and keeps a lead of 32 or more after it. The released
+  // first bursts then run on by the load into the next grant of their channel.
+  // The two cases differ only in the core edge of the first load, which moves
+  // where the slots fall against clk_tx.
+  localparam int TAIL_ENVELOPE_MAX = 93;
+  localparam int TAIL_FIRST[2] = '{879, 431};
+  localparam int TAIL_SECOND[2] = '{764, 815};
+  localparam int TAIL_GAP = 66;
+  localparam int TAIL_LOAD_AHEAD = 1000;
+  localparam int TAIL_SENT = 230;
+  localparam int TAIL_FORWARD = 188;
+  localparam int TAIL_GAP_EDGE = 5;
+  localparam int TAIL_SKIP_EDGE = 0;
+
+  localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
+  localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
+
+  logic        clk_core;
+  logic        clk_tx;
+  logic        clk_rx0;
+  logic        clk_rx1;
+  logic        clk_reg;
+  logic        rst_core_n;
+  logic        rst_tx_n;
+  logic        rst_rx0_n;
+  logic        rst_rx1_n;
+  logic        rst_reg_n;
+  logic        mac_tx_ready;
+  logic [15:0] mac_tx_llid;
+  logic        mac_tx_valid;
+  logic [63:0] mac_tx_data;
+  logic [7:0]  mac_tx_ctrl;
+  logic        mac_rx_valid;
+  logic [63:0] mac_rx_data;
+  logic [7:0]  mac_rx_ctrl;
+  logic [15:0] mac_rx_llid;
+  logic        grant_valid;
+  logic        grant_ready;
+  logic        grant_channel;
+  logic [19:0] grant_start;
+  logic [15:0] grant_length;
+  logic [15:0] grant_llid;
+  logic        grant_time_load;
+  logic [19:0] grant_time;
+  logic        pcs_tx0_enable;
+  logic [63:0] pcs_tx0_data;
+  logic [7:0]  pcs_tx0_ctrl;
+  logic        pcs_tx1_enable;
+  logic [63:0] pcs_tx1_data;
+  logic [7:0]  pcs_tx1_ctrl;
+  logic        reg_req;
+  logic        reg_write;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [15:0] scan_out;
+
+  mcrs dut (
+    .clk_core        (clk_core),
+    .clk_tx          (clk_tx),
+    .clk_rx0         (clk_rx0),
+    .clk_rx1         (clk_rx1),
+    .clk_reg         (clk_reg),
+    .rst_core_n      (rst_core_n),
+    .rst_tx_n        (rst_tx_n),
+    .rst_rx0_n       (rst_rx0_n),
+    .rst_rx1_n       (rst_rx1_n),
+    .rst_reg_n       (rst_reg_n),
+    .mac_tx_ready    (mac_tx_ready),
+    .mac_tx_llid     (mac_tx_llid),
+    .mac_tx_valid    (mac_tx_valid),
+    .mac_tx_data     (mac_tx_data),
+    .mac_tx_ctrl     (mac_tx_ctrl),
+    .mac_rx_valid    (mac_rx_valid),
+    .mac_rx_data     (mac_rx_data),
+    .mac_rx_ctrl     (mac_rx_ctrl),
+    .mac_rx_llid     (mac_rx_llid),
+    .grant_valid     (grant_valid),
+    .grant_ready     (grant_ready),
+    .grant_channel   (grant_channel),
+    .grant_start     (grant_start),
+    .grant_length    (grant_length),
+    .grant_llid      (grant_llid),
+    .grant_time_load (grant_time_load),
+    .grant_time      (grant_time),
+    .pcs_rx0_valid   (1'b0),
+    .pcs_rx0_data    (IDLE_DATA),
+    .pcs_rx0_ctrl    (IDLE_CTRL),
+    .pcs_rx1_valid   (1'b0),
+    .pcs_rx1_data    (IDLE_DATA),
+    .pcs_rx1_ctrl    (IDLE_CTRL),
+    .pcs_tx0_enable  (pcs_tx0_enable),
+    .pcs_tx0_data    (pcs_tx0_data),
+    .pcs_tx0_ctrl    (pcs_tx0_ctrl),
+    .pcs_tx1_enable  (pcs_tx1_enable),
+    .pcs_tx1_data    (pcs_tx1_data),
+    .pcs_tx1_ctrl    (pcs_tx1_ctrl),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  string case_name;
+
+  function automatic void note(input string text);
+    $display("[%9.3f us] %s: %s", $realtime / 1000.0, case_name, text);
+  endfunction
+
+  function automatic void bench_fail(input string text);
+    $display("[%9.3f us] %s: BENCH FAIL %s", $realtime / 1000.0, case_name, text);
+    $error("%s", text);
+    $finish;
+  endfunction
+
+  // clocks, with the first clk_tx edge tx_phase_ns after the first clk_core edge
+  real tx_phase_ns;
+  bit  clocks_on;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    forever #(CORE_NS / 2.0) clk_core = !clk_core;
+  end
+
+  initial begin
+    real edge_time;
+    clk_tx = 1'b0;
+    wait (clocks_on);
+    edge_time = $realtime + CORE_NS / 2.0 + tx_phase_ns;
+    forever begin
+      #(edge_time - $realtime);
+      clk_tx = 1'b1;
+      edge_time += TX_NS / 2.0;
+      #(edge_time - $realtime);
+      clk_tx = 1'b0;
+      edge_time += TX_NS / 2.0;
+    end
+  end
+
+  initial begin
+    clk_rx0 = 1'b0;
+    clk_rx1 = 1'b0;
+    wait (clocks_on);
+    fork
+      forever #(RX_NS / 2.0) clk_rx0 = !clk_rx0;
+      #0.9 forever #(RX_NS / 2.0) clk_rx1 = !clk_rx1;
+    join
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    wait (clocks_on);
+    #2.3;
+    forever #(REG_NS / 2.0) clk_reg = !clk_reg;
+  end
+
+  // count of the clk_core rising edge at this time, from 0
+  function automatic longint core_edge_now();
+    return longint'($floor($realtime));
+  endfunction
+
+  // MAC: answer every request in the second cycle after it, never with a header
+  bit          request_pending;
+  logic [31:0] answers;
+
+  always @(posedge clk_core) begin
+    mac_tx_valid <= request_pending;
+    mac_tx_data <= {16'h0D0D, mac_tx_llid, answers};
+    mac_tx_ctrl <= 8'h00;
+    if (request_pending) begin
+      answers <= answers + 1;
+    end
+    request_pending <= (mac_tx_ready === 1'b1);
+  end
+
+  // transmit position from the last load
+  longint ref_value;
+  real    ref_time_ns;
+
+  function automatic longint wrapped(input longint value);
+    return ((value % WRAP) + WRAP) % WRAP;
+  endfunction
+
+  function automatic longint position_at(input real time_ns);
+    return wrapped(longint'($floor(real'(ref_value) + (time_ns - ref_time_ns) * POSITIONS_PER_NS)));
+  endfunction
+
+  function automatic longint position_now();
+    return position_at($realtime);
+  endfunction
+
+  // a - b read the shorter way round the count
+  function automatic longint distance(input longint a, input longint b);
+    longint difference;
+    difference = wrapped(a - b);
+    return (difference >= WRAP / 2) ? difference - WRAP : difference;
+  endfunction
+
+  task automatic wait_position(input longint target);
+    while (distance(target, position_now()) > 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // The load is sampled at the next core edge, and the position counts on from
+  // there as though it had been loaded at that edge.
+  task automatic load_time(input longint value);
+    @(posedge clk_core);
+    grant_time_load <= 1'b1;
+    grant_time <= wrapped(value);
+    @(posedge clk_core);
+    ref_value = wrapped(value);
+    ref_time_ns = $realtime;
+    grant_time_load <= 1'b0;
+    note($sformatf("time load of %0h at core edge %0d", ref_value, core_edge_now()));
+  endtask
+
+  // Load at a chosen core edge of the 64-cycle pattern, counted from the first
+  // core edge, because where the slots fall against clk_tx decides whether a
+  // header can leave at its slot.
+  task automatic load_time_at(input longint value, input int edge_of_64);
+    while (((core_edge_now() + 2) % 64) != edge_of_64) begin
+      @(posedge clk_core);
+    end
+    load_time(value);
+  endtask
+
+  // Move the position by exactly step. The load is driven only at an edge
+  // after which the position does not step, so the position it replaces is
+  // the one seen when it is driven.
+  task automatic load_step(input longint step);
+    longint replaced;
+    forever begin
+      @(posedge clk_core);
+      replaced = position_now();
+      if (position_at($realtime + CORE_NS) == replaced) begin
+        break;
+      end
+    end
+    grant_time_load <= 1'b1;
+    grant_time <= wrapped(replaced + step);
+    @(posedge clk_core);
+    ref_value = wrapped(replaced + step);
+    ref_time_ns = $realtime;
+    grant_time_load <= 1'b0;
+    note($sformatf("time load from %0h to %0h (%0d)", replaced, ref_value, step));
+  endtask
+
+  task automatic grant(input int channel, input longint start, input int length, input logic [15:0] llid);
+    @(posedge clk_core);
+    grant_valid <= 1'b1;
+    grant_channel <= channel[0];
+    grant_start <= wrapped(start);
+    grant_length <= length[15:0];
+    grant_llid <= llid;
+    do begin
+      @(posedge clk_core);
+    end while (grant_ready !== 1'b1);
+    grant_valid <= 1'b0;
+    if (distance(start, position_now()) < LEAD) begin
+      bench_fail($sformatf("bench error: grant at %0h taken only %0d positions ahead", wrapped(start),
+                           distance(start, position_now())));
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    @(posedge clk_reg);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    do begin
+      @(posedge clk_reg);
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    do begin
+      @(posedge clk_reg);
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic reg_write_word(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    reg_access(1'b1, address, data, value);
+  endtask
+
+  // Follow each PCS port mid-cycle. A burst must open with a header driven
+  // within two positions of its own slot, every later header must carry its
+  // slot counted from the burst's first header, and every header must be
+  // followed by exactly its length of entries, before the burst's end or one
+  // idle that ends it. A burst opened within 20 ns of a time load may have
+  // been released in the old count, so its window is not checked.
+  typedef struct {
+    longint origin;
+    int     entries;
+    longint opened_at;
+  } burst_t;
+
+  burst_t bursts[2][$];
+  int     headers_sent[2];
+  bit     in_burst[2];
+  longint origin[2];
+  int     index[2];
+  int     owed[2];
+  longint last_header[2];
+  bit     ending_idle[2];
+
+  task automatic follow_line(input int channel, input logic enable, input logic [63:0] data,
+                             input logic [7:0] ctrl);
+    bit     header;
+    longint slot;
+    longint position;
+    header = is_header(ctrl, data);
+    position = position_now();
+
+    // burst end
+    if (enable !== 1'b1) begin
+      if (in_burst[channel] && (owed[channel] != 0)) begin
+        bench_fail($sformatf("pcs_tx%0d ended the burst of %0h %0d entries short of the envelope at %0h",
+                             channel, origin[channel], owed[channel], last_header[channel]));
+      end
+      in_burst[channel] = 1'b0;
+      return;
+    end
+
+    // burst opening
+    if (!in_burst[channel]) begin
+      if (!header) begin
+        bench_fail($sformatf("pcs_tx%0d opened a burst with %h/%h, not a header", channel, ctrl, data));
+      end
+      in_burst[channel] = 1'b1;
+      ending_idle[channel] = 1'b0;
+      origin[channel] = data[43:24];
+      index[channel] = 0;
+      owed[channel] = data[55:44];
+      last_header[channel] = data[43:24];
+      headers_sent[channel]++;
+      bursts[channel].push_back('{data[43:24], 1, position});
+      if (($realtime - ref_time_ns > 20.0)
+          && ((distance(position, data[43:24]) < -2) || (distance(position, data[43:24]) > 2))) begin
+        bench_fail($sformatf("pcs_tx%0d opened the burst of %0h while the position was %0h", channel,
+                             data[43:24], position));
+      end
+      return;
+    end
+
+    // entries inside the burst
+    index[channel]++;
+    bursts[channel][$].entries++;
+    slot = wrapped(origin[channel] + index[channel]);
+    if (header) begin
+      headers_sent[channel]++;
+      if ((owed[channel] == 0) && (ending_idle[channel] || (longint'(data[43:24]) != slot))) begin
+        bench_fail($sformatf("pcs_tx%0d sent the header for %0h directly after the burst of %0h, in that burst's slot %0h with the position at %0h, with the enable still 1 and no idle cycle between",
+                             channel, data[43:24], origin[channel], slot, position));
+      end
+      if (owed[channel] != 0) begin
+        bench_fail($sformatf("pcs_tx%0d sent the header for %0h in slot %0h, %0d entries early in the envelope at %0h",
+                             channel, data[43:24], slot, owed[channel], last_header[channel]));
+      end
+      owed[channel] = data[55:44];
+      last_header[channel] = data[43:24];
+    end else if (ending_idle[channel]) begin
+      bench_fail($sformatf("pcs_tx%0d sent %h/%h in slot %0h after the idle that ended the envelope at %0h",
+                           channel, ctrl, data, slot, last_header[channel]));
+    end else if (owed[channel] != 0) begin
+      owed[channel]--;
+    end else if (is_idle(ctrl, data)) begin
+      ending_idle[channel] = 1'b1;
+    end else begin
+      bench_fail($sformatf("pcs_tx%0d sent %h/%h in slot %0h, after the envelope at %0h had ended", channel,
+                           ctrl, data, slot, last_header[channel]));
+    end
+  endtask
+
+  always @(negedge clk_tx) begin
+    if (clocks_on) begin
+      follow_line(0, pcs_tx0_enable, pcs_tx0_data, pcs_tx0_ctrl);
+      follow_line(1, pcs_tx1_enable, pcs_tx1_data, pcs_tx1_ctrl);
+    end
+  end
+
+  // counters of both channels, read before the bursts are checked
+  longint envelopes_read[2];
+  longint discards_read[2];
+
+  task automatic read_counts();
+    logic [31:0] value;
+    for (int channel = 0; channel < 2; channel++) begin
+      reg_read(TX_ENVELOPES0 + 10'(channel), value);
+      envelopes_read[channel] = value;
+      reg_read(TX_DISCARDS0 + 10'(channel), value);
+      discards_read[channel] = value;
+      note($sformatf("pcs_tx%0d sent %0d headers, TX_ENVELOPES%0d %0d, TX_DISCARDS%0d %0d", channel,
+                     headers_sent[channel], channel, envelopes_read[channel], channel, discards_read[channel]));
+    end
+  endtask
+
+  // Check that every header written was sent or counted as discarded.
+  task automatic check_counts();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (envelopes_read[channel] - discards_read[channel] != headers_sent[channel]) begin
+        bench_fail($sformatf("TX_ENVELOPES%0d is %0d and TX_DISCARDS%0d %0d, but pcs_tx%0d sent %0d headers",
+                             channel, envelopes_read[channel], channel, discards_read[channel], channel,
+                             headers_sent[channel]));
+      end
+    end
+  endtask
+
+  // Check that a burst opened with the header for start and held length entries.
+  task automatic expect_burst(input int channel, input longint start, input int length);
+    for (int burst = 0; burst < bursts[channel].size(); burst++) begin
+      if (bursts[channel][burst].origin == wrapped(start)) begin
+        if (bursts[channel][burst].entries != length) begin
+          bench_fail($sformatf("pcs_tx%0d sent %0d entries in the burst of %0h, expected %0d", channel,
+                               bursts[channel][burst].entries, wrapped(start), length));
+        end
+        return;
+      end
+    end
+    bench_fail($sformatf("pcs_tx%0d never opened a burst with the header for %0h (TX_DISCARDS%0d reads %0d)",
+                         channel, wrapped(start), channel, discards_read[channel]));
+  endtask
+
+  // Check that some burst ran up to the last slot of a grant.
+  task automatic expect_grant_end(input int channel, input longint last);
+    for (int burst = 0; burst < bursts[channel].size(); burst++) begin
+      if (wrapped(bursts[channel][burst].origin + bursts[channel][burst].entries - 1) == wrapped(last)) begin
+        return;
+      end
+    end
+    bench_fail($sformatf("pcs_tx%0d sent no burst that ends at %0h, the last slot of its grant", channel,
+                         wrapped(last)));
+  endtask
+
+  function automatic int pair_first(input int pair, input int channel);
+    return 1 + ((pair + 1 + 3 * channel) % 6);
+  endfunction
+
+  // Send grant pairs one free slot apart on both channels, in several rounds.
+  task automatic run_pairs_one_slot_apart();
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint base;
+      base = PAIR_BASE + 8192 * round;
+
+      load_time_at(base - PAIR_LOAD_AHEAD[round], PAIR_EDGE[round]);
+
+      // offer each pair 300 positions ahead
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          longint start;
+          int first;
+          start = base + PAIR_SPACING * pair + CHANNEL_OFFSET * channel;
+          first = pair_first(pair, channel);
+          wait_position(start - 300);
+          grant(channel, start, first, 16'h1000 + 16'(64 * round + 2 * pair));
+          grant(channel, start + first + 1, 2, 16'h1001 + 16'(64 * round + 2 * pair));
+        end
+      end
+      wait_position(base + PAIR_SPACING * PAIRS + 100);
+      read_counts();
+
+      // both bursts of every pair whole
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          longint start;
+          int first;
+          start = base + PAIR_SPACING * pair + CHANNEL_OFFSET * channel;
+          first = pair_first(pair, channel);
+          expect_burst(channel, start, first);
+          expect_burst(channel, start + first + 1, 2);
+        end
+      end
+      note($sformatf("round %0d: %0d pairs per channel from %0h sent as separate bursts, load at edge %0d of 64",
+                     round, PAIRS, base, PAIR_EDGE[round]));
+    end
+    check_counts();
+  endtask
+
+  // Jump forward over both begun grants, load back by back, and grant again.
+  task automatic run_jump_then_back(input longint back, input int before_start, input int forward,
+                                    input int cycles);
+    longint start;
+    longint fresh;
+    load_time(200000);
+    start = position_now() + LONG_AHEAD;
+    grant(0, start, LONG, 16'h2000);
+    grant(1, start, LONG, 16'h2001);
+
+    // forward with both grants begun and nothing released
+    wait_position(start - before_start);
+    load_step(forward);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    load_step(-back);
+
+    // fresh grants in the new count
+    #(FRESH_WAIT_NS);
+    fresh = position_now() + FRESH_AHEAD;
+    grant(0, fresh, FRESH, 16'h2010);
+    grant(1, fresh, FRESH, 16'h2011);
+    wait_position(fresh + FRESH + 40);
+    read_counts();
+    expect_burst(0, fresh, FRESH);
+    expect_burst(1, fresh, FRESH);
+    note($sformatf("fresh grants at %0h sent on both channels", fresh));
+    check_counts();
+  endtask
+
+  // Load forward while both first bursts are on the line.
+  task automatic run_released_tail(input int forward, input int edge_of_64);
+    longint start;
+    longint second[2];
+    logic [31:0] value;
+    reg_write_word(ADDRESS_ENVELOPE_MAX, TAIL_ENVELOPE_MAX);
+    reg_read(ADDRESS_ENVELOPE_MAX, value);
+    if (value != TAIL_ENVELOPE_MAX) begin
+      bench_fail($sformatf("ENVELOPE_MAX reads %0d after a write of %0d", value, TAIL_ENVELOPE_MAX));
+    end
+    load_time_at(64'h24000, edge_of_64);
+    start = position_now() + TAIL_LOAD_AHEAD;
+    for (int channel = 0; channel < 2; channel++) begin
+      second[channel] = start + TAIL_FIRST[channel] + TAIL_GAP;
+      grant(channel, start, TAIL_FIRST[channel], 16'h3000 + 16'(channel));
+      grant(channel, second[channel], TAIL_SECOND[channel], 16'h3010 + 16'(channel));
+    end
+
+    wait_position(start + TAIL_SENT);
+    load_step(forward);
+    wait_position(second[0] + TAIL_SECOND[0] + 40);
+    read_counts();
+
+    // first bursts whole, second grants sent up to their last slot
+    for (int channel = 0; channel < 2; channel++) begin
+      expect_burst(channel, start, TAIL_FIRST[channel]);
+      expect_grant_end(channel, second[channel] + TAIL_SECOND[channel] - 1);
+      for (int burst = 0; burst < bursts[channel].size(); burst++) begin
+        note($sformatf("pcs_tx%0d burst of %0h, %0d entries, opened at position %0h", channel,
+                       bursts[channel][burst].origin, bursts[channel][burst].entries,
+                       bursts[channel][burst].opened_at));
+      end
+    end
+    check_counts();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "none";
+      bench_fail("no +case= given");
+    end
+
+    // clk_tx phase of each case
+    case (case_name)
+      "pairs_one_slot_apart": tx_phase_ns = 0.44;
+      "jump_then_back_524287", "jump_then_back_524286": tx_phase_ns = 0.131;
+      "released_tail_gap", "released_tail_skip": tx_phase_ns = 1.43;
+      default: bench_fail($sformatf("unknown case %s", case_name));
+    endcase
+
+    // ports at rest, every domain in reset
+    rst_core_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_rx0_n = 1'b0;
+    rst_rx1_n = 1'b0;
+    rst_reg_n = 1'b0;
+    grant_valid = 1'b0;
+    grant_channel = 1'b0;
+    grant_start = '0;
+    grant_length = '0;
+    grant_llid = '0;
+    grant_time_load = 1'b0;
+    grant_time = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    request_pending = 1'b0;
+    answers = '0;
+    ref_value = 0;
+    ref_time_ns = 0.0;
+    clocks_on = 1'b1;
+    note($sformatf("start, clk_tx %0.3f ns after a clk_core edge", tx_phase_ns));
+    #100.3;
+    rst_core_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_rx0_n = 1'b1;
+    rst_rx1_n = 1'b1;
+    rst_reg_n = 1'b1;
+    #50.0;
+
+    case (case_name)
+      "pairs_one_slot_apart": run_pairs_one_slot_apart();
+      "jump_then_back_524287": run_jump_then_back(524287, 50, 1000, 90);
+      "jump_then_back_524286": run_jump_then_back(524286, 100, 1500, 120);
+      "released_tail_gap": run_released_tail(TAIL_FORWARD, TAIL_GAP_EDGE);
+      "released_tail_skip": run_released_tail(TAIL_FORWARD, TAIL_SKIP_EDGE);
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #60000.0;
+    bench_fail("watchdog: the case did not finish in 60 us of simulated time");
+  end
+
+endmodule
