@@ -108,7 +108,8 @@ sweep-cases:
 	  { tail -5 build/synth/cases/sweep.log; echo "FAIL  tests/cases/sweep_case_missing failed for another reason"; exit 1; }
 	@echo "tests/cases/sweep_case_missing failed as expected: $$(grep -m1 -F -f tests/cases/sweep_case_missing/expect build/synth/cases/sweep.log)"
 
-# Each bad design must fail its run: tests/cases/bench_*/case.txt names the
+# Each bad design must fail its run, by a BENCH FAIL line or by the simulator's
+# exit status on a failed assertion: tests/cases/bench_*/case.txt names the
 # RTL file that edit.py changes and the run, expect the failure's text. The
 # files of tests/bench are compiled in, and a run that starts with a module
 # name runs that module as the top.
@@ -128,12 +129,13 @@ bench-cases:
 	    edited=$$(echo "$$files" | sed "s#$$file#$$work/$$(basename $$file)#"); \
 	    set -- $$run; run_top=$$top; \
 	    if [ "$${1#+}" = "$$1" ]; then run_top=$$1; shift; fi; \
+	    status=0; \
 	    poppy sim -D MCRS_TB_INSIDE $$edited tb/models/*.v $(ADDED_FILES) --top $$run_top "$$@" +period_ns=$$period \
-	      > $$work/run.log 2>&1 || true; \
-	    if ! grep -q 'BENCH FAIL' $$work/run.log; then \
+	      > $$work/run.log 2>&1 || status=$$?; \
+	    if ! grep -q 'BENCH FAIL' $$work/run.log && [ $$status -eq 0 ]; then \
 	      echo "FAIL  $$case passed $$run"; failed=$$((failed + 1)); \
 	    elif ! grep -qF -f $$case/expect $$work/run.log; then \
-	      echo "FAIL  $$case failed for another reason: $$(grep -m1 'BENCH FAIL' $$work/run.log)"; failed=$$((failed + 1)); \
+	      echo "FAIL  $$case failed for another reason: $$(grep -m1 'BENCH FAIL\|ERROR' $$work/run.log)"; failed=$$((failed + 1)); \
 	    else \
 	      echo "$$case failed $$run as expected: $$(grep -m1 -F -f $$case/expect $$work/run.log | cut -c1-160)"; \
 	    fi; \
