@@ -36,6 +36,12 @@ module mcrs_line_cases;
   localparam int FRESH_AHEAD = 800;
   localparam real FRESH_WAIT_NS = 2000.0;
 
+  // released_jump_then_back: as jump_then_back, but the forward load comes
+  // once both first bursts are on the line, so the landing header still sits
+  // behind the released burst when the load back comes. The OLT is taken to
+  // leave a guard of at least RELEASED_FORWARD positions after each grant.
+  localparam int RELEASED_FORWARD = 300;
+
   // released_tail: ENVELOPE_MAX 93 and the time loaded TAIL_LOAD_AHEAD
   // positions before the first grants, so that the walk stands 224 ahead at
   // the forward load and keeps a lead of 32 or more after it. The released
@@ -561,6 +567,51 @@ module mcrs_line_cases;
     check_counts();
   endtask
 
+  // Jump forward while both first bursts are on the line, load back, and grant again.
+  task automatic run_released_jump_then_back(input longint back, input int cycles);
+    longint start;
+    longint fresh;
+    load_time(200000);
+    start = position_now() + LONG_AHEAD;
+    grant(0, start, LONG, 16'h2000);
+    grant(1, start, LONG, 16'h2001);
+
+    // forward once both bursts are released, back soon after
+    while ((pcs_tx0_enable !== 1'b1) || (pcs_tx1_enable !== 1'b1)) begin
+      @(posedge clk_core);
+    end
+    note($sformatf("both bursts of %0h on the line", start));
+    load_step(RELEASED_FORWARD);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    load_step(-back);
+
+    // fresh grants in the new count
+    #(FRESH_WAIT_NS);
+    fresh = position_now() + FRESH_AHEAD;
+    grant(0, fresh, FRESH, 16'h2010);
+    grant(1, fresh, FRESH, 16'h2011);
+    wait_position(fresh + FRESH + 40);
+    read_counts();
+    expect_burst(0, fresh, FRESH);
+    expect_burst(1, fresh, FRESH);
+    note($sformatf("fresh grants at %0h sent on both channels", fresh));
+
+    // check that nothing built after the jump was sent
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int burst = 0; burst < bursts[channel].size(); burst++) begin
+        longint origin_sent;
+        origin_sent = bursts[channel][burst].origin;
+        if ((origin_sent != wrapped(start)) && (origin_sent != wrapped(fresh))) begin
+          bench_fail($sformatf("pcs_tx%0d sent a burst of %0h at position %0h, neither the released burst of %0h nor the fresh grant",
+                               channel, origin_sent, bursts[channel][burst].opened_at, wrapped(start)));
+        end
+      end
+    end
+    check_counts();
+  endtask
+
   // Load forward while both first bursts are on the line.
   task automatic run_released_tail(input int forward, input int edge_of_64);
     longint start;
@@ -607,6 +658,7 @@ module mcrs_line_cases;
     case (case_name)
       "pairs_one_slot_apart": tx_phase_ns = 0.44;
       "jump_then_back_524287", "jump_then_back_524286": tx_phase_ns = 0.131;
+      "released_jump_then_back_524287", "released_jump_then_back_524286": tx_phase_ns = 0.131;
       "released_tail_gap", "released_tail_skip": tx_phase_ns = 1.43;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
@@ -646,6 +698,8 @@ module mcrs_line_cases;
       "pairs_one_slot_apart": run_pairs_one_slot_apart();
       "jump_then_back_524287": run_jump_then_back(524287, 50, 1000, 90);
       "jump_then_back_524286": run_jump_then_back(524286, 100, 1500, 120);
+      "released_jump_then_back_524287": run_released_jump_then_back(524287, 120);
+      "released_jump_then_back_524286": run_released_jump_then_back(524286, 70);
       "released_tail_gap": run_released_tail(TAIL_FORWARD, TAIL_GAP_EDGE);
       "released_tail_skip": run_released_tail(TAIL_FORWARD, TAIL_SKIP_EDGE);
     endcase

@@ -1,0 +1,16 @@
+#!/usr/bin/env python3
+# Reached start carried far ahead by a load back
+
+import sys
+from pathlib import Path
+
+source, target = sys.argv[1], sys.argv[2]
+text = Path(source).read_text()
+
+# Judge the start at the head by its difference alone, so a load back of nearly 2^19 leaves it waiting.
+edits = [("        end else if (passed || start_gone || (release_ok && !fits)) begin\n", "        end else if (passed || (release_ok && !fits)) begin\n"), ("  assign cross_ok = (record_popped ? second_passed : first_passed) || first_gone;\n", "  assign cross_ok = record_popped ? second_passed : first_passed;\n")]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(f"{old.strip()!r} not found once in {source}")
+    text = text.replace(old, new)
+Path(target).write_text(text)
