@@ -51,6 +51,7 @@ module mcrs_rx_merge
   position_t   passed [2];
   logic [1:0]  line_reset;
   logic [1:0]  restarting;
+  logic [1:0]  restart_wait;
 
   logic [1:0]  head_valid;
   logic [63:0] head_data [2];
@@ -147,7 +148,8 @@ module mcrs_rx_merge
     assign restart_gap[c] = restart_line[O] - ((c == 0) ? head_before : head_position[1]);
     assign restart_covered[c] = (state[c] == RX_DEAD) || !restart_gap[c][POSITION_BITS-1];
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
-    assign passes[c] = ((state[O] == RX_DEAD) && !restarting[O]) || (state[O] == RX_FAULTED);
+    assign restart_wait[c] = line_reset[c] || restarting[c];
+    assign passes[c] = ((state[O] == RX_DEAD) && !restart_wait[O]) || (state[O] == RX_FAULTED);
     assign drop[c] = head_valid[c] && (stale[c] || unaligned[c]);
 
     // Two payload heads are compared whatever the other channel's state.
@@ -165,7 +167,7 @@ module mcrs_rx_merge
                        : (other_empty[c] && (passes[c]
                                           || ((state[O] == RX_ALIGNED) && covered[c])
                                           || ((state[O] == RX_STARTING) && spanned[c])
-                                          || (restarting[O] && (state[O] == RX_DEAD) && restart_covered[c])))
+                                          || (restart_wait[O] && (state[O] == RX_DEAD) && restart_covered[c])))
                       || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]));
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];

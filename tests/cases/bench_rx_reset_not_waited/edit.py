@@ -8,7 +8,7 @@ source, target = sys.argv[1], sys.argv[2]
 text = Path(source).read_text()
 
 # Pass the other channel at once while a channel is DEAD, reset or not.
-edits = [("    assign passes[c] = ((state[O] == RX_DEAD) && !restarting[O]) || (state[O] == RX_FAULTED);\n", "    assign passes[c] = (state[O] == RX_DEAD) || (state[O] == RX_FAULTED);\n")]
+edits = [("    assign passes[c] = ((state[O] == RX_DEAD) && !restart_wait[O]) || (state[O] == RX_FAULTED);\n", "    assign passes[c] = (state[O] == RX_DEAD) || (state[O] == RX_FAULTED);\n")]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(f"{old.strip()!r} not found once in {source}")
