@@ -311,7 +311,9 @@ that carry an idle are never delivered.
 Quanta are delivered in (position, channel) order: by position, and at equal
 position channel 0 before channel 1. No quantum is delivered twice. At zero
 skew each quantum is driven on ``mac_rx_data`` at most 20 ns after the
-receive-clock edge on which the PCS launched it.
+receive-clock edge on which the PCS launched it. With skew, a quantum of the
+leading channel also waits until the trailing channel has passed its
+position, which adds up to the skew.
 
 Every payload quantum of a channel that stays aligned (no fault and no
 receive reset on it) and whose skew to the other channel is within 600 ns is
@@ -336,9 +338,16 @@ checker counts in ``RX_DROPPED``.
      - from the reset until its first header after the reset, then until
        the other channel's backlog has drained (up to about 2.5 us after
        that header), then up to one more envelope until its next header
+   * - core reset, on both channels
+     - from the reset until its first header after the reset. The channel
+       that leads then also loses as for a receive reset of a channel
+       leading when it restarts.
 
 ``RX_TIMEOUTS`` stays 0 in traffic without faults and for a fault of the
-trailing channel. It rises by 0 or 1 for each restart of a leading channel.
+trailing channel. It rises by 0 or 1 for each restart of a leading channel,
+and after a core reset it may count one timeout. For a fault of the leading
+channel, faults on both channels, a stopped core clock or a skew beyond
+600 ns the count is free.
 
 
 Grant and time load
@@ -355,7 +364,8 @@ the grant and its fields until it is taken.
 ``grant_ready`` is registered. It is 0 while the core is in reset and while
 either channel's queue holds four grants, whichever channel the offered grant
 is for. It is 1 in a cycle only if both queues have room, so outside a core
-reset a grant taken while ``grant_ready`` is 1 is never lost. ``TX_GRANTS0``
+reset a grant taken while ``grant_ready`` is 1 is never lost. While both
+queues have room it is 1 at least every second cycle. ``TX_GRANTS0``
 and ``TX_GRANTS1`` count taken grants.
 
 ``grant_ready`` and ``mac_tx_ready`` fall one core cycle after the core
@@ -391,12 +401,17 @@ load back of k. The outcome of each kind of load is given under *Where
 requests meet*.
 
 Time loads must be at least 16 core cycles apart. A forward load that makes
-the allocator jump ends the bursts it builds and keeps no resume point for
-them, because the walk lands ahead of them. A load back of more than 224
-positions within about two core cycles, before the allocator's next step,
-moves the walk back over an ended burst, and a position can then be built
-twice. The MPCP's frames that carry time loads come far further apart than
-16 core cycles.
+the allocator jump ends the bursts it builds, and a load back of more than
+224 positions within about two core cycles, before the allocator's next
+step, moves the walk back over the ended bursts. The block was not checked
+for loads closer together. The MPCP's frames that carry time loads come far
+further apart than 16 core cycles.
+
+A buffered burst start that the position reaches (0 positions ahead, or
+behind) while it waits behind other entries as one of the channel's next two
+buffered starts stays passed. A later load back does not make it wait again,
+so the burst is discarded and each of its envelopes counted in
+``TX_DISCARDS``.
 
 A burst is released at most 4 positions (``RELEASE_LEAD``) before its
 start, and only if its first header can reach the PCS port at its own slot.
@@ -434,11 +449,15 @@ driven from flops on ``clk_tx``.
 * The header that opens the burst for a grant with start S is driven while
   the transmit position lies between S - 2 and S + 2. It lands within about
   one position of slot S, and the phase of ``clk_tx`` against ``clk_core``
-  decides where. The block cannot see that phase.
+  decides where. The block cannot see that phase. A header that directly
+  follows the channel's previous burst in the crossing FIFO is held one
+  ``clk_tx`` cycle for the idle cycle between the bursts, so it can land up
+  to one slot later, still inside that window.
 * Every header inside a burst carries the position of its own slot, counted
   from the burst's first header at one position per ``clk_tx`` cycle, and is
-  followed by exactly as many entries as its length field gives before the
-  next header or the burst's end.
+  followed by exactly as many payload entries as its length field gives. The
+  idle entries of a "no data" hold-off and the idle that ends a burst early
+  follow outside any envelope.
 * The cycle after the burst's last entry has the enable at 0.
 * A grant that starts in the slot after the previous grant of its channel
   abuts it. Abutting grants are sent as one burst: the enable stays at 1, and
@@ -470,6 +489,12 @@ each header's position equals the count of slots since the previous header. A
 bad CRC, a position mismatch, a lost slot, a restart after reset, or more than
 6 core cycles without a slot takes the channel out of alignment until its
 next good header. ``STATUS`` bits 0 and 1 show the alignment of each channel.
+
+Silence is counted in core cycles after the crossing. At the port, a pause
+of ``clk_rxN`` of one slot (5.12 ns between edges) never counts as silence, a
+pause of three slots or more always does, and a pause of two slots may. A
+pause that does not count leaves the slots after it numbered on from before
+it until the next header, which then counts in ``RX_POSITION_ERRORS``.
 
 
 Register port
@@ -569,8 +594,8 @@ no side effects.
      - ``ENVELOPE_MAX``
      - RW
      - 192
-     - bits [7:0], most payload slots per envelope. A write of 0 stores 1,
-       and a write above 200 stores 200. Bits [31:8] read as 0.
+     - bits [7:0], most payload slots per envelope. A write takes bits
+       [7:0]: 0 stores 1, and 201 to 255 store 200. Bits [31:8] read as 0.
    * - 0x002
      - ``SCRATCH``
      - RW
@@ -627,7 +652,7 @@ no side effects.
      - ``RX_HEADERS0``, ``RX_HEADERS1``
      - RO
      - 0
-     - good headers
+     - good headers written to the deskew buffer
    * - 0x022, 0x023
      - ``RX_CRC_ERRORS0``, ``RX_CRC_ERRORS1``
      - RO
@@ -658,7 +683,8 @@ no side effects.
      - RO
      - 0
      - payload quanta dropped (unaligned, older than the last delivered,
-       deskew buffer full, past the envelope's length)
+       deskew buffer full, past the envelope's length), and good headers
+       that arrive at a full deskew buffer
    * - 0x02E
      - ``RX_TIMEOUTS``
      - RO
@@ -763,13 +789,15 @@ resource, or states that the order is free.
      - The allocator closes any burst it is building with an idle
        burst-end entry at its position p and jumps to the new position plus
        32. The rest of a grant it had begun opens a new burst with a header
-       at the first slot reached, not before p + 3 where the burst's start
-       was passed before its release, and is not counted as late. A burst
-       already released finishes unchanged, up to f slots late (see *Time
-       load*). Every buffered burst whose start lies behind the new
-       position, read the shorter way round, is discarded without being
-       sent, and each of its envelopes is counted in ``TX_DISCARDS``. The
-       rest of the begun grant is sent at its own slots. Where a burst
+       at the first slot reached, but not before p + 3, and is not counted
+       as late. A grant whose last slot is p + 1 or p + 2 sends nothing
+       more, and a grant whose start the jump passes is counted in
+       ``TX_LATE_GRANTS``. A burst already released finishes unchanged, up
+       to f slots late (see *Time load*). Every buffered burst whose start
+       lies behind the new position, read the shorter way round, is
+       discarded without being sent, and each of its envelopes is counted
+       in ``TX_DISCARDS``. The rest of the begun grant is sent at its own
+       slots. Where a burst
        released before the load still holds the line at the slot of its
        new header, that header is discarded and counted, the allocator ends
        the burst again and resumes 3 positions on, and so on until a header
@@ -784,8 +812,9 @@ resource, or states that the order is free.
        a grant it had begun goes on at p + 3 with a header that opens a new
        burst. The grant is not counted as late. A burst already released
        finishes unchanged. Buffered bursts are kept and each is released at
-       its start in the new count. Grants taken after the load are sent in
-       the positions they name.
+       its start in the new count, but for a start that the position had
+       already reached (see *Time load*). Grants taken after the load are
+       sent in the positions they name.
 
    * - Grant arriving late (start behind the allocator when the grant
        reaches the head of its queue)
@@ -794,14 +823,16 @@ resource, or states that the order is free.
        ``TX_LATE_GRANTS`` counts the grant once. A grant with every slot
        passed sends nothing and is counted once.
    * - MAC answer after its envelope's deadline
-     - The answer fills the slot its request was given. The header is
-       written after the last outstanding answer, and its length counts that
-       slot.
+     - The answer fills the slot its request was given. The envelope's
+       length, counted when it closed, includes that slot.
    * - "No data" answer while later requests of the same envelope are
        outstanding
      - The envelope closes. The slots already requested stay in it and are
        filled by their own answers, data or idle. The channel then sends 32
        idle slots before its next header. The other channel is not affected.
+       A "no data" answer for an envelope that has already closed, by its
+       count, its grant's last slot or its deadline, starts no hold-off, and
+       the next header follows as usual.
    * - "No data" hold-off still running when the channel's next grant
        starts
      - The hold-off is cleared, and the grant's first slot carries a
@@ -813,8 +844,9 @@ resource, or states that the order is free.
      - Channel 0's slot is filled first, so its MAC request comes first.
    * - ``ENVELOPE_MAX`` written while an envelope is open
      - The order is free: the open envelope closes at the old or at the new
-       limit. Every envelope opened after ``reg_ack`` rises uses the new
-       value.
+       limit, and a new limit at or below its payload count closes it at its
+       next payload slot. Every envelope opened after ``reg_ack`` rises uses
+       the new value.
    * - Register read in the core cycle in which its counter increments
      - The read returns the value before the increment. The increment is
        kept and shows on the next read.
@@ -838,8 +870,9 @@ resource, or states that the order is free.
        dropped.
    * - Receive reset of one channel while the other holds buffered quanta
      - Buffered quanta of both channels are still compared head to head and
-       delivered in order. The reset channel only stops being waited for
-       once its deskew buffer is empty.
+       delivered in order. Once the reset channel's deskew buffer is empty,
+       the other channel is held back as the ``rst_rxN_n`` row under
+       *Reset in mid-transfer* gives.
    * - Both channels out of alignment at once
      - The last delivered quantum is kept until both have stayed out of
        alignment for 625 ns, so a lagging channel that realigns sooner
@@ -856,12 +889,14 @@ Resets
 ======
 
 Each reset port acts on its own domain and on both sides of every crossing
-FIFO of that domain. The clock of the domain must run while its reset is
-asserted. Each reset port must be held low across at least two rising edges
-of its own clock, and ``rst_core_n`` for at least 10 ns, so that the transmit
-and receive sides of the crossings see a core reset too. The domain enters and
-leaves reset on the second rising edge of its clock after the port changes,
-or the third if the change falls in the setup window.
+FIFO of that domain, except that ``rst_tx_n`` leaves the core-side write
+pointers of the transmit crossing FIFOs as they stand. The clock of the
+domain must run while its reset is asserted. Each reset port must be held
+low across at least two rising edges of its own clock, and ``rst_core_n``
+for at least 10 ns, so that the transmit and receive sides of the crossings
+see a core reset too. The domain enters and leaves reset on the second
+rising edge of its clock after the port changes, or the third if the change
+falls in the setup window.
 
 Release cycle
 -------------
@@ -909,7 +944,10 @@ The entry into reset follows the same count. Edges 1 and 2 after the port
 falls still act normally, the domain's registered outputs take their reset
 values just after edge 3. The receive slot on edge 2 is still written to the
 elastic FIFO but never read, because the reset clears the FIFO's core side
-first, so the last receive slot that counts is the one on edge 1.
+first, so the last receive slot that counts is the one on edge 1. That slot
+is still checked and counted, but like every quantum of the channel from the
+reset on, its quantum falls under the losses that *MAC receive* lists for a
+receive reset.
 
 The far side of each crossing FIFO takes the near domain's synchronized
 reset through a second two-flop synchronizer on the far clock, so it acts on
@@ -924,12 +962,15 @@ show at the ports:
   on the third ``clk_rxN`` edge after the core domain leaves reset on
   ``clk_core`` edge 2.
 
-``u_tx_reset_core_sync``, ``u_rx0_reset_core_sync`` and
-``u_rx1_reset_core_sync`` clear the core side of their FIFOs two to three
-core cycles after the transmit or receive domain changes. Their release is
-not visible at the ports, because the core side is out of reset before the
-other side has written its first entry. Their entry shows only in how soon
-the merge stops waiting for a receive channel in reset.
+``u_rx0_reset_core_sync`` and ``u_rx1_reset_core_sync`` clear the core side
+of their elastic FIFOs two to three core cycles after the receive domain
+changes. Their release is not visible at the ports, because the core side is
+out of reset before the receive side has written its first entry. Their
+entry shows only in the cycle from which the merge holds the other channel
+for the channel in reset. ``u_tx_reset_core_sync`` carries the transmit
+reset to the transmit buffers and to the core side of the transmit crossing
+FIFOs in the same time. It holds off their writes but leaves their write
+pointers as they stand.
 
 Reset in mid-transfer
 ---------------------
@@ -951,21 +992,39 @@ Reset in mid-transfer
        their next good header, and the payload of an envelope already in
        progress is dropped and counted.
    * - ``rst_tx_n``
-     - Both PCS enables fall and the data becomes idle. After the reset each
-       transmit buffer discards every envelope at its head whose header
-       position is not 4 to 256 positions ahead of the transmit position
-       (``TX_DISCARDS``). The first kept header opens a new burst at its own
-       start, and the rest of its grant follows. The allocator, the MAC port
-       and the grant port carry on.
+     - Both PCS enables fall and the data becomes idle. From the reset on,
+       each transmit buffer discards every envelope at its head whose header
+       position is not 4 to 2\ :sup:`19` - 1 positions ahead of the
+       transmit position (``TX_DISCARDS``). Each header is judged when it
+       reaches the head, and the entries ahead of it are discarded one a
+       read slot (about 1.3 a position), so a header that is 4 or more ahead
+       at the reset can still be discarded. A header is kept if it is still
+       4 or more ahead once the entries before it are gone and the reset
+       has ended. The first kept header opens a new burst at its own start,
+       and the rest of its grant follows. The discarding also ends once the
+       reset has ended and the buffer holds nothing more to read, since
+       every entry that the reset found has then been judged. Later bursts
+       are released as in normal operation. If the reset discards the start
+       of the burst that the allocator is still building, that burst ends
+       at the channel's next step p and the grant goes on at p + 3, as
+       *MCRS block specification* describes under "Ending a burst". The
+       allocator, the MAC port and the grant port carry on.
    * - ``rst_rx0_n``, ``rst_rx1_n``
-     - The channel counts as dead, and the other channel's quanta are
-       delivered without waiting for it. Quanta of the channel already past
-       the elastic FIFO are delivered in order. After the reset the first
-       slot carries the restart mark (``RX_RESTARTS``), and the channel stays
-       unaligned until its next good header, while the other channel waits
-       for it as a starting channel. The rest of the interrupted envelope is
-       dropped and counted in ``RX_DROPPED``, and the losses of a channel
-       that restarts ahead of the other are listed under MAC receive.
+     - The channel counts as dead from the reset until its first slot
+       after it. Quanta of the channel already past the elastic FIFO are
+       delivered in order. In that time a quantum of the other channel is
+       delivered only once the reset channel's line, taken to run on with
+       the skew it had while both channels were aligned plus 4 positions,
+       has passed its position. Until both channels have been aligned
+       together after a core reset, that skew is taken as 244 positions.
+       The reset channel's first envelope after the restart therefore does
+       not fall behind a delivered quantum. A channel that is itself dead
+       is not held back. After the reset the first slot carries the restart
+       mark (``RX_RESTARTS``), and the channel stays unaligned until its
+       next good header, while the other channel waits for it as a starting
+       channel. The rest of the interrupted envelope is dropped and counted
+       in ``RX_DROPPED``, and the losses of a channel that restarts ahead of
+       the other are listed under MAC receive.
    * - ``rst_reg_n``
      - ``reg_ack`` falls. An access already started in the core domain
        completes there, and its acknowledge is lost. The host must start the

@@ -194,7 +194,9 @@ makes exactly one entry for channel c:
 
 An envelope closes on the first of these events:
 
-* its payload count reaches ``ENVELOPE_MAX``,
+* its payload count reaches ``ENVELOPE_MAX`` or is already past it, so an
+  ``ENVELOPE_MAX`` written at or below the open envelope's count closes it
+  at its next payload slot,
 * the grant's last slot,
 * its deadline, when the transmit position reaches the header position minus
   ``CLOSE_LEAD`` (for a burst already on the line, also when the line count
@@ -202,17 +204,24 @@ An envelope closes on the first of these events:
 * a "no data" answer to one of its requests.
 
 Each request keeps the slot it was given, and an answer is written into that
-slot whenever it arrives. The ingress registers the answer at the port, so the
-allocator sees it three cycles after its request. One more request of the same
-channel is then already in flight and stays in the envelope. Each channel
-therefore keeps two envelope records, the open one and the one still waiting
-for answers. The header is written once the last answer for the
-envelope has arrived, which is at most ``MAC_ANSWER_LATENCY`` cycles after the
-close. The length field counts every payload slot assigned to the envelope,
-including slots whose answer was "no data" and which therefore carry an idle.
-After a "no data" answer, channel c makes ``NODATA_HOLDOFF`` idle slots before
-it opens a new envelope, so an empty link costs its own grant 32 slots and
-never holds up the other channel.
+slot whenever it arrives. The ingress registers the answer at the port and
+again after the header-code check, so the allocator sees it four cycles after
+its request. When a "no data" answer closes the envelope, the channel's
+requests of those four cycles are already made and stay in it. There are two
+at most, because a channel steps every second cycle. Each channel therefore
+keeps two envelope records, the open one and the one still waiting for
+answers. The header is requested in the cycle after the close, with the length
+counted at the close, and is written into its reserved entry at the buffer's
+next free write slot. Answers to the envelope's last requests reach the
+allocator up to five cycles after the close and are written into their own
+slots when they arrive. The length field counts every payload slot assigned to
+the envelope, including slots whose answer was "no data" and which therefore
+carry an idle. After a "no data" answer to a request of its open envelope,
+channel c makes ``NODATA_HOLDOFF`` idle slots before it opens a new envelope,
+so an empty link costs its own grant 32 slots and never holds up the other
+channel. A "no data" answer for an envelope that has already closed, by its
+count, its grant's last slot or its deadline, starts no hold-off, and the next
+header follows as usual.
 
 A grant's first slot is a burst start and always carries a header. A
 hold-off still running from the previous grant is cleared there. Its last
@@ -246,7 +255,9 @@ load back of k, and compares with the position as a signed difference. Once
 j + k reaches 2\ :sup:`19`, the grant, a buffered burst or the allocator's own
 walk reads as passed, and the load acts as a forward load. Because the
 allocator runs up to 256 positions ahead, every load back of up to
-2\ :sup:`19` - 257 keeps what is queued and buffered.
+2\ :sup:`19` - 257 keeps what is queued and buffered, except a buffered
+burst whose start the position had already reached (see *Transmit buffer and
+release*).
 
 A load changes the allocator's lead by the same amount. A lead below 32
 comes from a reset, a stall or a forward load, and a lead above 256 from a
@@ -269,10 +280,12 @@ Where the position steps at the jump or just before it, the walk lands with
 a lead of ``MIN_AHEAD`` - 1. That lead is not a new forward load: from a
 jump on, the walk goes on from the landing while its lead stays at
 ``MIN_AHEAD`` - 1, and any other lead ends this allowance. A grant whose
-last slot is the landing is therefore sent there (release 2.2). Release 2.1
-jumped from the position at the jump and read that lead as a new forward
-load, so at such a landing it sent nothing of the grant and counted no
-discard of the header that the buffer would have discarded.
+last slot is the landing is therefore sent there (release 2.2), except where
+the jump ended that grant's burst at p and the landing is p + 1 or p + 2
+(see *Ending a burst*). Release 2.1 jumped from the position at the jump and
+read that lead as a new forward load, so at such a landing it sent nothing
+of the grant and counted no discard of the header that the buffer would have
+discarded.
 
 Ending a burst
 ~~~~~~~~~~~~~~
@@ -285,7 +298,9 @@ way round, so that no position is built twice. Slots p + 1 and p + 2 stay idle
 with the enable low, because the resumed header is released by the transmit
 position while the ending idle leaves with the older burst, and the two can be
 a slot apart. The grant goes on at p + 3 with a header, which opens a new
-burst, and is not counted as late. The flag clears at the first step that
+burst, and is not counted as late. The flag is set for every end, by a load
+back, a forward jump or the channel itself, but a grant whose start a forward
+jump passed is still counted as late. The flag clears at the first step that
 covers the head grant, or that passes it when no abutting grant follows.
 Between abutting grants the idle takes the first slot of the next grant, which
 then opens at its fourth slot. When the idle takes the last slot of a grant
@@ -308,7 +323,8 @@ A burst is ended in this way in four cases:
    * - lead below 32 or of 2\ :sup:`19` or more (forward)
      - every channel building a burst
      - jumps to the position plus ``MIN_AHEAD``, and each ended grant goes
-       on with a header at the first slot the walk reaches
+       on with a header at the first slot the walk reaches, but not before
+       p + 3
    * - the burst's start header is discarded by the buffer, or a forward
        load has carried the start behind the position before its release
      - that channel alone
@@ -365,9 +381,11 @@ is b - T' + 1, or 0 if no such burst leaves after T'.
      - opens from p + 3 to p + r + 3, where r = 1.28 B + 1 rounded up (the
        walk builds a position every two core cycles below ``AHEAD``)
    * - begun grant after a jump
-     - opens at the landing, the new position plus ``MIN_AHEAD``, or one
-       position later if it has a slot there; a grant whose last slot is
-       the landing opens at the landing
+     - opens at the landing, the new position plus ``MIN_AHEAD`` or one
+       position later, or at p + 3 if that is later, where p holds the idle
+       that ended its burst. A grant whose last slot is p + 1 or p + 2 sends
+       nothing more, and any other grant whose last slot is the landing
+       opens there.
    * - grant resumed behind the released burst
      - opens from b + 4 to b + m + 10, where m is the lead after the load
        plus 0.28 of the positions from the new position to b + 3, rounded
@@ -394,7 +412,10 @@ which slot the line is sending in the count that the burst left in.
   count reaches the header position minus ``CLOSE_LEAD``, so every header of
   a burst on the line is written before the line reads it. The deadline on
   the transmit position still applies, so after a forward load an envelope
-  closes early, never late.
+  closes early, never late. A transmit reset does not restart the line
+  count, so after a load back of k the envelopes of a burst that the reset
+  restarted at a kept header close up to k slots early until that burst
+  ends.
 * When the burst's buffered lead over the line, (p - line count), falls below
   ``MIN_AHEAD``, the burst is ended by the fourth case above. This happens
   when loads back within ``GRANT_LEAD`` add up (seven loads back of 32, 40
@@ -427,7 +448,8 @@ d = (S - position) mod 2\ :sup:`20`.
 * When d is 2\ :sup:`19` or more, the start lies behind the position, read
   the shorter way round, and the burst is discarded.
 * Otherwise the header waits. After a load back, d can exceed
-  ``GRANT_LEAD``, and the burst then waits for its start in the new count.
+  ``GRANT_LEAD``, and the burst then waits for its start in the new count,
+  unless the position had already reached that start (below).
 
 A released header reaches the PCS port on ``clk_tx`` edge max(n + 1, 3),
 that is on the third edge, or one edge after the n entries still in the
@@ -443,9 +465,17 @@ high, which only errs towards a discard. The rule cannot see the phase of
 ``clk_tx`` against the core clock, which decides where within about one
 position of slot S the header lands. In traces it landed from 1.2 slots
 before to 0.5 slots after slot S when released at d = 4, and from 0.2
-before to 1.1 after when released at d = 3. Once released, the rest of the burst follows as fast as the crossing
-FIFO takes it, and the header leaves the PCS port while the transmit
-position lies between S - 2 and S + 2.
+before to 1.1 after when released at d = 3. Once released, the rest of the
+burst follows as fast as the crossing FIFO takes it, and the header leaves
+the PCS port while the transmit position lies between S - 2 and S + 2.
+
+Behind a burst's last entry still in the crossing FIFO, the egress holds the
+header one ``clk_tx`` cycle for the idle between the bursts (see *Crossing
+and egress*). The release rule does not count that edge, because the fill
+can already read two entries high, and counting the edge as well would
+discard on-time bursts that closely follow another. Such a header can
+therefore leave one edge later than max(n + 1, 3), at most one slot late,
+and still inside the window of S - 2 to S + 2.
 
 After a discard, the next header is judged as a burst start. A header does
 not fit when a forward load leaves an older burst of the channel still
@@ -467,7 +497,12 @@ with the queue full, or while an earlier start that was not recorded still
 waits, is only counted. Starts leave in order, at the head or in a skip
 step, so the first record always belongs to the next start after the read
 pointer. The first two records are judged passed in every cycle, with the
-same position compare as the head.
+same position compare as the head. A start that the position reaches (d = 0
+or behind) while it is one of the first two records stays passed until it
+leaves, so a later load back does not make it wait again. Such a burst is
+discarded, and its envelopes count in ``TX_DISCARDS``. A load back of nearly
+2\ :sup:`19` would otherwise carry the start that far ahead, and it would
+hold the head with every later burst of the channel behind it.
 
 When a skip step reaches a burst end and the next start's record is judged
 passed, the skip runs on into that burst instead of stopping. That start is
@@ -494,7 +529,8 @@ longer than the 240 entries that the allocator may write ahead of the read
 pointer, so waiting for its end would stall the allocator, and the end would
 never come. Following the writes gives the same guarantee without the wait.
 An assertion in simulation checks that no write lands in the entries that
-the last skip passed.
+the last skip passed, unless the entry before it already holds the next lap
+of the ring.
 
 The skip passes up to eight entries a core cycle, within a long burst and
 across short passed bursts whose starts are recorded. This is well above
@@ -508,8 +544,12 @@ cycles a burst.
 
 Once a burst-start header is released, the rest of the burst follows
 without further checks, so a burst on the line finishes unchanged whatever
-the position does. After a transmit reset the buffer discards headers until
-one has d of at least 4 and below 2\ :sup:`19`.
+the position does. A transmit reset puts the buffer in resync, in which it
+discards from its head every entry up to a header with d of at least 4 and
+below 2\ :sup:`19`, and keeps that header as a burst start once the reset
+has ended. Once the reset has ended, the resync also ends as soon as the
+buffer holds nothing readable, since every entry that the reset found has
+then been judged. The rules above apply from then on.
 
 A full buffer makes the allocator wait, which cannot happen in normal
 operation because the allocator is at most 224 positions ahead.
@@ -595,7 +635,9 @@ written in the core domain and read through a ``clk_tx`` mux. An entry holds
 ``mcrs_tx_egress`` sends an idle with ``pcs_txN_enable`` low outside a burst.
 A burst starts only on a burst-start entry at the FIFO head and sends one
 entry per ``clk_tx`` cycle with the enable high. It ends after the burst-end
-entry. A non-start entry at the head outside a burst is dropped.
+entry. A burst-start entry that directly follows a burst-end entry is held
+one cycle, so the enable is low for at least one cycle between two bursts.
+A non-start entry at the head outside a burst is dropped.
 
 An empty FIFO inside a burst sends an idle with the enable high and counts an
 underrun in ``TX_UNDERRUNS``, one for each idle slot. The idles are sent in
@@ -668,8 +710,10 @@ position compare in one core cycle. While the channel is aligned, every slot
 * Payload beyond the envelope's length is dropped and counted in
   ``RX_DROPPED`` without unaligning the channel.
 
-Good headers count in ``RX_HEADERS``. Headers, and payload with its 12-bit
-offset k from the header, are written to the deskew buffer. Idles are not.
+Good headers written to the deskew buffer count in ``RX_HEADERS``. A good
+header that arrives at a full deskew buffer is dropped and counts in
+``RX_DROPPED`` instead. Headers, and payload with its 12-bit offset k from
+the header, are written to the deskew buffer. Idles are not.
 The marker travels down the deskew path behind the channel's last good
 quantum, so the merge sees the loss of alignment in order.
 
@@ -748,12 +792,15 @@ deskew buffer are empty), c's head is released according to o's state:
 
    * - o is
      - c's head at p is released when
-   * - DEAD or FAULTED
+   * - DEAD, but not since a receive reset, or FAULTED
      - at once
    * - ALIGNED
      - o's checker has passed p - 1 (for c = 0) or p (for c = 1)
    * - STARTING
      - c's own checker has passed p + ``SKEW_SPAN`` while c is ALIGNED
+   * - in receive reset, or DEAD since one
+     - o's restart line has passed p - 1 (for c = 0) or p (for c = 1), or
+       c is DEAD itself
 
 An ALIGNED channel o whose head is empty but whose read pipeline still holds
 entries does not hold c back either, if o has passed p - 1 (c = 0) or p
@@ -763,11 +810,30 @@ position, because o's later entries can only come after it.
 The STARTING rule covers a channel that starts or restarts after a reset, so
 that a trailing channel's first envelope is delivered whole. Any header of o
 at or before p must have arrived by the time channel c passes p + 244,
-because 600 ns of skew is 234.4 positions. If o is still unaligned then, none
-of its quanta can precede p. A FAULTED channel is not waited for, because a
-wait of up to ``SKEW_SPAN`` for it would leave the healthy channel a backlog
-that it drains at one read per two core cycles, too slowly to clear before
-the faulted channel's first head after realigning reaches the 625-cycle wait.
+because 600 ns of skew is 234.4 positions. If o is still unaligned then,
+none of its quanta can precede p.
+
+The last row holds c from the core cycle in which o's synchronized receive
+reset reaches the merge until o leaves DEAD at its first slot after the
+reset, and the STARTING rule then takes over. Without it, c's backlog of
+about the skew would be delivered during the reset, and o's first envelope
+after the restart would be dropped as older than the last delivered quantum.
+For each channel the merge keeps the skew by which its checker trails the
+other's while both are ALIGNED, plus a margin of 4 positions. The skew is
+``SKEW_SPAN`` from a core reset until both channels are first ALIGNED
+together, and it keeps its last value while either is not ALIGNED. o's
+restart line is c's checker position less o's skew, that is the position
+that o's line would have passed had it run on with that skew, so c waits
+about as long as o trailed it, plus the margin. With a skew near 600 ns the
+wait leaves the leading channel's deskew buffer near full. When both
+channels restart close together, a good header of that channel can then
+arrive at a full deskew buffer, and it is dropped and counted in
+``RX_DROPPED``.
+
+A FAULTED channel is not waited for, because a wait of up to ``SKEW_SPAN``
+for it would leave the healthy channel a backlog that it drains at one read
+per two core cycles, too slowly to clear before the faulted channel's first
+head after realigning reaches the 625-cycle wait.
 The fault's cost therefore falls on the channel that had the fault.
 
 A payload head that has waited ``MERGE_WAIT_CYCLES`` times out, and
@@ -849,7 +915,9 @@ reset. The 625-cycle wait may fire once a blocked head has waited 3 slots of
 its own line and must fire before the fifth. On transmit it walks two
 back-to-back grants per channel with any pair of LLIDs, with answers seen
 three cycles after their request, "no data" answers, the envelope close and
-the hold-off. The pipeline model works cycle by cycle on the receive side
+the hold-off. The model takes three cycles where the RTL takes four (see
+*Allocator*). This is a known difference, and the model was not checked
+again with four. The pipeline model works cycle by cycle on the receive side
 with both channels aligned, from the checker register through the deskew
 slots, the read register and the head registers to the merge's output
 register. The time-load model works position by position on the transmit
@@ -977,7 +1045,10 @@ before the channel's next step moves the walk back over the ended burst,
 whose channel has no resume flag. At full size that needs a load back of
 more than 224 positions within about two core cycles of a forward load that
 jumps the walk, which the interface excludes by keeping loads at least 16
-core cycles apart. The depths of the full-size buffers are derived under
+core cycles apart. The RTL sets the resume flag for every end by a forward
+jump, where the model sets it only for a burst whose start the load passed,
+and neither this case nor a landing on p + 1 or p + 2 was checked again in
+the model. The depths of the full-size buffers are derived under
 budgets below.
 
 
@@ -1178,15 +1249,15 @@ against the grants, less p to p + 2 for each end.
        and each access performed once
 
 The load sweep (``+test=load_sweep``) covers the range of a load by its
-structure. On release 2.2 (``make forward-load-sweep``) it takes every size
+structure. Its range plan (``make sweep SWEEP_PLAN=range``) takes every size
 from 1 to 2,400 of eight kinds of load, that is the sweep's longest grant of
 2,000 slots, the allocator's largest lead of 256 and a margin; above that,
 every power of two from 2\ :sup:`12` to 2\ :sup:`18` and its neighbours by 1
 and 2, and 2\ :sup:`19` - 2 and 2\ :sup:`19` - 1, the largest load of
 either direction; and the nine sequences of loads back. That is 19,505
-cases, each judged on both channels. ``make sweep`` runs sizes 1 to 300 on
-release 2.1. ``make signoff`` runs both as steps of their own, outside the
-sign-off configurations.
+cases, each judged on both channels. ``make sweep`` alone runs sizes 1 to
+300, and ``make signoff`` runs the range plan as a step of its own, outside
+the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -1218,7 +1289,7 @@ passes on both channels, on a listed size that no plan runs, and on a case
 without a result.
 
 Forward loads that land the walk next to the end of a grant are run one
-size a run (``eco/forward_load/runs.txt``): for begun_forward,
+size a run by the sign-off configuration's bench: for begun_forward,
 waiting_forward, stacked_forward, many_forward and low_forward, landings
 from two slots before the grant's last slot to two slots past it, on both
 channels. The first four kinds take their jump before the position's step
@@ -1226,12 +1297,19 @@ after the load, low_forward after it. The back kinds are left out, because
 a load back makes the walk jump only when every queued grant reads as
 passed.
 
-Every run of the testbench passes on release 2.2. Its range sweep passes
-every size up to 2,400 in every kind, and lists 35 larger sizes: 33 loads
-near 2\ :sup:`18` and 2\ :sup:`19` that need the position to run farther than
-the testbench waits for it (400 us of simulated time), and two loads back of
-2\ :sup:`19` - 2 and 2\ :sup:`19` - 1 over a burst released at a low lead,
-which were not traced.
+The bench runs from a copy of ``tb/`` patched by ``tests/bench/tb.patch``,
+whose hunks each cite the rule of this specification that the locked
+reference states otherwise: the rest of a begun grant at p + 3 after a jump
+that lands on p + 1 or p + 2, and a good header of the leading channel that
+the overlapping receive resets of reset_rx_reg may drop at a full deskew
+buffer. Every run passes on that copy. The range sweep passes every size up
+to 2,400 in every kind, and lists 35 larger sizes: 33 loads near
+2\ :sup:`18` and 2\ :sup:`19` that need the position to run farther than the
+testbench waits for it (400 us of simulated time), and two loads back of
+2\ :sup:`19` - 2 and 2\ :sup:`19` - 1 over a burst released at a low lead.
+These two leave the walk more than 2\ :sup:`19` behind, so by *Time loads*
+they act as forward loads, and the testbench expects the rest of the grant
+where a load back would put it.
 
 
 Units
@@ -1469,10 +1547,19 @@ domain's registers that no clock relation can meet. The constraints bound
 every path from a reset port at 1 ns, which covers the bypass pins in
 synthesis.
 
-Every crossing FIFO is cleared on both sides when either of its domains is in
-reset. Each side takes its own reset or the other side's reset through a
-synchronizer. No port accepts a transfer while the logic behind it is in
-reset.
+Each elastic FIFO is cleared on both sides when either of its domains is in
+reset, and each side takes its own reset or the other side's reset through a
+synchronizer. Each side of a transmit crossing FIFO is held in either reset
+in the same way, but only a core reset clears the core-side write pointer,
+from the third core cycle of the reset on. The transmit side, which takes
+the core reset through a synchronizer, stays in reset until after the core
+reset has ended. While in reset the read side reads nothing and follows the
+write pointer as it arrives, so it drops every entry that reaches it in that
+time. A transmit reset holds the core side, which then takes no entry, but
+leaves its write pointer as it stands, because a short transmit reset could
+end before a cleared pointer had crossed, and the read side would then read
+the old entries again. No port accepts a transfer while the logic behind it
+is in reset.
 
 Reset of one domain alone
 -------------------------
@@ -1493,23 +1580,32 @@ Reset of one domain alone
        burst at once. Receive quanta are dropped and not counted. A register
        access waits without an acknowledge until the core leaves reset.
    * - tx
-     - Both egresses end any burst at once (enable low, idle data) and both
-       transmit-crossing FIFOs are cleared on both sides. Each transmit
-       buffer enters resync. It discards from its head every entry up to the
-       next envelope header with 4 <= d <= 256 (d as for a release) and
-       counts each discarded header in ``TX_DISCARDS``. The first header kept becomes a
-       burst start and is released for its own start. The allocator carries
-       on unaffected.
+     - Both egresses end any burst at once (enable low, idle data). The
+       read side of both transmit-crossing FIFOs drops what reaches it, and
+       the core side takes no entry but keeps its write pointer. Each
+       transmit buffer enters resync. It discards from its head every entry
+       up to the next envelope header with d from 4 to 2\ :sup:`19` - 1 (d
+       as for a release) and counts each discarded header in
+       ``TX_DISCARDS``. The first header kept becomes a burst start and is
+       released for its own start. The resync also ends once the reset has
+       ended and the buffer holds nothing readable, and the release rules
+       apply from then on. The allocator carries on. If the resync discards
+       the start of the burst that it is building, that burst is ended by
+       the third case under *Ending a burst*.
    * - rx0, rx1
-     - That channel's elastic FIFO is cleared on both sides. The merge treats
-       the channel as DEAD from the first core cycle in which it sees the
-       synchronized reset, so the other channel never waits for it. The first
-       entry written after the reset carries the restart mark. The mark
-       takes the channel out of alignment before the slot itself is checked,
-       so a good header in that slot realigns the channel at once, and any
-       other slot leaves it unaligned until its next good header. From its
-       first slot until it is ALIGNED the channel is STARTING, so the other
-       channel waits for it under the ``SKEW_SPAN`` rule.
+     - That channel's elastic FIFO is cleared on both sides. The checker
+       reports the channel as DEAD from the first core cycle in which it
+       sees the synchronized reset until the first slot after the reset.
+       In that time the merge delivers the other channel only behind the
+       reset channel's restart line, so that the reset channel's first
+       envelope after the restart is delivered whole (see *Merge*). The
+       first entry written after the reset carries the restart mark. The
+       mark takes the channel out of alignment before the slot itself is
+       checked, so a good header in that slot realigns the channel at once,
+       and any other slot leaves it unaligned until its next good header.
+       From its first slot until it is ALIGNED the channel is STARTING, so
+       the other channel goes on waiting for it under the ``SKEW_SPAN``
+       rule.
    * - reg
      - The register port returns to idle with ``reg_ack`` low. An access
        that has already started in the core domain completes there, and its
@@ -1950,9 +2046,11 @@ Buffer depths
        entries for the write queue and the entries on their way into the
        crossing.
    * - envelope length, at most 200
-     - an envelope opened ``AHEAD`` positions early reaches its deadline
-       after 224 - 24 = 200 payload slots, so ``ENVELOPE_MAX`` is limited to
-       ``AHEAD`` - ``CLOSE_LEAD``.
+     - ``ENVELOPE_MAX`` is limited to ``AHEAD`` - ``CLOSE_LEAD``. The walk
+       stands 223 or 224 positions ahead of the transmit position, so an
+       envelope that opens there reaches its deadline after 198 or 199
+       payload slots, as the phase of its channel falls. A larger
+       ``ENVELOPE_MAX`` is cut there by the deadline.
    * - grant lead, 256 positions
      - larger than ``AHEAD``, so an on-time grant is queued before the
        allocator reaches its start.
@@ -1966,8 +2064,11 @@ Buffer depths
      - longer than two receive periods (5.12 ns), so pointer jitter alone
        never marks a channel DEAD.
    * - deskew beyond the head, 246 entries
-     - while the other channel is STARTING, a channel must hold ``SKEW_SPAN``
-       + 2 entries beyond its head without loss, which 256 entries allow.
+     - while the other channel is STARTING, or in receive reset or DEAD
+       since one, a channel must hold up to ``SKEW_SPAN`` + 2 entries beyond
+       its head without loss, which 256 entries allow. The restart line
+       waits about the skew plus 4 positions, so at a skew near 600 ns
+       little room is left (see *Merge*).
    * - delivery idle, 10 us
      - the quiet clear (3,906 positions) plus the longest head wait (245)
        plus the skew (235) is 4,386 positions, far below the 524,287 at
