@@ -70,10 +70,15 @@ check:
 	echo "$$passed passed, $$((total - passed)) failed" | tee $(SYNTH_DIR)/check_summary.txt; \
 	test $$passed -eq $$total
 
+# The range plan of the load sweep, as make signoff runs it
+.PHONY: sweep-range
+sweep-range:
+	$(MAKE) --no-print-directory sweep SWEEP_PLAN=range
+
 # Build the block to GDS, run the sign-off and the project's own checks on it,
 # and build its hand-off views. Every step runs even after a failure, and the
 # target fails if any did.
-SIGNOFF_STEPS := signoff-run breakdown breakdown-cases bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep sweep-cases handoff abstract-pins \
+SIGNOFF_STEPS := signoff-run breakdown breakdown-cases bench-all bench-cases clock-report clock-report-cases own-checks floorplan-check sweep-range sweep-cases handoff abstract-pins \
   abstract-pins-cases handoff-check
 
 signoff: final
