@@ -25,7 +25,7 @@ $(DESIGN_JSON): design.json tests/bench/tb.patch scripts/bench_design.py $(wildc
 	cd $(BENCH_COPY) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/tests/bench/tb.patch
 	python3 scripts/bench_design.py --design design.json --copy $(BENCH_COPY) --output $@
 
-bench bench-all bench-cases sweep sweep-cases signoff-run: $(DESIGN_JSON)
+bench bench-all bench-cases sweep sweep-cases signoff-run function-checks early: $(DESIGN_JSON)
 
 model:
 	$(MAKE) -C model
