@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module mcrs_alloc_cases #(
-  parameter int FIFO_DEPTH = 24
-);
+module mcrs_alloc_cases;
   import mcrs_pkg::*;
 
   localparam real CORE_NS = 1.0;
@@ -84,9 +82,7 @@ module mcrs_alloc_cases #(
   logic [31:0] reg_rdata;
   logic [15:0] scan_out;
 
-  mcrs #(
-    .FIFO_DEPTH (FIFO_DEPTH)
-  ) dut (
+  mcrs dut (
     .clk_core        (clk_core),
     .clk_tx          (clk_tx),
     .clk_rx0         (clk_rx0),
@@ -185,6 +181,23 @@ module mcrs_alloc_cases #(
     forever #(REG_NS / 2.0) clk_reg = !clk_reg;
   end
 
+  // Grant, time load and register inputs change at a falling edge, and the
+  // outputs that answer them are copied at the falling edge too. Verilator
+  // lets a nonblocking assignment made at a rising edge reach flops on that
+  // same edge, so an input driven there is taken one cycle early.
+  logic        grant_ready_seen;
+  logic        reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
+  always @(negedge clk_core) begin
+    grant_ready_seen = grant_ready;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
   // transmit position from the last load
   longint ref_value;
   real    ref_time_ns;
@@ -203,58 +216,67 @@ module mcrs_alloc_cases #(
     end
   endtask
 
-  // The load is sampled at the next core edge, and the position counts on from
-  // there as though it had been loaded at that edge.
+  // The load is driven after the next core edge and sampled at the one after
+  // it, and the position counts on from there as though it had been loaded at
+  // that edge.
   task automatic load_time(input longint value);
     @(posedge clk_core);
-    grant_time_load <= 1'b1;
-    grant_time <= value[19:0];
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = value[19:0];
     @(posedge clk_core);
     ref_value = value;
     ref_time_ns = $realtime;
-    grant_time_load <= 1'b0;
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   // load the position it will hold at the sampling edge plus step
   task automatic load_forward(input int step, output longint loaded);
     @(posedge clk_core);
     loaded = position_at($realtime + CORE_NS) + step;
-    grant_time_load <= 1'b1;
-    grant_time <= loaded[19:0];
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = loaded[19:0];
     @(posedge clk_core);
     ref_value = loaded;
     ref_time_ns = $realtime;
-    grant_time_load <= 1'b0;
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   task automatic grant(input int channel, input longint start, input int length, input logic [15:0] llid);
     @(posedge clk_core);
-    grant_valid <= 1'b1;
-    grant_channel <= channel[0];
-    grant_start <= start[19:0];
-    grant_length <= length[15:0];
-    grant_llid <= llid;
+    @(negedge clk_core);
+    grant_valid = 1'b1;
+    grant_channel = channel[0];
+    grant_start = start[19:0];
+    grant_length = length[15:0];
+    grant_llid = llid;
     do begin
       @(posedge clk_core);
-    end while (grant_ready !== 1'b1);
-    grant_valid <= 1'b0;
+    end while (grant_ready_seen !== 1'b1);
+    @(negedge clk_core);
+    grant_valid = 1'b0;
   endtask
 
   task automatic reg_access(input logic write, input logic [9:0] address, input logic [31:0] data,
                             output logic [31:0] value);
     @(posedge clk_reg);
-    reg_addr <= address;
-    reg_write <= write;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b1);
-    value = reg_rdata;
-    reg_req <= 1'b0;
+    end while (reg_ack_seen !== 1'b1);
+    value = reg_rdata_seen;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b0);
+    end while (reg_ack_seen !== 1'b0);
   endtask
 
   task automatic reg_read(input logic [9:0] address, output logic [31:0] value);
@@ -531,7 +553,7 @@ module mcrs_alloc_cases #(
     text = "";
     foreach (bursts[index]) begin
       text = {text, $sformatf(" %s-%s%s", hex(bursts[index].first), hex(bursts[index].last),
-                              bursts[index].ends_idle ? " (idle end)" : "")};
+                              bursts[index].ends_idle ? string'(" (idle end)") : string'(""))};
     end
     return text;
   endfunction
@@ -569,7 +591,7 @@ module mcrs_alloc_cases #(
 
     // write the new limit once the first envelope holds WRITE_AT payload slots
     while (requests_of(llid) < WRITE_AT) begin
-      @(posedge clk_core);
+      @(negedge clk_core);
       if (position_now() > start) begin
         bench_fail($sformatf("the first envelope held only %0d payload slots when its start %s came",
                              requests_of(llid), hex(start)));
@@ -710,6 +732,7 @@ module mcrs_alloc_cases #(
 
       // load forward once the walk has built the first slots of channel 0
       wait_position(start[0] - AHEAD + BUILT[round]);
+      @(negedge clk_core);
       if ((requests_of(llid[0]) == 0) || (requests_of(llid[1]) == 0) || (line[0].size() != from[0])
           || (line[1].size() != from[1])) begin
         bench_fail($sformatf("round %0d: %s", round,

@@ -227,6 +227,23 @@ module mcrs_line_cases;
     request_pending <= (mac_tx_ready === 1'b1);
   end
 
+  // Grant, time load and register inputs change at a falling edge, and the
+  // outputs that answer them are copied at the falling edge too. Verilator
+  // lets a nonblocking assignment made at a rising edge reach flops on that
+  // same edge, so an input driven there is taken one cycle early.
+  logic        grant_ready_seen;
+  logic        reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
+  always @(negedge clk_core) begin
+    grant_ready_seen = grant_ready;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
   // transmit position from the last load
   longint ref_value;
   real    ref_time_ns;
@@ -256,17 +273,20 @@ module mcrs_line_cases;
     end
   endtask
 
-  // The load is sampled at the next core edge, and the position counts on from
-  // there as though it had been loaded at that edge.
+  // The load is driven after the next core edge and sampled at the one after
+  // it, and the position counts on from there as though it had been loaded at
+  // that edge.
   task automatic load_time(input longint value);
     @(posedge clk_core);
-    grant_time_load <= 1'b1;
-    grant_time <= wrapped(value);
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = wrapped(value);
     @(posedge clk_core);
     ref_value = wrapped(value);
     ref_time_ns = $realtime;
-    grant_time_load <= 1'b0;
     note($sformatf("time load of %0h at core edge %0d", ref_value, core_edge_now()));
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   // Load at a chosen core edge of the 64-cycle pattern, counted from the first
@@ -279,9 +299,9 @@ module mcrs_line_cases;
     load_time(value);
   endtask
 
-  // Move the position by exactly step. The load is driven only at an edge
+  // Move the position by exactly step. The load is driven only after an edge
   // after which the position does not step, so the position it replaces is
-  // the one seen when it is driven.
+  // the one seen at that edge.
   task automatic load_step(input longint step);
     longint replaced;
     forever begin
@@ -291,26 +311,30 @@ module mcrs_line_cases;
         break;
       end
     end
-    grant_time_load <= 1'b1;
-    grant_time <= wrapped(replaced + step);
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = wrapped(replaced + step);
     @(posedge clk_core);
     ref_value = wrapped(replaced + step);
     ref_time_ns = $realtime;
-    grant_time_load <= 1'b0;
     note($sformatf("time load from %0h to %0h (%0d)", replaced, ref_value, step));
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   task automatic grant(input int channel, input longint start, input int length, input logic [15:0] llid);
     @(posedge clk_core);
-    grant_valid <= 1'b1;
-    grant_channel <= channel[0];
-    grant_start <= wrapped(start);
-    grant_length <= length[15:0];
-    grant_llid <= llid;
+    @(negedge clk_core);
+    grant_valid = 1'b1;
+    grant_channel = channel[0];
+    grant_start = wrapped(start);
+    grant_length = length[15:0];
+    grant_llid = llid;
     do begin
       @(posedge clk_core);
-    end while (grant_ready !== 1'b1);
-    grant_valid <= 1'b0;
+    end while (grant_ready_seen !== 1'b1);
+    @(negedge clk_core);
+    grant_valid = 1'b0;
     if (distance(start, position_now()) < LEAD) begin
       bench_fail($sformatf("bench error: grant at %0h taken only %0d positions ahead", wrapped(start),
                            distance(start, position_now())));
@@ -320,18 +344,20 @@ module mcrs_line_cases;
   task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
                             output logic [31:0] value);
     @(posedge clk_reg);
-    reg_addr <= address;
-    reg_write <= write;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b1);
-    value = reg_rdata;
-    reg_req <= 1'b0;
+    end while (reg_ack_seen !== 1'b1);
+    value = reg_rdata_seen;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b0);
+    end while (reg_ack_seen !== 1'b0);
   endtask
 
   task automatic reg_read(input logic [9:0] address, output logic [31:0] value);

@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module mcrs_reset_cases #(
-  parameter int FIFO_DEPTH = 24
-);
+module mcrs_reset_cases;
   import mcrs_pkg::*;
 
   localparam real CORE_NS = 1.0;
@@ -69,9 +67,7 @@ module mcrs_reset_cases #(
   logic [31:0] reg_rdata;
   logic [15:0] scan_out;
 
-  mcrs #(
-    .FIFO_DEPTH (FIFO_DEPTH)
-  ) dut (
+  mcrs dut (
     .clk_core        (clk_core),
     .clk_tx          (clk_tx),
     .clk_rx0         (clk_rx0),
@@ -203,6 +199,14 @@ module mcrs_reset_cases #(
     end
   end
 
+  // Grant, time load and register inputs change at a falling edge, and the
+  // outputs that answer them are copied at the falling edge too. Verilator
+  // lets a nonblocking assignment made at a rising edge reach flops on that
+  // same edge, so an input driven there is taken one cycle early.
+  logic        grant_ready_seen;
+  logic        reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
   // transmit position
 
   // The position after core edge n past the edge that sampled a load of T is
@@ -229,15 +233,17 @@ module mcrs_reset_cases #(
     end
   endtask
 
-  // drive a load of value, sampled at the next core edge
+  // drive a load of value after the next core edge, sampled at the one after it
   task automatic load_time(input longint value);
     @(posedge clk_core);
-    grant_time_load <= 1'b1;
-    grant_time <= value[19:0];
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = value[19:0];
     @(posedge clk_core);
     ref_value = value;
     ref_edge_ns = $realtime;
-    grant_time_load <= 1'b0;
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   // grants and registers
@@ -251,15 +257,17 @@ module mcrs_reset_cases #(
 
   task automatic grant(input int channel, input longint start, input int length, input logic [15:0] llid);
     @(posedge clk_core);
-    grant_valid <= 1'b1;
-    grant_channel <= channel[0];
-    grant_start <= start[19:0];
-    grant_length <= length[15:0];
-    grant_llid <= llid;
+    @(negedge clk_core);
+    grant_valid = 1'b1;
+    grant_channel = channel[0];
+    grant_start = start[19:0];
+    grant_length = length[15:0];
+    grant_llid = llid;
     do begin
       @(posedge clk_core);
-    end while (grant_ready !== 1'b1);
-    grant_valid <= 1'b0;
+    end while (grant_ready_seen !== 1'b1);
+    @(negedge clk_core);
+    grant_valid = 1'b0;
     granted[channel].push_back('{start, length});
   endtask
 
@@ -267,21 +275,23 @@ module mcrs_reset_cases #(
                             output logic [31:0] value);
     int waited;
     @(posedge clk_reg);
-    reg_addr <= address;
-    reg_write <= write;
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
     waited = 0;
     do begin
       @(posedge clk_reg);
       waited++;
       if (waited > 50) begin
         bench_fail($sformatf("reg_ack did not rise within 50 clk_reg cycles of a %s of 0x%03h",
-                             write ? "write" : "read", address));
+                             write ? string'("write") : string'("read"), address));
       end
-    end while (reg_ack !== 1'b1);
-    value = reg_rdata;
-    reg_req <= 1'b0;
+    end while (reg_ack_seen !== 1'b1);
+    value = reg_rdata_seen;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -289,7 +299,7 @@ module mcrs_reset_cases #(
       if (waited > 50) begin
         bench_fail($sformatf("reg_ack did not fall within 50 clk_reg cycles after the access to 0x%03h", address));
       end
-    end while (reg_ack !== 1'b0);
+    end while (reg_ack_seen !== 1'b0);
   endtask
 
   task automatic reg_read(input logic [9:0] address, output logic [31:0] value);
@@ -592,6 +602,17 @@ module mcrs_reset_cases #(
     end
   end
 
+  // Copy the answers at the falling edges. These blocks stand after the
+  // receive traffic's, so that each process keeps the random seed it had.
+  always @(negedge clk_core) begin
+    grant_ready_seen = grant_ready;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
   // start both channels on a header, channel 1 lag positions behind
   task automatic rx_start(input longint lag);
     @(negedge clk_rx0);
@@ -687,6 +708,10 @@ module mcrs_reset_cases #(
       end
       default: bench_fail($sformatf("no reset port %s", port));
     endcase
+
+    // Return at a falling core edge. The release can fall on a rising core
+    // edge, and a caller that goes on to wait for one would race the clock.
+    @(negedge clk_core);
   endtask
 
   // The merge forgets its last delivery in the reset, so the order starts again.
@@ -1004,8 +1029,9 @@ module mcrs_reset_cases #(
       wait_position(start - LOAD_BEFORE[round]);
       landing = position_now() + LOAD_STEP[round];
       load_time(landing);
-      first_header_after_ns = $realtime;
+      first_header_after_ns = ref_edge_ns;
       repeat (2) @(posedge clk_core);
+      @(negedge clk_core);
       for (int channel = 0; channel < 2; channel++) begin
         walk[channel] = start + 1 + requests[llid[channel]];
       end

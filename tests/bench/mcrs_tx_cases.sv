@@ -188,6 +188,23 @@ module mcrs_tx_cases;
     request_pending <= (mac_tx_ready === 1'b1);
   end
 
+  // Grant, time load and register inputs change at a falling edge, and the
+  // outputs that answer them are copied at the falling edge too. Verilator
+  // lets a nonblocking assignment made at a rising edge reach flops on that
+  // same edge, so an input driven there is taken one cycle early.
+  logic        grant_ready_seen;
+  logic        reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
+  always @(negedge clk_core) begin
+    grant_ready_seen = grant_ready;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
   // transmit position from the last load
   longint ref_value;
   real    ref_time_ns;
@@ -202,45 +219,52 @@ module mcrs_tx_cases;
     end
   endtask
 
-  // The load is sampled at the next core edge, and the position counts on from
-  // there as though it had been loaded at that edge.
+  // The load is driven after the next core edge and sampled at the one after
+  // it, and the position counts on from there as though it had been loaded at
+  // that edge.
   task automatic load_time(input longint value);
     @(posedge clk_core);
-    grant_time_load <= 1'b1;
-    grant_time <= value[19:0];
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = value[19:0];
     @(posedge clk_core);
     ref_value = value;
     ref_time_ns = $realtime;
-    grant_time_load <= 1'b0;
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
   endtask
 
   task automatic grant(input int channel, input longint start, input int length, input logic [15:0] llid);
     @(posedge clk_core);
-    grant_valid <= 1'b1;
-    grant_channel <= channel[0];
-    grant_start <= start[19:0];
-    grant_length <= length[15:0];
-    grant_llid <= llid;
+    @(negedge clk_core);
+    grant_valid = 1'b1;
+    grant_channel = channel[0];
+    grant_start = start[19:0];
+    grant_length = length[15:0];
+    grant_llid = llid;
     do begin
       @(posedge clk_core);
-    end while (grant_ready !== 1'b1);
-    grant_valid <= 1'b0;
+    end while (grant_ready_seen !== 1'b1);
+    @(negedge clk_core);
+    grant_valid = 1'b0;
   endtask
 
   task automatic reg_read(input logic [9:0] address, output logic [31:0] value);
     @(posedge clk_reg);
-    reg_addr <= address;
-    reg_write <= 1'b0;
-    reg_wdata <= '0;
-    reg_req <= 1'b1;
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b1);
-    value = reg_rdata;
-    reg_req <= 1'b0;
+    end while (reg_ack_seen !== 1'b1);
+    value = reg_rdata_seen;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     do begin
       @(posedge clk_reg);
-    end while (reg_ack !== 1'b0);
+    end while (reg_ack_seen !== 1'b0);
   endtask
 
   // headers on each PCS port, taken mid-cycle
@@ -304,7 +328,7 @@ module mcrs_tx_cases;
     if (!kept_start_seen || (kept_slots != KEPT)) begin
       errors = {errors, $sformatf(" pcs_tx%0d sent %0d of the %0d slots of the burst at %0d behind the discarded one%s;",
                                   channel, kept_slots, KEPT, kept_start,
-                                  kept_start_seen ? "" : ", without its start")};
+                                  kept_start_seen ? string'("") : string'(", without its start"))};
     end
     if (envelopes - discards != sent) begin
       errors = {errors, $sformatf(" TX_ENVELOPES%0d rose by %0d and TX_DISCARDS%0d by %0d, but %0d headers went out;",
@@ -337,7 +361,7 @@ module mcrs_tx_cases;
     end
     if (!held_start_seen || (held_slots != HELD)) begin
       errors = {errors, $sformatf(" pcs_tx%0d sent %0d of the %0d slots of its released burst at %0d%s;",
-                                  held, held_slots, HELD, held_start, held_start_seen ? "" : ", without its start")};
+                                  held, held_slots, HELD, held_start, held_start_seen ? string'("") : string'(", without its start"))};
     end
     if (discards[held] != 0) begin
       errors = {errors, $sformatf(" TX_DISCARDS%0d rose by %0d, expected 0;", held, discards[held])};
