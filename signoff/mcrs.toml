@@ -69,6 +69,32 @@ plusargs = [
   "+test=load_sweep +sweep_kind=low_forward +sweep_from=1163 +sweep_to=1163"
 ]
 
+# the port-level runs of tests/bench, each for a fault mended in release 2.3 or
+# for a survivor of an earlier mutant draw; tests/bench/runs.txt also holds
+# +test=reset_core with the checks inside the design, which a sign-off bench
+# may not reach, so make bench-all alone runs that one
+[[extra_bench]]
+top = "mcrs_tx_cases"
+files = ["tests/bench/mcrs_tx_cases.sv"]
+plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released"]
+
+[[extra_bench]]
+top = "mcrs_reset_cases"
+files = ["tests/bench/mcrs_reset_cases.sv"]
+plusargs = ["+case=tx_reset_least_width", "+case=rx_reset_trailing", "+case=tx_reset_forward_load"]
+
+[[extra_bench]]
+top = "mcrs_line_cases"
+files = ["tests/bench/mcrs_line_cases.sv"]
+plusargs = ["+case=pairs_one_slot_apart", "+case=jump_then_back_524287", "+case=jump_then_back_524286",
+  "+case=released_tail_gap", "+case=released_tail_skip", "+case=released_jump_then_back_524287",
+  "+case=released_jump_then_back_524286"]
+
+[[extra_bench]]
+top = "mcrs_alloc_cases"
+files = ["tests/bench/mcrs_alloc_cases.sv"]
+plusargs = ["+case=envelope_max_lowered", "+case=resume_after_landing"]
+
 [power]
 workload = "test=workload"
 
