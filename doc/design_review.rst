@@ -805,3 +805,115 @@ sign-off run of release 2.2 (``runs/14_forward_load_eco.rst``).
        follows it with the one-bit ``stepped`` register. The model already
        expected the header at the landing.
      - landing run low_forward 1161 (fails on 2.1), the range sweep, run 14
+
+Port faults of release 2.2 (release 2.3)
+========================================
+
+Eight faults were seen at the ports of release 2.2 with input that *MCRS
+interface* allows, at ``FIFO_DEPTH`` 24 and for most also at 12. Each was
+traced to its cause in the RTL and mended there, in ``rtl/`` with the
+forward-load fix of 2.2 folded in, and the block was laid out again. The
+rows are numbered within this section (P1 to P8). Each test is a port-level
+run of ``tests/bench`` that fails on 2.2 and passes on 2.3, and a bad design
+in ``tests/cases/bench_*`` that undoes only that mend and must fail the
+run. Run 16 (``runs/15_port_fault_release.rst``) ran them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - P1
+     - A transmit reset held for two or three ``clk_tx`` edges replays old
+       crossing-FIFO entries: the last burst is sent again, header and all,
+       hundreds of positions after its slot. The core side cleared its write
+       pointer for a transmit reset as well, and the cleared pointer crossed
+       back only after the transmit side had left reset.
+     - serious
+     - ``mcrs_tx_cdc`` clears the write pointer for a core reset alone,
+       during which the transmit side stays in reset until the cleared
+       pointer has crossed. A transmit reset holds the write side only. The
+       receive elastic FIFOs were read for the same pattern: each side
+       clears its own pointer and synchronizer in its own reset, and a
+       reset of either domain reaches the write side before the read side
+       leaves reset (``rst_core_n`` is held for at least 10 ns), so they
+       were left as they are.
+     - ``mcrs_reset_cases +case=tx_reset_least_width`` (each reset port at
+       its least legal width); bad design ``bench_tx_reset_clears_pointer``
+   * - P2
+     - A receive reset of the trailing channel loses its first envelope
+       after the restart: the merge released the other channel at once for
+       a channel in reset, so its backlog ran ahead of every position that
+       the reset channel could bring.
+     - serious
+     - ``mcrs_rx_merge`` waits for a channel in reset, or DEAD since one,
+       as if its line ran on with the skew it had while both were aligned
+       (``SKEW_SPAN`` before they first were). The interface's loss bound
+       stands, and its sentences on not waiting for a reset channel were
+       corrected. At a skew near 600 ns with overlapping resets, the wait can
+       fill the leading channel's deskew buffer and drop one good header,
+       which *MCRS interface* states.
+     - ``mcrs_reset_cases +case=rx_reset_trailing``; bad design
+       ``bench_rx_reset_not_waited``
+   * - P3
+     - A forward jump and then a load back of 2\ :sup:`19` - 1 or
+       2\ :sup:`19` - 2 stops a channel for about 1.3 ms: a start that the
+       position had reached turned into a start nearly 2\ :sup:`19`
+       positions ahead and held the head of the buffer.
+     - serious
+     - ``mcrs_tx_buffer`` keeps a reached start passed (the first two start
+       records carry the flag), so a load back cannot move it ahead.
+     - ``mcrs_line_cases +case=jump_then_back_524287``, ``_524286`` and
+       their ``released_`` forms with the bursts on the line; bad design
+       ``bench_tx_reached_start_waits``
+   * - P4
+     - Two bursts of one channel leave with no idle cycle between them:
+       after a short grant with the next one slot later, and after a
+       forward load whose resumed header followed a released burst.
+     - moderate
+     - ``mcrs_tx_egress`` holds a burst start that follows a burst's last
+       entry for one ``clk_tx`` cycle. The release rule stays at the entries
+       in the crossing FIFO (max(3, fill + 1)): the header is then at most
+       one slot late and inside its window.
+     - ``mcrs_line_cases +case=pairs_one_slot_apart`` and
+       ``+case=released_tail_gap``; bad design ``bench_tx_bursts_abut``
+   * - P5
+     - The transmit buffer's skip assertion fires on a legal write of the
+       allocator's next lap, after a forward load with a released burst on
+       the line leaves the ring nearly full.
+     - minor
+     - The assertion takes a write whose preceding entry already holds the
+       next lap as a next-lap write.
+     - ``mcrs_line_cases +case=released_tail_skip``; bad design
+       ``bench_tx_skip_check_next_lap``
+   * - P6
+     - ``ENVELOPE_MAX`` written below the open envelope's payload count
+       leaves it open until its deadline.
+     - moderate
+     - ``mcrs_tx_alloc`` closes on a count at or past ``ENVELOPE_MAX`` - 1.
+     - ``mcrs_alloc_cases +case=envelope_max_lowered``; bad design
+       ``bench_tx_close_on_equal``
+   * - P7
+     - After a transmit reset, a forward load over the first begun grant
+       opens its rest about 75 positions late: the resync held until a
+       kept header reached the head, and dropped the passed burst entry by
+       entry instead of skipping it.
+     - moderate
+     - The resync ends once the buffer holds nothing that the reset found
+       there.
+     - ``mcrs_reset_cases +case=tx_reset_forward_load``; bad design
+       ``bench_tx_resync_held``
+   * - P8
+     - A forward load that leaves the walk's lead at 31 over a begun grant
+       builds the rest's header on p + 1, behind the ending idle; the buffer
+       discards it and the rest opens 38 positions late.
+     - moderate
+     - Every end that the walk takes sets the resume flag, so the rest
+       goes on at p + 3. The specification's bound for a begun grant after
+       a jump says so, and the bench's patched copy expects it.
+     - ``mcrs_alloc_cases +case=resume_after_landing``; bad design
+       ``bench_tx_jump_no_resume``

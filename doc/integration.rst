@@ -10,9 +10,51 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run of 2.1 recorded in
-``runs/13_area_power_recovery.rst`` unless a line names another run. Release
-2.2 changes only what its own section says.
+The figures below come from the release run of 2.3 (run 16, recorded in
+``runs/15_port_fault_release.rst``) where a table or line names it, and
+otherwise from the release run of 2.1 recorded in
+``runs/13_area_power_recovery.rst``.
+
+Release 2.3
+===========
+
+Release 2.3 is a new layout of the block from its RTL, in the same outline
+with the same macros, pins, power grid, scan plan and clock-tree plan. It
+folds the forward-load fix of 2.2 into the RTL and mends eight faults that
+2.2 showed at its ports (*MCRS design review*, rows P1 to P8). ``make
+handoff`` builds its views into ``build/handoff`` with the file names of
+every earlier release; ``build/eco/forward_load/handoff`` is no longer
+built. For a parent, the change is this:
+
+* Take every view from ``build/handoff`` of 2.3 and do not mix them with
+  2.2's. The abstract is unchanged: ``make abstract-pins`` compares every pin
+  with release 1.0's table.
+* Behaviour at the ports changes only where 2.2 was at fault, as *MCRS
+  interface* now states: a transmit reset of the least width replays
+  nothing; the merge waits for a channel in receive reset, so the trailing
+  channel's first envelope after its restart is delivered; a start that the
+  transmit position had reached stays passed across a load back; two bursts
+  of one channel always have an idle cycle between them; a lowered
+  ``ENVELOPE_MAX`` closes the open envelope at once; after a transmit reset
+  or a jump that lands on p + 1 or p + 2, the rest of a begun grant opens
+  within the bounds of the specification. Registers, counters, SRAMs,
+  clocks, modes and constraints are unchanged.
+* The clock table below now gives 2.3's insertion delays (run 16); until
+  this release it still showed release 2.0's. The core clock's mean
+  insertion is 247.2 ps (2.0: 219.8 ps) and its maximum 269.0 ps (2.1:
+  269.2 ps). Balance the registers next to the block to the new means,
+  since every port budget counts from them.
+* The timing models lie within 2.7 ps of the flat block for every port
+  group but the reset ports, whose 1 ns bound has 867.3 ps to spare on the
+  flat block at SS (``make handoff-check``, run 16).
+* Power at the sign-off workload is 42.9 mW (2.2: 42.2 mW), and the block's
+  own static IR drop 0.147% (1.03 mV). Receive latency (15.381 ns at zero
+  skew) and throughput (50.0 Gb/s each way) are unchanged.
+* The scan chains keep their ports and domains; their lengths change with
+  the new placement (table below).
+
+Release 2.2 stays rebuildable by ``make signoff`` on a clean checkout of
+``7228a40``, which builds its views into ``build/eco/forward_load/handoff``.
 
 Release 2.2
 ===========
@@ -155,7 +197,7 @@ pin and balance the registers next to the block to the insertion delay below,
 because every port budget counts from the mean clock arrival at the block's
 own registers. The insertion delay is measured from the clock pin to the
 clock pins of the registers at the slow corner (``make clock-report`` on the
-routed database), against a cap of 350 ps.
+routed database of 2.3, run 16), against a cap of 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -170,38 +212,38 @@ routed database), against a cap of 350 ps.
      - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - 11,685
-     - 219.8 ps
-     - 242.1 ps
-     - 34.6 ps
+     - 11,775
+     - 247.2 ps
+     - 269.0 ps
+     - 36.0 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
-     - 212
-     - 131.7 ps
-     - 134.6 ps
-     - 4.6 ps
+     - 214
+     - 139.6 ps
+     - 141.4 ps
+     - 6.2 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 150.1 ps
-     - 157.4 ps
-     - 15.9 ps
+     - 172.6 ps
+     - 180.1 ps
+     - 16.1 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
      - 170.1 ps
-     - 176.0 ps
-     - 11.9 ps
+     - 175.4 ps
+     - 14.2 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
      - 83
-     - 66.8 ps
-     - 67.3 ps
-     - 1.1 ps
+     - 68.2 ps
+     - 68.9 ps
+     - 1.3 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -308,7 +350,8 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 845.6 ps to spare at SS,
+without clock latency, and it met that bound with 867.3 ps to spare at SS
+in release 2.3 (run 16),
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -333,48 +376,48 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
    * - Chain
      - Clock
-     - Flops, 2.1
      - Flops, 2.2
+     - Flops, 2.3 (run 16)
    * - 0
      - ``clk_core``
      - 1,171
-     - 1,171
+     - 1,185
    * - 1
      - ``clk_core``
      - 1,207
-     - 1,207
+     - 1,185
    * - 2
      - ``clk_core``
      - 1,125
-     - 1,125
+     - 1,160
    * - 3
      - ``clk_core``
      - 1,197
-     - 1,197
+     - 1,237
    * - 4
      - ``clk_core``
      - 1,195
-     - 1,195
+     - 1,166
    * - 5
      - ``clk_core``
-     - 1,131
      - 1,133
+     - 1,134
    * - 6
      - ``clk_core``
      - 1,152
-     - 1,152
+     - 1,174
    * - 7
      - ``clk_core``
      - 1,207
-     - 1,207
+     - 1,200
    * - 8
      - ``clk_core``
      - 1,197
-     - 1,197
+     - 1,215
    * - 9
      - ``clk_core``
      - 1,095
-     - 1,095
+     - 1,111
    * - 10
      - ``clk_rx0``
      - 962
@@ -394,7 +437,7 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
    * - 14
      - ``clk_tx``
      - 212
-     - 212
+     - 214
    * - 15
      - ``clk_reg``
      - 83
@@ -405,9 +448,7 @@ stage. The scan flops of ASAP7 have only an inverted output, so each flop
 inverts the bit that it passes on, and a chain of odd length delivers the
 complement of what was shifted in. The chains are ordered by placement, so
 their order changes with every layout, and ``build/layout/scan_chains.txt``
-lists the flops of each. In release 2.2 the two new flops of the allocator
-stand in chain 5, just ahead of ``u_tx_alloc.header_request_position[5]``
-(``build/eco/forward_load/work/scan_insertions.txt``).
+lists the flops of each.
 
 
 Power
@@ -424,7 +465,8 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.147% (1.03 mV) at 42.2 mW. Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.147% (1.03 mV) at 42.9 mW in
+release 2.3 (run 16). Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.
