@@ -9,57 +9,203 @@ one MAC stream in position order.
 
 ![Routed layout of release 2.3](doc/images/mcrs_2_3_routed.png)
 
-**Status: SIGNOFF PASS for release 2.3 (level `mcrs`), from `make signoff`
-on the working build of commit `6c6dc0c` (run 15): 28 passed, `make signoff:
-0 of 15 steps failed`.** That run was made in the development build, not on a
-clean checkout beside the lock; a clean-checkout release run and CI on this
-commit were not made in this session and stay open.
+**Status: SIGNOFF PASS for release 2.3 (level `mcrs`).** Run 16, `make
+signoff` on a clean checkout of commit `bdb38ec` beside the locked limits,
+from an empty build folder: `SIGNOFF PASS mcrs: 28 passed`, `make signoff: 0
+of 15 steps failed`, with the figures of run 15 (the development build of
+`6c6dc0c`) to the last digit. The commits since `bdb38ec` change the
+benches of `tests/bench`, the sign-off configuration's added benches and
+documents, not the RTL, the flow or the constraints (`runs/15_port_fault_release.rst`).
 
 ## Release 2.3: eight faults mended in the RTL, new layout
 
 Release 2.3 folds the forward-load fix of 2.2 into `rtl/` and mends eight
-faults seen at the ports of 2.2: a transmit reset of the least width replayed
-crossing-FIFO entries (`mcrs_tx_cdc`), a receive reset of the trailing channel
-lost its first envelope (`mcrs_rx_merge`), a forward jump then a load back of
-2^19 - 1 or 2^19 - 2 stopped a channel (`mcrs_tx_buffer`, reached starts stay
-passed), two bursts could abut with no idle cycle (`mcrs_tx_egress`), the
-skip assertion fired on a next-lap write, a lowered `ENVELOPE_MAX` did not
-close the open envelope, the resync after a transmit reset ran on past the
-buffer's contents, and a jump landing on p + 1 or p + 2 did not resume at
-p + 3 (`mcrs_tx_alloc`). The commit messages give each cause. The block is
-laid out again from the RTL. The scripts of the 2.2 ECO (`eco/forward_load/`,
+faults seen at the ports of 2.2 (`doc/design_review.rst`, rows P1 to P8; the
+commit messages give each cause and trace):
+
+- a transmit reset of the least width replayed crossing-FIFO entries
+  (`mcrs_tx_cdc`: only a core reset clears the write pointer);
+- a receive reset of the trailing channel lost its first envelope after the
+  restart (`mcrs_rx_merge` waits for a channel in reset);
+- a forward jump and then a load back of 2^19 - 1 or 2^19 - 2 stopped a
+  channel for 1.3 ms (`mcrs_tx_buffer`: a reached start stays passed);
+- two bursts of one channel could leave with no idle cycle between them
+  (`mcrs_tx_egress` holds a start after a burst end one cycle);
+- the skip assertion fired on a legal next-lap write;
+- a lowered `ENVELOPE_MAX` did not close the open envelope (`mcrs_tx_alloc`
+  closes at or past the limit);
+- the resync after a transmit reset ran past the buffer's contents, and a
+  forward load then opened the rest of a begun grant 75 positions late;
+- a jump landing on p + 1 or p + 2 did not resume at p + 3.
+
+Each fault has a port-level run in `tests/bench` that fails on 2.2 and
+passes on 2.3, and a bad design in `tests/cases/bench_*` that undoes only
+its mend and must fail that run. The runs also run in the sign-off
+command's Verilator build and count there for coverage and mutants. The
+bench runs from a patched copy of the locked testbench
+(`tests/bench/tb.patch`, each hunk citing the specification), which `make`
+builds into `build/tb`. The block was laid out again from synthesis to GDS
+in the locked outline with the same macros, pins, power grid, scan plan and
+clock-tree plan. The scripts of the 2.2 ECO (`eco/forward_load/`,
 `tools/forward_load*.mk`, `signoff/mcrs_forward_load.toml`) stay in the tree
 outside the build and CI, and run at commit `7228a40`.
 
-Figures of run 15 (`runs/signoff.csv`): setup +79.3 ps (func, SS), hold
-+7.8 ps, power 42.869 mW, 43,012 cells from synthesis, SLVT 4.81% of 49,975
-placed cells, 16 scan chains shift, 32 registers pass the reset check, 670
-abstract pins equal release 1.0's. Every bench run passes on the patched
-copy of the locked testbench (`tests/bench/tb.patch`, each hunk citing the
-specification), with 12 new port-level runs in `tests/bench` that fail on
-2.2, and 8 bad designs in `tests/cases/bench_*` that each undo one mend. The
-range load sweep passes but for the 35 listed sizes.
+Ports, registers, counters, SRAMs, clocks, modes, constraints, latency and
+the abstract's pins are unchanged. `doc/integration.rst` says what changes
+for a parent.
 
-Open for 2.3:
+| target | limit | release 2.3 (run 16) | release 2.2 (run 14) | release 1.0 (run 07) |
+|---|---|---|---|---|
+| setup at SS, func / shift | slack >= 0, at least +77.3 ps (1.0) in func | +79.3 ps / +302.5 ps | +86.6 ps / +388.2 ps | +77.3 ps / +290.3 ps |
+| hold at SS / FF | >= 0, at least +5.8 ps (1.2) at FF | +27.9 ps / +7.8 ps (func and shift) | +27.1 ps / +6.0 ps (shift) | +19.1 ps / +6.6 ps |
+| power at the sign-off workload | 47.9 mW (1.2) or less | 42.9 mW (42.869) | 42.2 mW (42.202) | 47.7 mW |
+| bench | every run passes | 49 of 49 on the patched copy (33 locked, 16 of `tests/bench`) | 61 of 61 | 12 pass |
+| bad designs of the bench | each fails its run | 18 of 18, 8 of them one mend of 2.3 each | 10 of 10 | n/a |
+| load sweep | every case passes or is listed by kind and size | 19,505 cases from 1 to 2^19 - 1; 35 sizes near 2^18 and 2^19 listed | same | n/a |
+| transmit and receive throughput | >= 49.9 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s |
+| receive latency at zero skew | <= 20 ns | 15.381 ns | 15.381 ns | 15.381 ns |
+| clock insertion (core / tx / rx0 / rx1 / reg) | <= 350 ps | 269.0 / 141.4 / 180.1 / 175.4 / 68.9 ps | 269.2 / 132.3 / 182.7 / 177.6 / 67.6 ps | 236.0 / 167.6 / 190.7 / 179.3 / 68.5 ps |
+| clock skew (core / tx / rx0 / rx1 / reg) | <= 80 ps, 60 ps aim | 36.0 / 6.2 / 16.1 / 14.2 / 1.3 ps | 41.4 / 4.2 / 15.9 / 17.6 / 2.4 ps | 30.8 / 4.0 / 21.1 / 11.7 / 1.6 ps |
+| Gray bus delay / spread, worst of 8 | <= 1.0 ns / <= 150 ps | 152.8 ps / 29.8 ps | 153.5 ps / 44.1 ps | 149.0 ps / 33.6 ps |
+| static IR drop | <= 2% | 0.147% (1.026 mV) at 42.9 mW | 0.147% (1.026 mV) at 42.2 mW | 0.148% at 47.7 mW |
+| port register distance | <= 30 um (project's aim) | 26.3 um worst | 24.9 um | 28.1 um |
+| SLVT share | <= 35% | 4.81% of 49,975 | 3.75% of 48,900 | 6.10% of 43,083 |
+| utilization at the floorplan | 53% planned | 58.13% with taps (listed) | as 2.1, 57.59% with taps (listed) | 52.27% (listed) |
+| placed instances | about 50,000 planned | 49,975 cells besides 3,900 taps, + 8 macros (43,012 from synthesis) | 48,900 | 43,083 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass; global route overflow 2 | same | same |
+| coverage, lines / branches | 90% | 99.63% / 99.08% (97.0% / 94.2% by the locked bench alone) | 99.62% / 99.06% | 99.18% / 98.90% |
+| mutants, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 93) | 96.7% / 90% | 100% / 100% |
+| scan | 16 chains by domain | 16 chains shift (longest 1,237 flops) | 16 chains shift | 16 chains shift |
+| four-state reset check | every control output and register known after reset | passes, 32 registers | passes | n/a |
+| abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
+| hand-off timing models | within 5 ps per port group | within 2.65 ps but the reset ports (listed, +134.0 ps SS and +82.6 ps FF; 867.3 ps to spare on the flat block) | within 1.9 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
 
-- The release run on a clean checkout beside the lock, and CI, were not run.
-- The runs of `tests/bench` are not in the sign-off configuration: under the
-  sign-off command's Verilator build, `mcrs_reset_cases` did not build (its
-  `FIFO_DEPTH` parameter on the DUT) and `envelope_max_lowered` saw no MAC
-  request, where the simulator passes both; not yet traced. The mutant step
-  therefore keeps survivor 93 (19 of 20 control mutants), which those runs
-  are meant to catch.
-- The merge's wait for a reset channel leaves the leading channel's deskew
-  buffer near full at a skew near 600 ns, so overlapping receive resets can
-  drop a good header (listed in the specification and patched into the
-  bench copy).
-- `signoff/pending`: 37 rows as before; the two low_back rows at 2^19 - 2 and
-  2^19 - 1 are traced to the testbench's expectation.
-- No run record (`runs/15_*.rst`) was written yet; figures are from the
-  sign-off report and `runs/signoff.csv`.
+Setup in func is 7.3 ps below 2.1's and 2.2's +86.6 ps and 2.0 ps above the
++77.3 ps of release 1.0. In runs 15 and 16 the sign-off configuration held
+the locked bench's runs alone, so mutant 93 (`drop_header` never set)
+survived there; `discard_lone_header` of `tests/bench` catches it, and the
+configuration now holds the 15 port-level runs (a trial of the coverage and
+mutant checks with them: 30 of 30 and 20 of 20). Figures that rest on the
+SRAM models (clk_core timing through the macros, power and IR drop) are
+estimates, because the fakeram views of the kit are typical only.
 
-## Release 2.2: forward-load ECO (earlier)
+## What is closed and what is open
 
+Closed for release 2.3 by a passing check of the sign-off command at level
+`mcrs` (run 16): lock (the limits and the testbench), design, bench,
+coverage, mutants, gate simulation of the synthesized and final netlists,
+size, structure, crossings, equivalence, RTL comparison of the layout,
+placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
+corners, slack in both modes at three corners, clocks, electrical, SDC,
+constraints, exceptions and goals. The project's own checks pass in the same
+`make signoff`: every bench run (49), the bad bench designs (18), the range
+load sweep and its bad case, the area and power breakdown and its bad case,
+clock insertion, skew and Gray buses and their bad cases, scan shift through
+all 16 chains, the four-state reset check with all 32 registers, the SLVT
+share, the floorplan and placement checks, the abstract's 670 pins against
+release 1.0's table and its bad case, and the model check.
+
+The sign-off command reports these groups as not applicable:
+
+| group | why it does not apply |
+|---|---|
+| frozen | release 2.3 is laid out whole from its netlist, so no earlier layout is frozen under it |
+| antenna | the ASAP7 kit has no antenna rules |
+| rebuilt | no generated view is committed, so none is rebuilt and compared |
+| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
+| faults | no fault-injection build is listed |
+| record | the run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
+
+Open:
+
+- `signoff/pending` holds 37 rows of the project's own checks. The sign-off
+  command has no open item, and no limit of the lock was found to misstate
+  the requirements.
+  - 35 sizes of the range load sweep, one row a kind and size. 33 of them
+    (sizes 262,142 to 262,146, 524,286 and 524,287 of five kinds) need the
+    transmit position to run farther than the locked testbench's 400 us wait
+    for it, so the bench cannot judge them. The other two, loads back of
+    524,286 and 524,287 over a burst released at a low lead, are traced: by
+    the specification's *Time loads* such a load acts as a forward load,
+    which the design does, and the locked testbench expects a load back's
+    placement. The runs `released_jump_then_back_524287` and `_524286` of
+    `tests/bench` check these loads.
+  - `utilization_plan`: the floorplan starts at 58.13% with the taps
+    against the 53% plan (51 to 54% with taps). The outline is the locked
+    die area; the block routes with no violation.
+  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
+    ports ignores clock latency, which a Liberty model cannot carry, so the
+    bound reads looser on the models than on the flat block. The parent must
+    time that bound on the flat block (`doc/integration.rst`).
+- The merge's wait for a channel in receive reset leaves the leading
+  channel's deskew buffer near full at a skew near 600 ns, so overlapping
+  receive resets of both channels can drop one good header of the leading
+  channel. The specification states it (*Reset of one domain alone*), and
+  the bench's patched copy expects it where a locked run makes such resets.
+- A burst start right after a burst's end waits one `clk_tx` cycle, so its
+  header can leave up to one slot late, inside its window
+  (`doc/specification.rst`).
+- `+test=reset_core` with the checks bound inside the design runs in `make
+  bench-all` only, since a sign-off bench may not reach inside the design.
+- The landing runs take the jump before the position's step in four kinds
+  and after it in low_forward, as the bench's fixed start sets. No kind is
+  run with both timings.
+- Verilator warns of multiple drivers with different clocks on the header
+  lanes of the transmit header (`header_index`, `header_word`,
+  `header_burst_start`, `header_burst_end`) and on three mark arrays of the
+  transmit buffer (run 16's bench build). Each bit has one driver, on its own
+  lane's or group's gated clock. The bench, gate simulation and equivalence
+  pass.
+- The register port decides from the previous edge's sample, so a host that
+  drops `reg_req` first on the edge at which `reg_ack` rises has its access
+  completed and acknowledged normally; the host must not raise a new request
+  while `reg_ack` is high (`doc/interface.rst`). An access dropped while the
+  core is in reset is not simulated.
+- A released burst-start header lands within about one position of its slot,
+  set by the transmit clock's phase, which the core cannot see.
+- Time loads must come at least 16 core cycles apart (`doc/interface.rst`):
+  the Murphi model found that two closer loads can build a position twice,
+  and the RTL was not run with closer loads.
+- A skip over more than sixteen waiting bursts of one channel takes the slow
+  path for the rest; no run measures it.
+- Known design weakness of every release, listed in the specification: an
+  underrun inside a burst shifts the rest of the burst.
+- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
+  corners is the same extraction, and there is no separate maximum and minimum
+  RC.
+- No chip has yet read the abstract or the timing models of any release.
+
+## Releases
+
+| release | commit | level | run | what it is | misses it had |
+|---|---|---|---|---|---|
+| 2.3 | `bdb38ec` and later | `mcrs` | 15 and 16, `runs/15_port_fault_release.rst` | eight port faults of 2.2 mended in the RTL, the forward-load fix folded in, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that the testbench expects wrongly (listed) |
+| 2.2 | `7228a40` | `mcrs_forward_load` | 14, `runs/14_forward_load_eco.rst` | gate-level ECO on the routed 2.1: a forward load's landing on a grant's last slot is sent | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that are untraced (listed) |
+| 2.1 | `d62b2b1` | `mcrs` | 13, `runs/13_area_power_recovery.rst` (rebuilt in run 14) | clock gates on the registers that change only with a write, new layout | utilization above the plan; forward loads whose jump lands on a grant's last slot (567 and 597 listed; 1161 of low_forward found in run 14) |
+| 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan; forward loads of 567 and 597 fail (found in run 13) |
+| 1.2 | `afa9360` | `mcrs_load_fix` | 11, `runs/11_load_fix_eco.rst` | gate-level ECO on the routed 1.1 | `time_load_forward_begun`, sweep kinds begun_forward (96 to 300) and low_forward (15 to 300) |
+| 1.1 | `d00d441` | `mcrs_time_load` | 10, `runs/10_time_load_eco.rst` | gate-level ECO on the routed 1.0 | `time_load_32`, `time_load_forward_begun` |
+| 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
+
+Release 2.3 is rebuilt by `make signoff` on a clean checkout of main, as in
+run 16: it lays the block out from `rtl/` into `build/layout` and builds its
+hand-off views into `build/handoff`. Each earlier release is rebuilt by `make
+signoff` on a clean checkout of its own commit, as runs 07, 10, 11, 12, 13
+and 14 were; in a checkout of `7228a40` the views of 2.2 are in
+`build/eco/forward_load/handoff` and those of 2.1 in `build/handoff`. Release
+2.0 was rebuilt from `af29472` for run 13's measurements and gave run 12's
+figures again. In a checkout of `afa9360` the views of 1.0, 1.1 and 1.2 are in
+`build/handoff`, `build/eco/time_load/handoff` and
+`build/eco/load_fix/handoff`. `doc/integration.rst` says what changes for a
+parent.
+
+### Earlier releases
+
+Their figures come from their own runs and stay as they were signed off.
+
+#### Release 2.2 (run 14)
+
+Release 2.2 is commit `7228a40`; what follows describes the tree at that commit.
 Release 2.1 kept four misses from 2.0: after forward time loads of 567 and 597
 positions, a begun grant sent nothing of its rest, or a header that the buffer
 discards went uncounted in `TX_DISCARDSn`. The cause is where the allocator's
@@ -116,138 +262,6 @@ changes for a parent.
 | four-state reset check | every control output and register known after reset | passes, 32 registers | passes | n/a |
 | abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
 | hand-off timing models | within 5 ps per port group | within 1.9 ps but the reset ports (listed, +157.1 ps SS and +88.5 ps FF, 845.6 ps to spare on the flat block) | within 1.9 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
-
-
-## What is closed and what is open
-
-Closed for release 2.2 by a passing check of the sign-off command at level
-`mcrs_forward_load` (run 14): lock (the limits and the testbench), design,
-bench, coverage, mutants, gate simulation of the spliced and final netlists,
-size, structure, crossings, equivalence of the spliced netlist with the
-patched RTL, RTL comparison of the layout, frozen (the 2.1 layout's ports,
-pins, outline, placement and clock tree, with the two new flops excepted),
-placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
-corners, slack in both modes at three corners, clocks, electrical, SDC,
-constraints, exceptions and goals (the ECO's cell, net and change counts).
-Release 2.1 signs off again at level `mcrs` in the same run. The project's
-own checks pass on both: every bench run (36 on 2.1, 61 on the patched
-copy), the 25 landing runs' failures on 2.1, the bad bench designs, both load
-sweeps and their bad cases, the digest of 2.1's routed DEF and its bad case,
-the area and power breakdown of 2.1, clock insertion, skew and Gray buses,
-scan shift through all 16 chains, the four-state reset check with all 32
-registers, the SLVT share, the floorplan check, the abstract's 670 pins
-against release 1.0's table and the model check.
-
-The sign-off command reports these groups as not applicable:
-
-| group | why it does not apply |
-|---|---|
-| frozen (2.1 only) | release 2.1 is laid out whole from its netlist, so no earlier layout is frozen under it |
-| antenna | the ASAP7 kit has no antenna rules |
-| rebuilt | no generated view is committed, so none is rebuilt and compared |
-| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
-| faults | no fault-injection build is listed |
-| record (2.1 only) | the run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
-
-Open:
-
-- `signoff/pending` holds 37 rows of the project's own checks. The sign-off
-  command has no open item.
-  - 35 sizes of the range load sweep, one row a kind and size. 33 of them
-    (sizes 262,142 to 262,146, 524,286 and 524,287 of five kinds) need the
-    transmit position to run farther than the locked testbench's 400 us wait
-    for it, so the bench cannot judge them. The other two, loads back of
-    524,286 and 524,287 over a burst released at a low lead, fail on the
-    bench's expectation that the burst opens where a load back puts it,
-    while by the specification such a load acts as a forward load. They were
-    not traced, so whether the design or the bench is at fault is open.
-  - `utilization_plan`: the floorplan starts at 57.08% (57.59% with the
-    taps) against the 53% plan (52.70 to 53.10%). The band would need a
-    depth near 17 and about 8,000 fewer placed cells than the planned
-    50,000, and the outline is the locked die area. The block routes with no
-    violation.
-  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
-    ports ignores clock latency, which a Liberty model cannot carry, so the
-    bound reads looser on the models than on the flat block. The parent must
-    time that bound on the flat block (`doc/integration.rst`).
-- The landing runs take the jump before the position's step in four kinds
-  and after it in low_forward, as the bench's fixed start sets. No kind is
-  run with both timings, and no size of the sweep changes that.
-- The sign-off configuration of 2.1 (`signoff/mcrs.toml`) runs the locked
-  bench alone, so its mutant step reports mutants 93 and 100 as survivors
-  (18 of 20 control mutants, against 70%). The directed cases of
-  `tests/bench`, which the 2.2 configuration runs, catch both.
-- The directed cases of `tests/bench` (`mcrs_tx_cases`) run in the simulator
-  only. In the sign-off command's Verilator build, discard_lone_header failed
-  in round 0 (`TX_DISCARDS1 rose by 0, expected 2`), where the simulator
-  passes it, so the cases were taken back out of the 2.2 configuration's
-  bench. Its mutant step therefore reports mutants 29, 93 and 100 as
-  survivors (29 of 30 and 18 of 20, against 85% and 70%), which those cases
-  catch. The cause of the Verilator failure was not found.
-- The receive merge of 2.1 is 2,183 cells larger than 2.0's in synthesis,
-  because the synthesis step that builds choices whose arms agree copies
-  part of the delivery select into each bit of `mac_rx_data` and
-  `mac_rx_llid` (run 14). Which choices it rebuilds there was not traced, and
-  the design was not changed for it.
-- Verilator warns of multiple drivers with different clocks on the header
-  lanes of the transmit header (`header_index`, `header_word`,
-  `header_burst_start`, `header_burst_end`) and on three mark arrays of the
-  transmit buffer. Each bit has one driver, on its own lane's or group's
-  gated clock (run 14). The bench, gate simulation and equivalence pass.
-- The register port decides from the previous edge's sample, so a host that
-  drops `reg_req` first on the edge at which `reg_ack` rises has its access
-  completed and acknowledged normally; the host must not raise a new request
-  while `reg_ack` is high (`doc/interface.rst`). An access dropped while the
-  core is in reset is not simulated.
-- A released burst-start header lands within about one position of its slot,
-  set by the transmit clock's phase, which the core cannot see.
-- Time loads must come at least 16 core cycles apart (`doc/interface.rst`):
-  the Murphi model found that two closer loads can build a position twice,
-  and the RTL was not run with closer loads.
-- A skip over more than sixteen waiting bursts of one channel takes the slow
-  path for the rest; no run measures it.
-- Known design weakness of every release, listed in the specification: an
-  underrun inside a burst shifts the rest of the burst.
-- CI takes 15 minutes (the bench chain, of which the sign-off bench with
-  coverage and mutants is 14.5; the layout chain, with the ECO's bench and
-  its runs on 2.1 at its end, ends after 8.5).
-- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
-  corners is the same extraction, and there is no separate maximum and minimum
-  RC.
-- No chip has yet read the abstract or the timing models of any release.
-
-## Releases
-
-| release | commit | level | run | what it is | misses it had |
-|---|---|---|---|---|---|
-| 2.2 | `7228a40` | `mcrs_forward_load` | 14, `runs/14_forward_load_eco.rst` | gate-level ECO on the routed 2.1: a forward load's landing on a grant's last slot is sent | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that are untraced (listed) |
-| 2.1 | `d62b2b1` | `mcrs` | 13, `runs/13_area_power_recovery.rst` (rebuilt in run 14) | clock gates on the registers that change only with a write, new layout | utilization above the plan; forward loads whose jump lands on a grant's last slot (567 and 597 listed; 1161 of low_forward found in run 14) |
-| 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan; forward loads of 567 and 597 fail (found in run 13) |
-| 1.2 | `afa9360` | `mcrs_load_fix` | 11, `runs/11_load_fix_eco.rst` | gate-level ECO on the routed 1.1 | `time_load_forward_begun`, sweep kinds begun_forward (96 to 300) and low_forward (15 to 300) |
-| 1.1 | `d00d441` | `mcrs_time_load` | 10, `runs/10_time_load_eco.rst` | gate-level ECO on the routed 1.0 | `time_load_32`, `time_load_forward_begun` |
-| 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
-
-Releases 2.2 and 2.1 are both rebuilt by `make signoff` on a clean checkout
-of main: it builds 2.1 from `rtl/` into `build/layout`, checks its routed DEF
-against run 13's digest (`runs/13_routed_def.sha256`), and builds the ECO on
-it into `build/eco/forward_load`. Run 14 rebuilt 2.1 to the same DEF and the
-same sign-off figures as run 13. Each earlier release is rebuilt by `make
-signoff` on a clean checkout of its own commit, as runs 07, 10, 11, 12 and 13
-were. Release 2.0 was rebuilt from
-`af29472` for run 13's measurements (`make final`, then the sign-off
-command's slack, power and IR checks), and gave run 12's figures again: 51.514
-mW, setup +86.758 ps and hold +8.553 ps. The hand-off views are built, not
-committed: after `make signoff` on main those of 2.2 are in
-`build/eco/forward_load/handoff` and those of 2.1 in `build/handoff`, and
-those of 2.0 are in `build/handoff` after the same in a checkout of `af29472`.
-In a checkout of `afa9360` the views of 1.0, 1.1 and 1.2 are in
-`build/handoff`, `build/eco/time_load/handoff` and
-`build/eco/load_fix/handoff`. `doc/integration.rst` says what changes for a
-parent.
-
-### Earlier releases
-
-Their figures come from their own runs and stay as they were signed off.
 
 #### Release 2.1 (run 13)
 
@@ -448,11 +462,11 @@ typical only.
 | `constraints/` | SDC for the `func` and `shift` modes and the crossings they share |
 | `flow/` | floorplan, macro, pin, power grid, fence, scan, clock tree, repair and hand-off scripts, and the flow settings |
 | `scripts/` | the project's own checks: floorplan, clocks and Gray buses, scan shift, four-state reset, SLVT share, the timing model check, the abstract's pins, the pin table, the load sweep and the area and power breakdown |
-| `signoff/` | sign-off configurations of 2.1 (`mcrs.toml`) and 2.2 (`mcrs_forward_load.toml`), the specification's locked limits, open items (`pending`) and the pin table of release 1.0's abstract |
+| `signoff/` | the sign-off configuration (`mcrs.toml`), release 2.2's (`mcrs_forward_load.toml`, used at `7228a40`), the specification's locked limits, open items (`pending`) and the pin table of release 1.0's abstract |
 | `doc/` | specification, interface, integration guide, design review |
 | `runs/` | table and records of the runs that decided something |
-| `eco/forward_load/` | release 2.2's ECO on the routed 2.1: the RTL patch, the gate-level patch and its constraints, the splice, place, route and repair scripts, the landing runs and the runs that must fail on 2.1 |
-| `tests/bench/` | runs beside the locked testbench: checks bound inside the design, a directed transmit bench and their list of runs |
+| `eco/forward_load/` | release 2.2's ECO on the routed 2.1, kept outside the build and run at `7228a40`: the RTL patch, the gate-level patch and its constraints, the splice, place, route and repair scripts, the landing runs and the runs that must fail on 2.1 |
+| `tests/bench/` | runs beside the locked testbench: checks bound inside the design, port-level benches for the transmit buffer, resets, the PCS lines and the allocator, their list of runs, and the patch of the bench's copy of `tb/` (`tb.patch`) |
 | `tests/cases/` | bad inputs that each project check must fail on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 
@@ -465,15 +479,13 @@ Build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make check` | the CI sequence (`.ci/run`), as two chains side by side with each step's time printed: the bench chain (the sign-off bench with coverage and mutants, every bench run and the added runs, the bad bench designs) and the layout chain (synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check, the floorplan check, and the ECO's bench with its runs on 2.1) |
+| `make check` | the CI sequence (`.ci/run`), as two chains side by side with each step's time printed: the bench chain (the sign-off command's design, bench, coverage and mutant checks, every bench run and the added runs, the bad bench designs) and the layout chain (synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check and the floorplan check) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make final` | the layout through placement, or through routing and GDS, in `build/layout/` |
-| `make signoff` | release 2.1 to GDS and the ECO of 2.2 on it, both whole sign-off runs, the area and power breakdown, every bench run and the added runs on both designs, the bad bench designs, the clock and Gray bus report, the scan, reset, Vt and floorplan checks on both layouts, both load sweeps, and the hand-off views of both with their abstract and model checks |
-| `make forward-load` | the ECO alone: the patched copy of the RTL, the patch, its splice and its rounds on the routed 2.1 database in `build/eco/forward_load/` |
-| `make forward-load-bench`, `make forward-load-sweep` | every bench run on the patched copy, and the range sweep of 19,505 cases on it |
+| `make signoff` | the block to GDS, the whole sign-off run, the area and power breakdown, every bench run and the added runs, the bad bench designs, the clock and Gray bus report, the scan, reset, Vt and floorplan checks, the range load sweep, and the hand-off views with their abstract and model checks, each with its failing case; every step runs and the target fails if any did |
 | `make bench-all`, `make bench-cases` | every bench run of `tb/runs.txt` and of `tests/bench/runs.txt`, and the bad bench designs |
 | `make breakdown` | the area and power breakdown of the build and its sign-off run into `build/breakdown.rst` (units, clock domains, placed cells by kind, power by group and unit, clock gating, Vt mix) |
-| `make sweep` | the short sweep of 2,409 time-load cases on release 2.1, both channels |
+| `make sweep` | the short sweep of time-load sizes 1 to 300 on the RTL, both channels; `make sweep-range` the range plan of 19,505 cases that `make signoff` runs |
 | `make handoff`, `make abstract-pins`, `make handoff-check` | the hand-off views into `build/handoff/`, their abstract's pins against release 1.0's table, and their timing models against the flat block |
 | `make model` | the Murphi models (needs rumur) |
 | `make doc-picture` | the README's picture from the routed layout's picture |
@@ -482,5 +494,7 @@ The RTL was frozen for 1.0 at `621b72d` and changed once for the test-mode
 reset select (`runs/08_reset_select.rst`). Release 2.0 folds in the patches of
 1.1 and 1.2 and adds its own fixes, each in its own commit after `6720b3e`.
 Release 2.1 adds the clock gates in `58c3fbd` and `4fee690` and moves the gated
-registers into their generate blocks in `23d1451`. Release 2.2 leaves `rtl/` as it is and
-keeps its fix in `eco/forward_load/rtl.patch`, which make applies to a copy.
+registers into their generate blocks in `23d1451`. Release 2.2 left `rtl/` as it was and
+kept its fix in `eco/forward_load/rtl.patch`. Release 2.3 folds that fix into
+`rtl/` in `04008f5` and mends the eight port faults in `2889e38`, `145e908` and
+`f8fc8a5`.
