@@ -1065,7 +1065,13 @@ the same. The sign-off configuration runs release 1.0's twelve from
 forward_skip_begun, time_load_forward, forward_low_release,
 forward_skip_tail, forward_tail_bound, line_lead_single,
 time_load_forward_begun, time_load_32, load_fix_leads, forward_skip_stacked
-and load_fix_sequence. A run that fails stays in and must be listed in
+and load_fix_sequence. It also runs the 25 landing runs of the load sweep
+(the sizes that land the walk from two slots before a grant's last slot to
+two past it, in five kinds) and, as benches of their own, the 15 port-level
+runs of ``tests/bench``. ``tests/bench/runs.txt`` lists those runs and
+``+test=reset_core`` with the checks bound inside the design, which only
+``make bench-all`` runs, since a sign-off bench may not reach inside the
+design. A run that fails stays in and must be listed in
 ``signoff/pending`` as ``bench_RUN``, which makes it a listed miss.
 
 Release 1.0's twelve runs are listed with what they cover in *MCRS design
