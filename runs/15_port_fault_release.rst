@@ -17,11 +17,14 @@ Runs
 - Run 16: ``make signoff`` on a clean checkout of ``bdb38ec`` beside the lock, with an empty build
   folder, the layout at its pinned 8 threads and sign-off at ``-j 10``. Between ``6c6dc0c`` and
   ``bdb38ec`` only the README, ``runs/signoff.csv`` and the README's picture changed.
+- Run 17: the same on a clean checkout of ``12c35df``, which adds the Verilator-ready benches of
+  ``tests/bench`` to the sign-off configuration and the documents of 2.3 (40 minutes).
 
-Both ended ``SIGNOFF PASS mcrs: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`` and ``make signoff: 0 of 15 steps failed``. Run 16 gave run 15's figures to the
-last digit (its ``--record`` left ``runs/signoff.csv`` unchanged), so the layout rebuilds from the
-committed files. The figures below are run 16's, read from its sign-off report, its layout logs and
+All three ended ``SIGNOFF PASS mcrs: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` and ``make signoff: 0 of 15 steps failed``. Runs 16 and 17 gave run 15's figures to
+the last digit (their ``--record`` left ``runs/signoff.csv`` unchanged), and run 17's routed DEF has
+the SHA-256 of run 16's, so the layout rebuilds from the committed files. The only figure that
+differs is run 17's control mutants (below). The figures below are run 16's, read from its sign-off report, its layout logs and
 its make steps.
 
 Layout
@@ -143,3 +146,10 @@ reached 99.63% and 99.08%, and the draw was caught 30 of 30 and 20 of 20, surviv
 with the checks inside the design stays in ``make bench-all`` alone, since a sign-off bench may not
 reach inside the design. The sign-off command counts these benches for coverage and mutants only;
 what binds at a release is the locked bench alone.
+
+Run 17 ran the sign-off configuration with these benches: every one of their runs passed, coverage
+stayed at 99.63% of lines and 99.08% of branches, and the draw was caught 30 of 30 and 20 of 20
+(mutant 93 caught). By the locked bench alone, which binds at a release, the sign-off command
+notes 97.0% / 94.2% coverage and 90% / 75% of the mutants, above the limits of 90% and 85% / 70%.
+CI (``.ci/run`` with an empty HOME, on a clean checkout of ``7112768``) passed 8 of 8 steps in
+590 s, with the same coverage and mutant figures in its function checks.

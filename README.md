@@ -9,13 +9,15 @@ one MAC stream in position order.
 
 ![Routed layout of release 2.3](doc/images/mcrs_2_3_routed.png)
 
-**Status: SIGNOFF PASS for release 2.3 (level `mcrs`).** Run 16, `make
-signoff` on a clean checkout of commit `bdb38ec` beside the locked limits,
+**Status: SIGNOFF PASS for release 2.3 (level `mcrs`).** Run 17, `make
+signoff` on a clean checkout of commit `12c35df` beside the locked limits,
 from an empty build folder: `SIGNOFF PASS mcrs: 28 passed`, `make signoff: 0
-of 15 steps failed`, with the figures of run 15 (the development build of
-`6c6dc0c`) to the last digit. The commits since `bdb38ec` change the
-benches of `tests/bench`, the sign-off configuration's added benches and
-documents, not the RTL, the flow or the constraints (`runs/15_port_fault_release.rst`).
+of 15 steps failed`, in 40 minutes. It gave the same routed DEF as run 16 (a
+clean checkout of `bdb38ec`) and the timing, power and size figures of runs
+15 (the development build of `6c6dc0c`) and 16 to the last digit. CI
+(`.ci/run`, with an empty HOME) passed on a clean checkout of `7112768`, 8 of
+8 steps in 590 s; the commits after it change documents only. Records:
+`runs/15_port_fault_release.rst`.
 
 ## Release 2.3: eight faults mended in the RTL, new layout
 
@@ -54,7 +56,7 @@ Ports, registers, counters, SRAMs, clocks, modes, constraints, latency and
 the abstract's pins are unchanged. `doc/integration.rst` says what changes
 for a parent.
 
-| target | limit | release 2.3 (run 16) | release 2.2 (run 14) | release 1.0 (run 07) |
+| target | limit | release 2.3 (run 17) | release 2.2 (run 14) | release 1.0 (run 07) |
 |---|---|---|---|---|
 | setup at SS, func / shift | slack >= 0, at least +77.3 ps (1.0) in func | +79.3 ps / +302.5 ps | +86.6 ps / +388.2 ps | +77.3 ps / +290.3 ps |
 | hold at SS / FF | >= 0, at least +5.8 ps (1.2) at FF | +27.9 ps / +7.8 ps (func and shift) | +27.1 ps / +6.0 ps (shift) | +19.1 ps / +6.6 ps |
@@ -74,25 +76,24 @@ for a parent.
 | placed instances | about 50,000 planned | 49,975 cells besides 3,900 taps, + 8 macros (43,012 from synthesis) | 48,900 | 43,083 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass; global route overflow 2 | same | same |
 | coverage, lines / branches | 90% | 99.63% / 99.08% (97.0% / 94.2% by the locked bench alone) | 99.62% / 99.06% | 99.18% / 98.90% |
-| mutants, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 93) | 96.7% / 90% | 100% / 100% |
+| mutants, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20; 90% / 75% by the locked bench alone) | 96.7% / 90% | 100% / 100% |
 | scan | 16 chains by domain | 16 chains shift (longest 1,237 flops) | 16 chains shift | 16 chains shift |
 | four-state reset check | every control output and register known after reset | passes, 32 registers | passes | n/a |
 | abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
 | hand-off timing models | within 5 ps per port group | within 2.65 ps but the reset ports (listed, +134.0 ps SS and +82.6 ps FF; 867.3 ps to spare on the flat block) | within 1.9 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
 
 Setup in func is 7.3 ps below 2.1's and 2.2's +86.6 ps and 2.0 ps above the
-+77.3 ps of release 1.0. In runs 15 and 16 the sign-off configuration held
-the locked bench's runs alone, so mutant 93 (`drop_header` never set)
-survived there; `discard_lone_header` of `tests/bench` catches it, and the
-configuration now holds the 15 port-level runs (a trial of the coverage and
-mutant checks with them: 30 of 30 and 20 of 20). Figures that rest on the
++77.3 ps of release 1.0. The sign-off configuration now holds the 15
+port-level runs of `tests/bench` as benches of their own, and with them the
+mutant draw is caught whole; in runs 15 and 16, without them, mutant 93
+(`drop_header` never set) survived (19 of 20 control mutants). Figures that rest on the
 SRAM models (clk_core timing through the macros, power and IR drop) are
 estimates, because the fakeram views of the kit are typical only.
 
 ## What is closed and what is open
 
 Closed for release 2.3 by a passing check of the sign-off command at level
-`mcrs` (run 16): lock (the limits and the testbench), design, bench,
+`mcrs` (run 17): lock (the limits and the testbench), design, bench,
 coverage, mutants, gate simulation of the synthesized and final netlists,
 size, structure, crossings, equivalence, RTL comparison of the layout,
 placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
@@ -179,7 +180,7 @@ Open:
 
 | release | commit | level | run | what it is | misses it had |
 |---|---|---|---|---|---|
-| 2.3 | `bdb38ec` and later | `mcrs` | 15 and 16, `runs/15_port_fault_release.rst` | eight port faults of 2.2 mended in the RTL, the forward-load fix folded in, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that the testbench expects wrongly (listed) |
+| 2.3 | `12c35df` (RTL, flow and constraints as at `6c6dc0c`) | `mcrs` | 15 to 17, `runs/15_port_fault_release.rst` | eight port faults of 2.2 mended in the RTL, the forward-load fix folded in, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that the testbench expects wrongly (listed) |
 | 2.2 | `7228a40` | `mcrs_forward_load` | 14, `runs/14_forward_load_eco.rst` | gate-level ECO on the routed 2.1: a forward load's landing on a grant's last slot is sent | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that are untraced (listed) |
 | 2.1 | `d62b2b1` | `mcrs` | 13, `runs/13_area_power_recovery.rst` (rebuilt in run 14) | clock gates on the registers that change only with a write, new layout | utilization above the plan; forward loads whose jump lands on a grant's last slot (567 and 597 listed; 1161 of low_forward found in run 14) |
 | 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan; forward loads of 567 and 597 fail (found in run 13) |
@@ -188,7 +189,7 @@ Open:
 | 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
 
 Release 2.3 is rebuilt by `make signoff` on a clean checkout of main, as in
-run 16: it lays the block out from `rtl/` into `build/layout` and builds its
+runs 16 and 17: it lays the block out from `rtl/` into `build/layout` and builds its
 hand-off views into `build/handoff`. Each earlier release is rebuilt by `make
 signoff` on a clean checkout of its own commit, as runs 07, 10, 11, 12, 13
 and 14 were; in a checkout of `7228a40` the views of 2.2 are in
