@@ -72,6 +72,8 @@ module mcrs_rx_merge
   logic        last_valid;
   logic [13:0] idle_cycles;
   logic [9:0]  unaligned_cycles;
+  logic [5:0]  line_phase;
+  logic        line_step;
 
   position_t   difference;
   position_t   behind;
@@ -86,6 +88,9 @@ module mcrs_rx_merge
   position_t   restart_line [2];
   position_t   restart_gap [2];
   logic [1:0]  restart_covered;
+  logic [1:0]  since_reset;
+  logic [1:0]  both_restarting;
+  logic [1:0]  loses_wait;
   logic [1:0]  other_empty;
   logic [1:0]  aligned_now;
   logic [1:0]  began;
@@ -146,7 +151,8 @@ module mcrs_rx_merge
     assign span_gap[c] = passed[c] - head_span[c];
     assign spanned[c] = (state[c] == RX_ALIGNED) && !span_gap[c][POSITION_BITS-1];
     assign restart_gap[c] = restart_line[O] - ((c == 0) ? head_before : head_position[1]);
-    assign restart_covered[c] = (state[c] == RX_DEAD) || !restart_gap[c][POSITION_BITS-1];
+    assign restart_covered[c] = !restart_gap[c][POSITION_BITS-1];
+    assign both_restarting[c] = since_reset[c] && since_reset[O];
     assign other_empty[c] = buffer_empty[O] && !head_valid[O];
     assign restart_wait[c] = line_reset[c] || restarting[c];
     assign passes[c] = ((state[O] == RX_DEAD) && !restart_wait[O]) || (state[O] == RX_FAULTED);
@@ -167,8 +173,15 @@ module mcrs_rx_merge
                        : (other_empty[c] && (passes[c]
                                           || ((state[O] == RX_ALIGNED) && covered[c])
                                           || ((state[O] == RX_STARTING) && spanned[c])
-                                          || (restart_wait[O] && (state[O] == RX_DEAD) && restart_covered[c])))
+                                          || (((restart_wait[O] && (state[O] == RX_DEAD)) || both_restarting[c])
+                                              && restart_covered[c])))
                       || (behind_left[c] && (state[O] == RX_ALIGNED) && covered[c]));
+
+    // While both channels are restarting, each restart line stands still
+    // until the other channel realigns, because it follows that channel's
+    // checker. A head past it that times out is lost by its own channel, not
+    // by the channel that restarts behind it.
+    assign loses_wait[c] = aligned_later[c] || both_restarting[c];
 
     assign ready[c] = head_valid[c] && !drop[c] && clear[c];
     assign timeout[c] = head_valid[c] && !drop[c] && !clear[c] && !unaligned[O] && (waited[c] == WAIT_LIMIT);
@@ -193,7 +206,7 @@ module mcrs_rx_merge
         end
         if (take_header[c]) begin
           unaligned[c] <= 1'b0;
-        end else if ((timeout[O] && !aligned_later[O]) || (timeout[c] && aligned_later[c])) begin
+        end else if ((timeout[O] && !loses_wait[O]) || (timeout[c] && loses_wait[c])) begin
           unaligned[c] <= 1'b1;
         end
       end
@@ -268,17 +281,34 @@ module mcrs_rx_merge
       end else if ((state[c] == RX_ALIGNED) && (state[O] == RX_ALIGNED)) begin
         skew[c] <= passed[O] - passed[c] + POSITION_BITS'(RESTART_MARGIN);
       end
-      restart_line[c] <= passed[O] - skew[c];
     end
 
-    // Flag a receive reset until the channel leaves DEAD after it.
+    // Follow the other channel's checker while it is ALIGNED, and run on at
+    // the line rate while it is not, since its position then stands still.
+    always_ff @(posedge clk) begin
+      if (reset || (state[O] == RX_ALIGNED)) begin
+        restart_line[c] <= passed[O] - skew[c];
+      end else if (line_step) begin
+        restart_line[c] <= restart_line[c] + 1'b1;
+      end
+    end
+
+    // Flag a receive reset until the channel leaves DEAD after it, and
+    // until it is ALIGNED again.
     always_ff @(posedge clk) begin
       if (reset) begin
         restarting[c] <= 1'b0;
+        since_reset[c] <= 1'b0;
       end else if (line_reset[c]) begin
         restarting[c] <= 1'b1;
-      end else if (state[c] != RX_DEAD) begin
-        restarting[c] <= 1'b0;
+        since_reset[c] <= 1'b1;
+      end else begin
+        if (state[c] != RX_DEAD) begin
+          restarting[c] <= 1'b0;
+        end
+        if (state[c] == RX_ALIGNED) begin
+          since_reset[c] <= 1'b0;
+        end
       end
     end
 
@@ -291,6 +321,18 @@ module mcrs_rx_merge
       end
     end
   end
+
+  // Step once per 2.56 core cycles, the nominal slot period, as 25 steps in
+  // 64 cycles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_phase <= '0;
+    end else begin
+      line_phase <= line_phase + 6'd25;
+    end
+  end
+
+  assign line_step = ({1'b0, line_phase} + 7'd25) >= 7'd64;
 
   // load with the channel 0 head, on its clock
   always_ff @(posedge head_clock[0]) begin

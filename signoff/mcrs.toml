@@ -81,7 +81,8 @@ plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=pass
 [[extra_bench]]
 top = "mcrs_reset_cases"
 files = ["tests/bench/mcrs_reset_cases.sv"]
-plusargs = ["+case=tx_reset_least_width", "+case=rx_reset_trailing", "+case=tx_reset_forward_load"]
+plusargs = ["+case=tx_reset_least_width", "+case=rx_reset_trailing", "+case=tx_reset_forward_load",
+  "+case=rx_reset_both_trailing_later", "+case=rx_reset_both_leading_later"]
 
 [[extra_bench]]
 top = "mcrs_line_cases"

@@ -162,12 +162,34 @@ module mcrs_reset_cases;
     end
   end
 
+  // Each receive clock keeps its own period, which a case may move by 100 ppm.
+  // Edges are placed from a running sum so that a change of well under 1 ps a
+  // cycle still adds up.
+  real rx_period_ns[2];
+
   initial begin
     clk_rx0 = 1'b0;
     clk_rx1 = 1'b0;
+    rx_period_ns = '{RX_NS, RX_NS};
     fork
-      #0.13 forever #(RX_NS / 2.0) clk_rx0 = !clk_rx0;
-      #0.77 forever #(RX_NS / 2.0) clk_rx1 = !clk_rx1;
+      begin
+        real edge_time;
+        edge_time = 0.13 + rx_period_ns[0] / 2.0;
+        forever begin
+          #(edge_time - $realtime);
+          clk_rx0 = !clk_rx0;
+          edge_time += rx_period_ns[0] / 2.0;
+        end
+      end
+      begin
+        real edge_time;
+        edge_time = 0.77 + rx_period_ns[1] / 2.0;
+        forever begin
+          #(edge_time - $realtime);
+          clk_rx1 = !clk_rx1;
+          edge_time += rx_period_ns[1] / 2.0;
+        end
+      end
     join
   end
 
@@ -498,6 +520,7 @@ module mcrs_reset_cases;
   logic [15:0] rx_llid[2];
   logic [31:0] rx_serial;
   rx_slot_t    rx_sent[2][$];
+  longint      rx_header_due[2];
   real         rx_edge_ns[2];
   logic [15:0] rx_llid_of[logic [63:0]];
   int          rx_delivered[logic [63:0]];
@@ -505,8 +528,17 @@ module mcrs_reset_cases;
   longint      last_position;
   int          last_channel;
 
+  typedef struct {
+    real    delivered_ns;
+    longint position;
+    int     channel;
+  } rx_delivery_t;
+
+  rx_delivery_t rx_deliveries[$];
+
   initial begin
     rx_on = 1'b0;
+    rx_header_due = '{-1, -1};
     rx_serial = 32'h1000;
     rx_order = 1'b0;
   end
@@ -514,15 +546,24 @@ module mcrs_reset_cases;
   function automatic void rx_build(input int channel, output logic valid, output logic [63:0] data,
                                    output logic [7:0] ctrl);
     rx_slot_t slot;
+    longint gap;
     valid = 1'b1;
     data = IDLE_DATA;
     ctrl = IDLE_CTRL;
     if (rx_on) begin
       slot.position = rx_position[channel];
-      slot.sampled_ns = $realtime + RX_NS / 2.0;
+      slot.sampled_ns = $realtime + rx_period_ns[channel] / 2.0;
       slot.header = 1'b0;
       if (rx_remaining[channel] == 0) begin
         rx_remaining[channel] = $urandom_range(16, 4);
+
+        // shorten the envelope where a header is due, keeping room for one more
+        gap = rx_header_due[channel] - rx_position[channel] - 1;
+        if ((gap >= 4) && (gap <= 16)) begin
+          rx_remaining[channel] = gap;
+        end else if ((gap > 16) && (rx_remaining[channel] > gap - 5)) begin
+          rx_remaining[channel] = gap - 5;
+        end
         rx_llid[channel] = 16'h0100 + 16'(16 * channel) + 16'($urandom_range(3, 0));
         data = header_data(rx_llid[channel], rx_position[channel][19:0], 12'(rx_remaining[channel]));
         ctrl = HEADER_CTRL;
@@ -596,6 +637,7 @@ module mcrs_reset_cases;
                              last_channel, last_position));
       end
       rx_delivered[mac_rx_data] = 1;
+      rx_deliveries.push_back('{$realtime, position, channel});
       rx_order = 1'b1;
       last_position = position;
       last_channel = channel;
@@ -613,7 +655,7 @@ module mcrs_reset_cases;
     reg_rdata_seen = reg_rdata;
   end
 
-  // start both channels on a header, channel 1 lag positions behind
+  // start both channels on a header, channel 1 lag positions behind (ahead for a negative lag)
   task automatic rx_start(input longint lag);
     @(negedge clk_rx0);
     rx_lag = lag;
@@ -622,7 +664,11 @@ module mcrs_reset_cases;
     rx_remaining[0] = 0;
     rx_remaining[1] = 0;
     rx_on = 1'b1;
-    note($sformatf("receive traffic on, channel 1 %0d positions behind channel 0", lag));
+    if (lag < 0) begin
+      note($sformatf("receive traffic on, channel 0 %0d positions behind channel 1", -lag));
+    end else begin
+      note($sformatf("receive traffic on, channel 1 %0d positions behind channel 0", lag));
+    end
   endtask
 
   // payload of a channel sampled in a time window and never delivered
@@ -975,6 +1021,215 @@ module mcrs_reset_cases;
     end
   endtask
 
+  // case: rx_reset_both_trailing_later, rx_reset_both_leading_later
+
+  // The trailing channel's receive reset falls first, and the leading
+  // channel's falls some edges of the trailing clock later, so both domains
+  // are in reset together. In trailing_later channel 1 trails by 228
+  // positions and restarts last. In leading_later channel 0 trails by 63 and
+  // restarts first, while channel 1 is still in reset. Both receive clocks run
+  // 100 ppm fast in even rounds and 100 ppm slow in odd ones.
+  //
+  // The trailing line is made to send a header the round's offset of slots
+  // after the first slot written after its restart, so that its first
+  // envelope starts as close behind the other channel's deliveries as the
+  // line allows. Holds and delays count rising edges.
+  localparam int BOTH_ROUNDS = 4;
+  localparam longint TRAILING_LATER_LAG = 228;
+  localparam int TRAILING_LATER_TRAILING_HOLD[BOTH_ROUNDS] = '{100, 123, 150, 158};
+  localparam int TRAILING_LATER_DELAY[BOTH_ROUNDS] = '{40, 60, 95, 95};
+  localparam int TRAILING_LATER_LEADING_HOLD[BOTH_ROUNDS] = '{20, 60, 45, 60};
+  localparam int TRAILING_LATER_OFFSET[BOTH_ROUNDS] = '{0, 0, 3, 1};
+  localparam longint LEADING_LATER_LAG = 63;
+  localparam int LEADING_LATER_TRAILING_HOLD[BOTH_ROUNDS] = '{40, 55, 70, 90};
+  localparam int LEADING_LATER_DELAY[BOTH_ROUNDS] = '{30, 10, 20, 50};
+  localparam int LEADING_LATER_LEADING_HOLD[BOTH_ROUNDS] = '{50, 60, 70, 80};
+  localparam int LEADING_LATER_OFFSET[BOTH_ROUNDS] = '{0, 0, 3, 1};
+
+  task automatic rx_clock_edge(input int channel);
+    if (channel == 0) begin
+      @(posedge clk_rx0);
+    end else begin
+      @(posedge clk_rx1);
+    end
+  endtask
+
+  // hold rst_rxN_n low across edges rising edges of its own clock
+  task automatic hold_rx_reset(input int channel, input int edges, output real fall_edge_ns,
+                               output real release_edge_ns);
+    rx_clock_edge(channel);
+    fall_edge_ns = $realtime;
+    #0.1;
+    if (channel == 0) begin
+      rst_rx0_n = 1'b0;
+    end else begin
+      rst_rx1_n = 1'b0;
+    end
+    repeat (edges) rx_clock_edge(channel);
+    release_edge_ns = $realtime;
+    #0.1;
+    if (channel == 0) begin
+      rst_rx0_n = 1'b1;
+    end else begin
+      rst_rx1_n = 1'b1;
+    end
+  endtask
+
+  // last delivery made before a time, as its index in rx_deliveries, or -1
+  function automatic int rx_delivery_before(input real time_ns);
+    for (int index = rx_deliveries.size() - 1; index >= 0; index--) begin
+      if (rx_deliveries[index].delivered_ns < time_ns) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // last payload of a channel sampled in a time window and never delivered, as its index, or -1
+  function automatic int rx_last_missing(input int channel, input real from_ns, input real to_ns);
+    for (int index = rx_sent[channel].size() - 1; index >= 0; index--) begin
+      rx_slot_t slot;
+      slot = rx_sent[channel][index];
+      if (!slot.header && (slot.sampled_ns >= from_ns) && (slot.sampled_ns < to_ns) &&
+          !rx_delivered.exists(slot.data)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_rx_reset_both(input int trailing, input longint lag, input int trailing_hold[BOTH_ROUNDS],
+                                   input int delay[BOTH_ROUNDS], input int leading_hold[BOTH_ROUNDS],
+                                   input int offset[BOTH_ROUNDS]);
+    int leading;
+    leading = 1 - trailing;
+    rx_start(trailing ? lag : -lag);
+    #3000.0;
+    for (int round = 0; round < BOTH_ROUNDS; round++) begin
+      int ppm;
+      real trailing_fall_ns;
+      real trailing_release_ns;
+      real leading_fall_ns;
+      real leading_release_ns;
+      real both_from_ns;
+      real both_to_ns;
+      real check_ns;
+      int header;
+      int length;
+      int last_missing;
+      int recovered;
+      longint dropped_before;
+      longint dropped_after;
+      longint first_position;
+      int missing_first;
+      int missing_before;
+      int missing_after;
+      int allowed;
+
+      // move both receive clocks
+      ppm = (round % 2 == 0) ? 100 : -100;
+      rx_period_ns = '{RX_NS / (1.0 + ppm * 1.0e-6), RX_NS / (1.0 + ppm * 1.0e-6)};
+      read_rx_counter(RX_DROPPED0, trailing, dropped_before);
+      #500.0;
+
+      // aim a header of the trailing line at its restart
+      rx_clock_edge(trailing);
+      rx_header_due[trailing] = rx_position[trailing] + trailing_hold[round] + 3 + offset[round];
+
+      // overlapping resets, trailing channel first
+      note($sformatf("round %0d: both receive clocks 100 ppm %s, rst_rx%0d_n low across %0d edges, rst_rx%0d_n low %0d edges later across %0d",
+                     round, (ppm > 0) ? "fast" : "slow", trailing, trailing_hold[round], leading, delay[round],
+                     leading_hold[round]));
+      fork
+        hold_rx_reset(trailing, trailing_hold[round], trailing_fall_ns, trailing_release_ns);
+        begin
+          rx_clock_edge(trailing);
+          repeat (delay[round]) rx_clock_edge(trailing);
+          hold_rx_reset(leading, leading_hold[round], leading_fall_ns, leading_release_ns);
+        end
+      join
+      both_from_ns = leading_fall_ns;
+      if (trailing_release_ns < leading_release_ns) begin
+        both_to_ns = trailing_release_ns;
+        note($sformatf("round %0d: rst_rx%0d_n released %0.1f ns after rst_rx%0d_n", round, leading,
+                       leading_release_ns - trailing_release_ns, trailing));
+      end else begin
+        both_to_ns = leading_release_ns;
+        note($sformatf("round %0d: rst_rx%0d_n released %0.1f ns after rst_rx%0d_n", round, trailing,
+                       trailing_release_ns - leading_release_ns, leading));
+      end
+      #6000.0;
+      check_ns = $realtime - 1500.0;
+      read_rx_counter(RX_DROPPED0, trailing, dropped_after);
+
+      // The trailing channel is delivered whole from its first header sampled
+      // on or after the third edge after its release.
+      header = rx_header_index(trailing, trailing_release_ns + 3.0 * rx_period_ns[trailing] - 0.01);
+      if (header < 0) begin
+        bench_fail($sformatf("round %0d: channel %0d sent no header after its restart", round, trailing));
+      end
+      length = int'(rx_sent[trailing][header].data[55:44]);
+      missing_first = rx_missing(trailing, rx_sent[trailing][header].sampled_ns,
+                                 rx_sent[trailing][header].sampled_ns + rx_period_ns[trailing] * (length + 0.5),
+                                 first_position);
+      if (missing_first != 0) begin
+        int previous;
+        string behind;
+        behind = "";
+        previous = rx_delivery_before(rx_sent[trailing][header].sampled_ns);
+        if ((previous >= 0) && (rx_deliveries[previous].position >= first_position)) begin
+          behind = $sformatf(", behind channel %0d's quantum at %0d delivered at %0.3f us%s",
+                             rx_deliveries[previous].channel, rx_deliveries[previous].position,
+                             rx_deliveries[previous].delivered_ns / 1000.0,
+                             ((rx_deliveries[previous].delivered_ns >= both_from_ns) &&
+                              (rx_deliveries[previous].delivered_ns < both_to_ns + 3.0 * RX_NS + 10.0)) ?
+                               " while both channels were in reset" : "");
+        end
+        bench_fail($sformatf("round %0d: trailing channel %0d's first envelope after its restart (header at %0d, %0d slots) lost %0d quanta, the first at %0d%s",
+                             round, trailing, rx_sent[trailing][header].position, length, missing_first,
+                             first_position, behind));
+      end
+      expect_rx_whole(trailing, rx_sent[trailing][header].sampled_ns, check_ns,
+                      $sformatf("round %0d, from trailing channel %0d's first header after its restart at %0d", round,
+                                trailing, rx_sent[trailing][header].position));
+
+      // Its drops that count are the interrupted envelope's payload up to edge
+      // 1 of its reset and the payload sampled from the restart up to that header.
+      missing_before = rx_missing(trailing, trailing_fall_ns - 3000.0,
+                                  trailing_fall_ns + rx_period_ns[trailing] + 0.01, first_position);
+      missing_after = rx_missing(trailing, trailing_release_ns + 3.0 * rx_period_ns[trailing] - 0.01,
+                                 rx_sent[trailing][header].sampled_ns, first_position);
+      allowed = missing_before + missing_after;
+      if (dropped_after - dropped_before > allowed) begin
+        bench_fail($sformatf("round %0d: RX_DROPPED%0d rose by %0d, but only %0d quanta of trailing channel %0d were lost around its reset and before its first header at %0d",
+                             round, trailing, dropped_after - dropped_before, allowed, trailing,
+                             rx_sent[trailing][header].position));
+      end
+      note($sformatf("round %0d: channel %0d delivered from its header at %0d, %0d slots after its restart, RX_DROPPED%0d rose by %0d of %0d allowed",
+                     round, trailing, rx_sent[trailing][header].position,
+                     rx_sent[trailing][header].position - (rx_header_due[trailing] - offset[round]), trailing,
+                     dropped_after - dropped_before, allowed));
+
+      // The leading channel may lose anything from its reset on, but must be
+      // delivered whole again from a header well inside the check window.
+      last_missing = rx_last_missing(leading, leading_fall_ns, check_ns);
+      recovered = rx_header_index(leading, (last_missing < 0) ?
+                                  leading_release_ns + 3.0 * rx_period_ns[leading] - 0.01 :
+                                  rx_sent[leading][last_missing].sampled_ns);
+      if (recovered < 0) begin
+        bench_fail($sformatf("round %0d: leading channel %0d sent no header after its restart", round, leading));
+      end
+      if (rx_sent[leading][recovered].sampled_ns > check_ns - 1000.0) begin
+        bench_fail($sformatf("round %0d: leading channel %0d was not delivered whole again after its restart, its last lost quantum was at %0d, sampled at %0.3f us",
+                             round, leading, rx_sent[leading][last_missing].position,
+                             rx_sent[leading][last_missing].sampled_ns / 1000.0));
+      end
+      note($sformatf("round %0d: channel %0d delivered whole again from its header at %0d, %0.0f ns after its release",
+                     round, leading, rx_sent[leading][recovered].position,
+                     rx_sent[leading][recovered].sampled_ns - leading_release_ns));
+    end
+  endtask
+
   // case: tx_reset_forward_load
 
   // In each round both resets are pulsed, the time is loaded and a grant of
@@ -1084,7 +1339,8 @@ module mcrs_reset_cases;
       case_name = "none";
       bench_fail("no +case= given");
     end
-    if (!(case_name inside {"tx_reset_least_width", "rx_reset_trailing", "tx_reset_forward_load"})) begin
+    if (!(case_name inside {"tx_reset_least_width", "rx_reset_trailing", "rx_reset_both_trailing_later",
+                            "rx_reset_both_leading_later", "tx_reset_forward_load"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     headers_sent = '{0, 0};
@@ -1092,6 +1348,12 @@ module mcrs_reset_cases;
     case (case_name)
       "tx_reset_least_width": run_tx_reset_least_width();
       "rx_reset_trailing": run_rx_reset_trailing();
+      "rx_reset_both_trailing_later": run_rx_reset_both(1, TRAILING_LATER_LAG, TRAILING_LATER_TRAILING_HOLD,
+                                                         TRAILING_LATER_DELAY, TRAILING_LATER_LEADING_HOLD,
+                                                         TRAILING_LATER_OFFSET);
+      "rx_reset_both_leading_later": run_rx_reset_both(0, LEADING_LATER_LAG, LEADING_LATER_TRAILING_HOLD,
+                                                        LEADING_LATER_DELAY, LEADING_LATER_LEADING_HOLD,
+                                                        LEADING_LATER_OFFSET);
       "tx_reset_forward_load": run_tx_reset_forward_load();
     endcase
     note("done");
