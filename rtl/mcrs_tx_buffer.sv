@@ -6,12 +6,19 @@ module mcrs_tx_buffer
   import mcrs_pkg::HEADER_CTRL;
   import mcrs_pkg::RELEASE_LEAD;
   import mcrs_pkg::TX_ENTRY_QUEUE;
+  import mcrs_pkg::TX_ERAS;
+  import mcrs_pkg::POSITION_BITS;
 (
   input  logic        clk,
   input  logic        reset,
   input  logic        tx_reset,
   input  logic        scan_en,
   input  position_t   position,
+  input  logic [$clog2(TX_ERAS)-1:0] era,
+  input  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_from,
+  input  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_span,
+  input  logic [TX_ERAS-1:0] seen_all,
+  output logic [TX_ERAS-1:0] era_held,
   input  logic        entry_valid,
   input  logic [7:0]  entry_index,
   input  logic [63:0] entry_data,
@@ -42,14 +49,16 @@ module mcrs_tx_buffer
   localparam int RECORDS = 16;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam logic [3:0] EGRESS_LEAD = 4'd3;
+  localparam int ERA_BITS = $clog2(TX_ERAS);
 
   // control word without its upper zero bits
-  typedef logic [19:0] word_t;
+  typedef logic [21:0] word_t;
+  typedef logic [ERA_BITS-1:0] era_t;
 
   function automatic word_t control_word(input logic [7:0] ctrl, input logic [63:0] data,
-                                         input logic [2:0] kind);
-    logic [18:0] fields;
-    fields = {kind, byte_parity(data), ctrl};
+                                         input logic [2:0] kind, input era_t start_era);
+    logic [20:0] fields;
+    fields = {start_era, kind, byte_parity(data), ctrl};
     return {^fields, fields};
   endfunction
 
@@ -104,6 +113,11 @@ module mcrs_tx_buffer
   logic        read_data_valid;
   logic [63:0] read_data;
   word_t       read_word;
+  era_t        head_era;
+  logic        read_history;
+  logic        held_history;
+  logic        history;
+  logic        start_reached;
   logic        head_valid;
   logic [63:0] head_data;
   logic [2:0]  head_kind;
@@ -170,14 +184,15 @@ module mcrs_tx_buffer
   logic        record_popped;
   logic [RECORD_BITS-1:0] record_first;
   logic [RECORD_BITS-1:0] record_second;
+  era_t        record_era [RECORDS];
   logic        first_passed;
   logic        second_passed;
-  logic        first_reached;
-  logic        second_reached;
-  logic        first_gone;
-  logic        second_gone;
-  logic        start_gone;
   logic        cross_ok;
+
+  // starts of each era still buffered
+  logic [7:0]  era_starts [TX_ERAS];
+  logic        leave_head;
+  logic        leave_skip;
   logic        skip_cross;
 
   // A start counts as passed only once it lies behind the position, read the
@@ -202,6 +217,15 @@ module mcrs_tx_buffer
               && !difference[$bits(position_t)-1]};
   endfunction
 
+  // A start has been reached since its era began unless it lies ahead of
+  // the era's arc of positions, within 2^19 of the arc's start.
+  function automatic logic reached_once(input position_t start, input position_t from, input position_t span,
+                                        input logic all);
+    position_t ahead;
+    ahead = start - from;
+    return all || (ahead <= span) || ahead[$bits(position_t)-1];
+  endfunction
+
   // entry queue
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -220,7 +244,7 @@ module mcrs_tx_buffer
   end
 
   // clock each entry slot on its own write
-  assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00});
+  assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00}, '0);
 
   for (genvar slot = 0; slot < ENTRY_SLOTS; slot++) begin : g_entry_slot
     logic        slot_clock;
@@ -264,7 +288,7 @@ module mcrs_tx_buffer
   end
 
   // clock each header slot on its own write
-  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1});
+  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1}, era);
 
   for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_header_slot
     logic        slot_clock;
@@ -301,11 +325,11 @@ module mcrs_tx_buffer
     if (write_header) begin
       sram_address = header_queue_index[header_read];
       sram_write_data = header_queue_data[header_read];
-      sram_write_ctrl = {14'd0, header_queue_word[header_read]};
+      sram_write_ctrl = {12'd0, header_queue_word[header_read]};
     end else begin
       sram_address = write_entry ? entry_queue_index[entry_read] : read_pointer;
       sram_write_data = entry_queue_data[entry_read];
-      sram_write_ctrl = {14'd0, entry_queue_word[entry_read]};
+      sram_write_ctrl = {12'd0, entry_queue_word[entry_read]};
     end
   end
 
@@ -496,7 +520,7 @@ module mcrs_tx_buffer
 
   always_ff @(posedge read_clock) begin
     read_data <= sram_read_data;
-    read_word <= sram_read_ctrl[19:0];
+    read_word <= sram_read_ctrl[21:0];
   end
 
   // check parity once per entry read, and pass the data on as read
@@ -518,6 +542,18 @@ module mcrs_tx_buffer
     held_flags <= position_flags(head_data[43:24], position)[2:0];
     read_lead <= read_data[26:24] - position[2:0];
     held_lead <= head_data[26:24] - position[2:0];
+    read_history <= reached_once(read_data[43:24], seen_from[read_word[20:19]], seen_span[read_word[20:19]],
+                                 seen_all[read_word[20:19]]);
+  end
+
+  // Keep the history an entry brought to the head. While it waits there, its
+  // own compare with the position sees any further pass.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_history <= 1'b0;
+    end else begin
+      held_history <= history;
+    end
   end
 
   // head entry
@@ -527,6 +563,8 @@ module mcrs_tx_buffer
   assign head_end = head_kind[2];
   assign {release_ok, passed, keep} = moved ? read_flags : held_flags;
   assign head_lead = moved ? read_lead : held_lead;
+  assign history = moved ? read_history : held_history;
+  assign start_reached = history && head_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -548,6 +586,7 @@ module mcrs_tx_buffer
   always_ff @(posedge head_clock) begin
     head_data <= read_data;
     head_kind <= read_word[18:16];
+    head_era <= read_word[20:19];
     head_ctrl <= read_word[7:0];
   end
 
@@ -587,7 +626,7 @@ module mcrs_tx_buffer
       if (resync) begin
         if (!head_header) begin
           consume = 1'b1;
-        end else if (!keep) begin
+        end else if (!keep || start_reached) begin
           consume = 1'b1;
           discard = 1'b1;
         end else if (!tx_reset) begin
@@ -600,7 +639,7 @@ module mcrs_tx_buffer
       end else if (waiting_start) begin
         if (!head_header) begin
           consume = 1'b1;
-        end else if (passed || start_gone || (release_ok && !fits)) begin
+        end else if (passed || start_reached || (release_ok && !fits)) begin
           consume = 1'b1;
           discard = 1'b1;
         end else if (release_ok && !cdc_full) begin
@@ -697,6 +736,7 @@ module mcrs_tx_buffer
   for (genvar record = 0; record < RECORDS; record++) begin : g_record
     logic      record_clock;
     position_t start;
+    era_t      start_era;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -707,43 +747,45 @@ module mcrs_tx_buffer
 
     always_ff @(posedge record_clock) begin
       start <= header_data[43:24];
+      start_era <= era;
     end
 
     assign record_start[record] = start;
+    assign record_era[record] = start_era;
   end
 
   // Judge the first two records against this cycle's position, as the head
-  // does, and take the second in the cycle after a start leaves.
-  assign first_reached = position_flags(record_start[record_first], position)[3]
-                         && (record_count > (RECORD_BITS+1)'(record_popped));
-  assign second_reached = position_flags(record_start[record_second], position)[3]
-                          && (record_count > (RECORD_BITS+1)'(record_popped) + 1'b1);
-
+  // does, and take the second in the cycle after a start leaves. A start
+  // that a load back has carried ahead again is not judged passed here, and
+  // the skip stops before it, so that the head judges it with its history.
   always_ff @(posedge clk) begin
-    first_passed <= position_flags(record_start[record_first], position)[1]
+    first_passed <= position_flags(record_start[record_first], position)[3]
                     && (record_count > (RECORD_BITS+1)'(record_popped));
-    second_passed <= position_flags(record_start[record_second], position)[1]
+    second_passed <= position_flags(record_start[record_second], position)[3]
                      && (record_count > (RECORD_BITS+1)'(record_popped) + 1'b1);
   end
 
-  // Keep a start that the position has reached as passed. A load back of
-  // nearly 2^19 would otherwise carry it far ahead, and it would hold the
-  // head, with every later burst of the channel behind it.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      first_gone <= 1'b0;
-      second_gone <= 1'b0;
-    end else if (start_passes && (record_count > (RECORD_BITS+1)'(record_popped))) begin
-      first_gone <= second_gone || second_reached;
-      second_gone <= 1'b0;
-    end else begin
-      first_gone <= first_gone || first_reached;
-      second_gone <= second_gone || second_reached;
-    end
-  end
+  assign cross_ok = record_popped ? second_passed : first_passed;
 
-  assign start_gone = first_gone && head_header && head_start;
-  assign cross_ok = (record_popped ? second_passed : first_passed) || first_gone;
+  // Count the starts of each era still buffered, for the choice of the next
+  // era. A start leaves at the head, or in a skip step as the first record.
+  assign leave_head = consume && head_header && head_start;
+  assign leave_skip = skip_step && skip_cross;
+
+  for (genvar index = 0; index < TX_ERAS; index++) begin : g_era
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        era_starts[index] <= '0;
+      end else begin
+        era_starts[index] <= era_starts[index]
+                             + 8'(header_valid && header_burst_start && (era == era_t'(index)))
+                             - 8'(leave_head && (head_era == era_t'(index)))
+                             - 8'(leave_skip && (record_era[record_first] == era_t'(index)));
+      end
+    end
+
+    assign era_held[index] = era_starts[index] != '0;
+  end
 
   // Report each burst-start header as it leaves the head, released or
   // discarded, including one dropped in a resync or inside a dropped burst,
@@ -774,6 +816,14 @@ module mcrs_tx_buffer
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(record_popped && (record_count == '0) && (unrecorded == '0)));
+    end
+  end
+
+  // every start that leaves was counted in its era
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(leave_head && (era_starts[head_era] == '0)));
+      assert (!(leave_skip && (era_starts[record_era[record_first]] == '0)));
     end
   end
 

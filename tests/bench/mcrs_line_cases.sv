@@ -58,6 +58,54 @@ module mcrs_line_cases;
   localparam int TAIL_GAP_EDGE = 5;
   localparam int TAIL_SKIP_EDGE = 0;
 
+  // passed_behind_released_back: three short grants behind each channel's
+  // released burst of HELD slots, all passed by a forward load while both
+  // bursts are on the line, then a load back of nearly 2^19. Channel 1's grants
+  // start 40 positions earlier, so that its held grant leaves the queue before
+  // channel 0's short grants have to be taken.
+  localparam int HELD = 400;
+  localparam int HELD_OFFSET = -40;
+  localparam int SHORTS = 3;
+  localparam int SHORT_GAP[2 * SHORTS] = '{3, 4, 6, 2, 8, 5};
+  localparam int SHORT_LENGTH[2 * SHORTS] = '{5, 3, 8, 4, 6, 3};
+  localparam int PASS_AT = 260;
+  localparam int PASS_FORWARD = 183;
+  localparam int PASS_CYCLES = 84;
+
+  // passed_unrecorded_back: as above, but one channel has MANY short grants
+  // behind its burst, more than the sixteen starts that the buffer records.
+  // A grant must be taken 256 positions ahead while the walk stands 224 ahead
+  // and the queue holds four, so four grants of a channel must span more than
+  // 32 positions and the short grants are MANY_PERIOD apart. The forward load
+  // comes once the walk has closed the last of them.
+  localparam int MANY = 18;
+  localparam int MANY_FIRST = 9;
+  localparam int MANY_PERIOD = 10;
+  localparam int OTHER_OFFSET = 8;
+  localparam int MANY_AT = 364;
+  localparam int MANY_FORWARD = 240;
+  localparam int MANY_CYCLES = 40;
+  localparam int MANY_ROUNDS = 4;
+  localparam longint MANY_BACK[MANY_ROUNDS] = '{524286, 524286, 100, 100};
+
+  // reached_then_back_524287: a forward load while both bursts of REACHED_HELD
+  // slots are on the line, and a load back of 2^19 - 1 after it. Each channel's
+  // later grants start at REACHED_START positions from where the position will
+  // stand at the load back, so the position passes the first ones and the last
+  // lies a few positions ahead. The released burst still holds the line for
+  // about REACHED_TAIL positions after the load back, so all of them wait
+  // behind it.
+  localparam int REACHED_ROUNDS = 2;
+  localparam int REACHED_FORWARD[REACHED_ROUNDS] = '{491, 362};
+  localparam int REACHED_CYCLES[REACHED_ROUNDS] = '{273, 327};
+  localparam int REACHED_HELD = 300;
+  localparam int REACHED_OFFSET = 10;
+  localparam int REACHED_TAIL = 70;
+  localparam int REACHED_GRANTS = 7;
+  localparam int REACHED_CHANNEL[REACHED_GRANTS] = '{1, 0, 1, 0, 1, 0, 1};
+  localparam int REACHED_START[REACHED_GRANTS] = '{-65, -60, -50, -35, -30, 6, 24};
+  localparam int REACHED_LENGTH[REACHED_GRANTS] = '{3, 4, 8, 5, 4, 6, 10};
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
 
@@ -674,6 +722,216 @@ module mcrs_line_cases;
     check_counts();
   endtask
 
+  // grants of the running round
+  int     held_length;
+  longint held_start[2];
+  longint short_start[2][$];
+  int     short_length[2][$];
+  longint fresh_start;
+  int     sent_from[2];
+  longint discards_from[2];
+
+  task automatic start_round(input int length);
+    held_length = length;
+    for (int channel = 0; channel < 2; channel++) begin
+      sent_from[channel] = bursts[channel].size();
+      discards_from[channel] = discards_read[channel];
+      short_start[channel].delete();
+      short_length[channel].delete();
+    end
+  endtask
+
+  function automatic bit sent_in_round(input int channel, input longint start);
+    for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+      if (bursts[channel][burst].origin == wrapped(start)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_short_start(input int channel, input longint start);
+    for (int index = 0; index < short_start[channel].size(); index++) begin
+      if (wrapped(short_start[channel][index]) == start) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Offer the held grants, then the short grants of both channels in start
+  // order, and check that they were all taken before the forward load is due.
+  task automatic grant_round(input longint forward_at, input logic [15:0] llid);
+    int next[2];
+    for (int channel = 0; channel < 2; channel++) begin
+      grant(channel, held_start[channel], held_length, llid + 16'(channel));
+      next[channel] = 0;
+    end
+    while ((next[0] < short_start[0].size()) || (next[1] < short_start[1].size())) begin
+      int channel;
+      if (next[1] >= short_start[1].size()) begin
+        channel = 0;
+      end else if (next[0] >= short_start[0].size()) begin
+        channel = 1;
+      end else begin
+        channel = (short_start[1][next[1]] < short_start[0][next[0]]) ? 1 : 0;
+      end
+      grant(channel, short_start[channel][next[channel]], short_length[channel][next[channel]],
+            llid + 16'h10 + 16'(2 * next[channel] + channel));
+      next[channel]++;
+    end
+    if (distance(forward_at, position_now()) < 0) begin
+      bench_fail($sformatf("bench error: grants taken only at position %0h, after the forward load was due at %0h",
+                           position_now(), wrapped(forward_at)));
+    end
+  endtask
+
+  // Grant FRESH slots FRESH_AHEAD on, some time after the last load.
+  task automatic grant_fresh(input logic [15:0] llid);
+    #(FRESH_WAIT_NS);
+    fresh_start = position_now() + FRESH_AHEAD;
+    grant(0, fresh_start, FRESH, llid);
+    grant(1, fresh_start, FRESH, llid + 16'h1);
+    wait_position(fresh_start + FRESH + 40);
+  endtask
+
+  // Check that every short burst of the round was discarded and counted, and
+  // that the line carried the held and fresh bursts whole and nothing else.
+  task automatic check_round();
+    read_counts();
+
+    // one discard for each passed envelope
+    for (int channel = 0; channel < 2; channel++) begin
+      longint discarded;
+      int last;
+      discarded = discards_read[channel] - discards_from[channel];
+      last = short_start[channel].size() - 1;
+      if (discarded != short_start[channel].size()) begin
+        bench_fail($sformatf("TX_DISCARDS%0d rose by %0d, but the %0d one-envelope bursts of pcs_tx%0d from %0h to %0h were passed while they waited behind the released burst of %0h, and each must be discarded (the fresh grant at %0h was %s)",
+                             channel, discarded, short_start[channel].size(), channel,
+                             wrapped(short_start[channel][0]), wrapped(short_start[channel][last]),
+                             wrapped(held_start[channel]), wrapped(fresh_start),
+                             sent_in_round(channel, fresh_start) ? string'("sent") : string'("never sent")));
+      end
+    end
+
+    // nothing on the line but the held and fresh bursts
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        longint origin_sent;
+        origin_sent = bursts[channel][burst].origin;
+        if (is_short_start(channel, origin_sent)) begin
+          bench_fail($sformatf("pcs_tx%0d sent the burst of %0h at position %0h, after its start had been passed",
+                               channel, origin_sent, bursts[channel][burst].opened_at));
+        end
+        if ((origin_sent != wrapped(held_start[channel])) && (origin_sent != wrapped(fresh_start))) begin
+          bench_fail($sformatf("pcs_tx%0d sent a burst of %0h at position %0h, which no grant of the round starts",
+                               channel, origin_sent, bursts[channel][burst].opened_at));
+        end
+      end
+      expect_burst(channel, held_start[channel], held_length);
+      expect_burst(channel, fresh_start, FRESH);
+    end
+    check_counts();
+    note($sformatf("short bursts discarded on both channels, fresh grants at %0h sent", wrapped(fresh_start)));
+  endtask
+
+  // Pass the short grants behind both released bursts, then load back.
+  task automatic run_passed_back(input longint forward_at, input int forward, input int cycles, input longint back,
+                                 input logic [15:0] llid);
+    grant_round(forward_at, llid);
+    note($sformatf("%0d and %0d short grants behind the held grants of %0h and %0h", short_start[0].size(),
+                   short_start[1].size(), wrapped(held_start[0]), wrapped(held_start[1])));
+
+    // forward past every short start, back soon after
+    wait_position(forward_at);
+    load_step(forward);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    load_step(-back);
+
+    grant_fresh(llid + 16'h100);
+    check_round();
+  endtask
+
+  task automatic run_passed_behind_released_back();
+    load_time(200000);
+    start_round(HELD);
+    held_start[0] = position_now() + LONG_AHEAD;
+    held_start[1] = held_start[0] + HELD_OFFSET;
+    for (int channel = 0; channel < 2; channel++) begin
+      longint start;
+      start = held_start[channel] + HELD;
+      for (int index = 0; index < SHORTS; index++) begin
+        start += SHORT_GAP[SHORTS * channel + index];
+        short_start[channel].push_back(start);
+        short_length[channel].push_back(SHORT_LENGTH[SHORTS * channel + index]);
+        start += SHORT_LENGTH[SHORTS * channel + index];
+      end
+    end
+    run_passed_back(held_start[0] + PASS_AT, PASS_FORWARD, PASS_CYCLES, 524286, 16'h4000);
+  endtask
+
+  // Each round gives one channel MANY short grants and the other two.
+  task automatic run_passed_unrecorded_back();
+    load_time(200000);
+    for (int round = 0; round < MANY_ROUNDS; round++) begin
+      int many;
+      many = round % 2;
+      start_round(HELD);
+      held_start[many] = position_now() + LONG_AHEAD;
+      held_start[1 - many] = held_start[many] + OTHER_OFFSET;
+      for (int index = 0; index < MANY; index++) begin
+        short_start[many].push_back(held_start[many] + HELD + MANY_FIRST + MANY_PERIOD * index);
+        short_length[many].push_back(1 + (index % 3));
+      end
+      short_start[1 - many].push_back(held_start[1 - many] + HELD + 3);
+      short_length[1 - many].push_back(2);
+      short_start[1 - many].push_back(held_start[1 - many] + HELD + 10);
+      short_length[1 - many].push_back(3);
+      note($sformatf("round %0d: %0d short grants on channel %0d, load back of %0d", round, MANY, many,
+                     MANY_BACK[round]));
+      run_passed_back(held_start[many] + MANY_AT, MANY_FORWARD, MANY_CYCLES, MANY_BACK[round],
+                      16'h4400 + 16'(round * 16'h200));
+    end
+  endtask
+
+  // Reach each channel's next start just after a load back of 2^19 - 1.
+  task automatic run_reached_then_back();
+    load_time(200000);
+    for (int round = 0; round < REACHED_ROUNDS; round++) begin
+      longint forward_at;
+      int moved;
+      start_round(REACHED_HELD);
+      held_start[0] = position_now() + LONG_AHEAD;
+      held_start[1] = held_start[0] + REACHED_OFFSET;
+      moved = (REACHED_CYCLES[round] * 25) / 64;
+      forward_at = held_start[0] + REACHED_HELD - moved - REACHED_TAIL;
+      for (int index = 0; index < REACHED_GRANTS; index++) begin
+        short_start[REACHED_CHANNEL[index]].push_back(forward_at + REACHED_FORWARD[round] + moved
+                                                      + REACHED_START[index]);
+        short_length[REACHED_CHANNEL[index]].push_back(REACHED_LENGTH[index]);
+      end
+      grant_round(forward_at, 16'h5000 + 16'(round * 16'h200));
+      note($sformatf("round %0d: last starts %0h and %0h", round, wrapped(short_start[0][$]),
+                     wrapped(short_start[1][$])));
+
+      // forward with both bursts on the line, then back by 2^19 - 1
+      wait_position(forward_at);
+      load_step(REACHED_FORWARD[round]);
+      repeat (REACHED_CYCLES[round]) begin
+        @(posedge clk_core);
+      end
+      note($sformatf("last starts %0d and %0d ahead", distance(short_start[0][$], position_now()),
+                     distance(short_start[1][$], position_now())));
+      load_step(-524287);
+
+      grant_fresh(16'h5100 + 16'(round * 16'h200));
+      check_round();
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -686,6 +944,8 @@ module mcrs_line_cases;
       "jump_then_back_524287", "jump_then_back_524286": tx_phase_ns = 0.131;
       "released_jump_then_back_524287", "released_jump_then_back_524286": tx_phase_ns = 0.131;
       "released_tail_gap", "released_tail_skip": tx_phase_ns = 1.43;
+      "passed_behind_released_back", "passed_unrecorded_back": tx_phase_ns = 0.131;
+      "reached_then_back_524287": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -728,6 +988,9 @@ module mcrs_line_cases;
       "released_jump_then_back_524286": run_released_jump_then_back(524286, 70);
       "released_tail_gap": run_released_tail(TAIL_FORWARD, TAIL_GAP_EDGE);
       "released_tail_skip": run_released_tail(TAIL_FORWARD, TAIL_SKIP_EDGE);
+      "passed_behind_released_back": run_passed_behind_released_back();
+      "passed_unrecorded_back": run_passed_unrecorded_back();
+      "reached_then_back_524287": run_reached_then_back();
     endcase
     $display("BENCH PASS");
     $finish;

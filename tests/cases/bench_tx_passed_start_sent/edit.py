@@ -9,10 +9,10 @@ text = Path(source).read_text()
 
 # Release a burst-start header whose start the position has passed, instead of discarding it.
 changes = [
-    ("        end else if (passed || start_gone || (release_ok && !fits)) begin\n",
+    ("        end else if (passed || start_reached || (release_ok && !fits)) begin\n",
      "        end else if (release_ok && !fits) begin\n"),
     ("        end else if (release_ok && !cdc_full) begin\n",
-     "        end else if ((release_ok || passed || start_gone) && !cdc_full) begin\n"),
+     "        end else if ((release_ok || passed || start_reached) && !cdc_full) begin\n"),
 ]
 for old, new in changes:
     if text.count(old) != 1:
