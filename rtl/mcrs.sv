@@ -72,6 +72,10 @@ module mcrs
   logic rx1_reset_core;
   logic tx_fifo_reset_core;
   logic tx_fifo_reset_tx;
+  logic tx_reset_held;
+  logic tx_reset_core_held;
+  logic [2:0] tx_reset_tail;
+  logic [3:0] tx_reset_core_tail;
 
   // transmit, core side
   position_t        tx_position;
@@ -271,9 +275,35 @@ module mcrs
     .reset        (rx1_reset_core)
   );
 
+  // Stretch a transmit reset on both sides of the crossings. The core side
+  // writes for up to three cycles before it sees the reset, so the read side
+  // follows the write pointer for TX_RESET_TAIL clk_tx edges more, until those
+  // entries have crossed. The core side then waits TX_RESET_CORE_TAIL cycles
+  // more, so that its first entry after the reset crosses only once the read
+  // side keeps what it reads.
+  always_ff @(posedge clk_tx) begin
+    if (tx_reset || core_reset_tx) begin
+      tx_reset_tail <= 3'(TX_RESET_TAIL);
+    end else if (tx_reset_tail != '0) begin
+      tx_reset_tail <= tx_reset_tail - 1'b1;
+    end
+  end
+
+  assign tx_reset_held = tx_reset || (tx_reset_tail != '0);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || tx_reset_core) begin
+      tx_reset_core_tail <= 4'(TX_RESET_CORE_TAIL);
+    end else if (tx_reset_core_tail != '0) begin
+      tx_reset_core_tail <= tx_reset_core_tail - 1'b1;
+    end
+  end
+
+  assign tx_reset_core_held = tx_reset_core || (tx_reset_core_tail != '0);
+
   // hold both sides of the transmit crossings in either reset
-  assign tx_fifo_reset_core = core_reset || tx_reset_core;
-  assign tx_fifo_reset_tx = tx_reset || core_reset_tx;
+  assign tx_fifo_reset_core = core_reset || tx_reset_core_held;
+  assign tx_fifo_reset_tx = tx_reset_held || core_reset_tx;
 
   // grant port and transmit position
   mcrs_grant_queue u_grant_queue (
@@ -386,7 +416,7 @@ module mcrs
   mcrs_tx_buffer u_tx_buffer0 (
     .clk                (clk_core),
     .reset              (core_reset),
-    .tx_reset           (tx_reset_core),
+    .tx_reset           (tx_reset_core_held),
     .scan_en            (scan_en),
     .position           (tx_position),
     .era                (tx_era),
@@ -453,7 +483,7 @@ module mcrs
   mcrs_tx_buffer u_tx_buffer1 (
     .clk                (clk_core),
     .reset              (core_reset),
-    .tx_reset           (tx_reset_core),
+    .tx_reset           (tx_reset_core_held),
     .scan_en            (scan_en),
     .position           (tx_position),
     .era                (tx_era),

@@ -20,6 +20,8 @@ package mcrs_pkg;
   localparam int ENVELOPE_MAX_LIMIT = 200;
   localparam int RELEASE_LEAD = 4;
   localparam int TX_ENTRY_QUEUE = 6;
+  localparam int TX_RESET_TAIL = 4;
+  localparam int TX_RESET_CORE_TAIL = 12;
   localparam int TX_ERAS = 4;
 
   // receive timing

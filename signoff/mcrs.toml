@@ -76,7 +76,8 @@ plusargs = [
 [[extra_bench]]
 top = "mcrs_tx_cases"
 files = ["tests/bench/mcrs_tx_cases.sv"]
-plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released"]
+plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released",
+  "+case=tx_reset_short_at_start"]
 
 [[extra_bench]]
 top = "mcrs_reset_cases"

@@ -41,6 +41,7 @@ module mcrs_tx_cases;
 
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
+  localparam logic [9:0] TX_UNDERRUNS0 = ADDRESS_TX_COUNTERS + 10'd6;
 
   logic        clk_core;
   logic        clk_tx;
@@ -267,6 +268,24 @@ module mcrs_tx_cases;
     end while (reg_ack_seen !== 1'b0);
   endtask
 
+  task automatic reg_write_word(input logic [9:0] address, input logic [31:0] value);
+    @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = 1'b1;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    do begin
+      @(posedge clk_reg);
+    end while (reg_ack_seen !== 1'b1);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    do begin
+      @(posedge clk_reg);
+    end while (reg_ack_seen !== 1'b0);
+  endtask
+
   // headers on each PCS port, taken mid-cycle
   typedef struct {
     longint position;
@@ -431,6 +450,397 @@ module mcrs_tx_cases;
     note($sformatf("%0d rounds passed", round));
   endtask
 
+  // case: tx_reset_short_at_start
+
+  // Each round holds rst_tx_n low across two or three clk_tx edges, falling
+  // while the position is 4 to 10 short of one channel's grant start. The
+  // other channel's grant starts from 9 before to 17 after that one, and a
+  // short grant of each channel follows 400 to 700 positions later. The long
+  // rounds run at ENVELOPE_MAX 20, and the allocator may end a grant whose
+  // start the reset discards, which leaves two of its slots unsent.
+  localparam int SHORT_ROUNDS = 28;
+  localparam int LONG_ROUNDS = 21;
+  localparam int LONG_ENVELOPE_MAX = 20;
+
+  typedef struct {
+    longint start;
+    int     length;
+  } window_t;
+
+  typedef struct {
+    longint slot;
+    real    sampled_ns;
+  } sent_t;
+
+  bit      line_checks;
+  window_t granted[2][$];
+  sent_t   sent[2][$];
+  bit      in_burst[2];
+  longint  slot[2];
+  longint  last_slot[2];
+  int      owed[2];
+  longint  envelope[2];
+  bit      ending_idle[2];
+  longint  tx_edges;
+  real     tx_rise_ns;
+  longint  fall_edge;
+  longint  release_edge;
+  longint  next_free;
+  longint  underruns_seen[2];
+  longint  discards_seen[2];
+
+  initial begin
+    line_checks = 1'b0;
+    tx_edges = 0;
+    tx_rise_ns = 0.0;
+    fall_edge = -100;
+    release_edge = -100;
+    next_free = 0;
+    last_slot = '{-1, -1};
+  end
+
+  always @(posedge clk_tx) begin
+    tx_edges++;
+    tx_rise_ns = $realtime;
+  end
+
+  // The position after core edge n past the edge that sampled a load of T is
+  // T + floor(25n/64). The line is sampled at clk_tx falling edges, which
+  // never meet a rising core edge.
+  function automatic longint line_position();
+    return ref_value + (25 * longint'($floor($realtime - ref_time_ns))) / 64;
+  endfunction
+
+  function automatic bit in_grant(input int channel, input longint position);
+    for (int index = 0; index < granted[channel].size(); index++) begin
+      if ((position >= granted[channel][index].start) &&
+          (position < granted[channel][index].start + granted[channel][index].length)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Follow one slot of a PCS port. The MAC answers every request with data,
+  // so an idle with the enable at 1 is allowed only as the entry that ends a
+  // burst. A burst may end short only while the transmit reset takes hold.
+  function automatic void follow_slot(input int channel, input logic enable, input logic [63:0] data,
+                                      input logic [7:0] ctrl);
+    bit     header;
+    bit     idle;
+    longint position;
+    longint named;
+    header = is_header(ctrl, data);
+    idle = is_idle(ctrl, data);
+    position = line_position();
+    named = longint'(data[43:24]);
+
+    // check the line at rest
+    if (enable === 1'b0) begin
+      if (!idle) begin
+        bench_fail($sformatf("pcs_tx%0d drove %h/%h with the enable at 0 while the position ran %0d", channel, ctrl,
+                             data, position));
+      end
+      if (in_burst[channel] && (owed[channel] != 0) &&
+          !((tx_edges > fall_edge) && (tx_edges <= release_edge + 4))) begin
+        bench_fail($sformatf("pcs_tx%0d ended its burst after slot %0d with %0d payload entries of the envelope at %0d still owed",
+                             channel, slot[channel], owed[channel], envelope[channel]));
+      end
+      in_burst[channel] = 1'b0;
+      return;
+    end
+    if (enable !== 1'b1) begin
+      bench_fail($sformatf("pcs_tx%0d_enable is %b while the position ran %0d", channel, enable, position));
+    end
+
+    // catch the enable while the reset holds the egress
+    if ((tx_edges >= fall_edge + 4) && (tx_edges <= release_edge + 2)) begin
+      bench_fail($sformatf("pcs_tx%0d_enable is 1 on clk_tx edge %0d after rst_tx_n fell, with the position at %0d",
+                           channel, tx_edges - fall_edge, position));
+    end
+
+    // open a burst, or follow the one on the line
+    if (!in_burst[channel]) begin
+      if (!header) begin
+        bench_fail($sformatf("pcs_tx%0d raised the enable with %h/%h, not a header, while the position ran %0d",
+                             channel, ctrl, data, position));
+      end
+      if ((position < named - 2) || (position > named + 2)) begin
+        bench_fail($sformatf("pcs_tx%0d opened a burst with the header for %0d while the position ran %0d, %0d off its own slot",
+                             channel, named, position, position - named));
+      end
+      in_burst[channel] = 1'b1;
+      slot[channel] = named;
+      owed[channel] = int'(data[55:44]);
+      envelope[channel] = named;
+      ending_idle[channel] = 1'b0;
+    end else begin
+      slot[channel]++;
+      if (ending_idle[channel]) begin
+        bench_fail($sformatf("pcs_tx%0d kept the enable at 1 in slot %0d after the idle that ended its burst (%h/%h)",
+                             channel, slot[channel], ctrl, data));
+      end
+      if (header) begin
+        if (owed[channel] != 0) begin
+          bench_fail($sformatf("pcs_tx%0d sent the header for %0d in slot %0d with %0d payload entries of the envelope at %0d still owed",
+                               channel, named, slot[channel], owed[channel], envelope[channel]));
+        end
+        if (named != slot[channel]) begin
+          bench_fail($sformatf("pcs_tx%0d sent the header for %0d in slot %0d of its burst's count, %0d slots off, inside the burst instead of opening its own",
+                               channel, named, slot[channel], slot[channel] - named));
+        end
+        owed[channel] = int'(data[55:44]);
+        envelope[channel] = named;
+      end else if (owed[channel] != 0) begin
+        if (idle) begin
+          bench_fail($sformatf("pcs_tx%0d sent an idle with the enable at 1 in slot %0d, where payload %0d of the envelope at %0d belongs, while the position ran %0d",
+                               channel, slot[channel], slot[channel] - envelope[channel], envelope[channel],
+                               position));
+        end
+        owed[channel]--;
+      end else if (idle) begin
+        ending_idle[channel] = 1'b1;
+      end else begin
+        bench_fail($sformatf("pcs_tx%0d sent %h/%h in slot %0d after the envelope at %0d had ended", channel, ctrl,
+                             data, slot[channel], envelope[channel]));
+      end
+    end
+
+    // check the slot's order and grant
+    if (slot[channel] <= last_slot[channel]) begin
+      bench_fail($sformatf("pcs_tx%0d sent slot %0d after slot %0d", channel, slot[channel], last_slot[channel]));
+    end
+    if (!in_grant(channel, slot[channel])) begin
+      bench_fail($sformatf("pcs_tx%0d sent slot %0d with the enable at 1, outside every grant of the channel, while the position ran %0d",
+                           channel, slot[channel], position));
+    end
+    last_slot[channel] = slot[channel];
+    sent[channel].push_back('{slot[channel], $realtime});
+  endfunction
+
+  always @(negedge clk_tx) begin
+    if (line_checks) begin
+      follow_slot(0, pcs_tx0_enable, pcs_tx0_data, pcs_tx0_ctrl);
+      follow_slot(1, pcs_tx1_enable, pcs_tx1_data, pcs_tx1_ctrl);
+    end
+  end
+
+  // slots of a range sent after a time
+  function automatic int sent_after(input int channel, input real from_ns, input longint first, input longint beyond);
+    int count;
+    count = 0;
+    for (int index = 0; index < sent[channel].size(); index++) begin
+      if ((sent[channel][index].sampled_ns > from_ns) && (sent[channel][index].slot >= first) &&
+          (sent[channel][index].slot < beyond)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // first slot of a range sent after a time, or beyond if none
+  function automatic longint first_sent_after(input int channel, input real from_ns, input longint first,
+                                              input longint beyond);
+    for (int index = 0; index < sent[channel].size(); index++) begin
+      if ((sent[channel][index].sampled_ns > from_ns) && (sent[channel][index].slot >= first) &&
+          (sent[channel][index].slot < beyond)) begin
+        return sent[channel][index].slot;
+      end
+    end
+    return beyond;
+  endfunction
+
+  // A time at which the position is the one given, placed by step within the
+  // 2 or 3 core cycles that hold it. The time stays 0.02 ns clear of every
+  // core edge, and lies from 0.01 ns after to 0.13 ns before a clk_tx rising
+  // edge at most, so that the edge after the fall counts toward the reset's
+  // width.
+  function automatic real fall_time(input longint position, input int step);
+    longint first_edge;
+    longint next_edge;
+    real    from_ns;
+    real    width;
+    real    offset;
+    real    fall;
+    real    since_rise;
+    real    rise;
+    real    since_edge;
+    first_edge = ((position - ref_value) * 64 + 24) / 25;
+    next_edge = ((position + 1 - ref_value) * 64 + 24) / 25;
+    from_ns = ref_time_ns + real'(first_edge);
+    width = real'(next_edge - first_edge);
+    offset = 0.09 + 0.29 * real'(step);
+    offset = offset - (width - 0.04) * $floor(offset / (width - 0.04));
+    fall = from_ns + 0.02 + offset;
+    since_rise = fall - tx_rise_ns - TX_NS * $floor((fall - tx_rise_ns) / TX_NS);
+    if ((since_rise < 0.03) || (since_rise > TX_NS - 0.15)) begin
+      rise = (since_rise < 0.03) ? fall - since_rise : fall - since_rise + TX_NS;
+      fall = (rise + 0.05 < from_ns + width - 0.02) ? rise + 0.05 : rise - 0.2;
+    end
+    since_edge = fall - ref_time_ns - 0.5 * $floor((fall - ref_time_ns) / 0.5);
+    if (since_edge < 0.02) begin
+      fall += 0.02;
+    end else if (since_edge > 0.48) begin
+      fall -= 0.02;
+    end
+    return fall;
+  endfunction
+
+  task automatic read_underruns(output longint underruns[2], output longint discards[2]);
+    logic [31:0] value;
+    for (int channel = 0; channel < 2; channel++) begin
+      reg_read(TX_UNDERRUNS0 + 10'(channel), value);
+      underruns[channel] = value;
+      reg_read(TX_DISCARDS0 + 10'(channel), value);
+      discards[channel] = value;
+    end
+  endtask
+
+  // One round: a grant of each channel, the reset before the target's start,
+  // then a short grant of each channel that must go out whole.
+  task automatic reset_round(input string part, input int round, input int step, input int target, input int edges,
+                             input int distance, input int lengths[2], input int gap_allowed);
+    longint start[2];
+    longint after_start[2];
+    int     after_length[2];
+    longint underruns_after[2];
+    longint discards_after[2];
+    longint near_end;
+    longint last_end;
+    real    fall_ns;
+    real    release_ns;
+    real    core_phase;
+    real    tx_phase;
+    string  outcome;
+
+    sent[0].delete();
+    sent[1].delete();
+
+    // grant both channels, then a short grant of each behind
+    start[target] = position_now() + 280;
+    if (start[target] < next_free) begin
+      start[target] = next_free;
+    end
+    start[1 - target] = start[target] + ((round * 5) % 27) - 9;
+    near_end = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (start[channel] + lengths[channel] > near_end) begin
+        near_end = start[channel] + lengths[channel];
+      end
+    end
+    last_end = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      after_start[channel] = near_end + 400 + ((round * 97) % 151) + ((round * 7 + 11 * channel) % 21);
+      after_length[channel] = 1 + ((round * 7 + 13 * channel + 3) % 30);
+      grant(channel, start[channel], lengths[channel], 16'h6000 + 16'(16 * step + 4 * channel));
+      granted[channel].push_back('{start[channel], lengths[channel]});
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      grant(channel, after_start[channel], after_length[channel], 16'h6000 + 16'(16 * step + 4 * channel + 1));
+      granted[channel].push_back('{after_start[channel], after_length[channel]});
+      if (after_start[channel] + after_length[channel] > last_end) begin
+        last_end = after_start[channel] + after_length[channel];
+      end
+    end
+
+    // pulse rst_tx_n before the target's start
+    fall_ns = fall_time(start[target] - distance, step);
+    wait_position(start[target] - distance - 3);
+    if (fall_ns <= $realtime) begin
+      bench_fail($sformatf("%s round %0d: the reset fall at %0.3f ns was already past", part, round, fall_ns));
+    end
+    #(fall_ns - $realtime);
+    rst_tx_n = 1'b0;
+    fall_edge = tx_edges;
+    release_edge = tx_edges + 100;
+    core_phase = $realtime - ref_time_ns - $floor($realtime - ref_time_ns);
+    tx_phase = $realtime - tx_rise_ns;
+    repeat (edges) @(posedge clk_tx);
+    @(negedge clk_tx);
+    rst_tx_n = 1'b1;
+    release_ns = $realtime;
+    release_edge = tx_edges;
+    note($sformatf("%s round %0d: rst_tx_n low across %0d clk_tx edges, falling %0d positions before the pcs_tx%0d start at %0d (%0.2f ns after clk_core and %0.2f ns after clk_tx rose); pcs_tx%0d starts at %0d",
+                   part, round, release_edge - fall_edge, distance, target, start[target], core_phase, tx_phase,
+                   1 - target, start[1 - target]));
+    @(negedge clk_core);
+
+    // wait for both grants behind, then read the counters
+    wait_position(last_end + 10);
+    read_underruns(underruns_after, discards_after);
+
+    outcome = "";
+    for (int channel = 0; channel < 2; channel++) begin
+      longint end_slot;
+      longint opened;
+      int count;
+      int kept;
+      int before_count;
+
+      // check the rest of the grant at the reset
+      end_slot = start[channel] + lengths[channel];
+      opened = first_sent_after(channel, release_ns, start[channel], end_slot);
+      kept = sent_after(channel, release_ns, opened, end_slot);
+      before_count = sent_after(channel, 0.0, start[channel], end_slot) - sent_after(channel, release_ns,
+                                                                                    start[channel], end_slot);
+      if ((opened < end_slot) && (end_slot - opened - kept > gap_allowed)) begin
+        bench_fail($sformatf("%s round %0d: after the transmit reset pcs_tx%0d opened the grant at %0d (%0d slots) again at %0d but sent only %0d of the %0d slots up to its end",
+                             part, round, channel, start[channel], lengths[channel], opened, kept,
+                             end_slot - opened));
+      end
+
+      // check the grant behind, which must go out whole
+      count = sent_after(channel, release_ns, after_start[channel], after_start[channel] + after_length[channel]);
+      if (count != after_length[channel]) begin
+        bench_fail($sformatf("%s round %0d: pcs_tx%0d sent %0d of the %0d slots of its grant at %0d after the transmit reset",
+                             part, round, channel, count, after_length[channel], after_start[channel]));
+      end
+
+      // check the underruns
+      if (underruns_after[channel] != underruns_seen[channel]) begin
+        bench_fail($sformatf("%s round %0d: TX_UNDERRUNS%0d rose by %0d over a transmit reset %0d before the pcs_tx%0d start at %0d",
+                             part, round, channel, underruns_after[channel] - underruns_seen[channel], distance,
+                             target, start[target]));
+      end
+      outcome = {outcome, $sformatf(" pcs_tx%0d %0d+%0d: %0d slots before the reset, %0d after it, %0d discarded;",
+                                    channel, start[channel], lengths[channel], before_count, kept,
+                                    discards_after[channel] - discards_seen[channel])};
+    end
+    note($sformatf("%s round %0d:%s next grants whole", part, round, outcome));
+    underruns_seen = underruns_after;
+    discards_seen = discards_after;
+    next_free = last_end + 410;
+  endtask
+
+  task automatic run_tx_reset_short_at_start();
+    logic [31:0] value;
+    int lengths[2];
+    read_underruns(underruns_seen, discards_seen);
+    line_checks = 1'b1;
+
+    // run short grants over every width, channel and distance
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      lengths[0] = 1 + ((round * 11) % 30);
+      lengths[1] = 1 + ((round * 11 + 7) % 30);
+      reset_round("short", round, round, round % 2, 2 + (round / 2) % 2, 4 + (round / 4) % 7, lengths, 0);
+    end
+
+    // lower ENVELOPE_MAX and run long grants
+    reg_write_word(ADDRESS_ENVELOPE_MAX, 32'(LONG_ENVELOPE_MAX));
+    reg_read(ADDRESS_ENVELOPE_MAX, value);
+    if (value != LONG_ENVELOPE_MAX) begin
+      bench_fail($sformatf("ENVELOPE_MAX reads %0d after a write of %0d", value, LONG_ENVELOPE_MAX));
+    end
+    note($sformatf("ENVELOPE_MAX %0d", LONG_ENVELOPE_MAX));
+    for (int round = 0; round < LONG_ROUNDS; round++) begin
+      lengths[0] = 200 + ((round * 83) % 201);
+      lengths[1] = 200 + ((round * 83 + 101) % 201);
+      reset_round("long", round, SHORT_ROUNDS + round, (round + round / 2) % 2, 2 + round % 2, 4 + (round / 2) % 7,
+                  lengths, 2);
+    end
+    note($sformatf("%0d short and %0d long rounds passed", SHORT_ROUNDS, LONG_ROUNDS));
+  endtask
+
   initial begin
     longint envelopes_before[2];
     longint discards_before[2];
@@ -443,7 +853,8 @@ module mcrs_tx_cases;
       case_name = "none";
       bench_fail("no +case= given");
     end
-    if (!(case_name inside {"discard_lone_header", "discard_group_ends", "passed_beside_released"})) begin
+    if (!(case_name inside {"discard_lone_header", "discard_group_ends", "passed_beside_released",
+                            "tx_reset_short_at_start"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     lone = (case_name == "discard_lone_header");
@@ -480,6 +891,11 @@ module mcrs_tx_cases;
     load_time(1000);
     if (case_name == "passed_beside_released") begin
       run_passed_beside_released();
+      $display("BENCH PASS");
+      $finish;
+    end
+    if (case_name == "tx_reset_short_at_start") begin
+      run_tx_reset_short_at_start();
       $display("BENCH PASS");
       $finish;
     end
