@@ -865,8 +865,9 @@ run. Run 16 (``runs/15_port_fault_release.rst``) ran them all.
        position had reached turned into a start nearly 2\ :sup:`19`
        positions ahead and held the head of the buffer.
      - serious
-     - ``mcrs_tx_buffer`` keeps a reached start passed (the first two start
-       records carry the flag), so a load back cannot move it ahead.
+     - ``mcrs_tx_buffer`` keeps a reached start passed, so a load back
+       cannot move it ahead (release 2.4 extends this to every buffered
+       start, see Q2).
      - ``mcrs_line_cases +case=jump_then_back_524287``, ``_524286`` and
        their ``released_`` forms with the bursts on the line; bad design
        ``bench_tx_reached_start_waits``
@@ -917,3 +918,70 @@ run. Run 16 (``runs/15_port_fault_release.rst``) ran them all.
        a jump says so, and the bench's patched copy expects it.
      - ``mcrs_alloc_cases +case=resume_after_landing``; bad design
        ``bench_tx_jump_no_resume``
+
+
+Port faults of release 2.3 (release 2.4)
+========================================
+
+Three mends of release 2.3 left cases of their own faults, seen at the
+ports of 2.3 with input that *MCRS interface* allows, at ``FIFO_DEPTH`` 24
+and 12. Each was mended at its cause in ``rtl/``, and the block was laid out
+again. The rows are numbered within this section (Q1 to Q3). Each test is a
+port-level run of ``tests/bench`` that fails on 2.3 and passes on 2.4, and a
+bad design in ``tests/cases/bench_*`` that undoes only that mend and must
+fail the run. Run 18 (``runs/18_restart_release.rst``) ran them
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - Q1
+     - Receive resets of both channels at once: the channel that restarts
+       trailing loses its first envelope. While both were in reset, the
+       leading channel was DEAD and so not held, and its backlog was
+       delivered past the trailing channel's restart line, which stood
+       still because it follows the leading channel's checker.
+     - serious
+     - ``mcrs_rx_merge`` holds a channel that is in reset itself behind
+       the other's restart line, and the line runs on at the nominal slot
+       rate while the channel it follows is not ALIGNED. While both
+       channels have been reset and neither is ALIGNED again, the restart
+       rule stays in force, and a head that times out is lost by its own
+       channel.
+     - ``mcrs_reset_cases +case=rx_reset_both_trailing_later`` and
+       ``+case=rx_reset_both_leading_later``; bad design
+       ``bench_rx_reset_dead_passes``
+   * - Q2
+     - A buffered burst start that a time load put behind the position, and
+       that waited behind a released burst or behind the first two start
+       records, read as about 2\ :sup:`19` ahead by the time it reached the
+       head after a load back, and stopped its channel.
+     - serious
+     - Every buffered start stays passed once the position has reached it.
+       The transmit timer keeps, for each of four eras, the shortest arc of
+       positions seen since the era began. Each burst-start header carries
+       its era, and the head judges it against that arc as well as against
+       the position.
+     - ``mcrs_line_cases +case=passed_behind_released_back``,
+       ``+case=reached_then_back_524287`` and
+       ``+case=passed_unrecorded_back``; bad design
+       ``bench_tx_reached_elsewhere``
+   * - Q3
+     - A transmit reset of two or three ``clk_tx`` edges that enters as a
+       burst start is released leaves the enable at 1 past the grant.
+       Entries written by the core side before it saw the reset crossed
+       after the reset had ended, and the buffer's resync dropped what
+       followed them.
+     - serious
+     - The transmit side of the crossings stays in reset 4 ``clk_tx``
+       edges after the transmit reset, and the core side 12 core cycles
+       after it sees the reset end. The receive and register crossings were
+       read for the same window and need no tail.
+     - ``mcrs_tx_cases +case=tx_reset_short_at_start``; bad design
+       ``bench_tx_reset_no_tail``

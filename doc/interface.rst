@@ -408,10 +408,11 @@ for loads closer together. The MPCP's frames that carry time loads come far
 further apart than 16 core cycles.
 
 A buffered burst start that the position reaches (0 positions ahead, or
-behind) while it waits behind other entries as one of the channel's next two
-buffered starts stays passed. A later load back does not make it wait again,
-so the burst is discarded and each of its envelopes counted in
-``TX_DISCARDS``.
+behind) stays passed, wherever it waits in the buffer. A later load back
+does not make it wait again, so the burst is discarded and each of its
+envelopes counted in ``TX_DISCARDS``. This holds across at most three
+earlier loads back whose bursts are still buffered (see *MCRS block
+specification*, "Transmit buffer and release").
 
 A burst is released at most 4 positions (``RELEASE_LEAD``) before its
 start, and only if its first header can reach the PCS port at its own slot.
@@ -923,9 +924,11 @@ comes one later.
      - ``grant_ready`` rises just after edge 3. ``mac_tx_ready`` and
        ``mac_rx_valid`` stay 0 at least up to edge 3.
    * - tx
-     - The egresses read the crossing FIFOs from edge 3, but the FIFOs are
-       empty after the reset and the next burst waits for its grant's start.
-     - ``pcs_txN_enable`` stays 0 and the data idle at least up to edge 3.
+     - The egresses read the crossing FIFOs from edge 7, because the
+       transmit side of the crossings stays in reset four edges longer than
+       the rest of the domain. The FIFOs are empty after the reset and the
+       next burst waits for its grant's start.
+     - ``pcs_txN_enable`` stays 0 and the data idle at least up to edge 7.
        The first burst opens with a header at its start.
    * - rx0, rx1
      - The slot sampled on edge 3 is the first one written, with the
@@ -970,7 +973,13 @@ entry shows only in the cycle from which the merge holds the other channel
 for the channel in reset. ``u_tx_reset_core_sync`` carries the transmit
 reset to the transmit buffers and to the core side of the transmit crossing
 FIFOs in the same time. It holds off their writes but leaves their write
-pointers as they stand.
+pointers as they stand. Both sides of the transmit crossings hold a
+transmit reset longer than the port: the transmit side for 4 ``clk_tx``
+edges after the domain leaves reset, and the core side for 12 core cycles
+after ``u_tx_reset_core_sync`` releases. An entry that the core side wrote
+before it saw the reset is therefore dropped on the transmit side, however
+short the reset, and the first entry written after the reset reaches a
+transmit side that keeps it.
 
 Reset in mid-transfer
 ---------------------
@@ -1018,8 +1027,11 @@ Reset in mid-transfer
        has passed its position. Until both channels have been aligned
        together after a core reset, that skew is taken as 244 positions.
        The reset channel's first envelope after the restart therefore does
-       not fall behind a delivered quantum. A channel that is itself dead
-       is not held back. After the reset the first slot carries the restart
+       not fall behind a delivered quantum. The other channel is held in
+       the same way while it is in reset itself, and the line then runs on
+       at the nominal slot rate, so in either order of two overlapping
+       resets the channel that restarts trailing keeps its first envelope.
+       After the reset the first slot carries the restart
        mark (``RX_RESTARTS``), and the channel stays unaligned until its
        next good header, while the other channel waits for it as a starting
        channel. The rest of the interrupted envelope is dropped and counted

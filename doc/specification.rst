@@ -497,12 +497,42 @@ with the queue full, or while an earlier start that was not recorded still
 waits, is only counted. Starts leave in order, at the head or in a skip
 step, so the first record always belongs to the next start after the read
 pointer. The first two records are judged passed in every cycle, with the
-same position compare as the head. A start that the position reaches (d = 0
-or behind) while it is one of the first two records stays passed until it
-leaves, so a later load back does not make it wait again. Such a burst is
-discarded, and its envelopes count in ``TX_DISCARDS``. A load back of nearly
-2\ :sup:`19` would otherwise carry the start that far ahead, and it would
-hold the head with every later burst of the channel behind it.
+same position compare as the head.
+
+A start that the position has reached (d = 0 or behind) stays passed until
+it leaves the buffer, wherever it waits and whether or not it is recorded,
+so a later load back does not make it wait again. Such a burst is
+discarded, and its envelopes count in ``TX_DISCARDS``. Without this, a load
+back of nearly 2\ :sup:`19` would carry the start that far ahead, and it
+would hold the head with every later burst of the channel behind it.
+
+The history is kept in eras instead of a flag per start. For each of four
+eras, ``mcrs_tx_timer`` keeps the shortest arc of the count that holds
+every position seen since the era began, widened in each cycle towards the
+nearer side of a position outside it, and both buffers share these arcs.
+Each burst-start header carries its era in two spare bits of the control
+macro, covered by the entry's parity. A start of era e has been reached
+since it was written exactly when it does not lie ahead of the end of e's
+arc by less than 2\ :sup:`19` less the arc's length. The buffer judges this
+as the entry is read and keeps the result while the entry waits at the
+head, where its own compare with the position sees any later pass. The
+head's discard and the resync's keep use it for burst-start headers. The
+two judged records use the position alone, so a start that a load back has
+carried ahead again stops the skip, and the head discards it on the slow
+path.
+
+A new era begins at every load back, because a start written after one can
+lie where the position has already been. It also begins before the current
+era's arc reaches 2\ :sup:`18`. Before a start is written, the position
+only moves forward within its era, by less than 2\ :sup:`18`, so no earlier
+position of the era can have passed a start written at most 256 ahead. A
+forward load widens the arc and needs no new era. Each buffer counts its
+buffered starts of each era, and the timer moves to the next era only if
+neither buffer holds a start of it. Otherwise the current era starts again,
+which keeps its starts but forgets the positions they have seen. A start
+that was reached before a load back that found all four eras in use, and
+that the load back carries ahead, is then judged against the position alone
+and waits for its start in the new count.
 
 When a skip step reaches a burst end and the next start's record is judged
 passed, the skip runs on into that burst instead of stopping. That start is
@@ -798,9 +828,9 @@ deskew buffer are empty), c's head is released according to o's state:
      - o's checker has passed p - 1 (for c = 0) or p (for c = 1)
    * - STARTING
      - c's own checker has passed p + ``SKEW_SPAN`` while c is ALIGNED
-   * - in receive reset, or DEAD since one
-     - o's restart line has passed p - 1 (for c = 0) or p (for c = 1), or
-       c is DEAD itself
+   * - in receive reset, or DEAD since one, or STARTING since one while c
+       has not been ALIGNED since a receive reset of its own
+     - o's restart line has passed p - 1 (for c = 0) or p (for c = 1)
 
 An ALIGNED channel o whose head is empty but whose read pipeline still holds
 entries does not hold c back either, if o has passed p - 1 (c = 0) or p
@@ -815,16 +845,25 @@ none of its quanta can precede p.
 
 The last row holds c from the core cycle in which o's synchronized receive
 reset reaches the merge until o leaves DEAD at its first slot after the
-reset, and the STARTING rule then takes over. Without it, c's backlog of
-about the skew would be delivered during the reset, and o's first envelope
-after the restart would be dropped as older than the last delivered quantum.
+reset, and the STARTING rule then takes over. If c has had a receive reset
+as well and is not yet ALIGNED again, the row holds until either channel is
+ALIGNED. Without it, c's backlog of about the skew would be delivered during
+the reset, and o's first envelope after the restart would be dropped as
+older than the last delivered quantum.
 For each channel the merge keeps the skew by which its checker trails the
 other's while both are ALIGNED, plus a margin of 4 positions. The skew is
 ``SKEW_SPAN`` from a core reset until both channels are first ALIGNED
 together, and it keeps its last value while either is not ALIGNED. o's
 restart line is c's checker position less o's skew, that is the position
 that o's line would have passed had it run on with that skew, so c waits
-about as long as o trailed it, plus the margin. With a skew near 600 ns the
+about as long as o trailed it, plus the margin. While c is not ALIGNED, its
+checker position stands still, and the restart line runs on by itself at
+the nominal slot rate, 25 positions in 64 core cycles. A channel that is in
+reset itself is therefore held behind the other channel's restart line like
+an ALIGNED one, and neither channel is delivered past a position that a
+channel in reset can still bring after its restart. The 4-position margin
+covers the 100 ppm between a receive clock and the nominal rate for over
+100 us. With a skew near 600 ns the
 wait leaves the leading channel's deskew buffer near full. When both
 channels restart close together, a good header of that channel can then
 arrive at a full deskew buffer, and it is dropped and counted in
@@ -846,6 +885,9 @@ unaligned is chosen as follows:
 * If both channels are ALIGNED and the waiting channel c began its current
   alignment after o did (it realigned or started more recently), c loses,
   starting with the head that waited.
+* If both channels have had a receive reset and neither is ALIGNED again
+  since, c loses in the same way, so that the channel that restarts behind
+  it keeps its first envelope.
 * In every other case, o loses, and c's waiting head is released.
 
 A registered flag in the merge remembers which channel began its alignment
@@ -1067,7 +1109,7 @@ forward_skip_tail, forward_tail_bound, line_lead_single,
 time_load_forward_begun, time_load_32, load_fix_leads, forward_skip_stacked
 and load_fix_sequence. It also runs the 25 landing runs of the load sweep
 (the sizes that land the walk from two slots before a grant's last slot to
-two past it, in five kinds) and, as benches of their own, the 15 port-level
+two past it, in five kinds) and, as benches of their own, the 21 port-level
 runs of ``tests/bench``. ``tests/bench/runs.txt`` lists those runs and
 ``+test=reset_core`` with the checks bound inside the design, which only
 ``make bench-all`` runs, since a sign-off bench may not reach inside the
@@ -1564,8 +1606,32 @@ write pointer as it arrives, so it drops every entry that reaches it in that
 time. A transmit reset holds the core side, which then takes no entry, but
 leaves its write pointer as it stands, because a short transmit reset could
 end before a cleared pointer had crossed, and the read side would then read
-the old entries again. No port accepts a transfer while the logic behind it
-is in reset.
+the old entries again.
+
+The core side sees a transmit reset up to three core cycles after the
+transmit side, and goes on writing until then. The write pointer of such an
+entry reaches the read side up to three ``clk_tx`` edges later, which for a
+reset of two or three edges can be after the reset has ended. The read side
+therefore stays in reset for ``TX_RESET_TAIL`` (4) ``clk_tx`` edges after
+the transmit reset, which covers an entry written three core cycles after
+the reset began, with an edge to spare. The core side, the transmit buffers'
+resync included, stays in reset for ``TX_RESET_CORE_TAIL`` (12) core cycles
+after it sees the reset end, so that its first entry after the reset
+reaches the read side at least one ``clk_tx`` edge after the read side
+leaves reset. Its write pointer takes at least one core cycle and one
+``clk_tx`` cycle to cross, and 12 core cycles plus those exceed the 4
+``clk_tx`` edges (10.24 ns) by over one edge. No entry written before the
+core side saw the reset reaches the line after it, and no entry written
+after the reset is dropped.
+
+The receive crossings need no such tail. A receive reset clears the write
+side of an elastic FIFO at once and its core side two or three core cycles
+later, both to the same pointer code, and the zeroed write pointer reaches
+the core side only after the core side has entered reset. The register
+crossing is a level handshake, in which a new request waits for the core's
+acknowledge of the last one to fall, so an acknowledge that crosses after a
+short reset of either side is never taken for a new access. No port
+accepts a transfer while the logic behind it is in reset.
 
 Reset of one domain alone
 -------------------------

@@ -69,7 +69,7 @@ plusargs = [
   "+test=load_sweep +sweep_kind=low_forward +sweep_from=1163 +sweep_to=1163"
 ]
 
-# the port-level runs of tests/bench, each for a fault mended in release 2.3 or
+# the port-level runs of tests/bench, each for a fault mended in release 2.3 or 2.4 or
 # for a survivor of an earlier mutant draw; tests/bench/runs.txt also holds
 # +test=reset_core with the checks inside the design, which a sign-off bench
 # may not reach, so make bench-all alone runs that one
