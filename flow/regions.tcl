@@ -304,7 +304,18 @@ fence_ports grant {grant_*} north $port_density
 # end of the receive pins. In one strip across all 89 receive pins the LLID
 # registers were placed toward the merge logic, up to 32.8 um from their pins.
 fence_ports mac_receive_control {mac_rx_valid mac_rx_llid*} north $port_density
-fence_ports mac_receive {mac_rx_*} north $port_density
+
+# Split the receive data and control registers into two strips, the control
+# bits with data bits 0 to 31 and data bits 32 to 63 apart. In one strip across
+# all 72 of these pins, a register of mac_rx_data[54] was placed toward the
+# merge logic, 34.6 um from its pin.
+foreach {name first last} {mac_receive_low 0 31 mac_receive_high 32 63} {
+  set patterns [expr {$first == 0 ? {mac_rx_ctrl*} : {}}]
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend patterns "mac_rx_data\\\[$bit\\\]"
+  }
+  fence_ports $name $patterns north $port_density
+}
 fence_ports pcs_transmit0 {pcs_tx0_*} south $port_density
 fence_ports pcs_transmit1 {pcs_tx1_*} south $port_density
 fence_ports register_port {reg_*} west $port_density
