@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Write pointer cleared by a transmit reset
+# Transmit reset clears the crossing's write pointer
 
 import sys
 from pathlib import Path
@@ -7,10 +7,15 @@ from pathlib import Path
 source, target = sys.argv[1], sys.argv[2]
 text = Path(source).read_text()
 
-# Clear the write pointer on the third cycle of either domain's reset, as release 2.2 did.
-edits = [("    reset_history <= {reset_history[0], clear_core};\n", "    reset_history <= {reset_history[0], reset_core};\n"), ("      if (clear_core && (reset_history == 2'b11)) begin\n", "      if (reset_history == 2'b11) begin\n")]
+# Clear the write pointers of the transmit crossings on the third cycle of either domain's reset, as
+# release 2.2 did, and let their transmit side leave reset with the port, as release 2.3 did. Either one
+# alone keeps a short transmit reset from reading old entries again, so both are undone.
+edits = [("    .clear_core   (core_reset),\n", "    .clear_core   (tx_fifo_reset_core),\n"),
+         ("  assign tx_fifo_reset_tx = tx_reset_held || core_reset_tx;\n",
+          "  assign tx_fifo_reset_tx = tx_reset || core_reset_tx;\n")]
 for old, new in edits:
-    if text.count(old) != 1:
-        sys.exit(f"{old.strip()!r} not found once in {source}")
+    count = 2 if "clear_core" in old else 1
+    if text.count(old) != count:
+        sys.exit(f"{old.strip()!r} not found {count} times in {source}")
     text = text.replace(old, new)
 Path(target).write_text(text)
