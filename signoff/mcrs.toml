@@ -83,7 +83,7 @@ plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=pass
 top = "mcrs_reset_cases"
 files = ["tests/bench/mcrs_reset_cases.sv"]
 plusargs = ["+case=tx_reset_least_width", "+case=rx_reset_trailing", "+case=tx_reset_forward_load",
-  "+case=rx_reset_both_trailing_later", "+case=rx_reset_both_leading_later"]
+  "+case=rx_reset_both_trailing_later", "+case=rx_reset_both_leading_later", "+case=rx_reset_both_late_header"]
 
 [[extra_bench]]
 top = "mcrs_line_cases"
@@ -91,7 +91,7 @@ files = ["tests/bench/mcrs_line_cases.sv"]
 plusargs = ["+case=pairs_one_slot_apart", "+case=jump_then_back_524287", "+case=jump_then_back_524286",
   "+case=released_tail_gap", "+case=released_tail_skip", "+case=released_jump_then_back_524287",
   "+case=released_jump_then_back_524286", "+case=passed_behind_released_back", "+case=reached_then_back_524287",
-  "+case=passed_unrecorded_back"]
+  "+case=passed_unrecorded_back", "+case=eras_after_skips"]
 
 [[extra_bench]]
 top = "mcrs_alloc_cases"

@@ -106,6 +106,28 @@ module mcrs_line_cases;
   localparam int REACHED_START[REACHED_GRANTS] = '{-65, -60, -50, -35, -30, 6, 24};
   localparam int REACHED_LENGTH[REACHED_GRANTS] = '{3, 4, 8, 5, 4, 6, 10};
 
+  // eras_after_skips: SKIPPED short grants per channel with nothing buffered
+  // ahead of them, all built by the walk and then passed by a forward load
+  // SKIP_BEFORE positions before the first start, so that the skip runs over
+  // every start but the first. The grants start SKIP_AHEAD positions after
+  // the first load, because the walk gains only about 0.11 positions a core
+  // cycle from its landing, and the last grant is taken only once channel 0's
+  // first grant has left its queue. ERA_ROUNDS rounds as in
+  // passed_behind_released_back follow, one load back each, which take the
+  // timer through its four eras. Round 3 comes back to the era that the
+  // skipped starts were written in, and its load back must still move on.
+  // Every load back carries the round's short starts ahead again, so none of
+  // them leaves by the skip.
+  localparam int SKIPPED = 4;
+  localparam int SKIP_AHEAD = 1000;
+  localparam int SKIP_PERIOD = 16;
+  localparam int SKIP_OFFSET = 5;
+  localparam int SKIP_BEFORE = 120;
+  localparam int SKIP_FORWARD = 250;
+  localparam int SKIP_CYCLES = 300;
+  localparam int ERA_ROUNDS = 5;
+  localparam longint ERA_BACK[ERA_ROUNDS] = '{524286, 5000, 1000, 300, 2000};
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
 
@@ -855,8 +877,8 @@ module mcrs_line_cases;
     check_round();
   endtask
 
-  task automatic run_passed_behind_released_back();
-    load_time(200000);
+  // Place the held grants LONG_AHEAD on and SHORTS short grants behind each.
+  task automatic plan_shorts_behind_held();
     start_round(HELD);
     held_start[0] = position_now() + LONG_AHEAD;
     held_start[1] = held_start[0] + HELD_OFFSET;
@@ -870,6 +892,11 @@ module mcrs_line_cases;
         start += SHORT_LENGTH[SHORTS * channel + index];
       end
     end
+  endtask
+
+  task automatic run_passed_behind_released_back();
+    load_time(200000);
+    plan_shorts_behind_held();
     run_passed_back(held_start[0] + PASS_AT, PASS_FORWARD, PASS_CYCLES, 524286, 16'h4000);
   endtask
 
@@ -894,6 +921,60 @@ module mcrs_line_cases;
                      MANY_BACK[round]));
       run_passed_back(held_start[many] + MANY_AT, MANY_FORWARD, MANY_CYCLES, MANY_BACK[round],
                       16'h4400 + 16'(round * 16'h200));
+    end
+  endtask
+
+  // Let the skip run over short bursts, then load back in several rounds.
+  task automatic run_eras_after_skips();
+    longint first;
+    load_time(200000);
+
+    // grant the short bursts of both channels in start order
+    start_round(0);
+    first = position_now() + SKIP_AHEAD;
+    for (int index = 0; index < SKIPPED; index++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        short_start[channel].push_back(first + SKIP_PERIOD * index + SKIP_OFFSET * channel);
+        short_length[channel].push_back(2 + (index % 3));
+        grant(channel, short_start[channel][index], short_length[channel][index],
+              16'h6000 + 16'(2 * index + channel));
+      end
+    end
+    note($sformatf("%0d short grants per channel from %0h and %0h", SKIPPED, wrapped(short_start[0][0]),
+                   wrapped(short_start[1][0])));
+
+    // load forward over every start once the walk has built them all
+    wait_position(first - SKIP_BEFORE);
+    load_step(SKIP_FORWARD);
+    repeat (SKIP_CYCLES) begin
+      @(posedge clk_core);
+    end
+    read_counts();
+
+    // check that every short burst was discarded and counted, and none sent
+    for (int channel = 0; channel < 2; channel++) begin
+      longint discarded;
+      discarded = discards_read[channel] - discards_from[channel];
+      if (discarded != SKIPPED) begin
+        bench_fail($sformatf("TX_DISCARDS%0d rose by %0d, but all %0d one-envelope bursts of pcs_tx%0d from %0h to %0h were passed by a forward load before their release, and each must be discarded",
+                             channel, discarded, SKIPPED, channel, wrapped(short_start[channel][0]),
+                             wrapped(short_start[channel][SKIPPED - 1])));
+      end
+      if (bursts[channel].size() > sent_from[channel]) begin
+        bench_fail($sformatf("pcs_tx%0d sent the burst of %0h at position %0h, after its start had been passed",
+                             channel, bursts[channel][sent_from[channel]].origin,
+                             bursts[channel][sent_from[channel]].opened_at));
+      end
+    end
+    check_counts();
+    note("passed short bursts discarded on both channels");
+
+    // load back once per round
+    for (int round = 0; round < ERA_ROUNDS; round++) begin
+      plan_shorts_behind_held();
+      note($sformatf("round %0d: load back of %0d", round, ERA_BACK[round]));
+      run_passed_back(held_start[0] + PASS_AT, PASS_FORWARD, PASS_CYCLES, ERA_BACK[round],
+                      16'h6400 + 16'(round * 16'h200));
     end
   endtask
 
@@ -945,7 +1026,7 @@ module mcrs_line_cases;
       "released_jump_then_back_524287", "released_jump_then_back_524286": tx_phase_ns = 0.131;
       "released_tail_gap", "released_tail_skip": tx_phase_ns = 1.43;
       "passed_behind_released_back", "passed_unrecorded_back": tx_phase_ns = 0.131;
-      "reached_then_back_524287": tx_phase_ns = 0.131;
+      "reached_then_back_524287", "eras_after_skips": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -991,6 +1072,7 @@ module mcrs_line_cases;
       "passed_behind_released_back": run_passed_behind_released_back();
       "passed_unrecorded_back": run_passed_unrecorded_back();
       "reached_then_back_524287": run_reached_then_back();
+      "eras_after_skips": run_eras_after_skips();
     endcase
     $display("BENCH PASS");
     $finish;

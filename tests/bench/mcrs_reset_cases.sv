@@ -19,6 +19,7 @@ module mcrs_reset_cases;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
   localparam logic [9:0] RX_RESTARTS0 = ADDRESS_RX_COUNTERS + 10'd8;
   localparam logic [9:0] RX_DROPPED0 = ADDRESS_RX_COUNTERS + 10'd12;
+  localparam logic [9:0] RX_TIMEOUTS = ADDRESS_RX_COUNTERS + 10'd14;
 
   logic        clk_core;
   logic        clk_tx;
@@ -521,6 +522,7 @@ module mcrs_reset_cases;
   logic [31:0] rx_serial;
   rx_slot_t    rx_sent[2][$];
   longint      rx_header_due[2];
+  bit          rx_long[2];
   real         rx_edge_ns[2];
   logic [15:0] rx_llid_of[logic [63:0]];
   int          rx_delivered[logic [63:0]];
@@ -539,6 +541,7 @@ module mcrs_reset_cases;
   initial begin
     rx_on = 1'b0;
     rx_header_due = '{-1, -1};
+    rx_long = '{1'b0, 1'b0};
     rx_serial = 32'h1000;
     rx_order = 1'b0;
   end
@@ -557,9 +560,13 @@ module mcrs_reset_cases;
       if (rx_remaining[channel] == 0) begin
         rx_remaining[channel] = $urandom_range(16, 4);
 
-        // shorten the envelope where a header is due, keeping room for one more
+        // shorten the envelope where a header is due, keeping room for one more,
+        // or stretch one envelope up to it
         gap = rx_header_due[channel] - rx_position[channel] - 1;
-        if ((gap >= 4) && (gap <= 16)) begin
+        if (rx_long[channel] && (gap > 16) && (gap < 4096)) begin
+          rx_remaining[channel] = gap;
+          rx_long[channel] = 1'b0;
+        end else if ((gap >= 4) && (gap <= 16)) begin
           rx_remaining[channel] = gap;
         end else if ((gap > 16) && (rx_remaining[channel] > gap - 5)) begin
           rx_remaining[channel] = gap - 5;
@@ -1098,6 +1105,88 @@ module mcrs_reset_cases;
     return -1;
   endfunction
 
+  // The trailing channel is delivered whole from its first header sampled on
+  // or after the third edge after its release. Its drops that count are the
+  // interrupted envelope's payload up to edge 1 of its reset and the payload
+  // sampled from the restart up to that header.
+  task automatic expect_trailing_restart(input int round, input int trailing, input real fall_ns,
+                                         input real release_ns, input real both_from_ns, input real both_to_ns,
+                                         input real check_ns, input longint dropped, input longint restart_position);
+    int header;
+    int length;
+    longint first_position;
+    int missing_first;
+    int missing_before;
+    int missing_after;
+    int allowed;
+
+    header = rx_header_index(trailing, release_ns + 3.0 * rx_period_ns[trailing] - 0.01);
+    if (header < 0) begin
+      bench_fail($sformatf("round %0d: channel %0d sent no header after its restart", round, trailing));
+    end
+    length = int'(rx_sent[trailing][header].data[55:44]);
+    missing_first = rx_missing(trailing, rx_sent[trailing][header].sampled_ns,
+                               rx_sent[trailing][header].sampled_ns + rx_period_ns[trailing] * (length + 0.5),
+                               first_position);
+    if (missing_first != 0) begin
+      int previous;
+      string behind;
+      behind = "";
+      previous = rx_delivery_before(rx_sent[trailing][header].sampled_ns);
+      if ((previous >= 0) && (rx_deliveries[previous].position >= first_position)) begin
+        behind = $sformatf(", behind channel %0d's quantum at %0d delivered at %0.3f us%s",
+                           rx_deliveries[previous].channel, rx_deliveries[previous].position,
+                           rx_deliveries[previous].delivered_ns / 1000.0,
+                           ((rx_deliveries[previous].delivered_ns >= both_from_ns) &&
+                            (rx_deliveries[previous].delivered_ns < both_to_ns + 3.0 * RX_NS + 10.0)) ?
+                             " while both channels were in reset" : "");
+      end
+      bench_fail($sformatf("round %0d: trailing channel %0d's first envelope after its restart (header at %0d, %0d slots) lost %0d quanta, the first at %0d%s",
+                           round, trailing, rx_sent[trailing][header].position, length, missing_first,
+                           first_position, behind));
+    end
+    expect_rx_whole(trailing, rx_sent[trailing][header].sampled_ns, check_ns,
+                    $sformatf("round %0d, from trailing channel %0d's first header after its restart at %0d", round,
+                              trailing, rx_sent[trailing][header].position));
+
+    missing_before = rx_missing(trailing, fall_ns - 3000.0, fall_ns + rx_period_ns[trailing] + 0.01,
+                                first_position);
+    missing_after = rx_missing(trailing, release_ns + 3.0 * rx_period_ns[trailing] - 0.01,
+                               rx_sent[trailing][header].sampled_ns, first_position);
+    allowed = missing_before + missing_after;
+    if (dropped > allowed) begin
+      bench_fail($sformatf("round %0d: RX_DROPPED%0d rose by %0d, but only %0d quanta of trailing channel %0d were lost around its reset and before its first header at %0d",
+                           round, trailing, dropped, allowed, trailing, rx_sent[trailing][header].position));
+    end
+    note($sformatf("round %0d: channel %0d delivered from its header at %0d, %0d slots after its restart, RX_DROPPED%0d rose by %0d of %0d allowed",
+                   round, trailing, rx_sent[trailing][header].position,
+                   rx_sent[trailing][header].position - restart_position, trailing, dropped, allowed));
+  endtask
+
+  // The leading channel may lose anything from its reset on, but must be
+  // delivered whole again from a header well inside the check window.
+  task automatic expect_leading_recovered(input int round, input int leading, input real fall_ns,
+                                          input real release_ns, input real check_ns);
+    int last_missing;
+    int recovered;
+
+    last_missing = rx_last_missing(leading, fall_ns, check_ns);
+    recovered = rx_header_index(leading, (last_missing < 0) ?
+                                release_ns + 3.0 * rx_period_ns[leading] - 0.01 :
+                                rx_sent[leading][last_missing].sampled_ns);
+    if (recovered < 0) begin
+      bench_fail($sformatf("round %0d: leading channel %0d sent no header after its restart", round, leading));
+    end
+    if (rx_sent[leading][recovered].sampled_ns > check_ns - 1000.0) begin
+      bench_fail($sformatf("round %0d: leading channel %0d was not delivered whole again after its restart, its last lost quantum was at %0d, sampled at %0.3f us",
+                           round, leading, rx_sent[leading][last_missing].position,
+                           rx_sent[leading][last_missing].sampled_ns / 1000.0));
+    end
+    note($sformatf("round %0d: channel %0d delivered whole again from its header at %0d, %0.0f ns after its release",
+                   round, leading, rx_sent[leading][recovered].position,
+                   rx_sent[leading][recovered].sampled_ns - release_ns));
+  endtask
+
   task automatic run_rx_reset_both(input int trailing, input longint lag, input int trailing_hold[BOTH_ROUNDS],
                                    input int delay[BOTH_ROUNDS], input int leading_hold[BOTH_ROUNDS],
                                    input int offset[BOTH_ROUNDS]);
@@ -1114,17 +1203,8 @@ module mcrs_reset_cases;
       real both_from_ns;
       real both_to_ns;
       real check_ns;
-      int header;
-      int length;
-      int last_missing;
-      int recovered;
       longint dropped_before;
       longint dropped_after;
-      longint first_position;
-      int missing_first;
-      int missing_before;
-      int missing_after;
-      int allowed;
 
       // move both receive clocks
       ppm = (round % 2 == 0) ? 100 : -100;
@@ -1162,71 +1242,159 @@ module mcrs_reset_cases;
       check_ns = $realtime - 1500.0;
       read_rx_counter(RX_DROPPED0, trailing, dropped_after);
 
-      // The trailing channel is delivered whole from its first header sampled
-      // on or after the third edge after its release.
-      header = rx_header_index(trailing, trailing_release_ns + 3.0 * rx_period_ns[trailing] - 0.01);
-      if (header < 0) begin
-        bench_fail($sformatf("round %0d: channel %0d sent no header after its restart", round, trailing));
+      expect_trailing_restart(round, trailing, trailing_fall_ns, trailing_release_ns, both_from_ns, both_to_ns,
+                              check_ns, dropped_after - dropped_before, rx_header_due[trailing] - offset[round]);
+      expect_leading_recovered(round, leading, leading_fall_ns, leading_release_ns, check_ns);
+    end
+  endtask
+
+  // case: rx_reset_both_late_header
+
+  // As in leading_later, channel 0 trails by 63 positions, its reset falls
+  // first and it restarts while channel 1 is still in reset. Its line then
+  // sends its first header only the round's offset of slots after its first
+  // slot after the restart, at the end of one long envelope that opens before
+  // the reset. Channel 1 stays in reset well past the time its backlog needs
+  // to drain, so that the backlog is held only behind channel 0's restart line.
+  localparam int LATE_ROUNDS = 3;
+  localparam int LATE_TRAILING_HOLD[LATE_ROUNDS] = '{40, 60, 80};
+  localparam int LATE_DELAY[LATE_ROUNDS] = '{30, 40, 50};
+  localparam int LATE_LEADING_HOLD[LATE_ROUNDS] = '{100, 120, 140};
+  localparam int LATE_OFFSET[LATE_ROUNDS] = '{250, 330, 400};
+
+  // clk_rx0 edges from aiming the header to the reset, so that the stretched
+  // envelope opens before the reset falls
+  localparam int LATE_LEAD = 20;
+
+  // Channel 1's backlog leaves within 20 ns of its launch edge plus its wait
+  // behind the restart line, which runs the skew and 4 positions behind the
+  // channel. One position more is allowed for the skew as the checkers
+  // measure it and one for the line's steps of 25 positions in 64 core cycles.
+  localparam real BACKLOG_BOUND_NS = 20.0 + (LEADING_LATER_LAG + 4 + 2) * RX_NS;
+
+  task automatic run_rx_reset_both_late_header();
+    rx_start(-LEADING_LATER_LAG);
+    #3000.0;
+    for (int round = 0; round < LATE_ROUNDS; round++) begin
+      int ppm;
+      real trailing_fall_ns;
+      real trailing_release_ns;
+      real leading_fall_ns;
+      real leading_release_ns;
+      real restart_ns;
+      real check_ns;
+      real worst_ns;
+      real delivered_ns[longint];
+      longint restart_position;
+      longint dropped_before;
+      longint dropped_after;
+      logic [31:0] timeouts_before;
+      logic [31:0] timeouts_after;
+      int header;
+      int backlog;
+      int held;
+
+      // move both receive clocks
+      ppm = (round % 2 == 0) ? 100 : -100;
+      rx_period_ns = '{RX_NS / (1.0 + ppm * 1.0e-6), RX_NS / (1.0 + ppm * 1.0e-6)};
+      read_rx_counter(RX_DROPPED0, 0, dropped_before);
+      reg_read(RX_TIMEOUTS, timeouts_before);
+      #500.0;
+
+      // stretch channel 0's envelope up to a header the offset past its restart
+      rx_clock_edge(0);
+      restart_position = rx_position[0] + LATE_LEAD + LATE_TRAILING_HOLD[round] + 3;
+      rx_header_due[0] = restart_position + LATE_OFFSET[round];
+      rx_long[0] = 1'b1;
+      repeat (LATE_LEAD) rx_clock_edge(0);
+      if (rx_long[0]) begin
+        bench_fail($sformatf("round %0d: channel 0 opened no envelope up to %0d within %0d slots", round,
+                             rx_header_due[0], LATE_LEAD));
       end
-      length = int'(rx_sent[trailing][header].data[55:44]);
-      missing_first = rx_missing(trailing, rx_sent[trailing][header].sampled_ns,
-                                 rx_sent[trailing][header].sampled_ns + rx_period_ns[trailing] * (length + 0.5),
-                                 first_position);
-      if (missing_first != 0) begin
-        int previous;
-        string behind;
-        behind = "";
-        previous = rx_delivery_before(rx_sent[trailing][header].sampled_ns);
-        if ((previous >= 0) && (rx_deliveries[previous].position >= first_position)) begin
-          behind = $sformatf(", behind channel %0d's quantum at %0d delivered at %0.3f us%s",
-                             rx_deliveries[previous].channel, rx_deliveries[previous].position,
-                             rx_deliveries[previous].delivered_ns / 1000.0,
-                             ((rx_deliveries[previous].delivered_ns >= both_from_ns) &&
-                              (rx_deliveries[previous].delivered_ns < both_to_ns + 3.0 * RX_NS + 10.0)) ?
-                               " while both channels were in reset" : "");
+
+      // overlapping resets, channel 0 released first
+      note($sformatf("round %0d: both receive clocks 100 ppm %s, rst_rx0_n low across %0d edges, rst_rx1_n low %0d edges later across %0d, channel 0's first header %0d slots after its restart",
+                     round, (ppm > 0) ? "fast" : "slow", LATE_TRAILING_HOLD[round], LATE_DELAY[round],
+                     LATE_LEADING_HOLD[round], LATE_OFFSET[round]));
+      fork
+        hold_rx_reset(0, LATE_TRAILING_HOLD[round], trailing_fall_ns, trailing_release_ns);
+        begin
+          rx_clock_edge(0);
+          repeat (LATE_DELAY[round]) rx_clock_edge(0);
+          hold_rx_reset(1, LATE_LEADING_HOLD[round], leading_fall_ns, leading_release_ns);
         end
-        bench_fail($sformatf("round %0d: trailing channel %0d's first envelope after its restart (header at %0d, %0d slots) lost %0d quanta, the first at %0d%s",
-                             round, trailing, rx_sent[trailing][header].position, length, missing_first,
-                             first_position, behind));
-      end
-      expect_rx_whole(trailing, rx_sent[trailing][header].sampled_ns, check_ns,
-                      $sformatf("round %0d, from trailing channel %0d's first header after its restart at %0d", round,
-                                trailing, rx_sent[trailing][header].position));
+      join
 
-      // Its drops that count are the interrupted envelope's payload up to edge
-      // 1 of its reset and the payload sampled from the restart up to that header.
-      missing_before = rx_missing(trailing, trailing_fall_ns - 3000.0,
-                                  trailing_fall_ns + rx_period_ns[trailing] + 0.01, first_position);
-      missing_after = rx_missing(trailing, trailing_release_ns + 3.0 * rx_period_ns[trailing] - 0.01,
-                                 rx_sent[trailing][header].sampled_ns, first_position);
-      allowed = missing_before + missing_after;
-      if (dropped_after - dropped_before > allowed) begin
-        bench_fail($sformatf("round %0d: RX_DROPPED%0d rose by %0d, but only %0d quanta of trailing channel %0d were lost around its reset and before its first header at %0d",
-                             round, trailing, dropped_after - dropped_before, allowed, trailing,
-                             rx_sent[trailing][header].position));
+      // Channel 0 must restart after channel 1's reset has reached the merge.
+      restart_ns = trailing_release_ns + 3.0 * rx_period_ns[0];
+      if ((restart_ns < leading_fall_ns + 3.0 * rx_period_ns[1] + 10.0) || (restart_ns > leading_release_ns)) begin
+        bench_fail($sformatf("round %0d: channel 0 restarted at %0.3f us, not while channel 1 was in reset", round,
+                             restart_ns / 1000.0));
       end
-      note($sformatf("round %0d: channel %0d delivered from its header at %0d, %0d slots after its restart, RX_DROPPED%0d rose by %0d of %0d allowed",
-                     round, trailing, rx_sent[trailing][header].position,
-                     rx_sent[trailing][header].position - (rx_header_due[trailing] - offset[round]), trailing,
-                     dropped_after - dropped_before, allowed));
+      note($sformatf("round %0d: channel 0 restarted %0.1f ns after rst_rx1_n fell, rst_rx1_n released %0.1f ns after rst_rx0_n",
+                     round, restart_ns - leading_fall_ns, leading_release_ns - trailing_release_ns));
+      #6000.0;
+      check_ns = $realtime - 1500.0;
+      read_rx_counter(RX_DROPPED0, 0, dropped_after);
+      reg_read(RX_TIMEOUTS, timeouts_after);
 
-      // The leading channel may lose anything from its reset on, but must be
-      // delivered whole again from a header well inside the check window.
-      last_missing = rx_last_missing(leading, leading_fall_ns, check_ns);
-      recovered = rx_header_index(leading, (last_missing < 0) ?
-                                  leading_release_ns + 3.0 * rx_period_ns[leading] - 0.01 :
-                                  rx_sent[leading][last_missing].sampled_ns);
-      if (recovered < 0) begin
-        bench_fail($sformatf("round %0d: leading channel %0d sent no header after its restart", round, leading));
+      // find channel 0's aimed header
+      header = rx_header_index(0, restart_ns - 0.01);
+      if ((header < 0) || (rx_sent[0][header].position != rx_header_due[0])) begin
+        bench_fail($sformatf("round %0d: channel 0's first header after its restart is not the one aimed at %0d",
+                             round, rx_header_due[0]));
       end
-      if (rx_sent[leading][recovered].sampled_ns > check_ns - 1000.0) begin
-        bench_fail($sformatf("round %0d: leading channel %0d was not delivered whole again after its restart, its last lost quantum was at %0d, sampled at %0.3f us",
-                             round, leading, rx_sent[leading][last_missing].position,
-                             rx_sent[leading][last_missing].sampled_ns / 1000.0));
+      expect_trailing_restart(round, 0, trailing_fall_ns, trailing_release_ns, leading_fall_ns, trailing_release_ns,
+                              check_ns, dropped_after - dropped_before, restart_position);
+
+      // Channel 1's backlog is its payload sampled up to the edge before its
+      // reset port fell. The slot on edge 1 is left out, because its quantum
+      // already falls under the losses of a receive reset.
+      delivered_ns.delete();
+      for (int index = rx_delivery_before(trailing_fall_ns - 1500.0) + 1; index < rx_deliveries.size(); index++) begin
+        if (rx_deliveries[index].channel == 1) begin
+          delivered_ns[rx_deliveries[index].position] = rx_deliveries[index].delivered_ns;
+        end
       end
-      note($sformatf("round %0d: channel %0d delivered whole again from its header at %0d, %0.0f ns after its release",
-                     round, leading, rx_sent[leading][recovered].position,
-                     rx_sent[leading][recovered].sampled_ns - leading_release_ns));
+      backlog = 0;
+      held = 0;
+      worst_ns = 0.0;
+      for (int index = 0; index < rx_sent[1].size(); index++) begin
+        rx_slot_t slot;
+        slot = rx_sent[1][index];
+        if (!slot.header && (slot.sampled_ns >= trailing_fall_ns - 1000.0) &&
+            (slot.sampled_ns < leading_fall_ns + 0.01)) begin
+          real latency_ns;
+          if (!delivered_ns.exists(slot.position)) begin
+            bench_fail($sformatf("round %0d: channel 1's quantum at %0d, sampled %0.1f ns before its reset, was never delivered",
+                                 round, slot.position, leading_fall_ns - slot.sampled_ns));
+          end
+
+          // measure from the launch edge, one slot before sampling, to the core edge that drove it
+          latency_ns = (delivered_ns[slot.position] - CORE_NS) - (slot.sampled_ns - rx_period_ns[1]);
+          if (latency_ns > BACKLOG_BOUND_NS) begin
+            bench_fail($sformatf("round %0d: channel 1's quantum at %0d, sampled %0.1f ns before its reset, was delivered %0.1f ns after its launch, more than %0.1f",
+                                 round, slot.position, leading_fall_ns - slot.sampled_ns, latency_ns,
+                                 BACKLOG_BOUND_NS));
+          end
+          if (latency_ns > worst_ns) begin
+            worst_ns = latency_ns;
+          end
+          backlog++;
+          if (delivered_ns[slot.position] > restart_ns + 20.0) begin
+            held++;
+          end
+        end
+      end
+
+      // Some of the backlog must still have been held when channel 0 restarted.
+      if (held == 0) begin
+        bench_fail($sformatf("round %0d: channel 1's backlog had drained before channel 0 restarted", round));
+      end
+      note($sformatf("round %0d: channel 1's %0d quanta up to its reset delivered within %0.1f ns of launch (bound %0.1f), %0d of them after channel 0 restarted",
+                     round, backlog, worst_ns, BACKLOG_BOUND_NS, held));
+      note($sformatf("round %0d: RX_TIMEOUTS rose by %0d", round, timeouts_after - timeouts_before));
+      expect_leading_recovered(round, 1, leading_fall_ns, leading_release_ns, check_ns);
     end
   endtask
 
@@ -1340,7 +1508,7 @@ module mcrs_reset_cases;
       bench_fail("no +case= given");
     end
     if (!(case_name inside {"tx_reset_least_width", "rx_reset_trailing", "rx_reset_both_trailing_later",
-                            "rx_reset_both_leading_later", "tx_reset_forward_load"})) begin
+                            "rx_reset_both_leading_later", "rx_reset_both_late_header", "tx_reset_forward_load"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     headers_sent = '{0, 0};
@@ -1354,6 +1522,7 @@ module mcrs_reset_cases;
       "rx_reset_both_leading_later": run_rx_reset_both(0, LEADING_LATER_LAG, LEADING_LATER_TRAILING_HOLD,
                                                         LEADING_LATER_DELAY, LEADING_LATER_LEADING_HOLD,
                                                         LEADING_LATER_OFFSET);
+      "rx_reset_both_late_header": run_rx_reset_both_late_header();
       "tx_reset_forward_load": run_tx_reset_forward_load();
     endcase
     note("done");

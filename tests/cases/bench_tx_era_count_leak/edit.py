@@ -1,0 +1,17 @@
+#!/usr/bin/env python3
+# Starts crossed by a skip stay counted in their era
+
+import sys
+from pathlib import Path
+
+source, target = sys.argv[1], sys.argv[2]
+text = Path(source).read_text()
+
+# Count no start as leaving in a skip step, so every era that a skip has crossed a start of reads as
+# still holding one, and the timer then starts the current era again at a load back.
+edits = [("  assign leave_skip = skip_step && skip_cross;\n", "  assign leave_skip = 1'b0;\n")]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(f"{old.strip()!r} not found once in {source}")
+    text = text.replace(old, new)
+Path(target).write_text(text)
