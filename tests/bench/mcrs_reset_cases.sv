@@ -1250,32 +1250,37 @@ module mcrs_reset_cases;
 
   // case: rx_reset_both_late_header
 
-  // As in leading_later, channel 0 trails by 63 positions, its reset falls
-  // first and it restarts while channel 1 is still in reset. Its line then
-  // sends its first header only the round's offset of slots after its first
-  // slot after the restart, at the end of one long envelope that opens before
-  // the reset. Channel 1 stays in reset well past the time its backlog needs
-  // to drain, so that the backlog is held only behind channel 0's restart line.
+  // As in leading_later, the trailing channel trails by 63 positions, its
+  // reset falls first and it restarts while the leading channel is still in
+  // reset. Its line then sends its first header only the round's offset of
+  // slots after its first slot after the restart, at the end of one long
+  // envelope that opens before the reset. The leading channel stays in reset
+  // well past the time its backlog needs to drain, so that the backlog is held
+  // only behind the trailing channel's restart line. The first rounds have
+  // channel 0 trailing, and the last ones channel 1 after a core reset swaps
+  // the lag.
   localparam int LATE_ROUNDS = 3;
   localparam int LATE_TRAILING_HOLD[LATE_ROUNDS] = '{40, 60, 80};
   localparam int LATE_DELAY[LATE_ROUNDS] = '{30, 40, 50};
   localparam int LATE_LEADING_HOLD[LATE_ROUNDS] = '{100, 120, 140};
   localparam int LATE_OFFSET[LATE_ROUNDS] = '{250, 330, 400};
 
-  // clk_rx0 edges from aiming the header to the reset, so that the stretched
-  // envelope opens before the reset falls
+  // trailing clock edges from aiming the header to the reset, so that the
+  // stretched envelope opens before the reset falls
   localparam int LATE_LEAD = 20;
 
-  // Channel 1's backlog leaves within 20 ns of its launch edge plus its wait
-  // behind the restart line, which runs the skew and 4 positions behind the
-  // channel. One position more is allowed for the skew as the checkers
-  // measure it and one for the line's steps of 25 positions in 64 core cycles.
+  // The leading channel's backlog leaves within 20 ns of its launch edge plus
+  // its wait behind the restart line, which runs the skew and 4 positions
+  // behind the channel. One position more is allowed for the skew as the
+  // checkers measure it and one for the line's steps of 25 positions in 64
+  // core cycles.
   localparam real BACKLOG_BOUND_NS = 20.0 + (LEADING_LATER_LAG + 4 + 2) * RX_NS;
 
-  task automatic run_rx_reset_both_late_header();
-    rx_start(-LEADING_LATER_LAG);
-    #3000.0;
-    for (int round = 0; round < LATE_ROUNDS; round++) begin
+  task automatic run_late_header_rounds(input int trailing, input int first_round);
+    int leading;
+    leading = 1 - trailing;
+    for (int step = 0; step < LATE_ROUNDS; step++) begin
+      int round;
       int ppm;
       real trailing_fall_ns;
       real trailing_release_ns;
@@ -1295,86 +1300,88 @@ module mcrs_reset_cases;
       int held;
 
       // move both receive clocks
+      round = first_round + step;
       ppm = (round % 2 == 0) ? 100 : -100;
       rx_period_ns = '{RX_NS / (1.0 + ppm * 1.0e-6), RX_NS / (1.0 + ppm * 1.0e-6)};
-      read_rx_counter(RX_DROPPED0, 0, dropped_before);
+      read_rx_counter(RX_DROPPED0, trailing, dropped_before);
       reg_read(RX_TIMEOUTS, timeouts_before);
       #500.0;
 
-      // stretch channel 0's envelope up to a header the offset past its restart
-      rx_clock_edge(0);
-      restart_position = rx_position[0] + LATE_LEAD + LATE_TRAILING_HOLD[round] + 3;
-      rx_header_due[0] = restart_position + LATE_OFFSET[round];
-      rx_long[0] = 1'b1;
-      repeat (LATE_LEAD) rx_clock_edge(0);
-      if (rx_long[0]) begin
-        bench_fail($sformatf("round %0d: channel 0 opened no envelope up to %0d within %0d slots", round,
-                             rx_header_due[0], LATE_LEAD));
+      // stretch the trailing envelope up to a header the offset past its restart
+      rx_clock_edge(trailing);
+      restart_position = rx_position[trailing] + LATE_LEAD + LATE_TRAILING_HOLD[step] + 3;
+      rx_header_due[trailing] = restart_position + LATE_OFFSET[step];
+      rx_long[trailing] = 1'b1;
+      repeat (LATE_LEAD) rx_clock_edge(trailing);
+      if (rx_long[trailing]) begin
+        bench_fail($sformatf("round %0d: channel %0d opened no envelope up to %0d within %0d slots", round, trailing,
+                             rx_header_due[trailing], LATE_LEAD));
       end
 
-      // overlapping resets, channel 0 released first
-      note($sformatf("round %0d: both receive clocks 100 ppm %s, rst_rx0_n low across %0d edges, rst_rx1_n low %0d edges later across %0d, channel 0's first header %0d slots after its restart",
-                     round, (ppm > 0) ? "fast" : "slow", LATE_TRAILING_HOLD[round], LATE_DELAY[round],
-                     LATE_LEADING_HOLD[round], LATE_OFFSET[round]));
+      // overlapping resets, trailing channel released first
+      note($sformatf("round %0d: both receive clocks 100 ppm %s, rst_rx%0d_n low across %0d edges, rst_rx%0d_n low %0d edges later across %0d, channel %0d's first header %0d slots after its restart",
+                     round, (ppm > 0) ? "fast" : "slow", trailing, LATE_TRAILING_HOLD[step], leading,
+                     LATE_DELAY[step], LATE_LEADING_HOLD[step], trailing, LATE_OFFSET[step]));
       fork
-        hold_rx_reset(0, LATE_TRAILING_HOLD[round], trailing_fall_ns, trailing_release_ns);
+        hold_rx_reset(trailing, LATE_TRAILING_HOLD[step], trailing_fall_ns, trailing_release_ns);
         begin
-          rx_clock_edge(0);
-          repeat (LATE_DELAY[round]) rx_clock_edge(0);
-          hold_rx_reset(1, LATE_LEADING_HOLD[round], leading_fall_ns, leading_release_ns);
+          rx_clock_edge(trailing);
+          repeat (LATE_DELAY[step]) rx_clock_edge(trailing);
+          hold_rx_reset(leading, LATE_LEADING_HOLD[step], leading_fall_ns, leading_release_ns);
         end
       join
 
-      // Channel 0 must restart after channel 1's reset has reached the merge.
-      restart_ns = trailing_release_ns + 3.0 * rx_period_ns[0];
-      if ((restart_ns < leading_fall_ns + 3.0 * rx_period_ns[1] + 10.0) || (restart_ns > leading_release_ns)) begin
-        bench_fail($sformatf("round %0d: channel 0 restarted at %0.3f us, not while channel 1 was in reset", round,
-                             restart_ns / 1000.0));
+      // The trailing channel must restart after the leading one's reset has reached the merge.
+      restart_ns = trailing_release_ns + 3.0 * rx_period_ns[trailing];
+      if ((restart_ns < leading_fall_ns + 3.0 * rx_period_ns[leading] + 10.0) || (restart_ns > leading_release_ns)) begin
+        bench_fail($sformatf("round %0d: channel %0d restarted at %0.3f us, not while channel %0d was in reset", round,
+                             trailing, restart_ns / 1000.0, leading));
       end
-      note($sformatf("round %0d: channel 0 restarted %0.1f ns after rst_rx1_n fell, rst_rx1_n released %0.1f ns after rst_rx0_n",
-                     round, restart_ns - leading_fall_ns, leading_release_ns - trailing_release_ns));
+      note($sformatf("round %0d: channel %0d restarted %0.1f ns after rst_rx%0d_n fell, rst_rx%0d_n released %0.1f ns after rst_rx%0d_n",
+                     round, trailing, restart_ns - leading_fall_ns, leading, leading,
+                     leading_release_ns - trailing_release_ns, trailing));
       #6000.0;
       check_ns = $realtime - 1500.0;
-      read_rx_counter(RX_DROPPED0, 0, dropped_after);
+      read_rx_counter(RX_DROPPED0, trailing, dropped_after);
       reg_read(RX_TIMEOUTS, timeouts_after);
 
-      // find channel 0's aimed header
-      header = rx_header_index(0, restart_ns - 0.01);
-      if ((header < 0) || (rx_sent[0][header].position != rx_header_due[0])) begin
-        bench_fail($sformatf("round %0d: channel 0's first header after its restart is not the one aimed at %0d",
-                             round, rx_header_due[0]));
+      // find the trailing channel's aimed header
+      header = rx_header_index(trailing, restart_ns - 0.01);
+      if ((header < 0) || (rx_sent[trailing][header].position != rx_header_due[trailing])) begin
+        bench_fail($sformatf("round %0d: channel %0d's first header after its restart is not the one aimed at %0d",
+                             round, trailing, rx_header_due[trailing]));
       end
-      expect_trailing_restart(round, 0, trailing_fall_ns, trailing_release_ns, leading_fall_ns, trailing_release_ns,
-                              check_ns, dropped_after - dropped_before, restart_position);
+      expect_trailing_restart(round, trailing, trailing_fall_ns, trailing_release_ns, leading_fall_ns,
+                              trailing_release_ns, check_ns, dropped_after - dropped_before, restart_position);
 
-      // Channel 1's backlog is its payload sampled up to the edge before its
-      // reset port fell. The slot on edge 1 is left out, because its quantum
-      // already falls under the losses of a receive reset.
+      // The leading channel's backlog is its payload sampled up to the edge
+      // before its reset port fell. The slot on edge 1 is left out, because
+      // its quantum already falls under the losses of a receive reset.
       delivered_ns.delete();
       for (int index = rx_delivery_before(trailing_fall_ns - 1500.0) + 1; index < rx_deliveries.size(); index++) begin
-        if (rx_deliveries[index].channel == 1) begin
+        if (rx_deliveries[index].channel == leading) begin
           delivered_ns[rx_deliveries[index].position] = rx_deliveries[index].delivered_ns;
         end
       end
       backlog = 0;
       held = 0;
       worst_ns = 0.0;
-      for (int index = 0; index < rx_sent[1].size(); index++) begin
+      for (int index = 0; index < rx_sent[leading].size(); index++) begin
         rx_slot_t slot;
-        slot = rx_sent[1][index];
+        slot = rx_sent[leading][index];
         if (!slot.header && (slot.sampled_ns >= trailing_fall_ns - 1000.0) &&
             (slot.sampled_ns < leading_fall_ns + 0.01)) begin
           real latency_ns;
           if (!delivered_ns.exists(slot.position)) begin
-            bench_fail($sformatf("round %0d: channel 1's quantum at %0d, sampled %0.1f ns before its reset, was never delivered",
-                                 round, slot.position, leading_fall_ns - slot.sampled_ns));
+            bench_fail($sformatf("round %0d: channel %0d's quantum at %0d, sampled %0.1f ns before its reset, was never delivered",
+                                 round, leading, slot.position, leading_fall_ns - slot.sampled_ns));
           end
 
           // measure from the launch edge, one slot before sampling, to the core edge that drove it
-          latency_ns = (delivered_ns[slot.position] - CORE_NS) - (slot.sampled_ns - rx_period_ns[1]);
+          latency_ns = (delivered_ns[slot.position] - CORE_NS) - (slot.sampled_ns - rx_period_ns[leading]);
           if (latency_ns > BACKLOG_BOUND_NS) begin
-            bench_fail($sformatf("round %0d: channel 1's quantum at %0d, sampled %0.1f ns before its reset, was delivered %0.1f ns after its launch, more than %0.1f",
-                                 round, slot.position, leading_fall_ns - slot.sampled_ns, latency_ns,
+            bench_fail($sformatf("round %0d: channel %0d's quantum at %0d, sampled %0.1f ns before its reset, was delivered %0.1f ns after its launch, more than %0.1f",
+                                 round, leading, slot.position, leading_fall_ns - slot.sampled_ns, latency_ns,
                                  BACKLOG_BOUND_NS));
           end
           if (latency_ns > worst_ns) begin
@@ -1387,15 +1394,37 @@ module mcrs_reset_cases;
         end
       end
 
-      // Some of the backlog must still have been held when channel 0 restarted.
+      // Some of the backlog must still have been held when the trailing channel restarted.
       if (held == 0) begin
-        bench_fail($sformatf("round %0d: channel 1's backlog had drained before channel 0 restarted", round));
+        bench_fail($sformatf("round %0d: channel %0d's backlog had drained before channel %0d restarted", round,
+                             leading, trailing));
       end
-      note($sformatf("round %0d: channel 1's %0d quanta up to its reset delivered within %0.1f ns of launch (bound %0.1f), %0d of them after channel 0 restarted",
-                     round, backlog, worst_ns, BACKLOG_BOUND_NS, held));
+      note($sformatf("round %0d: channel %0d's %0d quanta up to its reset delivered within %0.1f ns of launch (bound %0.1f), %0d of them after channel %0d restarted",
+                     round, leading, backlog, worst_ns, BACKLOG_BOUND_NS, held, trailing));
       note($sformatf("round %0d: RX_TIMEOUTS rose by %0d", round, timeouts_after - timeouts_before));
-      expect_leading_recovered(round, 1, leading_fall_ns, leading_release_ns, check_ns);
+      expect_leading_recovered(round, leading, leading_fall_ns, leading_release_ns, check_ns);
     end
+  endtask
+
+  task automatic run_rx_reset_both_late_header();
+    rx_start(-LEADING_LATER_LAG);
+    #3000.0;
+    run_late_header_rounds(0, 0);
+
+    // Change the lag under a core reset, once the core domain is in reset, so
+    // that the merge forgets the last delivery and no slot at the lower
+    // positions reaches it before then.
+    note("rst_core_n low for 20.0 ns to let channel 1 trail");
+    rx_header_due[0] = -1;
+    fork
+      core_reset(20.0);
+      begin
+        #5.0;
+        rx_start(LEADING_LATER_LAG);
+      end
+    join
+    #3000.0;
+    run_late_header_rounds(1, LATE_ROUNDS);
   endtask
 
   // case: tx_reset_forward_load
