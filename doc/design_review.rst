@@ -929,8 +929,7 @@ and 12. Each was mended at its cause in ``rtl/``, and the block was laid out
 again. The rows are numbered within this section (Q1 to Q3). Each test is a
 port-level run of ``tests/bench`` that fails on 2.3 and passes on 2.4, and a
 bad design in ``tests/cases/bench_*`` that undoes only that mend and must
-fail the run. Run 18 (``runs/18_restart_release.rst``) ran them
-all.
+fail the run. Runs 18 to 21 (``runs/18_restart_release.rst``) ran them.
 
 .. list-table::
    :header-rows: 1
@@ -956,7 +955,10 @@ all.
        channel.
      - ``mcrs_reset_cases +case=rx_reset_both_trailing_later`` and
        ``+case=rx_reset_both_leading_later``; bad design
-       ``bench_rx_reset_dead_passes``
+       ``bench_rx_reset_dead_passes``. ``+case=rx_reset_both_late_header``
+       bounds the held channel's wait when the other restarts first and
+       sends its first header late; bad designs
+       ``bench_rx_restart_flag_short`` and ``bench_rx_restart_flag_short1``
    * - Q2
      - A buffered burst start that a time load put behind the position, and
        that waited behind a released burst or behind the first two start
@@ -971,7 +973,9 @@ all.
      - ``mcrs_line_cases +case=passed_behind_released_back``,
        ``+case=reached_then_back_524287`` and
        ``+case=passed_unrecorded_back``; bad design
-       ``bench_tx_reached_elsewhere``
+       ``bench_tx_reached_elsewhere``. ``+case=eras_after_skips`` brings
+       the timer round to an era whose starts a skip crossed; bad design
+       ``bench_tx_era_count_leak``
    * - Q3
      - A transmit reset of two or three ``clk_tx`` edges that enters as a
        burst start is released leaves the enable at 1 past the grant.
@@ -982,6 +986,8 @@ all.
      - The transmit side of the crossings stays in reset 4 ``clk_tx``
        edges after the transmit reset, and the core side 12 core cycles
        after it sees the reset end. The receive and register crossings were
-       read for the same window and need no tail.
+       read for the same window and need no tail. The tail and P1's pointer
+       rule now each keep a short reset from replaying old entries, so the
+       bad design ``bench_tx_reset_clears_pointer`` of P1 undoes both.
      - ``mcrs_tx_cases +case=tx_reset_short_at_start``; bad design
        ``bench_tx_reset_no_tail``

@@ -10,10 +10,46 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run of 2.3 (run 16, recorded in
-``runs/15_port_fault_release.rst``) where a table or line names it, and
+The figures below come from the release run of 2.4 (run 19, recorded in
+``runs/18_restart_release.rst``) where a table or line names it, and
 otherwise from the release run of 2.1 recorded in
 ``runs/13_area_power_recovery.rst``.
+
+Release 2.4
+===========
+
+Release 2.4 is a new layout of the block from its RTL, in the same outline
+with the same macros, pins, power grid, scan plan and clock-tree plan. It
+mends three faults that 2.3 showed at its ports (*MCRS design review*, rows
+Q1 to Q3). ``make handoff`` builds its views into ``build/handoff`` with the
+file names of every earlier release. For a parent, the change is this:
+
+* Take every view from ``build/handoff`` of 2.4 and do not mix them with
+  2.3's. The abstract is unchanged: ``make abstract-pins`` compares every pin
+  with release 1.0's table.
+* Behaviour at the ports changes only where 2.3 was at fault, as *MCRS
+  interface* now states: with receive resets of both channels at once, the
+  channel that restarts trailing keeps its first envelope; a burst start
+  that the transmit position has reached stays passed wherever it waits in
+  the buffer; after a transmit reset the egresses read the crossing FIFOs
+  from ``clk_tx`` edge 7 instead of 3, and no entry written before the reset
+  reaches the line after it. Registers, counters, SRAMs, clocks, modes and
+  constraints are unchanged.
+* The clock table below gives 2.4's insertion delays (run 19). The core
+  clock's mean insertion is 229.6 ps (2.3: 247.2 ps) and its maximum
+  251.3 ps. Balance the registers next to the block to the new means,
+  since every port budget counts from them.
+* The timing models lie within 2.6 ps of the flat block for every port
+  group but the reset ports, whose 1 ns bound has 879.6 ps to spare on the
+  flat block at SS (``make handoff-check``, run 19).
+* Power at the sign-off workload is 42.6 mW (2.3: 42.9 mW), and the block's
+  own static IR drop 0.146% (1.02 mV). Receive latency (15.381 ns at zero
+  skew) and throughput (50.0 Gb/s each way) are unchanged.
+* The scan chains keep their ports and domains; their lengths change with
+  the new placement (table below).
+
+Release 2.3 stays rebuildable by ``make signoff`` on a clean checkout of
+``12c35df``, which builds its views into ``build/handoff``.
 
 Release 2.3
 ===========
@@ -39,11 +75,8 @@ built. For a parent, the change is this:
   or a jump that lands on p + 1 or p + 2, the rest of a begun grant opens
   within the bounds of the specification. Registers, counters, SRAMs,
   clocks, modes and constraints are unchanged.
-* The clock table below now gives 2.3's insertion delays (run 16); until
-  this release it still showed release 2.0's. The core clock's mean
-  insertion is 247.2 ps (2.0: 219.8 ps) and its maximum 269.0 ps (2.1:
-  269.2 ps). Balance the registers next to the block to the new means,
-  since every port budget counts from them.
+* The core clock's mean insertion was 247.2 ps (2.0: 219.8 ps) and its
+  maximum 269.0 ps (2.1: 269.2 ps), run 16.
 * The timing models lie within 2.7 ps of the flat block for every port
   group but the reset ports, whose 1 ns bound has 867.3 ps to spare on the
   flat block at SS (``make handoff-check``, run 16).
@@ -197,7 +230,7 @@ pin and balance the registers next to the block to the insertion delay below,
 because every port budget counts from the mean clock arrival at the block's
 own registers. The insertion delay is measured from the clock pin to the
 clock pins of the registers at the slow corner (``make clock-report`` on the
-routed database of 2.3, run 16), against a cap of 350 ps.
+routed database of 2.4, run 19), against a cap of 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -212,38 +245,38 @@ routed database of 2.3, run 16), against a cap of 350 ps.
      - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - 11,775
-     - 247.2 ps
-     - 269.0 ps
-     - 36.0 ps
+     - 12,141
+     - 229.6 ps
+     - 251.3 ps
+     - 50.9 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
-     - 214
-     - 139.6 ps
-     - 141.4 ps
-     - 6.2 ps
+     - 217
+     - 132.5 ps
+     - 135.4 ps
+     - 6.8 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 172.6 ps
-     - 180.1 ps
-     - 16.1 ps
+     - 177.8 ps
+     - 190.5 ps
+     - 45.2 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 170.1 ps
-     - 175.4 ps
-     - 14.2 ps
+     - 184.4 ps
+     - 195.6 ps
+     - 48.9 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
      - 83
-     - 68.2 ps
-     - 68.9 ps
-     - 1.3 ps
+     - 66.8 ps
+     - 67.9 ps
+     - 2.5 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -350,8 +383,8 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 867.3 ps to spare at SS
-in release 2.3 (run 16),
+without clock latency, and it met that bound with 879.6 ps to spare at SS
+in release 2.4 (run 19),
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -376,48 +409,48 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
    * - Chain
      - Clock
-     - Flops, 2.2
-     - Flops, 2.3 (run 16)
+     - Flops, 2.3
+     - Flops, 2.4 (run 19)
    * - 0
      - ``clk_core``
-     - 1,171
      - 1,185
+     - 1,219
    * - 1
      - ``clk_core``
-     - 1,207
      - 1,185
+     - 1,258
    * - 2
      - ``clk_core``
-     - 1,125
      - 1,160
+     - 1,162
    * - 3
      - ``clk_core``
-     - 1,197
      - 1,237
+     - 1,305
    * - 4
      - ``clk_core``
-     - 1,195
      - 1,166
+     - 1,145
    * - 5
      - ``clk_core``
-     - 1,133
      - 1,134
+     - 1,224
    * - 6
      - ``clk_core``
-     - 1,152
      - 1,174
+     - 1,180
    * - 7
      - ``clk_core``
-     - 1,207
      - 1,200
+     - 1,235
    * - 8
      - ``clk_core``
-     - 1,197
      - 1,215
+     - 1,197
    * - 9
      - ``clk_core``
-     - 1,095
      - 1,111
+     - 1,208
    * - 10
      - ``clk_rx0``
      - 962
@@ -436,8 +469,8 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
      - 888
    * - 14
      - ``clk_tx``
-     - 212
      - 214
+     - 217
    * - 15
      - ``clk_reg``
      - 83
@@ -465,8 +498,8 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.147% (1.03 mV) at 42.9 mW in
-release 2.3 (run 16). Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.146% (1.02 mV) at 42.6 mW in
+release 2.4 (run 19). Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

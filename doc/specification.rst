@@ -1109,7 +1109,7 @@ forward_skip_tail, forward_tail_bound, line_lead_single,
 time_load_forward_begun, time_load_32, load_fix_leads, forward_skip_stacked
 and load_fix_sequence. It also runs the 25 landing runs of the load sweep
 (the sizes that land the walk from two slots before a grant's last slot to
-two past it, in five kinds) and, as benches of their own, the 21 port-level
+two past it, in five kinds) and, as benches of their own, the 23 port-level
 runs of ``tests/bench``. ``tests/bench/runs.txt`` lists those runs and
 ``+test=reset_core`` with the checks bound inside the design, which only
 ``make bench-all`` runs, since a sign-off bench may not reach inside the

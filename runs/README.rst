@@ -25,14 +25,19 @@ run  what                                  stage reached   WNS ps       TNS    h
 15   port faults, release 2.3 (6c6dc0c)    sign-off        +79.3        0      +7.8         2         0    49,975 cells
 16   clean make signoff of 2.3 (bdb38ec)   sign-off        +79.3        0      +7.8         2         0    49,975 cells
 17   clean make signoff of 2.3 (12c35df)   sign-off        +79.3        0      +7.8         2         0    49,975 cells
+18   2.4, clean make signoff (7e44fd4)     sign-off        not kept     0      not kept     n/a       0    not kept  
+19   2.4, clean make signoff (8334bd0)     sign-off        +77.0        0      +6.9         32        0    53,968 cells
+20   2.4, function checks (e96b771)        function        n/a          n/a    n/a          n/a       n/a  n/a
+21   2.4, function checks (373b42b)        function        n/a          n/a    n/a          n/a       n/a  n/a
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
 ``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``07_clean_signoff.rst``,
 ``08_reset_select.rst``, ``09_handoff_views.rst``, ``10_time_load_eco.rst``,
 ``11_load_fix_eco.rst``, ``12_rtl_release.rst``, ``13_area_power_recovery.rst``,
-``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17). ``signoff.csv`` holds the figures of the last whole sign-off run of
-each level, written by the sign-off command: runs 15 to 17 for ``mcrs`` (equal to the last digit), run 14 for ``mcrs_forward_load``, and
+``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17), ``18_restart_release.rst`` (runs 18 to 21).
+``signoff.csv`` holds the figures of the last whole sign-off run of
+each level, written by the sign-off command: run 19 for ``mcrs``, run 14 for ``mcrs_forward_load``, and
 runs 10 and 11 for the ECO levels of releases 1.1 and 1.2, which main no longer builds. The digests of the routed DEFs
 of runs 07 and 10 stay in the commits of releases 1.2 and earlier; ``13_routed_def.sha256``, written
 by ``make release21-def-digest``, holds run 13's, which the ECO of release 2.2 starts from.
