@@ -19,7 +19,9 @@ sign-off command's lock, design, bench, coverage and mutant checks on a
 clean checkout of `373b42b`, passed all five (`--only` leaves the other
 groups out) with 29 of 30 and 20 of 20 mutants caught. The commits after
 `373b42b` change documents only. CI (`.ci/run`, with an empty HOME)
-CI_RESULT. Records: `runs/18_restart_release.rst`.
+passed on a clean checkout of `e6cff28`, 8 of 8 steps in 944 s, with 57 of
+57 bench runs and 24 of 24 bad designs. Records:
+`runs/18_restart_release.rst`.
 
 ## Release 2.4: three mends of 2.3 made at their cause, new layout
 
