@@ -200,3 +200,6 @@ By the twelve runs of ``design.json`` alone, which is what the sign-off command 
 75% of control mutants. The 80% is below the bar of 26 of 30: the mutants of the 2.4 logic are
 caught by the runs of ``tests/bench`` and the further locked runs, which count as extra benches.
 ``make signoff`` runs without ``--release``, as for every release so far.
+
+CI (``.ci/run`` with an empty HOME, on a clean checkout of ``e6cff28``) passed 8 of 8 steps in
+944 s, its function checks with the same coverage and mutant figures as run 21.
