@@ -79,11 +79,6 @@ module mcrs
 
   // transmit, core side
   position_t        tx_position;
-  logic [$clog2(TX_ERAS)-1:0] tx_era;
-  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_from;
-  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_span;
-  logic [TX_ERAS-1:0] seen_all;
-  logic [TX_ERAS-1:0] era_held [2];
   logic             tx_advance;
   logic             tx_position_loaded;
   logic [1:0]       head_valid;
@@ -333,13 +328,7 @@ module mcrs
     .grant_time      (grant_time),
     .position        (tx_position),
     .loaded          (tx_position_loaded),
-    .advance         (tx_advance),
-    .era_held0       (era_held[0]),
-    .era_held1       (era_held[1]),
-    .era             (tx_era),
-    .seen_from       (seen_from),
-    .seen_span       (seen_span),
-    .seen_all        (seen_all)
+    .advance         (tx_advance)
   );
 
   // MAC transmit port
@@ -419,11 +408,6 @@ module mcrs
     .tx_reset           (tx_reset_core_held),
     .scan_en            (scan_en),
     .position           (tx_position),
-    .era                (tx_era),
-    .seen_from          (seen_from),
-    .seen_span          (seen_span),
-    .seen_all           (seen_all),
-    .era_held           (era_held[0]),
     .entry_valid        (entry_valid[0]),
     .entry_index        (entry_index),
     .entry_data         (entry_data),
@@ -486,11 +470,6 @@ module mcrs
     .tx_reset           (tx_reset_core_held),
     .scan_en            (scan_en),
     .position           (tx_position),
-    .era                (tx_era),
-    .seen_from          (seen_from),
-    .seen_span          (seen_span),
-    .seen_all           (seen_all),
-    .era_held           (era_held[1]),
     .entry_valid        (entry_valid[1]),
     .entry_index        (entry_index),
     .entry_data         (entry_data),

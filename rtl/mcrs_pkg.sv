@@ -22,7 +22,6 @@ package mcrs_pkg;
   localparam int TX_ENTRY_QUEUE = 6;
   localparam int TX_RESET_TAIL = 4;
   localparam int TX_RESET_CORE_TAIL = 12;
-  localparam int TX_ERAS = 4;
 
   // receive timing
   localparam int SKEW_SPAN = 244;

@@ -6,7 +6,6 @@ module mcrs_tx_buffer
   import mcrs_pkg::HEADER_CTRL;
   import mcrs_pkg::RELEASE_LEAD;
   import mcrs_pkg::TX_ENTRY_QUEUE;
-  import mcrs_pkg::TX_ERAS;
   import mcrs_pkg::POSITION_BITS;
 (
   input  logic        clk,
@@ -14,11 +13,6 @@ module mcrs_tx_buffer
   input  logic        tx_reset,
   input  logic        scan_en,
   input  position_t   position,
-  input  logic [$clog2(TX_ERAS)-1:0] era,
-  input  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_from,
-  input  logic [TX_ERAS-1:0][POSITION_BITS-1:0] seen_span,
-  input  logic [TX_ERAS-1:0] seen_all,
-  output logic [TX_ERAS-1:0] era_held,
   input  logic        entry_valid,
   input  logic [7:0]  entry_index,
   input  logic [63:0] entry_data,
@@ -49,16 +43,14 @@ module mcrs_tx_buffer
   localparam int RECORDS = 16;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam logic [3:0] EGRESS_LEAD = 4'd3;
-  localparam int ERA_BITS = $clog2(TX_ERAS);
 
   // control word without its upper zero bits
-  typedef logic [21:0] word_t;
-  typedef logic [ERA_BITS-1:0] era_t;
+  typedef logic [20:0] word_t;
 
   function automatic word_t control_word(input logic [7:0] ctrl, input logic [63:0] data,
-                                         input logic [2:0] kind, input era_t start_era);
-    logic [20:0] fields;
-    fields = {start_era, kind, byte_parity(data), ctrl};
+                                         input logic [2:0] kind, input logic arc);
+    logic [19:0] fields;
+    fields = {arc, kind, byte_parity(data), ctrl};
     return {^fields, fields};
   endfunction
 
@@ -113,7 +105,7 @@ module mcrs_tx_buffer
   logic        read_data_valid;
   logic [63:0] read_data;
   word_t       read_word;
-  era_t        head_era;
+  logic        head_arc;
   logic        read_history;
   logic        held_history;
   logic        history;
@@ -184,16 +176,37 @@ module mcrs_tx_buffer
   logic        record_popped;
   logic [RECORD_BITS-1:0] record_first;
   logic [RECORD_BITS-1:0] record_second;
-  era_t        record_era [RECORDS];
+  logic        record_arc [RECORDS];
   logic        first_passed;
   logic        second_passed;
   logic        cross_ok;
 
-  // starts of each era still buffered
-  logic [7:0]  era_starts [TX_ERAS];
+  // positions seen, for the starts still buffered
+  position_t   seen_from [2];
+  position_t   seen_span [2];
+  position_t   seen_end [2];
+  logic        seen_all [2];
+  position_t   newest [2];
+  logic [7:0]  arc_starts [2];
+  logic [7:0]  folded;
+  logic        arc;
+  logic        start_arc;
+  logic        start_in;
+  position_t   start_gap;
+  logic        start_ahead;
+  logic        start_claimed;
+  logic        other_covered;
+  logic        fold_all;
+  logic        fold_other;
+  logic        switch_arc;
+  logic        renew [2];
   logic        leave_head;
   logic        leave_skip;
   logic        skip_cross;
+  logic        head_folded;
+  logic        skip_folded;
+  logic [7:0]  kept [2];
+  logic [7:0]  folded_kept;
 
   // A start counts as passed only once it lies behind the position, read the
   // shorter way round the count. A start far ahead after a load back waits.
@@ -217,8 +230,12 @@ module mcrs_tx_buffer
               && !difference[$bits(position_t)-1]};
   endfunction
 
-  // A start has been reached since its era began unless it lies ahead of
-  // the era's arc of positions, within 2^19 of the arc's start.
+  // A start has been reached since its arc began unless it lies ahead of
+  // the arc, within 2^19 of the arc's start.
+  function automatic logic in_arc(input position_t start, input position_t from, input position_t span);
+    return position_t'(start - from) <= span;
+  endfunction
+
   function automatic logic reached_once(input position_t start, input position_t from, input position_t span,
                                         input logic all);
     position_t ahead;
@@ -288,7 +305,7 @@ module mcrs_tx_buffer
   end
 
   // clock each header slot on its own write
-  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1}, era);
+  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1}, start_arc);
 
   for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_header_slot
     logic        slot_clock;
@@ -325,11 +342,11 @@ module mcrs_tx_buffer
     if (write_header) begin
       sram_address = header_queue_index[header_read];
       sram_write_data = header_queue_data[header_read];
-      sram_write_ctrl = {12'd0, header_queue_word[header_read]};
+      sram_write_ctrl = {13'd0, header_queue_word[header_read]};
     end else begin
       sram_address = write_entry ? entry_queue_index[entry_read] : read_pointer;
       sram_write_data = entry_queue_data[entry_read];
-      sram_write_ctrl = {12'd0, entry_queue_word[entry_read]};
+      sram_write_ctrl = {13'd0, entry_queue_word[entry_read]};
     end
   end
 
@@ -520,7 +537,7 @@ module mcrs_tx_buffer
 
   always_ff @(posedge read_clock) begin
     read_data <= sram_read_data;
-    read_word <= sram_read_ctrl[21:0];
+    read_word <= sram_read_ctrl[20:0];
   end
 
   // check parity once per entry read, and pass the data on as read
@@ -542,8 +559,8 @@ module mcrs_tx_buffer
     held_flags <= position_flags(head_data[43:24], position)[2:0];
     read_lead <= read_data[26:24] - position[2:0];
     held_lead <= head_data[26:24] - position[2:0];
-    read_history <= reached_once(read_data[43:24], seen_from[read_word[20:19]], seen_span[read_word[20:19]],
-                                 seen_all[read_word[20:19]]);
+    read_history <= reached_once(read_data[43:24], seen_from[read_word[19]], seen_span[read_word[19]],
+                                 seen_all[read_word[19]]);
   end
 
   // Keep the history an entry brought to the head. While it waits there, its
@@ -564,7 +581,7 @@ module mcrs_tx_buffer
   assign {release_ok, passed, keep} = moved ? read_flags : held_flags;
   assign head_lead = moved ? read_lead : held_lead;
   assign history = moved ? read_history : held_history;
-  assign start_reached = history && head_start;
+  assign start_reached = (history || (folded != '0)) && head_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -586,7 +603,7 @@ module mcrs_tx_buffer
   always_ff @(posedge head_clock) begin
     head_data <= read_data;
     head_kind <= read_word[18:16];
-    head_era <= read_word[20:19];
+    head_arc <= read_word[19];
     head_ctrl <= read_word[7:0];
   end
 
@@ -736,7 +753,7 @@ module mcrs_tx_buffer
   for (genvar record = 0; record < RECORDS; record++) begin : g_record
     logic      record_clock;
     position_t start;
-    era_t      start_era;
+    logic      start_tag;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -747,11 +764,11 @@ module mcrs_tx_buffer
 
     always_ff @(posedge record_clock) begin
       start <= header_data[43:24];
-      start_era <= era;
+      start_tag <= start_arc;
     end
 
     assign record_start[record] = start;
-    assign record_era[record] = start_era;
+    assign record_arc[record] = start_tag;
   end
 
   // Judge the first two records against this cycle's position, as the head
@@ -767,24 +784,128 @@ module mcrs_tx_buffer
 
   assign cross_ok = record_popped ? second_passed : first_passed;
 
-  // Count the starts of each era still buffered, for the choice of the next
-  // era. A start leaves at the head, or in a skip step as the first record.
-  assign leave_head = consume && head_header && head_start;
-  assign leave_skip = skip_step && skip_cross;
+  // Keep, for each of two arcs, the shortest arc of the count that holds
+  // every position seen since it began, widened in each cycle towards the
+  // nearer side of a position outside it. Each burst-start header carries
+  // the arc it was written under. A start that the position had been at
+  // before it was written would read as reached there, so it goes to a fresh
+  // arc. Starts judged reached while they wait are folded into a count at the
+  // front of the buffer before their arc is used again.
+  assign start_gap = header_data[43:24] - position;
+  assign start_ahead = (start_gap != '0) && !start_gap[POSITION_BITS-1];
+  assign start_in = in_arc(header_data[43:24], seen_from[arc], seen_span[arc]);
+  assign start_claimed = start_ahead && reached_once(header_data[43:24], seen_from[arc], seen_span[arc], seen_all[arc]);
+  assign other_covered = seen_all[!arc] || in_arc(newest[!arc], seen_from[!arc], seen_span[!arc]);
 
-  for (genvar index = 0; index < TX_ERAS; index++) begin : g_era
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        era_starts[index] <= '0;
+  // Pick the arc for a new start. A start inside its own arc while the
+  // position lies behind it means every earlier start of the channel has been
+  // reached, because grants come in start order, so all of them are folded.
+  // Otherwise the other arc is taken, after folding its starts if its newest
+  // is inside it. The other arc is also taken before the current one reaches
+  // 2^18, when that needs no fold or the fold is sure.
+  always_comb begin
+    logic write_start;
+    logic wide;
+    write_start = header_valid && header_burst_start;
+    wide = seen_all[arc] || (seen_span[arc][POSITION_BITS-1:POSITION_BITS-2] != '0);
+    fold_all = 1'b0;
+    fold_other = 1'b0;
+    switch_arc = 1'b0;
+    renew[0] = 1'b0;
+    renew[1] = 1'b0;
+    if (write_start && start_claimed) begin
+      if (start_in) begin
+        fold_all = 1'b1;
+        renew[arc] = 1'b1;
+      end else if ((arc_starts[!arc] == '0) || other_covered) begin
+        fold_other = arc_starts[!arc] != '0;
+        switch_arc = 1'b1;
+        renew[!arc] = 1'b1;
       end else begin
-        era_starts[index] <= era_starts[index]
-                             + 8'(header_valid && header_burst_start && (era == era_t'(index)))
-                             - 8'(leave_head && (head_era == era_t'(index)))
-                             - 8'(leave_skip && (record_era[record_first] == era_t'(index)));
+        renew[arc] = 1'b1;
+      end
+    end else if (wide && ((arc_starts[!arc] == '0) || other_covered)) begin
+      fold_other = arc_starts[!arc] != '0;
+      switch_arc = 1'b1;
+      renew[!arc] = 1'b1;
+    end
+  end
+
+  assign start_arc = (header_valid && header_burst_start && start_claimed && switch_arc) ? !arc : arc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arc <= 1'b0;
+    end else if (switch_arc) begin
+      arc <= !arc;
+    end
+  end
+
+  // Keep the arc's end beside its start and length, so that the distances
+  // to both sides are formed side by side.
+  for (genvar index = 0; index < 2; index++) begin : g_arc
+    position_t offset;
+    position_t back;
+
+    assign offset = position - seen_from[index];
+    assign back = seen_end[index] - position;
+
+    // widen the arc to the nearer side of a position outside it
+    always_ff @(posedge clk) begin
+      if (reset || renew[index]) begin
+        seen_from[index] <= position;
+        seen_span[index] <= '0;
+        seen_end[index] <= position;
+        seen_all[index] <= 1'b0;
+      end else if (offset > seen_span[index]) begin
+        if (offset <= back) begin
+          seen_span[index] <= offset;
+          seen_end[index] <= position;
+          seen_all[index] <= seen_all[index] || offset[POSITION_BITS-1];
+        end else begin
+          seen_from[index] <= position;
+          seen_span[index] <= back;
+          seen_all[index] <= seen_all[index] || back[POSITION_BITS-1];
+        end
       end
     end
 
-    assign era_held[index] = era_starts[index] != '0;
+    // note the newest start written under the arc
+    always_ff @(posedge clk) begin
+      if (header_valid && header_burst_start && (start_arc == 1'(index))) begin
+        newest[index] <= header_data[43:24];
+      end
+    end
+  end
+
+  // Count the starts still buffered under each arc and the folded ones ahead
+  // of them. Starts leave in order, at the head or in a skip step as the
+  // first record, and the folded ones leave first.
+  assign leave_head = consume && head_header && head_start;
+  assign leave_skip = skip_step && skip_cross;
+  assign head_folded = leave_head && (folded != '0);
+  assign skip_folded = leave_skip && (folded > 8'(leave_head));
+
+  always_comb begin
+    kept[0] = arc_starts[0] - 8'(leave_head && !head_folded && !head_arc)
+              - 8'(leave_skip && !skip_folded && !record_arc[record_first]);
+    kept[1] = arc_starts[1] - 8'(leave_head && !head_folded && head_arc)
+              - 8'(leave_skip && !skip_folded && record_arc[record_first]);
+    folded_kept = folded - 8'(head_folded) - 8'(skip_folded);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arc_starts[0] <= '0;
+      arc_starts[1] <= '0;
+      folded <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        arc_starts[index] <= ((fold_all || (fold_other && (index != int'(arc)))) ? 8'd0 : kept[index])
+                             + 8'(header_valid && header_burst_start && (start_arc == 1'(index)));
+      end
+      folded <= folded_kept + (fold_all ? kept[0] + kept[1] : 8'd0) + (fold_other ? kept[!arc] : 8'd0);
+    end
   end
 
   // Report each burst-start header as it leaves the head, released or
@@ -819,11 +940,12 @@ module mcrs_tx_buffer
     end
   end
 
-  // every start that leaves was counted in its era
+  // every start that leaves was counted, folded or under its arc
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(leave_head && (era_starts[head_era] == '0)));
-      assert (!(leave_skip && (era_starts[record_era[record_first]] == '0)));
+      assert (!(leave_head && !head_folded && (arc_starts[head_arc] == '0)));
+      assert (kept[0] <= arc_starts[0]);
+      assert (kept[1] <= arc_starts[1]);
     end
   end
 

@@ -106,6 +106,46 @@ module mcrs_line_cases;
   localparam int REACHED_START[REACHED_GRANTS] = '{-65, -60, -50, -35, -30, 6, 24};
   localparam int REACHED_LENGTH[REACHED_GRANTS] = '{3, 4, 8, 5, 4, 6, 10};
 
+  // passed_then_back_repeated: both channels' bursts of REPEAT_HELD slots on
+  // the line with two short grants behind each, then REPEAT_ROUNDS rounds of a
+  // forward load past every short start built so far, a load back of
+  // REPEAT_BACK and two new short grants per channel where the position has
+  // already been. The first forward load comes REPEAT_BEFORE_END positions
+  // before the held grants end, once the walk has built the opening shorts.
+  // Each round's grants start ROUND_STEP below the last round's, so that the
+  // older starts lie ahead of the position after every load back, and each
+  // forward load lands ROUND_FORWARD past the round's first start, which
+  // leaves that start 262 ahead after the load back. A walk that lands 32
+  // ahead gains only 0.11 positions a core cycle and would build a grant 256
+  // ahead some 450 cycles later, after the held bursts had left the line, so
+  // a forward load to CATCH_UP before the first new start follows the grants.
+  localparam int REPEAT_HELD = 700;
+  localparam int REPEAT_BEFORE_END = 196;
+  localparam int REPEAT_ROUNDS = 5;
+  localparam int REPEAT_BACK = 600;
+  localparam int ROUND_FIRST = -140;
+  localparam int ROUND_STEP = 40;
+  localparam int ROUND_FORWARD = 335;
+  localparam int CATCH_UP = 36;
+  localparam int BUILT_BEFORE = 18;
+  localparam int LOAD_GAP = 16;
+  localparam int OPENING_SHORTS = 2;
+  localparam int OPENING_START[2 * OPENING_SHORTS] = '{3, 16, 5, 18};
+  localparam int OPENING_LENGTH[2 * OPENING_SHORTS] = '{3, 4, 3, 3};
+  localparam int ROUND_SHORTS = 4;
+  localparam int ROUND_CHANNEL[ROUND_SHORTS] = '{0, 1, 0, 1};
+  localparam int ROUND_START[ROUND_SHORTS] = '{0, 2, 8, 10};
+  localparam int ROUND_LENGTH[ROUND_SHORTS] = '{3, 4, 5, 3};
+
+  // two_loads_back_524287: the same opening, a forward load to TWICE_FORWARD
+  // past the held grants' end and a load back of 2^19 - 1, then two short
+  // grants per channel TWICE_AHEAD on, reached by the walk through a catch-up
+  // load as above. A forward load TWICE_PAST beyond their first start and a
+  // second load back of 2^19 - 1 leave them nearly 2^19 ahead.
+  localparam int TWICE_FORWARD = 30;
+  localparam int TWICE_AHEAD = 300;
+  localparam int TWICE_PAST = 60;
+
   // eras_after_skips: SKIPPED short grants per channel with nothing buffered
   // ahead of them, all built by the walk and then passed by a forward load
   // SKIP_BEFORE positions before the first start, so that the skip runs over
@@ -127,6 +167,51 @@ module mcrs_line_cases;
   localparam int SKIP_CYCLES = 300;
   localparam int ERA_ROUNDS = 5;
   localparam longint ERA_BACK[ERA_ROUNDS] = '{524286, 5000, 1000, 300, 2000};
+
+  // reached_after_backs: each channel's released burst of BACKS_HELD slots has
+  // short grants 13 to 18 positions apart behind it. A load back comes each
+  // time the walk has written a further short start, so that the waiting
+  // starts spread over the timer's eras. A forward load then passes every
+  // start while both bursts are on the line, and a load back of 2^19 - 1 and
+  // the fresh grants follow. Starts and walk positions count from channel 0's
+  // held start. A header is written only once its envelope closes, when the
+  // walk stands two positions past the grant's last slot, so each load is
+  // driven with the walk two positions further on. The loads back stay at 32
+  // or below, so that the walk waits at most 256 ahead. A larger one lands
+  // the walk at the position plus 32, and it would not get back to the next
+  // short start before the held bursts end. The short starts reach the head
+  // about 20 slots before the line ends the held burst, so the load back of
+  // 2^19 - 1 must come with at least BACKS_TAIL of its slots still to go.
+  localparam int BACKS_HELD = 700;
+  localparam int BACKS_OFFSET = 5;
+  localparam int BACKS_FORWARD = 235;
+  localparam int BACKS_TAIL = 30;
+
+  // reached_after_three_backs: three loads back, so that the first era's
+  // starts still wait when the fourth era's starts are passed.
+  localparam int THREE_SHORTS = 10;
+  localparam int THREE_CHANNEL[THREE_SHORTS] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+  localparam int THREE_START[THREE_SHORTS] = '{704, 709, 720, 724, 734, 738, 749, 754, 763, 768};
+  localparam int THREE_LENGTH[THREE_SHORTS] = '{4, 5, 3, 4, 5, 3, 3, 5, 4, 3};
+  localparam int THREE_BACKS = 3;
+  localparam int THREE_WALK[THREE_BACKS] = '{731, 744, 762};
+  localparam int THREE_BACK[THREE_BACKS] = '{17, 19, 18};
+  localparam int THREE_FORWARD_WALK = 774;
+  localparam int THREE_CYCLES = 25;
+
+  // reached_after_many_backs: six loads back, with one short start written
+  // between each two of them. The held bursts leave the line about 224
+  // positions after the walk has written their ends, and each load back takes
+  // its own size out of that, so the six add up to 111 only.
+  localparam int SIX_SHORTS = 7;
+  localparam int SIX_CHANNEL[SIX_SHORTS] = '{0, 1, 0, 1, 0, 1, 0};
+  localparam int SIX_START[SIX_SHORTS] = '{704, 709, 719, 726, 733, 740, 749};
+  localparam int SIX_LENGTH[SIX_SHORTS] = '{3, 5, 3, 3, 4, 4, 3};
+  localparam int SIX_BACKS = 6;
+  localparam int SIX_WALK[SIX_BACKS] = '{710, 717, 725, 732, 740, 747};
+  localparam int SIX_BACK[SIX_BACKS] = '{18, 16, 21, 17, 20, 19};
+  localparam int SIX_FORWARD_WALK = 755;
+  localparam int SIX_CYCLES = 20;
 
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
@@ -924,6 +1009,193 @@ module mcrs_line_cases;
     end
   endtask
 
+  // round of each short grant, 0 for the opening
+  int short_round[2][$];
+
+  function automatic int passed_short_index(input int channel, input longint start);
+    for (int index = 0; index < short_start[channel].size(); index++) begin
+      if (wrapped(short_start[channel][index]) == wrapped(start)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Place the held grants LONG_AHEAD on and the opening short grants behind each.
+  task automatic plan_repeat_opening();
+    longint held_end;
+    start_round(REPEAT_HELD);
+    held_start[0] = position_now() + LONG_AHEAD;
+    held_start[1] = held_start[0];
+    held_end = held_start[0] + REPEAT_HELD - 1;
+    for (int channel = 0; channel < 2; channel++) begin
+      short_round[channel].delete();
+      for (int index = 0; index < OPENING_SHORTS; index++) begin
+        short_start[channel].push_back(held_end + OPENING_START[OPENING_SHORTS * channel + index]);
+        short_length[channel].push_back(OPENING_LENGTH[OPENING_SHORTS * channel + index]);
+        short_round[channel].push_back(0);
+      end
+    end
+  endtask
+
+  // Grant the round's short grants from first in start order, then load
+  // forward to CATCH_UP before first, LOAD_GAP or more cycles after the load
+  // back, and wait until the walk has built them.
+  task automatic grant_repeat_shorts(input longint first, input int round, input longint back_edge,
+                                     input logic [15:0] llid);
+    for (int index = 0; index < ROUND_SHORTS; index++) begin
+      int channel;
+      channel = ROUND_CHANNEL[index];
+      grant(channel, first + ROUND_START[index], ROUND_LENGTH[index], llid + 16'(index));
+      short_start[channel].push_back(first + ROUND_START[index]);
+      short_length[channel].push_back(ROUND_LENGTH[index]);
+      short_round[channel].push_back(round);
+    end
+    while (core_edge_now() < back_edge + LOAD_GAP) begin
+      @(posedge clk_core);
+    end
+    load_step(distance(first - CATCH_UP, position_now()));
+    wait_position(first - BUILT_BEFORE);
+    note($sformatf("round %0d: short grants from %0h built on both channels", round, wrapped(first)));
+  endtask
+
+  // Check that both held bursts still hold the line.
+  task automatic expect_held_on_line(input string when);
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!in_burst[channel] || (bursts[channel][$].origin != wrapped(held_start[channel]))) begin
+        bench_fail($sformatf("bench error: pcs_tx%0d had finished the held burst of %0h by position %0h, %s, but it must hold the line until then",
+                             channel, wrapped(held_start[channel]), position_now(), when));
+      end
+    end
+    note($sformatf("both held bursts still on the line %s", when));
+  endtask
+
+  // Check that no short burst whose start a forward load passed left the PCS
+  // port, that the others were counted in TX_DISCARDS or left at their own
+  // slots, and that the held and fresh bursts left whole. Shorts of
+  // passed_rounds and later were passed by no load.
+  task automatic check_passed_repeated(input int passed_rounds);
+    logic [31:0] late;
+    read_counts();
+    reg_read(ADDRESS_TX_COUNTERS + 10'h8, late);
+    if (late != 0) begin
+      bench_fail($sformatf("TX_LATE_GRANTS reads %0d at position %0h, expected 0, because every grant was taken 256 or more positions ahead and built before a load passed it",
+                           late, position_now()));
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      int sent_unpassed;
+      int last;
+      longint discarded;
+      sent_unpassed = 0;
+
+      // nothing on the line but the held and fresh bursts and unpassed shorts
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        longint origin_sent;
+        int index;
+        origin_sent = bursts[channel][burst].origin;
+        index = passed_short_index(channel, origin_sent);
+        if ((index >= 0) && (short_round[channel][index] < passed_rounds)) begin
+          bench_fail($sformatf("pcs_tx%0d opened the burst of %0h (round %0d) at position %0h, but the position had passed that start while it waited behind the held burst of %0h, so it must be discarded and counted in TX_DISCARDS%0d",
+                               channel, origin_sent, short_round[channel][index],
+                               bursts[channel][burst].opened_at, wrapped(held_start[channel]), channel));
+        end else if (index >= 0) begin
+          sent_unpassed++;
+          note($sformatf("pcs_tx%0d sent the burst of %0h (round %0d) at position %0h", channel, origin_sent,
+                         short_round[channel][index], bursts[channel][burst].opened_at));
+        end else if ((origin_sent != wrapped(held_start[channel])) && (origin_sent != wrapped(fresh_start))) begin
+          bench_fail($sformatf("pcs_tx%0d opened a burst of %0h at position %0h, expected only the held burst of %0h, the fresh grant at %0h and short bursts at their own slots",
+                               channel, origin_sent, bursts[channel][burst].opened_at,
+                               wrapped(held_start[channel]), wrapped(fresh_start)));
+        end
+      end
+
+      // one discard for each short burst not sent
+      discarded = discards_read[channel] - discards_from[channel];
+      last = short_start[channel].size() - 1;
+      if (discarded != short_start[channel].size() - sent_unpassed) begin
+        bench_fail($sformatf("TX_DISCARDS%0d rose by %0d at position %0h, expected %0d for the %0d one-envelope short bursts of pcs_tx%0d from %0h to %0h less the %0d sent at their own slots (the fresh grant at %0h was %s)",
+                             channel, discarded, position_now(), short_start[channel].size() - sent_unpassed,
+                             short_start[channel].size(), channel, wrapped(short_start[channel][0]),
+                             wrapped(short_start[channel][last]), sent_unpassed, wrapped(fresh_start),
+                             sent_in_round(channel, fresh_start) ? string'("sent") : string'("never sent")));
+      end
+      expect_burst(channel, held_start[channel], held_length);
+      expect_burst(channel, fresh_start, FRESH);
+    end
+    check_counts();
+    note($sformatf("passed short bursts discarded on both channels, fresh grants at %0h sent", wrapped(fresh_start)));
+  endtask
+
+  // Load forward and back in rounds behind both held bursts.
+  task automatic run_passed_then_back_repeated();
+    longint held_end;
+    longint first;
+    load_time(200000);
+    plan_repeat_opening();
+    held_end = held_start[0] + REPEAT_HELD - 1;
+    grant_round(held_end - REPEAT_BEFORE_END, 16'h7000);
+    note($sformatf("held grants at %0h, opening short grants from %0h and %0h", wrapped(held_start[0]),
+                   wrapped(short_start[0][0]), wrapped(short_start[1][0])));
+    wait_position(held_end - REPEAT_BEFORE_END);
+
+    first = held_end + ROUND_FIRST;
+    for (int round = 1; round <= REPEAT_ROUNDS; round++) begin
+      longint back_edge;
+
+      // forward past every short start, back soon after
+      load_step(distance(first + ROUND_FORWARD, position_now()));
+      repeat (LOAD_GAP) begin
+        @(posedge clk_core);
+      end
+      load_step(-REPEAT_BACK);
+      back_edge = core_edge_now();
+
+      grant_repeat_shorts(first, round, back_edge, 16'h7000 + 16'(round * 16'h100));
+      first -= ROUND_STEP;
+    end
+    expect_held_on_line($sformatf("after round %0d", REPEAT_ROUNDS));
+
+    grant_fresh(16'h7800);
+    check_passed_repeated(REPEAT_ROUNDS);
+  endtask
+
+  // Load back by 2^19 - 1 twice behind both held bursts.
+  task automatic run_two_loads_back();
+    longint held_end;
+    longint first;
+    longint back_edge;
+    load_time(200000);
+    plan_repeat_opening();
+    held_end = held_start[0] + REPEAT_HELD - 1;
+    grant_round(held_end - REPEAT_BEFORE_END, 16'h7400);
+    note($sformatf("held grants at %0h, opening short grants from %0h and %0h", wrapped(held_start[0]),
+                   wrapped(short_start[0][0]), wrapped(short_start[1][0])));
+    wait_position(held_end - REPEAT_BEFORE_END);
+
+    // forward past the opening starts, back by 2^19 - 1
+    load_step(distance(held_end + TWICE_FORWARD, position_now()));
+    repeat (LOAD_GAP) begin
+      @(posedge clk_core);
+    end
+    load_step(-524287);
+    back_edge = core_edge_now();
+
+    first = position_now() + TWICE_AHEAD;
+    grant_repeat_shorts(first, 1, back_edge, 16'h7500);
+
+    // forward past the new starts, back by 2^19 - 1 again
+    load_step(distance(first + TWICE_PAST, position_now()));
+    repeat (LOAD_GAP) begin
+      @(posedge clk_core);
+    end
+    load_step(-524287);
+    expect_held_on_line("at the second load back");
+
+    grant_fresh(16'h7600);
+    check_passed_repeated(2);
+  endtask
+
   // Let the skip run over short bursts, then load back in several rounds.
   task automatic run_eras_after_skips();
     longint first;
@@ -978,6 +1250,134 @@ module mcrs_line_cases;
     end
   endtask
 
+  // loads back of the running round, each driven once the walk stands at back_walk
+  longint back_walk[$];
+  int     back_size[$];
+
+  // Place the held grants LONG_AHEAD on, and clear the loads back.
+  task automatic plan_backs();
+    start_round(BACKS_HELD);
+    held_start[0] = position_now() + LONG_AHEAD;
+    held_start[1] = held_start[0] + BACKS_OFFSET;
+    back_walk.delete();
+    back_size.delete();
+  endtask
+
+  // Check that each channel sent its fresh grant, before the round's other checks.
+  task automatic expect_fresh_sent(input longint forward_to);
+    string missed;
+    string counters;
+    string counted;
+    if (sent_in_round(0, fresh_start) && sent_in_round(1, fresh_start)) begin
+      return;
+    end
+    read_counts();
+    missed = "";
+    counters = "";
+    counted = "";
+    for (int channel = 0; channel < 2; channel++) begin
+      longint discarded;
+      string joint;
+      discarded = discards_read[channel] - discards_from[channel];
+      if (!sent_in_round(channel, fresh_start)) begin
+        note($sformatf("pcs_tx%0d has not sent the fresh grant at %0h, and TX_DISCARDS%0d counts %0d of its %0d passed short bursts from %0h to %0h",
+                       channel, wrapped(fresh_start), channel, discarded, short_start[channel].size(),
+                       wrapped(short_start[channel][0]), wrapped(short_start[channel][$])));
+        joint = (missed == "") ? "" : " and ";
+        missed = {missed, joint, $sformatf("pcs_tx%0d", channel)};
+        counters = {counters, joint, $sformatf("TX_DISCARDS%0d", channel)};
+        counted = {counted, joint, $sformatf("%0d of %0d", discarded, short_start[channel].size())};
+      end
+    end
+    bench_fail($sformatf("%s did not send the fresh grant of %0d slots at %0h by its slot (position now %0h), which must leave at its slot after the load back of 524287, and %s counted only %s of the short bursts that the forward load to %0h had passed",
+                         missed, FRESH, wrapped(fresh_start), position_now(), counters, counted,
+                         wrapped(forward_to)));
+  endtask
+
+  // Load back as the walk writes the short starts, forward past every one of
+  // them with both held bursts on the line, then back by 2^19 - 1.
+  task automatic run_backs_then_reached(input longint forward_walk, input int cycles, input logic [15:0] llid);
+    longint last;
+    longint forward_at;
+    longint forward_to;
+    last = (distance(short_start[1][$], short_start[0][$]) > 0) ? short_start[1][$] : short_start[0][$];
+    forward_at = forward_walk - AHEAD;
+
+    // grants in start order, loads back beside them
+    fork
+      grant_round(forward_at, llid);
+      for (int load = 0; load < back_size.size(); load++) begin
+        wait_position(back_walk[load] - AHEAD);
+        load_step(-back_size[load]);
+      end
+    join
+    note($sformatf("%0d loads back, %0d and %0d short grants from %0h and %0h behind the held grants of %0h and %0h",
+                   back_size.size(), short_start[0].size(), short_start[1].size(), wrapped(short_start[0][0]),
+                   wrapped(short_start[1][0]), wrapped(held_start[0]), wrapped(held_start[1])));
+
+    // forward past every short start
+    wait_position(forward_at);
+    if ((pcs_tx0_enable !== 1'b1) || (pcs_tx1_enable !== 1'b1)) begin
+      bench_fail($sformatf("bench error: the held bursts are not both on the line at the forward load at %0h",
+                           position_now()));
+    end
+    load_step(BACKS_FORWARD);
+    forward_to = ref_value;
+    if (distance(forward_to, last) <= 0) begin
+      bench_fail($sformatf("bench error: the forward load to %0h does not pass the short start %0h", forward_to,
+                           wrapped(last)));
+    end
+
+    // back by 2^19 - 1 while both held bursts still leave
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    load_step(-524287);
+    for (int channel = 0; channel < 2; channel++) begin
+      int left;
+      left = held_length - bursts[channel][$].entries;
+      if ((bursts[channel][$].origin != wrapped(held_start[channel])) || (left < BACKS_TAIL)) begin
+        bench_fail($sformatf("bench error: pcs_tx%0d has %0d slots of the held burst of %0h left at the load back, fewer than %0d, so its short starts may have left the buffer",
+                             channel, left, wrapped(held_start[channel]), BACKS_TAIL));
+      end
+      note($sformatf("pcs_tx%0d has %0d slots of the held burst left at the load back", channel, left));
+    end
+
+    grant_fresh(llid + 16'h100);
+    expect_fresh_sent(forward_to);
+    check_round();
+  endtask
+
+  // Spread the waiting starts over the eras with three loads back.
+  task automatic run_reached_after_three_backs();
+    load_time(200000);
+    plan_backs();
+    for (int index = 0; index < THREE_SHORTS; index++) begin
+      short_start[THREE_CHANNEL[index]].push_back(held_start[0] + THREE_START[index]);
+      short_length[THREE_CHANNEL[index]].push_back(THREE_LENGTH[index]);
+    end
+    for (int load = 0; load < THREE_BACKS; load++) begin
+      back_walk.push_back(held_start[0] + THREE_WALK[load]);
+      back_size.push_back(THREE_BACK[load]);
+    end
+    run_backs_then_reached(held_start[0] + THREE_FORWARD_WALK, THREE_CYCLES, 16'h7000);
+  endtask
+
+  // As above with six loads back, two more than the timer has eras.
+  task automatic run_reached_after_many_backs();
+    load_time(200000);
+    plan_backs();
+    for (int index = 0; index < SIX_SHORTS; index++) begin
+      short_start[SIX_CHANNEL[index]].push_back(held_start[0] + SIX_START[index]);
+      short_length[SIX_CHANNEL[index]].push_back(SIX_LENGTH[index]);
+    end
+    for (int load = 0; load < SIX_BACKS; load++) begin
+      back_walk.push_back(held_start[0] + SIX_WALK[load]);
+      back_size.push_back(SIX_BACK[load]);
+    end
+    run_backs_then_reached(held_start[0] + SIX_FORWARD_WALK, SIX_CYCLES, 16'h7400);
+  endtask
+
   // Reach each channel's next start just after a load back of 2^19 - 1.
   task automatic run_reached_then_back();
     load_time(200000);
@@ -1026,7 +1426,9 @@ module mcrs_line_cases;
       "released_jump_then_back_524287", "released_jump_then_back_524286": tx_phase_ns = 0.131;
       "released_tail_gap", "released_tail_skip": tx_phase_ns = 1.43;
       "passed_behind_released_back", "passed_unrecorded_back": tx_phase_ns = 0.131;
+      "passed_then_back_repeated", "two_loads_back_524287": tx_phase_ns = 0.131;
       "reached_then_back_524287", "eras_after_skips": tx_phase_ns = 0.131;
+      "reached_after_three_backs", "reached_after_many_backs": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -1071,8 +1473,12 @@ module mcrs_line_cases;
       "released_tail_skip": run_released_tail(TAIL_FORWARD, TAIL_SKIP_EDGE);
       "passed_behind_released_back": run_passed_behind_released_back();
       "passed_unrecorded_back": run_passed_unrecorded_back();
+      "passed_then_back_repeated": run_passed_then_back_repeated();
+      "two_loads_back_524287": run_two_loads_back();
       "reached_then_back_524287": run_reached_then_back();
       "eras_after_skips": run_eras_after_skips();
+      "reached_after_three_backs": run_reached_after_three_backs();
+      "reached_after_many_backs": run_reached_after_many_backs();
     endcase
     $display("BENCH PASS");
     $finish;
