@@ -966,16 +966,16 @@ fail the run. Runs 18 to 21 (``runs/18_restart_release.rst``) ran them.
        head after a load back, and stopped its channel.
      - serious
      - Every buffered start stays passed once the position has reached it.
-       The transmit timer keeps, for each of four eras, the shortest arc of
-       positions seen since the era began. Each burst-start header carries
-       its era, and the head judges it against that arc as well as against
-       the position.
+       Each burst-start header carries the arc of positions seen that it is
+       judged against, and the head judges it against that arc as well as
+       against the position. Release 2.4 kept four eras in the transmit
+       timer; R1 replaced them.
      - ``mcrs_line_cases +case=passed_behind_released_back``,
        ``+case=reached_then_back_524287`` and
        ``+case=passed_unrecorded_back``; bad design
-       ``bench_tx_reached_elsewhere``. ``+case=eras_after_skips`` brings
-       the timer round to an era whose starts a skip crossed; bad design
-       ``bench_tx_era_count_leak``
+       ``bench_tx_reached_elsewhere``. ``+case=eras_after_skips`` checks
+       that a start a skip crossed leaves the count; bad design
+       ``bench_tx_skip_leave_uncounted``
    * - Q3
      - A transmit reset of two or three ``clk_tx`` edges that enters as a
        burst start is released leaves the enable at 1 past the grant.
@@ -991,3 +991,42 @@ fail the run. Runs 18 to 21 (``runs/18_restart_release.rst``) ran them.
        bad design ``bench_tx_reset_clears_pointer`` of P1 undoes both.
      - ``mcrs_tx_cases +case=tx_reset_short_at_start``; bad design
        ``bench_tx_reset_no_tail``
+
+
+Port fault of release 2.4 (release 2.5)
+=======================================
+
+The mend of Q2 left a case of its own fault, seen at the ports of 2.4 with
+input that *MCRS interface* allows, at ``FIFO_DEPTH`` 24 and 12. It was
+mended at its cause in ``rtl/``, and the block was laid out again. The test
+is a port-level run of ``tests/bench`` that fails on 2.4 and passes on 2.5,
+and a bad design in ``tests/cases/bench_*`` that undoes the mend and must
+fail the run. Runs 22 to 26 (``runs/22_arc_release.rst``) ran them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - R1
+     - Three small loads back while short starts wait behind released
+       bursts, a forward load past them and a load back of 2\ :sup:`19` - 1:
+       the four eras of the transmit timer all held starts, the current era
+       started again, and its starts read as about 2\ :sup:`19` ahead and
+       stopped both channels.
+     - serious
+     - The eras are gone. Each transmit buffer keeps two arcs of positions
+       seen and a count of folded starts. A load back begins no arc. A new
+       start that its arc would read as reached goes to a fresh arc, and
+       the starts held under the arc given up are folded first, which
+       start order makes sure.
+     - ``mcrs_line_cases +case=reached_after_three_backs`` and
+       ``+case=reached_after_many_backs``; bad design
+       ``bench_tx_arc_restart_at_back``. ``+case=passed_then_back_repeated``
+       folds the starts held at each of five loads back; bad design
+       ``bench_tx_fold_skipped``. ``+case=two_loads_back_524287`` takes
+       the other arc twice

@@ -377,8 +377,13 @@ MAC request made in the same cycle is lost likewise, and its answer is
 ignored.
 
 The MPCP must send each channel's grants in start order, without overlap, and
-at least 256 positions (``GRANT_LEAD``) before their start. A grant of length
-0 is taken, dropped and counted in ``TX_LATE_GRANTS``.
+at least 256 positions (``GRANT_LEAD``) before their start. Start order is
+taken in the count at the time a grant is sent, against the earlier grants of
+the channel whose start the position has not yet reached. A grant whose start
+the position has passed does not bind a later one, even where a load back has
+since carried that start ahead again. A grant sent against this order may
+make the block discard an earlier grant of its channel that is still waiting.
+A grant of length 0 is taken, dropped and counted in ``TX_LATE_GRANTS``.
 
 Time load
 ---------
@@ -410,9 +415,7 @@ further apart than 16 core cycles.
 A buffered burst start that the position reaches (0 positions ahead, or
 behind) stays passed, wherever it waits in the buffer. A later load back
 does not make it wait again, so the burst is discarded and each of its
-envelopes counted in ``TX_DISCARDS``. This holds across at most three
-earlier loads back whose bursts are still buffered (see *MCRS block
-specification*, "Transmit buffer and release").
+envelopes counted in ``TX_DISCARDS``.
 
 A burst is released at most 4 positions (``RELEASE_LEAD``) before its
 start, and only if its first header can reach the PCS port at its own slot.

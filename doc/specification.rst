@@ -506,33 +506,53 @@ discarded, and its envelopes count in ``TX_DISCARDS``. Without this, a load
 back of nearly 2\ :sup:`19` would carry the start that far ahead, and it
 would hold the head with every later burst of the channel behind it.
 
-The history is kept in eras instead of a flag per start. For each of four
-eras, ``mcrs_tx_timer`` keeps the shortest arc of the count that holds
-every position seen since the era began, widened in each cycle towards the
-nearer side of a position outside it, and both buffers share these arcs.
-Each burst-start header carries its era in two spare bits of the control
-macro, covered by the entry's parity. A start of era e has been reached
-since it was written exactly when it does not lie ahead of the end of e's
-arc by less than 2\ :sup:`19` less the arc's length. The buffer judges this
-as the entry is read and keeps the result while the entry waits at the
-head, where its own compare with the position sees any later pass. The
-head's discard and the resync's keep use it for burst-start headers. The
-two judged records use the position alone, so a start that a load back has
+Each buffer keeps this history in two arcs of the count and a count of
+folded starts, so no flag per start is needed. An arc is the shortest arc of
+the count that holds every position seen since it began, widened in each
+cycle towards the nearer side of a position outside it. The buffer keeps each
+arc's start, length and end, so that the distances to both sides are formed
+side by side. Each burst-start header carries the arc it was written under in
+a spare bit of the control macro, covered by the entry's parity. A start has
+been reached since it was written exactly when it is folded, or when it does
+not lie ahead of the end of its arc by less than 2\ :sup:`19` less the arc's
+length. The buffer judges the arc as the entry is read and keeps the result
+while the entry waits at the head, where its own compare with the position
+sees any later pass. The folded count is read at the head itself. The head's
+discard and the resync's keep use both for burst-start headers. The two
+judged records use the position alone, so a start that a load back has
 carried ahead again stops the skip, and the head discards it on the slow
 path.
 
-A new era begins at every load back, because a start written after one can
-lie where the position has already been. It also begins before the current
-era's arc reaches 2\ :sup:`18`. Before a start is written, the position
-only moves forward within its era, by less than 2\ :sup:`18`, so no earlier
-position of the era can have passed a start written at most 256 ahead. A
-forward load widens the arc and needs no new era. Each buffer counts its
-buffered starts of each era, and the timer moves to the next era only if
-neither buffer holds a start of it. Otherwise the current era starts again,
-which keeps its starts but forgets the positions they have seen. A start
-that was reached before a load back that found all four eras in use, and
-that the load back carries ahead, is then judged against the position alone
-and waits for its start in the new count.
+A new start goes under the current arc, unless that arc would read it as
+reached while it still lies ahead of the position. Loads back begin no arc,
+so the history does not depend on how many loads back come while starts
+wait. An arc can read a new start as reached in two ways:
+
+* The start lies inside the arc. The position has then been at or past the
+  start since the arc began, or a load back has widened the arc over it.
+  Because each channel's grants come in start order (see *MCRS interface*,
+  "Grants"), every start that the buffer already holds has then been
+  reached. The buffer folds them all, and the current arc
+  starts again at the position for the new start.
+* The arc has grown to nearly 2\ :sup:`19`, so the start lies behind the
+  arc's start. The new start then goes to the other arc, which starts again
+  at the position. Starts still held under the other arc are folded first.
+  That fold is sure when the newest of them lies inside that arc, because
+  every earlier start of the channel was then reached as well.
+
+The other arc is also taken, with the same fold, once the current arc reaches
+2\ :sup:`18`, so that an arc seldom grows to 2\ :sup:`19`. Folded starts
+lie ahead of every start still under an arc, and they leave first, at the
+head or in a skip step. Each buffer counts its starts under each arc and its
+folded starts as they arrive and leave.
+
+If the other arc holds a start that does not lie inside it (one still
+waiting for its slot) when the current arc has grown to nearly 2\ :sup:`19`,
+the current arc starts again without a fold. Its starts were all written
+after that waiting start, so none of them was reached, unless a load back of
+nearly 2\ :sup:`19` read one of them as behind the position while the
+earlier start still waited. Such a start is judged by the position alone
+from then on.
 
 When a skip step reaches a burst end and the next start's record is judged
 passed, the skip runs on into that burst instead of stopping. That start is
@@ -1109,7 +1129,7 @@ forward_skip_tail, forward_tail_bound, line_lead_single,
 time_load_forward_begun, time_load_32, load_fix_leads, forward_skip_stacked
 and load_fix_sequence. It also runs the 25 landing runs of the load sweep
 (the sizes that land the walk from two slots before a grant's last slot to
-two past it, in five kinds) and, as benches of their own, the 23 port-level
+two past it, in five kinds) and, as benches of their own, the 27 port-level
 runs of ``tests/bench``. ``tests/bench/runs.txt`` lists those runs and
 ``+test=reset_core`` with the checks bound inside the design, which only
 ``make bench-all`` runs, since a sign-off bench may not reach inside the
@@ -1388,7 +1408,7 @@ Units
    * - ``mcrs_tx_buffer`` (2)
      - core
      - envelope buffer, burst release, skip of discarded bursts, resync
-       after a transmit reset
+       after a transmit reset, arcs of the positions seen
    * - ``mcrs_tx_cdc`` (2)
      - core to tx
      - crossing FIFO
@@ -1462,8 +1482,10 @@ FIFO. Byte parity is even parity over each data byte.
    * - [18:16]
      - kind: {burst_end, burst_start, header}
    * - [19]
-     - parity over [18:0]
-   * - [33:20]
+     - arc current when a header is written, read for burst starts only (0 in other entries)
+   * - [20]
+     - parity over [19:0]
+   * - [33:21]
      - zero
 
 .. list-table:: Control word of the deskew buffer
