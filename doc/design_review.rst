@@ -1001,7 +1001,7 @@ input that *MCRS interface* allows, at ``FIFO_DEPTH`` 24 and 12. It was
 mended at its cause in ``rtl/``, and the block was laid out again. The test
 is a port-level run of ``tests/bench`` that fails on 2.4 and passes on 2.5,
 and a bad design in ``tests/cases/bench_*`` that undoes the mend and must
-fail the run. Runs 22 to 26 (``runs/22_arc_release.rst``) ran them.
+fail the run. Runs 22 to 25 (``runs/22_arc_release.rst``) ran them.
 
 .. list-table::
    :header-rows: 1

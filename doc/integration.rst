@@ -10,10 +10,45 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run of 2.4 (run 19, recorded in
-``runs/18_restart_release.rst``) where a table or line names it, and
+The figures below come from the release run of 2.5 (run 24, recorded in
+``runs/22_arc_release.rst``) where a table or line names it, and
 otherwise from the release run of 2.1 recorded in
 ``runs/13_area_power_recovery.rst``.
+
+Release 2.5
+===========
+
+Release 2.5 is a new layout of the block from its RTL, in the same outline
+with the same macros, pins, power grid, scan plan and clock-tree plan, at a
+placement density of 0.64. It mends one fault that 2.4 showed at its ports
+(*MCRS design review*, row R1). ``make handoff`` builds its views into
+``build/handoff`` with the file names of every earlier release. For a parent,
+the change is this:
+
+* Take every view from ``build/handoff`` of 2.5 and do not mix them with
+  2.4's. The abstract is unchanged: ``make abstract-pins`` compares every pin
+  with release 1.0's table.
+* Behaviour at the ports changes only where 2.4 was at fault: a burst start
+  that the transmit position has reached stays passed however many loads
+  back come while it waits, as *MCRS interface* now states without a limit.
+  The interface also states how the MPCP's start order is taken across a
+  load back. Registers, counters, SRAMs, clocks, modes and constraints are
+  unchanged.
+* The clock table below gives 2.5's insertion delays (run 24). The core
+  clock's mean insertion is 230.3 ps (2.4: 229.6 ps) and its maximum
+  264.1 ps. Balance the registers next to the block to the new means,
+  since every port budget counts from them.
+* The timing models lie within 2.9 ps of the flat block for every port
+  group but the reset ports, whose 1 ns bound has 831.8 ps to spare on the
+  flat block at SS (``make handoff-check``, run 24).
+* Power at the sign-off workload is 42.8 mW (2.4: 42.6 mW), and the block's
+  own static IR drop 0.157% (1.10 mV). Receive latency (15.381 ns at zero
+  skew) and throughput (50.0 Gb/s each way) are unchanged.
+* The scan chains keep their ports and domains; their lengths change with
+  the new placement (table below).
+
+Release 2.4 stays rebuildable by ``make signoff`` on a clean checkout of
+``8334bd0``, which builds its views into ``build/handoff``.
 
 Release 2.4
 ===========
@@ -35,10 +70,8 @@ file names of every earlier release. For a parent, the change is this:
   from ``clk_tx`` edge 7 instead of 3, and no entry written before the reset
   reaches the line after it. Registers, counters, SRAMs, clocks, modes and
   constraints are unchanged.
-* The clock table below gives 2.4's insertion delays (run 19). The core
-  clock's mean insertion is 229.6 ps (2.3: 247.2 ps) and its maximum
-  251.3 ps. Balance the registers next to the block to the new means,
-  since every port budget counts from them.
+* In 2.4 (run 19) the core clock's mean insertion was 229.6 ps (2.3:
+  247.2 ps) and its maximum 251.3 ps.
 * The timing models lie within 2.6 ps of the flat block for every port
   group but the reset ports, whose 1 ns bound has 879.6 ps to spare on the
   flat block at SS (``make handoff-check``, run 19).
@@ -230,7 +263,7 @@ pin and balance the registers next to the block to the insertion delay below,
 because every port budget counts from the mean clock arrival at the block's
 own registers. The insertion delay is measured from the clock pin to the
 clock pins of the registers at the slow corner (``make clock-report`` on the
-routed database of 2.4, run 19), against a cap of 350 ps.
+routed database of 2.5, run 24), against a cap of 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -245,38 +278,38 @@ routed database of 2.4, run 19), against a cap of 350 ps.
      - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - 12,141
-     - 229.6 ps
-     - 251.3 ps
-     - 50.9 ps
+     - 12,213
+     - 230.3 ps
+     - 264.1 ps
+     - 63.6 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
      - 217
-     - 132.5 ps
-     - 135.4 ps
-     - 6.8 ps
+     - 129.2 ps
+     - 130.7 ps
+     - 4.2 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 177.8 ps
-     - 190.5 ps
-     - 45.2 ps
+     - 181.1 ps
+     - 191.0 ps
+     - 41.6 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 184.4 ps
-     - 195.6 ps
-     - 48.9 ps
+     - 184.9 ps
+     - 197.5 ps
+     - 23.3 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
      - 83
      - 66.8 ps
-     - 67.9 ps
-     - 2.5 ps
+     - 68.6 ps
+     - 4.6 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -383,8 +416,8 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 879.6 ps to spare at SS
-in release 2.4 (run 19),
+without clock latency, and it met that bound with 831.8 ps to spare at SS
+in release 2.5 (run 24),
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -409,48 +442,48 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
    * - Chain
      - Clock
-     - Flops, 2.3
-     - Flops, 2.4 (run 19)
+     - Flops, 2.4
+     - Flops, 2.5 (run 24)
    * - 0
      - ``clk_core``
-     - 1,185
      - 1,219
+     - 1,229
    * - 1
      - ``clk_core``
-     - 1,185
      - 1,258
+     - 1,247
    * - 2
      - ``clk_core``
-     - 1,160
      - 1,162
+     - 1,229
    * - 3
      - ``clk_core``
-     - 1,237
      - 1,305
+     - 1,198
    * - 4
      - ``clk_core``
-     - 1,166
      - 1,145
+     - 1,200
    * - 5
      - ``clk_core``
-     - 1,134
      - 1,224
+     - 1,220
    * - 6
      - ``clk_core``
-     - 1,174
      - 1,180
+     - 1,228
    * - 7
      - ``clk_core``
-     - 1,200
      - 1,235
+     - 1,251
    * - 8
      - ``clk_core``
-     - 1,215
      - 1,197
+     - 1,194
    * - 9
      - ``clk_core``
-     - 1,111
      - 1,208
+     - 1,209
    * - 10
      - ``clk_rx0``
      - 962
@@ -462,14 +495,14 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
    * - 12
      - ``clk_rx1``
      - 918
-     - 918
+     - 916
    * - 13
      - ``clk_rx1``
      - 888
-     - 888
+     - 890
    * - 14
      - ``clk_tx``
-     - 214
+     - 217
      - 217
    * - 15
      - ``clk_reg``
@@ -498,8 +531,8 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.146% (1.02 mV) at 42.6 mW in
-release 2.4 (run 19). Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.157% (1.10 mV) at 42.8 mW in
+release 2.5 (run 24). Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

@@ -29,15 +29,18 @@ run  what                                  stage reached   WNS ps       TNS    h
 19   2.4, clean make signoff (8334bd0)     sign-off        +77.0        0      +6.9         32        0    53,968 cells
 20   2.4, function checks (e96b771)        function        n/a          n/a    n/a          n/a       n/a  n/a
 21   2.4, function checks (373b42b)        function        n/a          n/a    n/a          n/a       n/a  n/a
+22   2.5, development build (arc mend)     sign-off slack  +68.6        0      +8.2         12        0    n/a
+23   2.5, clean make signoff (96e1bde)     sign-off        +68.6        0      +8.2         12        0    54,823 cells
+24   2.5, clean make signoff (8dd2f20)     sign-off        +74.5        0      +7.7         8         0    55,973 cells
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
 ``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``07_clean_signoff.rst``,
 ``08_reset_select.rst``, ``09_handoff_views.rst``, ``10_time_load_eco.rst``,
 ``11_load_fix_eco.rst``, ``12_rtl_release.rst``, ``13_area_power_recovery.rst``,
-``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17), ``18_restart_release.rst`` (runs 18 to 21).
+``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17), ``18_restart_release.rst`` (runs 18 to 21), ``22_arc_release.rst`` (runs 22 to 25).
 ``signoff.csv`` holds the figures of the last whole sign-off run of
-each level, written by the sign-off command: run 19 for ``mcrs``, run 14 for ``mcrs_forward_load``, and
+each level, written by the sign-off command: run 24 for ``mcrs``, run 14 for ``mcrs_forward_load``, and
 runs 10 and 11 for the ECO levels of releases 1.1 and 1.2, which main no longer builds. The digests of the routed DEFs
 of runs 07 and 10 stay in the commits of releases 1.2 and earlier; ``13_routed_def.sha256``, written
 by ``make release21-def-digest``, holds run 13's, which the ECO of release 2.2 starts from.
