@@ -153,9 +153,8 @@ module mcrs_line_cases;
   // the first load, because the walk gains only about 0.11 positions a core
   // cycle from its landing, and the last grant is taken only once channel 0's
   // first grant has left its queue. ERA_ROUNDS rounds as in
-  // passed_behind_released_back follow, one load back each, which take the
-  // timer through its four eras. Round 3 comes back to the era that the
-  // skipped starts were written in, and its load back must still move on.
+  // passed_behind_released_back follow, one load back each, while the
+  // skipped starts have left the buffer and must no longer count as held.
   // Every load back carries the round's short starts ahead again, so none of
   // them leaves by the skip.
   localparam int SKIPPED = 4;
@@ -170,8 +169,8 @@ module mcrs_line_cases;
 
   // reached_after_backs: each channel's released burst of BACKS_HELD slots has
   // short grants 13 to 18 positions apart behind it. A load back comes each
-  // time the walk has written a further short start, so that the waiting
-  // starts spread over the timer's eras. A forward load then passes every
+  // time the walk has written a further short start, so that each load back
+  // comes with starts still waiting. A forward load then passes every
   // start while both bursts are on the line, and a load back of 2^19 - 1 and
   // the fresh grants follow. Starts and walk positions count from channel 0's
   // held start. A header is written only once its envelope closes, when the
@@ -187,8 +186,8 @@ module mcrs_line_cases;
   localparam int BACKS_FORWARD = 235;
   localparam int BACKS_TAIL = 30;
 
-  // reached_after_three_backs: three loads back, so that the first era's
-  // starts still wait when the fourth era's starts are passed.
+  // reached_after_three_backs: three loads back, so that the starts written
+  // before the first still wait when the forward load passes the last ones.
   localparam int THREE_SHORTS = 10;
   localparam int THREE_CHANNEL[THREE_SHORTS] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
   localparam int THREE_START[THREE_SHORTS] = '{704, 709, 720, 724, 734, 738, 749, 754, 763, 768};
@@ -1348,7 +1347,7 @@ module mcrs_line_cases;
     check_round();
   endtask
 
-  // Spread the waiting starts over the eras with three loads back.
+  // Spread the waiting starts over three loads back.
   task automatic run_reached_after_three_backs();
     load_time(200000);
     plan_backs();
@@ -1363,7 +1362,7 @@ module mcrs_line_cases;
     run_backs_then_reached(held_start[0] + THREE_FORWARD_WALK, THREE_CYCLES, 16'h7000);
   endtask
 
-  // As above with six loads back, two more than the timer has eras.
+  // As above with six loads back.
   task automatic run_reached_after_many_backs();
     load_time(200000);
     plan_backs();

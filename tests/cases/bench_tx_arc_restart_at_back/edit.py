@@ -7,7 +7,7 @@ from pathlib import Path
 source, target = sys.argv[1], sys.argv[2]
 text = Path(source).read_text()
 
-# Start the current arc again at every step back of the position, as an era did, so that a start reached
+# Start the current arc again at every step back of the position, so that a start reached
 # under it before the load back reads as not reached once the load back carries it ahead.
 edits = [
     ("    renew[1] = 1'b0;\n", "    renew[1] = 1'b0;\n    renew[arc] = load_back;\n"),
