@@ -209,3 +209,10 @@ By the twelve runs of ``design.json`` alone, which is what the sign-off command 
 ``--release``, the notes give 96.4% of lines, 93.7% of branches, 83.3% of all mutants (25 of 30)
 and 75% of control mutants. The 83.3% is below the bar of 85%. ``make signoff`` runs without
 ``--release``, as for every release so far.
+
+CI
+--
+
+- Run 25: ``.ci/run`` with an empty HOME on clean checkouts of ``37e4316`` (documents of 2.5) and
+  ``99e165d`` (bench comments): 8 of 8 steps each, in 906 s and 964 s, with 61 of 61 bench runs,
+  26 of 26 bad designs, and the function checks' coverage and mutant figures of run 24.

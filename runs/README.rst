@@ -32,6 +32,7 @@ run  what                                  stage reached   WNS ps       TNS    h
 22   2.5, development build (arc mend)     sign-off slack  +68.6        0      +8.2         12        0    n/a
 23   2.5, clean make signoff (96e1bde)     sign-off        +68.6        0      +8.2         12        0    54,823 cells
 24   2.5, clean make signoff (8dd2f20)     sign-off        +74.5        0      +7.7         8         0    55,973 cells
+25   2.5, CI (37e4316, 99e165d)            CI              n/a          n/a    n/a          n/a       n/a  n/a
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,

@@ -13,8 +13,10 @@ one MAC stream in position order.
 signoff` on a clean checkout of commit `8dd2f20` beside the locked limits,
 from an empty build folder: `SIGNOFF PASS mcrs: 28 passed`, `make signoff: 0
 of 15 steps failed`, in 40 minutes. The commits after `8dd2f20` change
-documents and records only. CI has not yet run on them. Records:
-`runs/22_arc_release.rst`.
+documents, records and bench comments only. CI (`.ci/run`, with an empty
+HOME) passed on clean checkouts of `37e4316` (906 s) and `99e165d` (964 s),
+8 of 8 steps each, with 61 of 61 bench runs and 26 of 26 bad designs.
+Records: `runs/22_arc_release.rst`.
 
 ## Release 2.5: the reached-start history without a limit on loads back, new layout
 
