@@ -43,14 +43,15 @@ module mcrs_tx_buffer
   localparam int RECORDS = 16;
   localparam int RECORD_BITS = $clog2(RECORDS);
   localparam logic [3:0] EGRESS_LEAD = 4'd3;
+  localparam int MAP_SLOTS = 128;
 
   // control word without its upper zero bits
-  typedef logic [20:0] word_t;
+  typedef logic [19:0] word_t;
 
   function automatic word_t control_word(input logic [7:0] ctrl, input logic [63:0] data,
-                                         input logic [2:0] kind, input logic arc);
-    logic [19:0] fields;
-    fields = {arc, kind, byte_parity(data), ctrl};
+                                         input logic [2:0] kind);
+    logic [18:0] fields;
+    fields = {kind, byte_parity(data), ctrl};
     return {^fields, fields};
   endfunction
 
@@ -105,7 +106,8 @@ module mcrs_tx_buffer
   logic        read_data_valid;
   logic [63:0] read_data;
   word_t       read_word;
-  logic        head_arc;
+  logic [7:0]  returned_address;
+  logic [7:0]  read_address;
   logic        read_history;
   logic        held_history;
   logic        history;
@@ -176,37 +178,29 @@ module mcrs_tx_buffer
   logic        record_popped;
   logic [RECORD_BITS-1:0] record_first;
   logic [RECORD_BITS-1:0] record_second;
-  logic        record_arc [RECORDS];
   logic        first_passed;
   logic        second_passed;
   logic        cross_ok;
 
-  // positions seen, for the starts still buffered
-  position_t   seen_from [2];
-  position_t   seen_span [2];
-  position_t   seen_end [2];
-  logic        seen_all [2];
-  position_t   newest [2];
-  logic [7:0]  arc_starts [2];
-  logic [7:0]  folded;
-  logic        arc;
-  logic        start_arc;
-  logic        start_in;
+  logic        skip_cross;
+
+  // waiting starts that the position has not reached
+  logic        write_start;
   position_t   start_gap;
   logic        start_ahead;
-  logic        start_claimed;
-  logic        other_covered;
-  logic        fold_all;
-  logic        fold_other;
-  logic        switch_arc;
-  logic        renew [2];
-  logic        leave_head;
-  logic        leave_skip;
-  logic        skip_cross;
-  logic        head_folded;
-  logic        skip_folded;
-  logic [7:0]  kept [2];
-  logic [7:0]  folded_kept;
+  logic        start_taken;
+  position_t   taken_start;
+  logic [7:0]  taken_owner;
+  logic        taken_ahead;
+  position_t   taken_gap;
+  logic        taken_open;
+  logic [6:0]  start_slot;
+  position_t   newest_start;
+  logic [MAP_SLOTS-1:0] map_open;
+  logic [MAP_SLOTS-1:0] map_low;
+  logic [7:0]  map_owner [MAP_SLOTS];
+  logic [MAP_SLOTS-1:0] map_reach;
+  logic [6:0]  read_slot;
 
   // A start counts as passed only once it lies behind the position, read the
   // shorter way round the count. A start far ahead after a load back waits.
@@ -230,17 +224,51 @@ module mcrs_tx_buffer
               && !difference[$bits(position_t)-1]};
   endfunction
 
-  // A start has been reached since its arc began unless it lies ahead of
-  // the arc, within 2^19 of the arc's start.
-  function automatic logic in_arc(input position_t start, input position_t from, input position_t span);
-    return position_t'(start - from) <= span;
+  // map slots above, below or at a given slot, from two shared decodes
+  function automatic logic [MAP_SLOTS-1:0] slots_above(input logic [6:0] slot);
+    logic [7:0]  high_above;
+    logic [7:0]  high_equal;
+    logic [15:0] low_above;
+    for (int index = 0; index < 8; index++) begin
+      high_above[index] = 3'(index) > slot[6:4];
+      high_equal[index] = 3'(index) == slot[6:4];
+    end
+    for (int index = 0; index < 16; index++) begin
+      low_above[index] = 4'(index) > slot[3:0];
+    end
+    for (int index = 0; index < MAP_SLOTS; index++) begin
+      slots_above[index] = high_above[index / 16] || (high_equal[index / 16] && low_above[index % 16]);
+    end
   endfunction
 
-  function automatic logic reached_once(input position_t start, input position_t from, input position_t span,
-                                        input logic all);
-    position_t ahead;
-    ahead = start - from;
-    return all || (ahead <= span) || ahead[$bits(position_t)-1];
+  function automatic logic [MAP_SLOTS-1:0] slots_below(input logic [6:0] slot);
+    logic [7:0]  high_below;
+    logic [7:0]  high_equal;
+    logic [15:0] low_below;
+    for (int index = 0; index < 8; index++) begin
+      high_below[index] = 3'(index) < slot[6:4];
+      high_equal[index] = 3'(index) == slot[6:4];
+    end
+    for (int index = 0; index < 16; index++) begin
+      low_below[index] = 4'(index) < slot[3:0];
+    end
+    for (int index = 0; index < MAP_SLOTS; index++) begin
+      slots_below[index] = high_below[index / 16] || (high_equal[index / 16] && low_below[index % 16]);
+    end
+  endfunction
+
+  function automatic logic [MAP_SLOTS-1:0] slots_at(input logic [6:0] slot);
+    logic [7:0]  high_equal;
+    logic [15:0] low_equal;
+    for (int index = 0; index < 8; index++) begin
+      high_equal[index] = 3'(index) == slot[6:4];
+    end
+    for (int index = 0; index < 16; index++) begin
+      low_equal[index] = 4'(index) == slot[3:0];
+    end
+    for (int index = 0; index < MAP_SLOTS; index++) begin
+      slots_at[index] = high_equal[index / 16] && low_equal[index % 16];
+    end
   endfunction
 
   // entry queue
@@ -261,7 +289,7 @@ module mcrs_tx_buffer
   end
 
   // clock each entry slot on its own write
-  assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00}, '0);
+  assign entry_word = control_word(entry_ctrl, entry_data, {entry_burst_end, 2'b00});
 
   for (genvar slot = 0; slot < ENTRY_SLOTS; slot++) begin : g_entry_slot
     logic        slot_clock;
@@ -305,7 +333,7 @@ module mcrs_tx_buffer
   end
 
   // clock each header slot on its own write
-  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1}, start_arc);
+  assign header_word = control_word(HEADER_CTRL, header_data, {header_burst_end, header_burst_start, 1'b1});
 
   for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_header_slot
     logic        slot_clock;
@@ -342,11 +370,11 @@ module mcrs_tx_buffer
     if (write_header) begin
       sram_address = header_queue_index[header_read];
       sram_write_data = header_queue_data[header_read];
-      sram_write_ctrl = {13'd0, header_queue_word[header_read]};
+      sram_write_ctrl = {14'd0, header_queue_word[header_read]};
     end else begin
       sram_address = write_entry ? entry_queue_index[entry_read] : read_pointer;
       sram_write_data = entry_queue_data[entry_read];
-      sram_write_ctrl = {13'd0, entry_queue_word[entry_read]};
+      sram_write_ctrl = {14'd0, entry_queue_word[entry_read]};
     end
   end
 
@@ -450,6 +478,13 @@ module mcrs_tx_buffer
     end
   end
 
+  // keep the address of each read beside its data
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      returned_address <= read_pointer;
+    end
+  end
+
   // Skip the rest of a discarded burst once no read is in flight, up to the
   // end of the read pointer's group of eight in a cycle. The skip passes only
   // entries already written and stops after the burst-end entry, so no write
@@ -537,7 +572,8 @@ module mcrs_tx_buffer
 
   always_ff @(posedge read_clock) begin
     read_data <= sram_read_data;
-    read_word <= sram_read_ctrl[20:0];
+    read_word <= sram_read_ctrl[19:0];
+    read_address <= returned_address;
   end
 
   // check parity once per entry read, and pass the data on as read
@@ -559,8 +595,7 @@ module mcrs_tx_buffer
     held_flags <= position_flags(head_data[43:24], position)[2:0];
     read_lead <= read_data[26:24] - position[2:0];
     held_lead <= head_data[26:24] - position[2:0];
-    read_history <= reached_once(read_data[43:24], seen_from[read_word[19]], seen_span[read_word[19]],
-                                 seen_all[read_word[19]]);
+    read_history <= !(map_open[read_slot] && (map_owner[read_slot] == read_address));
   end
 
   // Keep the history an entry brought to the head. While it waits there, its
@@ -581,7 +616,7 @@ module mcrs_tx_buffer
   assign {release_ok, passed, keep} = moved ? read_flags : held_flags;
   assign head_lead = moved ? read_lead : held_lead;
   assign history = moved ? read_history : held_history;
-  assign start_reached = (history || (folded != '0)) && head_start;
+  assign start_reached = history && head_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -603,7 +638,6 @@ module mcrs_tx_buffer
   always_ff @(posedge head_clock) begin
     head_data <= read_data;
     head_kind <= read_word[18:16];
-    head_arc <= read_word[19];
     head_ctrl <= read_word[7:0];
   end
 
@@ -753,7 +787,6 @@ module mcrs_tx_buffer
   for (genvar record = 0; record < RECORDS; record++) begin : g_record
     logic      record_clock;
     position_t start;
-    logic      start_tag;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -764,11 +797,9 @@ module mcrs_tx_buffer
 
     always_ff @(posedge record_clock) begin
       start <= header_data[43:24];
-      start_tag <= start_arc;
     end
 
     assign record_start[record] = start;
-    assign record_arc[record] = start_tag;
   end
 
   // Judge the first two records against this cycle's position, as the head
@@ -784,127 +815,108 @@ module mcrs_tx_buffer
 
   assign cross_ok = record_popped ? second_passed : first_passed;
 
-  // Keep, for each of two arcs, the shortest arc of the count that holds
-  // every position seen since it began, widened in each cycle towards the
-  // nearer side of a position outside it. Each burst-start header carries
-  // the arc it was written under. A start that the position had been at
-  // before it was written would read as reached there, so it goes to a fresh
-  // arc. Starts judged reached while they wait are folded into a count at the
-  // front of the buffer before their arc is used again.
+  // Keep a map of the waiting starts that the position has not reached, one
+  // slot for each pair of positions modulo 256, owned by the header's entry.
+  // Such starts lie within 224 positions below the newest start and at least
+  // two apart, so no two of them share a slot. A later start takes a slot
+  // over only once the start there has been reached. A start therefore reads
+  // as reached unless it still owns an open slot.
+  assign write_start = header_valid && header_burst_start;
   assign start_gap = header_data[43:24] - position;
   assign start_ahead = (start_gap != '0) && !start_gap[POSITION_BITS-1];
-  assign start_in = in_arc(header_data[43:24], seen_from[arc], seen_span[arc]);
-  assign start_claimed = start_ahead && reached_once(header_data[43:24], seen_from[arc], seen_span[arc], seen_all[arc]);
-  assign other_covered = seen_all[!arc] || in_arc(newest[!arc], seen_from[!arc], seen_span[!arc]);
+  assign read_slot = read_data[31:25];
 
-  // Pick the arc for a new start. A start inside its own arc while the
-  // position lies behind it means every earlier start of the channel has been
-  // reached, because grants come in start order, so all of them are folded.
-  // Otherwise the other arc is taken, after folding its starts if its newest
-  // is inside it. The other arc is also taken before the current one reaches
-  // 2^18, when that needs no fold or the fold is sure.
-  always_comb begin
-    logic write_start;
-    logic wide;
-    write_start = header_valid && header_burst_start;
-    wide = seen_all[arc] || (seen_span[arc][POSITION_BITS-1:POSITION_BITS-2] != '0);
-    fold_all = 1'b0;
-    fold_other = 1'b0;
-    switch_arc = 1'b0;
-    renew[0] = 1'b0;
-    renew[1] = 1'b0;
-    if (write_start && start_claimed) begin
-      if (start_in) begin
-        fold_all = 1'b1;
-        renew[arc] = 1'b1;
-      end else if ((arc_starts[!arc] == '0) || other_covered) begin
-        fold_other = arc_starts[!arc] != '0;
-        switch_arc = 1'b1;
-        renew[!arc] = 1'b1;
-      end else begin
-        renew[arc] = 1'b1;
-      end
-    end else if (wide && ((arc_starts[!arc] == '0) || other_covered)) begin
-      fold_other = arc_starts[!arc] != '0;
-      switch_arc = 1'b1;
-      renew[!arc] = 1'b1;
-    end
-  end
-
-  assign start_arc = (header_valid && header_burst_start && start_claimed && switch_arc) ? !arc : arc;
-
+  // take each burst start into the map in the cycle after its header
   always_ff @(posedge clk) begin
     if (reset) begin
-      arc <= 1'b0;
-    end else if (switch_arc) begin
-      arc <= !arc;
-    end
-  end
-
-  // Keep the arc's end beside its start and length, so that the distances
-  // to both sides are formed side by side.
-  for (genvar index = 0; index < 2; index++) begin : g_arc
-    position_t offset;
-    position_t back;
-
-    assign offset = position - seen_from[index];
-    assign back = seen_end[index] - position;
-
-    // widen the arc to the nearer side of a position outside it
-    always_ff @(posedge clk) begin
-      if (reset || renew[index]) begin
-        seen_from[index] <= position;
-        seen_span[index] <= '0;
-        seen_end[index] <= position;
-        seen_all[index] <= 1'b0;
-      end else if (offset > seen_span[index]) begin
-        if (offset <= back) begin
-          seen_span[index] <= offset;
-          seen_end[index] <= position;
-          seen_all[index] <= seen_all[index] || offset[POSITION_BITS-1];
-        end else begin
-          seen_from[index] <= position;
-          seen_span[index] <= back;
-          seen_all[index] <= seen_all[index] || back[POSITION_BITS-1];
-        end
-      end
-    end
-
-    // note the newest start written under the arc
-    always_ff @(posedge clk) begin
-      if (header_valid && header_burst_start && (start_arc == 1'(index))) begin
-        newest[index] <= header_data[43:24];
-      end
-    end
-  end
-
-  // Count the starts still buffered under each arc and the folded ones ahead
-  // of them. Starts leave in order, at the head or in a skip step as the
-  // first record, and the folded ones leave first.
-  assign leave_head = consume && head_header && head_start;
-  assign leave_skip = skip_step && skip_cross;
-  assign head_folded = leave_head && (folded != '0);
-  assign skip_folded = leave_skip && (folded > 8'(leave_head));
-
-  always_comb begin
-    kept[0] = arc_starts[0] - 8'(leave_head && !head_folded && !head_arc)
-              - 8'(leave_skip && !skip_folded && !record_arc[record_first]);
-    kept[1] = arc_starts[1] - 8'(leave_head && !head_folded && head_arc)
-              - 8'(leave_skip && !skip_folded && record_arc[record_first]);
-    folded_kept = folded - 8'(head_folded) - 8'(skip_folded);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      arc_starts[0] <= '0;
-      arc_starts[1] <= '0;
-      folded <= '0;
+      start_taken <= 1'b0;
     end else begin
-      for (int index = 0; index < 2; index++) begin
-        arc_starts[index] <= ((fold_all || (fold_other && (index != int'(arc)))) ? 8'd0 : kept[index])
-                             + 8'(header_valid && header_burst_start && (start_arc == 1'(index)));
-      end
-      folded <= folded_kept + (fold_all ? kept[0] + kept[1] : 8'd0) + (fold_other ? kept[!arc] : 8'd0);
+      start_taken <= write_start;
+    end
+    if (write_start) begin
+      taken_start <= header_data[43:24];
+      taken_owner <= header_index;
+      taken_ahead <= start_ahead;
+    end
+  end
+
+  assign start_slot = taken_start[7:1];
+  assign taken_gap = taken_start - position;
+  assign taken_open = taken_ahead && (taken_gap != '0) && !taken_gap[POSITION_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newest_start <= '0;
+    end else if (start_taken) begin
+      newest_start <= taken_start;
+    end
+  end
+
+  // Find the slots whose start this cycle's position reaches. A start d
+  // below the newest one is reached when the newest start's lead less d is 0
+  // or 2^19 or more. Within 255 below the newest start that is every start
+  // from the position down, and at a lead of 2^19 or more every start from
+  // the position up, so both runs end at the position's low byte.
+  always_comb begin
+    position_t lead;
+    logic      below;
+    logic      far;
+    logic      wide;
+    logic [MAP_SLOTS-1:0] from_position;
+    logic [MAP_SLOTS-1:0] to_newest;
+    logic [MAP_SLOTS-1:0] at_position;
+    logic [MAP_SLOTS-1:0] up_to_newest;
+    lead = newest_start - position;
+    below = !lead[POSITION_BITS-1] && (lead[POSITION_BITS-2:8] == '0);
+    far = lead[POSITION_BITS-1];
+    wide = lead[POSITION_BITS-2:8] != '0;
+
+    // mark the run from the position's low byte up to the newest start's
+    from_position = slots_above(position[7:1])
+                    | (slots_at(position[7:1]) & (map_low | {MAP_SLOTS{!position[0]}}));
+    to_newest = slots_below(newest_start[7:1])
+                | (slots_at(newest_start[7:1]) & (~map_low | {MAP_SLOTS{newest_start[0]}}));
+    at_position = slots_at(position[7:1]) & ~(map_low ^ {MAP_SLOTS{position[0]}});
+    if (position[7:0] <= newest_start[7:0]) begin
+      up_to_newest = from_position & to_newest;
+    end else begin
+      up_to_newest = from_position | to_newest;
+    end
+
+    if (below) begin
+      map_reach = ~up_to_newest | at_position;
+    end else if (far) begin
+      map_reach = up_to_newest | {MAP_SLOTS{wide}};
+    end else begin
+      map_reach = '0;
+    end
+  end
+
+  // open the slot of a start taken ahead, and close the slots reached
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      map_open <= '0;
+    end else if (start_taken) begin
+      map_open <= (map_open & ~map_reach & ~slots_at(start_slot)) | (slots_at(start_slot) & {MAP_SLOTS{taken_open}});
+    end else begin
+      map_open <= map_open & ~map_reach;
+    end
+  end
+
+  // clock each slot's owner on its own write
+  for (genvar slot = 0; slot < MAP_SLOTS; slot++) begin : g_map_slot
+    logic slot_clock;
+
+    mcrs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_taken && (start_slot == 7'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      map_owner[slot] <= taken_owner;
+      map_low[slot] <= taken_start[0];
     end
   end
 
@@ -937,15 +949,6 @@ module mcrs_tx_buffer
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(record_popped && (record_count == '0) && (unrecorded == '0)));
-    end
-  end
-
-  // every start that leaves was counted, folded or under its arc
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(leave_head && !head_folded && (arc_starts[head_arc] == '0)));
-      assert (kept[0] <= arc_starts[0]);
-      assert (kept[1] <= arc_starts[1]);
     end
   end
 

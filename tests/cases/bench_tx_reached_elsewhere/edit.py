@@ -8,7 +8,8 @@ source, target = sys.argv[1], sys.argv[2]
 text = Path(source).read_text()
 
 # Judge a start only from the time it reaches the head, so a pass while it waited behind other entries is lost.
-edits = [('    read_history <= reached_once(read_data[43:24], seen_from[read_word[19]], seen_span[read_word[19]],\n                                 seen_all[read_word[19]]);\n', "    read_history <= 1'b0;\n")]
+edits = [("    read_history <= !(map_open[read_slot] && (map_owner[read_slot] == read_address));\n",
+          "    read_history <= 1'b0;\n")]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(f"{old.strip()!r} not found once in {source}")
