@@ -92,7 +92,9 @@ plusargs = ["+case=pairs_one_slot_apart", "+case=jump_then_back_524287", "+case=
   "+case=released_tail_gap", "+case=released_tail_skip", "+case=released_jump_then_back_524287",
   "+case=released_jump_then_back_524286", "+case=passed_behind_released_back", "+case=reached_then_back_524287",
   "+case=passed_unrecorded_back", "+case=eras_after_skips", "+case=reached_after_three_backs",
-  "+case=reached_after_many_backs", "+case=passed_then_back_repeated", "+case=two_loads_back_524287"]
+  "+case=reached_after_many_backs", "+case=passed_then_back_repeated", "+case=two_loads_back_524287",
+  "+case=later_start_reached_first", "+case=two_waits_two_passes", "+case=three_starts_one_position",
+  "+case=neighbour_start_after_pass", "+case=passes_between_waits"]
 
 [[extra_bench]]
 top = "mcrs_alloc_cases"

@@ -212,8 +212,35 @@ module mcrs_line_cases;
   localparam int SIX_FORWARD_WALK = 755;
   localparam int SIX_CYCLES = 20;
 
+  // later_start_reached_first: a traced input on channel 0. The trace gives
+  // the core edge of every load but the first, and a load of dc196 at edge
+  // 3307 or 3308 puts the position at dc6a5 after edge 6624 as it has it.
+  localparam longint TRACE_FIRST = 'hdc196;
+  localparam longint TRACE_FIRST_EDGE = 3308;
+  localparam int TRACE_LOADS = 4;
+  localparam longint TRACE_EDGE[TRACE_LOADS] = '{6625, 6669, 10102, 10136};
+  localparam longint TRACE_FROM[TRACE_LOADS] = '{'hdc6a5, 'h9c2cd, 'hdc6d2, 'h5c792};
+  localparam longint TRACE_TO[TRACE_LOADS] = '{'h9c2bd, 'hdc196, 'h5c786, 'hdc2c2};
+  localparam longint TRACE_U = 'hdc772;
+  localparam longint TRACE_H = 'hdc7aa;
+  localparam longint TRACE_S = 'hdc801;
+
+  // Runs with a reached start: grants on channel 0 from a base B placed
+  // LONG_AHEAD on. Each load back comes with the position at B + BACK_AT, so
+  // that the walk, 224 ahead, has written every grant below B + 255 and none
+  // of the grants to be sent has been released. The forward loads land
+  // FORWARD_BELOW under B rather than just below the grants, because a walk
+  // that lands 32 ahead gains only 0.11 positions a core cycle and must be
+  // back at 224 ahead by then.
+  localparam longint HALF = 64'd1 << 19;
+  localparam int BACK_AT = 34;
+  localparam int FORWARD_BELOW = 1000;
+  localparam int LEVELS = 6;
+  localparam int LEVEL_STEP = 20;
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
+  localparam logic [9:0] TX_LATE_GRANTS = ADDRESS_TX_COUNTERS + 10'd8;
 
   logic        clk_core;
   logic        clk_tx;
@@ -533,6 +560,7 @@ module mcrs_line_cases;
     longint origin;
     int     entries;
     longint opened_at;
+    logic [15:0] llid;
   } burst_t;
 
   burst_t bursts[2][$];
@@ -574,7 +602,7 @@ module mcrs_line_cases;
       owed[channel] = data[55:44];
       last_header[channel] = data[43:24];
       headers_sent[channel]++;
-      bursts[channel].push_back('{data[43:24], 1, position});
+      bursts[channel].push_back('{data[43:24], 1, position, data[23:8]});
       if (($realtime - ref_time_ns > 20.0)
           && ((distance(position, data[43:24]) < -2) || (distance(position, data[43:24]) > 2))) begin
         bench_fail($sformatf("pcs_tx%0d opened the burst of %0h while the position was %0h", channel,
@@ -1412,6 +1440,318 @@ module mcrs_line_cases;
     end
   endtask
 
+  // grants of a run with a reached start, all on channel 0
+  string       line_name[$];
+  longint      line_start[$];
+  int          line_length[$];
+  logic [15:0] line_llid[$];
+  bit          line_kept[$];
+  bit          line_reached[$];
+  string       line_reached_at[$];
+  longint      line_envelopes_from;
+  longint      last_load_edge = -1000;
+  longint      load_from;
+
+  task automatic start_line();
+    start_round(0);
+    line_name.delete();
+    line_start.delete();
+    line_length.delete();
+    line_llid.delete();
+    line_kept.delete();
+    line_reached.delete();
+    line_reached_at.delete();
+    line_envelopes_from = envelopes_read[0];
+  endtask
+
+  // Note where each grant lies from the loaded position, and mark those reached.
+  function automatic void mark_reached();
+    for (int index = 0; index < line_start.size(); index++) begin
+      longint ahead;
+      string  state;
+      ahead = distance(line_start[index], ref_value);
+      if (ahead > 0) begin
+        state = line_reached[index] ? "ahead, reached before" : "ahead";
+      end else begin
+        state = "behind, reached";
+      end
+      note($sformatf("  %s at %0h is %0d %s", line_name[index], line_start[index], (ahead > 0) ? ahead : -ahead,
+                     state));
+      if ((ahead <= 0) && !line_reached[index]) begin
+        line_reached[index] = 1'b1;
+        line_reached_at[index] = $sformatf("the load to %0h at core edge %0d left it %0d behind", ref_value,
+                                           last_load_edge, -ahead);
+        if (line_kept[index]) begin
+          bench_fail($sformatf("bench error: %s at %0h is to be sent, but %s", line_name[index],
+                               line_start[index], line_reached_at[index]));
+        end
+      end
+    end
+  endfunction
+
+  // Load value at the second core edge from now.
+  task automatic load_to(input longint value);
+    longint back;
+    string  kind;
+    @(posedge clk_core);
+    load_from = position_now();
+    if (wrapped(value - load_from) == HALF) begin
+      bench_fail($sformatf("bench error: a load from %0h to %0h is not within 2^19", load_from, wrapped(value)));
+    end
+    if (core_edge_now() + 1 - last_load_edge < LOAD_GAP) begin
+      bench_fail($sformatf("bench error: a load at core edge %0d, only %0d cycles after the last", core_edge_now() + 1,
+                           core_edge_now() + 1 - last_load_edge));
+    end
+    @(negedge clk_core);
+    grant_time_load = 1'b1;
+    grant_time = wrapped(value);
+    @(posedge clk_core);
+    ref_value = wrapped(value);
+    ref_time_ns = $realtime;
+    last_load_edge = core_edge_now();
+    back = wrapped(load_from - value);
+    kind = ((back >= 1) && (back < HALF)) ? $sformatf("back of %0d", back)
+                                          : $sformatf("forward of %0d", wrapped(value - load_from));
+    note($sformatf("time load %s from %0h to %0h at core edge %0d", kind, load_from, ref_value, last_load_edge));
+    @(negedge clk_core);
+    grant_time_load = 1'b0;
+    mark_reached();
+  endtask
+
+  // Load value sampled at core edge at_edge.
+  task automatic load_at_edge(input longint value, input longint at_edge);
+    @(posedge clk_core);
+    while (core_edge_now() < at_edge - 2) begin
+      @(posedge clk_core);
+    end
+    if (core_edge_now() != at_edge - 2) begin
+      bench_fail($sformatf("bench error: the load due at core edge %0d is driven too late", at_edge));
+    end
+    load_to(value);
+  endtask
+
+  task automatic line_grant(input string name, input longint start, input int length, input bit kept);
+    line_name.push_back(name);
+    line_start.push_back(wrapped(start));
+    line_length.push_back(length);
+    line_llid.push_back(16'h8000 + 16'(line_name.size()));
+    line_kept.push_back(kept);
+    line_reached.push_back(1'b0);
+    line_reached_at.push_back("");
+    note($sformatf("grant %s at %0h, %0d slots, %0d ahead", name, wrapped(start), length,
+                   distance(start, position_now())));
+    grant(0, start, length, line_llid[$]);
+  endtask
+
+  // Load back so that middle reads 2^19 ahead, and forward below the base soon after.
+  task automatic back_and_forward(input longint base, input longint middle);
+    wait_position(base + BACK_AT);
+    load_to(middle - HALF);
+    repeat (LOAD_GAP) begin
+      @(posedge clk_core);
+    end
+    load_to(base - FORWARD_BELOW);
+  endtask
+
+  function automatic int line_index(input longint origin, input logic [15:0] llid);
+    for (int index = 0; index < line_start.size(); index++) begin
+      if ((line_start[index] == origin) && (line_llid[index] == llid)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check that each grant not reached was sent whole at its own slots, that no
+  // reached grant nor anything else left either port, and that TX_DISCARDS0
+  // counted one envelope for each reached grant.
+  task automatic check_line();
+    longint      last;
+    logic [31:0] late;
+    longint      discarded;
+    int          reached;
+    string       reached_names;
+
+    // wait past the last granted slot
+    last = line_start[0] + line_length[0] - 1;
+    for (int index = 1; index < line_start.size(); index++) begin
+      if (distance(line_start[index] + line_length[index] - 1, last) > 0) begin
+        last = line_start[index] + line_length[index] - 1;
+      end
+    end
+    wait_position(last + 40);
+    read_counts();
+    reg_read(TX_LATE_GRANTS, late);
+    discarded = discards_read[0] - discards_from[0];
+    for (int burst = sent_from[0]; burst < bursts[0].size(); burst++) begin
+      note($sformatf("pcs_tx0 burst of %0h, LLID %h, %0d entries, opened at position %0h", bursts[0][burst].origin,
+                     bursts[0][burst].llid, bursts[0][burst].entries, bursts[0][burst].opened_at));
+    end
+
+    // planned reaches
+    reached = 0;
+    reached_names = "";
+    for (int index = 0; index < line_start.size(); index++) begin
+      if (!line_kept[index] && !line_reached[index]) begin
+        bench_fail($sformatf("bench error: %s at %0h was to be reached by a load, but no load reached it",
+                             line_name[index], line_start[index]));
+      end
+      if (line_reached[index]) begin
+        reached_names = {reached_names, (reached == 0) ? "" : ", ", line_name[index]};
+        reached++;
+      end
+    end
+
+    // nothing on the line but the grants not reached
+    for (int burst = sent_from[0]; burst < bursts[0].size(); burst++) begin
+      int index;
+      index = line_index(bursts[0][burst].origin, bursts[0][burst].llid);
+      if (index < 0) begin
+        bench_fail($sformatf("pcs_tx0 sent a burst of %0h with LLID %h at position %0h, which no grant of the run starts",
+                             bursts[0][burst].origin, bursts[0][burst].llid, bursts[0][burst].opened_at));
+      end else if (line_reached[index]) begin
+        bench_fail($sformatf("pcs_tx0 sent %s, the burst of %0h, at position %0h, but %s while it waited in the buffer, so it must stay passed and be discarded (TX_DISCARDS0 rose by %0d, expected %0d)",
+                             line_name[index], line_start[index], bursts[0][burst].opened_at,
+                             line_reached_at[index], discarded, reached));
+      end
+    end
+    if (bursts[1].size() > sent_from[1]) begin
+      bench_fail($sformatf("pcs_tx1 sent a burst of %0h at position %0h, but channel 1 has no grant",
+                           bursts[1][sent_from[1]].origin, bursts[1][sent_from[1]].opened_at));
+    end
+
+    // each grant not reached sent once, whole, at its own slot
+    for (int index = 0; index < line_start.size(); index++) begin
+      int sent;
+      if (line_reached[index]) begin
+        continue;
+      end
+      sent = 0;
+      for (int burst = sent_from[0]; burst < bursts[0].size(); burst++) begin
+        if (line_index(bursts[0][burst].origin, bursts[0][burst].llid) != index) begin
+          continue;
+        end
+        sent++;
+        if (bursts[0][burst].entries != line_length[index]) begin
+          bench_fail($sformatf("pcs_tx0 sent %0d entries in %s, the burst of %0h, expected %0d", bursts[0][burst].entries,
+                               line_name[index], line_start[index], line_length[index]));
+        end
+        if ((distance(bursts[0][burst].opened_at, line_start[index]) < -2)
+            || (distance(bursts[0][burst].opened_at, line_start[index]) > 2)) begin
+          bench_fail($sformatf("pcs_tx0 opened %s, the burst of %0h, with the position at %0h", line_name[index],
+                               line_start[index], bursts[0][burst].opened_at));
+        end
+      end
+      if (sent != 1) begin
+        bench_fail($sformatf("pcs_tx0 sent %s, the grant of %0d slots at %0h, %0d times, expected once (TX_DISCARDS0 rose by %0d, expected %0d for %s)",
+                             line_name[index], line_length[index], line_start[index], sent, discarded, reached,
+                             reached_names));
+      end
+    end
+
+    // one discard for the envelope of each reached grant
+    if (discarded != reached) begin
+      bench_fail($sformatf("TX_DISCARDS0 rose by %0d, expected %0d, one for the envelope of each reached burst (%s)",
+                           discarded, reached, reached_names));
+    end
+    if (discards_read[1] != discards_from[1]) begin
+      bench_fail($sformatf("TX_DISCARDS1 rose by %0d, but channel 1 has no grant", discards_read[1] - discards_from[1]));
+    end
+
+    // every grant written once and none late
+    if (late != 0) begin
+      bench_fail($sformatf("TX_LATE_GRANTS reads %0d, expected 0, because every grant was taken 256 or more positions ahead and written before the next load",
+                           late));
+    end
+    if (envelopes_read[0] - line_envelopes_from != line_start.size()) begin
+      bench_fail($sformatf("TX_ENVELOPES0 rose by %0d, expected one envelope for each of the %0d grants",
+                           envelopes_read[0] - line_envelopes_from, line_start.size()));
+    end
+    check_counts();
+    note($sformatf("%0d grants sent at their slots, %0d reached and discarded (%s)", line_start.size() - reached,
+                   reached, reached_names));
+  endtask
+
+  // Replay the traced loads at their own core edges.
+  task automatic run_later_start_reached_first();
+    start_line();
+    load_at_edge(TRACE_FIRST, TRACE_FIRST_EDGE);
+    line_grant("U", TRACE_U, 4, 1);
+    line_grant("H", TRACE_H, 4, 0);
+
+    // back with U written, forward, back with H written, forward
+    for (int load = 0; load < TRACE_LOADS; load++) begin
+      load_at_edge(TRACE_TO[load], TRACE_EDGE[load]);
+      if (load_from != TRACE_FROM[load]) begin
+        bench_fail($sformatf("bench error: the load at core edge %0d replaced %0h, but the trace has %0h",
+                             TRACE_EDGE[load], load_from, TRACE_FROM[load]));
+      end
+    end
+    line_grant("S", TRACE_S, 6, 1);
+    check_line();
+  endtask
+
+  // Reach R0 and later R1, each while an earlier grant still waits.
+  task automatic run_two_waits_two_passes();
+    longint base;
+    load_time(200000);
+    start_line();
+    base = position_now() + LONG_AHEAD;
+    line_grant("U0", base + 100, 4, 1);
+    line_grant("R0", base + 200, 4, 0);
+    back_and_forward(base, base + 150);
+    line_grant("Y", base + 160, 4, 1);
+    line_grant("R1", base + 250, 4, 0);
+    back_and_forward(base, base + 200);
+    line_grant("X", base + 210, 4, 1);
+    check_line();
+  endtask
+
+  // Three bursts start at one position, and only the last is not reached.
+  task automatic run_three_starts_one_position();
+    longint base;
+    load_time(200000);
+    start_line();
+    base = position_now() + LONG_AHEAD;
+    line_grant("F", base + 100, 4, 1);
+    line_grant("R", base + 200, 4, 0);
+    back_and_forward(base, base + 150);
+    line_grant("U1", base + 200, 4, 0);
+    back_and_forward(base, base + 150);
+    line_grant("U2", base + 200, 4, 1);
+    check_line();
+  endtask
+
+  // Grant one slot ahead of a reached start.
+  task automatic run_neighbour_start_after_pass();
+    longint base;
+    load_time(200000);
+    start_line();
+    base = position_now() + LONG_AHEAD;
+    line_grant("F", base + 100, 4, 1);
+    line_grant("R", base + 201, 4, 0);
+    back_and_forward(base, base + 150);
+    line_grant("U", base + 200, 4, 1);
+    check_line();
+  endtask
+
+  // Reach one start per level, with the earlier levels carried ahead again.
+  task automatic run_passes_between_waits();
+    longint base;
+    load_time(200000);
+    start_line();
+    base = position_now() + LONG_AHEAD;
+    for (int level = 0; level < LEVELS; level++) begin
+      longint low;
+      low = base + 60 + LEVEL_STEP * level;
+      line_grant($sformatf("U%0d", level + 1), low, 2, 1);
+      line_grant($sformatf("R%0d", level + 1), low + 10, 2, 0);
+      back_and_forward(base, low + 5);
+    end
+    line_grant("Z", base + 60 + LEVEL_STEP * LEVELS + 10, 4, 1);
+    check_line();
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -1428,6 +1768,8 @@ module mcrs_line_cases;
       "passed_then_back_repeated", "two_loads_back_524287": tx_phase_ns = 0.131;
       "reached_then_back_524287", "eras_after_skips": tx_phase_ns = 0.131;
       "reached_after_three_backs", "reached_after_many_backs": tx_phase_ns = 0.131;
+      "later_start_reached_first", "two_waits_two_passes": tx_phase_ns = 0.131;
+      "three_starts_one_position", "neighbour_start_after_pass", "passes_between_waits": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -1478,6 +1820,11 @@ module mcrs_line_cases;
       "eras_after_skips": run_eras_after_skips();
       "reached_after_three_backs": run_reached_after_three_backs();
       "reached_after_many_backs": run_reached_after_many_backs();
+      "later_start_reached_first": run_later_start_reached_first();
+      "two_waits_two_passes": run_two_waits_two_passes();
+      "three_starts_one_position": run_three_starts_one_position();
+      "neighbour_start_after_pass": run_neighbour_start_after_pass();
+      "passes_between_waits": run_passes_between_waits();
     endcase
     $display("BENCH PASS");
     $finish;
