@@ -39,8 +39,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement, with the target density above the placed utilization (62.7% in release 2.5)
-export PLACE_DENSITY = 0.64
+# placement, with the target density above the placed utilization
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(MCRS_FLOW)/padding.tcl
