@@ -960,6 +960,64 @@ module mcrs_tx_buffer
   end
 
 `ifndef SYNTHESIS
+  // Keep every start taken, with its own record of whether the position has
+  // reached it since, and check the map's reading of each start read
+  // against it. A start leaves the record once its entry holds a new start.
+  typedef struct {
+    logic [7:0] owner;
+    position_t  start;
+    logic       reached;
+  } held_start_t;
+
+  held_start_t held_starts[$];
+  logic        held_reached;
+  logic        held_found;
+
+  function automatic logic position_reaches(input position_t start, input position_t now);
+    position_t gap;
+    gap = start - now;
+    return (gap == '0) || gap[POSITION_BITS-1];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_starts.delete();
+    end else begin
+      foreach (held_starts[index]) begin
+        if (position_reaches(held_starts[index].start, position)) begin
+          held_starts[index].reached = 1'b1;
+        end
+      end
+      if (start_taken) begin
+        for (int index = held_starts.size() - 1; index >= 0; index--) begin
+          if (held_starts[index].owner == taken_owner) begin
+            held_starts.delete(index);
+          end
+        end
+        held_starts.push_back('{taken_owner, taken_start, !taken_open});
+      end
+    end
+  end
+
+  always_comb begin
+    held_found = 1'b0;
+    held_reached = 1'b0;
+    foreach (held_starts[index]) begin
+      if (held_starts[index].owner == read_address) begin
+        held_found = 1'b1;
+        held_reached = held_starts[index].reached;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && read_data_valid && (read_word[17:16] == 2'b11) && !parity_error) begin
+      assert (held_found && (held_reached == !(map_open[read_slot] && (map_owner[read_slot] == read_address))))
+        else $error("%m: the map reads start %h in entry %0d as %s", read_data[43:24], read_address,
+                    held_reached ? "waiting, but the position has reached it" : "reached, but the position has not");
+    end
+  end
+
   // Keep the entries passed by the last skip, up to about 128 behind its end,
   // for 32 cycles after its last step. A write there is a late write of the
   // skipped part unless the entry before it already holds the next lap, as it
