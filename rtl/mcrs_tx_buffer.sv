@@ -905,7 +905,8 @@ module mcrs_tx_buffer
 
   // clock each slot's owner on its own write
   for (genvar slot = 0; slot < MAP_SLOTS; slot++) begin : g_map_slot
-    logic slot_clock;
+    logic       slot_clock;
+    logic [7:0] owner;
 
     mcrs_clock_gate u_gate (
       .clk         (clk),
@@ -915,9 +916,11 @@ module mcrs_tx_buffer
     );
 
     always_ff @(posedge slot_clock) begin
-      map_owner[slot] <= taken_owner;
+      owner <= taken_owner;
       map_low[slot] <= taken_start[0];
     end
+
+    assign map_owner[slot] = owner;
   end
 
   // Report each burst-start header as it leaves the head, released or
@@ -960,18 +963,11 @@ module mcrs_tx_buffer
   end
 
 `ifndef SYNTHESIS
-  // Keep every start taken, with its own record of whether the position has
-  // reached it since, and check the map's reading of each start read
-  // against it. A start leaves the record once its entry holds a new start.
-  typedef struct {
-    logic [7:0] owner;
-    position_t  start;
-    logic       reached;
-  } held_start_t;
-
-  held_start_t held_starts[$];
-  logic        held_reached;
-  logic        held_found;
+  // Keep, for each entry that holds a burst start taken, whether the
+  // position has reached that start since, and check the map's reading of
+  // each start read against it.
+  logic [255:0] held_taken;
+  logic [255:0] held_reached;
 
   function automatic logic position_reaches(input position_t start, input position_t now);
     position_t gap;
@@ -979,42 +975,29 @@ module mcrs_tx_buffer
     return (gap == '0) || gap[POSITION_BITS-1];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_starts.delete();
-    end else begin
-      foreach (held_starts[index]) begin
-        if (position_reaches(held_starts[index].start, position)) begin
-          held_starts[index].reached = 1'b1;
-        end
-      end
-      if (start_taken) begin
-        for (int index = held_starts.size() - 1; index >= 0; index--) begin
-          if (held_starts[index].owner == taken_owner) begin
-            held_starts.delete(index);
-          end
-        end
-        held_starts.push_back('{taken_owner, taken_start, !taken_open});
-      end
-    end
-  end
+  for (genvar entry = 0; entry < 256; entry++) begin : g_held_start
+    position_t start;
 
-  always_comb begin
-    held_found = 1'b0;
-    held_reached = 1'b0;
-    foreach (held_starts[index]) begin
-      if (held_starts[index].owner == read_address) begin
-        held_found = 1'b1;
-        held_reached = held_starts[index].reached;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_taken[entry] <= 1'b0;
+      end else if (start_taken && (taken_owner == 8'(entry))) begin
+        held_taken[entry] <= 1'b1;
+        held_reached[entry] <= !taken_open;
+        start <= taken_start;
+      end else if (held_taken[entry] && position_reaches(start, position)) begin
+        held_reached[entry] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset && read_data_valid && (read_word[17:16] == 2'b11) && !parity_error) begin
-      assert (held_found && (held_reached == !(map_open[read_slot] && (map_owner[read_slot] == read_address))))
+      assert (held_taken[read_address]
+              && (held_reached[read_address] == !(map_open[read_slot] && (map_owner[read_slot] == read_address))))
         else $error("%m: the map reads start %h in entry %0d as %s", read_data[43:24], read_address,
-                    held_reached ? "waiting, but the position has reached it" : "reached, but the position has not");
+                    held_reached[read_address] ? "waiting, but the position has reached it"
+                                               : "reached, but the position has not");
     end
   end
 
