@@ -94,7 +94,7 @@ plusargs = ["+case=pairs_one_slot_apart", "+case=jump_then_back_524287", "+case=
   "+case=passed_unrecorded_back", "+case=eras_after_skips", "+case=reached_after_three_backs",
   "+case=reached_after_many_backs", "+case=passed_then_back_repeated", "+case=two_loads_back_524287",
   "+case=later_start_reached_first", "+case=two_waits_two_passes", "+case=three_starts_one_position",
-  "+case=neighbour_start_after_pass", "+case=passes_between_waits"]
+  "+case=neighbour_start_after_pass", "+case=passes_between_waits", "+case=passed_below_newest_back"]
 
 [[extra_bench]]
 top = "mcrs_alloc_cases"

@@ -238,6 +238,29 @@ module mcrs_line_cases;
   localparam int LEVELS = 6;
   localparam int LEVEL_STEP = 20;
 
+  // passed_below_newest_back: each channel's released burst of BELOW_HELD
+  // slots with three short grants behind it, placed from the landing of a
+  // forward load of BELOW_FORWARD. The load passes one or two short starts of
+  // each channel and lands below the newest. The held grants end at
+  // BELOW_HELD_END from the landing, so they still have about 80 slots to
+  // send at the forward load and keep the passed starts in the buffer past
+  // the load back of BELOW_BACK, LOAD_GAP cycles later. That load back carries
+  // each passed start some 250 positions ahead again, well after the held
+  // tails, where a start read as waiting would be sent. The first round lands
+  // at low byte 40, below the newest starts, and the second at f0, with the
+  // newest starts in the next block of 256.
+  localparam int BELOW_ROUNDS = 2;
+  localparam int BELOW_LANDING_LOW[BELOW_ROUNDS] = '{'h40, 'hf0};
+  localparam int BELOW_HELD = 300;
+  localparam int BELOW_HELD_END[2] = '{-50, -45};
+  localparam int BELOW_FORWARD = 130;
+  localparam int BELOW_BACK = 300;
+  localparam int BELOW_LEFT = 40;
+  localparam int BELOW_SHORTS = 6;
+  localparam int BELOW_CHANNEL[BELOW_SHORTS] = '{0, 1, 0, 0, 1, 1};
+  localparam int BELOW_START[BELOW_SHORTS] = '{-40, -30, -20, 32, 40, 56};
+  localparam int BELOW_LENGTH[BELOW_SHORTS] = '{4, 3, 3, 4, 5, 4};
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
   localparam logic [9:0] TX_LATE_GRANTS = ADDRESS_TX_COUNTERS + 10'd8;
@@ -1440,8 +1463,9 @@ module mcrs_line_cases;
     end
   endtask
 
-  // grants of a run with a reached start, all on channel 0
+  // grants of a run with a reached start, on channel 0 unless granted with line_grant_on
   string       line_name[$];
+  int          line_channel[$];
   longint      line_start[$];
   int          line_length[$];
   logic [15:0] line_llid[$];
@@ -1455,6 +1479,7 @@ module mcrs_line_cases;
   task automatic start_line();
     start_round(0);
     line_name.delete();
+    line_channel.delete();
     line_start.delete();
     line_length.delete();
     line_llid.delete();
@@ -1531,7 +1556,13 @@ module mcrs_line_cases;
   endtask
 
   task automatic line_grant(input string name, input longint start, input int length, input bit kept);
+    line_grant_on(0, name, start, length, kept);
+  endtask
+
+  task automatic line_grant_on(input int channel, input string name, input longint start, input int length,
+                               input bit kept);
     line_name.push_back(name);
+    line_channel.push_back(channel);
     line_start.push_back(wrapped(start));
     line_length.push_back(length);
     line_llid.push_back(16'h8000 + 16'(line_name.size()));
@@ -1540,7 +1571,7 @@ module mcrs_line_cases;
     line_reached_at.push_back("");
     note($sformatf("grant %s at %0h, %0d slots, %0d ahead", name, wrapped(start), length,
                    distance(start, position_now())));
-    grant(0, start, length, line_llid[$]);
+    grant(channel, start, length, line_llid[$]);
   endtask
 
   // Load back so that middle reads 2^19 ahead, and forward below the base soon after.
@@ -1752,6 +1783,204 @@ module mcrs_line_cases;
     check_line();
   endtask
 
+  // Check that no short burst whose start a load passed left either port,
+  // that the other short bursts and the held and fresh bursts were sent whole
+  // at their own slots, and that each channel's TX_DISCARDS counted one
+  // envelope for each passed short burst.
+  task automatic check_passed_below_newest();
+    logic [31:0] late;
+    int          reached[2];
+    string       reached_names[2];
+    longint      discarded[2];
+    string       sent_passed;
+
+    read_counts();
+    reg_read(TX_LATE_GRANTS, late);
+    for (int channel = 0; channel < 2; channel++) begin
+      discarded[channel] = discards_read[channel] - discards_from[channel];
+      reached[channel] = 0;
+      reached_names[channel] = "";
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        note($sformatf("pcs_tx%0d burst of %0h, LLID %h, %0d entries, opened at position %0h", channel,
+                       bursts[channel][burst].origin, bursts[channel][burst].llid, bursts[channel][burst].entries,
+                       bursts[channel][burst].opened_at));
+      end
+    end
+
+    // planned passes
+    for (int index = 0; index < line_start.size(); index++) begin
+      int channel;
+      channel = line_channel[index];
+      if (!line_kept[index] && !line_reached[index]) begin
+        bench_fail($sformatf("bench error: %s at %0h was to be passed by the forward load, but no load reached it",
+                             line_name[index], line_start[index]));
+      end
+      if (line_reached[index]) begin
+        reached_names[channel] = {reached_names[channel], (reached[channel] == 0) ? "" : ", ", line_name[index]};
+        reached[channel]++;
+      end
+    end
+
+    // passed short bursts on either port
+    sent_passed = "";
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        int index;
+        index = line_index(bursts[channel][burst].origin, bursts[channel][burst].llid);
+        if ((index >= 0) && line_reached[index]) begin
+          sent_passed = {sent_passed, (sent_passed == "") ? "" : ", and ",
+                         $sformatf("pcs_tx%0d sent %s, the burst of %0h, at position %0h, but %s", channel,
+                                   line_name[index], line_start[index], bursts[channel][burst].opened_at,
+                                   line_reached_at[index])};
+        end
+      end
+    end
+    if (sent_passed != "") begin
+      bench_fail($sformatf("%s. A start passed while it waits behind the held burst must stay passed, and its burst be discarded (TX_DISCARDS0 rose by %0d, expected %0d, TX_DISCARDS1 rose by %0d, expected %0d)",
+                           sent_passed, discarded[0], reached[0], discarded[1], reached[1]));
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+
+      // nothing else on the line but the held and fresh bursts
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        longint origin_sent;
+        int index;
+        origin_sent = bursts[channel][burst].origin;
+        index = line_index(origin_sent, bursts[channel][burst].llid);
+        if ((index < 0) && (origin_sent != wrapped(held_start[channel])) && (origin_sent != wrapped(fresh_start))) begin
+          bench_fail($sformatf("pcs_tx%0d sent a burst of %0h with LLID %h at position %0h, which no grant of the round starts",
+                               channel, origin_sent, bursts[channel][burst].llid, bursts[channel][burst].opened_at));
+        end
+        if ((index >= 0) && (line_channel[index] != channel)) begin
+          bench_fail($sformatf("pcs_tx%0d sent %s, the burst of %0h, which was granted on channel %0d", channel,
+                               line_name[index], line_start[index], line_channel[index]));
+        end
+      end
+
+      // each short burst not passed sent once, whole, at its own slot
+      for (int index = 0; index < line_start.size(); index++) begin
+        int sent;
+        if ((line_channel[index] != channel) || line_reached[index]) begin
+          continue;
+        end
+        sent = 0;
+        for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+          if (line_index(bursts[channel][burst].origin, bursts[channel][burst].llid) != index) begin
+            continue;
+          end
+          sent++;
+          if (bursts[channel][burst].entries != line_length[index]) begin
+            bench_fail($sformatf("pcs_tx%0d sent %0d entries in %s, the burst of %0h, expected %0d", channel,
+                                 bursts[channel][burst].entries, line_name[index], line_start[index],
+                                 line_length[index]));
+          end
+          if ((distance(bursts[channel][burst].opened_at, line_start[index]) < -2)
+              || (distance(bursts[channel][burst].opened_at, line_start[index]) > 2)) begin
+            bench_fail($sformatf("pcs_tx%0d opened %s, the burst of %0h, with the position at %0h", channel,
+                                 line_name[index], line_start[index], bursts[channel][burst].opened_at));
+          end
+        end
+        if (sent != 1) begin
+          bench_fail($sformatf("pcs_tx%0d sent %s, the grant of %0d slots at %0h that the loads left ahead, %0d times, expected once (TX_DISCARDS%0d rose by %0d, expected %0d for %s)",
+                               channel, line_name[index], line_length[index], line_start[index], sent, channel,
+                               discarded[channel], reached[channel], reached_names[channel]));
+        end
+      end
+
+      // one discard for the envelope of each passed short burst
+      if (discarded[channel] != reached[channel]) begin
+        bench_fail($sformatf("TX_DISCARDS%0d rose by %0d, expected %0d, one for the envelope of each passed short burst (%s)",
+                             channel, discarded[channel], reached[channel], reached_names[channel]));
+      end
+      expect_burst(channel, held_start[channel], held_length);
+      expect_burst(channel, fresh_start, FRESH);
+    end
+
+    if (late != 0) begin
+      bench_fail($sformatf("TX_LATE_GRANTS reads %0d, expected 0, because every grant was taken 256 or more positions ahead and built before the forward load",
+                           late));
+    end
+    check_counts();
+    note($sformatf("passed short bursts discarded (%s, %s), the others and the fresh grants at %0h sent",
+                   reached_names[0], reached_names[1], wrapped(fresh_start)));
+  endtask
+
+  // Pass the older short starts of both channels below the newest, then load back.
+  task automatic run_passed_below_newest_back();
+    load_time(200000);
+    for (int round = 0; round < BELOW_ROUNDS; round++) begin
+      longint      landing;
+      logic [15:0] llid;
+      int          count[2];
+      longint      newest[2];
+      llid = 16'h5800 + 16'(round * 16'h200);
+
+      // held grants, then the short grants in start order
+      landing = wrapped((((position_now() + LONG_AHEAD) >> 8) + 1) * 256 + BELOW_LANDING_LOW[round]);
+      start_line();
+      held_length = BELOW_HELD;
+      for (int channel = 0; channel < 2; channel++) begin
+        held_start[channel] = wrapped(landing + BELOW_HELD_END[channel] - BELOW_HELD);
+        grant(channel, held_start[channel], BELOW_HELD, llid + 16'(channel));
+        count[channel] = 0;
+      end
+      for (int index = 0; index < BELOW_SHORTS; index++) begin
+        int channel;
+        channel = BELOW_CHANNEL[index];
+        count[channel]++;
+        newest[channel] = wrapped(landing + BELOW_START[index]);
+        line_grant_on(channel, $sformatf("short %0d of channel %0d", count[channel], channel),
+                      landing + BELOW_START[index], BELOW_LENGTH[index], BELOW_START[index] > 0);
+      end
+      if (distance(landing - BELOW_FORWARD, position_now()) < 0) begin
+        bench_fail($sformatf("bench error: grants taken only at position %0h, after the forward load was due at %0h",
+                             position_now(), wrapped(landing - BELOW_FORWARD)));
+      end
+
+      // check the low bytes of the landing and the newest starts
+      for (int channel = 0; channel < 2; channel++) begin
+        bit wraps;
+        wraps = (landing % 256) > (newest[channel] % 256);
+        note($sformatf("round %0d: landing %0h, low byte %02h, newest start of pcs_tx%0d %0h, low byte %02h", round,
+                       landing, landing % 256, channel, newest[channel], newest[channel] % 256));
+        if (wraps != (round == 1)) begin
+          bench_fail($sformatf("bench error: round %0d lands at low byte %02h, which must lie %s the low byte %02h of the newest start of pcs_tx%0d",
+                               round, landing % 256, (round == 1) ? "above" : "at or below", newest[channel] % 256,
+                               channel));
+        end
+      end
+
+      // forward between the short starts with both held bursts on the line
+      wait_position(landing - BELOW_FORWARD);
+      expect_held_on_line("at the forward load");
+      load_to(landing);
+
+      // back while the passed starts still wait behind the held tails
+      repeat (LOAD_GAP) begin
+        @(posedge clk_core);
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        int left;
+        left = held_length - bursts[channel][$].entries;
+        if (!in_burst[channel] || (bursts[channel][$].origin != held_start[channel]) || (left < BELOW_LEFT)) begin
+          bench_fail($sformatf("bench error: pcs_tx%0d has %0d slots of the held burst of %0h left at the load back, fewer than %0d, so its passed starts may have left the buffer",
+                               channel, left, held_start[channel], BELOW_LEFT));
+        end
+      end
+      for (int index = 0; index < line_start.size(); index++) begin
+        if (line_kept[index] && (distance(line_start[index], position_now()) <= 2)) begin
+          bench_fail($sformatf("bench error: %s at %0h is to be sent, but the position %0h has nearly reached it before the load back",
+                               line_name[index], line_start[index], position_now()));
+        end
+      end
+      load_to(position_now() - BELOW_BACK);
+
+      grant_fresh(llid + 16'h100);
+      check_passed_below_newest();
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -1770,6 +1999,7 @@ module mcrs_line_cases;
       "reached_after_three_backs", "reached_after_many_backs": tx_phase_ns = 0.131;
       "later_start_reached_first", "two_waits_two_passes": tx_phase_ns = 0.131;
       "three_starts_one_position", "neighbour_start_after_pass", "passes_between_waits": tx_phase_ns = 0.131;
+      "passed_below_newest_back": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -1825,6 +2055,7 @@ module mcrs_line_cases;
       "three_starts_one_position": run_three_starts_one_position();
       "neighbour_start_after_pass": run_neighbour_start_after_pass();
       "passes_between_waits": run_passes_between_waits();
+      "passed_below_newest_back": run_passed_below_newest_back();
     endcase
     $display("BENCH PASS");
     $finish;
