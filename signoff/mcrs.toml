@@ -77,7 +77,7 @@ plusargs = [
 top = "mcrs_tx_cases"
 files = ["tests/bench/mcrs_tx_cases.sv"]
 plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released",
-  "+case=tx_reset_short_at_start"]
+  "+case=tx_reset_short_at_start", "+case=discard_every_entry"]
 
 [[extra_bench]]
 top = "mcrs_reset_cases"
@@ -94,7 +94,8 @@ plusargs = ["+case=pairs_one_slot_apart", "+case=jump_then_back_524287", "+case=
   "+case=passed_unrecorded_back", "+case=eras_after_skips", "+case=reached_after_three_backs",
   "+case=reached_after_many_backs", "+case=passed_then_back_repeated", "+case=two_loads_back_524287",
   "+case=later_start_reached_first", "+case=two_waits_two_passes", "+case=three_starts_one_position",
-  "+case=neighbour_start_after_pass", "+case=passes_between_waits", "+case=passed_below_newest_back"]
+  "+case=neighbour_start_after_pass", "+case=passes_between_waits", "+case=passed_below_newest_back",
+  "+case=passed_below_newest_every_slot"]
 
 [[extra_bench]]
 top = "mcrs_alloc_cases"

@@ -261,6 +261,33 @@ module mcrs_line_cases;
   localparam int BELOW_START[BELOW_SHORTS] = '{-40, -30, -20, 32, 40, 56};
   localparam int BELOW_LENGTH[BELOW_SHORTS] = '{4, 3, 3, 4, 5, 4};
 
+  // passed_below_newest_every_slot: rounds as in passed_below_newest_back, with
+  // one-slot grants EVERY_SPACING apart on each channel between the held
+  // burst and the landing, and channel 1's shifted by EVERY_SHIFT. Each
+  // round moves them by one further position, so that EVERY_SPACING rounds
+  // per landing byte pass every low byte below it on both channels. Landing
+  // byte 74 lies at or below the newest starts, and the passes reach back
+  // into the previous block of 256. Landing byte f8 lies above them, with the
+  // newest starts in the next block, and the load back comes before the
+  // position leaves the landing's block. The kept starts lie at bytes 80 and
+  // 81 after landing byte 74. The load back stays at EVERY_BACK, so that the
+  // walk, some 40 ahead after the landing, waits below GRANT_LEAD instead of
+  // jumping back to the position, and the next round's grants can be taken
+  // at once.
+  localparam int EVERY_SPACING = 12;
+  localparam int EVERY_SHIFT = 6;
+  localparam int EVERY_LANDINGS = 2;
+  localparam int EVERY_LANDING_LOW[EVERY_LANDINGS] = '{'h74, 'hf8};
+  localparam int EVERY_FORWARD = 188;
+  localparam int EVERY_RELEASED = 16;
+  localparam int EVERY_LEFT = 30;
+  localparam int EVERY_FIRST_GAP = 14;
+  localparam int EVERY_KEPT[2] = '{12, 13};
+  localparam int EVERY_BACK = 214;
+  localparam int EVERY_MIN_LEFT = 16;
+  localparam int EVERY_ROUND_STEP = 246;
+  localparam int EVERY_FIRST_AHEAD = 1200;
+
   localparam logic [9:0] TX_ENVELOPES0 = ADDRESS_TX_COUNTERS + 10'd2;
   localparam logic [9:0] TX_DISCARDS0 = ADDRESS_TX_COUNTERS + 10'd4;
   localparam logic [9:0] TX_LATE_GRANTS = ADDRESS_TX_COUNTERS + 10'd8;
@@ -1981,6 +2008,258 @@ module mcrs_line_cases;
     end
   endtask
 
+  // grants of passed_below_newest_every_slot, one LLID each
+  typedef struct {
+    int          channel;
+    longint      start;
+    int          length;
+    logic [15:0] llid;
+    bit          passed;
+    int          round;
+    longint      landing;
+  } every_grant_t;
+
+  every_grant_t every_grant[$];
+
+  function automatic longint next_landing(input longint from, input int low);
+    longint landing;
+    landing = (from / 256) * 256 + low;
+    return (landing < from) ? landing + 256 : landing;
+  endfunction
+
+  // Length of the grant of channel at offset from the landing, 0 for none.
+  function automatic int every_length_at(input int channel, input int offset, input int phase);
+    int last;
+    if (offset == -EVERY_FORWARD - EVERY_RELEASED) begin
+      return EVERY_RELEASED + EVERY_LEFT + 1;
+    end
+    if (offset == EVERY_KEPT[channel]) begin
+      return 1;
+    end
+    last = -1 - (phase + EVERY_SHIFT * channel) % EVERY_SPACING;
+    if ((offset <= last) && (offset >= -EVERY_FORWARD + EVERY_LEFT + EVERY_FIRST_GAP)
+        && ((last - offset) % EVERY_SPACING == 0)) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int every_index(input longint origin, input logic [15:0] llid);
+    int index;
+    index = int'(llid) - 'h6000;
+    if ((index >= 0) && (index < every_grant.size()) && (every_grant[index].start == origin)) begin
+      return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic string every_sent_passed();
+    string sent;
+    sent = "";
+    for (int channel = 1; channel >= 0; channel--) begin
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        int index;
+        index = every_index(bursts[channel][burst].origin, bursts[channel][burst].llid);
+        if ((index >= 0) && every_grant[index].passed) begin
+          sent = {sent, (sent == "") ? "" : ", and ",
+                  $sformatf("pcs_tx%0d sent the burst of %0h (slot %0d, bit 0 = %0d) at position %0h, though round %0d's forward load to %0h passed it",
+                            channel, every_grant[index].start, (every_grant[index].start % 256) / 2,
+                            every_grant[index].start % 2, bursts[channel][burst].opened_at,
+                            every_grant[index].round, wrapped(every_grant[index].landing))};
+        end
+      end
+    end
+    return sent;
+  endfunction
+
+  // Check that no passed start was sent, that every other grant was sent
+  // once, whole, at its own slot, that each channel's TX_DISCARDS counted
+  // one envelope per passed start, and that the passes covered every slot.
+  task automatic check_every_slot();
+    logic [31:0] late;
+    string       sent_passed;
+    int          passed[2];
+    bit          passed_low[2][256];
+    bit          detected_low[2][256];
+
+    read_counts();
+    reg_read(TX_LATE_GRANTS, late);
+
+    // passed starts on either port
+    for (int index = 0; index < every_grant.size(); index++) begin
+      passed[every_grant[index].channel] += every_grant[index].passed ? 1 : 0;
+    end
+    sent_passed = every_sent_passed();
+    if (sent_passed != "") begin
+      bench_fail($sformatf("%s. A start that a forward load passes below the newest start must stay passed after the load back, and its burst be discarded",
+                           sent_passed));
+    end
+
+    // nothing on the line but the grants of the run
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        int index;
+        index = every_index(bursts[channel][burst].origin, bursts[channel][burst].llid);
+        if ((index < 0) || (every_grant[index].channel != channel)) begin
+          bench_fail($sformatf("pcs_tx%0d sent a burst of %0h with LLID %h at position %0h, which no grant of the channel starts",
+                               channel, bursts[channel][burst].origin, bursts[channel][burst].llid,
+                               bursts[channel][burst].opened_at));
+        end
+      end
+    end
+
+    // each grant not passed sent once, whole, at its own slot
+    for (int index = 0; index < every_grant.size(); index++) begin
+      int channel;
+      int sent;
+      channel = every_grant[index].channel;
+      if (every_grant[index].passed) begin
+        passed_low[channel][every_grant[index].start % 256] = 1'b1;
+        if ((every_grant[index].start / 256) == ((every_grant[index].landing + 6) / 256)) begin
+          detected_low[channel][every_grant[index].start % 256] = 1'b1;
+        end
+        continue;
+      end
+      sent = 0;
+      for (int burst = sent_from[channel]; burst < bursts[channel].size(); burst++) begin
+        if (every_index(bursts[channel][burst].origin, bursts[channel][burst].llid) != index) begin
+          continue;
+        end
+        sent++;
+        if (bursts[channel][burst].entries != every_grant[index].length) begin
+          bench_fail($sformatf("pcs_tx%0d sent %0d entries in the burst of %0h, expected %0d", channel,
+                               bursts[channel][burst].entries, every_grant[index].start, every_grant[index].length));
+        end
+        if ((distance(bursts[channel][burst].opened_at, every_grant[index].start) < -2)
+            || (distance(bursts[channel][burst].opened_at, every_grant[index].start) > 2)) begin
+          bench_fail($sformatf("pcs_tx%0d opened the burst of %0h with the position at %0h", channel,
+                               every_grant[index].start, bursts[channel][burst].opened_at));
+        end
+      end
+      if (sent != 1) begin
+        bench_fail($sformatf("pcs_tx%0d sent the grant of %0d slots at %0h (slot %0d, round %0d) %0d times, expected once, because no load passed it (TX_DISCARDS%0d rose by %0d, expected %0d)",
+                             channel, every_grant[index].length, every_grant[index].start,
+                             (every_grant[index].start % 256) / 2, every_grant[index].round, sent, channel,
+                             discards_read[channel] - discards_from[channel], passed[channel]));
+      end
+    end
+
+    // one discard for each passed envelope
+    for (int channel = 0; channel < 2; channel++) begin
+      if (discards_read[channel] - discards_from[channel] != passed[channel]) begin
+        bench_fail($sformatf("TX_DISCARDS%0d rose by %0d, expected %0d, one for the envelope of each passed start",
+                             channel, discards_read[channel] - discards_from[channel], passed[channel]));
+      end
+    end
+    if (late != 0) begin
+      bench_fail($sformatf("TX_LATE_GRANTS reads %0d, expected 0, because every grant was taken 256 or more positions ahead",
+                           late));
+    end
+    check_counts();
+
+    // slots covered by the passes
+    for (int channel = 0; channel < 2; channel++) begin
+      int even;
+      int odd;
+      int detected;
+      even = 0;
+      odd = 0;
+      detected = 0;
+      for (int low = 0; low < 256; low++) begin
+        even += ((low % 2 == 0) && passed_low[channel][low]) ? 1 : 0;
+        odd += ((low % 2 == 1) && passed_low[channel][low]) ? 1 : 0;
+        detected += detected_low[channel][low] ? 1 : 0;
+      end
+      note($sformatf("pcs_tx%0d: %0d passed starts discarded, on %0d of 128 slots with bit 0 = 0 and %0d with bit 0 = 1, %0d low bytes in the block of the load back",
+                     channel, passed[channel], even, odd, detected));
+      if ((even != 128) || (odd != 128)) begin
+        bench_fail($sformatf("bench error: the passes on pcs_tx%0d cover %0d and %0d of the 128 slots with bit 0 = 0 and 1",
+                             channel, even, odd));
+      end
+    end
+  endtask
+
+  // Pass one-slot starts of both channels below the newest, then load back,
+  // with the passes moved by a position each round.
+  task automatic run_passed_below_newest_every_slot();
+    longint landing;
+    load_time(200000);
+    start_line();
+    held_length = EVERY_RELEASED + EVERY_LEFT + 1;
+    landing = next_landing(position_now() + EVERY_FIRST_AHEAD, EVERY_LANDING_LOW[0]);
+    for (int round = 0; round < EVERY_LANDINGS * EVERY_SPACING; round++) begin
+      int     kind;
+      int     phase;
+      int     passed[2];
+      longint newest[2];
+      kind = round / EVERY_SPACING;
+      phase = round % EVERY_SPACING;
+      if (round > 0) begin
+        landing = next_landing(landing + EVERY_ROUND_STEP, EVERY_LANDING_LOW[kind]);
+      end
+
+      // grants of both channels in start order
+      passed = '{0, 0};
+      for (int offset = -EVERY_FORWARD - EVERY_RELEASED; offset <= EVERY_KEPT[1]; offset++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          int length;
+          length = every_length_at(channel, offset, phase);
+          if (length == 0) begin
+            continue;
+          end
+          every_grant.push_back('{channel, wrapped(landing + offset), length, 16'h6000 + 16'(every_grant.size()),
+                                  (length == 1) && (offset < 0), round, landing});
+          grant(channel, landing + offset, length, every_grant[$].llid);
+          if (length > 1) begin
+            held_start[channel] = wrapped(landing + offset);
+          end
+          passed[channel] += every_grant[$].passed ? 1 : 0;
+          newest[channel] = landing + offset;
+        end
+      end
+      if (distance(landing - EVERY_FORWARD, position_now()) < 0) begin
+        bench_fail($sformatf("bench error: round %0d's grants taken only at position %0h, after the forward load was due at %0h",
+                             round, position_now(), wrapped(landing - EVERY_FORWARD)));
+      end
+
+      // check the low bytes of the landing and the newest starts
+      for (int channel = 0; channel < 2; channel++) begin
+        if (((landing % 256) > (newest[channel] % 256)) != (kind == 1)) begin
+          bench_fail($sformatf("bench error: round %0d lands at low byte %02h, which must lie %s the low byte %02h of the newest start of pcs_tx%0d",
+                               round, landing % 256, (kind == 1) ? "above" : "at or below", newest[channel] % 256,
+                               channel));
+        end
+      end
+
+      // forward between the starts with both held bursts on the line
+      wait_position(landing - EVERY_FORWARD);
+      expect_held_on_line($sformatf("at round %0d's forward load", round));
+      load_to(landing);
+
+      // back while the passed starts wait behind the held tails
+      repeat (LOAD_GAP - 2) begin
+        @(posedge clk_core);
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        int left;
+        left = held_length - bursts[channel][$].entries;
+        if (!in_burst[channel] || (bursts[channel][$].origin != held_start[channel]) || (left < EVERY_MIN_LEFT)) begin
+          bench_fail($sformatf("bench error: pcs_tx%0d has %0d slots of the held burst of %0h left at the load back, fewer than %0d",
+                               channel, left, held_start[channel], EVERY_MIN_LEFT));
+        end
+      end
+      load_to(position_now() - EVERY_BACK);
+      note($sformatf("round %0d: landing %0h, %0d and %0d starts passed on pcs_tx0 and pcs_tx1, newest at %0h and %0h",
+                     round, wrapped(landing), passed[0], passed[1], wrapped(newest[0]), wrapped(newest[1])));
+    end
+
+    // wait past the last kept start
+    wait_position(landing + EVERY_KEPT[1] + 40);
+    check_every_slot();
+    note($sformatf("%0d grants in %0d rounds, every passed start discarded and the others sent", every_grant.size(),
+                   EVERY_LANDINGS * EVERY_SPACING));
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -1999,7 +2278,7 @@ module mcrs_line_cases;
       "reached_after_three_backs", "reached_after_many_backs": tx_phase_ns = 0.131;
       "later_start_reached_first", "two_waits_two_passes": tx_phase_ns = 0.131;
       "three_starts_one_position", "neighbour_start_after_pass", "passes_between_waits": tx_phase_ns = 0.131;
-      "passed_below_newest_back": tx_phase_ns = 0.131;
+      "passed_below_newest_back", "passed_below_newest_every_slot": tx_phase_ns = 0.131;
       default: bench_fail($sformatf("unknown case %s", case_name));
     endcase
 
@@ -2056,6 +2335,7 @@ module mcrs_line_cases;
       "neighbour_start_after_pass": run_neighbour_start_after_pass();
       "passes_between_waits": run_passes_between_waits();
       "passed_below_newest_back": run_passed_below_newest_back();
+      "passed_below_newest_every_slot": run_passed_below_newest_every_slot();
     endcase
     $display("BENCH PASS");
     $finish;

@@ -317,8 +317,8 @@ module mcrs_tx_cases;
   // Check one round of a channel: the discarded burst counted and never sent,
   // every slot of the kept burst sent, and every header counted exactly once,
   // as sent or as discarded.
-  function automatic string round_errors(input int channel, input longint discarded_start,
-                                         input longint kept_start, input int discarded_headers,
+  function automatic string round_errors(input int channel, input longint discarded_start, input int discarded_span,
+                                         input longint kept_start, input int kept_length, input int discarded_headers,
                                          input longint envelopes, input longint discards, input int sent_from);
     string errors;
     int sent;
@@ -331,11 +331,11 @@ module mcrs_tx_cases;
     for (int index = sent_from; index < headers_out[channel].size(); index++) begin
       header_t header;
       header = headers_out[channel][index];
-      if ((header.position >= discarded_start) && (header.position < discarded_start + DISCARDED)) begin
+      if ((header.position >= discarded_start) && (header.position < discarded_start + discarded_span)) begin
         errors = {errors, $sformatf(" pcs_tx%0d sent the header at %0d of the discarded burst;", channel,
                                     header.position)};
       end
-      if ((header.position >= kept_start) && (header.position < kept_start + KEPT)) begin
+      if ((header.position >= kept_start) && (header.position < kept_start + kept_length)) begin
         kept_slots += 1 + header.length;
         kept_start_seen |= (header.position == kept_start);
       end
@@ -344,9 +344,9 @@ module mcrs_tx_cases;
       errors = {errors, $sformatf(" TX_DISCARDS%0d rose by %0d, expected %0d;", channel, discards,
                                   discarded_headers)};
     end
-    if (!kept_start_seen || (kept_slots != KEPT)) begin
+    if (!kept_start_seen || (kept_slots != kept_length)) begin
       errors = {errors, $sformatf(" pcs_tx%0d sent %0d of the %0d slots of the burst at %0d behind the discarded one%s;",
-                                  channel, kept_slots, KEPT, kept_start,
+                                  channel, kept_slots, kept_length, kept_start,
                                   kept_start_seen ? string'("") : string'(", without its start"))};
     end
     if (envelopes - discards != sent) begin
@@ -841,6 +841,181 @@ module mcrs_tx_cases;
     note($sformatf("%0d short and %0d long rounds passed", SHORT_ROUNDS, LONG_ROUNDS));
   endtask
 
+  // case: discard_every_entry
+
+  // Each round grants both channels the same three bursts of short envelopes
+  // and a kept burst behind them, then loads forward from EVERY_LOAD_BEFORE
+  // before the first start to 3 past the third. The first two bursts are short
+  // and the third runs to EVERY_LAST_END less up to 19 positions after the
+  // first start, so every discarded burst is built before the load while the
+  // load stays below 70 positions. The walk gains only about 0.11 positions a
+  // nanosecond on the position, so it must win that back within a round.
+  localparam int EVERY_ROUNDS = 44;
+  localparam int EVERY_MAXES = 8;
+  localparam int EVERY_MAX[EVERY_MAXES] = '{1, 3, 2, 5, 4, 7, 2, 6};
+  localparam int EVERY_LEAD = 300;
+  localparam int EVERY_SETTLE = 500;
+  localparam int EVERY_LOAD_BEFORE = 10;
+  localparam int EVERY_LAST_END = 185;
+  localparam int EVERY_KEPT_AHEAD = 40;
+  localparam int GRANT_LEAD = 256;
+
+  // The head may have read this many entries behind the round's first start
+  // before it is discarded, so those are dropped there and not by the skip.
+  localparam int HEAD_READS = 8;
+
+  // headers of a burst whose envelopes are cut at the given payload count
+  function automatic int envelope_headers(input int length, input int envelope_max);
+    return (length + envelope_max) / (envelope_max + 1);
+  endfunction
+
+  task automatic grant_on_time(input int channel, input longint start, input int length, input logic [15:0] llid);
+    if (start - position_now() < GRANT_LEAD) begin
+      bench_fail($sformatf("the grant %0d+%0d of channel %0d could be given only %0d positions ahead", start, length,
+                           channel, start - position_now()));
+    end
+
+    // Fail here if the grant is not taken in time, because a buffer that stops
+    // reading holds the grant queue full and would otherwise hang the run.
+    fork
+      grant(channel, start, length, llid);
+      begin
+        wait_position(start - GRANT_LEAD + 16);
+        bench_fail($sformatf("grant_ready stayed low until %0d positions before the start of the grant %0d+%0d of channel %0d",
+                             GRANT_LEAD - 16, start, length, channel));
+      end
+    join_any
+    disable fork;
+    granted[channel].push_back('{start, length});
+  endtask
+
+  task automatic run_discard_every_entry();
+    longint envelopes_before[2];
+    longint discards_before[2];
+    longint envelopes_after[2];
+    longint discards_after[2];
+    int     skipped[256];
+    int     entry;
+    int     missed;
+    int     least;
+    logic [31:0] value;
+
+    skipped = '{default: 0};
+    entry = 0;
+    line_checks = 1'b1;
+    read_counts(envelopes_before, discards_before);
+
+    // let the walk build up its full lead
+    wait_position(position_now() + EVERY_SETTLE);
+
+    for (int round = 0; round < EVERY_ROUNDS; round++) begin
+      longint starts[3];
+      int     lengths[3];
+      longint first;
+      longint landing;
+      longint kept_start;
+      int     kept_length;
+      int     envelope_max;
+      int     headers;
+      int     discarded_entries;
+      int     sent_from[2];
+      string  errors;
+
+      // set the envelope size while no burst is being built
+      envelope_max = EVERY_MAX[round % EVERY_MAXES];
+      reg_write_word(ADDRESS_ENVELOPE_MAX, 32'(envelope_max));
+      reg_read(ADDRESS_ENVELOPE_MAX, value);
+      if (value != envelope_max) begin
+        bench_fail($sformatf("ENVELOPE_MAX reads %0d after a write of %0d", value, envelope_max));
+      end
+
+      // lay out the discarded bursts
+      first = position_now() + EVERY_LEAD;
+      starts = '{first, 0, 0};
+      lengths[0] = 1 + ((round * 7) % 19);
+      starts[1] = starts[0] + lengths[0] + 1 + ((round * 5) % 6);
+      lengths[1] = 1 + ((round * 11 + 3) % 23);
+      starts[2] = starts[1] + lengths[1] + 1 + ((round * 3 + 2) % 6);
+      lengths[2] = int'(first + EVERY_LAST_END - ((round * 13) % 20) - starts[2]);
+      headers = 0;
+      discarded_entries = 0;
+      for (int burst = 0; burst < 3; burst++) begin
+        headers += envelope_headers(lengths[burst], envelope_max);
+        discarded_entries += lengths[burst];
+      end
+
+      // place the kept burst behind the landing
+      landing = starts[2] + 3;
+      kept_start = starts[2] + lengths[2] + 2 + (round % 5);
+      if (kept_start < landing + EVERY_KEPT_AHEAD) begin
+        kept_start = landing + EVERY_KEPT_AHEAD;
+      end
+      kept_length = 1 + ((round * 19 + 7) % 40);
+
+      // grant both channels in start order
+      granted[0].delete();
+      granted[1].delete();
+      sent_from[0] = headers_out[0].size();
+      sent_from[1] = headers_out[1].size();
+      for (int burst = 0; burst < 3; burst++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          grant_on_time(channel, starts[burst], lengths[burst],
+                        16'h7000 + 16'(64 * (round % 64) + 8 * burst + channel));
+        end
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        grant_on_time(channel, kept_start, kept_length, 16'h7000 + 16'(64 * (round % 64) + 8 * 3 + channel));
+      end
+
+      // load forward over every discarded start before the first is released
+      wait_position(first - EVERY_LOAD_BEFORE);
+      load_time(landing);
+      wait_position(kept_start + kept_length + 40);
+      read_counts(envelopes_after, discards_after);
+
+      // check both channels
+      errors = "";
+      for (int channel = 0; channel < 2; channel++) begin
+        errors = {errors, round_errors(channel, first, int'(starts[2] + lengths[2] - first),
+                                       kept_start, kept_length, headers,
+                                       envelopes_after[channel] - envelopes_before[channel],
+                                       discards_after[channel] - discards_before[channel], sent_from[channel])};
+      end
+      if (errors != "") begin
+        bench_fail($sformatf("round %0d, ENVELOPE_MAX %0d, bursts on entries %0d to %0d discarded:%s", round,
+                             envelope_max, entry, (entry + discarded_entries - 1) % 256, errors));
+      end
+      note($sformatf("round %0d: ENVELOPE_MAX %0d, bursts %0d+%0d, %0d+%0d and %0d+%0d on entries %0d to %0d discarded with %0d headers, burst at %0d of %0d slots sent whole",
+                     round, envelope_max, starts[0], lengths[0], starts[1], lengths[1], starts[2], lengths[2], entry,
+                     (entry + discarded_entries - 1) % 256, headers, kept_start, kept_length));
+
+      // tally the entries that the skip passed
+      for (int index = HEAD_READS; index < discarded_entries; index++) begin
+        skipped[(entry + index) % 256]++;
+      end
+      entry = (entry + discarded_entries + kept_length) % 256;
+      envelopes_before = envelopes_after;
+      discards_before = discards_after;
+    end
+
+    // check that the skip passed every entry of each ring
+    missed = 0;
+    least = skipped[0];
+    for (int index = 0; index < 256; index++) begin
+      if (skipped[index] == 0) begin
+        missed++;
+      end
+      if (skipped[index] < least) begin
+        least = skipped[index];
+      end
+    end
+    if (missed != 0) begin
+      bench_fail($sformatf("%0d of the 256 entries of each ring were never passed by a skip", missed));
+    end
+    note($sformatf("%0d rounds passed, every entry of each ring passed by a skip %0d times or more", EVERY_ROUNDS,
+                   least));
+  endtask
+
   initial begin
     longint envelopes_before[2];
     longint discards_before[2];
@@ -854,7 +1029,7 @@ module mcrs_tx_cases;
       bench_fail("no +case= given");
     end
     if (!(case_name inside {"discard_lone_header", "discard_group_ends", "passed_beside_released",
-                            "tx_reset_short_at_start"})) begin
+                            "tx_reset_short_at_start", "discard_every_entry"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     lone = (case_name == "discard_lone_header");
@@ -899,6 +1074,11 @@ module mcrs_tx_cases;
       $display("BENCH PASS");
       $finish;
     end
+    if (case_name == "discard_every_entry") begin
+      run_discard_every_entry();
+      $display("BENCH PASS");
+      $finish;
+    end
     read_counts(envelopes_before, discards_before);
     next_start = position_now() + 400;
 
@@ -933,7 +1113,7 @@ module mcrs_tx_cases;
 
       errors = "";
       for (int channel = 0; channel < 2; channel++) begin
-        errors = {errors, round_errors(channel, discarded_start, kept_start, lone ? 2 : 1,
+        errors = {errors, round_errors(channel, discarded_start, DISCARDED, kept_start, KEPT, lone ? 2 : 1,
                                        envelopes_after[channel] - envelopes_before[channel],
                                        discards_after[channel] - discards_before[channel], sent_from[channel])};
       end
