@@ -506,18 +506,21 @@ if { $stage == "place" } {
       dict set buses $bus {}
     }
     # Trace the data pin back through up to three gates to the pointer register.
-    # The reset flops that gate the synchronizer's clear are left out.
+    # Buffers and inverters that timing repair puts on the way count as no
+    # gate. The reset flops that gate the synchronizer's clear are left out.
     set nets [list [[$inst findITerm D] getNet]]
     set sources {}
     for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
       set next {}
-      foreach net $nets {
+      for { set index 0 } { $index < [llength $nets] && $index < 64 } { incr index } {
+        set net [lindex $nets $index]
         foreach iterm [$net getITerms] {
           if { ![$iterm isOutputSignal] } {
             continue
           }
           set driver [$iterm getInst]
-          if { [string match SDFH* [[$driver getMaster] getName]] } {
+          set master [[$driver getMaster] getName]
+          if { [string match SDFH* $master] } {
             if { ![string match *reset* [$driver getName]] } {
               lappend sources $driver
             }
@@ -525,13 +528,18 @@ if { $stage == "place" } {
           }
           foreach input [$driver getITerms] {
             if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-              lappend next [$input getNet]
+              if { [regexp {^(BUF|INV)} $master] } {
+                lappend nets [$input getNet]
+              } else {
+                lappend next [$input getNet]
+              }
             }
           }
         }
       }
       set nets $next
     }
+    set sources [lsort -unique $sources]
     set source NULL
     if { [llength $sources] == 1 } {
       set source [lindex $sources 0]
