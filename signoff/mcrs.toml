@@ -77,7 +77,7 @@ plusargs = [
 top = "mcrs_tx_cases"
 files = ["tests/bench/mcrs_tx_cases.sv"]
 plusargs = ["+case=discard_lone_header", "+case=discard_group_ends", "+case=passed_beside_released",
-  "+case=tx_reset_short_at_start", "+case=discard_every_entry"]
+  "+case=tx_reset_short_at_start", "+case=discard_every_entry", "+case=discard_end_before_skip"]
 
 [[extra_bench]]
 top = "mcrs_reset_cases"

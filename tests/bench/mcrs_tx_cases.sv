@@ -1016,6 +1016,197 @@ module mcrs_tx_cases;
                    least));
   endtask
 
+  // case: discard_end_before_skip
+
+  // Each round holds the read side of both channels behind a released burst
+  // while the burst to be discarded and the kept burst behind it are written.
+  // The load comes END_LOAD_BEFORE before the end of the held burst and lands
+  // END_LOAD_PAST after the discarded start, so the head meets the discarded
+  // header only after the kept burst's first entries are in the ring. The kept
+  // burst of one round is held by the next, and each round adds END_STRIDE
+  // entries, so over the rounds the discarded burst ends once on every entry.
+  // A register read takes about 50 positions, so each round reads TX_DISCARDS
+  // of one channel only, alternately, and compares it with the total owed.
+  localparam int END_ROUNDS = 256;
+  localparam int END_STRIDE = 113;
+  localparam int END_FIRST_HELD = 90;
+  localparam int END_DROP_LEAST = 12;
+  localparam int END_DROP_SPREAD = 25;
+  localparam int END_HELD_GAP = 4;
+  localparam int END_KEPT_AFTER = 56;
+  localparam int END_LOAD_BEFORE = 16;
+  localparam int END_LOAD_PAST = 5;
+  localparam int END_READ_AFTER = 32;
+  localparam int END_GRANT_AHEAD = 300;
+
+  // slots that the headers of a channel name within a range, and whether one opens it
+  function automatic int slots_sent(input int channel, input longint first, input int length, output bit opened);
+    int slots;
+    slots = 0;
+    opened = 1'b0;
+    for (int index = 0; index < headers_out[channel].size(); index++) begin
+      header_t header;
+      header = headers_out[channel][index];
+      if ((header.position >= first) && (header.position < first + length)) begin
+        slots += 1 + header.length;
+        opened |= (header.position == first);
+      end
+    end
+    return slots;
+  endfunction
+
+  task automatic run_discard_end_before_skip();
+    longint held_start[END_ROUNDS + 1];
+    int     held_length[END_ROUNDS + 1];
+    longint drop_start[END_ROUNDS];
+    int     drop_length[END_ROUNDS];
+    int     drop_end[END_ROUNDS];
+    int     ended[256];
+    longint envelopes_first[2];
+    longint discards_first[2];
+    longint envelopes_last[2];
+    longint discards_last[2];
+    longint discards_owed[2];
+    int     envelope_max;
+    int     missed;
+    int     entry;
+    logic [31:0] value;
+
+    line_checks = 1'b1;
+    ended = '{default: 0};
+    reg_read(ADDRESS_ENVELOPE_MAX, value);
+    envelope_max = value;
+    read_counts(envelopes_first, discards_first);
+    discards_owed = discards_first;
+
+    // let the walk build up its full lead
+    wait_position(position_now() + EVERY_SETTLE);
+
+    // lay out every round ahead, the kept burst of a round held by the next
+    held_start[0] = position_now() + END_GRANT_AHEAD;
+    held_length[0] = END_FIRST_HELD;
+    entry = END_FIRST_HELD;
+    for (int round = 0; round < END_ROUNDS; round++) begin
+      int next_drop;
+      drop_length[round] = END_DROP_LEAST + ((round * 7) % END_DROP_SPREAD);
+      drop_start[round] = held_start[round] + held_length[round] + END_HELD_GAP;
+      drop_end[round] = (entry + drop_length[round] - 1) % 256;
+      next_drop = END_DROP_LEAST + (((round + 1) * 7) % END_DROP_SPREAD);
+      held_start[round + 1] = drop_start[round] + END_KEPT_AFTER;
+      held_length[round + 1] = END_STRIDE - next_drop;
+      entry = (entry + drop_length[round] + held_length[round + 1]) % 256;
+    end
+    note($sformatf("%0d rounds from %0d, first held burst %0d+%0d, ENVELOPE_MAX %0d", END_ROUNDS, held_start[0],
+                   held_start[0], held_length[0], envelope_max));
+
+    // grant both channels in start order, each burst END_GRANT_AHEAD early
+    fork
+      for (int round = 0; round <= END_ROUNDS; round++) begin
+        if (round > 0) begin
+          wait_position(drop_start[round - 1] - END_GRANT_AHEAD);
+          for (int channel = 0; channel < 2; channel++) begin
+            grant_on_time(channel, drop_start[round - 1], drop_length[round - 1],
+                          16'h7800 + 16'(4 * (round % 256) + channel));
+          end
+        end
+        wait_position(held_start[round] - END_GRANT_AHEAD);
+        for (int channel = 0; channel < 2; channel++) begin
+          grant_on_time(channel, held_start[round], held_length[round],
+                        16'h7C00 + 16'(4 * (round % 256) + channel));
+        end
+      end
+    join_none
+
+    for (int round = 0; round < END_ROUNDS; round++) begin
+      longint discards_now;
+      longint load_at;
+      int     counted;
+      string  errors;
+
+      // load forward over the discarded start while the held burst is on the line
+      load_at = held_start[round] + held_length[round] - END_LOAD_BEFORE;
+      if (position_now() >= load_at) begin
+        bench_fail($sformatf("round %0d: the position was already at %0d, past the load at %0d", round,
+                             position_now(), load_at));
+      end
+      wait_position(load_at);
+      load_time(drop_start[round] + END_LOAD_PAST);
+
+      // read one channel's discards once the skip is done
+      discards_owed[0] += envelope_headers(drop_length[round], envelope_max);
+      discards_owed[1] += envelope_headers(drop_length[round], envelope_max);
+      counted = round % 2;
+      wait_position(drop_start[round] + END_READ_AFTER);
+      reg_read(TX_DISCARDS0 + 10'(counted), value);
+      discards_now = value;
+
+      // check the discards and the held burst on both channels
+      errors = "";
+      if (discards_now != discards_owed[counted]) begin
+        errors = {errors, $sformatf(" TX_DISCARDS%0d is %0d, expected %0d;", counted, discards_now,
+                                    discards_owed[counted])};
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        bit opened;
+        int slots;
+        slots = slots_sent(channel, drop_start[round], drop_length[round], opened);
+        if (slots != 0) begin
+          errors = {errors, $sformatf(" pcs_tx%0d sent %0d slots of the discarded burst;", channel, slots)};
+        end
+        slots = slots_sent(channel, held_start[round], held_length[round], opened);
+        if (!opened || (slots != held_length[round])) begin
+          errors = {errors, $sformatf(" pcs_tx%0d sent %0d of the %0d slots of the burst at %0d%s;", channel, slots,
+                                      held_length[round], held_start[round],
+                                      opened ? string'("") : string'(", without its start"))};
+        end
+      end
+      if (errors != "") begin
+        bench_fail($sformatf("round %0d, burst %0d+%0d ending on entry %0d discarded behind the held burst %0d+%0d:%s",
+                             round, drop_start[round], drop_length[round], drop_end[round], held_start[round],
+                             held_length[round], errors));
+      end
+      note($sformatf("round %0d: burst %0d+%0d held, burst %0d+%0d ending on entry %0d discarded, kept burst at %0d",
+                     round, held_start[round], held_length[round], drop_start[round], drop_length[round],
+                     drop_end[round], held_start[round + 1]));
+      ended[drop_end[round]]++;
+    end
+
+    // check the last kept burst and every header counted once
+    wait_position(held_start[END_ROUNDS] + held_length[END_ROUNDS] + 40);
+    read_counts(envelopes_last, discards_last);
+    for (int channel = 0; channel < 2; channel++) begin
+      bit opened;
+      int slots;
+      if (discards_last[channel] != discards_owed[channel]) begin
+        bench_fail($sformatf("TX_DISCARDS%0d is %0d after the last round, expected %0d", channel,
+                             discards_last[channel], discards_owed[channel]));
+      end
+      slots = slots_sent(channel, held_start[END_ROUNDS], held_length[END_ROUNDS], opened);
+      if (!opened || (slots != held_length[END_ROUNDS])) begin
+        bench_fail($sformatf("pcs_tx%0d sent %0d of the %0d slots of the last kept burst at %0d", channel, slots,
+                             held_length[END_ROUNDS], held_start[END_ROUNDS]));
+      end
+      if ((envelopes_last[channel] - envelopes_first[channel]) - (discards_last[channel] - discards_first[channel])
+          != headers_out[channel].size()) begin
+        bench_fail($sformatf("TX_ENVELOPES%0d rose by %0d and TX_DISCARDS%0d by %0d, but %0d headers went out",
+                             channel, envelopes_last[channel] - envelopes_first[channel], channel,
+                             discards_last[channel] - discards_first[channel], headers_out[channel].size()));
+      end
+    end
+
+    // check that a discarded burst ended on every entry
+    missed = 0;
+    for (int index = 0; index < 256; index++) begin
+      if (ended[index] == 0) begin
+        missed++;
+      end
+    end
+    if (missed != 0) begin
+      bench_fail($sformatf("%0d of the 256 entries of each ring never ended a discarded burst", missed));
+    end
+    note($sformatf("%0d rounds passed, a discarded burst ended on every entry of each ring", END_ROUNDS));
+  endtask
+
   initial begin
     longint envelopes_before[2];
     longint discards_before[2];
@@ -1029,7 +1220,7 @@ module mcrs_tx_cases;
       bench_fail("no +case= given");
     end
     if (!(case_name inside {"discard_lone_header", "discard_group_ends", "passed_beside_released",
-                            "tx_reset_short_at_start", "discard_every_entry"})) begin
+                            "tx_reset_short_at_start", "discard_every_entry", "discard_end_before_skip"})) begin
       bench_fail($sformatf("unknown case %s", case_name));
     end
     lone = (case_name == "discard_lone_header");
@@ -1076,6 +1267,11 @@ module mcrs_tx_cases;
     end
     if (case_name == "discard_every_entry") begin
       run_discard_every_entry();
+      $display("BENCH PASS");
+      $finish;
+    end
+    if (case_name == "discard_end_before_skip") begin
+      run_discard_end_before_skip();
       $display("BENCH PASS");
       $finish;
     end
