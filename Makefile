@@ -131,7 +131,7 @@ abstract-pins-cases:
 # draws it, reduced to 1,200 pixels across
 .PHONY: doc-picture
 doc-picture: build/layout/6_final.png
-	convert build/layout/6_final.png -resize 1200x -colors 64 doc/images/mcrs_2_5_routed.png
+	convert build/layout/6_final.png -resize 1200x -colors 64 doc/images/mcrs_2_6_routed.png
 
 # Area and power breakdown of a built block and its sign-off run
 BREAKDOWN_BUILD ?= build

@@ -966,16 +966,14 @@ fail the run. Runs 18 to 21 (``runs/18_restart_release.rst``) ran them.
        head after a load back, and stopped its channel.
      - serious
      - Every buffered start stays passed once the position has reached it.
-       Each burst-start header carries the arc of positions seen that it is
-       judged against, and the head judges it against that arc as well as
-       against the position. Release 2.4 kept four eras in the transmit
-       timer; R1 replaced them.
+       The head judges a burst start by the buffer's record of the
+       positions seen since the start was written as well as by the
+       position. That record is now the map of S1.
      - ``mcrs_line_cases +case=passed_behind_released_back``,
        ``+case=reached_then_back_524287`` and
-       ``+case=passed_unrecorded_back``; bad design
-       ``bench_tx_reached_elsewhere``. ``+case=eras_after_skips`` checks
-       that a start a skip crossed leaves the count; bad design
-       ``bench_tx_skip_leave_uncounted``
+       ``+case=passed_unrecorded_back``; bad designs
+       ``bench_tx_reached_elsewhere`` and ``bench_tx_map_near_run_lost``.
+       ``+case=eras_after_skips`` runs starts that skips cross
    * - Q3
      - A transmit reset of two or three ``clk_tx`` edges that enters as a
        burst start is released leaves the enable at 1 past the grant.
@@ -1019,14 +1017,57 @@ fail the run. Runs 22 to 25 (``runs/22_arc_release.rst``) ran them.
        started again, and its starts read as about 2\ :sup:`19` ahead and
        stopped both channels.
      - serious
-     - The eras are gone. Each transmit buffer keeps two arcs of positions
-       seen and a count of folded starts. A load back begins no arc. A new
-       start that its arc would read as reached goes to a fresh arc, and
-       the starts held under the arc given up are folded first, which
-       start order makes sure.
+     - The eras are gone. The history no longer depends on the number of
+       loads back; S1 gives the map that keeps it now.
      - ``mcrs_line_cases +case=reached_after_three_backs`` and
        ``+case=reached_after_many_backs``; bad design
-       ``bench_tx_arc_restart_at_back``. ``+case=passed_then_back_repeated``
-       folds the starts held at each of five loads back; bad design
-       ``bench_tx_fold_skipped``. ``+case=two_loads_back_524287`` takes
-       the other arc twice
+       ``bench_tx_map_far_run_lost`` (on S1's run).
+       ``+case=passed_then_back_repeated`` and
+       ``+case=two_loads_back_524287`` repeat loads back while starts
+       wait
+
+
+Port fault of release 2.5 (release 2.6)
+=======================================
+
+The mend of R1 left a case of its own fault, seen at the ports of 2.5 with
+input that *MCRS interface* allows, at ``FIFO_DEPTH`` 24 and 12. It was
+mended at its cause in ``rtl/``, and the block was laid out again. The tests
+are port-level runs of ``tests/bench`` that fail on 2.5 and pass on 2.6, and
+bad designs in ``tests/cases/bench_*`` that undo parts of the mend and must
+fail a run. Runs 26 to 31 (``runs/26_map_release.rst``) ran them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - S1
+     - A start that a load back of nearly 2\ :sup:`19` read as behind the
+       position while an earlier start still waited was released at its
+       slot once a later grant made the buffer start its arc again without
+       a fold. Two arcs and a folded count cannot keep every start's
+       history, because reached and waiting starts can alternate in the
+       buffer with each such load back.
+     - serious
+     - The arcs are gone. Each transmit buffer keeps a map of its waiting
+       starts not yet reached, one slot for each pair of positions modulo
+       256, owned by the header's entry. Each cycle closes the run of slots
+       that the position reaches, and a start reads as reached unless it
+       still owns an open slot.
+     - ``mcrs_line_cases +case=later_start_reached_first`` (the traced
+       input), ``+case=two_waits_two_passes`` and
+       ``+case=passes_between_waits``; bad design
+       ``bench_tx_map_far_run_lost``. ``+case=three_starts_one_position``
+       writes three starts at one position; bad design
+       ``bench_tx_map_owner_ignored``. ``+case=neighbour_start_after_pass``
+       shares a slot between a reached start and a later one.
+       ``+case=passed_below_newest_back`` and
+       ``+case=passed_below_newest_every_slot`` pass starts at every slot
+       below the newest start; bad designs ``bench_tx_map_near_run_lost``,
+       ``bench_tx_map_run_above_lost`` and ``bench_tx_map_slot_stuck``.
+       The map's assertion fails ``bench_tx_map_check``

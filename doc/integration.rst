@@ -10,10 +10,46 @@ parasitics, stand-alone constraints and the sign-off reports. This guide gives
 what you need to place, clock, power and time it. Formats and protocols are in
 *MCRS interface*, and the design itself in *MCRS block specification*.
 
-The figures below come from the release run of 2.5 (run 24, recorded in
-``runs/22_arc_release.rst``) where a table or line names it, and
+The figures below come from the release run of 2.6 (run 30, recorded in
+``runs/26_map_release.rst``) where a table or line names it, and
 otherwise from the release run of 2.1 recorded in
 ``runs/13_area_power_recovery.rst``.
+
+Release 2.6
+===========
+
+Release 2.6 is a new layout of the block from its RTL, in the same outline
+with the same macros, pins, power grid, scan plan and clock-tree plan, at a
+placement density of 0.70. It mends one fault that 2.5 showed at its ports
+(*MCRS design review*, row S1). ``make handoff`` builds its views into
+``build/handoff`` with the file names of every earlier release. For a parent,
+the change is this:
+
+* Take every view from ``build/handoff`` of 2.6 and do not mix them with
+  2.5's. The abstract is unchanged: ``make abstract-pins`` compares every pin
+  with release 1.0's table.
+* Behaviour at the ports changes only where 2.5 was at fault: a burst start
+  that the transmit position has reached stays passed whatever loads come
+  while it waits and however many starts wait with it, as *MCRS interface*
+  states. Registers, counters, SRAMs, clocks, modes and constraints are
+  unchanged.
+* The clock table below gives 2.6's insertion delays (run 30). The core
+  clock's mean insertion is 244.5 ps (2.5: 230.3 ps) and its maximum
+  270.0 ps. Balance the registers next to the block to the new means,
+  since every port budget counts from them.
+* The timing models lie within 2.4 ps of the flat block for every port
+  group but the reset ports, whose 1 ns bound has 802.1 ps to spare on
+  the flat block at SS (``make handoff-check``, run 30).
+* Power at the sign-off workload is 43.1 mW (2.5: 42.8 mW), and the
+  block's own static IR drop 0.162% (1.14 mV). Receive latency (15.381 ns at zero skew)
+  and throughput (50.0 Gb/s each way) are unchanged.
+* The block holds about 4,300 more cells (60,144 placed besides the taps),
+  so the area inside the outline is fuller (66.03% at the floorplan), and
+  the scan chains are longer (table below). Their ports and domains are
+  unchanged.
+
+Release 2.5 stays rebuildable by ``make signoff`` on a clean checkout of
+``c1c1886``, which builds its views into ``build/handoff``.
 
 Release 2.5
 ===========
@@ -263,7 +299,7 @@ pin and balance the registers next to the block to the insertion delay below,
 because every port budget counts from the mean clock arrival at the block's
 own registers. The insertion delay is measured from the clock pin to the
 clock pins of the registers at the slow corner (``make clock-report`` on the
-routed database of 2.5, run 24), against a cap of 350 ps.
+routed database of 2.6, run 30), against a cap of 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -278,38 +314,38 @@ routed database of 2.5, run 24), against a cap of 350 ps.
      - Chains
    * - ``clk_core``
      - 1.0 GHz
-     - 12,213
-     - 230.3 ps
-     - 264.1 ps
-     - 63.6 ps
+     - 14,479
+     - 244.5 ps
+     - 270.0 ps
+     - 54.0 ps
      - 0 to 9
    * - ``clk_tx``
      - 390.625 MHz
      - 217
-     - 129.2 ps
-     - 130.7 ps
-     - 4.2 ps
+     - 133.0 ps
+     - 136.2 ps
+     - 6.9 ps
      - 14
    * - ``clk_rx0``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 181.1 ps
-     - 191.0 ps
-     - 41.6 ps
+     - 181.6 ps
+     - 189.4 ps
+     - 33.5 ps
      - 10, 11
    * - ``clk_rx1``
      - 390.625 MHz +/-100 ppm
      - 1,806
-     - 184.9 ps
-     - 197.5 ps
-     - 23.3 ps
+     - 176.2 ps
+     - 191.0 ps
+     - 37.7 ps
      - 12, 13
    * - ``clk_reg``
      - 100 MHz
      - 83
-     - 66.8 ps
-     - 68.6 ps
-     - 4.6 ps
+     - 67.9 ps
+     - 68.9 ps
+     - 2.8 ps
      - 15
 
 The SRAM clock pins hang on the register tree of their domain, so the table
@@ -416,8 +452,8 @@ exact release edge of every domain are given in *MCRS interface* (section
 Resets).
 
 Inside the block, the longest path from a reset pin is bounded at 1 ns
-without clock latency, and it met that bound with 831.8 ps to spare at SS
-in release 2.5 (run 24),
+without clock latency, and it met that bound with 802.1 ps to spare at SS
+in release 2.6 (run 30),
 since each port reaches only the first stage of its own synchronizer. The timing models cannot carry that bound, because their check from
 a reset pin already holds the tree's latency. Drive the resets from
 registers or synchronizers of the parent, free of glitches, and time the 1 ns
@@ -442,63 +478,63 @@ shift mode needs ``scan_en``, ``test_mode`` and every reset port at 1.
 
    * - Chain
      - Clock
-     - Flops, 2.4
      - Flops, 2.5 (run 24)
+     - Flops, 2.6 (run 30)
    * - 0
      - ``clk_core``
-     - 1,219
      - 1,229
+     - 1,512
    * - 1
      - ``clk_core``
-     - 1,258
      - 1,247
+     - 1,410
    * - 2
      - ``clk_core``
-     - 1,162
      - 1,229
+     - 1,506
    * - 3
      - ``clk_core``
-     - 1,305
      - 1,198
+     - 1,418
    * - 4
      - ``clk_core``
-     - 1,145
      - 1,200
+     - 1,389
    * - 5
      - ``clk_core``
-     - 1,224
      - 1,220
+     - 1,451
    * - 6
      - ``clk_core``
-     - 1,180
      - 1,228
+     - 1,451
    * - 7
      - ``clk_core``
-     - 1,235
      - 1,251
+     - 1,469
    * - 8
      - ``clk_core``
-     - 1,197
      - 1,194
+     - 1,424
    * - 9
      - ``clk_core``
-     - 1,208
      - 1,209
+     - 1,441
    * - 10
      - ``clk_rx0``
      - 962
-     - 962
+     - 964
    * - 11
      - ``clk_rx0``
      - 844
-     - 844
+     - 842
    * - 12
      - ``clk_rx1``
-     - 918
+     - 916
      - 916
    * - 13
      - ``clk_rx1``
-     - 888
+     - 890
      - 890
    * - 14
      - ``clk_tx``
@@ -531,8 +567,8 @@ M1 and M2 rails.
 
 Static IR drop is limited to 2% of the supply from the bump to every cell.
 The block's sign-off measures its own share from its M9 pins down, with every
-M9 strap held at the supply, and found 0.157% (1.10 mV) at 42.8 mW in
-release 2.5 (run 24). Budget 0.5% of the 2% to the block, which
+M9 strap held at the supply, and found 0.162% (1.14 mV) at 43.1 mW in
+release 2.6 (run 30). Budget 0.5% of the 2% to the block, which
 leaves 1.5% for the chip grid from the bumps to the block's M9 straps. The
 power is an estimate, because the SRAM models are typical only, and it was
 taken from the activity of the sustained workload bench run.

@@ -506,53 +506,38 @@ discarded, and its envelopes count in ``TX_DISCARDS``. Without this, a load
 back of nearly 2\ :sup:`19` would carry the start that far ahead, and it
 would hold the head with every later burst of the channel behind it.
 
-Each buffer keeps this history in two arcs of the count and a count of
-folded starts, so no flag per start is needed. An arc is the shortest arc of
-the count that holds every position seen since it began, widened in each
-cycle towards the nearer side of a position outside it. The buffer keeps each
-arc's start, length and end, so that the distances to both sides are formed
-side by side. Each burst-start header carries the arc it was written under in
-a spare bit of the control macro, covered by the entry's parity. A start has
-been reached since it was written exactly when it is folded, or when it does
-not lie ahead of the end of its arc by less than 2\ :sup:`19` less the arc's
-length. The buffer judges the arc as the entry is read and keeps the result
-while the entry waits at the head, where its own compare with the position
-sees any later pass. The folded count is read at the head itself. The head's
-discard and the resync's keep use both for burst-start headers. The two
-judged records use the position alone, so a start that a load back has
-carried ahead again stops the skip, and the head discards it on the slow
-path.
+Each buffer keeps this history in a map of its waiting starts that the
+position has not reached. The map has one slot for each pair of positions
+modulo 256, picked by bits 7 to 1 of the start. A slot holds an open flag,
+bit 0 of the start and its owner, the entry that holds the start's header.
+A burst start is taken into the map in the cycle after its header arrives
+from the allocator. Its slot's bit 0 and owner are written, and the slot is
+opened if the start lies ahead of the position in both cycles.
 
-A new start goes under the current arc, unless that arc would read it as
-reached while it still lies ahead of the position. Loads back begin no arc,
-so the history does not depend on how many loads back come while starts
-wait. An arc can read a new start as reached in two ways:
+In every cycle the map closes the slots whose start the position reaches.
+Every start not yet reached lies within 223 positions below the newest start
+taken, because the allocator builds a burst at most 223 positions ahead and
+each channel's grants come in start order against its grants not yet reached
+(see *MCRS interface*, "Grants"). A slot's start is therefore the newest
+start less the slot's distance below it. While the position lies at most 255
+below the newest start, it reaches every start from its own low byte down.
+While the newest start lies 2\ :sup:`19` or more ahead of the position, the
+position reaches every start from its own low byte up to the newest, and the
+whole map once that lead is 2\ :sup:`19` + 255 or more. At any other lead no
+start is reached. The slots closed thus form one run round the map, found
+from the two low bytes and the lead alone.
 
-* The start lies inside the arc. The position has then been at or past the
-  start since the arc began, or a load back has widened the arc over it.
-  Because each channel's grants come in start order (see *MCRS interface*,
-  "Grants"), every start that the buffer already holds has then been
-  reached. The buffer folds them all, and the current arc
-  starts again at the position for the new start.
-* The arc has grown to nearly 2\ :sup:`19`, so the start lies behind the
-  arc's start. The new start then goes to the other arc, which starts again
-  at the position. Starts still held under the other arc are folded first.
-  That fold is sure when the newest of them lies inside that arc, because
-  every earlier start of the channel was then reached as well.
-
-The other arc is also taken, with the same fold, once the current arc reaches
-2\ :sup:`18`, so that an arc seldom grows to 2\ :sup:`19`. Folded starts
-lie ahead of every start still under an arc, and they leave first, at the
-head or in a skip step. Each buffer counts its starts under each arc and its
-folded starts as they arrive and leave.
-
-If the other arc holds a start that does not lie inside it (one still
-waiting for its slot) when the current arc has grown to nearly 2\ :sup:`19`,
-the current arc starts again without a fold. Its starts were all written
-after that waiting start, so none of them was reached, unless a load back of
-nearly 2\ :sup:`19` read one of them as behind the position while the
-earlier start still waited. Such a start is judged by the position alone
-from then on.
+Starts not yet reached are at least two positions apart, because abutting
+grants go out as one burst, so no two of them share a slot. A start written
+into a slot takes it over from the start there, which must then have been
+reached. A start has therefore been reached since it was written exactly when
+its slot is closed or owned by another entry, however many loads come while
+it waits. The buffer judges the map as the entry is read, with the read's
+own address, and keeps the result while the entry waits at the head, where
+its own compare with the position sees any later pass. The head's discard
+and the resync's keep use it for burst-start headers. The two judged records
+use the position alone, so a start that a load back has carried ahead again
+stops the skip, and the head discards it on the slow path.
 
 When a skip step reaches a burst end and the next start's record is judged
 passed, the skip runs on into that burst instead of stopping. That start is
@@ -1408,7 +1393,7 @@ Units
    * - ``mcrs_tx_buffer`` (2)
      - core
      - envelope buffer, burst release, skip of discarded bursts, resync
-       after a transmit reset, arcs of the positions seen
+       after a transmit reset, map of the starts not yet reached
    * - ``mcrs_tx_cdc`` (2)
      - core to tx
      - crossing FIFO
@@ -1482,10 +1467,8 @@ FIFO. Byte parity is even parity over each data byte.
    * - [18:16]
      - kind: {burst_end, burst_start, header}
    * - [19]
-     - arc current when a header is written, read for burst starts only (0 in other entries)
-   * - [20]
-     - parity over [19:0]
-   * - [33:21]
+     - parity over [18:0]
+   * - [33:20]
      - zero
 
 .. list-table:: Control word of the deskew buffer

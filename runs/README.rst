@@ -33,15 +33,21 @@ run  what                                  stage reached   WNS ps       TNS    h
 23   2.5, clean make signoff (96e1bde)     sign-off        +68.6        0      +8.2         12        0    54,823 cells
 24   2.5, clean make signoff (8dd2f20)     sign-off        +74.5        0      +7.7         8         0    55,973 cells
 25   2.5, CI (37e4316, 99e165d)            CI              n/a          n/a    n/a          n/a       n/a  n/a
+26   2.6, trial layout (e86c457)           GDS             +69.0 flow   0      +10.0 flow   104       0    n/a
+27   2.6, make signoff (d7b4d9f), stopped  synthesis       n/a          n/a    n/a          n/a       n/a  n/a
+28   2.6, clean make signoff (5e5a4c5)     sign-off, FAIL  not kept     0      not kept     n/a       0    not kept
+29   2.6, clean make signoff (7b1c8e2)     sign-off        +82.1        0      +8.2         27        0    60,144 cells
+30   2.6, clean make signoff (a2f87f9)     sign-off        +82.1        0      +8.2         27        0    60,144 cells
+31   2.6, CI (907e2aa)                     CI              n/a          n/a    n/a          n/a       n/a  n/a
 ===  ====================================  ==============  ===========  =====  ===========  ========  ===  ==============
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree_and_routing.rst``,
 ``04_first_signoff.rst`` (runs 04 and 05), ``06_final_signoff.rst``, ``07_clean_signoff.rst``,
 ``08_reset_select.rst``, ``09_handoff_views.rst``, ``10_time_load_eco.rst``,
 ``11_load_fix_eco.rst``, ``12_rtl_release.rst``, ``13_area_power_recovery.rst``,
-``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17), ``18_restart_release.rst`` (runs 18 to 21), ``22_arc_release.rst`` (runs 22 to 25).
+``14_forward_load_eco.rst``, ``15_port_fault_release.rst`` (runs 15 to 17), ``18_restart_release.rst`` (runs 18 to 21), ``22_arc_release.rst`` (runs 22 to 25), ``26_map_release.rst`` (runs 26 to 31).
 ``signoff.csv`` holds the figures of the last whole sign-off run of
-each level, written by the sign-off command: run 24 for ``mcrs``, run 14 for ``mcrs_forward_load``, and
+each level, written by the sign-off command: run 30 for ``mcrs``, run 14 for ``mcrs_forward_load``, and
 runs 10 and 11 for the ECO levels of releases 1.1 and 1.2, which main no longer builds. The digests of the routed DEFs
 of runs 07 and 10 stay in the commits of releases 1.2 and earlier; ``13_routed_def.sha256``, written
 by ``make release21-def-digest``, holds run 13's, which the ECO of release 2.2 starts from.

@@ -2,19 +2,19 @@ name,figure,value
 mcrs,bench_rx_gbps,50
 mcrs,bench_tx_gbps,50
 mcrs,bench_zero_skew_latency_ns,15.381
-mcrs,cell_area_um2,10149.6
+mcrs,cell_area_um2,11235.7
 mcrs,core_area_um2,22404.2
 mcrs,die_area_um2,24270.5
 mcrs,excepted_endpoints,2190
 mcrs,exceptions,37
-mcrs,hold_slack_ns,0.007672
+mcrs,hold_slack_ns,0.008247
 mcrs,max_delays_ns,1
 mcrs,period_ns,1
-mcrs,power_mw,42.7673
-mcrs,setup_slack_ns,0.074538
-mcrs,synth_cells,48223
-mcrs,timed_endpoints,62055
-mcrs,wire_length_um,442625
+mcrs,power_mw,43.1349
+mcrs,setup_slack_ns,0.082107
+mcrs,synth_cells,52478
+mcrs,timed_endpoints,71651
+mcrs,wire_length_um,487793
 mcrs_forward_load,bench_rx_gbps,50
 mcrs_forward_load,bench_tx_gbps,50
 mcrs_forward_load,bench_zero_skew_latency_ns,15.381

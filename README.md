@@ -7,18 +7,274 @@ grant and sends them to the two 25 Gb/s PCS lanes. On receive it checks every
 envelope header, absorbs up to 600 ns of skew between the channels and rebuilds
 one MAC stream in position order.
 
-![Routed layout of release 2.5](doc/images/mcrs_2_5_routed.png)
+![Routed layout of release 2.6](doc/images/mcrs_2_6_routed.png)
 
-**Status: SIGNOFF PASS for release 2.5 (level `mcrs`).** Run 24, `make
-signoff` on a clean checkout of commit `8dd2f20` beside the locked limits,
+**Status: SIGNOFF PASS for release 2.6 (level `mcrs`).** Run 30, `make
+signoff` on a clean checkout of commit `a2f87f9` beside the locked limits,
 from an empty build folder: `SIGNOFF PASS mcrs: 28 passed`, `make signoff: 0
-of 15 steps failed`, in 40 minutes. The commits after `8dd2f20` change
-documents, records and bench comments only. CI (`.ci/run`, with an empty
-HOME) passed on clean checkouts of `37e4316` (906 s) and `99e165d` (964 s),
-8 of 8 steps each, with 61 of 61 bench runs and 26 of 26 bad designs.
-Records: `runs/22_arc_release.rst`.
+of 15 steps failed`, in 83 minutes. The commits after `a2f87f9` add the bench run
+`discard_end_before_skip` with its bad design, and the documents.
+CI (`.ci/run`, with an empty HOME) @CIRESULT@
+Records: `runs/26_map_release.rst`.
 
-## Release 2.5: the reached-start history without a limit on loads back, new layout
+## Release 2.6: a map of the waiting starts not yet reached, new layout
+
+Release 2.5 kept each transmit buffer's history of reached burst starts in
+two arcs of the positions seen and a count of folded starts. A start that a
+load back of nearly 2^19 read as behind the position while an earlier start
+of its channel still waited could lose that history: once a later grant lay
+behind the current arc's start while the other arc held the waiting start,
+the buffer started the current arc again without a fold, and the reached
+start was released at its slot. Release 2.6 mends this at its cause in
+`rtl/` (`doc/design_review.rst`, row S1; the commit message of `e86c457`
+gives the cause and trace):
+
+- the arcs and the folded count are gone; each transmit buffer keeps a map
+  of its waiting starts not yet reached, one slot for each pair of
+  positions modulo 256, owned by the entry that holds the start's header;
+- each cycle closes the run of slots whose start the position reaches,
+  found from the position's and the newest start's low bytes and the lead
+  between them, since every start not yet reached lies within 223 positions
+  below the newest one and no two of them share a slot;
+- a start reads as reached unless it still owns an open slot, so no pattern
+  of loads, however many starts wait, makes a reached start wait again;
+- outside synthesis each buffer keeps its own record of every start taken
+  and asserts that the map reads each start read the same way.
+
+Nine port-level runs in `tests/bench` come with it.
+`later_start_reached_first` (the traced input), `two_waits_two_passes`,
+`three_starts_one_position` and `passes_between_waits` fail on 2.5 at
+`FIFO_DEPTH` 24 and 12 and pass on 2.6 at both; `neighbour_start_after_pass`
+passes on both. `passed_below_newest_back`, `passed_below_newest_every_slot`
+(a passed start at every slot of both maps) and `discard_every_entry`
+(a skip over every entry of both rings) were added for mutants that runs 28
+and 29 left alive, and `discard_end_before_skip` for run 30's control
+survivor. Eight new bad designs undo parts of the map or of the buffer's
+marks and fail them; `bench_tx_reached_elsewhere` now edits the map's lookup, and the bad
+designs of the arcs are gone with them. The locked testbench's runs pass on
+the patched copy with no new hunk in `tests/bench/tb.patch`. No document
+narrows the interface's rule any more.
+
+The block was laid out again from synthesis to GDS in the locked outline
+with the same macros, pins, power grid, scan plan and clock-tree plan. The
+map adds about 4,300 synthesized cells, so the placement density is 0.70
+(0.64 before). The floorplan check now traces the Gray pointer bits through
+timing repair's buffers and inverters. The scripts of the 2.2 ECO
+(`eco/forward_load/`, `tools/forward_load*.mk`,
+`signoff/mcrs_forward_load.toml`) stay in the tree outside the build and CI,
+and run at commit `7228a40`.
+
+Ports, registers, counters, SRAMs, clocks, modes, constraints, latency and
+the abstract's pins are unchanged. The transmit buffer's control word is 20
+bits again. `doc/integration.rst` says what changes for a parent.
+
+| target | limit | release 2.6 (run 30) | release 2.5 (run 24) | release 1.0 (run 07) |
+|---|---|---|---|---|
+| setup at SS, func / shift | slack >= 0, at least +77.3 ps (1.0) in func | +82.1 ps / +319.9 ps | +74.5 ps / +324.4 ps | +77.3 ps / +290.3 ps |
+| hold at SS / FF | >= 0, at least +5.8 ps (1.2) at FF | +21.6 ps / +8.2 ps (func; shift +17.7 / +8.2 ps) | +26.8 ps / +7.7 ps | +19.1 ps / +6.6 ps |
+| power at the sign-off workload | 47.9 mW (1.2) or less | 43.1 mW (43.135) | 42.8 mW (42.767) | 47.7 mW |
+| bench | every run passes | 69 of 69 on the patched copy (33 locked, 36 of `tests/bench`); 70 with `discard_end_before_skip` after run 30 | 61 of 61 | 12 pass |
+| bad designs of the bench | each fails its run | 30 of 30, 7 of them new in 2.6 (31 with `bench_tx_end_mark_rewritten` after run 30) | 26 of 26 | n/a |
+| load sweep | every case passes or is listed by kind and size | 19,505 cases from 1 to 2^19 - 1; the same 35 sizes near 2^18 and 2^19 listed | same | n/a |
+| transmit and receive throughput | >= 49.9 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s |
+| receive latency at zero skew | <= 20 ns | 15.381 ns | 15.381 ns | 15.381 ns |
+| clock insertion (core / tx / rx0 / rx1 / reg) | <= 350 ps | 270.0 / 136.2 / 189.4 / 191.0 / 68.9 ps | 264.1 / 130.7 / 191.0 / 197.5 / 68.6 ps | 236.0 / 167.6 / 190.7 / 179.3 / 68.5 ps |
+| clock skew (core / tx / rx0 / rx1 / reg) | <= 80 ps, 60 ps aim | 54.0 / 6.9 / 33.5 / 37.7 / 2.8 ps | 63.6 / 4.2 / 41.6 / 23.3 / 4.6 ps | 30.8 / 4.0 / 21.1 / 11.7 / 1.6 ps |
+| Gray bus delay / spread, worst of 8 | <= 1.0 ns / <= 150 ps | 191.6 ps / 65.9 ps | 225.5 ps / 105.0 ps | 149.0 ps / 33.6 ps |
+| static IR drop | <= 2% | 0.162% (1.136 mV) at 43.1 mW | 0.157% (1.102 mV) at 42.8 mW | 0.148% at 47.7 mW |
+| port register distance | <= 30 um (project's aim) | 21.7 um worst | 21.7 um | 28.1 um |
+| SLVT share | <= 35% | 6.87% of 60,144 | 13.15% of 55,973 | 6.10% of 43,083 |
+| utilization at the floorplan | 53% planned | 66.03% with taps (listed) | 61.12% with taps (listed) | 52.27% (listed) |
+| placed instances | about 50,000 planned | 60,144 cells besides the taps, + 8 macros (52,478 from synthesis) | 55,973 (48,223) | 43,083 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass; global route overflow 27 | overflow 8 | same |
+| coverage, lines / branches | 90% | 99.84% / 99.37% (97.3% / 94.8% by the twelve runs of `design.json` alone) | 99.33% / 98.73% | 99.18% / 98.90% |
+| mutants, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20); 80.0% / 75% by the twelve runs of `design.json` alone | 96.7% / 100% | 100% / 100% |
+| scan | 16 chains by domain | 16 chains shift (longest 1,512 flops) | 16 chains shift (longest 1,251) | 16 chains shift |
+| four-state reset check | every control output and register known after reset | passes, 32 registers | passes | n/a |
+| abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
+| hand-off timing models | within 5 ps per port group | within 2.37 ps but the reset ports (listed, +194.2 ps SS and +98.8 ps FF; 802.1 ps to spare on the flat block) | within 2.82 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
+
+Setup in func is +82.1 ps, 4.8 ps above release 1.0's +77.3 ps; its worst
+path now runs in the receive merge (`u_rx_merge`, held position of channel 1
+to the MAC receive data), and the map's paths keep more slack. The core
+clock's skew, 54.0 ps, is back under the 60 ps aim. The map adds about 4,300
+synthesized cells (128 slots of ten registers and a gated clock each, in
+each buffer, against the arcs it replaces), which takes the floorplan's
+utilization from 61.12% to 66.03% in the locked outline; the global router
+ends with 27 overflowed gcell edges, and the detailed router with no
+violation. Figures that rest on the SRAM models (clk_core timing through the
+macros, power and IR drop) are estimates, because the fakeram views of the
+kit are typical only.
+
+## What is closed and what is open
+
+Closed for release 2.6 by a passing check of the sign-off command at level
+`mcrs` (run 30): lock (the limits and the testbench), design, bench,
+coverage, mutants, gate simulation of the synthesized and final netlists,
+size, structure, crossings, equivalence, RTL comparison of the layout,
+placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
+corners, slack in both modes at three corners, clocks, electrical, SDC,
+constraints, exceptions and goals. The project's own checks pass in the same
+`make signoff`: every bench run (69), the bad bench designs (30), the range
+load sweep and its bad case, the area and power breakdown and its bad case,
+clock insertion, skew and Gray buses and their bad cases, scan shift through
+all 16 chains, the four-state reset check with all 32 registers, the SLVT
+share, the floorplan and placement checks, the abstract's 670 pins against
+release 1.0's table and its bad case, and the model check.
+
+The sign-off command reports these groups as not applicable:
+
+| group | why it does not apply |
+|---|---|
+| frozen | release 2.6 is laid out whole from its netlist, so no earlier layout is frozen under it |
+| antenna | the ASAP7 kit has no antenna rules |
+| rebuilt | no generated view is committed, so none is rebuilt and compared |
+| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
+| faults | no fault-injection build is listed |
+| record | the run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
+
+Open:
+
+- `signoff/pending` holds 37 rows of the project's own checks. The sign-off
+  command has no open item, and no limit of the lock was found to misstate
+  the requirements.
+  - 35 sizes of the range load sweep, one row a kind and size. 33 of them
+    (sizes 262,142 to 262,146, 524,286 and 524,287 of five kinds) need the
+    transmit position to run farther than the locked testbench's 400 us wait
+    for it, so the bench cannot judge them. The other two, loads back of
+    524,286 and 524,287 over a burst released at a low lead, are traced: by
+    the specification's *Time loads* such a load acts as a forward load,
+    which the design does, and the locked testbench expects a load back's
+    placement. The runs `released_jump_then_back_524287` and `_524286` of
+    `tests/bench` check these loads.
+  - `utilization_plan`: the floorplan starts at 66.03% with the taps
+    against the 53% plan (51 to 54% with taps). The outline is the locked
+    die area; the block routes with no violation.
+  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
+    ports ignores clock latency, which a Liberty model cannot carry, so the
+    bound reads looser on the models than on the flat block. The parent must
+    time that bound on the flat block (`doc/integration.rst`).
+- One mutant of the draw survives (run 30): bit 2 of the transmit-side tail
+  counter stuck at 0 in its decrement, which makes the tail 5 `clk_tx`
+  edges instead of 4. No port shows it, because the core side's first entry
+  after a transmit reset reaches the read side at least 6.4 edges after the
+  reset ends.
+- One control mutant survives (run 30): the burst-end mark of channel 1's
+  entry 129 rewritten by every write into its group of eight. A skip then
+  stops at or runs past a wrong end only when the next burst's first
+  entries are written into that group before the skip reaches it.
+  `discard_end_before_skip` (added in `907e2aa`, after run 30) puts a
+  discarded burst's end on every entry of both rings with the next burst
+  written first, and kills it at the ports in a reproduction with the
+  simulator (also at entries 0 and 77); the sign-off command's mutants were
+  not run again. It does not reach entry 255, whose later writes in its
+  group belong to the next lap and need a ring of about 250 entries.
+- By the twelve runs of `design.json` alone, which a `--release` run of the
+  sign-off command counts, 24 of 30 of all mutants are caught (80.0%),
+  below the bar of 85%; the mutants of the logic of 2.4 to 2.6 are caught by
+  the runs of `tests/bench` and the further locked runs, which count as
+  extra benches. `make signoff` runs without `--release`, as for every
+  release so far.
+- The map rests on three rules of *MCRS interface*, as the specification
+  derives: each channel's grants come in start order taken against the
+  grants that the position has not yet reached, abutting grants go out as
+  one burst, and grants come on time, so that every start not yet reached
+  lies within 223 positions below the newest start and no two share a slot.
+  A grant sent against these rules can make the map close a waiting start's
+  slot and the burst be discarded. No run sends grants against them.
+- A fault of the map at slot 127 alone (a start at low byte fe read as
+  reached when the position's low byte is ff) cannot show at the ports as a
+  passed burst sent: loads 16 core cycles apart leave the position in the
+  next block of 256 before a load back, where the map reads such a start as
+  reached anyway. The map's own assertion checks every start read in every
+  bench run and sweep case.
+- The merge's restart line runs on at the nominal slot rate while the
+  channel it follows is not aligned; its 4-position margin covers the
+  100 ppm of the receive clocks for about 100 us. The double-reset runs use
+  both receive clocks at the same offset, +100 or -100 ppm, never one of
+  each.
+- The merge's wait for a channel in receive reset leaves the leading
+  channel's deskew buffer near full at a skew near 600 ns, so overlapping
+  receive resets of both channels can drop one good header of the leading
+  channel. The specification states it (*Reset of one domain alone*), and
+  the bench's patched copy expects it where a locked run makes such resets.
+- A burst that a transmit reset finds already released is cut at the reset
+  and its envelopes are not counted in `TX_DISCARDS`; the interface does not
+  say either way, and `tx_reset_short_at_start` does not check the counts of
+  such bursts.
+- A burst start right after a burst's end waits one `clk_tx` cycle, so its
+  header can leave up to one slot late, inside its window
+  (`doc/specification.rst`).
+- `+test=reset_core` with the checks bound inside the design runs in `make
+  bench-all` only, since a sign-off bench may not reach inside the design.
+- The landing runs take the jump before the position's step in four kinds
+  and after it in low_forward, as the bench's fixed start sets. No kind is
+  run with both timings.
+- Verilator warns of multiple drivers with different clocks on the header
+  lanes of the transmit header (`header_index`, `header_word`,
+  `header_burst_start`, `header_burst_end`) and on three mark arrays of the
+  transmit buffer. Each bit has one driver, on its own lane's or group's
+  gated clock. The bench, gate simulation and equivalence pass.
+- The register port decides from the previous edge's sample, so a host that
+  drops `reg_req` first on the edge at which `reg_ack` rises has its access
+  completed and acknowledged normally; the host must not raise a new request
+  while `reg_ack` is high (`doc/interface.rst`). An access dropped while the
+  core is in reset is not simulated.
+- A released burst-start header lands within about one position of its slot,
+  set by the transmit clock's phase, which the core cannot see.
+- Time loads must come at least 16 core cycles apart (`doc/interface.rst`):
+  the Murphi model found that two closer loads can build a position twice,
+  and the RTL was not run with closer loads. The Murphi models do not model
+  the restart line or the transmit buffers' maps of waiting starts.
+- A skip over more than sixteen waiting bursts of one channel takes the slow
+  path for the rest, and so does a start that a load back carried ahead
+  again; no run measures it.
+- Known design weakness of every release, listed in the specification: an
+  underrun inside a burst shifts the rest of the burst.
+- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
+  corners is the same extraction, and there is no separate maximum and minimum
+  RC.
+- No chip has yet read the abstract or the timing models of any release.
+
+## Releases
+
+| release | commit | level | run | what it is | misses it had |
+|---|---|---|---|---|---|
+| 2.6 | main (RTL, flow, constraints and checks as at `a2f87f9`) | `mcrs` | 26 to 31, `runs/26_map_release.rst` | a map of the waiting starts not yet reached, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that the testbench expects wrongly (listed) |
+| 2.5 | `c1c1886` (RTL, flow and constraints as at `8dd2f20`) | `mcrs` | 22 to 25, `runs/22_arc_release.rst` | the reached-start history kept without a limit on loads back, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 (listed); the fault that 2.6 mends (design review row S1) |
+| 2.4 | `10f1ce3` (RTL, flow and constraints as at `8334bd0`, benches as at `373b42b`) | `mcrs` | 18 to 21, `runs/18_restart_release.rst` | three port faults of 2.3 mended at their cause, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 (listed); the fault that 2.5 mends (design review row R1) |
+| 2.3 | `12c35df` (RTL, flow and constraints as at `6c6dc0c`) | `mcrs` | 15 to 17, `runs/15_port_fault_release.rst` | eight port faults of 2.2 mended in the RTL, the forward-load fix folded in, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 (listed); the three faults that 2.4 mends (design review rows Q1 to Q3) |
+| 2.2 | `7228a40` | `mcrs_forward_load` | 14, `runs/14_forward_load_eco.rst` | gate-level ECO on the routed 2.1: a forward load's landing on a grant's last slot is sent | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that are untraced (listed) |
+| 2.1 | `d62b2b1` | `mcrs` | 13, `runs/13_area_power_recovery.rst` (rebuilt in run 14) | clock gates on the registers that change only with a write, new layout | utilization above the plan; forward loads whose jump lands on a grant's last slot (567 and 597 listed; 1161 of low_forward found in run 14) |
+| 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan; forward loads of 567 and 597 fail (found in run 13) |
+| 1.2 | `afa9360` | `mcrs_load_fix` | 11, `runs/11_load_fix_eco.rst` | gate-level ECO on the routed 1.1 | `time_load_forward_begun`, sweep kinds begun_forward (96 to 300) and low_forward (15 to 300) |
+| 1.1 | `d00d441` | `mcrs_time_load` | 10, `runs/10_time_load_eco.rst` | gate-level ECO on the routed 1.0 | `time_load_32`, `time_load_forward_begun` |
+| 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
+
+Release 2.6 is rebuilt by `make signoff` on a clean checkout of main, as in
+run 30: it lays the block out from `rtl/` into `build/layout` and builds its
+hand-off views into `build/handoff`. Each earlier release is rebuilt by `make
+signoff` on a clean checkout of its own commit, as runs 07, 10, 11, 12, 13,
+14, 17, 19 and 24 were (release 2.4 from `8334bd0`, release 2.5 from
+`c1c1886`); in a checkout of `7228a40` the views of 2.2 are in
+`build/eco/forward_load/handoff` and those of 2.1 in `build/handoff`. Release
+2.0 was rebuilt from `af29472` for run 13's measurements and gave run 12's
+figures again. In a checkout of `afa9360` the views of 1.0, 1.1 and 1.2 are in
+`build/handoff`, `build/eco/time_load/handoff` and
+`build/eco/load_fix/handoff`. `doc/integration.rst` says what changes for a
+parent.
+
+### Earlier releases
+
+Their figures come from their own runs and stay as they were signed off.
+
+#### Release 2.5 (run 24)
+
+Release 2.5 is commit `c1c1886` (RTL, flow and constraints as at `8dd2f20`);
+what follows describes the tree at that commit. Run 24 signed it off with
+`make signoff` on a clean checkout of `8dd2f20`: `SIGNOFF PASS mcrs: 28
+passed`, 0 of 15 steps failed (`runs/22_arc_release.rst`). Its arcs left a
+case of its own fault, which 2.6 mends (row S1 of the design review).
 
 Release 2.4 kept the history of reached burst starts in four eras of the
 transmit timer and began a new era at every load back. With three small
@@ -63,197 +319,7 @@ Ports, registers, counters, SRAMs, clocks, modes, constraints, latency and
 the abstract's pins are unchanged. `doc/integration.rst` says what changes
 for a parent.
 
-| target | limit | release 2.5 (run 24) | release 2.4 (run 19) | release 1.0 (run 07) |
-|---|---|---|---|---|
-| setup at SS, func / shift | slack >= 0, at least +77.3 ps (1.0) in func | +74.5 ps / +324.4 ps | +77.0 ps / +302.5 ps | +77.3 ps / +290.3 ps |
-| hold at SS / FF | >= 0, at least +5.8 ps (1.2) at FF | +26.8 ps / +7.7 ps (func and shift) | +27.8 ps / +6.9 ps | +19.1 ps / +6.6 ps |
-| power at the sign-off workload | 47.9 mW (1.2) or less | 42.8 mW (42.767) | 42.6 mW (42.560) | 47.7 mW |
-| bench | every run passes | 61 of 61 on the patched copy (33 locked, 28 of `tests/bench`) | 55 of 55; 57 of 57 at `373b42b` | 12 pass |
-| bad designs of the bench | each fails its run | 26 of 26, 2 of them the mend of 2.5 | 21 of 21; 24 of 24 at `373b42b` | n/a |
-| load sweep | every case passes or is listed by kind and size | 19,505 cases from 1 to 2^19 - 1; the same 35 sizes near 2^18 and 2^19 listed | same | n/a |
-| transmit and receive throughput | >= 49.9 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s | 50.0 / 50.0 Gb/s |
-| receive latency at zero skew | <= 20 ns | 15.381 ns | 15.381 ns | 15.381 ns |
-| clock insertion (core / tx / rx0 / rx1 / reg) | <= 350 ps | 264.1 / 130.7 / 191.0 / 197.5 / 68.6 ps | 251.3 / 135.4 / 190.5 / 195.6 / 67.9 ps | 236.0 / 167.6 / 190.7 / 179.3 / 68.5 ps |
-| clock skew (core / tx / rx0 / rx1 / reg) | <= 80 ps, 60 ps aim | 63.6 / 4.2 / 41.6 / 23.3 / 4.6 ps | 50.9 / 6.8 / 45.2 / 48.9 / 2.5 ps | 30.8 / 4.0 / 21.1 / 11.7 / 1.6 ps |
-| Gray bus delay / spread, worst of 8 | <= 1.0 ns / <= 150 ps | 225.5 ps / 105.0 ps | 174.9 ps / 71.6 ps | 149.0 ps / 33.6 ps |
-| static IR drop | <= 2% | 0.157% (1.102 mV) at 42.8 mW | 0.146% (1.023 mV) at 42.6 mW | 0.148% at 47.7 mW |
-| port register distance | <= 30 um (project's aim) | 21.7 um worst | 27.3 um | 28.1 um |
-| SLVT share | <= 35% | 13.15% of 55,973 | 10.10% of 53,968 | 6.10% of 43,083 |
-| utilization at the floorplan | 53% planned | 61.12% with taps (listed) | 60.37% with taps (listed) | 52.27% (listed) |
-| placed instances | about 50,000 planned | 55,973 cells besides the taps, + 8 macros (48,223 from synthesis) | 53,968 (46,742) | 43,083 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass; global route overflow 8 | overflow 32 | same |
-| coverage, lines / branches | 90% | 99.33% / 98.73% (96.4% / 93.7% by the twelve runs of `design.json` alone) | 99.83% / 99.35% | 99.18% / 98.90% |
-| mutants, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); 83.3% / 75% by the twelve runs of `design.json` alone | 96.7% / 100% (run 21) | 100% / 100% |
-| scan | 16 chains by domain | 16 chains shift (longest 1,251 flops) | 16 chains shift (longest 1,305) | 16 chains shift |
-| four-state reset check | every control output and register known after reset | passes, 32 registers | passes | n/a |
-| abstract pins | equal to 1.0 | 670 of 670 equal | 670 of 670 equal | n/a |
-| hand-off timing models | within 5 ps per port group | within 2.82 ps but the reset ports (listed, +165.3 ps SS and +96.2 ps FF; 831.8 ps to spare on the flat block) | within 2.57 ps but the reset ports (listed) | within 3.3 ps but the reset ports (listed) |
-
-Setup in func is 2.5 ps below 2.4's +77.0 ps and 2.8 ps below the +77.3 ps
-of release 1.0; its worst path runs from the arc register of
-`u_tx_buffer0` to bit 7 of its folded count. The core clock's skew,
-63.6 ps, is inside the 80 ps limit and above the 60 ps aim. The mend costs
-about 1,500 synthesized cells against 2.4, which takes the floorplan's
-utilization from 60.37% to 61.12%; the global router ends with 8
-overflowed gcell edges, and the detailed router with no violation. Figures
-that rest on the SRAM models (clk_core timing through the macros, power and
-IR drop) are estimates, because the fakeram views of the kit are typical
-only.
-
-## What is closed and what is open
-
-Closed for release 2.5 by a passing check of the sign-off command at level
-`mcrs` (run 24): lock (the limits and the testbench), design, bench,
-coverage, mutants, gate simulation of the synthesized and final netlists,
-size, structure, crossings, equivalence, RTL comparison of the layout,
-placement, macros, grid, routing, power, IR drop, LVS, DRC, parasitics,
-corners, slack in both modes at three corners, clocks, electrical, SDC,
-constraints, exceptions and goals. The project's own checks pass in the same
-`make signoff`: every bench run (61), the bad bench designs (26), the range
-load sweep and its bad case, the area and power breakdown and its bad case,
-clock insertion, skew and Gray buses and their bad cases, scan shift through
-all 16 chains, the four-state reset check with all 32 registers, the SLVT
-share, the floorplan and placement checks, the abstract's 670 pins against
-release 1.0's table and its bad case, and the model check.
-
-The sign-off command reports these groups as not applicable:
-
-| group | why it does not apply |
-|---|---|
-| frozen | release 2.5 is laid out whole from its netlist, so no earlier layout is frozen under it |
-| antenna | the ASAP7 kit has no antenna rules |
-| rebuilt | no generated view is committed, so none is rebuilt and compared |
-| levels | the block is flat, with no hardened block inside it (the SRAMs are plain macros) |
-| faults | no fault-injection build is listed |
-| record | the run is made with `--record`, which writes `runs/signoff.csv` rather than comparing with it |
-
-Open:
-
-- `signoff/pending` holds 37 rows of the project's own checks. The sign-off
-  command has no open item, and no limit of the lock was found to misstate
-  the requirements.
-  - 35 sizes of the range load sweep, one row a kind and size. 33 of them
-    (sizes 262,142 to 262,146, 524,286 and 524,287 of five kinds) need the
-    transmit position to run farther than the locked testbench's 400 us wait
-    for it, so the bench cannot judge them. The other two, loads back of
-    524,286 and 524,287 over a burst released at a low lead, are traced: by
-    the specification's *Time loads* such a load acts as a forward load,
-    which the design does, and the locked testbench expects a load back's
-    placement. The runs `released_jump_then_back_524287` and `_524286` of
-    `tests/bench` check these loads.
-  - `utilization_plan`: the floorplan starts at 61.12% with the taps
-    against the 53% plan (51 to 54% with taps). The outline is the locked
-    die area; the block routes with no violation.
-  - `handoff_model_func_*_reset_input_setup`: the 1 ns bound on the reset
-    ports ignores clock latency, which a Liberty model cannot carry, so the
-    bound reads looser on the models than on the flat block. The parent must
-    time that bound on the flat block (`doc/integration.rst`).
-- One mutant of the draw survives (run 24): bit 2 of the transmit-side tail
-  counter stuck at 0 in its decrement, which makes the tail 5 `clk_tx`
-  edges instead of 4. No port shows it, because the core side's first entry
-  after a transmit reset reaches the read side at least 6.4 edges after the
-  reset ends.
-- By the twelve runs of `design.json` alone, which a `--release` run of the
-  sign-off command counts, 25 of 30 of all mutants are caught (83.3%),
-  below the bar of 85%; the mutants of the 2.4 and 2.5 logic are caught by
-  the runs of `tests/bench` and the further locked runs, which count as
-  extra benches. `make signoff` runs without `--release`, as for every
-  release so far.
-- The transmit buffer's history of reached starts rests on the MPCP's start
-  order, taken against the grants that the position has not yet reached
-  (*MCRS interface*, "Grants"): a grant sent before such a grant of its
-  channel, on positions the position has passed, makes the buffer fold the
-  waiting start as reached and discard it. No run sends grants against that
-  order.
-- One case still judges a reached start by the position alone: a load back
-  of nearly 2^19 that reads a later start as behind the position while an
-  earlier start of the channel still waits, and then, before they leave, an
-  arc grown to nearly 2^19 while the other arc holds a start not yet
-  reached (*MCRS block specification*, "Transmit buffer and release"). No
-  run reaches the arc choice for an arc grown that far: six lines of
-  `mcrs_tx_buffer` (the switch and the restart without a fold for a start
-  behind its arc's start) are the only new lines that coverage finds
-  unreached.
-- Setup in func (+74.5 ps) is 2.8 ps below release 1.0's +77.3 ps, and the
-  core clock's skew (63.6 ps) is above the 60 ps aim, inside the 80 ps
-  limit.
-- The merge's restart line runs on at the nominal slot rate while the
-  channel it follows is not aligned; its 4-position margin covers the
-  100 ppm of the receive clocks for about 100 us. The double-reset runs use
-  both receive clocks at the same offset, +100 or -100 ppm, never one of
-  each.
-- The merge's wait for a channel in receive reset leaves the leading
-  channel's deskew buffer near full at a skew near 600 ns, so overlapping
-  receive resets of both channels can drop one good header of the leading
-  channel. The specification states it (*Reset of one domain alone*), and
-  the bench's patched copy expects it where a locked run makes such resets.
-- A burst that a transmit reset finds already released is cut at the reset
-  and its envelopes are not counted in `TX_DISCARDS`; the interface does not
-  say either way, and `tx_reset_short_at_start` does not check the counts of
-  such bursts.
-- A burst start right after a burst's end waits one `clk_tx` cycle, so its
-  header can leave up to one slot late, inside its window
-  (`doc/specification.rst`).
-- `+test=reset_core` with the checks bound inside the design runs in `make
-  bench-all` only, since a sign-off bench may not reach inside the design.
-- The landing runs take the jump before the position's step in four kinds
-  and after it in low_forward, as the bench's fixed start sets. No kind is
-  run with both timings.
-- Verilator warns of multiple drivers with different clocks on the header
-  lanes of the transmit header (`header_index`, `header_word`,
-  `header_burst_start`, `header_burst_end`) and on three mark arrays of the
-  transmit buffer. Each bit has one driver, on its own lane's or group's
-  gated clock. The bench, gate simulation and equivalence pass.
-- The register port decides from the previous edge's sample, so a host that
-  drops `reg_req` first on the edge at which `reg_ack` rises has its access
-  completed and acknowledged normally; the host must not raise a new request
-  while `reg_ack` is high (`doc/interface.rst`). An access dropped while the
-  core is in reset is not simulated.
-- A released burst-start header lands within about one position of its slot,
-  set by the transmit clock's phase, which the core cannot see.
-- Time loads must come at least 16 core cycles apart (`doc/interface.rst`):
-  the Murphi model found that two closer loads can build a position twice,
-  and the RTL was not run with closer loads. The Murphi models do not model
-  the restart line or the transmit buffers' arcs of the positions seen.
-- A skip over more than sixteen waiting bursts of one channel takes the slow
-  path for the rest, and so does a start that a load back carried ahead
-  again; no run measures it.
-- Known design weakness of every release, listed in the specification: an
-  underrun inside a burst shifts the rest of the burst.
-- ASAP7 has one set of extraction rules, so the SPEF of the slow and fast
-  corners is the same extraction, and there is no separate maximum and minimum
-  RC.
-- No chip has yet read the abstract or the timing models of any release.
-
-## Releases
-
-| release | commit | level | run | what it is | misses it had |
-|---|---|---|---|---|---|
-| 2.5 | main (RTL, flow and constraints as at `8dd2f20`) | `mcrs` | 22 to 25, `runs/22_arc_release.rst` | the reached-start history kept without a limit on loads back, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that the testbench expects wrongly (listed) |
-| 2.4 | `10f1ce3` (RTL, flow and constraints as at `8334bd0`, benches as at `373b42b`) | `mcrs` | 18 to 21, `runs/18_restart_release.rst` | three port faults of 2.3 mended at their cause, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 (listed); the fault that 2.5 mends (design review row R1) |
-| 2.3 | `12c35df` (RTL, flow and constraints as at `6c6dc0c`) | `mcrs` | 15 to 17, `runs/15_port_fault_release.rst` | eight port faults of 2.2 mended in the RTL, the forward-load fix folded in, new layout | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 (listed); the three faults that 2.4 mends (design review rows Q1 to Q3) |
-| 2.2 | `7228a40` | `mcrs_forward_load` | 14, `runs/14_forward_load_eco.rst` | gate-level ECO on the routed 2.1: a forward load's landing on a grant's last slot is sent | utilization above the plan; 35 sweep sizes near 2^18 and 2^19 that the bench cannot judge or that are untraced (listed) |
-| 2.1 | `d62b2b1` | `mcrs` | 13, `runs/13_area_power_recovery.rst` (rebuilt in run 14) | clock gates on the registers that change only with a write, new layout | utilization above the plan; forward loads whose jump lands on a grant's last slot (567 and 597 listed; 1161 of low_forward found in run 14) |
-| 2.0 | `af29472` | `mcrs` | 12, `runs/12_rtl_release.rst` | new layout from the RTL with the 2.0 transmit and register-port rules | none listed; utilization above the plan; forward loads of 567 and 597 fail (found in run 13) |
-| 1.2 | `afa9360` | `mcrs_load_fix` | 11, `runs/11_load_fix_eco.rst` | gate-level ECO on the routed 1.1 | `time_load_forward_begun`, sweep kinds begun_forward (96 to 300) and low_forward (15 to 300) |
-| 1.1 | `d00d441` | `mcrs_time_load` | 10, `runs/10_time_load_eco.rst` | gate-level ECO on the routed 1.0 | `time_load_32`, `time_load_forward_begun` |
-| 1.0 | `fb27234` | `mcrs` | 07, `runs/07_clean_signoff.rst` | first layout | the weaknesses under time loads that 1.1 and 1.2 address |
-
-Release 2.5 is rebuilt by `make signoff` on a clean checkout of main, as in
-run 24: it lays the block out from `rtl/` into `build/layout` and builds its
-hand-off views into `build/handoff`. Each earlier release is rebuilt by `make
-signoff` on a clean checkout of its own commit, as runs 07, 10, 11, 12, 13,
-14, 17 and 19 were (release 2.4 from `8334bd0`); in a checkout of `7228a40` the views of 2.2 are in
-`build/eco/forward_load/handoff` and those of 2.1 in `build/handoff`. Release
-2.0 was rebuilt from `af29472` for run 13's measurements and gave run 12's
-figures again. In a checkout of `afa9360` the views of 1.0, 1.1 and 1.2 are in
-`build/handoff`, `build/eco/time_load/handoff` and
-`build/eco/load_fix/handoff`. `doc/integration.rst` says what changes for a
-parent.
-
-### Earlier releases
-
-Their figures come from their own runs and stay as they were signed off.
+Its figures are in the table of release 2.6 above.
 
 #### Release 2.4 (run 19)
 
@@ -301,7 +367,7 @@ the abstract's pins are unchanged. After a transmit reset the egresses read
 the crossing FIFOs from `clk_tx` edge 7 instead of 3. `doc/integration.rst`
 says what changes for a parent.
 
-Its figures are in the table of release 2.5 above.
+Its figures are in `runs/18_restart_release.rst`.
 
 #### Release 2.3 (run 17)
 
@@ -676,4 +742,5 @@ kept its fix in `eco/forward_load/rtl.patch`. Release 2.3 folds that fix into
 `rtl/` in `04008f5` and mends the eight port faults in `2889e38`, `145e908` and
 `f8fc8a5`. Release 2.4 mends three port faults of 2.3 in `868227b`,
 `b5c41e0` and `72b1150`. Release 2.5 replaces the eras of 2.4 by the
-buffers' arcs in `96e1bde`.
+buffers' arcs in `96e1bde`. Release 2.6 replaces the arcs by each buffer's
+map of waiting starts in `e86c457` and `a9e41e0`.
