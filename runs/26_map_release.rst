@@ -213,8 +213,9 @@ survivor 25 of run 29 (slot 31 of channel 1's map) is caught by
 counter stuck at 0, which lengthens the tail from 4 to 5 ``clk_tx`` edges and shows at no port.
 Control survivor 102 rewrites the burst-end mark of channel 1's entry 129 at every write into its
 group. ``discard_end_before_skip`` (``907e2aa``, after run 30) kills it at the ports in a
-reproduction with the simulator and is listed among the extra benches; the sign-off command's
-mutants were not run again on that commit, so run 30's 19 of 20 stands as the recorded figure.
+reproduction with the simulator and is listed among the extra benches. CI's function checks on
+that commit (run 31) draw the same mutants and catch all 20 control mutants; the whole sign-off
+was not run again after run 30.
 
 Two lines are not reached (1,211 of 1,213): the head's consume of a non-header entry while it
 waits for a start, as in 2.4 and 2.5. Every line of the map is reached. By the twelve runs of
@@ -227,4 +228,7 @@ far.
 CI
 --
 
-@CI@
+- Run 31: ``.ci/run`` with an empty HOME on a clean checkout of ``907e2aa`` (run 30's tree and
+  ``discard_end_before_skip``): 8 of 8 steps in 2,089 s, with 70 of 70 bench runs, 31 of 31 bad
+  designs, and the function checks' coverage (99.84% / 99.37%) and mutants: 29 of 30 (survivor 1)
+  and 20 of 20 control mutants, so control survivor 102 of run 30 is caught there.

@@ -14,7 +14,10 @@ signoff` on a clean checkout of commit `a2f87f9` beside the locked limits,
 from an empty build folder: `SIGNOFF PASS mcrs: 28 passed`, `make signoff: 0
 of 15 steps failed`, in 83 minutes. The commits after `a2f87f9` add the bench run
 `discard_end_before_skip` with its bad design, and the documents.
-CI (`.ci/run`, with an empty HOME) @CIRESULT@
+CI (`.ci/run`, with an empty HOME) passed on a clean checkout of
+`907e2aa` (run 31): 8 of 8 steps in 2,089 s, 70 of 70 bench runs, 31 of 31
+bad designs, and function checks with 29 of 30 mutants and 20 of 20
+control mutants caught.
 Records: `runs/26_map_release.rst`.
 
 ## Release 2.6: a map of the waiting starts not yet reached, new layout
@@ -166,8 +169,8 @@ Open:
   `discard_end_before_skip` (added in `907e2aa`, after run 30) puts a
   discarded burst's end on every entry of both rings with the next burst
   written first, and kills it at the ports in a reproduction with the
-  simulator (also at entries 0 and 77); the sign-off command's mutants were
-  not run again. It does not reach entry 255, whose later writes in its
+  simulator (also at entries 0 and 77), and CI's function checks on
+  `907e2aa` (run 31) catch all 20 control mutants. It does not reach entry 255, whose later writes in its
   group belong to the next lap and need a ring of about 250 entries.
 - By the twelve runs of `design.json` alone, which a `--release` run of the
   sign-off command counts, 24 of 30 of all mutants are caught (80.0%),
