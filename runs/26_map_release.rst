@@ -92,7 +92,7 @@ Runs
   ``discard_every_entry``, which kill both at the ports, and ``a2f87f9`` lets the trace pass
   buffers and inverters.
 - Run 30: ``make signoff`` on a clean checkout of ``a2f87f9`` beside the lock, with an empty build
-  folder, in 83 minutes beside CI and helper runs: ``SIGNOFF PASS mcrs: 28 passed; not
+  folder, in 83 minutes beside other simulation runs: ``SIGNOFF PASS mcrs: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``make signoff: 0 of 15 steps
   failed``. The figures below are run 30's, read from its sign-off report, its layout logs and its
   make steps.
